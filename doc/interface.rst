@@ -1,0 +1,488 @@
+Etretat-HDR interface
+=====================
+
+Etretat-HDR takes three aligned exposure brackets of a raw Bayer stream, merges them into
+log2 radiance and compresses the range with a bilateral grid built from the previous frame.
+This document gives everything that is seen at the ports and registers. Numbers are
+integers, and ``>>`` on a signed value rounds towards minus infinity.
+
+Ports
+-----
+
+All signal pins lie on the south edge in the order of this table, west to east.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Port
+     - Direction
+     - Width
+     - Clock
+     - Description
+   * - input stream
+     - ``clk``
+     - in
+     - 1
+     -
+     - Core clock, 115 MHz
+   * -
+     - ``rst_n``
+     - in
+     - 1
+     - clk
+     - Core reset, active low
+   * -
+     - ``in_valid``
+     - in
+     - 1
+     - clk
+     - Pixel present
+   * -
+     - ``in_sof``
+     - in
+     - 1
+     - clk
+     - First pixel of a frame, read with ``in_valid``
+   * -
+     - ``in_eol``
+     - in
+     - 1
+     - clk
+     - Last pixel of a line, read with ``in_valid``
+   * -
+     - ``in_raw0``, ``in_raw1``, ``in_raw2``
+     - in
+     - 12 each
+     - clk
+     - Raw codes of the three brackets
+   * - output stream
+     - ``out_valid``, ``out_sof``, ``out_eol``
+     - out
+     - 1 each
+     - clk
+     - Markers of the output pixel
+   * -
+     - ``out_pixel``
+     - out
+     - 16
+     - clk
+     - Output pixel, 0 while ``out_valid`` is low
+   * - AXI4-Lite
+     - ``rst_axi_n``
+     - in
+     - 1
+     - clk
+     - Register reset, active low
+   * -
+     - ``clk_axi_en``
+     - in
+     - 1
+     - clk
+     - Enable of the AXI clock
+   * -
+     - ``axi_*``
+     - both
+     - 116
+     - clk_axi
+     - AXI4-Lite slave, 14-bit address, 32-bit data
+   * - scan
+     - ``scan_clk``
+     - in
+     - 1
+     -
+     - Shift clock, 25 MHz, used when ``test_mode`` is 1
+   * -
+     - ``test_mode``, ``scan_en``
+     - in
+     - 1 each
+     - static, scan_clk
+     - Test mode and shift enable, 0 in functional use
+   * -
+     - ``scan_in``, ``scan_out``
+     - in, out
+     - 8 each
+     - scan_clk
+     - Eight scan chains
+
+``axi_awprot`` and ``axi_arprot`` are accepted and ignored.
+
+Clocks
+------
+
+``clk`` is the only functional clock source. The AXI clock ``clk_axi`` is ``clk`` gated by
+``clk_axi_en``, which is registered at the pin. ``clk_axi`` rises at a rising edge of
+``clk`` exactly when ``clk_axi_en`` was sampled high at the previous rising edge of ``clk``.
+The SoC drives ``clk_axi_en`` high in the ``clk`` cycle before each rising edge of its own
+AXI clock, so the block's ``clk_axi`` is in phase with the master's. ``clk_axi_en`` must
+never be high at two consecutive edges of ``clk``. It may stay low, which stops the AXI
+clock, and it is not affected by either reset.
+
+In test mode (``test_mode`` = 1) every register is clocked by ``scan_clk``, the AXI clock
+gate is held open, and both reset pins drive their domains directly. The tester holds
+``rst_n`` and ``rst_axi_n`` high while shifting. The SRAMs are never written in test mode.
+
+Resets
+------
+
+Each reset pin is sampled on ``clk`` by a two-stage synchronizer, so a domain enters and
+leaves reset on ``clk`` edges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Domain
+     - Clears
+     - Keeps
+   * - ``rst_n``
+     - core (``clk``)
+     - pixel pipeline, frame timing, splat and blur state, grid-valid flag, status flags,
+       frame counter, table port with any posted write
+     - registers, table and grid contents
+   * - ``rst_axi_n``
+     - AXI (``clk_axi``)
+     - AXI slave, all registers to their reset values
+     - everything in the core domain
+
+Both resets must be held low for at least 8 cycles of ``clk``, with ``clk_axi_en``
+toggling every other cycle, so that both domains see the other's reset. Asserted
+together or alone, they may start and end in any cycle.
+
+If a reset pin is sampled high at two consecutive rising edges of ``clk``, N and N+1, its
+domain is out of reset from edge N+2. For the core domain, a pixel presented at edge N+2 is
+the first that can be taken. For the AXI domain, the first ``clk_axi`` edge at or after
+N+2 is the first at which a transfer can be accepted.
+
+While the core domain is in reset and until the first ``in_sof`` after it, input pixels
+are dropped and ``out_valid`` stays low. Pixels that were in the pipeline when the reset
+asserted are lost. While the AXI domain is in reset, ``axi_awready``, ``axi_wready``,
+``axi_arready``, ``axi_bvalid`` and ``axi_rvalid`` are low. A transfer caught by the other
+domain's reset completes as the table access section states.
+
+Input stream
+------------
+
+The stream has no backpressure. ``in_sof`` marks the first pixel of a frame and ``in_eol``
+the last pixel of each line. Pixels of a line may have gaps with ``in_valid`` low.
+
+Frame geometry is set by ``WIDTH`` and ``HEIGHT``, which are read at each ``in_sof``. The
+width is a multiple of 4 from 256 to 2048 and the height even from 128 to 1536. Between
+the ``in_eol`` pixel of a line and the next valid pixel there must be at least 32 cycles
+with ``in_valid`` low (horizontal blanking). Between the last pixel of a frame and the
+next ``in_sof`` there must be at least 1024 such cycles (vertical blanking).
+
+The block counts pixel positions from ``in_sof``. x counts valid pixels in a line from 0
+and restarts after ``in_eol``; y counts lines from 0. Both stop at 2047. A frame is
+complete when the ``in_eol`` pixel of line ``HEIGHT`` - 1 arrives.
+
+Status flags are set on these violations:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flag
+     - Set when
+   * - ``GEOMETRY_ERROR``
+     - a pixel with ``in_eol`` has x other than ``WIDTH`` - 1; a pixel without ``in_eol``
+       has x equal to ``WIDTH`` - 1; a valid pixel arrives after a complete frame and
+       before the next ``in_sof``; ``in_sof`` arrives before the current frame is
+       complete; ``WIDTH`` or ``HEIGHT`` taken at ``in_sof`` is outside its range or not
+       a multiple of 4 or 2
+   * - ``HBLANK_ERROR``
+     - fewer than 32 idle cycles follow an ``in_eol`` pixel before the next valid pixel
+       of the same frame
+   * - ``VBLANK_ERROR``
+     - fewer than 1024 idle cycles lie between the last pixel of a complete frame and the
+       next ``in_sof``
+
+A frame is good when it is complete, sets no flag while it runs, and is followed by a
+vertical blanking of at least 1024 cycles. The output pixels of a frame in which a
+blanking minimum is broken are undefined from that point until the frame ends, and so are
+those of a frame whose ``in_sof`` is followed by another within 24 cycles. The markers
+and ``out_valid`` are always exact.
+
+Output stream and latency
+-------------------------
+
+Every valid input pixel taken gives exactly one output pixel 24 cycles later: a pixel
+sampled at edge N appears on ``out_valid``, ``out_sof``, ``out_eol`` and ``out_pixel`` for
+sampling at edge N + 24. ``out_sof`` and ``out_eol`` are ``in_sof`` and ``in_eol`` of that
+pixel. The block takes one pixel in every cycle.
+
+Processing
+----------
+
+Each pixel is processed as follows. The settings used are those taken at the ``in_sof``
+of the pixel's own frame.
+
+Linearize
+~~~~~~~~~
+
+Each bracket i has its own table LINi of 256 words. Word k holds a value V in bits 15:0
+(unsigned) and a slope S in bits 31:16 (two's complement). For raw code r::
+
+    V, S = LINi[r >> 4]
+    lin_i = clamp(V + ((S * (r & 15)) >> 4), 0, 65535)
+
+lin_i is log2 radiance in units of 2^-12 (4 integer and 12 fraction bits).
+
+Merge
+~~~~~
+
+The hat weight of a raw code is at least 1, so a black or saturated pixel still divides
+by at least 3::
+
+    w_i = (min(r_i, 4095 - r_i) >> 4) + 1          (1 to 128)
+    W = w_0 + w_1 + w_2                             (3 to 384)
+    R = floor(2^24 / W)
+    L = ((w_0 * lin_0 + w_1 * lin_1 + w_2 * lin_2) * R) >> 24
+
+L is the pixel's log radiance, 16 bits, and never exceeds 65535.
+
+Grid
+~~~~
+
+The grid of a frame has one sample for each 128 x 128 pixel cell and each of 16 intensity
+bins. A frame of width WIDTH and height HEIGHT has C = ceil(WIDTH / 128) columns and
+R = ceil(HEIGHT / 128) rows of cells. The last column or row may be partial. Bin k spans
+log radiance [4096 k, 4096 k + 4095] and has the center intensity
+``center(k) = 4096 k + 2048``.
+
+Each pixel at (x, y) with x < WIDTH and y < HEIGHT has a log luminance Y, the mean of its
+2 x 2 window with the previous line::
+
+    Y = (L(x, y) + L(x-1, y) + L(x, y-1) + L(x-1, y-1)) >> 2
+
+where a position with x - 1 < 0 takes x instead, and one with y - 1 < 0 takes y instead.
+The pixel adds Y and a count of one to the bin ``k = Y >> 12`` of its cell
+``(c, b) = (x >> 7, y >> 7)``. At the end of the frame this gives, for each cell and bin,
+the sum S(b, c, k) and the count N(b, c, k).
+
+The blur in x and intensity uses the taps t(0) = 2 and t(-1) = t(1) = 1, with every
+term outside the grid taken as 0::
+
+    V1(b, c, k) = sum over dc, dk in {-1, 0, 1} of t(dc) t(dk) S(b, c+dc, k+dk)
+    W1(b, c, k) = sum over dc, dk in {-1, 0, 1} of t(dc) t(dk) N(b, c+dc, k+dk)
+    m1 = floor(V1 / W1) if W1 > 0, else center(k)
+    w1 = min(W1 >> 2, 65535)
+
+The blur in y uses the same taps over rows, again with terms outside the grid taken as 0::
+
+    W2(r, c, k) = w1(r-1, c, k) + 2 w1(r, c, k) + w1(r+1, c, k)
+    V2(r, c, k) = w1(r-1) m1(r-1) + 2 w1(r) m1(r) + w1(r+1) m1(r+1)
+    G(r, c, k) = floor(V2 / W2) if W2 > 0, else center(k)
+
+G is the grid that the next frame slices. It is valid for the next frame when the frame
+that built it was good, the next frame's ``WIDTH`` and ``HEIGHT`` equal its own, and the
+next frame's ``CONTROL.GRID_ENABLE`` is 1. The first frame after a core reset has no valid
+grid.
+
+Slice
+~~~~~
+
+With a valid grid, the base of a pixel at (x, y) with log radiance L is a trilinear
+interpolation of G. The sample of cell c lies at x = 128 c + 64, and likewise in y::
+
+    u = x - 64
+    c0, fx = (0, 0) if u < 0, else (min(u >> 7, C - 1), u & 127)
+    c1 = min(c0 + 1, C - 1)
+    v = y - 64
+    r0, fy = (0, 0) if v < 0, else (min(v >> 7, R - 1), v & 127)
+    r1 = min(r0 + 1, R - 1)
+    q = L - 2048
+    k0, fk = (0, 0) if q < 0, else (q >> 12, (q >> 4) & 255)
+    k1 = min(k0 + 1, 15)
+
+    a(r, c) = (G(r, c, k0) (256 - fk) + G(r, c, k1) fk) >> 8
+    b(c) = (a(r0, c) (128 - fy) + a(r1, c) fy) >> 7
+    base = (b(c0) (128 - fx) + b(c1) fx) >> 7
+
+Without a valid grid, base = L.
+
+Compress
+~~~~~~~~
+
+``FACTOR`` is unsigned with 8 fraction bits and ``OFFSET`` is two's complement::
+
+    t = (FACTOR * base) >> 8
+    out_log = clamp(t + (L - base) + OFFSET, 0, 65535)
+
+The exponential uses the 17-entry table E(j) = round(32768 * 2^(j / 16)):
+
+.. list-table::
+   :header-rows: 1
+
+   * - j
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+   * - E(j)
+     - 32768
+     - 34219
+     - 35734
+     - 37316
+     - 38968
+     - 40693
+     - 42495
+     - 44376
+     - 46341
+   * - j
+     - 9
+     - 10
+     - 11
+     - 12
+     - 13
+     - 14
+     - 15
+     - 16
+     -
+   * - E(j)
+     - 48393
+     - 50535
+     - 52773
+     - 55109
+     - 57549
+     - 60097
+     - 62757
+     - 65536
+     -
+
+::
+
+    i = out_log >> 12
+    j = (out_log >> 8) & 15
+    f = out_log & 255
+    M = E(j) + (((E(j+1) - E(j)) * f) >> 8)
+    e = (M << i) >> 15                               (1 to 65535)
+
+The output curve OCURVE has 256 words in the format of the LIN tables::
+
+    V, S = OCURVE[e >> 8]
+    out_pixel = clamp(V + ((S * (e & 255)) >> 8), 0, 65535)
+
+Registers
+---------
+
+Addresses are byte addresses on the 14-bit AXI address. Bits 1:0 of an address are
+ignored. Every access to an address not listed answers SLVERR, and a read of one
+returns 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x0000
+     - ``ID``
+     - RO
+     - 0x48445201
+     - block identifier
+   * - 0x0004
+     - ``CONTROL``
+     - RW
+     - 0x00000001
+     - bit 0 ``GRID_ENABLE``
+   * - 0x0008
+     - ``WIDTH``
+     - RW
+     - 0x00000800
+     - bits 11:0 frame width in pixels
+   * - 0x000C
+     - ``HEIGHT``
+     - RW
+     - 0x00000600
+     - bits 10:0 frame height in lines
+   * - 0x0010
+     - ``FACTOR``
+     - RW
+     - 0x00000100
+     - bits 8:0 base scale, 8 fraction bits
+   * - 0x0014
+     - ``OFFSET``
+     - RW
+     - 0x00000000
+     - bits 15:0 output offset, two's complement
+   * - 0x0018
+     - ``STATUS``
+     - RW1C, RO
+     - 0x00000200
+     - bit 0 ``GEOMETRY_ERROR``, bit 1 ``HBLANK_ERROR``, bit 2 ``VBLANK_ERROR`` (each
+       sticky, cleared by writing 1); bit 8 ``GRID_VALID``, bit 9 ``IN_VBLANK``,
+       bit 10 ``CORE_RESET`` (read only)
+   * - 0x001C
+     - ``FRAMES``
+     - RO
+     - 0x00000000
+     - bits 15:0 frames started since the core reset, wrapping
+   * - 0x1000 to 0x13FC
+     - ``LIN0``
+     - RW
+     -
+     - table of bracket 0, 256 words
+   * - 0x1400 to 0x17FC
+     - ``LIN1``
+     - RW
+     -
+     - table of bracket 1
+   * - 0x1800 to 0x1BFC
+     - ``LIN2``
+     - RW
+     -
+     - table of bracket 2
+   * - 0x1C00 to 0x1FFC
+     - ``OCURVE``
+     - RW
+     -
+     - output curve
+
+Unused register bits read 0 and ignore writes. Register writes take each byte lane that
+``axi_wstrb`` enables. Writes to ``ID`` and ``FRAMES`` are ignored and answer OKAY.
+``GRID_VALID`` is 1 while the frame now at the input slices a valid grid. ``IN_VBLANK``
+is 1 from the last pixel of a complete frame, or from the end of a core reset, until the
+next ``in_sof``. ``CORE_RESET`` is 1 while the core domain is in reset. While the core
+domain is in reset, ``STATUS`` bits 2:0 and ``FRAMES`` read 0.
+
+The core takes ``CONTROL``, ``WIDTH``, ``HEIGHT``, ``FACTOR`` and ``OFFSET`` at each
+``in_sof``. A write in the middle of a frame acts from the next frame.
+
+AXI4-Lite transfers
+-------------------
+
+The slave serves one transfer at a time. It accepts a write when both ``axi_awvalid`` and
+``axi_wvalid`` are high, raising ``axi_awready`` and ``axi_wready`` together in one cycle,
+and a read when ``axi_arvalid`` is high. When a write and a read are both waiting in the
+same cycle, the write is taken first. The response stays valid until the master takes it,
+and no new transfer is accepted until then.
+
+Table access
+------------
+
+The tables are single-port SRAMs that the pixel path reads for every valid pixel. An AXI
+access to a table uses a cycle in which the pixel path does not read that table, so
+accesses wait for horizontal or vertical blanking, or for a gap in a line.
+
+- A table write needs ``axi_wstrb`` = 0xF, else it answers SLVERR and has no effect. A
+  write is posted: it answers OKAY as soon as the table port holds it, and it is applied
+  in the first following cycle in which the pixel path does not read that table. A pixel
+  whose table read comes after that cycle sees the new word. A write that arrives while
+  an earlier write is still posted waits for it.
+- A table read waits for such a cycle and then returns the word, after every earlier
+  write has been applied.
+- A table access while the core domain is in reset answers SLVERR, with read data 0,
+  and has no effect. A table access under way when the core reset asserts also answers
+  SLVERR. A posted write that has not been applied when the core reset asserts is lost.
+- An AXI reset during a table access drops the response. A write already held by the
+  table port is still applied.
+
+Because writes are applied between pixels, software loads tables during vertical blanking
+(``IN_VBLANK``) or with the stream stopped, so that a frame sees one set of tables.

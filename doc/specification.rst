@@ -1,0 +1,347 @@
+Etretat-HDR specification
+=========================
+
+Etretat-HDR is the HDR merge and bilateral-grid tone compressor of a camera SoC. It is
+one flat block on IHP SG13G2, built from the yield-approved cell list and closed at
+115 MHz at the slow corner. What is seen at the ports and registers is given in
+*Etretat-HDR interface*. This document gives the structure that implements it: units,
+pipeline, memories, clocks, floorplan and budgets.
+
+Data flow
+---------
+
+The pixel path is a fixed pipeline of 24 registers from the input port register to the
+output port register. It has no stall. Beside it, the grid path builds the next frame's
+grid from the merged log radiance, and the slice reads the current frame's grid.
+
+.. code-block:: text
+
+   in_* -> frame_timing -> linearize x3 -> merge -> slice -> compress -> frame_timing -> out_*
+                                  |          |        ^
+                              LIN0..2      splat     grid0..2
+                                             |        ^
+                                          linebuf    blur <-> band
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Instance
+     - Clock
+     - Function
+   * - ``etretat_hdr``
+     -
+     -
+     - top level, memories and clock structure
+   * - ``hdr_frame_timing``
+     - ``u_frame_timing``
+     - clk
+     - input and output registers, x and y counters, geometry and blanking checks,
+       settings taken at ``in_sof``, sideband delay line, status flags
+   * - ``hdr_linearize``
+     - ``g_linearize[i].u_linearize``
+     - clk
+     - table interpolation of one bracket
+   * - ``hdr_merge``
+     - ``u_merge``
+     - clk
+     - hat weights, reciprocal of the weight sum, weighted mean
+   * - ``hdr_splat``
+     - ``u_splat``
+     - clk
+     - line buffer, 2 x 2 log luminance, bin accumulators, flush stream
+   * - ``hdr_blur``
+     - ``u_blur``
+     - clk
+     - band memory, band sums, blur in x, intensity and y, grid writes
+   * - ``hdr_slice``
+     - ``u_slice``
+     - clk
+     - grid memory port, grid cache, trilinear interpolation
+   * - ``hdr_compress``
+     - ``u_compress``
+     - clk
+     - base scale, detail restore, exp2, output curve
+   * - ``hdr_table_port``
+     - ``u_table_port``
+     - clk
+     - table memory port, pixel reads and AXI accesses
+   * - ``hdr_axi_slave``
+     - ``u_axi_slave``
+     - clk_axi
+     - AXI4-Lite channels
+   * - ``hdr_regs``
+     - ``u_regs``
+     - clk_axi
+     - registers, status, table requests
+   * - ``hdr_sram_256x32``, ``hdr_sram_512x64``
+     - ``u_lin0`` to ``u_grid2``
+     - clk
+     - SRAM macro with its read data register
+   * - ``hdr_clock_mux``, ``hdr_clock_divider``, ``hdr_clock_gate``, ``hdr_reset_sync``
+     -
+     -
+     - clock selection, AXI clock gate, clock gates, reset synchronizers
+
+Pixel pipeline
+--------------
+
+Stage n is the register that a pixel taken at edge N reaches at edge N + n - 1. The
+sideband (valid, start of frame, end of line, x, y) travels in a delay line in
+``hdr_frame_timing``, which gives it to the units at stages 1, 8, 9, 16 and 20.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Unit
+     - Register contents
+   * - 1
+     - frame_timing
+     - input register: raw codes, markers, x and y
+   * - 2
+     - table SRAMs
+     - table address taken by the macros; merge: hat weights
+   * - 3
+     - table SRAMs
+     - table words in the pin-edge registers; merge: weight sum
+   * - 4
+     - linearize
+     - interpolated log values; merge: reciprocal
+   * - 5, 6
+     - merge
+     - weighted products, their sum
+   * - 7, 8
+     - merge
+     - partial products with the reciprocal, merged log radiance L
+   * - 9
+     - slice
+     - transport register
+   * - 10
+     - slice
+     - cell and bin indices, fractions
+   * - 11
+     - slice
+     - eight grid values selected from the cache
+   * - 12, 13
+     - slice
+     - intensity interpolation
+   * - 14, 15
+     - slice
+     - y and x interpolation, base
+   * - 16
+     - compress
+     - transport register
+   * - 17, 18
+     - compress
+     - base scale and detail restore, out_log
+   * - 19, 20
+     - compress
+     - exp2 mantissa, linear value e and curve address
+   * - 21, 22
+     - OCURVE SRAM
+     - address taken by the macro, curve word in the pin-edge register
+   * - 23
+     - compress
+     - curve interpolation
+   * - 24
+     - frame_timing
+     - output register
+
+The latency bound is 28 cycles. The pipeline uses 24 and leaves four for transport
+registers that placement may call for. Settings used at a stage are those of the frame
+of the pixel in that stage: ``hdr_frame_timing`` loads its copy of the settings for
+stages 8, 9 and 16 when the frame's first pixel enters that stage, and a unit that uses a
+setting further down carries it along with the pixel.
+
+Frame timing
+~~~~~~~~~~~~
+
+The input register takes a pixel when ``in_valid`` is high and the domain has seen an
+``in_sof`` since reset. The sideband x and y are the pixel's own position. At the
+``in_sof`` pixel the unit takes the settings, derives C = min(ceil(WIDTH / 128), 16) and
+R = min(ceil(HEIGHT / 128), 12), increments the frame counter, and decides grid-valid.
+The read half of the grid is the parity of the frame counter before the increment, so
+the first frame after reset reads half 0 and builds half 1.
+
+The three error flags live in the core domain. The register block clears them by
+toggling ``status_clear_toggle`` with the mask ``status_clear`` held. A flag set in the
+cycle of a clear stays set.
+
+Linearize and merge
+~~~~~~~~~~~~~~~~~~~
+
+The table address is ``raw >> 4`` straight from the input register. The linearize unit
+keeps ``raw & 15`` beside the read and interpolates in stage 4. The merge computes the hat
+weights in stage 2 and their sum in stage 3, and takes the reciprocal from a 512-entry
+constant table in stage 4. The table is built at elaboration by a constant function, so
+the RTL holds no typed list. Stages 5 and 6 form the three products and their sum (25
+bits). Stage 7 multiplies the sum by the upper and lower halves of the 23-bit reciprocal
+and stage 8 adds them and keeps bits 39:24.
+
+Splat
+~~~~~
+
+The splat sees each pixel's L at stage 8. The line buffer holds the previous line, four
+pixels to a word (pixel 4w + j in bits 16j + 15 to 16j of word w). For each group of four
+pixels it reads the previous line's word before it writes the current line's word to the
+same address, so the port carries one read and one write for every four pixels. The
+first line of a frame reads nothing and uses its own pixels as the previous line.
+
+Two banks of 16 bin registers (sum 23 bits, count 8 bits) take the pixels of a cell
+segment, the part of one line inside one cell. A pixel adds Y to the sum and 1 to the
+count of its bin in the cycle that it arrives, so the next pixel sees the new sum even in
+the same bin. When the segment ends (the cell index changes or the line ends), the bank
+is handed to the flush and the other bank takes the next segment. The flush sends the
+bank's 16 entries in bin order on a valid and ready stream to the blur, with the cell
+index and flags for the first and last line of the band and for the end of the frame,
+and then clears the bank. Pixels outside ``WIDTH`` or ``HEIGHT`` are not accumulated.
+An ``in_sof`` at stage 8 restarts the splat and the blur.
+
+With the 32-cycle horizontal blanking, a short last segment of a line can wait for the
+previous bank's flush and still hand over its bank before the next line's first segment
+ends, which bounds each flush to 32 port cycles.
+
+Blur
+~~~~
+
+The band memory holds, at words 0 to 255, the running sum and count of each cell and bin
+of the current band (word ``16 c + k``: count in bits 63:32, sum in bits 31:0), and at
+words 256 to 511 two normalized bands (word ``256 + 16 c + k``: slot 0 in bits 31:0 and
+slot 1 in bits 63:32, each m1 in bits 15:0 and w1 in bits 31:16). Band b goes into slot
+b mod 2.
+
+On the first line of a band a flush entry is written without a read. On the other lines
+it is read, added and written. On the last line of the band the added entry is the band's
+final sum and count, and it also enters the blur. The blur keeps the final sums of two
+cells in registers, so when the entries of cell c + 1 arrive it forms V1 and W1 of cell c
+for each bin, and at the end of the band it does the last cell with a zero right
+neighbor. A shared pipelined divider gives m1. The blur then reads the slot word of the
+cell and bin, forms the y blur of row b - 1 from bands b - 2, b - 1 and b (a band before
+0 counts as zero), and writes band b into slot b mod 2. At the last band of the frame it
+also forms row R - 1 from bands R - 2 and R - 1. Four bins of one grid row fill a grid
+word, which goes to the slice's grid port.
+
+Grid row r lies in grid macro r mod 3, at word ``256 h + 64 (r div 3) + 4 c + (k div 4)``,
+bin k in bits 16 (k mod 4) + 15 to 16 (k mod 4), where h is the half that the next frame
+reads. Every row of the frame is written by the end of the blur's tail, which is at most
+900 cycles after the frame's last pixel at stage 8, so within the vertical blanking. The
+blur then raises ``grid_done`` for one cycle.
+
+The band port carries at most 32 flush accesses, or on a band's last line 16 flush reads
+and 32 slot accesses, per 128 pixels.
+
+Slice
+~~~~~
+
+The slice owns the three grid macros. Its own reads have priority and the blur's grid
+writes wait for a free cycle. The cache holds three columns of the two grid rows in use,
+with all 16 bins (1536 bits). The two rows lie in different macros, or are the same row,
+so a column is fetched in four cycles. At the start of a line the slice fetches columns 0,
+1 and 2 for the line's rows. When the pixel's first column c0 moves to c0 + 1, the slot
+of column c0 is refilled with column c0 + 3, which is needed 128 pixels later. The fetch
+for a line starts when the previous line's last pixel has left the select stage, and for
+a frame's first line when ``grid_done`` has come and the previous frame's last pixel has
+left it. The fetch reads half h = 1 - (read half of the current frame). The 32-cycle
+horizontal blanking leaves room for the 14 cycles a line start takes.
+
+The bin index feeds eight 16-to-1 selects, so it is registered once for each select to
+limit its fanout. The intensity interpolation takes two stages, then y and x one stage
+each. ``grid_valid`` travels with the pixel and chooses L as the base when it is 0.
+
+Compress
+~~~~~~~~
+
+The compress carries ``FACTOR`` and ``OFFSET`` of the pixel's frame along with it. The
+exp2 mantissa comes from the 17-entry table E and an 8-bit interpolation in stage 19, and
+the shift in stage 20. The curve address ``e >> 8`` leaves stage 20 for the OCURVE macro,
+and ``e & 255`` waits two stages for the interpolation in stage 23.
+
+Table port
+~~~~~~~~~~
+
+The table port drives the four table macros. The pixel path reads LIN0 to LIN2 in every
+cycle with a valid pixel in stage 1 and OCURVE in every cycle with a valid pixel in stage
+20. An AXI access takes a table in a cycle without such a read.
+
+The register block and the table port talk through a four-phase handshake on level
+signals. The register block raises ``table_request`` with the write flag, table, index
+and data held. The table port takes a write into its single posting register and raises
+``table_ack`` at once, and applies it in the table's next free cycle. A read waits until
+no write is posted, reads in the table's next free cycle and raises ``table_ack`` with the
+word. The register block then drops the request, and the table port drops the ack. A
+request that falls before its read is done is abandoned. Both sides reset on their own
+reset, and the register block answers SLVERR when it sees the core domain in reset
+before the ack.
+
+AXI slave and registers
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The slave hands one access at a time to the register block on a valid and done
+handshake and returns the response. The register block answers register accesses in the
+cycle after the request and table accesses after the table port's ack. The settings and
+status cross between ``clk_axi`` and ``clk`` as synchronous paths, since both clocks come
+from one tree root and ``clk_axi`` rises only on rising edges of ``clk``.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Contents
+     - Accesses
+   * - ``u_lin0``, ``u_lin1``, ``u_lin2``
+     - RM_IHPSG13_1P_256x32_c2_bm_bist
+     - linearization table of one bracket
+     - one read per valid pixel, AXI in free cycles
+   * - ``u_ocurve``
+     - RM_IHPSG13_1P_256x32_c2_bm_bist
+     - output curve
+     - one read per valid pixel, AXI in free cycles
+   * - ``u_linebuf``
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - previous line, 2048 x 16 bits
+     - one read and one write per four pixels
+   * - ``u_band``
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - band sums and counts, two normalized bands
+     - flush and blur
+   * - ``u_grid0``, ``u_grid1``, ``u_grid2``
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - grid rows r mod 3, two halves
+     - slice reads first, blur writes
+
+Each wrapper registers ``A_DOUT`` in a register with no logic in front of it, ties the
+BIST inputs inactive and the bit masks on, sets ``A_DLY`` to 1, and holds ``A_MEN`` low in
+test mode. Read data is valid in the second cycle after the request.
+
+Clocks and resets
+-----------------
+
+``hdr_clock_mux`` selects ``scan_clk`` in test mode, and its output is the root of every
+register clock. ``hdr_clock_divider`` registers ``clk_axi_en`` and gates the root with an
+integrated clock gate (sg13g2_slgcp_1), whose test input is ``test_mode`` so that it is
+open while shifting. Further clock gates (``hdr_clock_gate``) sit in front of register
+banks of 64 bits or more that load on a common enable, such as the splat banks, the blur
+window and the slice cache. Their test input is ``scan_en``.
+
+Each reset synchronizer is two registers on the clock root followed by a mux that selects
+the reset pin in test mode. Its registers have no reset of their own. Every other
+register is cleared asynchronously by its domain's synchronized reset. A core reset of 8
+cycles clears the whole pipeline in its first cycle, and the register block sees
+``CORE_RESET`` for at least three ``clk_axi`` edges, so it drops any table request
+before the core leaves reset.
+
+Test
+----
+
+Every register is a scan register (sg13g2_sdfrbpq), stitched into eight chains by
+location after a first global placement. No chain ends on a synchronizer's first stage.
+No lockup latch is on the cell list, so hold between clock branches in shift mode is
+met with buffers.

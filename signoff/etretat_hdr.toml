@@ -1,0 +1,27 @@
+include = "signoff/etretat_hdr.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/1_synth.v"
+def = "build/flow/6_final.def"
+gds = "build/flow/6_final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/etretat_hdr_func.sdc"]
+
+[[mode]]
+name = "scan_shift"
+sdc = ["constraints/etretat_hdr_scan_shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after the first global placement"
