@@ -196,8 +196,12 @@ Status flags are set on these violations:
      - fewer than 1024 idle cycles lie between the last pixel of a complete frame and the
        next ``in_sof``
 
-A frame is good when it is complete, sets no flag while it runs, and is followed by a
-vertical blanking of at least 1024 cycles. The output pixels of a frame in which a
+A frame is good when it is complete, no flag is raised from its own ``in_sof`` up to
+the next ``in_sof``, and the next ``in_sof`` raises none either. A flag raised at a
+frame's own ``in_sof`` (``VBLANK_ERROR``, or ``in_sof`` before the previous frame is
+complete) counts against that frame as well, so the two frames after a broken one slice
+no grid. Blanking counts cycles in which no pixel is taken. Pixels after a complete
+frame raise ``GEOMETRY_ERROR`` only. The output pixels of a frame in which a
 blanking minimum is broken are undefined from that point until the frame ends, and so are
 those of a frame whose ``in_sof`` is followed by another within 24 cycles. The markers
 and ``out_valid`` are always exact.
@@ -452,8 +456,9 @@ is 1 from the last pixel of a complete frame, or from the end of a core reset, u
 next ``in_sof``. ``CORE_RESET`` is 1 while the core domain is in reset. While the core
 domain is in reset, ``STATUS`` bits 2:0 and ``FRAMES`` read 0.
 
-The core takes ``CONTROL``, ``WIDTH``, ``HEIGHT``, ``FACTOR`` and ``OFFSET`` at each
-``in_sof``. A write in the middle of a frame acts from the next frame.
+The core takes ``CONTROL``, ``WIDTH``, ``HEIGHT``, ``FACTOR`` and ``OFFSET`` at the
+rising edge of ``clk`` that follows the edge at which it takes an ``in_sof`` pixel. A
+write in the middle of a frame acts from the next frame.
 
 AXI4-Lite transfers
 -------------------

@@ -91,7 +91,8 @@ Pixel pipeline
 
 Stage n is the register that a pixel taken at edge N reaches at edge N + n - 1. The
 sideband (valid, start of frame, end of line, x, y) travels in a delay line in
-``hdr_frame_timing``, which gives it to the units at stages 1, 8, 9, 16 and 20.
+``hdr_frame_timing``, which gives it to the units at stages 1, 8 and 9. From stage 10 on
+only the markers travel, and the valid flag of stage 20 drives the curve read.
 
 .. list-table::
    :header-rows: 1
@@ -161,8 +162,9 @@ Frame timing
 ~~~~~~~~~~~~
 
 The input register takes a pixel when ``in_valid`` is high and the domain has seen an
-``in_sof`` since reset. The sideband x and y are the pixel's own position. At the
-``in_sof`` pixel the unit takes the settings, derives C = min(ceil(WIDTH / 128), 16) and
+``in_sof`` since reset. The sideband x and y are the pixel's own position. In the cycle
+after it takes the ``in_sof`` pixel, while that pixel is in stage 1, the unit takes the
+settings, derives C = min(ceil(WIDTH / 128), 16) and
 R = min(ceil(HEIGHT / 128), 12), increments the frame counter, and decides grid-valid.
 The read half of the grid is the parity of the frame counter before the increment, so
 the first frame after reset reads half 0 and builds half 1.

@@ -185,8 +185,7 @@ module etretat_hdr
   side_t            side_s1;
   side_t            side_s8;
   side_t            side_s9;
-  side_t            side_s16;
-  side_t            side_s20;
+  logic             valid_s20;
   frame_cfg_t       cfg_s8;
   frame_cfg_t       cfg_s9;
   frame_cfg_t       cfg_s16;
@@ -216,8 +215,7 @@ module etretat_hdr
     .side_s1             (side_s1),
     .side_s8             (side_s8),
     .side_s9             (side_s9),
-    .side_s16            (side_s16),
-    .side_s20            (side_s20),
+    .valid_s20           (valid_s20),
     .cfg_s8              (cfg_s8),
     .cfg_s9              (cfg_s9),
     .cfg_s16             (cfg_s16),
@@ -242,7 +240,7 @@ module etretat_hdr
     .rst_n             (core_rst_n),
     .pixel_read_s1     (side_s1.valid),
     .lin_address_s1    ({raw_s1[2][11:4], raw_s1[1][11:4], raw_s1[0][11:4]}),
-    .curve_read_s20    (side_s20.valid),
+    .curve_read_s20    (valid_s20),
     .curve_address_s20 (curve_address_s20),
     .request           (table_request),
     .request_write     (table_write),
