@@ -203,7 +203,8 @@ complete) counts against that frame as well, so the two frames after a broken on
 no grid. Blanking counts cycles in which no pixel is taken. Pixels after a complete
 frame raise ``GEOMETRY_ERROR`` only. The output pixels of a frame in which a
 blanking minimum is broken are undefined from that point until the frame ends, and so are
-those of a frame whose ``in_sof`` is followed by another within 24 cycles. The markers
+those of a frame whose ``in_sof`` is followed by another within 24 cycles, and those of
+pixels that arrive after a complete frame and before the next ``in_sof``. The markers
 and ``out_valid`` are always exact.
 
 Output stream and latency

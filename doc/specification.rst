@@ -250,8 +250,20 @@ a frame's first line when ``grid_done`` has come and the previous frame's last p
 left it. The fetch reads half h = 1 - (read half of the current frame). The 32-cycle
 horizontal blanking leaves room for the 14 cycles a line start takes.
 
-The bin index feeds eight 16-to-1 selects, so it is registered once for each select to
-limit its fanout. The intensity interpolation takes two stages, then y and x one stage
+Column c is held in slot c mod 3, so the first column of a pixel is always in slot
+c0 mod 3 and the second in the next slot. Where a fetch would read a column or row past
+the grid it reads column C - 1 or row R - 1, so the clamped c1, r1 and k1 need no special
+case. Each slot and grid word has its own clock gate (12 in all). A fetch for a line
+starts one cycle after the end-of-line pixel's select and takes 12 requests, and a
+refill of column c0 + 3 starts at x = 128 n + 64 and takes 4. A blur write is taken in
+any cycle in which its macro is not read, and ``grid_done`` must not come before the
+frame's last grid write is taken.
+
+The two bins k0 and k1 come from one shared 16-to-1 select tree for each row and column,
+and the 3-to-1 slot choice follows it. The bin index is registered once for each tree
+(six copies) to limit its fanout. The select tree and the grid word layout are written
+for 16 bins, which the trial synthesis showed to fit the area; another number of bins
+needs both edited. The intensity interpolation takes two stages, then y and x one stage
 each. ``grid_valid`` travels with the pixel and chooses L as the base when it is 0.
 
 Compress
