@@ -151,8 +151,8 @@ together or alone, they may start and end in any cycle.
 
 If a reset pin is sampled high at two consecutive rising edges of ``clk``, N and N+1, its
 domain is out of reset from edge N+2. For the core domain, a pixel presented at edge N+2 is
-the first that can be taken. For the AXI domain, the first ``clk_axi`` edge at or after
-N+2 is the first at which a transfer can be accepted.
+the first that can be taken. For the AXI domain, the slave first samples the request
+channels at the first ``clk_axi`` edge at or after N+2.
 
 While the core domain is in reset and until the first ``in_sof`` after it, input pixels
 are dropped and ``out_valid`` stays low. Pixels that were in the pipeline when the reset
@@ -464,10 +464,13 @@ write in the middle of a frame acts from the next frame.
 AXI4-Lite transfers
 -------------------
 
-The slave serves one transfer at a time. It accepts a write when both ``axi_awvalid`` and
-``axi_wvalid`` are high, raising ``axi_awready`` and ``axi_wready`` together in one cycle,
-and a read when ``axi_arvalid`` is high. When a write and a read are both waiting in the
-same cycle, the write is taken first. The response stays valid until the master takes it,
+The slave serves one transfer at a time. A write is waiting when both ``axi_awvalid``
+and ``axi_wvalid`` are high, and a read when ``axi_arvalid`` is high. The slave raises
+``axi_awready`` and ``axi_wready`` together, or ``axi_arready``, for one cycle in the
+``clk_axi`` cycle after it sees the transfer waiting. When a write and a read are both
+waiting at the same edge, the write is taken first. A register access answers three
+``clk_axi`` edges after the slave sees it waiting, and a table access when the table
+port has done it. The response stays valid until the master takes it,
 and no new transfer is accepted until then.
 
 Table access
