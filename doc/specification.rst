@@ -193,19 +193,21 @@ pixels it reads the previous line's word before it writes the current line's wor
 same address, so the port carries one read and one write for every four pixels. The
 first line of a frame reads nothing and uses its own pixels as the previous line.
 
-Two banks of 16 bin registers (sum 23 bits, count 8 bits) take the pixels of a cell
-segment, the part of one line inside one cell. A pixel adds Y to the sum and 1 to the
-count of its bin in the cycle that it arrives, so the next pixel sees the new sum even in
-the same bin. When the segment ends (the cell index changes or the line ends), the bank
-is handed to the flush and the other bank takes the next segment. The flush sends the
-bank's 16 entries in bin order on a valid and ready stream to the blur, with the cell
-index and flags for the first and last line of the band and for the end of the frame,
-and then clears the bank. Pixels outside ``WIDTH`` or ``HEIGHT`` are not accumulated.
-An ``in_sof`` at stage 8 restarts the splat and the blur.
+An accumulator of 16 bin registers (sum 23 bits, count 8 bits) takes the pixels of a
+cell segment, the part of one line inside one cell. A pixel adds Y to the sum and 1 to
+the count of its bin in the cycle that it arrives, so the next pixel sees the new sum
+even in the same bin. A segment ends at x mod 128 = 127 or at x = WIDTH - 1. The
+accumulator then hands its contents to a flush queue of two banks and starts the next
+segment. The queue sends each bank's 16 entries in bin order on a valid and ready stream
+to the blur, with the cell index, the band index y >> 7 and flags for the first and last
+line of the band. Pixels outside ``WIDTH`` or ``HEIGHT`` are not accumulated. When an
+``in_sof`` pixel reaches the accumulate stage, the splat drops any segment of the old
+frame and pulses ``frame_start``, which restarts the blur.
 
-With the 32-cycle horizontal blanking, a short last segment of a line can wait for the
-previous bank's flush and still hand over its bank before the next line's first segment
-ends, which bounds each flush to 32 port cycles.
+Two queued banks are needed because on a band's last line each flush entry costs three
+band-port accesses. With a short last cell (``WIDTH`` mod 128 of 4 to 16) the next line
+starts about 36 cycles after the last full segment ends, while that segment's flush
+needs 48 port cycles.
 
 Blur
 ~~~~
@@ -216,25 +218,27 @@ words 256 to 511 two normalized bands (word ``256 + 16 c + k``: slot 0 in bits 3
 slot 1 in bits 63:32, each m1 in bits 15:0 and w1 in bits 31:16). Band b goes into slot
 b mod 2.
 
-On the first line of a band a flush entry is written without a read. On the other lines
-it is read, added and written. On the last line of the band the added entry is the band's
-final sum and count, and it also enters the blur. The blur keeps the final sums of two
+The blur runs a fixed four-cycle step for each flush entry, with one band-port phase
+each for the write-back, the flush read, the slot read and the slot write, so the port
+needs no arbitration. On the first line of a band a flush entry is written without a
+read. On the other lines it is read, added and written. On the last line of the band the
+added entry is the band's final sum and count, and it also enters the blur. The blur keeps the final sums of two
 cells in registers, so when the entries of cell c + 1 arrive it forms V1 and W1 of cell c
 for each bin, and at the end of the band it does the last cell with a zero right
 neighbor. A shared pipelined divider gives m1. The blur then reads the slot word of the
 cell and bin, forms the y blur of row b - 1 from bands b - 2, b - 1 and b (a band before
 0 counts as zero), and writes band b into slot b mod 2. At the last band of the frame it
-also forms row R - 1 from bands R - 2 and R - 1. Four bins of one grid row fill a grid
-word, which goes to the slice's grid port.
+also forms row R - 1 from bands R - 2 and R - 1 in the same pass. The divider has fixed
+phases in the step for the mean and the two row divisions. Four bins of one grid row fill
+a grid word, which goes through a four-entry queue to the slice's grid port. A step that
+completes a word reserves its queue entry before it starts, so the queue never overflows
+while the slice holds the port. Since W1 is at most 2^17, W1 >> 2 never exceeds 65535.
 
 Grid row r lies in grid macro r mod 3, at word ``256 h + 64 (r div 3) + 4 c + (k div 4)``,
 bin k in bits 16 (k mod 4) + 15 to 16 (k mod 4), where h is the half that the next frame
-reads. Every row of the frame is written by the end of the blur's tail, which is at most
-900 cycles after the frame's last pixel at stage 8, so within the vertical blanking. The
+reads. Every row of the frame is written by the end of the blur's tail, 160 to 340 cycles
+after the frame's last pixel at stage 8 (bound 900), so within the vertical blanking. The
 blur then raises ``grid_done`` for one cycle.
-
-The band port carries at most 32 flush accesses, or on a band's last line 16 flush reads
-and 32 slot accesses, per 128 pixels.
 
 Slice
 ~~~~~

@@ -337,7 +337,7 @@ module etretat_hdr
   logic [7:0]          flush_count;
   logic                flush_first_line;
   logic                flush_last_line;
-  logic                flush_frame_end;
+  logic [3:0]          flush_band;
   logic                grid_frame_start;
 
   hdr_splat u_splat (
@@ -360,7 +360,7 @@ module etretat_hdr
     .flush_count        (flush_count),
     .flush_first_line   (flush_first_line),
     .flush_last_line    (flush_last_line),
-    .flush_frame_end    (flush_frame_end),
+    .flush_band         (flush_band),
     .frame_start        (grid_frame_start)
   );
 
@@ -402,7 +402,7 @@ module etretat_hdr
     .flush_count        (flush_count),
     .flush_first_line   (flush_first_line),
     .flush_last_line    (flush_last_line),
-    .flush_frame_end    (flush_frame_end),
+    .flush_band         (flush_band),
     .band_enable        (band_enable),
     .band_write         (band_write),
     .band_address       (band_address),

@@ -1,0 +1,382 @@
+module hdr_splat
+  import hdr_pkg::*;
+(
+  input  logic                clk,
+  input  logic                rst_n,
+  input  logic                scan_en,
+  input  side_t               side_s8,
+  input  frame_cfg_t          cfg_s8,
+  input  logic [15:0]         merged_s8,
+  output logic                linebuf_enable,
+  output logic                linebuf_write,
+  output logic [8:0]          linebuf_address,
+  output logic [63:0]         linebuf_write_data,
+  input  logic [63:0]         linebuf_read_data,
+  output logic                flush_valid,
+  input  logic                flush_ready,
+  output logic [3:0]          flush_cell,
+  output logic [BIN_BITS-1:0] flush_bin,
+  output logic [22:0]         flush_sum,
+  output logic [7:0]          flush_count,
+  output logic                flush_first_line,
+  output logic                flush_last_line,
+  output logic [3:0]          flush_band,
+  output logic                frame_start
+);
+
+  typedef struct packed {
+    logic [3:0] column;
+    logic       first_line;
+    logic       last_line;
+    logic [3:0] band;
+  } segment_t;
+
+  // pixel at stage 8
+  logic        pixel;
+  logic [1:0]  lane;
+  logic [1:0]  lane_left;
+  logic [8:0]  word;
+  logic        first_row;
+  logic        line_start;
+  logic        in_frame;
+  logic        segment_end;
+  segment_t    segment;
+
+  assign pixel = side_s8.valid;
+  assign lane = side_s8.x[1:0];
+  assign lane_left = lane - 2'd1;
+  assign word = side_s8.x[10:2];
+  assign first_row = (side_s8.y == 11'd0);
+  assign line_start = (side_s8.x == 11'd0);
+  assign in_frame = pixel && ({1'b0, side_s8.x} < cfg_s8.width) && (side_s8.y < cfg_s8.height);
+  assign segment_end = in_frame && ((side_s8.x[6:0] == 7'h7F) || ({1'b0, side_s8.x} == cfg_s8.width - 12'd1));
+  assign segment.column = side_s8.x[10:7];
+  assign segment.first_line = (side_s8.y[6:0] == 7'd0);
+  assign segment.last_line = (side_s8.y[6:0] == 7'h7F) || (side_s8.y == cfg_s8.height - 11'd1);
+  assign segment.band = side_s8.y[10:7];
+
+  // line buffer requests
+  // The word of the next group is read at lane 0 and the finished word is written at lane 3, so the
+  // two never meet. Word 0 of the next line is read one cycle after the end of line, behind its write.
+  logic pixel_write;
+  logic pixel_read;
+  logic prefetch_pending;
+
+  assign pixel_write = pixel && (lane == 2'd3);
+  assign pixel_read = pixel && (lane == 2'd0) && !first_row;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      linebuf_enable <= 1'b0;
+      linebuf_write <= 1'b0;
+      linebuf_address <= '0;
+      prefetch_pending <= 1'b0;
+    end else begin
+      linebuf_enable <= pixel_write || pixel_read || prefetch_pending;
+      linebuf_write <= pixel_write;
+      if (pixel_write) begin
+        linebuf_address <= word;
+      end else if (pixel_read) begin
+        linebuf_address <= word + 9'd1;
+      end else if (prefetch_pending) begin
+        linebuf_address <= '0;
+      end
+      prefetch_pending <= (pixel && side_s8.eol) || (prefetch_pending && (pixel_write || pixel_read));
+    end
+  end
+
+  // current line words
+  for (genvar index = 0; index < 4; index++) begin : g_lane
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        linebuf_write_data[16*index +: 16] <= '0;
+      end else if (pixel && (lane == index)) begin
+        linebuf_write_data[16*index +: 16] <= merged_s8;
+      end
+    end
+  end
+
+  // previous line words
+  logic        read_delay1;
+  logic        read_delay2;
+  logic        next_clk;
+  logic        current_clk;
+  logic [63:0] next_word;
+  logic [63:0] current_word;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_delay1 <= 1'b0;
+      read_delay2 <= 1'b0;
+    end else begin
+      read_delay1 <= linebuf_enable && !linebuf_write;
+      read_delay2 <= read_delay1;
+    end
+  end
+
+  hdr_clock_gate u_next_gate (
+    .clk         (clk),
+    .enable      (read_delay2),
+    .test_enable (scan_en),
+    .gated_clk   (next_clk)
+  );
+
+  always_ff @(posedge next_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      next_word <= '0;
+    end else begin
+      next_word <= linebuf_read_data;
+    end
+  end
+
+  hdr_clock_gate u_current_gate (
+    .clk         (clk),
+    .enable      (pixel && (lane == 2'd0)),
+    .test_enable (scan_en),
+    .gated_clk   (current_clk)
+  );
+
+  always_ff @(posedge current_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      current_word <= '0;
+    end else begin
+      current_word <= next_word;
+    end
+  end
+
+  // 2x2 window
+  logic [63:0] group_word;
+  logic [15:0] left;
+  logic [15:0] above;
+  logic [15:0] above_left;
+  logic [15:0] previous_pixel;
+
+  assign group_word = (lane == 2'd0) ? next_word : current_word;
+  assign left = line_start ? merged_s8 : previous_pixel;
+
+  always_comb begin
+    if (first_row) begin
+      above = merged_s8;
+      above_left = left;
+    end else begin
+      above = group_word[16*lane +: 16];
+      if (line_start) begin
+        above_left = above;
+      end else if (lane == 2'd0) begin
+        above_left = current_word[63:48];
+      end else begin
+        above_left = group_word[16*lane_left +: 16];
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      previous_pixel <= '0;
+    end else if (pixel) begin
+      previous_pixel <= merged_s8;
+    end
+  end
+
+  // stage a: pair sums
+  logic        a_valid;
+  logic        a_sof;
+  logic        a_start;
+  logic        a_end;
+  logic [16:0] a_this_line;
+  logic [16:0] a_above_line;
+  segment_t    a_segment;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      a_valid <= 1'b0;
+      a_sof <= 1'b0;
+      a_start <= 1'b0;
+      a_end <= 1'b0;
+      a_this_line <= '0;
+      a_above_line <= '0;
+      a_segment <= '0;
+    end else begin
+      a_valid <= in_frame;
+      a_sof <= pixel && side_s8.sof;
+      a_start <= (side_s8.x[6:0] == 7'd0);
+      a_end <= segment_end;
+      a_this_line <= {1'b0, merged_s8} + {1'b0, left};
+      a_above_line <= {1'b0, above} + {1'b0, above_left};
+      a_segment <= segment;
+    end
+  end
+
+  // stage b: log luminance
+  logic        b_valid;
+  logic        b_sof;
+  logic        b_start;
+  logic        b_end;
+  logic [17:0] b_total;
+  logic [15:0] b_luma;
+  logic [3:0]  b_bin;
+  segment_t    b_segment;
+
+  assign b_luma = b_total[17:2];
+  assign b_bin = b_luma[15:12];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      b_valid <= 1'b0;
+      b_sof <= 1'b0;
+      b_start <= 1'b0;
+      b_end <= 1'b0;
+      b_total <= '0;
+      b_segment <= '0;
+    end else begin
+      b_valid <= a_valid;
+      b_sof <= a_sof;
+      b_start <= a_start;
+      b_end <= a_end;
+      b_total <= {1'b0, a_this_line} + {1'b0, a_above_line};
+      b_segment <= a_segment;
+    end
+  end
+
+  // The restart is taken where the frame's first pixel accumulates, so a segment of the previous
+  // frame that is still in the pipeline is dropped together with the queued banks.
+  logic restart;
+
+  assign restart = b_sof;
+  assign frame_start = restart;
+
+  // accumulator bank
+  logic [22:0] sum_bank [BINS];
+  logic [7:0]  count_bank [BINS];
+  segment_t    bank_segment;
+  logic        bank_full;
+  logic        clear;
+  logic [22:0] base_sum;
+  logic [7:0]  base_count;
+  logic [22:0] new_sum;
+  logic [7:0]  new_count;
+
+  assign clear = bank_full || (b_valid && b_start);
+  assign base_sum = clear ? '0 : sum_bank[b_bin];
+  assign base_count = clear ? '0 : count_bank[b_bin];
+  assign new_sum = base_sum + {7'd0, b_luma};
+  assign new_count = base_count + 8'd1;
+
+  for (genvar bin = 0; bin < BINS; bin++) begin : g_bin
+    logic        hit;
+    logic        bin_clk;
+    logic [22:0] stored_sum;
+    logic [7:0]  stored_count;
+
+    assign hit = b_valid && (b_bin == bin);
+
+    hdr_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (hit || clear),
+      .test_enable (scan_en),
+      .gated_clk   (bin_clk)
+    );
+
+    always_ff @(posedge bin_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        stored_sum <= '0;
+        stored_count <= '0;
+      end else begin
+        stored_sum <= hit ? new_sum : '0;
+        stored_count <= hit ? new_count : '0;
+      end
+    end
+
+    assign sum_bank[bin] = stored_sum;
+    assign count_bank[bin] = stored_count;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bank_full <= 1'b0;
+      bank_segment <= '0;
+    end else begin
+      bank_full <= b_valid && b_end;
+      if (b_valid) begin
+        bank_segment <= b_segment;
+      end
+    end
+  end
+
+  // flush queue of two banks
+  // On a band's last line the blur needs four cycles per entry, so a short last segment can wait behind
+  // a full one while the next line starts. The second queued bank takes that segment.
+  logic [22:0] queue_sum [2][BINS];
+  logic [7:0]  queue_count [2][BINS];
+  segment_t    queue_segment [2];
+  logic [1:0]  queue_used;
+  logic        queue_head;
+  logic        queue_tail;
+  logic        load;
+  logic        take;
+  logic        last_take;
+
+  assign queue_tail = (queue_used == 2'd0) ? queue_head : !queue_head;
+  assign load = bank_full && !restart && (queue_used != 2'd2);
+  assign take = flush_valid && flush_ready;
+  assign last_take = take && (flush_bin == BIN_BITS'(BINS - 1));
+
+  for (genvar slot = 0; slot < 2; slot++) begin : g_queue
+    logic        queue_clk;
+    logic [22:0] stored_sum [BINS];
+    logic [7:0]  stored_count [BINS];
+    segment_t    stored_segment;
+
+    hdr_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (load && (queue_tail == slot)),
+      .test_enable (scan_en),
+      .gated_clk   (queue_clk)
+    );
+
+    always_ff @(posedge queue_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        stored_sum <= '{default: '0};
+        stored_count <= '{default: '0};
+        stored_segment <= '0;
+      end else begin
+        stored_sum <= sum_bank;
+        stored_count <= count_bank;
+        stored_segment <= bank_segment;
+      end
+    end
+
+    assign queue_sum[slot] = stored_sum;
+    assign queue_count[slot] = stored_count;
+    assign queue_segment[slot] = stored_segment;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      queue_used <= '0;
+      queue_head <= 1'b0;
+      flush_bin <= '0;
+    end else if (restart) begin
+      queue_used <= '0;
+      flush_bin <= '0;
+    end else begin
+      queue_used <= queue_used + {1'b0, load} - {1'b0, last_take};
+      if (last_take) begin
+        queue_head <= !queue_head;
+      end
+      if (take) begin
+        flush_bin <= flush_bin + BIN_BITS'(1);
+      end
+    end
+  end
+
+  // flush stream
+  assign flush_valid = (queue_used != 2'd0);
+  assign flush_sum = queue_sum[queue_head][flush_bin];
+  assign flush_count = queue_count[queue_head][flush_bin];
+  assign flush_cell = queue_segment[queue_head].column;
+  assign flush_first_line = queue_segment[queue_head].first_line;
+  assign flush_last_line = queue_segment[queue_head].last_line;
+  assign flush_band = queue_segment[queue_head].band;
+
+endmodule
