@@ -406,8 +406,9 @@ module hdr_slice
   logic [ROWS-1:0][63:0]                      fill_data;
   logic [SLOTS-1:0][ROWS-1:0][BINS-1:0][15:0] cache_bins;
 
-  assign fill_data[0] = memory_read_data[fill_tag.macro0];
-  assign fill_data[1] = memory_read_data[fill_tag.macro1];
+  // macro codes are 0 to 2; code 3 folds onto 2 so the index never leaves the array
+  assign fill_data[0] = memory_read_data[{fill_tag.macro0[1], fill_tag.macro0[0] & ~fill_tag.macro0[1]}];
+  assign fill_data[1] = memory_read_data[{fill_tag.macro1[1], fill_tag.macro1[0] & ~fill_tag.macro1[1]}];
 
   for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
     for (genvar word = 0; word < WORDS; word++) begin : g_word

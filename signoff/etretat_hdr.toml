@@ -6,6 +6,12 @@ synth = "build/flow/1_synth.v"
 def = "build/flow/6_final.def"
 gds = "build/flow/6_final.gds"
 
+# both resets pass a two-register synchronizer on clk and are timed like the input stream
+[[timing.port]]
+name = "rst_*"
+modes = ["func"]
+input_ns = [0.0, 3.5]
+
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
