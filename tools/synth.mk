@@ -1,0 +1,120 @@
+# synthesis, approved-list audit, equivalence and reset simulation; included by tools/tools.mk
+
+GATESYN ?= gatesyn
+EQCHECK ?= eqcheck
+POPPY ?= poppy
+TCLSH ?= tclsh
+PYTHON ?= python3
+
+KIT_REF = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SLOW_CELL_LIB = $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+SLOW_MACRO_LIBS = $(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib \
+  $(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
+RTL_SOURCES = rtl/hdr_pkg.sv $(filter-out rtl/hdr_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+# stand-ins for units that have not landed; for runs in a scratch FLOW_DIR only
+SYNTH_EXTRA ?=
+
+SYNTH_LOG = $(FLOW_DIR)/logs/1_synth.log
+SYNTH_STAGES = $(FLOW_DIR)/1_synth_stages
+SYNTH_INPUTS = $(RTL_SOURCES) $(SYNTH_EXTRA) $(FUNC_SDC) tools/synth.tcl scripts/dont_use.tcl \
+  $(SLOW_CELL_LIB) $(SLOW_MACRO_LIBS)
+
+synth_stamp = $(MD5) $(1) > $@.new; $(GATESYN) --version >> $@.new; \
+  if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+
+# approved list
+# The list is derived on every run and rewritten only when it changes.
+$(DONT_USE_FILE): scripts/dont_use.tcl $(SLOW_CELL_LIB) FORCE
+	@mkdir -p $(dir $@)
+	$(TCLSH) scripts/dont_use.tcl $(SLOW_CELL_LIB) $@
+
+audit_cells = $(PYTHON) scripts/audit_cells.py --dont-use $(DONT_USE_FILE) --report $(2) $(1)
+
+.PHONY: audit eqcheck-synth eqcheck-flow eqcheck-case reset-sim script-cases
+
+audit: $(DONT_USE_FILE) | $(FLOW_DIR)/logs
+	$(call audit_cells,$(wildcard $(SYNTH_NETLIST) $(FLOW_DIR)/*.def),$(FLOW_DIR)/logs/audit.txt)
+
+# synthesis
+$(FLOW_DIR)/1_synth.md5: $(SYNTH_INPUTS) FORCE | $(FLOW_DIR)/logs
+	@$(call synth_stamp,$(SYNTH_INPUTS))
+
+$(SYNTH_NETLIST): $(FLOW_DIR)/1_synth.md5 $(DONT_USE_FILE)
+	$(GATESYN) tools/synth.tcl $(FLOW_DIR) $(SYNTH_EXTRA) > $(SYNTH_LOG) 2>&1 || { tail -20 $(SYNTH_LOG); exit 1; }
+	@grep -E 'FLOW-04[012]' $(SYNTH_LOG) || true
+	@cat $(FLOW_DIR)/reports/synth_summary.txt
+	$(call audit_cells,$@,$(FLOW_DIR)/logs/1_synth_audit.txt)
+
+# equivalence
+# eqcheck refuses paths through a link and inputs in its own folder, so each job runs in the real folder
+# of build/ with its inputs in in/.
+EQ_DIR = $(FLOW_DIR)/eqcheck
+EQ_REF = $(GATESYN) ref --top $(DESIGN) --lib $(SLOW_CELL_LIB) $(addprefix --lib ,$(SLOW_MACRO_LIBS))
+
+# eq_run JOB: write the job and run it; only exit 0 passes
+# Where the reference holds an x (a read past the end, say), the golden's x may take any value, as gatesyn ref
+# asks; the findings that caused it are printed.
+eq_run = golden_x=free; \
+  if grep -E '^(x|undriven|full_case|parallel_case)[[:space:]]' $(EQ_DIR)/$(1)/in/ref.findings; then golden_x=dont_care; fi; \
+  sed -e 's|@KIT_REF@|$(KIT_REF)|g' -e "s|^golden_x: .*|golden_x: $$golden_x|" tools/eqcheck/job.yaml \
+  > $(EQ_DIR)/$(1)/job.yaml && \
+  ( cd $$(realpath $(EQ_DIR)/$(1)) && $(EQCHECK) --config job.yaml > eqcheck.out 2>&1; status=$$?; \
+  grep Verdict eqcheck.out || tail -20 eqcheck.out; echo "eqcheck $(1): exit $$status"; test $$status -eq 0 )
+
+eqcheck-synth: $(SYNTH_NETLIST)
+	rm -rf $(EQ_DIR)/synth
+	mkdir -p $(EQ_DIR)/synth/in
+	$(EQ_REF) -o $(EQ_DIR)/synth/in/ref.v --findings $(EQ_DIR)/synth/in/ref.findings \
+	  $(RTL_SOURCES) $(SYNTH_EXTRA) > $(EQ_DIR)/synth/ref.log 2>&1 || { tail -20 $(EQ_DIR)/synth/ref.log; exit 1; }
+	cp $(SYNTH_NETLIST) $(EQ_DIR)/synth/in/net.v
+	cp -r $(SYNTH_STAGES) $(EQ_DIR)/synth/in/stages
+	$(call eq_run,synth)
+
+# a copy of the synthesized netlist with one AND turned into an OR must be refused
+eqcheck-case: $(SYNTH_NETLIST)
+	rm -rf $(EQ_DIR)/case
+	mkdir -p $(EQ_DIR)/case/in
+	$(EQ_REF) -o $(EQ_DIR)/case/in/ref.v --findings $(EQ_DIR)/case/in/ref.findings \
+	  $(RTL_SOURCES) $(SYNTH_EXTRA) > $(EQ_DIR)/case/ref.log 2>&1
+	sed -e '0,/sg13g2_and2_2 /s//sg13g2_or2_2 /' $(SYNTH_NETLIST) > $(EQ_DIR)/case/in/net.v
+	! cmp -s $(SYNTH_NETLIST) $(EQ_DIR)/case/in/net.v
+	cp -r $(SYNTH_STAGES) $(EQ_DIR)/case/in/stages
+	if $(call eq_run,case); then echo "FAIL: eqcheck accepted the altered netlist"; exit 1; \
+	  else echo "refused as it should: $(EQ_DIR)/case"; fi
+
+# the last netlist of the CI flow has its chains stitched, so the scan outputs leave both sides
+FLOW_NETLIST ?= $(FLOW_DIR)/3_place.v
+
+eqcheck-flow: $(FLOW_NETLIST)
+	rm -rf $(EQ_DIR)/flow
+	mkdir -p $(EQ_DIR)/flow/in
+	$(EQ_REF) --remove-port scan_out -o $(EQ_DIR)/flow/in/ref.v --findings $(EQ_DIR)/flow/in/ref.findings \
+	  $(RTL_SOURCES) $(SYNTH_EXTRA) > $(EQ_DIR)/flow/ref.log 2>&1 || { tail -20 $(EQ_DIR)/flow/ref.log; exit 1; }
+	$(PYTHON) tools/eqcheck/drop_output.py $(FLOW_NETLIST) $(EQ_DIR)/flow/in/net.v scan_out
+	cp -r $(SYNTH_STAGES) $(EQ_DIR)/flow/in/stages
+	$(call eq_run,flow)
+
+# reset simulation
+RESET_SIM_MODELS = $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+  $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+  $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
+  $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
+  $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+RESET_SIM = $(POPPY) sim -nospecify --top reset_tb --seed 1 scripts/reset_sim/reset_tb.sv $(RESET_SIM_MODELS)
+
+reset-sim: $(SYNTH_NETLIST) | $(FLOW_DIR)/logs
+	$(RESET_SIM) $(SYNTH_NETLIST) > $(FLOW_DIR)/logs/reset_sim.log 2>&1; \
+	  status=$$?; tail -3 $(FLOW_DIR)/logs/reset_sim.log; \
+	  test $$status -eq 0 && grep -q '^RESET_SIM PASS' $(FLOW_DIR)/logs/reset_sim.log
+
+# bad inputs that each of these checks must refuse
+# expect_fail LOG,COMMAND: passes only when COMMAND fails
+expect_fail = if $(2) > $(1) 2>&1; then echo "FAIL: accepted, see $(1)"; exit 1; else echo "refused as it should: $(1)"; fi
+
+script-cases: $(DONT_USE_FILE) | $(FLOW_DIR)/logs
+	@mkdir -p $(FLOW_DIR)/cases
+	@$(call expect_fail,$(FLOW_DIR)/cases/dont_use_no_cells.log,$(TCLSH) scripts/dont_use.tcl tests/cases/dont_use_no_cells.lib $(FLOW_DIR)/cases/no_cells.txt)
+	@$(call expect_fail,$(FLOW_DIR)/cases/dont_use_no_mux4.log,$(TCLSH) scripts/dont_use.tcl tests/cases/dont_use_no_mux4.lib $(FLOW_DIR)/cases/no_mux4.txt)
+	@$(call expect_fail,$(FLOW_DIR)/cases/audit_barred_cells.log,$(call audit_cells,tests/cases/audit_barred_cells.v,$(FLOW_DIR)/cases/audit_barred_cells.txt))
+	@$(call expect_fail,$(FLOW_DIR)/cases/audit_not_understood.log,$(call audit_cells,tests/cases/audit_not_understood.v,$(FLOW_DIR)/cases/audit_not_understood.txt))
+	@$(call expect_fail,$(FLOW_DIR)/cases/reset_sim_unreset_output.log,$(RESET_SIM) tests/cases/reset_sim_unreset_output.v)
