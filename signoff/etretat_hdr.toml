@@ -3,8 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/flow/1_synth.v"
-def = "build/flow/6_final.def"
-gds = "build/flow/6_final.gds"
+def = "build/flow/7_final.def"
+gds = "build/flow/7_final.gds"
 
 # both resets pass a two-register synchronizer on clk and are timed like the input stream
 [[timing.port]]

@@ -1,0 +1,125 @@
+DESIGN := etretat_hdr
+FLOW_DIR ?= build/flow
+SYNTH_NETLIST ?= $(FLOW_DIR)/1_synth.v
+FUNC_SDC ?= constraints/etretat_hdr_func.sdc
+DONT_USE_FILE ?= build/dont_use.txt
+SIGNOFF_CONFIG ?= signoff/etretat_hdr.toml
+export FLOW_DIR SYNTH_NETLIST FUNC_SDC DONT_USE_FILE
+
+.PHONY: all synth floorplan place cts route eco finish views picture ci-flow check-floorplan \
+  check-floorplan-case sram-clock-offset sram-clock-offset-case signoff clean-flow FORCE
+.DELETE_ON_ERROR:
+
+all: finish views
+
+$(FLOW_DIR)/logs:
+	mkdir -p $(FLOW_DIR)/logs $(FLOW_DIR)/views
+
+# each stage reruns when the content of its inputs changes, whatever their dates: the stamp file
+# is rewritten only when the sums differ
+content_stamp = $(MD5) $(1) > $@.new; echo "tool $$($(PNR_VERSION))" >> $@.new; \
+  if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+
+include tools/tools.mk
+
+COMMON = flow/settings.tcl flow/open.tcl $(FUNC_SDC) $(DONT_USE_FILE)
+FLOORPLAN_IN = $(SYNTH_NETLIST) $(COMMON) flow/floorplan.tcl flow/scan.tcl flow/pins.tcl flow/pdn.tcl \
+  scripts/pin_order.tcl
+PLACE_IN = $(FLOW_DIR)/2_floorplan.odb $(COMMON) flow/place.tcl flow/scan.tcl
+CTS_IN = $(FLOW_DIR)/3_place.odb $(COMMON) flow/cts.tcl
+ROUTE_IN = $(FLOW_DIR)/4_cts.odb $(COMMON) flow/route.tcl
+ECO_IN = $(FLOW_DIR)/5_route.odb $(COMMON) flow/eco.tcl
+FINISH_IN = $(FLOW_DIR)/6_eco.odb $(COMMON) flow/finish.tcl flow/gds.py
+VIEWS_IN = $(FLOW_DIR)/7_final.odb $(COMMON) flow/views.tcl
+
+VIEWS_OUT = $(FLOW_DIR)/views/$(DESIGN).lef
+VIEW_CORNERS = slow fast typ
+
+# stage_rules NAME,INPUTS,SCRIPT,OUTPUT
+define stage_rules
+$(FLOW_DIR)/$(1).md5: $(2) FORCE | $(FLOW_DIR)/logs
+	@$$(call content_stamp,$(2))
+
+$(4): $(FLOW_DIR)/$(1).md5
+	$$(call pnr_stage,$(3),$(FLOW_DIR)/logs/$(1).log)
+endef
+
+$(eval $(call stage_rules,2_floorplan,$(FLOORPLAN_IN),flow/floorplan.tcl,$(FLOW_DIR)/2_floorplan.odb))
+$(eval $(call stage_rules,3_place,$(PLACE_IN),flow/place.tcl,$(FLOW_DIR)/3_place.odb))
+$(eval $(call stage_rules,4_cts,$(CTS_IN),flow/cts.tcl,$(FLOW_DIR)/4_cts.odb))
+$(eval $(call stage_rules,5_route,$(ROUTE_IN),flow/route.tcl,$(FLOW_DIR)/5_route.odb))
+$(eval $(call stage_rules,6_eco,$(ECO_IN),flow/eco.tcl,$(FLOW_DIR)/6_eco.odb))
+$(eval $(call stage_rules,7_final,$(FINISH_IN),flow/finish.tcl,$(FLOW_DIR)/7_final.odb))
+# written beside the databases
+$(FLOW_DIR)/3_place.v $(FLOW_DIR)/3_place.def: $(FLOW_DIR)/3_place.odb ;
+$(FLOW_DIR)/7_final.v $(FLOW_DIR)/7_final.def $(FLOW_DIR)/7_final.spef: $(FLOW_DIR)/7_final.odb ;
+
+$(FLOW_DIR)/8_views.md5: $(VIEWS_IN) FORCE | $(FLOW_DIR)/logs
+	@$(call content_stamp,$(VIEWS_IN))
+
+$(VIEWS_OUT): $(FLOW_DIR)/8_views.md5
+	for corner in $(VIEW_CORNERS); do \
+	  VIEW_CORNER=$$corner $(call pnr_stage,flow/views.tcl,$(FLOW_DIR)/logs/8_views_$$corner.log) || exit 1; \
+	done
+
+GDS_OUT = $(FLOW_DIR)/7_final.gds
+$(GDS_OUT): $(FLOW_DIR)/7_final.odb flow/gds.py
+	$(call gds_merge,$(FLOW_DIR)/7_final.def,$@,$(FLOW_DIR)/logs/7_final_gds.log)
+
+synth: $(SYNTH_NETLIST)
+floorplan: $(FLOW_DIR)/2_floorplan.odb
+place: $(FLOW_DIR)/3_place.odb
+cts: $(FLOW_DIR)/4_cts.odb
+route: $(FLOW_DIR)/5_route.odb
+eco: $(FLOW_DIR)/6_eco.odb
+finish: $(FLOW_DIR)/7_final.odb $(GDS_OUT)
+views: $(VIEWS_OUT)
+
+picture: $(FLOW_DIR)/7_final.odb
+	PICTURE_STAGE=7_final $(PICTURE) flow/picture.tcl > $(FLOW_DIR)/logs/picture.log 2>&1
+
+check-floorplan: $(FLOW_DIR)/3_place.odb
+	$(PNR) scripts/check_floorplan.tcl > $(FLOW_DIR)/logs/check_floorplan.log 2>&1; \
+	  status=$$?; grep -E '^(FAIL|check_floorplan)' $(FLOW_DIR)/logs/check_floorplan.log; exit $$status
+
+# the floorplan check must refuse a macro turned a quarter
+check-floorplan-case: $(FLOW_DIR)/3_place.odb
+	@mkdir -p $(FLOW_DIR)/cases
+	tests/cases/macro_turned_r90.sh $(FLOW_DIR)/3_place.def $(FLOW_DIR)/cases/macro_turned_r90.def
+	@if CHECK_DEF=$(FLOW_DIR)/cases/macro_turned_r90.def $(PNR) scripts/check_floorplan.tcl \
+	    > $(FLOW_DIR)/cases/check_floorplan_r90.log 2>&1; then \
+	  echo "FAIL: the check accepted a macro turned R90"; exit 1; \
+	elif grep -q '^FAIL macro u_linebuf orientation R90' $(FLOW_DIR)/cases/check_floorplan_r90.log; then \
+	  echo "refused as it should: $$(grep '^FAIL macro u_linebuf' $(FLOW_DIR)/cases/check_floorplan_r90.log)"; \
+	else \
+	  echo "FAIL: the check failed, but not on the turned macro"; exit 1; \
+	fi
+
+ci-flow: place audit check-floorplan check-floorplan-case sram-clock-offset-case
+
+sram-clock-offset: $(FLOW_DIR)/7_final.odb
+	$(PNR) scripts/sram_clock_offset.tcl > $(FLOW_DIR)/logs/sram_clock_offset.log 2>&1; \
+	  status=$$?; grep -vE '^(read |\[|generated-by)' $(FLOW_DIR)/logs/sram_clock_offset.log; exit $$status
+
+# the offset check must refuse a layout whose SRAMs are clocked with their registers (placement, ideal clocks)
+sram-clock-offset-case: $(FLOW_DIR)/3_place.odb
+	@mkdir -p $(FLOW_DIR)/cases
+	@if OFFSET_STAGE=3_place $(PNR) scripts/sram_clock_offset.tcl > $(FLOW_DIR)/cases/sram_clock_offset_placed.log 2>&1; then \
+	  echo "FAIL: the offset check accepted SRAMs clocked with their registers"; exit 1; \
+	elif grep -q ' 9 failed$$' $(FLOW_DIR)/cases/sram_clock_offset_placed.log; then \
+	  echo "refused as it should: $$(tail -1 $(FLOW_DIR)/cases/sram_clock_offset_placed.log)"; \
+	else \
+	  echo "FAIL: the offset check failed, but not on the nine macros"; exit 1; \
+	fi
+
+# the project's own checks beside the sign-off command; every one runs, and any failure fails the target
+SIGNOFF_SCRIPTS = $(TOOL_CHECKS) check-floorplan check-floorplan-case sram-clock-offset sram-clock-offset-case
+
+signoff: clean-flow
+	$(MAKE) finish views picture
+	$(MAKE) -k $(SIGNOFF_SCRIPTS); echo $$? > $(FLOW_DIR)/logs/own_checks.status
+	$(SIGNOFF) run $(SIGNOFF_CONFIG); status=$$?; \
+	  test $$status -eq 0 && test "$$(cat $(FLOW_DIR)/logs/own_checks.status)" -eq 0
+
+clean-flow:
+	rm -rf $(FLOW_DIR)
