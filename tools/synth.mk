@@ -30,7 +30,7 @@ $(DONT_USE_FILE): scripts/dont_use.tcl $(SLOW_CELL_LIB) FORCE
 
 audit_cells = $(PYTHON) scripts/audit_cells.py --dont-use $(DONT_USE_FILE) --report $(2) $(1)
 
-.PHONY: audit eqcheck-synth eqcheck-flow eqcheck-case reset-sim script-cases
+.PHONY: audit equiv-synth equiv-flow equiv-case reset-sim script-cases
 
 audit: $(DONT_USE_FILE) | $(FLOW_DIR)/logs
 	$(call audit_cells,$(wildcard $(SYNTH_NETLIST) $(FLOW_DIR)/*.def),$(FLOW_DIR)/logs/audit.txt)
@@ -61,7 +61,7 @@ eq_run = golden_x=free; \
   ( cd $$(realpath $(EQ_DIR)/$(1)) && $(EQCHECK) --config job.yaml > eqcheck.out 2>&1; status=$$?; \
   grep Verdict eqcheck.out || tail -20 eqcheck.out; echo "eqcheck $(1): exit $$status"; test $$status -eq 0 )
 
-eqcheck-synth: $(SYNTH_NETLIST)
+equiv-synth: $(SYNTH_NETLIST)
 	rm -rf $(EQ_DIR)/synth
 	mkdir -p $(EQ_DIR)/synth/in
 	$(EQ_REF) -o $(EQ_DIR)/synth/in/ref.v --findings $(EQ_DIR)/synth/in/ref.findings \
@@ -71,7 +71,7 @@ eqcheck-synth: $(SYNTH_NETLIST)
 	$(call eq_run,synth)
 
 # a copy of the synthesized netlist with one AND turned into an OR must be refused
-eqcheck-case: $(SYNTH_NETLIST)
+equiv-case: $(SYNTH_NETLIST)
 	rm -rf $(EQ_DIR)/case
 	mkdir -p $(EQ_DIR)/case/in
 	$(EQ_REF) -o $(EQ_DIR)/case/in/ref.v --findings $(EQ_DIR)/case/in/ref.findings \
@@ -85,7 +85,7 @@ eqcheck-case: $(SYNTH_NETLIST)
 # the last netlist of the CI flow has its chains stitched, so the scan outputs leave both sides
 FLOW_NETLIST ?= $(FLOW_DIR)/3_place.v
 
-eqcheck-flow: $(FLOW_NETLIST)
+equiv-flow: $(FLOW_NETLIST)
 	rm -rf $(EQ_DIR)/flow
 	mkdir -p $(EQ_DIR)/flow/in
 	$(EQ_REF) --remove-port scan_out -o $(EQ_DIR)/flow/in/ref.v --findings $(EQ_DIR)/flow/in/ref.findings \
