@@ -33,7 +33,18 @@
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=wide",
+      "+test=extremes",
+      "+test=blanking",
+      "+test=geometry +phase=1",
+      "+test=tables +phase=1",
+      "+test=axi",
+      "+test=reset_core",
+      "+test=reset_axi +phase=1",
+      "+test=reset_sweep +phase=1"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "tb/hdr_model_pkg.sv",

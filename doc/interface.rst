@@ -149,8 +149,9 @@ Both resets must be held low for at least 8 cycles of ``clk``, with ``clk_axi_en
 toggling every other cycle, so that both domains see the other's reset. Asserted
 together or alone, they may start and end in any cycle.
 
-If a reset pin is sampled high at two consecutive rising edges of ``clk``, N and N+1, its
-domain is out of reset from edge N+2. For the core domain, a pixel presented at edge N+2 is
+If a reset pin is first sampled low at rising edge N of ``clk``, its domain is cleared
+just after edge N+1. If a reset pin is sampled high at two consecutive rising edges of
+``clk``, N and N+1, its domain is out of reset from edge N+2. For the core domain, a pixel presented at edge N+2 is
 the first that can be taken. For the AXI domain, the slave first samples the request
 channels at the first ``clk_axi`` edge at or after N+2.
 
@@ -270,7 +271,7 @@ term outside the grid taken as 0::
     V1(b, c, k) = sum over dc, dk in {-1, 0, 1} of t(dc) t(dk) S(b, c+dc, k+dk)
     W1(b, c, k) = sum over dc, dk in {-1, 0, 1} of t(dc) t(dk) N(b, c+dc, k+dk)
     m1 = floor(V1 / W1) if W1 > 0, else center(k)
-    w1 = min(W1 >> 2, 65535)
+    w1 = W1 >> 2
 
 The blur in y uses the same taps over rows, again with terms outside the grid taken as 0::
 
@@ -278,6 +279,7 @@ The blur in y uses the same taps over rows, again with terms outside the grid ta
     V2(r, c, k) = w1(r-1) m1(r-1) + 2 w1(r) m1(r) + w1(r+1) m1(r+1)
     G(r, c, k) = floor(V2 / W2) if W2 > 0, else center(k)
 
+A cell holds at most 16384 pixels, so W1 is at most 131072 and w1 at most 32768.
 G is the grid that the next frame slices. It is valid for the next frame when the frame
 that built it was good, the next frame's ``WIDTH`` and ``HEIGHT`` equal its own, and the
 next frame's ``CONTROL.GRID_ENABLE`` is 1. The first frame after a core reset has no valid
@@ -452,10 +454,13 @@ returns 0.
 
 Unused register bits read 0 and ignore writes. Register writes take each byte lane that
 ``axi_wstrb`` enables. Writes to ``ID`` and ``FRAMES`` are ignored and answer OKAY.
-``GRID_VALID`` is 1 while the frame now at the input slices a valid grid. ``IN_VBLANK``
+``GRID_VALID`` is 1 while the frame now at the input, or during vertical blanking the
+frame that has just ended, slices a valid grid. ``IN_VBLANK``
 is 1 from the last pixel of a complete frame, or from the end of a core reset, until the
 next ``in_sof``. ``CORE_RESET`` is 1 while the core domain is in reset. While the core
-domain is in reset, ``STATUS`` bits 2:0 and ``FRAMES`` read 0.
+domain is in reset, ``STATUS`` bits 2:0 and ``FRAMES`` read 0. The flags belong to the
+core domain, so an AXI reset leaves them as they are. The reset value of ``STATUS`` is
+the one read after both resets.
 
 The core takes ``CONTROL``, ``WIDTH``, ``HEIGHT``, ``FACTOR`` and ``OFFSET`` at the
 rising edge of ``clk`` that follows the edge at which it takes an ``in_sof`` pixel. A
@@ -492,6 +497,8 @@ accesses wait for horizontal or vertical blanking, or for a gap in a line.
   SLVERR. A posted write that has not been applied when the core reset asserts is lost.
 - An AXI reset during a table access drops the response. A write already held by the
   table port is still applied.
+- After a reset has caught a table write, software cannot tell whether the word was
+  written, and reloads the table.
 
 Because writes are applied between pixels, software loads tables during vertical blanking
 (``IN_VBLANK``) or with the stream stopped, so that a frame sees one set of tables.

@@ -567,11 +567,13 @@ module hdr_blur
       middle_lanes <= '0;
       last_lanes <= '0;
     end else begin
-      if (middle_result && (grid_lane != 2'd3)) begin
-        middle_lanes[16*grid_lane +: 16] <= result;
-      end
-      if (last_result && (grid_lane != 2'd3)) begin
-        last_lanes[16*grid_lane +: 16] <= result;
+      for (int lane = 0; lane < 3; lane++) begin
+        if (middle_result && (grid_lane == 2'(lane))) begin
+          middle_lanes[16*lane +: 16] <= result;
+        end
+        if (last_result && (grid_lane == 2'(lane))) begin
+          last_lanes[16*lane +: 16] <= result;
+        end
       end
     end
   end

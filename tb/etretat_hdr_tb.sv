@@ -1,0 +1,2047 @@
+`timescale 1ns / 1ps
+
+module etretat_hdr_tb;
+  import hdr_model_pkg::*;
+
+  // run options
+  string test_name = "workload";
+  int phase = 0;
+  real period_ns = 8.695;
+  longint watchdog_cycles = 2000000;
+
+  // ports
+  logic clk = 0;
+  logic rst_n = 0;
+  logic in_valid = 0;
+  logic in_sof = 0;
+  logic in_eol = 0;
+  logic [11:0] in_raw0 = 0;
+  logic [11:0] in_raw1 = 0;
+  logic [11:0] in_raw2 = 0;
+  logic out_valid;
+  logic out_sof;
+  logic out_eol;
+  logic [15:0] out_pixel;
+  logic rst_axi_n = 0;
+  logic clk_axi_en = 0;
+  logic [13:0] axi_awaddr = 0;
+  logic [2:0] axi_awprot = 0;
+  logic axi_awvalid = 0;
+  logic axi_awready;
+  logic [31:0] axi_wdata = 0;
+  logic [3:0] axi_wstrb = 0;
+  logic axi_wvalid = 0;
+  logic axi_wready;
+  logic [1:0] axi_bresp;
+  logic axi_bvalid;
+  logic axi_bready = 0;
+  logic [13:0] axi_araddr = 0;
+  logic [2:0] axi_arprot = 0;
+  logic axi_arvalid = 0;
+  logic axi_arready;
+  logic [31:0] axi_rdata;
+  logic [1:0] axi_rresp;
+  logic axi_rvalid;
+  logic axi_rready = 0;
+  logic scan_clk = 0;
+  logic test_mode = 0;
+  logic scan_en = 0;
+  logic [7:0] scan_in = 0;
+  logic [7:0] scan_out;
+
+  etretat_hdr dut (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .in_valid    (in_valid),
+    .in_sof      (in_sof),
+    .in_eol      (in_eol),
+    .in_raw0     (in_raw0),
+    .in_raw1     (in_raw1),
+    .in_raw2     (in_raw2),
+    .out_valid   (out_valid),
+    .out_sof     (out_sof),
+    .out_eol     (out_eol),
+    .out_pixel   (out_pixel),
+    .rst_axi_n   (rst_axi_n),
+    .clk_axi_en  (clk_axi_en),
+    .axi_awaddr  (axi_awaddr),
+    .axi_awprot  (axi_awprot),
+    .axi_awvalid (axi_awvalid),
+    .axi_awready (axi_awready),
+    .axi_wdata   (axi_wdata),
+    .axi_wstrb   (axi_wstrb),
+    .axi_wvalid  (axi_wvalid),
+    .axi_wready  (axi_wready),
+    .axi_bresp   (axi_bresp),
+    .axi_bvalid  (axi_bvalid),
+    .axi_bready  (axi_bready),
+    .axi_araddr  (axi_araddr),
+    .axi_arprot  (axi_arprot),
+    .axi_arvalid (axi_arvalid),
+    .axi_arready (axi_arready),
+    .axi_rdata   (axi_rdata),
+    .axi_rresp   (axi_rresp),
+    .axi_rvalid  (axi_rvalid),
+    .axi_rready  (axi_rready),
+    .scan_clk    (scan_clk),
+    .test_mode   (test_mode),
+    .scan_en     (scan_en),
+    .scan_in     (scan_in),
+    .scan_out    (scan_out)
+  );
+
+  // errors
+  int errors = 0;
+  longint cycle = 0;
+
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= 40) $display("ERROR cycle %0d: %s", cycle, message);
+  endfunction
+
+  // clock, cycle count and AXI clock enable
+  // inputs are driven and outputs sampled at the falling edge of clk, so a value driven
+  // at the falling edge of cycle p is sampled by the block at rising edge p + 1
+  logic axi_edge_next = 0;
+  bit axi_pauses = 0;
+  int pause_left = 0;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+    axi_edge_next <= clk_axi_en;
+  end
+
+  // the SoC may stop its AXI clock, but only away from resets and always in phase
+  always @(negedge clk) begin
+    if (axi_pauses && pause_left == 0 && $urandom_range(0, 63) == 0) pause_left = $urandom_range(2, 24);
+    if (pause_left > 0) pause_left--;
+    clk_axi_en <= (int'(cycle % 2) == phase) && pause_left == 0;
+  end
+
+  always @(posedge clk)
+    if (cycle > watchdog_cycles) begin
+      fail("watchdog expired");
+      finish_run();
+    end
+
+  // register shadow, as the bench last wrote it
+  logic [31:0] reg_control = 32'h1;
+  logic [31:0] reg_width = 32'h800;
+  logic [31:0] reg_height = 32'h600;
+  logic [31:0] reg_factor = 32'h100;
+  logic [31:0] reg_offset = 32'h0;
+
+  function automatic void registers_to_defaults();
+    reg_control = 32'h1;
+    reg_width = 32'h800;
+    reg_height = 32'h600;
+    reg_factor = 32'h100;
+    reg_offset = 32'h0;
+  endfunction
+
+  function automatic settings_t settings_now();
+    settings_t settings;
+    settings.grid_enable = reg_control[0];
+    settings.width = int'(reg_width[11:0]);
+    settings.height = int'(reg_height[10:0]);
+    settings.factor = int'(reg_factor[8:0]);
+    settings.offset = int'($signed(reg_offset[15:0]));
+    return settings;
+  endfunction
+
+  function automatic logic [31:0] register_mask(logic [13:0] address);
+    case (address & 14'h3FFC)
+      ADDR_CONTROL: return 32'h1;
+      ADDR_WIDTH: return 32'hFFF;
+      ADDR_HEIGHT: return 32'h7FF;
+      ADDR_FACTOR: return 32'h1FF;
+      ADDR_OFFSET: return 32'hFFFF;
+      default: return 32'h0;
+    endcase
+  endfunction
+
+  function automatic logic [31:0] lane_merge(logic [31:0] old_value, logic [31:0] data, logic [3:0] strobe);
+    logic [31:0] value;
+    value = old_value;
+    for (int lane = 0; lane < 4; lane++)
+      if (strobe[lane]) value[8 * lane +: 8] = data[8 * lane +: 8];
+    return value;
+  endfunction
+
+  function automatic void shadow_write(logic [13:0] address, logic [31:0] data, logic [3:0] strobe);
+    logic [31:0] mask;
+    mask = register_mask(address);
+    case (address & 14'h3FFC)
+      ADDR_CONTROL: reg_control = lane_merge(reg_control, data, strobe) & mask;
+      ADDR_WIDTH: reg_width = lane_merge(reg_width, data, strobe) & mask;
+      ADDR_HEIGHT: reg_height = lane_merge(reg_height, data, strobe) & mask;
+      ADDR_FACTOR: reg_factor = lane_merge(reg_factor, data, strobe) & mask;
+      ADDR_OFFSET: reg_offset = lane_merge(reg_offset, data, strobe) & mask;
+      default: ;
+    endcase
+  endfunction
+
+  function automatic logic [31:0] shadow_read(logic [13:0] address);
+    case (address & 14'h3FFC)
+      ADDR_ID: return ID_VALUE;
+      ADDR_CONTROL: return reg_control;
+      ADDR_WIDTH: return reg_width;
+      ADDR_HEIGHT: return reg_height;
+      ADDR_FACTOR: return reg_factor;
+      ADDR_OFFSET: return reg_offset;
+      default: return 32'h0;
+    endcase
+  endfunction
+
+  // table contents as the pixel path sees them
+  logic [31:0] lin_table[3][256];
+  logic [31:0] curve_table[256];
+
+  typedef struct {
+    longint seq;
+    int table_index;
+    int index;
+    logic [31:0] word;
+  } table_update_t;
+
+  table_update_t lin_updates[$];
+  table_update_t curve_updates[$];
+
+  initial begin
+    for (int i = 0; i < 256; i++) begin
+      for (int t = 0; t < 3; t++) lin_table[t][i] = 32'h0;
+      curve_table[i] = 32'h0;
+    end
+  end
+
+  // pixel records, pushed when a pixel is taken and popped at the output
+  typedef struct {
+    longint cycle;
+    longint seq;
+    int frame;
+    int x;
+    int y;
+    int lum;
+    bit sof;
+    bit eol;
+    bit check;
+    bit optional;
+  } pixel_t;
+
+  pixel_t expected[$];
+  hdr_frame frames[$];
+  int current = -1;
+  bit seen_sof = 0;
+  int pos_x = 0;
+  int pos_y = 0;
+  longint last_eol = 0;
+  bit after_eol = 0;
+  longint next_seq = 0;
+  logic [2:0] flags = 3'b000;
+  int frames_started = 0;
+
+  // reset state, in falling-edge cycle numbers
+  bit core_down = 1;
+  longint core_assert = 0;
+  longint core_release = 0;
+  longint core_ready = 0;
+  bit axi_down = 1;
+  longint axi_assert = 0;
+  longint axi_release = 0;
+  bit axi_abort = 0;
+
+  function automatic void apply_lin_updates(longint seq);
+    while (lin_updates.size() > 0 && lin_updates[0].seq <= seq) begin
+      lin_table[lin_updates[0].table_index][lin_updates[0].index] = lin_updates[0].word;
+      void'(lin_updates.pop_front());
+    end
+  endfunction
+
+  function automatic void apply_curve_updates(longint seq);
+    while (curve_updates.size() > 0 && curve_updates[0].seq <= seq) begin
+      curve_table[curve_updates[0].index] = curve_updates[0].word;
+      void'(curve_updates.pop_front());
+    end
+  endfunction
+
+  // a table word that every pixel from sequence number seq on sees
+  function automatic void table_update(int table_index, int index, logic [31:0] word, longint seq);
+    table_update_t update;
+    update.seq = seq;
+    update.table_index = table_index;
+    update.index = index;
+    update.word = word;
+    if (table_index < 3) lin_updates.push_back(update);
+    else curve_updates.push_back(update);
+  endfunction
+
+  function automatic void start_frame(longint p);
+    settings_t settings;
+    hdr_frame previous;
+    hdr_frame frame;
+    hdr_grid grid;
+    bit good;
+    settings = settings_now();
+    previous = (current >= 0) ? frames[current] : null;
+    grid = null;
+    if (previous != null) begin
+      if (!previous.complete) begin
+        flags[GEOMETRY_ERROR] = 1;
+        previous.flagged = 1;
+      end else if (p - previous.last_cycle - 1 < MIN_VBLANK) begin
+        flags[VBLANK_ERROR] = 1;
+        previous.flagged = 1;
+      end
+      good = previous.complete && !previous.flagged && previous.geometry_legal();
+      if (good && settings.grid_enable && settings.width == previous.settings.width &&
+          settings.height == previous.settings.height)
+        grid = previous.build_grid();
+    end
+    frame = new(frames.size(), settings, grid);
+    if (previous != null && previous.uncertain) frame.checked = 0;
+    if (!frame.geometry_legal()) begin
+      flags[GEOMETRY_ERROR] = 1;
+      frame.flagged = 1;
+    end
+    frame.first_cycle = p;
+    frames.push_back(frame);
+    current = frame.index;
+    seen_sof = 1;
+    pos_x = 0;
+    pos_y = 0;
+    after_eol = 0;
+    frames_started++;
+  endfunction
+
+  function automatic void take_pixel(longint p, bit sof, bit eol, int raw[3]);
+    pixel_t record;
+    hdr_frame frame;
+    int lin[3];
+    bit stray;
+    if (core_down || p < core_ready) return;
+    if (!sof && !seen_sof) return;
+    apply_lin_updates(next_seq);
+    if (sof) start_frame(p);
+    frame = frames[current];
+
+    // sequence checks as the block makes them
+    stray = !sof && frame.complete;
+    if (stray) begin
+      flags[GEOMETRY_ERROR] = 1;
+      frame.uncertain = 1;
+    end
+    if (eol != (pos_x == frame.settings.width - 1)) begin
+      flags[GEOMETRY_ERROR] = 1;
+      frame.flagged = 1;
+    end
+    if (!sof && after_eol && p - last_eol - 1 < MIN_HBLANK) begin
+      flags[HBLANK_ERROR] = 1;
+      frame.flagged = 1;
+      frame.checked = 0;
+    end
+
+    // pixel value
+    for (int i = 0; i < 3; i++) lin[i] = linearize(lin_table[i][raw[i] >> 4], raw[i]);
+    record.lum = merge(raw, lin);
+    frame.store(pos_x, pos_y, record.lum);
+    record.cycle = p;
+    record.seq = next_seq;
+    record.frame = current;
+    record.x = pos_x;
+    record.y = pos_y;
+    record.sof = sof;
+    record.eol = eol;
+    record.check = frame.checked && !stray;
+    record.optional = 0;
+    expected.push_back(record);
+    next_seq++;
+
+    // position
+    after_eol = eol;
+    if (eol) begin
+      last_eol = p;
+      if (pos_y == frame.settings.height - 1 && !frame.complete) begin
+        frame.complete = 1;
+        frame.last_cycle = p;
+      end
+      pos_x = 0;
+      pos_y = (pos_y < 2047) ? pos_y + 1 : 2047;
+    end else begin
+      pos_x = (pos_x < 2047) ? pos_x + 1 : 2047;
+    end
+  endfunction
+
+  // output stream checks
+  bit stream_checking = 0;
+  longint max_latency = 0;
+  longint output_pixels = 0;
+  longint line_pixels = 0;
+  longint line_cycles = 0;
+  longint line_start = 0;
+  bit in_output_line = 0;
+  longint open_line_pixels = 0;
+  longint checked_pixels = 0;
+
+  always @(negedge clk) begin
+    pixel_t record;
+    hdr_frame frame;
+    int base;
+    int linear;
+    int pixel;
+    longint now;
+    now = cycle;
+    if (stream_checking && now >= 4) begin
+      if ($isunknown({out_valid, out_sof, out_eol, out_pixel})) fail("output stream unknown");
+      if (out_valid === 1'b1) begin
+        if (expected.size() == 0 || expected[0].cycle + LATENCY > now) begin
+          fail($sformatf("output pixel without an input pixel %0d cycles before", LATENCY));
+        end else begin
+          record = expected.pop_front();
+          if (now - record.cycle > max_latency) max_latency = now - record.cycle;
+          if (now - record.cycle != LATENCY)
+            fail($sformatf("pixel %0d of frame %0d at (%0d, %0d) came out after %0d cycles",
+                           record.seq, record.frame, record.x, record.y, now - record.cycle));
+          if (out_sof !== record.sof || out_eol !== record.eol)
+            fail($sformatf("markers sof %0b eol %0b, expected %0b %0b at (%0d, %0d) of frame %0d",
+                           out_sof, out_eol, record.sof, record.eol, record.x, record.y, record.frame));
+          apply_curve_updates(record.seq);
+          if (record.check) begin
+            frame = frames[record.frame];
+            base = frame.base(record.x, record.y, record.lum);
+            linear = pixel_linear(frame.settings, base, record.lum);
+            pixel = output_curve(curve_table[linear >> 8], linear);
+            checked_pixels++;
+            if (out_pixel !== pixel[15:0])
+              fail($sformatf("frame %0d (%0d, %0d): out_pixel %0d, expected %0d (L %0d, base %0d, e %0d, grid %0b)",
+                             record.frame, record.x, record.y, out_pixel, pixel, record.lum, base, linear,
+                             frame.grid != null));
+          end
+          output_pixels++;
+          if (!in_output_line) begin
+            in_output_line = 1;
+            line_start = now;
+            open_line_pixels = 0;
+          end
+          open_line_pixels++;
+          if (record.eol) begin
+            line_pixels += open_line_pixels;
+            line_cycles += now - line_start + 1;
+            in_output_line = 0;
+          end
+        end
+      end else if (out_pixel !== 16'h0) begin
+        fail("out_pixel is not 0 while out_valid is low");
+      end
+      while (expected.size() > 0 && expected[0].cycle + LATENCY <= now) begin
+        record = expected.pop_front();
+        if (!record.optional)
+          fail($sformatf("no output for pixel %0d of frame %0d at (%0d, %0d)",
+                         record.seq, record.frame, record.x, record.y));
+        in_output_line = 0;
+      end
+    end
+  end
+
+  // AXI checks at every clk_axi edge
+  bit axi_checking = 0;
+  bit last_bvalid = 0;
+  bit last_bready = 0;
+  logic [1:0] last_bresp = 0;
+  bit last_rvalid = 0;
+  bit last_rready = 0;
+  logic [1:0] last_rresp = 0;
+  logic [31:0] last_rdata = 0;
+  int writes_open = 0;
+  int reads_open = 0;
+
+  function automatic bit axi_in_reset(longint now);
+    if (axi_down) return now >= axi_assert + 3;
+    return now >= axi_assert + 3 && now <= axi_release + 1;
+  endfunction
+
+  function automatic bit axi_uncertain(longint now);
+    return now >= axi_assert && now < axi_assert + 3;
+  endfunction
+
+  always @(negedge clk) begin
+    longint now;
+    now = cycle;
+    if (axi_checking && axi_edge_next) begin
+      if (axi_uncertain(now)) begin
+        writes_open = 0;
+        reads_open = 0;
+        last_bvalid = 0;
+        last_rvalid = 0;
+      end else if (axi_in_reset(now)) begin
+        if ({axi_awready, axi_wready, axi_arready, axi_bvalid, axi_rvalid} !== 5'b0)
+          fail("AXI ready or valid high while the AXI domain is in reset");
+        writes_open = 0;
+        reads_open = 0;
+        last_bvalid = 0;
+        last_rvalid = 0;
+      end else begin
+        if ($isunknown({axi_awready, axi_wready, axi_arready, axi_bvalid, axi_rvalid}))
+          fail("AXI ready or valid unknown");
+        if (axi_awready !== axi_wready) fail("axi_awready and axi_wready differ");
+        if (last_bvalid && !last_bready && (axi_bvalid !== 1'b1 || axi_bresp !== last_bresp))
+          fail("write response changed before it was taken");
+        if (last_rvalid && !last_rready &&
+            (axi_rvalid !== 1'b1 || axi_rresp !== last_rresp || axi_rdata !== last_rdata))
+          fail("read response changed before it was taken");
+        if (axi_bvalid && $isunknown(axi_bresp)) fail("axi_bresp unknown");
+        if (axi_rvalid && $isunknown({axi_rresp, axi_rdata})) fail("axi_rdata or axi_rresp unknown");
+        if (axi_bvalid && axi_bresp != OKAY && axi_bresp != SLVERR) fail("write response neither OKAY nor SLVERR");
+        if (axi_rvalid && axi_rresp != OKAY && axi_rresp != SLVERR) fail("read response neither OKAY nor SLVERR");
+        if (axi_bvalid && writes_open == 0) fail("write response without a write");
+        if (axi_rvalid && reads_open == 0) fail("read response without a read");
+        if ((axi_awvalid && axi_awready || axi_arvalid && axi_arready) && writes_open + reads_open > 0)
+          fail("transfer accepted while a response is open");
+        if (axi_awvalid && axi_awready && axi_arvalid && axi_arready) fail("write and read accepted together");
+        if (axi_awvalid && axi_awready) writes_open++;
+        if (axi_arvalid && axi_arready) reads_open++;
+        if (axi_bvalid && axi_bready) writes_open--;
+        if (axi_rvalid && axi_rready) reads_open--;
+        last_bvalid = axi_bvalid;
+        last_bready = axi_bready;
+        last_bresp = axi_bresp;
+        last_rvalid = axi_rvalid;
+        last_rready = axi_rready;
+        last_rresp = axi_rresp;
+        last_rdata = axi_rdata;
+      end
+    end
+  end
+
+  // port assertions, sampled where the outputs are stable
+  property idle_pixel_zero;
+    @(negedge clk) disable iff (!stream_checking || cycle < 4) out_valid === 1'b0 |-> out_pixel === 16'h0;
+  endproperty
+  assert property (idle_pixel_zero) else $error("out_pixel not 0 with out_valid low");
+
+  property write_ready_pair;
+    @(negedge clk) disable iff (!axi_checking || axi_uncertain(cycle)) axi_edge_next |-> axi_awready === axi_wready;
+  endproperty
+  assert property (write_ready_pair) else $error("axi_awready and axi_wready differ");
+
+  property axi_enable_spacing;
+    @(negedge clk) clk_axi_en |=> !clk_axi_en;
+  endproperty
+  assert property (axi_enable_spacing) else $error("clk_axi_en high at two consecutive edges");
+
+  // AXI master
+  // outputs change only at a falling edge that is not right before a clk_axi edge, and
+  // the slave is sampled at the falling edge right before each clk_axi edge
+  bit axi_busy = 0;
+  longint last_present = 0;
+  longint last_accept = 0;
+  longint last_response = 0;
+  int bready_hold = 0;
+  int rready_hold = 0;
+
+  task automatic axi_drive_point();
+    @(negedge clk);
+    while (axi_edge_next) @(negedge clk);
+  endtask
+
+  task automatic axi_sample_point();
+    @(negedge clk);
+    while (!axi_edge_next) @(negedge clk);
+  endtask
+
+  task automatic axi_idle_outputs();
+    axi_awvalid = 0;
+    axi_wvalid = 0;
+    axi_arvalid = 0;
+    axi_bready = 0;
+    axi_rready = 0;
+    axi_awaddr = 14'($urandom);
+    axi_araddr = 14'($urandom);
+    axi_wdata = $urandom;
+    axi_wstrb = 4'($urandom);
+  endtask
+
+  task automatic axi_write(input logic [13:0] address, input logic [31:0] data, input logic [3:0] strobe,
+                           output logic [1:0] response, output bit dropped);
+    int waited;
+    int held;
+    wait (!axi_busy);
+    axi_busy = 1;
+    dropped = 0;
+    response = 2'bxx;
+    axi_abort = 0;
+    axi_drive_point();
+    axi_awaddr = address;
+    axi_awprot = 3'($urandom);
+    axi_wdata = data;
+    axi_wstrb = strobe;
+    axi_awvalid = 1;
+    axi_wvalid = 1;
+    waited = 0;
+    forever begin
+      axi_sample_point();
+      if (waited == 0) last_present = cycle + 1;
+      if (axi_abort) break;
+      if (axi_awready === 1'b1 && axi_wready === 1'b1) begin
+        last_accept = cycle + 1;
+        break;
+      end
+      if (waited++ > 20000) begin
+        fail($sformatf("write to 0x%04h not accepted", address));
+        break;
+      end
+    end
+    axi_drive_point();
+    axi_awvalid = 0;
+    axi_wvalid = 0;
+    axi_bready = (bready_hold == 0);
+    held = 0;
+    waited = 0;
+    while (!axi_abort) begin
+      axi_sample_point();
+      if (axi_abort) break;
+      if (axi_bvalid === 1'b1 && axi_bready) begin
+        response = axi_bresp;
+        last_response = cycle + 1;
+        break;
+      end
+      if (axi_bvalid === 1'b1) held++;
+      if (axi_bvalid === 1'b1 && held >= bready_hold) begin
+        axi_drive_point();
+        axi_bready = 1;
+      end
+      if (waited++ > 20000) begin
+        fail($sformatf("no write response from 0x%04h", address));
+        break;
+      end
+    end
+    if (axi_abort) dropped = 1;
+    axi_drive_point();
+    axi_idle_outputs();
+    axi_busy = 0;
+  endtask
+
+  task automatic axi_read(input logic [13:0] address, output logic [31:0] data, output logic [1:0] response,
+                          output bit dropped);
+    int waited;
+    int held;
+    wait (!axi_busy);
+    axi_busy = 1;
+    dropped = 0;
+    response = 2'bxx;
+    data = 32'hx;
+    axi_abort = 0;
+    axi_drive_point();
+    axi_araddr = address;
+    axi_arprot = 3'($urandom);
+    axi_arvalid = 1;
+    waited = 0;
+    forever begin
+      axi_sample_point();
+      if (waited == 0) last_present = cycle + 1;
+      if (axi_abort) break;
+      if (axi_arready === 1'b1) begin
+        last_accept = cycle + 1;
+        break;
+      end
+      if (waited++ > 20000) begin
+        fail($sformatf("read of 0x%04h not accepted", address));
+        break;
+      end
+    end
+    axi_drive_point();
+    axi_arvalid = 0;
+    axi_rready = (rready_hold == 0);
+    held = 0;
+    waited = 0;
+    while (!axi_abort) begin
+      axi_sample_point();
+      if (axi_abort) break;
+      if (axi_rvalid === 1'b1 && axi_rready) begin
+        response = axi_rresp;
+        data = axi_rdata;
+        last_response = cycle + 1;
+        break;
+      end
+      if (axi_rvalid === 1'b1) held++;
+      if (axi_rvalid === 1'b1 && held >= rready_hold) begin
+        axi_drive_point();
+        axi_rready = 1;
+      end
+      if (waited++ > 20000) begin
+        fail($sformatf("no read response from 0x%04h", address));
+        break;
+      end
+    end
+    if (axi_abort) dropped = 1;
+    axi_drive_point();
+    axi_idle_outputs();
+    axi_busy = 0;
+  endtask
+
+  // register and table access helpers
+  task automatic write_register(logic [13:0] address, logic [31:0] data, logic [3:0] strobe = 4'hF);
+    logic [1:0] response;
+    bit dropped;
+    axi_write(address, data, strobe, response, dropped);
+    if (response !== OKAY) fail($sformatf("write to 0x%04h answered %0d", address, response));
+    shadow_write(address, data, strobe);
+  endtask
+
+  task automatic read_register(logic [13:0] address, output logic [31:0] data);
+    logic [1:0] response;
+    bit dropped;
+    axi_read(address, data, response, dropped);
+    if (response !== OKAY) fail($sformatf("read of 0x%04h answered %0d", address, response));
+  endtask
+
+  task automatic check_register(logic [13:0] address, logic [31:0] value, logic [31:0] mask = 32'hFFFF_FFFF);
+    logic [31:0] data;
+    read_register(address, data);
+    if ((data & mask) !== (value & mask))
+      fail($sformatf("register 0x%04h reads 0x%08h, expected 0x%08h (mask 0x%08h)", address, data, value, mask));
+  endtask
+
+  task automatic check_status(logic [31:0] value, logic [31:0] mask);
+    check_register(ADDR_STATUS, value, mask);
+  endtask
+
+  function automatic logic [13:0] table_address(int table_index, int index);
+    return 14'(14'h1000 + table_index * 14'h400 + index * 4);
+  endfunction
+
+  // write with the stream stopped, so the pixel path sees it from the next pixel
+  task automatic write_table(int table_index, int index, logic [31:0] word);
+    logic [1:0] response;
+    bit dropped;
+    axi_write(table_address(table_index, index), word, 4'hF, response, dropped);
+    if (response !== OKAY) fail($sformatf("table %0d word %0d write answered %0d", table_index, index, response));
+    table_update(table_index, index, word, next_seq);
+    if (table_index < 3) apply_lin_updates(next_seq);
+  endtask
+
+  task automatic read_table(int table_index, int index, output logic [31:0] word, output logic [1:0] response);
+    bit dropped;
+    axi_read(table_address(table_index, index), word, response, dropped);
+  endtask
+
+  function automatic logic [31:0] table_model(int table_index, int index);
+    logic [31:0] word;
+    word = (table_index < 3) ? lin_table[table_index][index] : curve_table[index];
+    for (int i = 0; i < lin_updates.size(); i++)
+      if (table_index < 3 && lin_updates[i].table_index == table_index && lin_updates[i].index == index)
+        word = lin_updates[i].word;
+    for (int i = 0; i < curve_updates.size(); i++)
+      if (table_index == 3 && curve_updates[i].index == index) word = curve_updates[i].word;
+    return word;
+  endfunction
+
+  task automatic check_table(int table_index, int index);
+    logic [31:0] word;
+    logic [1:0] response;
+    read_table(table_index, index, word, response);
+    if (response !== OKAY || word !== table_model(table_index, index))
+      fail($sformatf("table %0d word %0d reads 0x%08h (%0d), expected 0x%08h", table_index, index, word,
+                     response, table_model(table_index, index)));
+  endtask
+
+  // table contents
+  real gains[3] = '{16.0, 4.0, 1.0};
+
+  function automatic logic [31:0] table_word(int value, int slope);
+    if (value < 0) value = 0;
+    if (value > 65535) value = 65535;
+    if (slope > 32767) slope = 32767;
+    if (slope < -32768) slope = -32768;
+    return {16'(slope), 16'(value)};
+  endfunction
+
+  function automatic real lin_curve(int bracket, int raw);
+    return 4096.0 * ($ln(real'(raw) + 1.0) / $ln(2.0) + 4.0 - $ln(gains[bracket]) / $ln(2.0));
+  endfunction
+
+  function automatic logic [31:0] lin_word(int bracket, int index);
+    real low;
+    real high;
+    low = lin_curve(bracket, 16 * index);
+    high = lin_curve(bracket, 16 * index + 16);
+    return table_word(int'(low), int'(high) - int'(low));
+  endfunction
+
+  function automatic real tone_curve(int linear);
+    return 65535.0 * $pow(real'(linear) / 65536.0, 1.0 / 2.2);
+  endfunction
+
+  function automatic logic [31:0] curve_word(int index);
+    real low;
+    real high;
+    low = tone_curve(256 * index);
+    high = tone_curve(256 * index + 256);
+    return table_word(int'(low), int'(high) - int'(low));
+  endfunction
+
+  task automatic load_tables();
+    for (int t = 0; t < 3; t++)
+      for (int i = 0; i < 256; i++) write_table(t, i, lin_word(t, i));
+    for (int i = 0; i < 256; i++) write_table(3, i, curve_word(i));
+  endtask
+
+  task automatic configure(int width, int height, int factor, int offset, bit grid_enable);
+    write_register(ADDR_WIDTH, width);
+    write_register(ADDR_HEIGHT, height);
+    write_register(ADDR_FACTOR, factor);
+    write_register(ADDR_OFFSET, offset);
+    write_register(ADDR_CONTROL, {31'd0, grid_enable});
+  endtask
+
+  // scenes
+  localparam int SCENE_NATURAL = 0;
+  localparam int SCENE_UNIFORM = 1;
+  localparam int SCENE_EXTREME = 2;
+
+  int scene = SCENE_NATURAL;
+  int uniform_raw[3] = '{2600, 650, 162};
+
+  function automatic int clamp_code(int value);
+    if (value < 0) return 0;
+    if (value > 4095) return 4095;
+    return value;
+  endfunction
+
+  function automatic void natural_pixel(int frame, int x, int y, output int raw[3]);
+    real log_radiance;
+    real radiance;
+    log_radiance = 4.0 + 5.0 * $sin(real'(x) / 41.0 + 0.3 * frame) * $cos(real'(y) / 29.0) +
+                   1.5 * real'(((x / 32 + y / 32) % 3) - 1) + 0.05 * real'($urandom_range(0, 20));
+    radiance = $pow(2.0, log_radiance);
+    for (int i = 0; i < 3; i++)
+      raw[i] = clamp_code(int'(radiance * gains[i]) + $urandom_range(0, 4) - 2);
+  endfunction
+
+  function automatic void extreme_pixel(int x, int y, output int raw[3]);
+    int special[12][3] = '{'{0, 0, 0}, '{4095, 4095, 4095}, '{4095, 1000, 250}, '{3000, 4095, 800},
+                           '{2000, 500, 4095}, '{0, 0, 4095}, '{4095, 0, 0}, '{15, 16, 4080},
+                           '{4079, 2047, 2048}, '{16, 4095, 0}, '{1, 4094, 17}, '{4095, 4095, 0}};
+    int choice;
+    choice = (x / 4 + 3 * (y / 2)) % 16;
+    if (choice < 12) begin
+      raw = special[choice];
+    end else begin
+      for (int i = 0; i < 3; i++) raw[i] = $urandom_range(0, 4095);
+    end
+  endfunction
+
+  function automatic void scene_pixel(int frame, int x, int y, output int raw[3]);
+    case (scene)
+      SCENE_UNIFORM: raw = uniform_raw;
+      SCENE_EXTREME: extreme_pixel(x, y, raw);
+      default: natural_pixel(frame, x, y, raw);
+    endcase
+  endfunction
+
+  // stream driver
+  int gap_percent = 0;
+  int line_pixel = 0;
+  int line_number = 0;
+
+  task automatic drive_idle(int cycles);
+    repeat (cycles) begin
+      @(negedge clk);
+      in_valid = 0;
+      in_sof = $urandom_range(0, 1);
+      in_eol = $urandom_range(0, 1);
+      in_raw0 = 12'($urandom);
+      in_raw1 = 12'($urandom);
+      in_raw2 = 12'($urandom);
+    end
+  endtask
+
+  task automatic drive_pixel(bit sof, bit eol, int raw[3]);
+    @(negedge clk);
+    in_valid = 1;
+    in_sof = sof;
+    in_eol = eol;
+    in_raw0 = 12'(raw[0]);
+    in_raw1 = 12'(raw[1]);
+    in_raw2 = 12'(raw[2]);
+    take_pixel(cycle, sof, eol, raw);
+  endtask
+
+  // lines first_line to last_line of a frame; hblank idle cycles follow every line but the last
+  task automatic drive_lines(int frame, int width, int first_line, int last_line, int hblank, bit last_is_frame_end = 1);
+    int raw[3];
+    for (int y = first_line; y <= last_line; y++) begin
+      line_number = y;
+      for (int x = 0; x < width; x++) begin
+        line_pixel = x;
+        scene_pixel(frame, x, y, raw);
+        if (gap_percent > 0 && x > 0 && $urandom_range(0, 99) < gap_percent) drive_idle($urandom_range(1, 3));
+        drive_pixel(x == 0 && y == 0, x == width - 1, raw);
+      end
+      if (y < last_line || !last_is_frame_end) drive_idle(hblank);
+    end
+  endtask
+
+  task automatic drive_frame(int frame, int width, int height, int hblank = MIN_HBLANK);
+    drive_lines(frame, width, 0, height - 1, hblank);
+  endtask
+
+  task automatic wait_line(int line, int pixel = 0);
+    @(negedge clk);
+    while (line_number < line || (line_number == line && line_pixel < pixel)) @(negedge clk);
+  endtask
+
+  task automatic wait_cycles(int cycles);
+    repeat (cycles) @(negedge clk);
+  endtask
+
+  task automatic wait_drain();
+    drive_idle(LATENCY + 8);
+  endtask
+
+  // resets
+  task automatic reset_begin(bit core, bit axi);
+    @(negedge clk);
+    if (core) begin
+      rst_n = 0;
+      core_down = 1;
+      core_assert = cycle;
+      foreach (expected[i])
+        if (expected[i].cycle + LATENCY >= cycle + 2) expected[i].optional = 1;
+      while (expected.size() > 0 && expected[expected.size() - 1].cycle + LATENCY >= cycle + 4)
+        void'(expected.pop_back());
+      apply_lin_updates(next_seq);
+      apply_curve_updates(next_seq);
+      current = -1;
+      seen_sof = 0;
+      flags = 3'b000;
+      frames_started = 0;
+    end
+    if (axi) begin
+      rst_axi_n = 0;
+      axi_down = 1;
+      axi_assert = cycle;
+      axi_abort = 1;
+      registers_to_defaults();
+    end
+  endtask
+
+  task automatic reset_end(bit core, bit axi);
+    @(negedge clk);
+    if (core) begin
+      rst_n = 1;
+      core_down = 0;
+      core_release = cycle;
+      core_ready = cycle + 2;
+    end
+    if (axi) begin
+      rst_axi_n = 1;
+      axi_down = 0;
+      axi_release = cycle;
+    end
+  endtask
+
+  // both resets low for cycles falling edges, so sampled low at exactly that many rising edges
+  task automatic reset_pulse(bit core, bit axi, int cycles);
+    reset_begin(core, axi);
+    repeat (cycles - 1) @(negedge clk);
+    reset_end(core, axi);
+  endtask
+
+  function automatic longint first_axi_edge(longint release_cycle);
+    longint edge_cycle;
+    edge_cycle = release_cycle + 3;
+    if (int'(edge_cycle % 2) != phase) edge_cycle++;
+    return edge_cycle;
+  endfunction
+
+  task automatic wait_out_of_reset();
+    while (cycle < core_release + 3 || cycle < axi_release + 3) @(negedge clk);
+  endtask
+
+  task automatic start_block();
+    rst_n = 0;
+    rst_axi_n = 0;
+    core_down = 1;
+    axi_down = 1;
+    core_assert = 0;
+    axi_assert = 0;
+    stream_checking = 1;
+    axi_checking = 1;
+    repeat (16) @(negedge clk);
+    while (cycle % 2 != 0) @(negedge clk);
+    reset_end(1, 1);
+    wait_out_of_reset();
+  endtask
+
+  task automatic expect_status_flags(logic [2:0] value);
+    check_status({21'd0, 8'd0, value}, 32'h7);
+  endtask
+
+  task automatic clear_flags(logic [2:0] mask);
+    write_register(ADDR_STATUS, {29'd0, mask});
+    flags &= ~mask;
+  endtask
+
+  // end of run
+  bit finishing = 0;
+
+  task automatic finish_run();
+    if (finishing) return;
+    finishing = 1;
+    $display("FIGURE cycles %0d", cycle);
+    $display("FIGURE latency_cycles %0d", max_latency);
+    if (line_cycles > 0)
+      $display("FIGURE pixels_per_clock_pct %0.2f", 100.0 * real'(line_pixels) / real'(line_cycles));
+    $display("pixels out %0d, checked %0d, frames %0d", output_pixels, checked_pixels, frames.size());
+    if (checked_pixels == 0) fail("no pixel was checked");
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL (%0d errors)", errors);
+    $finish;
+  endtask
+
+  // tests
+
+  task automatic test_workload();
+    start_block();
+    load_tables();
+    configure(256, 128, 'hA0, 'h5FFF, 1);
+    drive_idle(200);
+    for (int f = 0; f < 3; f++) begin
+      fork
+        drive_frame(f, 256, 128);
+        begin
+          wait_line(64);
+          check_status({22'd0, 1'b0, f > 0, 8'd0}, 32'h0000_0307);
+          check_register(ADDR_FRAMES, f + 1);
+        end
+      join
+      fork
+        drive_idle(MIN_VBLANK);
+        begin
+          wait_cycles(40);
+          check_status({22'd0, 1'b1, 9'd0}, 32'h0000_0207);
+        end
+      join
+    end
+    wait_drain();
+  endtask
+
+  task automatic test_wide();
+    start_block();
+    load_tables();
+    configure(2044, 128, 'h90, 'h6000, 1);
+    drive_idle(200);
+    drive_frame(0, 2044, 128);
+    drive_idle(MIN_VBLANK);
+    fork
+      drive_lines(1, 2044, 0, 5, MIN_HBLANK);
+      begin
+        wait_line(2);
+        check_status({22'd0, 1'b0, 1'b1, 8'd0}, 32'h0000_0307);
+      end
+    join
+    wait_drain();
+  endtask
+
+  task automatic test_extremes();
+    start_block();
+    load_tables();
+
+    // words that clamp
+    write_table(2, 0, table_word(5, -200));
+    write_table(0, 255, table_word(65000, 2000));
+    write_table(1, 0, table_word(3, -100));
+    write_table(3, 255, table_word(64000, 4000));
+    write_table(3, 0, table_word(100, -3000));
+    configure(256, 128, 'hA0, 'h5FFF, 1);
+    drive_idle(200);
+
+    // uniform frame with a full interior cell, so the blurred weights reach their largest values,
+    // then extremes slicing its grid
+    write_register(ADDR_WIDTH, 384);
+    write_register(ADDR_HEIGHT, 384);
+    scene = SCENE_UNIFORM;
+    uniform_raw = '{4000, 1000, 250};
+    drive_frame(0, 384, 384);
+    drive_idle(MIN_VBLANK);
+    scene = SCENE_EXTREME;
+    fork
+      drive_frame(1, 384, 384);
+      begin
+        wait_line(10);
+        check_status({22'd0, 1'b0, 1'b1, 8'd0}, 32'h0000_0307);
+        write_register(ADDR_OFFSET, 'h8000);
+        write_register(ADDR_CONTROL, 0);
+        write_register(ADDR_WIDTH, 256);
+        write_register(ADDR_HEIGHT, 128);
+      end
+    join
+    drive_idle(MIN_VBLANK);
+
+    // offset clamps low, no grid
+    fork
+      drive_frame(2, 256, 128);
+      begin
+        wait_line(10);
+        check_status({22'd0, 1'b0, 1'b0, 8'd0}, 32'h0000_0307);
+        write_register(ADDR_OFFSET, 'h7FFF);
+        write_register(ADDR_FACTOR, 'h1FF);
+        write_register(ADDR_CONTROL, 1);
+      end
+    join
+    drive_idle(MIN_VBLANK);
+
+    // largest factor and offset, slicing the grid of the frame before
+    fork
+      drive_frame(3, 256, 128);
+      begin
+        wait_line(10);
+        check_status({22'd0, 1'b0, 1'b1, 8'd0}, 32'h0000_0307);
+      end
+    join
+    drive_idle(MIN_VBLANK);
+    expect_status_flags(3'b000);
+    wait_drain();
+  endtask
+
+  task automatic test_blanking();
+    start_block();
+    load_tables();
+    configure(256, 128, 'hA0, 'h5FFF, 1);
+    drive_idle(200);
+    drive_frame(0, 256, 128);
+    drive_idle(MIN_VBLANK);
+
+    // one horizontal blanking a cycle short
+    drive_lines(1, 256, 0, 58, MIN_HBLANK, 0);
+    drive_lines(1, 256, 59, 59, MIN_HBLANK - 1, 0);
+    drive_lines(1, 256, 60, 127, MIN_HBLANK);
+    fork
+      drive_idle(MIN_VBLANK);
+      begin
+        wait_cycles(40);
+        expect_status_flags(3'b010);
+        clear_flags(3'b010);
+        expect_status_flags(3'b000);
+      end
+    join
+
+    // no grid after it; a vertical blanking a cycle short follows
+    fork
+      drive_frame(2, 256, 128);
+      begin
+        wait_line(20);
+        check_status({22'd0, 1'b0, 1'b0, 8'd0}, 32'h0000_0307);
+      end
+    join
+    drive_idle(MIN_VBLANK - 1);
+
+    // settings for the frame after the next, written in mid-frame
+    fork
+      drive_frame(3, 256, 128);
+      begin
+        wait_line(5);
+        expect_status_flags(3'b100);
+        clear_flags(3'b100);
+        check_status({22'd0, 1'b0, 1'b0, 8'd0}, 32'h0000_0307);
+        write_register(ADDR_FACTOR, 'h40);
+        write_register(ADDR_OFFSET, 'h7000);
+      end
+    join
+
+    // no vertical blanking at all
+    fork
+      drive_lines(4, 256, 0, 9, MIN_HBLANK);
+      begin
+        wait_line(3);
+        check_status({22'd0, 1'b0, 1'b0, 5'd0, 3'b100}, 32'h0000_0307);
+      end
+    join
+    wait_drain();
+  endtask
+
+  task automatic test_geometry();
+    start_block();
+    load_tables();
+    configure(256, 128, 'hA0, 'h5FFF, 1);
+    drive_idle(200);
+    drive_frame(0, 256, 128);
+    fork
+      drive_idle(MIN_VBLANK + 100);
+      begin
+        write_register(ADDR_WIDTH, 260);
+        write_register(ADDR_HEIGHT, 320);
+      end
+    join
+
+    // size change, then the same size with a valid grid
+    gap_percent = 4;
+    fork
+      drive_frame(1, 260, 320);
+      begin
+        wait_line(10);
+        check_status({22'd0, 1'b0, 1'b0, 8'd0}, 32'h0000_0307);
+      end
+    join
+    drive_idle(MIN_VBLANK);
+    fork
+      drive_lines(2, 260, 0, 298, MIN_HBLANK, 0);
+      begin
+        wait_line(10);
+        check_status({22'd0, 1'b0, 1'b1, 8'd0}, 32'h0000_0307);
+      end
+    join
+    gap_percent = 0;
+
+    // a line past the last grid column and past the largest x
+    begin
+      int raw[3];
+      for (int x = 0; x < 2100; x++) begin
+        natural_pixel(2, x % 260, 299, raw);
+        drive_pixel(0, x == 2099, raw);
+      end
+    end
+    drive_idle(MIN_VBLANK + 100);
+    expect_status_flags(3'b001);
+    clear_flags(3'b001);
+
+    // early in_sof, then lines of the wrong length
+    begin
+      int raw[3];
+      fork
+        begin
+          drive_lines(3, 260, 0, 1, MIN_HBLANK, 0);
+          for (int x = 0; x < 256; x++) begin
+            natural_pixel(3, x, 2, raw);
+            drive_pixel(0, x == 255, raw);
+          end
+          drive_idle(MIN_HBLANK);
+          drive_lines(3, 260, 3, 3, MIN_HBLANK, 0);
+          for (int x = 0; x < 263; x++) begin
+            natural_pixel(3, x, 4, raw);
+            drive_pixel(0, x == 262, raw);
+          end
+          drive_idle(MIN_HBLANK);
+          drive_lines(3, 260, 5, 7, MIN_HBLANK, 0);
+        end
+        begin
+          wait_line(1);
+          expect_status_flags(3'b001);
+          clear_flags(3'b001);
+          check_status({22'd0, 1'b0, 1'b0, 8'd0}, 32'h0000_0307);
+        end
+      join
+    end
+    fork
+      drive_idle(MIN_VBLANK + 100);
+      begin
+        expect_status_flags(3'b001);
+        clear_flags(3'b001);
+        write_register(ADDR_WIDTH, 250);
+      end
+    join
+
+    // width out of range, with a first line of one pixel
+    begin
+      int raw[3] = '{2000, 500, 125};
+      drive_pixel(1, 1, raw);
+      drive_idle(MIN_HBLANK);
+    end
+    fork
+      drive_lines(4, 250, 1, 3, MIN_HBLANK, 0);
+      begin
+        wait_line(2);
+        expect_status_flags(3'b001);
+        clear_flags(3'b001);
+      end
+    join
+    fork
+      drive_idle(MIN_VBLANK + 100);
+      begin
+        expect_status_flags(3'b000);
+        write_register(ADDR_WIDTH, 256);
+        write_register(ADDR_HEIGHT, 128);
+      end
+    join
+
+    // a complete frame, then a pixel after it
+    drive_frame(5, 256, 128);
+    drive_idle(100);
+    begin
+      int raw[3] = '{100, 200, 300};
+      drive_pixel(0, 0, raw);
+    end
+    fork
+      drive_idle(MIN_VBLANK + 100);
+      begin
+        wait_cycles(40);
+        expect_status_flags(3'b001);
+        clear_flags(3'b001);
+        expect_status_flags(3'b000);
+      end
+    join
+    wait_drain();
+  endtask
+
+  task automatic test_tables();
+    int raw[3];
+    int linear;
+    int curve_index;
+    settings_t settings;
+    logic [31:0] word;
+    logic [31:0] new_word;
+    logic [1:0] response;
+    bit dropped;
+    bit write_done;
+    longint gap_seq;
+    longint line_end;
+
+    start_block();
+    load_tables();
+    configure(256, 128, 'hA0, 'h5FFF, 0);
+    drive_idle(200);
+
+    // frame 0 runs without a grid, so each pixel's curve entry follows from its codes alone
+    drive_lines(0, 256, 0, 9, MIN_HBLANK, 0);
+
+    // line 10: a LIN0 write in mid-line, applied in a one-cycle gap
+    raw = '{16 * 37 + 9, 16 * 37 / 4, 16 * 37 / 16};
+    new_word = lin_word(0, 37) + 32'h0000_0C00;
+    write_done = 0;
+    line_number = 10;
+    for (int x = 0; x < 40; x++) drive_pixel(0, 0, raw);
+    fork
+      begin
+        axi_write(table_address(0, 37), new_word, 4'hF, response, dropped);
+        if (response !== OKAY) fail("mid-line LIN0 write not OKAY");
+        write_done = 1;
+      end
+      begin
+        int count;
+        count = 40;
+        while (!write_done) begin
+          drive_pixel(0, 0, raw);
+          count++;
+        end
+        repeat (8) begin
+          drive_pixel(0, 0, raw);
+          count++;
+        end
+        if (count > 250) fail("mid-line LIN0 write outlasted its line");
+        drive_idle(1);
+        gap_seq = next_seq;
+        table_update(0, 37, new_word, gap_seq);
+        while (count < 256) begin
+          drive_pixel(0, count == 255, raw);
+          count++;
+        end
+      end
+    join
+    drive_idle(MIN_HBLANK);
+    check_table(0, 37);
+    drive_lines(0, 256, 11, 19, MIN_HBLANK, 0);
+
+    // line 20: an OCURVE write in mid-line with no gap, applied after the line
+    natural_pixel(0, 100, 20, raw);
+    settings = frames[current].settings;
+    begin
+      int lin[3];
+      for (int i = 0; i < 3; i++) lin[i] = linearize(lin_table[i][raw[i] >> 4], raw[i]);
+      linear = pixel_linear(settings, merge(raw, lin), merge(raw, lin));
+    end
+    curve_index = linear >> 8;
+    new_word = curve_table[curve_index] ^ 32'h0000_2A5A;
+    write_done = 0;
+    line_number = 20;
+    for (int x = 0; x < 40; x++) drive_pixel(0, 0, raw);
+    fork
+      begin
+        axi_write(table_address(3, curve_index), new_word, 4'hF, response, dropped);
+        if (response !== OKAY) fail("mid-line OCURVE write not OKAY");
+        write_done = 1;
+      end
+      for (int x = 40; x < 256; x++) drive_pixel(0, x == 255, raw);
+    join
+    if (!write_done) fail("mid-line OCURVE write outlasted its line");
+    table_update(3, curve_index, new_word, next_seq);
+    drive_idle(MIN_HBLANK);
+    line_number = 21;
+    for (int x = 0; x < 256; x++) drive_pixel(0, x == 255, raw);
+    drive_idle(MIN_HBLANK);
+    drive_lines(0, 256, 22, 29, MIN_HBLANK, 0);
+
+    // line 30: a posted LIN1 write and a read of it, which waits for the blanking
+    raw = '{3000, 16 * 41 + 3, 16 * 41 / 4};
+    new_word = lin_word(1, 41) - 32'h0000_0800;
+    write_done = 0;
+    line_number = 30;
+    for (int x = 0; x < 40; x++) drive_pixel(0, 0, raw);
+    fork
+      begin
+        axi_write(table_address(1, 41), new_word, 4'hF, response, dropped);
+        if (response !== OKAY) fail("mid-line LIN1 write not OKAY");
+        axi_read(table_address(1, 41), word, response, dropped);
+        if (response !== OKAY || word !== new_word)
+          fail($sformatf("LIN1 read after a posted write gave 0x%08h, expected 0x%08h", word, new_word));
+        if (last_response <= line_end) fail("table read answered while the pixel path read its table");
+        write_done = 1;
+      end
+      begin
+        line_end = 64'h7FFF_FFFF_FFFF;
+        for (int x = 40; x < 256; x++) drive_pixel(0, x == 255, raw);
+        line_end = cycle;
+        table_update(1, 41, new_word, next_seq);
+        drive_idle(MIN_HBLANK);
+      end
+    join
+    while (!write_done) drive_idle(1);
+    drive_lines(0, 256, 31, 39, MIN_HBLANK, 0);
+
+    // settings written in mid-frame act from the next frame; a partial table write is refused
+    fork
+      drive_lines(0, 256, 40, 127, MIN_HBLANK);
+      begin
+        wait_line(40, 20);
+        write_register(ADDR_CONTROL, 1);
+        write_register(ADDR_FACTOR, 'h60);
+        write_register(ADDR_OFFSET, 'h7400);
+        wait_line(50, 20);
+        axi_write(table_address(2, 3), 32'hDEAD_BEEF, 4'h7, response, dropped);
+        if (response !== SLVERR) fail("partial-strobe table write in mid-line not SLVERR");
+      end
+    join
+
+    // table writes in the vertical blanking
+    fork
+      drive_idle(MIN_VBLANK);
+      begin
+        wait_cycles(40);
+        check_status({22'd0, 1'b1, 9'd0}, 32'h0000_0207);
+        for (int i = 0; i < 256; i += 17) write_table(2, i, lin_word(2, i) + 32'h0000_0100);
+        for (int i = 0; i < 256; i += 13) write_table(3, i, curve_word(i) + 32'h0001_0040);
+        check_table(2, 3);
+        check_table(3, 13);
+      end
+    join
+    while (axi_busy) drive_idle(1);
+
+    // frame 1 slices the grid that frame 0 built with its changing tables
+    fork
+      drive_frame(1, 256, 128);
+      begin
+        wait_line(30);
+        check_status({22'd0, 1'b0, 1'b1, 8'd0}, 32'h0000_0307);
+        write_register(ADDR_FACTOR, 'h120);
+        write_register(ADDR_OFFSET, 'hE000);
+        wait_line(60);
+        check_table(3, 77);
+      end
+    join
+    drive_idle(MIN_VBLANK);
+    gap_percent = 3;
+    drive_frame(2, 256, 128);
+    gap_percent = 0;
+    drive_idle(MIN_VBLANK);
+    expect_status_flags(3'b000);
+    wait_drain();
+  endtask
+
+  task automatic test_axi();
+    logic [31:0] data;
+    logic [1:0] response;
+    bit dropped;
+    logic [13:0] reserved[8] = '{14'h0020, 14'h0024, 14'h0100, 14'h0800, 14'h0FFC, 14'h2000, 14'h2FFC, 14'h3FFC};
+    logic [13:0] writable[5] = '{ADDR_CONTROL, ADDR_WIDTH, ADDR_HEIGHT, ADDR_FACTOR, ADDR_OFFSET};
+    logic [31:0] defaults[8] = '{ID_VALUE, 32'h1, 32'h800, 32'h600, 32'h100, 32'h0, 32'h200, 32'h0};
+
+    start_block();
+
+    // reset values
+    for (int i = 0; i < 8; i++) check_register(14'(4 * i), defaults[i]);
+    axi_pauses = 1;
+
+    // read-write bits and byte lanes
+    foreach (writable[i]) begin
+      write_register(writable[i], 32'hFFFF_FFFF);
+      check_register(writable[i], register_mask(writable[i]));
+      write_register(writable[i], 32'h0);
+      check_register(writable[i], 32'h0);
+      write_register(writable[i], 32'hA5C3_5AA5);
+      check_register(writable[i], shadow_read(writable[i]));
+      for (int lane = 0; lane < 4; lane++) begin
+        write_register(writable[i], 32'h1234_5678 << lane, 4'(1 << lane));
+        check_register(writable[i], shadow_read(writable[i]));
+      end
+      write_register(writable[i], 32'hFFFF_FFFF, 4'h0);
+      check_register(writable[i], shadow_read(writable[i]));
+    end
+
+    // read-only registers and address bits 1:0
+    axi_write(ADDR_ID, 32'h0, 4'hF, response, dropped);
+    if (response !== OKAY) fail("write to ID not OKAY");
+    axi_write(ADDR_FRAMES, 32'hFFFF, 4'hF, response, dropped);
+    if (response !== OKAY) fail("write to FRAMES not OKAY");
+    check_register(ADDR_ID, ID_VALUE);
+    check_register(ADDR_FRAMES, 0);
+    check_register(14'h0003, ID_VALUE);
+    write_register(14'h0016, 32'h0000_1357);
+    check_register(ADDR_OFFSET, 32'h1357);
+    check_register(14'h0015, 32'h1357);
+    write_register(ADDR_STATUS, 32'hFFFF_FFFF);
+    check_status(32'h200, 32'hFFFF_FFFF);
+
+    // reserved addresses
+    foreach (reserved[i]) begin
+      axi_read(reserved[i], data, response, dropped);
+      if (response !== SLVERR || data !== 32'h0)
+        fail($sformatf("read of reserved 0x%04h gave 0x%08h with %0d", reserved[i], data, response));
+      axi_write(reserved[i], 32'hFFFF_FFFF, 4'hF, response, dropped);
+      if (response !== SLVERR) fail($sformatf("write to reserved 0x%04h answered %0d", reserved[i], response));
+    end
+    foreach (writable[i]) check_register(writable[i], shadow_read(writable[i]));
+
+    // every table word
+    for (int t = 0; t < 4; t++)
+      for (int i = 0; i < 256; i++) write_table(t, i, $urandom);
+    for (int t = 0; t < 4; t++)
+      for (int i = 0; i < 256; i++) check_table(t, i);
+
+    // partial-strobe table writes
+    for (int t = 0; t < 4; t++) begin
+      logic [3:0] strobes[5] = '{4'h0, 4'h1, 4'h7, 4'hE, 4'h8};
+      foreach (strobes[s]) begin
+        axi_write(table_address(t, 10 + s), 32'hFFFF_FFFF, strobes[s], response, dropped);
+        if (response !== SLVERR) fail($sformatf("table %0d write with strobe %h answered %0d", t, strobes[s], response));
+        check_table(t, 10 + s);
+      end
+    end
+
+    // a write and a read waiting together: the write goes first
+    begin
+      longint write_accept;
+      longint read_accept;
+      longint write_response;
+      bit read_done;
+      write_accept = 0;
+      read_accept = 0;
+      write_response = 0;
+      read_done = 0;
+      data = 32'h0;
+      wait (!axi_busy);
+      axi_busy = 1;
+      axi_drive_point();
+      axi_awaddr = ADDR_FACTOR;
+      axi_wdata = 32'h0AB;
+      axi_wstrb = 4'hF;
+      axi_awvalid = 1;
+      axi_wvalid = 1;
+      axi_araddr = ADDR_FACTOR;
+      axi_arvalid = 1;
+      axi_bready = 1;
+      axi_rready = 1;
+      for (int edges = 0; edges < 400 && !read_done; edges++) begin
+        bit write_taken;
+        bit read_taken;
+        axi_sample_point();
+        write_taken = axi_awvalid && axi_awready === 1'b1;
+        read_taken = axi_arvalid && axi_arready === 1'b1;
+        if (write_taken) write_accept = cycle + 1;
+        if (read_taken) read_accept = cycle + 1;
+        if (axi_bvalid === 1'b1) write_response = cycle + 1;
+        if (axi_rvalid === 1'b1) begin
+          data = axi_rdata;
+          read_done = 1;
+        end
+        axi_drive_point();
+        if (write_taken) begin
+          axi_awvalid = 0;
+          axi_wvalid = 0;
+        end
+        if (read_taken) axi_arvalid = 0;
+      end
+      axi_idle_outputs();
+      axi_busy = 0;
+      shadow_write(ADDR_FACTOR, 32'h0AB, 4'hF);
+      if (write_accept == 0 || !read_done) fail("write and read waiting together were not both served");
+      else if (read_accept < write_accept) fail("read taken before the write waiting with it");
+      if (data !== 32'h0AB) fail($sformatf("read after a write to FACTOR gave 0x%08h", data));
+    end
+
+    // a held write response keeps a waiting read out, and a held read response a waiting write
+    for (int direction = 0; direction < 2; direction++) begin
+      int held;
+      bit first_done;
+      bit second_taken;
+      wait (!axi_busy);
+      axi_busy = 1;
+      axi_drive_point();
+      if (direction == 0) begin
+        axi_awaddr = ADDR_HEIGHT;
+        axi_wdata = 32'h155;
+        axi_wstrb = 4'hF;
+        axi_awvalid = 1;
+        axi_wvalid = 1;
+      end else begin
+        axi_araddr = ADDR_HEIGHT;
+        axi_arvalid = 1;
+      end
+      held = 0;
+      first_done = 0;
+      second_taken = 0;
+      for (int edges = 0; edges < 400 && !second_taken; edges++) begin
+        bit taken;
+        bit response_seen;
+        axi_sample_point();
+        taken = (axi_awvalid && axi_awready === 1'b1) || (axi_arvalid && axi_arready === 1'b1);
+        response_seen = (direction == 0) ? axi_bvalid === 1'b1 : axi_rvalid === 1'b1;
+        if (first_done && taken) second_taken = 1;
+        if (response_seen && (axi_bready || axi_rready)) begin
+          first_done = 1;
+          if (direction == 1 && axi_rdata !== 32'h155) fail("held read response gave the wrong data");
+        end
+        if (response_seen) held++;
+        axi_drive_point();
+        if (taken && !first_done) begin
+          axi_awvalid = 0;
+          axi_wvalid = 0;
+          axi_arvalid = 0;
+          if (direction == 0) begin
+            axi_araddr = ADDR_WIDTH;
+            axi_arvalid = 1;
+          end else begin
+            axi_awaddr = ADDR_OFFSET;
+            axi_wdata = 32'h0F0F;
+            axi_wstrb = 4'hF;
+            axi_awvalid = 1;
+            axi_wvalid = 1;
+          end
+        end
+        if (held >= 6 + direction) begin
+          axi_bready = 1;
+          axi_rready = 1;
+        end
+        if (first_done) begin
+          axi_bready = 0;
+          axi_rready = 0;
+        end
+      end
+      if (!second_taken) fail("transfer waiting behind a held response never taken");
+      if (held < 6) fail("held response not seen");
+      axi_awvalid = 0;
+      axi_wvalid = 0;
+      axi_arvalid = 0;
+      axi_bready = 1;
+      axi_rready = 1;
+      do axi_sample_point(); while (axi_bvalid !== 1'b1 && axi_rvalid !== 1'b1);
+      axi_drive_point();
+      axi_idle_outputs();
+      axi_busy = 0;
+      if (direction == 0) begin
+        shadow_write(ADDR_HEIGHT, 32'h155, 4'hF);
+      end else begin
+        shadow_write(ADDR_OFFSET, 32'h0F0F, 4'hF);
+      end
+    end
+    check_register(ADDR_HEIGHT, 32'h155);
+    check_register(ADDR_OFFSET, 32'h0F0F);
+    rready_hold = 5;
+    check_table(1, 200);
+    rready_hold = 0;
+    bready_hold = 3;
+    write_table(2, 201, 32'h5555_AAAA);
+    bready_hold = 0;
+    check_table(2, 201);
+
+    // a write address without its data is not taken
+    begin
+      int edges;
+      wait (!axi_busy);
+      axi_busy = 1;
+      axi_drive_point();
+      axi_awaddr = ADDR_OFFSET;
+      axi_awvalid = 1;
+      axi_bready = 1;
+      repeat (6) begin
+        axi_sample_point();
+        if (axi_awready === 1'b1) fail("write address taken without write data");
+      end
+      axi_drive_point();
+      axi_awvalid = 0;
+      axi_wdata = 32'h2468;
+      axi_wstrb = 4'hF;
+      axi_wvalid = 1;
+      repeat (6) begin
+        axi_sample_point();
+        if (axi_wready === 1'b1) fail("write data taken without a write address");
+      end
+      axi_drive_point();
+      axi_awvalid = 1;
+      edges = 0;
+      do begin
+        axi_sample_point();
+        edges++;
+      end while (!(axi_awready === 1'b1) && edges < 100);
+      axi_drive_point();
+      axi_awvalid = 0;
+      axi_wvalid = 0;
+      edges = 0;
+      do begin
+        axi_sample_point();
+        edges++;
+      end while (!(axi_bvalid === 1'b1) && edges < 100);
+      if (axi_bresp !== OKAY) fail("split write not OKAY");
+      axi_drive_point();
+      axi_idle_outputs();
+      axi_busy = 0;
+      shadow_write(ADDR_OFFSET, 32'h2468, 4'hF);
+      check_register(ADDR_OFFSET, 32'h2468);
+    end
+
+    // flags set by a broken stream, cleared by writing ones
+    axi_pauses = 0;
+    configure(256, 128, 'h100, 0, 0);
+    begin
+      int raw[3] = '{1000, 250, 60};
+      for (int x = 0; x < 5; x++) drive_pixel(x == 0, x == 4, raw);
+      drive_idle(5);
+      for (int x = 0; x < 5; x++) drive_pixel(0, 0, raw);
+    end
+    drive_idle(40);
+    expect_status_flags(3'b011);
+    write_register(ADDR_STATUS, 32'h3, 4'h0);
+    expect_status_flags(3'b011);
+    write_register(ADDR_STATUS, 32'hFFFF_FF02, 4'hF);
+    flags = 3'b001;
+    expect_status_flags(3'b001);
+    write_register(ADDR_STATUS, 32'h0000_0004);
+    expect_status_flags(3'b001);
+    write_register(ADDR_STATUS, 32'h0000_0001);
+    flags = 3'b000;
+    check_status(32'h0, 32'h0000_0307);
+    check_register(ADDR_FRAMES, 1);
+  endtask
+
+  task automatic test_reset_core();
+    logic [31:0] data;
+    logic [1:0] response;
+    bit dropped;
+    logic [31:0] word;
+
+    start_block();
+    load_tables();
+    configure(256, 128, 'hA0, 'h5FFF, 1);
+    drive_idle(200);
+    drive_frame(0, 256, 128);
+
+    // a core reset in the blanking after a good frame: the next frame has no grid
+    drive_idle(300);
+    reset_pulse(1, 0, 8);
+    drive_idle(20);
+    check_status(32'h200, 32'h0000_0707);
+    check_register(ADDR_FRAMES, 0);
+    drive_idle(MIN_VBLANK);
+    fork
+      drive_lines(1, 256, 0, 49, MIN_HBLANK, 0);
+      begin
+        wait_line(20);
+        check_status(32'h0, 32'h0000_0307);
+        check_register(ADDR_FRAMES, 1);
+      end
+    join
+
+    // a core reset in mid-line, with a register read under way
+    fork
+      drive_lines(1, 256, 50, 53, MIN_HBLANK, 0);
+      begin
+        wait_line(50, 100);
+        reset_pulse(1, 0, 8);
+      end
+      begin
+        wait_line(50, 98);
+        read_register(ADDR_FACTOR, data);
+        if (data !== reg_factor) fail("register read across a core reset gave the wrong value");
+      end
+    join
+    drive_idle(100);
+    check_status(32'h200, 32'h0000_0707);
+    check_register(ADDR_FRAMES, 0);
+    for (int i = 1; i < 6; i++) check_register(14'(4 * i), shadow_read(14'(4 * i)));
+
+    // flags cleared, frame count and table port refused while the core is in reset
+    begin
+      int raw[3] = '{500, 125, 31};
+      for (int x = 0; x < 5; x++) drive_pixel(x == 0, x == 4, raw);
+      drive_idle(60);
+    end
+    expect_status_flags(3'b001);
+    check_register(ADDR_FRAMES, 1);
+    reset_begin(1, 0);
+    drive_idle(10);
+    check_status(32'h400, 32'h0000_0407);
+    check_register(ADDR_FRAMES, 0);
+    axi_write(table_address(0, 20), 32'h1234_5678, 4'hF, response, dropped);
+    if (response !== SLVERR) fail("table write during a core reset not SLVERR");
+    read_table(3, 20, word, response);
+    if (response !== SLVERR || word !== 32'h0) fail("table read during a core reset not SLVERR with data 0");
+    drive_idle(5);
+    while (cycle % 2 == phase) drive_idle(1);
+    reset_end(1, 0);
+
+    // first cycles after the core reset: a table read and the first pixel that can be taken
+    fork
+      begin
+        read_table(0, 20, word, response);
+        if (last_present > first_axi_edge(core_release)) fail("first table access after the core reset presented late");
+        $display("first table access after the core reset presented at edge %0d, taken at edge %0d, counted from release",
+                 last_present - core_release, last_accept - core_release);
+        if (response !== OKAY || word !== table_model(0, 20))
+          fail($sformatf("table read right after a core reset gave 0x%08h with %0d", word, response));
+      end
+      begin
+        while (cycle < core_ready - 1) @(negedge clk);
+        drive_frame(2, 256, 128);
+      end
+    join
+    drive_idle(MIN_VBLANK);
+    fork
+      drive_lines(3, 256, 0, 9, MIN_HBLANK, 0);
+      begin
+        wait_line(2);
+        check_status(32'h100, 32'h0000_0307);
+      end
+    join
+    drive_idle(MIN_VBLANK);
+
+    // an in_sof one cycle early is dropped with its frame
+    reset_pulse(1, 0, 8);
+    while (cycle < core_ready - 2) @(negedge clk);
+    begin
+      int raw[3] = '{500, 125, 31};
+      for (int x = 0; x < 256; x++) drive_pixel(x == 0, x == 255, raw);
+    end
+    drive_idle(60);
+    check_status(32'h200, 32'h0000_0707);
+    check_register(ADDR_FRAMES, 0);
+    wait_drain();
+  endtask
+
+  task automatic test_reset_axi();
+    logic [31:0] data;
+    logic [1:0] response;
+    bit dropped;
+    logic [31:0] defaults[8] = '{ID_VALUE, 32'h1, 32'h800, 32'h600, 32'h100, 32'h0, 32'h200, 32'h0};
+
+    start_block();
+    load_tables();
+    configure(256, 128, 'hA0, 'h5FFF, 1);
+    drive_idle(200);
+
+    // an AXI reset in mid-frame, during a register write; the stream carries on
+    fork
+      drive_frame(0, 256, 128);
+      begin
+        wait_line(40);
+        fork
+          begin
+            axi_write(ADDR_FACTOR, 32'h33, 4'hF, response, dropped);
+            if (!dropped && response !== OKAY) fail("write caught by an AXI reset not OKAY nor dropped");
+          end
+          begin
+            wait_cycles(3);
+            reset_pulse(0, 1, 8);
+          end
+        join
+
+        // an access presented for the first clk_axi edge after the reset
+        read_register(ADDR_ID, data);
+        if (last_present > first_axi_edge(axi_release)) fail("first access after the AXI reset presented late");
+        if (last_accept < axi_release + 3) fail("AXI transfer accepted before the domain left reset");
+        $display("first access after the AXI reset presented at edge %0d, taken at edge %0d, counted from release",
+                 last_present - axi_release, last_accept - axi_release);
+        for (int i = 0; i < 6; i++) check_register(14'(4 * i), defaults[i]);
+        check_status(32'h0, 32'h0000_0307);
+        check_register(ADDR_FRAMES, frames_started);
+        write_register(ADDR_WIDTH, 256);
+        write_register(ADDR_HEIGHT, 128);
+      end
+    join
+    drive_idle(MIN_VBLANK);
+
+    // defaults of FACTOR and OFFSET, grid valid; a table read waiting in mid-line is dropped
+    fork
+      drive_frame(1, 256, 128);
+      begin
+        wait_line(20);
+        check_status(32'h100, 32'h0000_0307);
+        wait_line(30, 20);
+        fork
+          begin
+            logic [31:0] word;
+            axi_read(table_address(2, 99), word, response, dropped);
+            if (!dropped) fail("table read waiting for the blanking survived an AXI reset");
+          end
+          begin
+            wait_cycles(12);
+            reset_pulse(0, 1, 8);
+          end
+        join
+        read_register(ADDR_ID, data);
+        configure(256, 128, 'hA0, 'h5FFF, 1);
+      end
+    join
+    drive_idle(MIN_VBLANK);
+
+    // both resets together at their minimum, a table access at the first edge after them, then a clean frame
+    reset_pulse(1, 1, 8);
+    begin
+      logic [31:0] word;
+      read_table(3, 99, word, response);
+      if (response !== OKAY || word !== table_model(3, 99))
+        fail($sformatf("table read right after both resets gave 0x%08h with %0d", word, response));
+      if (last_present > first_axi_edge(axi_release)) fail("first access after both resets presented late");
+    end
+    configure(256, 128, 'hA0, 'h5FFF, 1);
+    drive_idle(200);
+    drive_lines(2, 256, 0, 5, MIN_HBLANK, 0);
+    wait_drain();
+  endtask
+
+  task automatic test_reset_sweep();
+    logic [31:0] data;
+    logic [1:0] response;
+    bit dropped;
+    int length;
+    int table_index;
+    int index;
+    logic [31:0] old_word;
+    logic [31:0] new_word;
+    longint start;
+    int counts[3][4];
+
+    start_block();
+    foreach (counts[i, j]) counts[i][j] = 0;
+    for (int t = 0; t < 4; t++)
+      for (int i = 0; i < 8; i++) write_table(t, i, $urandom);
+
+    // length of a table write with the stream stopped
+    start = cycle;
+    write_table(1, 1, 32'h1111_2222);
+    length = int'(last_response - start) + 6;
+    $display("table write takes %0d cycles", last_response - start);
+
+    for (int kind = 0; kind < 3; kind++)
+      for (int operation = 0; operation < 3; operation++)
+        for (int delay = 0; delay <= length; delay++) begin
+          bit core;
+          bit axi;
+          core = (kind != 1);
+          axi = (kind != 0);
+          table_index = (delay + operation) % 4;
+          index = delay % 8;
+          old_word = table_model(table_index, index);
+          new_word = $urandom;
+          response = 2'bxx;
+          dropped = 0;
+          fork
+            begin
+              if (operation == 0) begin
+                axi_write(table_address(table_index, index), new_word, 4'hF, response, dropped);
+              end else if (operation == 1) begin
+                axi_read(table_address(table_index, index), data, response, dropped);
+              end else begin
+                axi_write(ADDR_FACTOR, 32'h1FF & new_word, 4'hF, response, dropped);
+              end
+            end
+            begin
+              repeat (delay) @(negedge clk);
+              reset_pulse(core, axi, 8);
+            end
+          join
+          while (axi_busy) @(negedge clk);
+
+          // outcome
+          if (!dropped && response === OKAY) counts[kind][0]++;
+          else if (!dropped && response === SLVERR) counts[kind][1]++;
+          else if (dropped) counts[kind][2]++;
+          else counts[kind][3]++;
+          if (!dropped && response !== OKAY && response !== SLVERR)
+            fail($sformatf("kind %0d operation %0d delay %0d: no response", kind, operation, delay));
+          if (!axi && dropped) fail("a core reset dropped an AXI response");
+          if (kind == 1 && !dropped && response === SLVERR) fail("an AXI reset alone gave SLVERR");
+          if (operation == 1 && !dropped && response === OKAY && data !== old_word)
+            fail($sformatf("read across a reset gave 0x%08h, expected 0x%08h", data, old_word));
+          if (operation == 2 && !dropped && response === OKAY) shadow_write(ADDR_FACTOR, 32'h1FF & new_word, 4'hF);
+          if (axi) registers_to_defaults();
+
+          // first access after the resets, then the table word is the old or the new one
+          if (operation == 2 && kind == 0 && response !== OKAY) fail("register write across a core reset not OKAY");
+          begin
+            logic [1:0] first_response;
+            read_table(table_index, index, data, first_response);
+            if (first_response !== OKAY)
+              fail($sformatf("kind %0d delay %0d: first table read after the reset answered %0d", kind, delay,
+                             first_response));
+            if (last_accept < core_release + 3 || last_accept < axi_release + 3)
+              fail("transfer accepted before the resets ended");
+          end
+          if (operation == 0) begin
+            if (data === new_word) begin
+              table_update(table_index, index, new_word, next_seq);
+              if (table_index < 3) apply_lin_updates(next_seq);
+              apply_curve_updates(next_seq);
+            end else if (data !== old_word) begin
+              fail($sformatf("kind %0d delay %0d: table word 0x%08h is neither old 0x%08h nor new 0x%08h",
+                             kind, delay, data, old_word, new_word));
+            end else if (kind == 1 && !dropped) begin
+              fail($sformatf("delay %0d: table write answered OKAY but not applied", delay));
+            end
+          end else if (data !== old_word) begin
+            fail($sformatf("kind %0d delay %0d: table word changed by a read", kind, delay));
+          end
+          if (axi) check_register(ADDR_FACTOR, 32'h100);
+          else check_register(ADDR_FACTOR, reg_factor);
+          drive_idle(2);
+        end
+    for (int kind = 0; kind < 3; kind++)
+      $display("reset %s: OKAY %0d, SLVERR %0d, dropped %0d, other %0d",
+               kind == 0 ? "core" : kind == 1 ? "AXI" : "both",
+               counts[kind][0], counts[kind][1], counts[kind][2], counts[kind][3]);
+
+    // the block still works after the sweep
+    load_tables();
+    configure(256, 128, 'hA0, 'h5FFF, 1);
+    drive_idle(200);
+    drive_frame(0, 256, 128);
+    drive_idle(MIN_VBLANK);
+    drive_lines(1, 256, 0, 9, MIN_HBLANK, 0);
+    wait_drain();
+  endtask
+
+  // main
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("phase=%d", phase));
+    if (phase != 0) phase = 1;
+    $display("test %s, clk_axi_en phase %0d, clk period %0.3f ns", test_name, phase, period_ns);
+    case (test_name)
+      "workload": test_workload();
+      "wide": test_wide();
+      "extremes": test_extremes();
+      "blanking": test_blanking();
+      "geometry": test_geometry();
+      "tables": test_tables();
+      "axi": test_axi();
+      "reset_core": test_reset_core();
+      "reset_axi": test_reset_axi();
+      "reset_sweep": test_reset_sweep();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
