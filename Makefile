@@ -6,7 +6,8 @@ DONT_USE_FILE ?= build/dont_use.txt
 SIGNOFF_CONFIG ?= signoff/etretat_hdr.toml
 export FLOW_DIR SYNTH_NETLIST FUNC_SDC DONT_USE_FILE
 
-.PHONY: all synth floorplan place cts route eco finish views picture ci-flow check-floorplan \
+.PHONY: all synth floorplan place cts route eco finish views picture ci-flow check-floorplan ci-function ci-checks \
+  ci-early scan-sim-final power-sources \
   check-floorplan-case sram-clock-offset sram-clock-offset-case signoff clean-flow FORCE
 .DELETE_ON_ERROR:
 
@@ -113,7 +114,25 @@ sram-clock-offset-case: $(FLOW_DIR)/3_place.odb
 	fi
 
 # the project's own checks beside the sign-off command; every one runs, and any failure fails the target
-SIGNOFF_SCRIPTS = $(TOOL_CHECKS) check-floorplan check-floorplan-case sram-clock-offset sram-clock-offset-case
+SIGNOFF_SCRIPTS = $(TOOL_CHECKS) scan-sim-final check-floorplan check-floorplan-case sram-clock-offset \
+  sram-clock-offset-case
+
+scan-sim-final: $(FLOW_DIR)/7_final.odb
+	$(MAKE) scan-sim NETLIST=$(FLOW_DIR)/7_final.v
+
+# supply feed points of the IR-drop analysis, from the final layout's TopMetal1 straps
+power-sources: $(FLOW_DIR)/7_final.odb
+	python3 scripts/power_sources.py $(FLOW_DIR)/7_final.def signoff/etretat_hdr.power.toml
+
+# continuous integration: sign-off's function checks, the flow through placement with the
+# project's checks on it, and sign-off's early checks of the placed layout
+ci-function:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff_ci
+
+ci-checks: ci-flow scan-sim scan-sim-case equiv-flow script-cases
+
+ci-early: $(FLOW_DIR)/3_place.odb
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/3_place.def --out build/signoff_early
 
 signoff: clean-flow
 	$(MAKE) finish views picture

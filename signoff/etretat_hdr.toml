@@ -1,4 +1,4 @@
-include = "signoff/etretat_hdr.limits.toml"
+include = ["signoff/etretat_hdr.limits.toml", "signoff/etretat_hdr.power.toml"]
 design = "design.json"
 
 [files]
@@ -11,6 +11,16 @@ gds = "build/flow/7_final.gds"
 name = "rst_*"
 modes = ["func"]
 input_ns = [0.0, 3.5]
+
+[[allow]]
+what = "constant_output"
+names = ["axi_bresp[0]", "axi_rresp[0]"]
+reason = "the slave answers only OKAY (00) and SLVERR (10), so bit 0 of every response is 0"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]", "axi_awprot", "axi_arprot"]
+reason = "the interface ignores bits 1:0 of an address and the protection type"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
