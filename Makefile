@@ -7,7 +7,7 @@ SIGNOFF_CONFIG ?= signoff/etretat_hdr.toml
 export FLOW_DIR SYNTH_NETLIST FUNC_SDC DONT_USE_FILE
 
 .PHONY: all synth floorplan place cts route eco finish views picture ci-flow check-floorplan ci-function ci-checks \
-  ci-early scan-sim-final power-sources \
+  ci-early scan-sim-final power-sources readme-picture \
   check-floorplan-case sram-clock-offset sram-clock-offset-case signoff clean-flow FORCE
 .DELETE_ON_ERROR:
 
@@ -78,6 +78,11 @@ views: $(VIEWS_OUT)
 
 picture: $(FLOW_DIR)/7_final.odb
 	PICTURE_STAGE=7_final $(PICTURE) flow/picture.tcl > $(FLOW_DIR)/logs/picture.log 2>&1
+
+# the small picture that the README shows, 4 um a pixel
+readme-picture: $(FLOW_DIR)/7_final.odb
+	PICTURE_STAGE=7_final PICTURE_RESOLUTION=4.0 PICTURE_FILE=doc/layout.png $(PICTURE) flow/picture.tcl \
+	  > $(FLOW_DIR)/logs/readme_picture.log 2>&1
 
 check-floorplan: $(FLOW_DIR)/3_place.odb
 	$(PNR) scripts/check_floorplan.tcl > $(FLOW_DIR)/logs/check_floorplan.log 2>&1; \

@@ -363,3 +363,104 @@ Every register is a scan register (sg13g2_sdfrbpq), stitched into eight chains b
 location after a first global placement. No chain ends on a synchronizer's first stage.
 No lockup latch is on the cell list, so hold between clock branches in shift mode is
 met with buffers.
+
+Floorplan
+---------
+
+The die is a 3:2 rectangle, and the core is inset 30 um at the west and east and 20 um
+at the north and south, so it is 3:2 as well. At RTL freeze the core was sized to 52%
+utilization, counting the standard-cell area after every register became a scan
+register (939,193 um2) and the nine macros (948,466 um2)::
+
+    core area   = (939,193 + 948,466) / 0.52 = 3.63 mm2
+    core height = sqrt(3.63 mm2 / 1.5)       = 1557 um
+    core width  = 1.5 x 1557                 = 2336 um
+    die         = 2396 x 1597 um
+
+The macros keep R0 or MX, so that their upright Metal4 supply pins cross the Metal5
+straps, and each macro's pin edge faces the logic that uses it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row
+     - Macros
+     - Orientation
+     - Place
+   * - north
+     - ``u_grid0``, ``u_grid1``
+     - R0, pins south
+     - flush with the top edge, centered, 40 um apart
+   * - second
+     - ``u_grid2``, ``u_band``
+     - MX, pins north
+     - 170 um channel below the north row, same x
+   * - table
+     - ``u_lin0``, ``u_lin1``, ``u_lin2``, ``u_ocurve``
+     - R0, pins south
+     - pin edge 150 um above the line buffer's top, from 40 um off the west edge,
+       40 um apart
+   * - corner
+     - ``u_linebuf``
+     - MX, pins north
+     - flush with the bottom and east edges
+
+The grid channel holds the blur and the grid and band ports, the middle band between the
+second row and the table row holds the slice and the splat accumulators, and the south
+band holds the input, linearize, merge, compress, output and AXI logic. The table
+row's last macro (``u_ocurve``) overlaps the line buffer in x by about 280 um, and their
+pin edges face each other across the 150 um channel, which leaves 110 um of placement
+inside the halos. Halos are 20 um, and soft blockages 50 um deep sit in the channel
+mouths so that the placer leaves room for the wires that enter them.
+
+The 197 signal pins are on Metal2 on the south edge, 5.28 um apart (11 tracks), with
+20 um between groups, from x = 50.6 to 1146.1 um. All lie west of the line buffer.
+
+Power grid
+----------
+
+Metal1 rails follow the rows. Metal5 straps, 2.2 um wide every 20 rows, run across the
+core, and over each macro a Metal5 grid at a 20 um pitch crosses the macro's VDD!,
+VDDARRAY! and VSS! pins, which all join the block's VDD and VSS. TopMetal1 straps, 3 um
+wide every 75.6 um and alternating between the nets, run upright across the whole block
+and are its supply pins. Metal5 runs in the same direction as the rails, so the rails
+connect straight up to the TopMetal1 straps. The static drop limit is 2% of the supply
+on each net, from the landings of the chip's TopMetal2 straps that the integration notes
+give.
+
+Clock tree
+----------
+
+The clock mux is placed beside the ``clk`` pin. The register tree is built with
+sg13g2_buf_4, buf_8 and buf_16, clusters of at most 8 sinks (the Liberty fanout limit)
+within 60 um, and a skew bound of 0.15 ns. The SRAM clock pins leave the root on a trunk
+of their own, one tap buffer at each macro, and the register tree waits behind delay
+buffers at its root, so the macros are clocked 0.8 to 1.0 ns ahead of the registers that
+feed and capture them. Trim buffers set each macro's lead after global routing and again
+on extracted wires.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Budget
+   * - clock
+     - 8.695 ns, setup uncertainty 0.26 ns, hold 0.05 ns, 5% derate early and late
+   * - 512x64 read into its pin-edge register
+     - 6.7 ns clock to A_DOUT at the slow corner, about 1.0 ns of slack before the SRAM
+       clock lead and 1.8 ns with it
+   * - input stream, resets and ``clk_axi_en``
+     - 3.5 ns outside, about 4.0 ns inside to the first register
+   * - output stream
+     - 3.9 ns outside, so the output register drives the pin through a buffer only
+   * - AXI4-Lite
+     - 8.7 ns outside each way of the 17.39 ns ``clk_axi`` period
+   * - scan shift
+     - 16 ns outside each way of 40 ns
+   * - latency
+     - 24 cycles of 28
+   * - accumulate
+     - one cycle, registers only

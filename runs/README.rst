@@ -1,0 +1,41 @@
+Runs
+====
+
+One row for each layout run that decided something. Slack is from the sign-off
+command where it ran, otherwise from the flow's own report after the final stage.
+Area is the placed standard-cell area without fill. Overflow is global-route
+overflow before detailed routing, and DRC counts router and deck markers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - 1
+     - before 06dab6f
+     - sign-off (timing, layout, decks)
+     - +1.285
+     - 0
+     - +0.023
+     - 0
+     - 0
+     - 1,062,117
+     - ``run01_first_layout.rst``
+   * - 2
+     - 06dab6f
+     - sign-off (timing, layout, logic)
+     - +1.40 (flow)
+     - 0
+     - +0.03 (flow)
+     - 0
+     - 0
+     - see record
+     - ``run02_frozen_outline.rst``
