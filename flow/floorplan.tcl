@@ -121,6 +121,18 @@ foreach inst [macro_instances] {
 }
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
+# A row piece left between a macro halo and the core edge is too short for its rails to meet a
+# TopMetal1 strap, so its cells would hang on a long Metal1 path; such pieces are removed.
+set short_rows 0
+foreach row [[ord::get_db_block] getRows] {
+  set box [$row getBBox]
+  if {([$box xMax] - [$box xMin]) / double($dbu) < $min_row_piece} {
+    odb::dbRow_destroy $row
+    incr short_rows
+  }
+}
+puts "removed $short_rows row pieces under $min_row_piece um"
+
 # channel mouths
 set mouth $channel_mouth
 proc soft_blockage {x0 y0 x1 y1} {

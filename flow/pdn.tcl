@@ -22,7 +22,7 @@ add_pdn_connect -grid core -layers [list Metal5 $max_route_layer]
 # macro grid: Metal5 across the upright Metal4 supply pins
 set sram_masters [lsort -unique [lmap inst [macro_instances] {[$inst getMaster] getName}]]
 define_pdn_grid -name sram -macro -cells $sram_masters -voltage_domains CORE \
-  -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+  -halo [list $pdn_macro_halo $pdn_macro_halo $pdn_macro_halo $pdn_macro_halo]
 add_pdn_stripe -grid sram -layer Metal5 -width $macro_metal5_width -pitch $macro_metal5_pitch \
   -offset [expr {$macro_metal5_pitch / 2.0}]
 add_pdn_connect -grid sram -layers [list Metal4 Metal5]

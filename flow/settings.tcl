@@ -81,9 +81,13 @@ set metal5_pitch_rows 20
 set metal5_offset_rows 2.5
 set macro_metal5_width 2.2
 set macro_metal5_pitch 20.0
+# the core grid stops this close to a macro, so rails inside a placement halo still reach the straps
+set pdn_macro_halo 5.0
 set topmetal1_width 3.0
 set topmetal1_pitch 75.6
 set topmetal1_offset 30.0
+# a row piece must cross a TopMetal1 strap of each net, which alternate at this pitch
+set min_row_piece [expr {2 * $topmetal1_pitch + 1.0}]
 
 # scan
 set scan_chain_count 8
