@@ -23,7 +23,7 @@
   "inc": [],
   "clocks": [
     {"port": "clk", "period_ns": 8.695, "target_ns": 8.695},
-    {"port": "scan_clk", "period_ns": null, "target_ns": 40.0}
+    {"port": "scan_clk", "period_ns": 40.0, "target_ns": 40.0}
   ],
   "reset": {"port": "rst_n", "active": "low", "sync": true},
   "more_resets": [{"port": "rst_axi_n", "active": "low", "sync": true}],
@@ -43,7 +43,9 @@
       "+test=axi",
       "+test=reset_core",
       "+test=reset_axi +phase=1",
-      "+test=reset_sweep +phase=1"
+      "+test=reset_sweep +phase=1",
+      "+test=grid_timing +phase=1",
+      "+test=scan"
     ]
   },
   "spec": "doc/interface.rst",

@@ -106,9 +106,15 @@ module etretat_hdr_tb;
   bit axi_pauses = 0;
   int pause_left = 0;
 
+  // clk can be held low for test mode; it restarts on the same edge grid
+  bit clk_stopped = 0;
+
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
-    forever #(period_ns / 2.0) clk = ~clk;
+    forever begin
+      #(period_ns / 2.0);
+      if (!clk_stopped || clk) clk = ~clk;
+    end
   end
 
   always @(posedge clk) begin
@@ -286,16 +292,20 @@ module etretat_hdr_tb;
     hdr_frame frame;
     hdr_grid grid;
     bit good;
+    bit sof_flag;
     settings = settings_now();
     previous = (current >= 0) ? frames[current] : null;
     grid = null;
+    sof_flag = 0;
     if (previous != null) begin
       if (!previous.complete) begin
         flags[GEOMETRY_ERROR] = 1;
         previous.flagged = 1;
+        sof_flag = 1;
       end else if (p - previous.last_cycle - 1 < MIN_VBLANK) begin
         flags[VBLANK_ERROR] = 1;
         previous.flagged = 1;
+        sof_flag = 1;
       end
       good = previous.complete && !previous.flagged && previous.geometry_legal();
       if (good && settings.grid_enable && settings.width == previous.settings.width &&
@@ -304,6 +314,9 @@ module etretat_hdr_tb;
     end
     frame = new(frames.size(), settings, grid);
     if (previous != null && previous.uncertain) frame.checked = 0;
+
+    // a flag raised by this in_sof counts against the new frame too
+    if (sof_flag) frame.flagged = 1;
     if (!frame.geometry_legal()) begin
       flags[GEOMETRY_ERROR] = 1;
       frame.flagged = 1;
@@ -385,6 +398,7 @@ module etretat_hdr_tb;
   longint line_start = 0;
   bit in_output_line = 0;
   longint open_line_pixels = 0;
+  longint open_line_first_input = 0;
   longint checked_pixels = 0;
 
   always @(negedge clk) begin
@@ -426,11 +440,15 @@ module etretat_hdr_tb;
             in_output_line = 1;
             line_start = now;
             open_line_pixels = 0;
+            open_line_first_input = record.cycle;
           end
           open_line_pixels++;
+          // throughput counts only lines that were offered at one pixel per clock
           if (record.eol) begin
-            line_pixels += open_line_pixels;
-            line_cycles += now - line_start + 1;
+            if (record.cycle - open_line_first_input + 1 == open_line_pixels) begin
+              line_pixels += open_line_pixels;
+              line_cycles += now - line_start + 1;
+            end
             in_output_line = 0;
           end
         end
@@ -804,6 +822,7 @@ module etretat_hdr_tb;
   localparam int SCENE_EXTREME = 2;
 
   int scene = SCENE_NATURAL;
+  real brightness = 0.0;
   int uniform_raw[3] = '{2600, 650, 162};
 
   function automatic int clamp_code(int value);
@@ -816,7 +835,7 @@ module etretat_hdr_tb;
     real log_radiance;
     real radiance;
     log_radiance = 4.0 + 5.0 * $sin(real'(x) / 41.0 + 0.3 * frame) * $cos(real'(y) / 29.0) +
-                   1.5 * real'(((x / 32 + y / 32) % 3) - 1) + 0.05 * real'($urandom_range(0, 20));
+                   1.5 * real'(((x / 32 + y / 32) % 3) - 1) + 0.05 * real'($urandom_range(0, 20)) + brightness;
     radiance = $pow(2.0, log_radiance);
     for (int i = 0; i < 3; i++)
       raw[i] = clamp_code(int'(radiance * gains[i]) + $urandom_range(0, 4) - 2);
@@ -2022,6 +2041,259 @@ module etretat_hdr_tb;
     wait_drain();
   endtask
 
+  task automatic test_grid_timing();
+    int raw[3];
+
+    start_block();
+    load_tables();
+    configure(256, 128, 'hA0, 'h5FFF, 1);
+    drive_idle(200);
+
+    // next in_sof at each phase of the grid fetch, with each grid unlike the one before it
+    for (int f = 0; f < 14; f++) begin
+      brightness = (f % 2 == 1) ? -3.0 : 0.0;
+      fork
+        drive_frame(f, 256, 128);
+        begin
+          wait_line(20);
+          check_status({22'd0, 1'b0, f > 0, 8'd0}, 32'h0000_0307);
+        end
+      join
+      drive_idle(MIN_VBLANK + f);
+    end
+
+    // a last line that runs far past WIDTH: the grid of this frame is done long before its
+    // in_eol, and the pixels after that still slice the grid of the frame before
+    brightness = 0.0;
+    fork
+      begin
+        drive_lines(14, 256, 0, 126, MIN_HBLANK, 0);
+        for (int x = 0; x < 1600; x++) begin
+          natural_pixel(14, x % 256, 127, raw);
+          drive_pixel(0, x == 1599, raw);
+        end
+      end
+      begin
+        wait_line(20);
+        check_status({22'd0, 1'b0, 1'b1, 8'd0}, 32'h0000_0307);
+      end
+    join
+    fork
+      drive_idle(MIN_VBLANK);
+      begin
+        wait_cycles(40);
+        expect_status_flags(3'b001);
+        clear_flags(3'b001);
+      end
+    join
+
+    // the frame after it has no grid
+    fork
+      drive_frame(15, 256, 128);
+      begin
+        wait_line(3);
+        check_status({22'd0, 1'b0, 1'b0, 8'd0}, 32'h0000_0307);
+      end
+    join
+
+    // a short vertical blanking counts against the frame it ends, so the next frame has no grid either
+    drive_idle(MIN_VBLANK / 2);
+    fork
+      drive_frame(16, 256, 128);
+      begin
+        wait_line(20);
+        check_status({22'd0, 1'b0, 1'b0, 5'd0, 3'b100}, 32'h0000_0307);
+        clear_flags(3'b100);
+      end
+    join
+    drive_idle(MIN_VBLANK);
+    fork
+      drive_lines(17, 256, 0, 9, MIN_HBLANK);
+      begin
+        wait_line(3);
+        check_status({22'd0, 1'b0, 1'b0, 8'd0}, 32'h0000_0307);
+      end
+    join
+    wait_drain();
+  endtask
+
+  // test mode
+  // every register runs on scan_clk and the tables are never read, so only the markers,
+  // out_valid and out_pixel while out_valid is low are predicted.
+  real scan_period_ns = 40.0;
+  bit scan_running = 0;
+  bit scan_checking = 0;
+  longint scan_cycle = 0;
+  longint scan_outputs = 0;
+
+  typedef struct {
+    longint cycle;
+    bit sof;
+    bit eol;
+  } marker_t;
+
+  marker_t scan_expected[$];
+
+  always @(posedge scan_clk) scan_cycle <= scan_cycle + 1;
+
+  always @(negedge scan_clk) begin
+    marker_t record;
+    if (scan_checking) begin
+      if ($isunknown({out_valid, out_sof, out_eol, out_pixel})) fail("output stream unknown in test mode");
+      if ({axi_awready, axi_wready, axi_arready, axi_bvalid, axi_rvalid} !== 5'b0)
+        fail("AXI ready or valid high in test mode with no transfer");
+      while (scan_expected.size() > 0 && scan_expected[0].cycle + LATENCY < scan_cycle) begin
+        record = scan_expected.pop_front();
+        fail($sformatf("test mode: no output for the pixel of scan cycle %0d", record.cycle));
+      end
+      if (out_valid === 1'b1) begin
+        if (scan_expected.size() == 0 || scan_expected[0].cycle + LATENCY != scan_cycle) begin
+          fail($sformatf("test mode: output pixel at scan cycle %0d without an input pixel %0d cycles before",
+                         scan_cycle, LATENCY));
+        end else begin
+          record = scan_expected.pop_front();
+          scan_outputs++;
+          if (out_sof !== record.sof || out_eol !== record.eol)
+            fail($sformatf("test mode: markers sof %0b eol %0b, expected %0b %0b for scan cycle %0d",
+                           out_sof, out_eol, record.sof, record.eol, record.cycle));
+        end
+      end else begin
+        if (out_pixel !== 16'h0) fail("out_pixel is not 0 while out_valid is low in test mode");
+        if (scan_expected.size() > 0 && scan_expected[0].cycle + LATENCY == scan_cycle) begin
+          record = scan_expected.pop_front();
+          fail($sformatf("test mode: no output for the pixel of scan cycle %0d", record.cycle));
+        end
+      end
+    end
+  end
+
+  task automatic scan_idle(int cycles);
+    repeat (cycles) begin
+      @(negedge scan_clk);
+      in_valid = 0;
+      in_sof = $urandom_range(0, 1);
+      in_eol = $urandom_range(0, 1);
+      in_raw0 = 12'($urandom);
+      in_raw1 = 12'($urandom);
+      in_raw2 = 12'($urandom);
+    end
+  endtask
+
+  task automatic scan_pixel(bit sof, bit eol, bit taken);
+    marker_t record;
+    @(negedge scan_clk);
+    in_valid = 1;
+    in_sof = sof;
+    in_eol = eol;
+    in_raw0 = 12'($urandom);
+    in_raw1 = 12'($urandom);
+    in_raw2 = 12'($urandom);
+    if (taken) begin
+      record.cycle = scan_cycle;
+      record.sof = sof;
+      record.eol = eol;
+      scan_expected.push_back(record);
+    end
+  endtask
+
+  // the pins act on the domains directly, so they change between edges, away from the sampling point
+  task automatic scan_resets(logic level);
+    @(negedge scan_clk);
+    #(scan_period_ns / 4.0);
+    rst_n = level;
+    rst_axi_n = level;
+    if (!level) scan_expected.delete();
+  endtask
+
+  task automatic test_scan();
+    logic [31:0] defaults[8] = '{ID_VALUE, 32'h1, 32'h800, 32'h600, 32'h100, 32'h0, 32'h200, 32'h0};
+
+    start_block();
+    load_tables();
+    configure(256, 128, 'hA0, 'h5FFF, 1);
+    drive_idle(200);
+    drive_frame(0, 256, 128);
+    drive_idle(MIN_VBLANK);
+
+    // clk held low, then test mode with scan_clk running
+    stream_checking = 0;
+    axi_checking = 0;
+    @(negedge clk);
+    clk_stopped = 1;
+    #(2.0 * period_ns);
+    test_mode = 1;
+    scan_en = 0;
+    scan_running = 1;
+    void'($value$plusargs("scan_period_ns=%f", scan_period_ns));
+    fork
+      forever begin
+        #(scan_period_ns / 2.0);
+        if (!scan_running && !scan_clk) break;
+        scan_clk = ~scan_clk;
+      end
+    join_none
+    scan_idle(4);
+    scan_resets(0);
+    scan_checking = 1;
+
+    // pixels during the reset and before the first in_sof are dropped
+    scan_pixel(1, 0, 0);
+    scan_pixel(0, 0, 0);
+    scan_idle(3);
+    scan_resets(1);
+    scan_idle(4);
+    for (int x = 0; x < 6; x++) scan_pixel(0, x == 5, 0);
+    scan_idle(MIN_HBLANK);
+
+    // two lines of the reset geometry, the second with gaps
+    for (int line = 0; line < 2; line++) begin
+      for (int x = 0; x < 2048; x++) begin
+        if (line == 1 && x > 0 && $urandom_range(0, 99) < 5) scan_idle($urandom_range(1, 3));
+        scan_pixel(line == 0 && x == 0, x == 2047, 1);
+      end
+      scan_idle(MIN_HBLANK);
+    end
+
+    // an early in_sof, then a core reset in mid-line that loses the pixels in flight
+    for (int x = 0; x < 300; x++) scan_pixel(x == 0, 0, 1);
+    scan_resets(0);
+    scan_idle(LATENCY + 4);
+    scan_resets(1);
+    scan_idle(4);
+    for (int x = 0; x < 100; x++) scan_pixel(x == 0, 0, 1);
+    scan_idle(LATENCY + 4);
+    if (scan_expected.size() != 0) fail("test mode: pixels left without output");
+    $display("test mode: %0d pixels out on scan_clk", scan_outputs);
+    if (scan_outputs < 4000) fail("test mode: too few output pixels");
+
+    // back to functional mode; the tables kept their words
+    scan_checking = 0;
+    scan_running = 0;
+    #(2.0 * scan_period_ns);
+    test_mode = 0;
+    clk_stopped = 0;
+    stream_checking = 1;
+    axi_checking = 1;
+    reset_pulse(1, 1, 8);
+    wait_out_of_reset();
+    for (int i = 0; i < 6; i++) check_register(14'(4 * i), defaults[i]);
+    check_status(32'h200, 32'h0000_0707);
+    check_table(0, 100);
+    check_table(3, 200);
+    configure(256, 128, 'hA0, 'h5FFF, 1);
+    drive_idle(200);
+    drive_frame(1, 256, 128);
+    drive_idle(MIN_VBLANK);
+    fork
+      drive_lines(2, 256, 0, 9, MIN_HBLANK);
+      begin
+        wait_line(2);
+        check_status({22'd0, 1'b0, 1'b1, 8'd0}, 32'h0000_0307);
+      end
+    join
+    wait_drain();
+  endtask
+
   // main
   initial begin
     void'($value$plusargs("test=%s", test_name));
@@ -2039,6 +2311,8 @@ module etretat_hdr_tb;
       "reset_core": test_reset_core();
       "reset_axi": test_reset_axi();
       "reset_sweep": test_reset_sweep();
+      "grid_timing": test_grid_timing();
+      "scan": test_scan();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
