@@ -142,7 +142,7 @@ ci-early: $(FLOW_DIR)/3_place.odb
 signoff: clean-flow
 	$(MAKE) finish views picture
 	$(MAKE) -k $(SIGNOFF_SCRIPTS); echo $$? > $(FLOW_DIR)/logs/own_checks.status
-	$(SIGNOFF) run $(SIGNOFF_CONFIG); status=$$?; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS); status=$$?; \
 	  test $$status -eq 0 && test "$$(cat $(FLOW_DIR)/logs/own_checks.status)" -eq 0
 
 clean-flow:

@@ -41,3 +41,14 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after the first global placement"
+
+# outline frozen at RTL freeze: 3:2 core of 2336 x 1557 um with 30 and 20 um insets
+[[goal]]
+figure = "die_width_um"
+min = 2396.0
+max = 2397.0
+
+[[goal]]
+figure = "die_height_um"
+min = 1597.0
+max = 1598.0
