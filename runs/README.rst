@@ -39,3 +39,23 @@ overflow before detailed routing, and DRC counts router and deck markers.
      - 0
      - see record
      - ``run02_frozen_outline.rst``
+   * - 2b
+     - 08fbf3e
+     - whole sign-off (FAIL: ir, goals, record)
+     - +0.955
+     - 0
+     - +0.005
+     - 0
+     - 0
+     - 1,060,500
+     - ``run03_signoff.rst``
+   * - 3
+     - e63d54d
+     - whole sign-off, SIGNOFF PASS
+     - +0.792
+     - 0
+     - +0.009
+     - 0
+     - 0
+     - 1,070,779
+     - ``run03_signoff.rst``

@@ -1,0 +1,84 @@
+# Etretat-HDR
+
+Etretat-HDR is the HDR merge and bilateral-grid tone compressor of a camera SoC. It
+takes three aligned 12-bit raw Bayer brackets a clock, linearizes each through its own
+table, merges them into 16-bit log2 radiance, builds a 16-bin bilateral grid of
+128 x 128-pixel cells from each frame, and compresses the next frame's range against it
+before exp2 and an output curve give a 16-bit stream. It is one flat block on IHP
+SG13G2, built from the yield-approved cell list, with nine SRAM macros and an AXI4-Lite
+register port, and runs at 115 MHz at the slow corner.
+
+![Layout of the block](doc/layout.png)
+
+## Targets and results
+
+Figures are from the sign-off run of commit e63d54d (`make signoff` from a clean
+build), unless the row names another run.
+
+| Target | Limit | Result |
+|---|---|---|
+| Core clock, slow corner (1.08 V, 125 C), 5% OCV | 115 MHz (8.695 ns), setup uncertainty 0.26 ns | setup slack +0.792 ns |
+| Hold, slow and fast corners | uncertainty 0.05 ns, no negative slack | +0.009 ns worst (shift mode, fast); +0.029 ns functional |
+| AXI4-Lite clock | 57.5 MHz, synchronous, derived from the core clock | generated clock behind the `clk_axi_en` gate, met in every corner |
+| Scan shift clock | 25 MHz from a pad | setup +14.79 ns, 8 chains of 1104 to 1105 registers |
+| Port budgets | brackets 3.5 ns in, output stream 3.9 ns out, AXI 8.7 ns each way | `sdc` and `slack` pass; port skew 0.144 ns |
+| Modes | functional and scan shift, full scan, clock gating | both timed; 8,836 scan registers, 41 clock gates |
+| Latency | at most 28 cycles | 24 cycles in every bench run |
+| Throughput | one pixel per clock | 100% in every run |
+| Outline | 3:2 at 52% starting utilization | die 2396.16 x 1597.36 um, start 51.9%, final 55.5% |
+| Layers | Metal1 to TopMetal1; grid on Metal5 and TopMetal1 | no shape on TopMetal2 |
+| Static IR drop | 2% per rail | 0.15% (from TopMetal2 landings every 150 um) |
+| Approved-list audit | no instance off the list at any stage | 0 in every netlist and DEF |
+| SRAM clock lead | 0.8 to 1.0 ns at the slow corner | 0.853 to 0.965 ns |
+| DRC, LVS, antennas | clean | 0 markers (density not checked), LVS passes, 0 antenna violations |
+| Size | about 32,000 cells, nine SRAMs | 39,451 cells after synthesis (38,264 without buffers), 51,584 placed |
+| Power | reported | 55.1 mW on the workload at typical |
+| Bench, coverage, mutants | sign-off bars | 12 runs pass on RTL and netlists; 99.8% lines, 99.3% branches; 28 of 30 and 19 of 20 mutants caught |
+
+## Status
+
+The block is signed off: `make signoff` from a clean build at commit e63d54d gave
+SIGNOFF PASS (29 checks passed, the rest not applicable), and every project check
+passed in the same run (approved-list audit, equivalence, reset and scan simulations,
+floorplan and SRAM clock checks). The run is recorded in `runs/run03_signoff.rst`, with
+the command's verdict lines in `runs/run03_signoff.txt`.
+
+Open or weak points:
+
+- The locked planned size (64,000 cells) is twice the requirements' "about 32,000";
+  it stands in `signoff/pending`. The design itself has 39,451 cells after synthesis,
+  more than planned because the grid path needs 4,777 registers.
+- Hold margin in shift mode at the fast corner is 9 ps.
+- Metal density was not checked; the sign-off command leaves it out unless asked.
+- Two mutants that survive are judged equivalent and one unobservable under the
+  interface (`tb/` runs; see `runs/run03_signoff.rst`).
+- The RTL is written for 16 intensity bins.
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | SystemVerilog RTL, one module per file; `etretat_hdr.sv` is the top |
+| `tb/` | self-checking testbench and reference model |
+| `constraints/` | timing constraints by mode (`func`, `scan_shift`) |
+| `flow/` | layout stages in Tcl, from floorplan to GDS and views, and their settings |
+| `scripts/` | pin order, don't-use list, cell audit, floorplan check, SRAM clock offset, scan and reset simulations, IR feed points |
+| `tools/` | everything tied to the team's synthesis, layout, simulation and equivalence tools; see `tools/README.rst` |
+| `signoff/` | sign-off configuration, locked limits and open items |
+| `doc/` | specification, interface, integration notes, design review |
+| `runs/` | table of layout runs and records of the runs that decided something |
+| `tests/cases/` | bad inputs that each of the project's own checks must refuse |
+
+## Building and testing
+
+The build needs the IHP SG13G2 kit in `$PDK_ROOT`, the tools named in
+`tools/README.rst`, and the `signoff` command, which is the project's sign-off. Results
+go to `build/`.
+
+    make              # synthesis through GDS and the hand-off views
+    make signoff      # clean rebuild, the project's own checks, then the sign-off command
+    bash .ci/run      # the test command: sign-off's function checks, the flow through
+                      # placement with the project's checks, and sign-off's early checks
+
+The hand-off views (LEF, Liberty for three corners, netlist, SPEF, SDC and GDS) are
+described in `doc/integration.rst`.
