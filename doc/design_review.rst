@@ -105,3 +105,35 @@ its severity, the fix now in the specification, and the test or run that covers 
      - minor
      - The AXI group has 118 pins with ``clk_axi_en`` and the block has 197.
      - ``make check-floorplan`` (197 pins in order on the south edge)
+
+A second review of the plan, also by reviewers outside the work, gave two more cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The grid is built from the 2 x 2 log luminance but was sliced at each pixel's own
+       radiance. In a flat red patch (R 10.5, G and B 6.5 stops) only the luminance bin
+       fills; a red pixel reads an empty bin and gets its centre as base, and the
+       red-green difference falls from 4 stops to 2.5.
+     - serious
+     - The slice takes the splat's luminance of the pixel in stage 9 as its intensity
+       coordinate and as the base without a grid; the detail term keeps the pixel's own
+       radiance. The latency stays at 24 cycles.
+     - Every bench run that checks pixels: the bench built for this rule fails the
+       earlier RTL in 9 of 12 runs
+   * - S2
+     - Grid-valid set at a frame's end stays set after a later bad frame of the same
+       size, so the frame after it slices a half-written grid.
+     - serious
+     - Already met: grid-valid is decided at each ``in_sof`` from the frame just before
+       it, which must be complete, raise no flag and be followed by the vertical-blanking
+       minimum, within which the blur's tail ends.
+     - Bench runs ``test=geometry`` (short line, early ``in_sof``), ``test=blanking`` and
+       ``test=grid_timing``

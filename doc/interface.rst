@@ -204,8 +204,10 @@ complete) counts against that frame as well, so the two frames after a broken on
 no grid. Blanking counts cycles in which no pixel is taken. Pixels after a complete
 frame raise ``GEOMETRY_ERROR`` only. The output pixels of a frame in which a
 blanking minimum is broken are undefined from that point until the frame ends, and so are
-those of a frame whose ``in_sof`` is followed by another within 24 cycles, and those of
-pixels that arrive after a complete frame and before the next ``in_sof``. The markers
+those of a frame whose ``in_sof`` is followed by another within 24 cycles, those of
+pixels that arrive after a complete frame and before the next ``in_sof``, those of
+pixels with x >= ``WIDTH`` or y >= ``HEIGHT``, and those of the rest of a frame after a
+line of the wrong length. The markers
 and ``out_valid`` are always exact.
 
 Output stream and latency
@@ -288,8 +290,11 @@ grid.
 Slice
 ~~~~~
 
-With a valid grid, the base of a pixel at (x, y) with log radiance L is a trilinear
-interpolation of G. The sample of cell c lies at x = 128 c + 64, and likewise in y::
+The grid is sliced at the pixel's log luminance Y, the same 2 x 2 mean that built it, so
+that the four pixels of a Bayer quad find the same bins whatever their colour. Y is
+formed as in the grid section.
+With a valid grid, the base of a pixel at (x, y) is a trilinear interpolation of G. The
+sample of cell c lies at x = 128 c + 64, and likewise in y::
 
     u = x - 64
     c0, fx = (0, 0) if u < 0, else (min(u >> 7, C - 1), u & 127)
@@ -297,7 +302,7 @@ interpolation of G. The sample of cell c lies at x = 128 c + 64, and likewise in
     v = y - 64
     r0, fy = (0, 0) if v < 0, else (min(v >> 7, R - 1), v & 127)
     r1 = min(r0 + 1, R - 1)
-    q = L - 2048
+    q = Y - 2048
     k0, fk = (0, 0) if q < 0, else (q >> 12, (q >> 4) & 255)
     k1 = min(k0 + 1, 15)
 
@@ -305,7 +310,8 @@ interpolation of G. The sample of cell c lies at x = 128 c + 64, and likewise in
     b(c) = (a(r0, c) (128 - fy) + a(r1, c) fy) >> 7
     base = (b(c0) (128 - fx) + b(c1) fx) >> 7
 
-Without a valid grid, base = L.
+Without a valid grid, base = Y. The detail term of the compress step uses the pixel's
+own log radiance L, so the colour ratios of a quad are kept.
 
 Compress
 ~~~~~~~~

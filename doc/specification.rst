@@ -268,7 +268,10 @@ and the 3-to-1 slot choice follows it. The bin index is registered once for each
 (six copies) to limit its fanout. The select tree and the grid word layout are written
 for 16 bins, which the trial synthesis showed to fit the area; another number of bins
 needs both edited. The intensity interpolation takes two stages, then y and x one stage
-each. ``grid_valid`` travels with the pixel and chooses L as the base when it is 0.
+each. The bin index and fraction come from the pixel's log luminance Y, which the splat forms
+from its stage-9 registers (``luma_s9``), so the slice needs no line buffer of its own
+and the latency stays at 24 cycles. Y travels with the pixel to stage 15, where
+``grid_valid`` chooses it as the base when it is 0.
 
 Compress
 ~~~~~~~~

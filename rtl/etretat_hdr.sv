@@ -323,6 +323,7 @@ module etretat_hdr
   );
 
   // grid build: splat and blur
+  logic [15:0] luma_s9;
   logic        linebuf_enable;
   logic        linebuf_write;
   logic [8:0]  linebuf_address;
@@ -347,6 +348,7 @@ module etretat_hdr
     .side_s8            (side_s8),
     .cfg_s8             (cfg_s8),
     .merged_s8          (merged_s8),
+    .luma_s9            (luma_s9),
     .linebuf_enable     (linebuf_enable),
     .linebuf_write      (linebuf_write),
     .linebuf_address    (linebuf_address),
@@ -441,6 +443,7 @@ module etretat_hdr
     .rst_n              (core_rst_n),
     .scan_en            (scan_en),
     .merged_s8          (merged_s8),
+    .luma_s9            (luma_s9),
     .side_s9            (side_s9),
     .cfg_s9             (cfg_s9),
     .grid_done          (grid_done),

@@ -5,6 +5,7 @@ module hdr_slice
   input  logic             rst_n,
   input  logic             scan_en,
   input  logic [15:0]      merged_s8,
+  input  logic [15:0]      luma_s9,
   input  side_t            side_s9,
   input  frame_cfg_t       cfg_s9,
   input  logic             grid_done,
@@ -161,7 +162,7 @@ module hdr_slice
     end
     next_row1 = (next_row0 >= last_row) ? next_row0 : next_row0 + 4'd1;
 
-    bin_offset = {1'b0, log_s9} - 17'd2048;
+    bin_offset = {1'b0, luma_s9} - 17'd2048;
     bin0 = bin_offset[16] ? 4'd0 : bin_offset[15:12];
     bin_fraction = bin_offset[16] ? 8'd0 : bin_offset[11:4];
 
@@ -181,6 +182,7 @@ module hdr_slice
   logic                          advance_s10;
   logic                          grid_valid_s10;
   logic [15:0]                   log_s10;
+  logic [15:0]                   luma_s10;
   logic [SLOTS-1:0][ROWS-1:0][3:0] bin_s10;
   logic [ROWS-1:0][1:0][1:0]     slot_s10;
   logic [7:0]                    bin_fraction_s10;
@@ -199,6 +201,7 @@ module hdr_slice
       advance_s10 <= 1'b0;
       grid_valid_s10 <= 1'b0;
       log_s10 <= '0;
+      luma_s10 <= '0;
       bin_s10 <= '0;
       slot_s10 <= '0;
       bin_fraction_s10 <= '0;
@@ -215,6 +218,7 @@ module hdr_slice
       advance_s10 <= advance;
       grid_valid_s10 <= cfg_s9.grid_valid;
       log_s10 <= log_s9;
+      luma_s10 <= luma_s9;
       // one copy of the bin index per select, to keep its fanout down
       bin_s10 <= {(SLOTS * ROWS){bin0}};
       for (int row = 0; row < ROWS; row++) begin
@@ -449,6 +453,7 @@ module hdr_slice
   logic [6:0]                            column_fraction_s11;
   logic                                  grid_valid_s11;
   logic [15:0]                           log_s11;
+  logic [15:0]                           luma_s11;
 
   always_comb begin
     for (int slot = 0; slot < SLOTS; slot++) begin
@@ -466,6 +471,7 @@ module hdr_slice
       column_fraction_s11 <= '0;
       grid_valid_s11 <= 1'b0;
       log_s11 <= '0;
+      luma_s11 <= '0;
     end else begin
       for (int row = 0; row < ROWS; row++) begin
         for (int column = 0; column < 2; column++) begin
@@ -483,6 +489,7 @@ module hdr_slice
       column_fraction_s11 <= column_fraction_s10;
       grid_valid_s11 <= grid_valid_s10;
       log_s11 <= log_s10;
+      luma_s11 <= luma_s10;
     end
   end
 
@@ -494,6 +501,7 @@ module hdr_slice
   logic [6:0]                 column_fraction_s12;
   logic                       grid_valid_s12;
   logic [15:0]                log_s12;
+  logic [15:0]                luma_s12;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -504,6 +512,7 @@ module hdr_slice
       column_fraction_s12 <= '0;
       grid_valid_s12 <= 1'b0;
       log_s12 <= '0;
+      luma_s12 <= '0;
     end else begin
       for (int row = 0; row < ROWS; row++) begin
         for (int column = 0; column < 2; column++) begin
@@ -516,6 +525,7 @@ module hdr_slice
       column_fraction_s12 <= column_fraction_s11;
       grid_valid_s12 <= grid_valid_s11;
       log_s12 <= log_s11;
+      luma_s12 <= luma_s11;
     end
   end
 
@@ -526,6 +536,7 @@ module hdr_slice
   logic [6:0]                        column_fraction_s13;
   logic                              grid_valid_s13;
   logic [15:0]                       log_s13;
+  logic [15:0]                       luma_s13;
 
   always_comb begin
     for (int row = 0; row < ROWS; row++) begin
@@ -543,6 +554,7 @@ module hdr_slice
       column_fraction_s13 <= '0;
       grid_valid_s13 <= 1'b0;
       log_s13 <= '0;
+      luma_s13 <= '0;
     end else begin
       for (int row = 0; row < ROWS; row++) begin
         for (int column = 0; column < 2; column++) begin
@@ -553,6 +565,7 @@ module hdr_slice
       column_fraction_s13 <= column_fraction_s12;
       grid_valid_s13 <= grid_valid_s12;
       log_s13 <= log_s12;
+      luma_s13 <= luma_s12;
     end
   end
 
@@ -563,6 +576,7 @@ module hdr_slice
   logic [6:0]       column_fraction_s14;
   logic             grid_valid_s14;
   logic [15:0]      log_s14;
+  logic [15:0]      luma_s14;
 
   always_comb begin
     for (int column = 0; column < 2; column++) begin
@@ -578,6 +592,7 @@ module hdr_slice
       column_fraction_s14 <= '0;
       grid_valid_s14 <= 1'b0;
       log_s14 <= '0;
+      luma_s14 <= '0;
     end else begin
       for (int column = 0; column < 2; column++) begin
         row_s14[column] <= row_sum[column][22:7];
@@ -585,6 +600,7 @@ module hdr_slice
       column_fraction_s14 <= column_fraction_s13;
       grid_valid_s14 <= grid_valid_s13;
       log_s14 <= log_s13;
+      luma_s14 <= luma_s13;
     end
   end
 
@@ -601,7 +617,7 @@ module hdr_slice
       base_s15 <= '0;
       log_s15 <= '0;
     end else begin
-      base_s15 <= grid_valid_s14 ? column_sum[22:7] : log_s14;
+      base_s15 <= grid_valid_s14 ? column_sum[22:7] : luma_s14;
       log_s15 <= log_s14;
     end
   end

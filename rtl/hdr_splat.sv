@@ -7,6 +7,7 @@ module hdr_splat
   input  side_t               side_s8,
   input  frame_cfg_t          cfg_s8,
   input  logic [15:0]         merged_s8,
+  output logic [15:0]         luma_s9,
   output logic                linebuf_enable,
   output logic                linebuf_write,
   output logic [8:0]          linebuf_address,
@@ -212,11 +213,15 @@ module hdr_splat
   logic        b_sof;
   logic        b_start;
   logic        b_end;
+  logic [17:0] a_total;
   logic [17:0] b_total;
   logic [15:0] b_luma;
   logic [3:0]  b_bin;
   segment_t    b_segment;
 
+  // the slice takes the same luminance as its intensity coordinate
+  assign a_total = {1'b0, a_this_line} + {1'b0, a_above_line};
+  assign luma_s9 = a_total[17:2];
   assign b_luma = b_total[17:2];
   assign b_bin = b_luma[15:12];
 
@@ -233,7 +238,7 @@ module hdr_splat
       b_sof <= a_sof;
       b_start <= a_start;
       b_end <= a_end;
-      b_total <= {1'b0, a_this_line} + {1'b0, a_above_line};
+      b_total <= a_total;
       b_segment <= a_segment;
     end
   end

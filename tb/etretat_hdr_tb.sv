@@ -233,6 +233,7 @@ module etretat_hdr_tb;
     int x;
     int y;
     int lum;
+    int luma;
     bit sof;
     bit eol;
     bit check;
@@ -351,6 +352,7 @@ module etretat_hdr_tb;
     if (eol != (pos_x == frame.settings.width - 1)) begin
       flags[GEOMETRY_ERROR] = 1;
       frame.flagged = 1;
+      frame.checked = 0;
     end
     if (!sof && after_eol && p - last_eol - 1 < MIN_HBLANK) begin
       flags[HBLANK_ERROR] = 1;
@@ -362,6 +364,7 @@ module etretat_hdr_tb;
     for (int i = 0; i < 3; i++) lin[i] = linearize(lin_table[i][raw[i] >> 4], raw[i]);
     record.lum = merge(raw, lin);
     frame.store(pos_x, pos_y, record.lum);
+    record.luma = frame.luma(pos_x, pos_y);
     record.cycle = p;
     record.seq = next_seq;
     record.frame = current;
@@ -369,7 +372,7 @@ module etretat_hdr_tb;
     record.y = pos_y;
     record.sof = sof;
     record.eol = eol;
-    record.check = frame.checked && !stray;
+    record.check = frame.checked && !stray && pos_x < frame.settings.width && pos_y < frame.settings.height;
     record.optional = 0;
     expected.push_back(record);
     next_seq++;
@@ -426,7 +429,7 @@ module etretat_hdr_tb;
           apply_curve_updates(record.seq);
           if (record.check) begin
             frame = frames[record.frame];
-            base = frame.base(record.x, record.y, record.lum);
+            base = frame.base(record.x, record.y, record.luma);
             linear = pixel_linear(frame.settings, base, record.lum);
             pixel = output_curve(curve_table[linear >> 8], linear);
             checked_pixels++;

@@ -312,7 +312,18 @@ package hdr_model_pkg;
       return next;
     endfunction
 
-    // base of the slice, L itself when no valid grid
+    // 2x2 log luminance of a stored pixel, the slice's intensity coordinate
+    function int luma(int x, int y);
+      int x_left;
+      int y_up;
+      if (x >= settings.width || y >= settings.height) return 0;
+      x_left = (x > 0) ? x - 1 : x;
+      y_up = (y > 0) ? y - 1 : y;
+      return (lum[y * settings.width + x] + lum[y * settings.width + x_left] +
+              lum[y_up * settings.width + x] + lum[y_up * settings.width + x_left]) >> 2;
+    endfunction
+
+    // base of the slice, the luminance itself when no valid grid
     function int base(int x, int y, int value);
       if (grid == null) return value;
       return grid.slice(x, y, value);
