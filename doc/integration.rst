@@ -73,7 +73,7 @@ rising edge of its AXI clock, and never at two consecutive edges. The block then
 ``clk_axi`` on the same ``clk`` edge as the master's AXI clock, whatever the reset
 history. ``clk_axi_en`` is timed on ``clk`` with 3.5 ns outside.
 
-The register tree has a mean insertion delay of about 3.3 ns at the slow corner. The
+The register tree has a mean insertion delay of about 3.2 ns at the slow corner. The
 SRAM clock pins are taken from their own trunk 0.8 to 1.0 ns ahead of it, which pays the
 macros' read time and most of their input hold.
 
@@ -127,6 +127,6 @@ Test
 ``test_mode`` high selects ``scan_clk`` for every register, opens the AXI clock gate,
 lets the reset pins drive their domains directly and keeps the SRAMs from being
 written. Hold ``rst_n`` and ``rst_axi_n`` high while shifting. ``scan_en`` selects the
-scan inputs. There are eight chains, ``scan_in[i]`` to ``scan_out[i]``, of 1104 or 1105
+scan inputs. There are eight chains, ``scan_in[i]`` to ``scan_out[i]``, of 1114 or 1115
 registers, and no lockup latches. The chain order is in the routed netlist. Functional
 use holds ``test_mode`` and ``scan_en`` at 0.

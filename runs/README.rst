@@ -59,3 +59,13 @@ overflow before detailed routing, and DRC counts router and deck markers.
      - 0
      - 1,070,779
      - ``run03_signoff.rst``
+   * - 4
+     - d102aca
+     - whole sign-off, SIGNOFF PASS
+     - +1.298
+     - 0
+     - +0.008
+     - 0
+     - 0
+     - 1,064,645
+     - ``run04_luminance_slice.rst``
