@@ -52,8 +52,11 @@ Open or weak points:
 - The equivalence jobs treat unknowns of the RTL as free, because its reference reports
   an unknown constant and index that have not been traced.
 - Metal density was not checked; the sign-off command leaves it out unless asked.
-- Two mutants that survive are judged equivalent and one unobservable under the
-  interface, by reasoning rather than proof.
+- Four mutants survive (the bars pass). Two are judged equivalent and one unobservable
+  under the interface, by reasoning rather than proof. The fourth (the slice's
+  end-of-frame condition inverted, `rtl/hdr_slice.sv` line 276) was caught by a long
+  last line in the `grid_timing` run until pixels past `WIDTH` became undefined; it
+  needs a test with a long gap inside the last line instead.
 - The RTL is written for 16 intensity bins.
 
 ## Layout of the repository
