@@ -52,11 +52,13 @@ Open or weak points:
 - The equivalence jobs treat unknowns of the RTL as free, because its reference reports
   an unknown constant and index that have not been traced.
 - Metal density was not checked; the sign-off command leaves it out unless asked.
-- Four mutants survive (the bars pass). Two are judged equivalent and one unobservable
-  under the interface, by reasoning rather than proof. The fourth (the slice's
+- Four mutants survive (the bars pass). Two are judged equivalent and two unobservable
+  under the interface, by reasoning rather than proof. One of the latter (the slice's
   end-of-frame condition inverted, `rtl/hdr_slice.sv` line 276) was caught by a long
-  last line in the `grid_timing` run until pixels past `WIDTH` became undefined; it
-  needs a test with a long gap inside the last line instead.
+  last line in the `grid_timing` run until pixels past `WIDTH` became undefined: the
+  blur can finish a frame's grid only after the frame's last segment, and the only
+  pixels that reach the slice after that lie past `WIDTH` or after the complete frame,
+  whose outputs the interface leaves undefined.
 - The RTL is written for 16 intensity bins.
 
 ## Layout of the repository
