@@ -37,7 +37,7 @@ scan-sim-case:
 	if ( $(call scan_sim_run,$(SCAN_CASE_DIR)/swapped.v,$(SCAN_CASE_DIR)) ) > $(SCAN_CASE_DIR)/refusal.log 2>&1; then \
 	  cat $(SCAN_CASE_DIR)/refusal.log; echo "FAIL: the scan simulation accepted a chain with swapped scan inputs"; exit 1; \
 	fi; \
-	grep -E 'FAIL' $(SCAN_CASE_DIR)/refusal.log; \
+	grep -E 'FAIL' $(SCAN_CASE_DIR)/refusal.log | sed 's/^/scan-sim-case, expected refusal: /'; \
 	if grep -qF "scan_chains: FAIL scan flop $$cut_off is on no chain" $(SCAN_CASE_DIR)/refusal.log && \
 	   test "$$(grep -c '^SCAN_SIM chain [0-9]*: FAIL' $(SCAN_CASE_DIR)/refusal.log)" -eq 1; then \
 	  echo "refused as it should: $$cut_off cut off its chain, see $(SCAN_CASE_DIR)/refusal.log"; \
