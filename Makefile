@@ -120,7 +120,7 @@ sram-clock-offset-case: $(FLOW_DIR)/3_place.odb
 
 # the project's own checks beside the sign-off command; every one runs, and any failure fails the target
 SIGNOFF_SCRIPTS = $(TOOL_CHECKS) scan-sim-final check-floorplan check-floorplan-case sram-clock-offset \
-  sram-clock-offset-case
+  sram-clock-offset-case handoff-check handoff-case
 
 scan-sim-final: $(FLOW_DIR)/7_final.odb
 	$(MAKE) scan-sim NETLIST=$(FLOW_DIR)/7_final.v
@@ -143,7 +143,63 @@ signoff: clean-flow
 	$(MAKE) finish views picture
 	$(MAKE) -k $(SIGNOFF_SCRIPTS); echo $$? > $(FLOW_DIR)/logs/own_checks.status
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS); status=$$?; \
+	  $(MAKE) handoff || status=1; \
 	  test $$status -eq 0 && test "$$(cat $(FLOW_DIR)/logs/own_checks.status)" -eq 0
 
 clean-flow:
 	rm -rf $(FLOW_DIR)
+
+# hand-off
+# The views of the run are gathered into one folder with the scan chain order and a manifest. The
+# manifest takes the sign-off verdict only from a report whose inputs are unchanged, so the folder is
+# gathered again once the sign-off command has run.
+HANDOFF_DIR ?= $(dir $(FLOW_DIR))handoff
+SIGNOFF_REPORT ?= build/signoff/$(DESIGN)/report.json
+VIEW_MODES = func scan_shift
+MODE_SDC = $(foreach mode,$(VIEW_MODES),$(FLOW_DIR)/views/$(DESIGN)_$(mode).sdc)
+HANDOFF_COPIES = $(FLOW_DIR)/views/$(DESIGN).lef $(FLOW_DIR)/views/$(DESIGN).v $(MODE_SDC) \
+  $(foreach corner,$(VIEW_CORNERS),$(FLOW_DIR)/views/$(DESIGN)_$(corner).lib $(FLOW_DIR)/views/$(DESIGN)_$(corner).spef) \
+  scripts/pin_order.tcl $(FLOW_DIR)/pin_order.txt scripts/dont_use.tcl $(DONT_USE_FILE)
+HANDOFF_CHECK_DIR = $(FLOW_DIR)/handoff_check
+STA = sta -no_splash -exit
+
+.PHONY: handoff handoff-check handoff-case
+views: $(MODE_SDC)
+
+$(MODE_SDC): $(FLOW_DIR)/views/$(DESIGN)_%.sdc: $(FLOW_DIR)/8_views.md5 constraints/$(DESIGN)_scan_shift.sdc
+	VIEW_MODE=$* $(call pnr_stage,flow/views.tcl,$(FLOW_DIR)/logs/8_views_$*.log)
+
+handoff: $(VIEWS_OUT) $(MODE_SDC) $(GDS_OUT) $(DONT_USE_FILE)
+	rm -rf $(HANDOFF_DIR)
+	mkdir -p $(HANDOFF_DIR)
+	cp $(HANDOFF_COPIES) $(HANDOFF_DIR)/
+	cp $(GDS_OUT) $(HANDOFF_DIR)/$(DESIGN).gds
+	SCAN_CHAIN_FILE=$(HANDOFF_DIR)/$(DESIGN)_scan_chains.txt SCAN_CHAIN_REPORT=$(SCAN_CHAIN_REPORT) \
+	  $(call pnr_stage,scripts/handoff/scan_chains.tcl,$(FLOW_DIR)/logs/handoff_scan_chains.log)
+	@grep -E '^scan chain' $(FLOW_DIR)/logs/handoff_scan_chains.log
+	$(PYTHON) scripts/handoff/manifest.py --design $(DESIGN) --flow-dir $(FLOW_DIR) \
+	  --signoff-report $(SIGNOFF_REPORT) $(HANDOFF_DIR)
+
+# the views read back in the router and in static timing, against the block's own timing
+handoff_check = $(PYTHON) scripts/handoff/check_views.py --design $(DESIGN) --corners $(VIEW_CORNERS) \
+  --def $(FLOW_DIR)/7_final.def --router "$(PNR)" --sta "$(STA)" --cell-models $(SCAN_SIM_MODELS) \
+  --chain-report $(SCAN_CHAIN_REPORT) --jobs 4 --work $(2) $(1)
+
+handoff-check: handoff
+	@$(call handoff_check,$(HANDOFF_DIR),$(HANDOFF_CHECK_DIR)) > $(FLOW_DIR)/logs/handoff_check.log 2>&1; \
+	  status=$$?; cat $(FLOW_DIR)/logs/handoff_check.log; exit $$status
+
+# the check must refuse a slow model whose setup on in_raw0[0] is 1.2 times the block's, on that alone
+HANDOFF_CASE_DIR = $(FLOW_DIR)/cases/handoff_setup_scaled
+
+handoff-case: handoff
+	@rm -rf $(HANDOFF_CASE_DIR)
+	$(PYTHON) tests/cases/handoff_setup_scaled.py $(HANDOFF_DIR) $(HANDOFF_CASE_DIR)/views slow 'in_raw0[0]' 1.2
+	@if $(call handoff_check,$(HANDOFF_CASE_DIR)/views,$(HANDOFF_CASE_DIR)/work) > $(HANDOFF_CASE_DIR)/check.log 2>&1; then \
+	  echo "FAIL: the hand-off check accepted the scaled setup"; exit 1; \
+	elif grep -q '^FAIL slow inputs, input stream (in_\*):.* in_raw0\[0\] model ' $(HANDOFF_CASE_DIR)/check.log && \
+	    test "$$(grep -c '^FAIL ' $(HANDOFF_CASE_DIR)/check.log)" -eq 1; then \
+	  echo "refused as it should: $$(grep '^FAIL ' $(HANDOFF_CASE_DIR)/check.log)"; \
+	else \
+	  grep '^FAIL' $(HANDOFF_CASE_DIR)/check.log; echo "FAIL: the check failed, but not on the scaled setup alone"; exit 1; \
+	fi
