@@ -52,12 +52,11 @@ EQ_DIR = $(FLOW_DIR)/eqcheck
 EQ_REF = $(GATESYN) ref --top $(DESIGN) --lib $(SLOW_CELL_LIB) $(addprefix --lib ,$(SLOW_MACRO_LIBS))
 
 # eq_run JOB: write the job and run it; only exit 0 passes
-# Where the reference holds an x (a read past the end, say), the golden's x may take any value, as gatesyn ref
-# asks; the findings that caused it are printed.
-eq_run = golden_x=free; \
-  if grep -E '^(x|undriven|full_case|parallel_case)[[:space:]]' $(EQ_DIR)/$(1)/in/ref.findings; then golden_x=dont_care; fi; \
-  sed -e 's|@KIT_REF@|$(KIT_REF)|g' -e "s|^golden_x: .*|golden_x: $$golden_x|" tools/eqcheck/job.yaml \
-  > $(EQ_DIR)/$(1)/job.yaml && \
+# The reference's unknowns are never taken as don't-care: a finding of x, an undriven net or a case
+# pragma fails the job before it runs.
+eq_run = if grep -E '^(x|undriven|full_case|parallel_case)[[:space:]]' $(EQ_DIR)/$(1)/in/ref.findings; then \
+    echo "eqcheck $(1): the reference holds unknowns, see $(EQ_DIR)/$(1)/in/ref.findings"; exit 1; fi; \
+  sed -e 's|@KIT_REF@|$(KIT_REF)|g' tools/eqcheck/job.yaml > $(EQ_DIR)/$(1)/job.yaml && \
   ( cd $$(realpath $(EQ_DIR)/$(1)) && $(EQCHECK) --config job.yaml > eqcheck.out 2>&1; status=$$?; \
   grep Verdict eqcheck.out || tail -20 eqcheck.out; echo "eqcheck $(1): exit $$status"; test $$status -eq 0 )
 
@@ -79,8 +78,9 @@ equiv-case: $(SYNTH_NETLIST)
 	sed -e '0,/sg13g2_and2_2 /s//sg13g2_or2_2 /' $(SYNTH_NETLIST) > $(EQ_DIR)/case/in/net.v
 	! cmp -s $(SYNTH_NETLIST) $(EQ_DIR)/case/in/net.v
 	cp -r $(SYNTH_STAGES) $(EQ_DIR)/case/in/stages
-	if $(call eq_run,case); then echo "FAIL: eqcheck accepted the altered netlist"; exit 1; \
-	  else echo "refused as it should: $(EQ_DIR)/case"; fi
+	if ( $(call eq_run,case) ) > $(EQ_DIR)/case/refusal.log 2>&1; then echo "FAIL: eqcheck accepted the altered netlist"; exit 1; \
+	  elif grep -q '^eqcheck case: exit [1-9]' $(EQ_DIR)/case/refusal.log; then echo "refused as it should: $(EQ_DIR)/case"; \
+	  else cat $(EQ_DIR)/case/refusal.log; echo "FAIL: the job stopped before eqcheck judged the netlist"; exit 1; fi
 
 # the last netlist of the CI flow has its chains stitched, so the scan outputs leave both sides
 FLOW_NETLIST ?= $(FLOW_DIR)/3_place.v
@@ -118,3 +118,19 @@ script-cases: $(DONT_USE_FILE) | $(FLOW_DIR)/logs
 	@$(call expect_fail,$(FLOW_DIR)/cases/audit_barred_cells.log,$(call audit_cells,tests/cases/audit_barred_cells.v,$(FLOW_DIR)/cases/audit_barred_cells.txt))
 	@$(call expect_fail,$(FLOW_DIR)/cases/audit_not_understood.log,$(call audit_cells,tests/cases/audit_not_understood.v,$(FLOW_DIR)/cases/audit_not_understood.txt))
 	@$(call expect_fail,$(FLOW_DIR)/cases/reset_sim_unreset_output.log,$(RESET_SIM) tests/cases/reset_sim_unreset_output.v)
+
+# size survey: synthesis at each bin count, and the sign-off command's cell count of each netlist
+BINS_SURVEY = 12 13 14 15 16
+BINS_DIR = build/bins
+
+.PHONY: synth-bins
+synth-bins: $(DONT_USE_FILE)
+	@for bins in $(BINS_SURVEY); do \
+	  dir=$(BINS_DIR)/$$bins; mkdir -p $$dir/logs; \
+	  SYNTH_BINS=$$bins $(GATESYN) tools/synth.tcl $$dir > $$dir/logs/1_synth.log 2>&1 || { tail -20 $$dir/logs/1_synth.log; exit 1; }; \
+	  printf 'include = ["signoff/etretat_hdr.limits.toml"]\ndesign = "design.json"\n\n[files]\nsynth = "%s"\n\n[[macro]]\nname = "RM_IHPSG13_1P_256x32_c2_bm_bist"\n\n[[macro]]\nname = "RM_IHPSG13_1P_512x64_c2_bm_bist"\n' \
+	    $$dir/1_synth.v > $$dir/etretat_hdr.toml; \
+	  $(SIGNOFF) run $$dir/etretat_hdr.toml --only size --out $$dir/size > $$dir/logs/size.log 2>&1; \
+	  grep -q '^PASS  size' $$dir/logs/size.log || { cat $$dir/logs/size.log; exit 1; }; \
+	done
+	$(PYTHON) scripts/bins_survey.py $(BINS_DIR) $(BINS_SURVEY)

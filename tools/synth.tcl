@@ -29,8 +29,14 @@ set_design_rules -same_polarity
 set_register_policy keep
 set_keep_registers
 
+# bin count of the size survey (make synth-bins); the package's own value otherwise
+set rtl_defines {}
+if {[info exists ::env(SYNTH_BINS)] && $::env(SYNTH_BINS) ne ""} {
+    lappend rtl_defines -define HDR_BINS=$::env(SYNTH_BINS)
+}
+
 set sources [lsearch -all -inline -not [lsort [glob $root/rtl/*.sv]] */hdr_pkg.sv]
-read_rtl -top etretat_hdr $root/rtl/hdr_pkg.sv {*}$sources {*}$extra_sources
+read_rtl -top etretat_hdr {*}$rtl_defines $root/rtl/hdr_pkg.sv {*}$sources {*}$extra_sources
 read_sdc -read_dir /opt/signoff $root/constraints/etretat_hdr_func.sdc
 
 # instantiated clock gates stay as placed
