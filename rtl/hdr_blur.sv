@@ -42,15 +42,15 @@ module hdr_blur
   } blur_t;
 
   typedef struct packed {
-    logic       window;
-    logic       valid;
-    logic [3:0] column;
-    logic [3:0] bin;
-    logic       first_term;
-    logic       last_term;
-    logic       middle_row;
-    logic       last_row;
-    logic       final_word;
+    logic                window;
+    logic                valid;
+    logic [3:0]          column;
+    logic [BIN_BITS-1:0] bin;
+    logic                first_term;
+    logic                last_term;
+    logic                middle_row;
+    logic                last_row;
+    logic                final_word;
   } context_t;
 
   typedef struct packed {
@@ -81,54 +81,61 @@ module hdr_blur
   assign band_older = (band > 4'd1);
 
   // output of a window step
-  function automatic context_t step_output(input logic [4:0] arrival, input logic [3:0] bin,
+  function automatic context_t step_output(input logic [4:0] arrival, input logic [BIN_BITS-1:0] bin,
                                            input logic [3:0] step_band, input logic [4:0] cells,
                                            input logic [3:0] rows);
     context_t result;
     result.window = 1'b1;
-    if (bin != 4'd0) begin
+    if (bin != '0) begin
       result.valid = (arrival != 5'd0);
       result.column = 4'(arrival - 5'd1);
+      result.bin = bin - BIN_BITS'(1);
     end else begin
       result.valid = (arrival > 5'd1);
       result.column = 4'(arrival - 5'd2);
+      result.bin = BIN_BITS'(BINS - 1);
     end
-    result.bin = bin - 4'd1;
-    result.first_term = (bin == 4'd1);
-    result.last_term = (bin == 4'd0);
+    result.first_term = (bin == BIN_BITS'(1));
+    result.last_term = (bin == '0);
     result.middle_row = (step_band != 4'd0);
     result.last_row = (step_band == rows - 4'd1);
-    result.final_word = result.last_row && ({1'b0, result.column} == cells - 5'd1) && (result.bin == 4'hF);
+    result.final_word = result.last_row && ({1'b0, result.column} == cells - 5'd1) && result.last_term;
     return result;
+  endfunction
+
+  // a grid word ends at lane 3 or at the last bin
+  function automatic logic word_end(input logic [BIN_BITS-1:0] bin);
+    return (bin[1:0] == 2'd3) || (bin == BIN_BITS'(BINS - 1));
   endfunction
 
   function automatic logic [2:0] words_needed(input context_t output_step);
     logic [2:0] words;
     words = '0;
-    if (output_step.valid && (output_step.bin[1:0] == 2'd3)) begin
+    if (output_step.valid && word_end(output_step.bin)) begin
       words = {2'd0, output_step.middle_row} + {2'd0, output_step.last_row};
     end
     return words;
   endfunction
 
   // step start
-  logic       draining;
-  logic [4:0] drain_index;
-  logic [4:0] drain_cell;
-  context_t   flush_output;
-  context_t   drain_output;
-  logic [2:0] flush_words;
-  logic [2:0] drain_words;
-  logic [2:0] reserved;
-  logic       flush_room;
-  logic       drain_room;
-  logic       start_flush;
-  logic       start_drain;
-  logic       line_end;
+  logic                draining;
+  logic                drain_tail;
+  logic [BIN_BITS-1:0] drain_bin;
+  logic [4:0]          drain_cell;
+  context_t            flush_output;
+  context_t            drain_output;
+  logic [2:0]          flush_words;
+  logic [2:0]          drain_words;
+  logic [2:0]          reserved;
+  logic                flush_room;
+  logic                drain_room;
+  logic                start_flush;
+  logic                start_drain;
+  logic                line_end;
 
-  assign drain_cell = cfg_s8.cells_x + {4'd0, drain_index[4]};
+  assign drain_cell = cfg_s8.cells_x + {4'd0, drain_tail};
   assign flush_output = step_output({1'b0, flush_cell}, flush_bin, flush_band, cfg_s8.cells_x, cfg_s8.cells_y);
-  assign drain_output = step_output(drain_cell, drain_index[3:0], band, cfg_s8.cells_x, cfg_s8.cells_y);
+  assign drain_output = step_output(drain_cell, drain_bin, band, cfg_s8.cells_x, cfg_s8.cells_y);
   assign flush_words = flush_last_line ? words_needed(flush_output) : 3'd0;
   assign drain_words = words_needed(drain_output);
   assign flush_room = ({1'b0, reserved} + {1'b0, flush_words}) <= 4'(FIFO_DEPTH);
@@ -138,26 +145,48 @@ module hdr_blur
   assign start_flush = flush_ready && flush_valid;
   assign start_drain = (phase == 2'd0) && draining && drain_room;
   assign line_end = start_flush && flush_last_line && ({1'b0, flush_cell} == cfg_s8.cells_x - 5'd1) &&
-                    (flush_bin == 4'hF);
+                    (flush_bin == BIN_BITS'(BINS - 1));
+
+  // drain: one step per bin past the last cell, then a tail step for its last bin
+  // The next state holds by default, so that the equivalence reference gets no unknown default.
+  logic                draining_next;
+  logic                drain_tail_next;
+  logic [BIN_BITS-1:0] drain_bin_next;
+
+  always_comb begin
+    draining_next = draining;
+    drain_tail_next = drain_tail;
+    drain_bin_next = drain_bin;
+    if (line_end) begin
+      draining_next = 1'b1;
+      drain_tail_next = 1'b0;
+      drain_bin_next = '0;
+    end else if (start_drain) begin
+      if (drain_tail) begin
+        draining_next = 1'b0;
+      end else if (drain_bin == BIN_BITS'(BINS - 1)) begin
+        drain_tail_next = 1'b1;
+        drain_bin_next = '0;
+      end else begin
+        drain_bin_next = drain_bin + BIN_BITS'(1);
+      end
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       draining <= 1'b0;
-      drain_index <= '0;
+      drain_tail <= 1'b0;
+      drain_bin <= '0;
       band <= '0;
     end else if (frame_start) begin
       draining <= 1'b0;
-      drain_index <= '0;
+      drain_tail <= 1'b0;
+      drain_bin <= '0;
     end else begin
-      if (line_end) begin
-        draining <= 1'b1;
-        drain_index <= '0;
-      end else if (start_drain) begin
-        drain_index <= drain_index + 5'd1;
-        if (drain_index == 5'd16) begin
-          draining <= 1'b0;
-        end
-      end
+      draining <= draining_next;
+      drain_tail <= drain_tail_next;
+      drain_bin <= drain_bin_next;
       if (start_flush && flush_last_line) begin
         band <= flush_band;
       end
@@ -165,14 +194,14 @@ module hdr_blur
   end
 
   // step registers
-  logic        step_valid;
-  logic        step_window;
-  logic        step_read;
-  logic [4:0]  step_cell;
-  logic [3:0]  step_bin;
-  logic [22:0] step_sum;
-  logic [7:0]  step_count;
-  context_t    step_context;
+  logic                step_valid;
+  logic                step_window;
+  logic                step_read;
+  logic [4:0]          step_cell;
+  logic [BIN_BITS-1:0] step_bin;
+  logic [22:0]         step_sum;
+  logic [7:0]          step_count;
+  context_t            step_context;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -193,7 +222,7 @@ module hdr_blur
       step_read <= start_flush && !flush_first_line;
       if (start_drain) begin
         step_cell <= drain_cell;
-        step_bin <= drain_index[3:0];
+        step_bin <= drain_bin;
         step_sum <= '0;
         step_count <= '0;
         step_context <= drain_output;
@@ -487,11 +516,27 @@ module hdr_blur
   end
 
   // quotient, or the bin center for an empty neighborhood
-  logic [15:0] result;
-  logic [3:0]  result_bin;
+  typedef logic [2**BIN_BITS-1:0][15:0] center_table_t;
+
+  function automatic center_table_t build_center_table();
+    center_table_t entries;
+    for (int bin = 0; bin < 2**BIN_BITS; bin++) begin
+      if (bin < BINS) begin
+        entries[bin] = 16'(((2 * bin + 1) * 32768) / BINS);
+      end else begin
+        entries[bin] = '0;
+      end
+    end
+    return entries;
+  endfunction
+
+  localparam center_table_t CENTER = build_center_table();
+
+  logic [15:0]         result;
+  logic [BIN_BITS-1:0] result_bin;
 
   assign result_bin = (phase == 2'd2) ? mean_context.bin : grid_context.bin;
-  assign result = (divisor[DIVIDER_STAGES] == 18'd0) ? {result_bin, 12'h800} : quotient[DIVIDER_STAGES];
+  assign result = (divisor[DIVIDER_STAGES] == 18'd0) ? CENTER[result_bin] : quotient[DIVIDER_STAGES];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -522,22 +567,22 @@ module hdr_blur
       case (phase)
         2'd0: begin
           band_enable <= start_flush && !flush_first_line;
-          band_address <= {1'b0, flush_cell, flush_bin};
+          band_address <= {1'b0, flush_cell, 4'(flush_bin)};
         end
         2'd1: begin
           band_enable <= slot_context.valid;
-          band_address <= {1'b1, slot_context.column, slot_context.bin};
+          band_address <= {1'b1, slot_context.column, 4'(slot_context.bin)};
         end
         2'd2: begin
           band_enable <= mean_context.valid;
           band_write <= 1'b1;
-          band_address <= {1'b1, mean_context.column, mean_context.bin};
+          band_address <= {1'b1, mean_context.column, 4'(mean_context.bin)};
           band_write_data <= slot_update;
         end
         default: begin
           band_enable <= step_valid && !step_window;
           band_write <= 1'b1;
-          band_address <= {1'b0, step_cell[3:0], step_bin};
+          band_address <= {1'b0, step_cell[3:0], 4'(step_bin)};
           band_write_data <= {17'd0, entry_total.count, 2'd0, entry_total.sum};
         end
       endcase
@@ -545,21 +590,27 @@ module hdr_blur
   end
 
   // grid words
+  localparam int LAST_LANE = (BINS - 1) % 4;
+
   logic        middle_result;
   logic        last_result;
   logic        grid_result;
   logic        grid_push;
+  logic        grid_partial;
   logic [3:0]  grid_row;
   logic [1:0]  grid_lane;
   logic [47:0] middle_lanes;
   logic [47:0] last_lanes;
+  logic [47:0] held_lanes;
+  logic [63:0] grid_data;
   grid_word_t  grid_word;
 
   assign middle_result = (phase == 2'd1) && grid_context.valid && grid_context.middle_row;
   assign last_result = (phase == 2'd3) && grid_context.valid && grid_context.last_row;
   assign grid_result = middle_result || last_result;
   assign grid_lane = grid_context.bin[1:0];
-  assign grid_push = grid_result && (grid_lane == 2'd3);
+  assign grid_push = grid_result && word_end(grid_context.bin);
+  assign grid_partial = (LAST_LANE != 3) && (grid_context.bin == BIN_BITS'(BINS - 1));
   assign grid_row = middle_result ? band - 4'd1 : band;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -578,9 +629,24 @@ module hdr_blur
     end
   end
 
+  // last word of a cell: lanes past the last bin are zero
+  assign held_lanes = middle_result ? middle_lanes : last_lanes;
+
+  for (genvar lane = 0; lane < 4; lane++) begin : g_lane
+    if (lane == 3) begin : g_top
+      assign grid_data[48 +: 16] = grid_partial ? 16'd0 : result;
+    end else if (lane < LAST_LANE) begin : g_held
+      assign grid_data[16*lane +: 16] = held_lanes[16*lane +: 16];
+    end else if (lane == LAST_LANE) begin : g_last
+      assign grid_data[16*lane +: 16] = grid_partial ? result : held_lanes[16*lane +: 16];
+    end else begin : g_past
+      assign grid_data[16*lane +: 16] = grid_partial ? 16'd0 : held_lanes[16*lane +: 16];
+    end
+  end
+
   assign grid_word.macro = 2'(grid_row % 4'd3);
-  assign grid_word.address = {!cfg_s8.read_half, 2'(grid_row / 4'd3), grid_context.column, grid_context.bin[3:2]};
-  assign grid_word.data = {result, middle_result ? middle_lanes : last_lanes};
+  assign grid_word.address = {!cfg_s8.read_half, 2'(grid_row / 4'd3), grid_context.column, 2'(grid_context.bin >> 2)};
+  assign grid_word.data = grid_data;
 
   // grid queue
   // A step that finishes a word reserves its queue entries before it starts, so the queue never

@@ -1,7 +1,11 @@
 package hdr_pkg;
 
-  // grid size
-  localparam int BINS = 16;
+  // grid size, 12 to 16 intensity bins over the 16-stop range
+`ifdef HDR_BINS
+  localparam int BINS = `HDR_BINS;
+`else
+  localparam int BINS = 12;
+`endif
   localparam int BIN_BITS = $clog2(BINS);
   localparam int CELL_SHIFT = 7;
   localparam int MAX_CELLS_X = 16;

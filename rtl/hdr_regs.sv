@@ -160,10 +160,8 @@ module hdr_regs
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       table_request <= 1'b0;
-    end else if (table_start) begin
-      table_request <= 1'b1;
-    end else if (table_finish) begin
-      table_request <= 1'b0;
+    end else if (table_start | table_finish) begin
+      table_request <= table_start;
     end
   end
 
@@ -181,12 +179,14 @@ module hdr_regs
       access_read_data <= '0;
     end else begin
       access_done <= immediate | table_finish;
-      if (immediate) begin
-        access_error <= ~register_hit;
-        access_read_data <= register_hit ? register_value : '0;
-      end else if (table_finish) begin
-        access_error <= ~core_rst_n;
-        access_read_data <= core_rst_n ? table_read_data : '0;
+      if (immediate | table_finish) begin
+        if (immediate) begin
+          access_error <= ~register_hit;
+          access_read_data <= register_hit ? register_value : '0;
+        end else begin
+          access_error <= ~core_rst_n;
+          access_read_data <= core_rst_n ? table_read_data : '0;
+        end
       end
     end
   end

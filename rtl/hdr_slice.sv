@@ -26,7 +26,8 @@ module hdr_slice
   localparam int SLOTS = 3;
   localparam int ROWS = 2;
   localparam int LANES = 4;
-  localparam int WORDS = BINS / LANES;
+  localparam int WORDS = (BINS + LANES - 1) / LANES;
+  localparam logic [1:0] LAST_WORD = 2'(WORDS - 1);
 
   typedef logic [15:0] sample_t;
 
@@ -50,11 +51,26 @@ module hdr_slice
     return 2'(row / 4'd3);
   endfunction
 
-  // bins k and min(k + 1, 15) from one tree, 19 mux2 per bit instead of 30
+  // k0 = max(c - 8, 0) >> 4 for c = floor(Y * BINS / 4096) = Y[15:12] * BINS + ((Y[11:0] * BINS) >> 12)
+  function automatic logic [255:0][BIN_BITS-1:0] bin_table();
+    logic [255:0][BIN_BITS-1:0] indices;
+    int coarse;
+
+    for (int entry = 0; entry < 256; entry++) begin
+      coarse = (entry / 16) * BINS + entry % 16;
+      indices[entry] = BIN_BITS'((coarse < 8) ? 0 : (coarse - 8) / 16);
+    end
+    return indices;
+  endfunction
+
+  localparam logic [255:0][BIN_BITS-1:0] BIN_TABLE = bin_table();
+
+  // bins k and min(k + 1, BINS - 1) from one tree, 19 mux2 per bit instead of 30
   function automatic logic [1:0][15:0] select_pair(
     input logic [BINS-1:0][15:0] entries,
     input logic [3:0]            index
   );
+    logic [16:0][15:0] padded;
     logic [8:0][15:0] even1;
     logic [7:0][15:0] odd1;
     logic [4:0][15:0] even2;
@@ -66,11 +82,19 @@ module hdr_slice
     logic [1:0][15:0] pair1;
     logic [1:0][15:0] pair0;
 
-    for (int m = 0; m < 8; m++) begin
-      even1[m] = entries[2 * m];
-      odd1[m] = entries[2 * m + 1];
+    // positions past the last bin repeat it, so k1 clamps and no index leaves the array
+    for (int position = 0; position < BINS; position++) begin
+      padded[position] = entries[position];
     end
-    even1[8] = entries[BINS-1];
+    for (int position = BINS; position < 17; position++) begin
+      padded[position] = entries[BINS-1];
+    end
+
+    for (int m = 0; m < 8; m++) begin
+      even1[m] = padded[2 * m];
+      odd1[m] = padded[2 * m + 1];
+    end
+    even1[8] = padded[16];
 
     for (int m = 0; m < 4; m++) begin
       even2[m] = even1[2 * m];
@@ -123,9 +147,7 @@ module hdr_slice
   logic [11:0] next_row_offset;
   logic [3:0]  next_row0;
   logic [3:0]  next_row1;
-  logic [16:0] bin_offset;
-  logic [3:0]  bin0;
-  logic [7:0]  bin_fraction;
+  logic [3:0]  scaled_low;
   logic        last_line;
   logic        advance;
   logic [4:0]  refill_nominal;
@@ -162,9 +184,8 @@ module hdr_slice
     end
     next_row1 = (next_row0 >= last_row) ? next_row0 : next_row0 + 4'd1;
 
-    bin_offset = {1'b0, luma_s9} - 17'd2048;
-    bin0 = bin_offset[16] ? 4'd0 : bin_offset[15:12];
-    bin_fraction = bin_offset[16] ? 8'd0 : bin_offset[11:4];
+    // Y settles late, after the splat's adder, so only Y[11:0] is scaled here and stage 11 adds Y[15:12]
+    scaled_low = 4'((16'(luma_s9[11:0]) * 16'(BINS)) >> 12);
 
     last_line = ({1'b0, side_s9.y} + 12'd1) >= {1'b0, cfg_s9.height};
 
@@ -183,9 +204,9 @@ module hdr_slice
   logic                          grid_valid_s10;
   logic [15:0]                   log_s10;
   logic [15:0]                   luma_s10;
-  logic [SLOTS-1:0][ROWS-1:0][3:0] bin_s10;
+  logic [SLOTS-1:0][ROWS-1:0][3:0] luma_high_s10;
+  logic [SLOTS-1:0][ROWS-1:0][3:0] scaled_low_s10;
   logic [ROWS-1:0][1:0][1:0]     slot_s10;
-  logic [7:0]                    bin_fraction_s10;
   logic [6:0]                    row_fraction_s10;
   logic [6:0]                    column_fraction_s10;
   logic [3:0]                    refill_column_s10;
@@ -202,9 +223,9 @@ module hdr_slice
       grid_valid_s10 <= 1'b0;
       log_s10 <= '0;
       luma_s10 <= '0;
-      bin_s10 <= '0;
+      luma_high_s10 <= '0;
+      scaled_low_s10 <= '0;
       slot_s10 <= '0;
-      bin_fraction_s10 <= '0;
       row_fraction_s10 <= '0;
       column_fraction_s10 <= '0;
       refill_column_s10 <= '0;
@@ -219,13 +240,13 @@ module hdr_slice
       grid_valid_s10 <= cfg_s9.grid_valid;
       log_s10 <= log_s9;
       luma_s10 <= luma_s9;
-      // one copy of the bin index per select, to keep its fanout down
-      bin_s10 <= {(SLOTS * ROWS){bin0}};
+      // one copy of the bin index inputs per select, to keep the index fanout down
+      luma_high_s10 <= {(SLOTS * ROWS){luma_s9[15:12]}};
+      scaled_low_s10 <= {(SLOTS * ROWS){scaled_low}};
       for (int row = 0; row < ROWS; row++) begin
         slot_s10[row][0] <= column0_slot;
         slot_s10[row][1] <= column1_slot;
       end
-      bin_fraction_s10 <= bin_fraction;
       row_fraction_s10 <= row_fraction;
       column_fraction_s10 <= column_fraction;
       refill_column_s10 <= refill_column;
@@ -258,7 +279,7 @@ module hdr_slice
   assign line_start = valid_s10 & eol_s10 & ~last_line_s10;
   assign refill_start = valid_s10 & advance_s10 & ~eol_s10;
   assign frame_start = grid_pending & frame_over & ~fetch_busy & ~line_start & ~refill_start;
-  assign fetch_last = (fetch_word == 2'd3) & (fetch_single | (fetch_slot == 2'd2));
+  assign fetch_last = (fetch_word == LAST_WORD) & (fetch_single | (fetch_slot == 2'd2));
   assign next_slot_column = ({3'b0, fetch_slot} + 5'd1 > last_column) ? last_column
                           : {3'b0, fetch_slot} + 5'd1;
 
@@ -282,11 +303,19 @@ module hdr_slice
     end
   end
 
+  // one slot for a refill, all three for a line or frame start
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fetch_single <= 1'b0;
+    end else if (line_start | frame_start | refill_start) begin
+      fetch_single <= ~(line_start | frame_start);
+    end
+  end
+
   // a new job replaces the one under way, because its writes land after the old job's
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fetch_busy <= 1'b0;
-      fetch_single <= 1'b0;
       fetch_slot <= '0;
       fetch_word <= '0;
       fetch_column <= '0;
@@ -297,7 +326,6 @@ module hdr_slice
       line_half <= 1'b0;
     end else if (line_start | frame_start) begin
       fetch_busy <= 1'b1;
-      fetch_single <= 1'b0;
       fetch_slot <= '0;
       fetch_word <= '0;
       fetch_column <= '0;
@@ -316,15 +344,14 @@ module hdr_slice
       end
     end else if (refill_start) begin
       fetch_busy <= 1'b1;
-      fetch_single <= 1'b1;
       fetch_slot <= refill_slot_s10;
       fetch_word <= '0;
       fetch_column <= refill_column_s10;
     end else if (fetch_busy) begin
-      fetch_word <= fetch_word + 2'd1;
+      fetch_word <= (fetch_word == LAST_WORD) ? 2'd0 : fetch_word + 2'd1;
       if (fetch_last) begin
         fetch_busy <= 1'b0;
-      end else if (fetch_word == 2'd3) begin
+      end else if (fetch_word == LAST_WORD) begin
         fetch_slot <= fetch_slot + 2'd1;
         fetch_column <= next_slot_column[3:0];
       end
@@ -407,18 +434,23 @@ module hdr_slice
   end
 
   // grid cache, column c in slot c mod 3, gated per slot and word
+  // lanes of the last word past the last bin are not kept
+  logic [3:0][63:0]                           read_words;
   logic [ROWS-1:0][63:0]                      fill_data;
   logic [SLOTS-1:0][ROWS-1:0][BINS-1:0][15:0] cache_bins;
 
-  // macro codes are 0 to 2; code 3 folds onto 2 so the index never leaves the array
-  assign fill_data[0] = memory_read_data[{fill_tag.macro0[1], fill_tag.macro0[0] & ~fill_tag.macro0[1]}];
-  assign fill_data[1] = memory_read_data[{fill_tag.macro1[1], fill_tag.macro1[0] & ~fill_tag.macro1[1]}];
+  // macro codes are 0 to 2; code 3 reads macro 2, so the index never leaves the array
+  assign read_words = {memory_read_data[2], memory_read_data};
+  assign fill_data[0] = read_words[fill_tag.macro0];
+  assign fill_data[1] = read_words[fill_tag.macro1];
 
   for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
     for (genvar word = 0; word < WORDS; word++) begin : g_word
-      logic                             fill_enable;
-      logic                             fill_clk;
-      logic [ROWS-1:0][LANES-1:0][15:0] entries;
+      localparam int WORD_LANES = (BINS - LANES * word < LANES) ? BINS - LANES * word : LANES;
+
+      logic                                  fill_enable;
+      logic                                  fill_clk;
+      logic [ROWS-1:0][WORD_LANES-1:0][15:0] entries;
 
       assign fill_enable = fill_tag.valid & (fill_tag.slot == 2'(slot)) & (fill_tag.word == 2'(word));
 
@@ -433,20 +465,24 @@ module hdr_slice
         if (!rst_n) begin
           entries <= '0;
         end else begin
-          entries <= fill_data;
+          for (int row = 0; row < ROWS; row++) begin
+            entries[row] <= fill_data[row][16 * WORD_LANES - 1:0];
+          end
         end
       end
 
       for (genvar row = 0; row < ROWS; row++) begin : g_row
-        for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+        for (genvar lane = 0; lane < WORD_LANES; lane++) begin : g_lane
           assign cache_bins[slot][row][LANES * word + lane] = entries[row][lane];
         end
       end
     end
   end
 
-  // stage 11 eight selects
+  // stage 11 bin index, eight selects and intensity fraction
+  logic [SLOTS-1:0][ROWS-1:0][BIN_BITS-1:0] bin_index;
   logic [SLOTS-1:0][ROWS-1:0][1:0][15:0] bin_pair;
+  logic [20:0]                           bin_offset;
   logic [ROWS-1:0][1:0][1:0][15:0]       grid_s11;
   logic [7:0]                            bin_fraction_s11;
   logic [6:0]                            row_fraction_s11;
@@ -458,10 +494,14 @@ module hdr_slice
   always_comb begin
     for (int slot = 0; slot < SLOTS; slot++) begin
       for (int row = 0; row < ROWS; row++) begin
-        bin_pair[slot][row] = select_pair(cache_bins[slot][row], bin_s10[slot][row]);
+        bin_index[slot][row] = BIN_TABLE[{luma_high_s10[slot][row], scaled_low_s10[slot][row]}];
+        bin_pair[slot][row] = select_pair(cache_bins[slot][row], bin_index[slot][row]);
       end
     end
   end
+
+  // q = Y * BINS - 32768, below zero in the lower half of bin 0
+  assign bin_offset = 21'(luma_s10) * 21'(BINS) - 21'd32768;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -484,7 +524,7 @@ module hdr_slice
           end
         end
       end
-      bin_fraction_s11 <= bin_fraction_s10;
+      bin_fraction_s11 <= bin_offset[20] ? 8'd0 : bin_offset[15:8];
       row_fraction_s11 <= row_fraction_s10;
       column_fraction_s11 <= column_fraction_s10;
       grid_valid_s11 <= grid_valid_s10;

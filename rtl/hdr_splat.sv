@@ -216,14 +216,20 @@ module hdr_splat
   logic [17:0] a_total;
   logic [17:0] b_total;
   logic [15:0] b_luma;
-  logic [3:0]  b_bin;
   segment_t    b_segment;
 
   // the slice takes the same luminance as its intensity coordinate
   assign a_total = {1'b0, a_this_line} + {1'b0, a_above_line};
   assign luma_s9 = a_total[17:2];
   assign b_luma = b_total[17:2];
-  assign b_bin = b_luma[15:12];
+
+  // The bin is taken from Y * BINS a stage ahead, so the accumulate select starts from a register.
+  localparam int SCALED_BITS = BIN_BITS + 16;
+
+  logic [BIN_BITS-1:0] a_bin;
+  logic [BIN_BITS-1:0] b_bin;
+
+  assign a_bin = BIN_BITS'((SCALED_BITS'(luma_s9) * SCALED_BITS'(BINS)) >> 16);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -232,6 +238,7 @@ module hdr_splat
       b_start <= 1'b0;
       b_end <= 1'b0;
       b_total <= '0;
+      b_bin <= '0;
       b_segment <= '0;
     end else begin
       b_valid <= a_valid;
@@ -239,6 +246,7 @@ module hdr_splat
       b_start <= a_start;
       b_end <= a_end;
       b_total <= a_total;
+      b_bin <= a_bin;
       b_segment <= a_segment;
     end
   end
@@ -253,6 +261,8 @@ module hdr_splat
   // accumulator bank
   logic [22:0] sum_bank [BINS];
   logic [7:0]  count_bank [BINS];
+  logic [22:0] sum_select [2**BIN_BITS];
+  logic [7:0]  count_select [2**BIN_BITS];
   segment_t    bank_segment;
   logic        bank_full;
   logic        clear;
@@ -262,8 +272,8 @@ module hdr_splat
   logic [7:0]  new_count;
 
   assign clear = bank_full || (b_valid && b_start);
-  assign base_sum = clear ? '0 : sum_bank[b_bin];
-  assign base_count = clear ? '0 : count_bank[b_bin];
+  assign base_sum = clear ? '0 : sum_select[b_bin];
+  assign base_count = clear ? '0 : count_select[b_bin];
   assign new_sum = base_sum + {7'd0, b_luma};
   assign new_count = base_count + 8'd1;
 
@@ -294,6 +304,17 @@ module hdr_splat
 
     assign sum_bank[bin] = stored_sum;
     assign count_bank[bin] = stored_count;
+  end
+
+  // bin select, zero past the last bin
+  for (genvar bin = 0; bin < 2**BIN_BITS; bin++) begin : g_select
+    if (bin < BINS) begin : g_used
+      assign sum_select[bin] = sum_bank[bin];
+      assign count_select[bin] = count_bank[bin];
+    end else begin : g_unused
+      assign sum_select[bin] = '0;
+      assign count_select[bin] = '0;
+    end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -369,16 +390,31 @@ module hdr_splat
       if (last_take) begin
         queue_head <= !queue_head;
       end
-      if (take) begin
+      if (last_take) begin
+        flush_bin <= '0;
+      end else if (take) begin
         flush_bin <= flush_bin + BIN_BITS'(1);
       end
     end
   end
 
   // flush stream
+  logic [22:0] head_sum [2**BIN_BITS];
+  logic [7:0]  head_count [2**BIN_BITS];
+
+  for (genvar bin = 0; bin < 2**BIN_BITS; bin++) begin : g_head
+    if (bin < BINS) begin : g_used
+      assign head_sum[bin] = queue_sum[queue_head][bin];
+      assign head_count[bin] = queue_count[queue_head][bin];
+    end else begin : g_unused
+      assign head_sum[bin] = '0;
+      assign head_count[bin] = '0;
+    end
+  end
+
   assign flush_valid = (queue_used != 2'd0);
-  assign flush_sum = queue_sum[queue_head][flush_bin];
-  assign flush_count = queue_count[queue_head][flush_bin];
+  assign flush_sum = head_sum[flush_bin];
+  assign flush_count = head_count[flush_bin];
   assign flush_cell = queue_segment[queue_head].column;
   assign flush_first_line = queue_segment[queue_head].first_line;
   assign flush_last_line = queue_segment[queue_head].last_line;

@@ -87,10 +87,8 @@ module hdr_table_port (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       command_data <= '0;
-    end else if (take) begin
-      command_data <= request_data;
-    end else if (read_wait[1]) begin
-      command_data <= memory_read_data[command_select];
+    end else if (take | read_wait[1]) begin
+      command_data <= take ? request_data : memory_read_data[command_select];
     end
   end
 
