@@ -45,7 +45,11 @@
       "+test=reset_axi +phase=1",
       "+test=reset_sweep +phase=1",
       "+test=grid_timing +phase=1",
-      "+test=scan"
+      "+test=scan",
+      "+test=bin_edges",
+      "+test=last_line_gap +phase=1",
+      "+test=restart",
+      "+test=stray_lines +phase=1"
     ]
   },
   "spec": "doc/interface.rst",

@@ -287,6 +287,42 @@ module etretat_hdr_tb;
     else curve_updates.push_back(update);
   endfunction
 
+  // luminance coverage of checked pixels: every bin, both sides of every bin edge, and every
+  // slice knot under a valid grid
+  int bin_count[BINS];
+  int edge_count[BINS][2];
+  int knot_count[BINS];
+
+  initial begin
+    for (int k = 0; k < BINS; k++) begin
+      bin_count[k] = 0;
+      edge_count[k] = '{0, 0};
+      knot_count[k] = 0;
+    end
+  end
+
+  function automatic void note_luma(int luma, bit sliced);
+    int bin;
+    int knot_bin;
+    bin = bin_of(luma);
+    bin_count[bin]++;
+    if (luma == bin_edge(bin)) edge_count[bin][1]++;
+    if (bin < BINS - 1 && luma + 1 == bin_edge(bin + 1)) edge_count[bin + 1][0]++;
+    knot_bin = (luma * BINS - 32768) >>> 16;
+    if (sliced && knot_bin >= 0 && luma == slice_knot(knot_bin)) knot_count[knot_bin]++;
+  endfunction
+
+  function automatic void check_luma_coverage();
+    for (int k = 0; k < BINS; k++) begin
+      if (bin_count[k] == 0) fail($sformatf("no checked pixel in bin %0d", k));
+      if (knot_count[k] == 0) fail($sformatf("no pixel sliced at the knot of bin %0d", k));
+      if (k > 0 && (edge_count[k][0] == 0 || edge_count[k][1] == 0))
+        fail($sformatf("edge %0d of bin %0d not met from both sides (%0d below, %0d on it)", bin_edge(k), k,
+                       edge_count[k][0], edge_count[k][1]));
+    end
+    $display("bins %0d: pixels in bin 0 %0d, in bin %0d %0d", BINS, bin_count[0], BINS - 1, bin_count[BINS - 1]);
+  endfunction
+
   function automatic void start_frame(longint p);
     settings_t settings;
     hdr_frame previous;
@@ -314,7 +350,6 @@ module etretat_hdr_tb;
         grid = previous.build_grid();
     end
     frame = new(frames.size(), settings, grid);
-    if (previous != null && previous.uncertain) frame.checked = 0;
 
     // a flag raised by this in_sof counts against the new frame too
     if (sof_flag) frame.flagged = 1;
@@ -347,7 +382,7 @@ module etretat_hdr_tb;
     stray = !sof && frame.complete;
     if (stray) begin
       flags[GEOMETRY_ERROR] = 1;
-      frame.uncertain = 1;
+      frame.flagged = 1;
     end
     if (eol != (pos_x == frame.settings.width - 1)) begin
       flags[GEOMETRY_ERROR] = 1;
@@ -374,6 +409,7 @@ module etretat_hdr_tb;
     record.eol = eol;
     record.check = frame.checked && !stray && pos_x < frame.settings.width && pos_y < frame.settings.height;
     record.optional = 0;
+    if (record.check) note_luma(record.luma, frame.grid != null);
     expected.push_back(record);
     next_seq++;
 
@@ -403,7 +439,10 @@ module etretat_hdr_tb;
   longint open_line_pixels = 0;
   longint open_line_first_input = 0;
   longint checked_pixels = 0;
+  longint unknown_pixels = 0;
 
+  // The value of a pixel that the interface leaves undefined may be unknown in a four-state
+  // simulator, so only the markers and the pixels that are checked must be known.
   always @(negedge clk) begin
     pixel_t record;
     hdr_frame frame;
@@ -413,7 +452,7 @@ module etretat_hdr_tb;
     longint now;
     now = cycle;
     if (stream_checking && now >= 4) begin
-      if ($isunknown({out_valid, out_sof, out_eol, out_pixel})) fail("output stream unknown");
+      if ($isunknown({out_valid, out_sof, out_eol})) fail("output markers unknown");
       if (out_valid === 1'b1) begin
         if (expected.size() == 0 || expected[0].cycle + LATENCY > now) begin
           fail($sformatf("output pixel without an input pixel %0d cycles before", LATENCY));
@@ -437,6 +476,8 @@ module etretat_hdr_tb;
               fail($sformatf("frame %0d (%0d, %0d): out_pixel %0d, expected %0d (L %0d, base %0d, e %0d, grid %0b)",
                              record.frame, record.x, record.y, out_pixel, pixel, record.lum, base, linear,
                              frame.grid != null));
+          end else if ($isunknown(out_pixel)) begin
+            unknown_pixels++;
           end
           output_pixels++;
           if (!in_output_line) begin
@@ -823,6 +864,7 @@ module etretat_hdr_tb;
   localparam int SCENE_NATURAL = 0;
   localparam int SCENE_UNIFORM = 1;
   localparam int SCENE_EXTREME = 2;
+  localparam int SCENE_AIMED = 3;
 
   int scene = SCENE_NATURAL;
   real brightness = 0.0;
@@ -857,10 +899,78 @@ module etretat_hdr_tb;
     end
   endfunction
 
+  // aimed scene
+  // LIN word j of every bracket holds one flat log value, so a 4 x 4 block of raw code 16 j + 8
+  // has L = aim[j], and so has Y on its inner 3 x 3 pixels
+  int aim[$];
+  int aim_by_lane[4][$];
+  bit aim_lanes = 0;
+
+  function automatic void add_aim(int value);
+    if (value < 0) value = 0;
+    if (value > 65534) value = 65534;
+    aim.push_back(value);
+  endfunction
+
+  task automatic load_aim_tables();
+    int raw[3];
+    int lin[3];
+    int value;
+    aim.delete();
+    foreach (aim_by_lane[lane]) aim_by_lane[lane].delete();
+
+    // 65534 is the largest L, since the weight reciprocal is rounded down
+    add_aim(0);
+    add_aim(1);
+    add_aim(65533);
+    add_aim(65534);
+    for (int k = 1; k < BINS; k++)
+      for (int delta = -2; delta <= 1; delta++) add_aim(bin_edge(k) + delta);
+    for (int k = 0; k < BINS; k++) begin
+      add_aim(slice_knot(k) - 1);
+      add_aim(slice_knot(k));
+      add_aim(slice_knot(k) + 1);
+      add_aim(slice_knot(k) + 32768 / BINS);
+    end
+
+    // the merge loses up to 2 codes to the rounded reciprocal, so the table value is raised to suit
+    foreach (aim[j]) begin
+      raw = '{16 * j + 8, 16 * j + 8, 16 * j + 8};
+      value = aim[j];
+      for (int candidate = aim[j]; candidate <= aim[j] + 3 && candidate <= 65535; candidate++) begin
+        lin = '{candidate, candidate, candidate};
+        if (merge(raw, lin) == aim[j]) begin
+          value = candidate;
+          break;
+        end
+      end
+      lin = '{value, value, value};
+      if (merge(raw, lin) != aim[j]) fail($sformatf("no table value gives L = %0d", aim[j]));
+      for (int t = 0; t < 3; t++) write_table(t, j, table_word(value, 0));
+      aim_by_lane[bin_of(aim[j]) % 4].push_back(j);
+    end
+  endtask
+
+  // with aim_lanes, each cell takes only the bins of one lane of the grid word
+  function automatic void aimed_pixel(int frame, int x, int y, output int raw[3]);
+    int block;
+    int lane;
+    int j;
+    block = (x / 4) * 5 + (y / 4) * 3 + frame * 7;
+    if (aim_lanes) begin
+      lane = (x / CELL + y / CELL + frame) % 4;
+      j = aim_by_lane[lane][block % aim_by_lane[lane].size()];
+    end else begin
+      j = block % aim.size();
+    end
+    raw = '{16 * j + 8, 16 * j + 8, 16 * j + 8};
+  endfunction
+
   function automatic void scene_pixel(int frame, int x, int y, output int raw[3]);
     case (scene)
       SCENE_UNIFORM: raw = uniform_raw;
       SCENE_EXTREME: extreme_pixel(x, y, raw);
+      SCENE_AIMED: aimed_pixel(frame, x, y, raw);
       default: natural_pixel(frame, x, y, raw);
     endcase
   endfunction
@@ -910,6 +1020,30 @@ module etretat_hdr_tb;
 
   task automatic drive_frame(int frame, int width, int height, int hblank = MIN_HBLANK);
     drive_lines(frame, width, 0, height - 1, hblank);
+  endtask
+
+  // one line with gap_cycles idle cycles after each pixel listed in gap_after
+  task automatic drive_gapped_line(int frame, int width, int y, int gap_after[$], int gap_cycles);
+    int raw[3];
+    line_number = y;
+    for (int x = 0; x < width; x++) begin
+      line_pixel = x;
+      scene_pixel(frame, x, y, raw);
+      drive_pixel(x == 0 && y == 0, x == width - 1, raw);
+      foreach (gap_after[i])
+        if (gap_after[i] == x) drive_idle(gap_cycles);
+    end
+  endtask
+
+  // the first pixels of a line, without its in_eol
+  task automatic drive_part_line(int frame, int y, int pixels);
+    int raw[3];
+    line_number = y;
+    for (int x = 0; x < pixels; x++) begin
+      line_pixel = x;
+      scene_pixel(frame, x, y, raw);
+      drive_pixel(x == 0 && y == 0, 0, raw);
+    end
   endtask
 
   task automatic wait_line(int line, int pixel = 0);
@@ -1020,6 +1154,7 @@ module etretat_hdr_tb;
     if (line_cycles > 0)
       $display("FIGURE pixels_per_clock_pct %0.2f", 100.0 * real'(line_pixels) / real'(line_cycles));
     $display("pixels out %0d, checked %0d, frames %0d", output_pixels, checked_pixels, frames.size());
+    if (unknown_pixels > 0) $display("unknown out_pixel on %0d undefined pixels", unknown_pixels);
     if (checked_pixels == 0) fail("no pixel was checked");
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL (%0d errors)", errors);
@@ -2120,6 +2255,189 @@ module etretat_hdr_tb;
     wait_drain();
   endtask
 
+  task automatic test_bin_edges();
+    start_block();
+    load_tables();
+    load_aim_tables();
+    configure(512, 384, 'h80, 'h6000, 1);
+    drive_idle(200);
+
+    // frames 2 and 3 fill one lane of each grid word per cell, the others every bin
+    scene = SCENE_AIMED;
+    for (int f = 0; f < 5; f++) begin
+      aim_lanes = (f == 2 || f == 3);
+      fork
+        drive_frame(f, 512, 384);
+        begin
+          wait_line(20);
+          check_status({22'd0, 1'b0, f > 0, 8'd0}, 32'h0000_0307);
+        end
+      join
+      drive_idle(MIN_VBLANK);
+    end
+    expect_status_flags(3'b000);
+    wait_drain();
+    check_luma_coverage();
+  endtask
+
+  task automatic test_last_line_gap();
+    int gap_points[$];
+
+    start_block();
+    load_tables();
+    configure(256, 256, 'hA0, 'h5FFF, 1);
+    drive_idle(200);
+
+    // gaps longer than the blur's tail bound (900 cycles) at several places in the last line, and
+    // the next frame after the minimum vertical blanking, with each grid unlike the one before it
+    for (int f = 0; f < 6; f++) begin
+      brightness = (f % 2 == 1) ? -3.0 : 0.0;
+      case (f)
+        1: gap_points = '{254};
+        2: gap_points = '{127};
+        3: gap_points = '{0, 200};
+        4: gap_points = '{128, 253};
+        default: gap_points.delete();
+      endcase
+      fork
+        begin
+          drive_lines(f, 256, 0, 254, MIN_HBLANK, 0);
+          drive_gapped_line(f, 256, 255, gap_points, 1200);
+        end
+        begin
+          wait_line(20);
+          check_status({22'd0, 1'b0, f > 0, 8'd0}, 32'h0000_0307);
+          if (gap_points.size() > 0) begin
+            wait_line(255, gap_points[gap_points.size() - 1]);
+            wait_cycles(950);
+            check_status({22'd0, 1'b0, f > 0, 8'd0}, 32'h0000_0307);
+          end
+        end
+      join
+      drive_idle(MIN_VBLANK);
+    end
+    expect_status_flags(3'b000);
+    wait_drain();
+  endtask
+
+  task automatic test_restart();
+    // Each cut lands in blur work: the flush of a middle line, the window steps of a band's last
+    // line, the drain after it, the first-line writes of the next band, the frame's last line, and
+    // short vertical blankings that end in the last window steps, the drain and the tail. The idle
+    // cycles before the early in_sof move it across the four-cycle step.
+    int cut_line[8] = '{40, 127, 128, 128, 255, 256, 256, 256};
+    int cut_pixels[8] = '{135, 140, 60, 140, 150, 0, 0, 0};
+    int cut_idle[8] = '{0, 1, 2, 3, 1, 60, 100, 150};
+    int frame;
+
+    watchdog_cycles = 3000000;
+    start_block();
+    load_tables();
+    configure(256, 256, 'hA0, 'h5FFF, 1);
+    drive_idle(200);
+    frame = 0;
+    drive_frame(frame, 256, 256);
+    drive_idle(MIN_VBLANK);
+    frame++;
+
+    for (int i = 0; i < 8; i++) begin
+      // the cut frame slices the grid of a good frame, and every other cut is followed by a short frame
+      brightness = (i % 2 == 1) ? -3.0 : 0.0;
+      fork
+        begin
+          if (cut_line[i] < 256) begin
+            drive_lines(frame, 256, 0, cut_line[i] - 1, MIN_HBLANK, 0);
+            drive_part_line(frame, cut_line[i], cut_pixels[i]);
+          end else begin
+            drive_frame(frame, 256, 256);
+          end
+          drive_idle(cut_idle[i]);
+        end
+        begin
+          wait_line(10);
+          check_status({22'd0, 1'b0, 1'b1, 8'd0}, 32'h0000_0307);
+          if (i % 2 == 1) write_register(ADDR_HEIGHT, 128);
+        end
+      join
+      frame++;
+
+      // the early in_sof flags the cut frame and its own, so this frame and the next slice no grid
+      brightness = -1.5;
+      fork
+        drive_frame(frame, 256, (i % 2 == 1) ? 128 : 256);
+        begin
+          wait_line(3);
+          expect_status_flags(flags);
+          check_status({22'd0, 1'b0, 1'b0, 8'd0}, 32'h0000_0300);
+          clear_flags(flags);
+          write_register(ADDR_HEIGHT, 256);
+        end
+      join
+      drive_idle(MIN_VBLANK);
+      frame++;
+      for (int n = 0; n < 2; n++) begin
+        brightness = (n == 0) ? 1.0 : -2.0;
+        fork
+          drive_frame(frame, 256, 256);
+          begin
+            wait_line(10);
+            check_status({22'd0, 1'b0, n == 1, 8'd0}, 32'h0000_0307);
+          end
+        join
+        drive_idle(MIN_VBLANK);
+        frame++;
+      end
+    end
+    expect_status_flags(3'b000);
+    wait_drain();
+  endtask
+
+  task automatic test_stray_lines();
+    int heights[3] = '{256, 300, 512};
+    int frame;
+    int stray_end;
+
+    start_block();
+    load_tables();
+    configure(256, 256, 'hA0, 'h5FFF, 1);
+    drive_idle(200);
+    frame = 0;
+
+    // the second frame of each height runs past HEIGHT through the band that ends at HEIGHT | 128
+    // and into the next one; the frame after it slices no grid and the two after that do
+    foreach (heights[h]) begin
+      write_register(ADDR_HEIGHT, heights[h]);
+      stray_end = (heights[h] | 128) + 32;
+      for (int n = 0; n < 5; n++) begin
+        brightness = (frame % 2 == 1) ? -3.0 : 0.0;
+        fork
+          drive_frame(frame, 256, heights[h]);
+          begin
+            wait_line(20);
+            check_status({22'd0, 1'b0, n == 1 || n > 2, 8'd0}, 32'h0000_0307);
+          end
+        join
+        if (n == 1) begin
+          drive_idle(MIN_HBLANK);
+          drive_lines(frame, 256, heights[h], stray_end, MIN_HBLANK);
+          fork
+            drive_idle(MIN_VBLANK + 100);
+            begin
+              wait_cycles(40);
+              expect_status_flags(3'b001);
+              clear_flags(3'b001);
+            end
+          join
+        end else begin
+          drive_idle(MIN_VBLANK);
+        end
+        frame++;
+      end
+    end
+    expect_status_flags(3'b000);
+    wait_drain();
+  endtask
+
   // test mode
   // every register runs on scan_clk and the tables are never read, so only the markers,
   // out_valid and out_pixel while out_valid is low are predicted.
@@ -2316,6 +2634,10 @@ module etretat_hdr_tb;
       "reset_sweep": test_reset_sweep();
       "grid_timing": test_grid_timing();
       "scan": test_scan();
+      "bin_edges": test_bin_edges();
+      "last_line_gap": test_last_line_gap();
+      "restart": test_restart();
+      "stray_lines": test_stray_lines();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

@@ -1,7 +1,7 @@
 package hdr_model_pkg;
 
   localparam int LATENCY = 24;
-  localparam int BINS = 16;
+  localparam int BINS = hdr_pkg::BINS;
   localparam int CELL = 128;
   localparam int MAX_COLUMNS = 16;
   localparam int MAX_ROWS = 12;
@@ -119,7 +119,21 @@ package hdr_model_pkg;
   endfunction
 
   function automatic int center(int bin);
-    return 4096 * bin + 2048;
+    return ((2 * bin + 1) * 32768) / BINS;
+  endfunction
+
+  function automatic int bin_of(int luma);
+    return (luma * BINS) >> 16;
+  endfunction
+
+  // lowest luminance of bin k
+  function automatic int bin_edge(int bin);
+    return (65536 * bin + BINS - 1) / BINS;
+  endfunction
+
+  // lowest luminance that the slice places at k0 = k with fk = 0
+  function automatic int slice_knot(int bin);
+    return (32768 + 65536 * bin + BINS - 1) / BINS;
   endfunction
 
   function automatic int tap(int delta);
@@ -168,7 +182,7 @@ package hdr_model_pkg;
           x_left = (x > 0) ? x - 1 : x;
           luminance = (lum[y * width + x] + lum[y * width + x_left] +
                        lum[y_up * width + x] + lum[y_up * width + x_left]) >> 2;
-          bin = luminance >> 12;
+          bin = bin_of(luminance);
           sum[y / CELL][x / CELL][bin] += luminance;
           count[y / CELL][x / CELL][bin] += 1;
         end
@@ -247,13 +261,13 @@ package hdr_model_pkg;
       end
       r1 = (r0 + 1 < rows - 1) ? r0 + 1 : rows - 1;
 
-      q = lum - 2048;
+      q = lum * BINS - 32768;
       if (q < 0) begin
         k0 = 0;
         fk = 0;
       end else begin
-        k0 = q >> 12;
-        fk = (q >> 4) & 255;
+        k0 = q >> 16;
+        fk = (q >> 8) & 255;
       end
       k1 = (k0 + 1 < BINS - 1) ? k0 + 1 : BINS - 1;
 
@@ -276,7 +290,6 @@ package hdr_model_pkg;
     hdr_grid grid;
     bit complete;
     bit flagged;
-    bit uncertain;
     bit checked;
     longint first_cycle;
     longint last_cycle;
@@ -288,7 +301,6 @@ package hdr_model_pkg;
       this.grid = grid;
       complete = 0;
       flagged = 0;
-      uncertain = 0;
       checked = 1;
       first_cycle = 0;
       last_cycle = 0;
