@@ -15,17 +15,17 @@ foreach library [[ord::get_db] getLibs] {
 set site_width [expr {[$site getWidth] / double([[ord::get_db] getDbuPerMicron])}]
 set row_height [expr {[$site getHeight] / double([[ord::get_db] getDbuPerMicron])}]
 set row_count [expr {round($core_height / $row_height)}]
-set site_count [expr {round($core_aspect * $row_count * $row_height / $site_width)}]
 
-# the die starts at the origin and the core corner sits on the Metal1 track grid, so the abstract,
-# the DEF and the GDS share one outline
+# the die starts at the origin and the core corner sits on the row and site grid, so the abstract,
+# the DEF and the GDS share one outline; the core width then makes the die 3:2
 set inset_x [expr {ceil($core_inset_x / $site_width - 1e-6) * $site_width}]
-set inset_y [expr {ceil($core_inset_y / [lindex [dict get $track_pitches Metal1] 1] - 1e-6) \
-  * [lindex [dict get $track_pitches Metal1] 1]}]
-set core_x1 [expr {$inset_x + $site_count * $site_width}]
+set inset_y [expr {ceil($core_inset_y / $row_height - 1e-6) * $row_height}]
 set core_y1 [expr {$inset_y + $row_count * $row_height}]
+set die_height [expr {$core_y1 + $inset_y}]
+set site_count [expr {round(($die_aspect * $die_height - 2 * $inset_x) / $site_width)}]
+set core_x1 [expr {$inset_x + $site_count * $site_width}]
 initialize_floorplan -site $site_name \
-  -die_area [list 0 0 [expr {$core_x1 + $inset_x}] [expr {$core_y1 + $inset_y}]] \
+  -die_area [list 0 0 [expr {$core_x1 + $inset_x}] $die_height] \
   -core_area [list $inset_x $inset_y $core_x1 $core_y1]
 foreach {layer pitches} $track_pitches {
   make_tracks $layer -x_offset 0 -x_pitch [lindex $pitches 0] -y_offset 0 -y_pitch [lindex $pitches 1]

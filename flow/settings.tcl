@@ -26,8 +26,7 @@ set timing_corners {slow fast}
 # floorplan
 # the core height is the one outline figure, frozen at RTL freeze from the synthesized cell area
 set core_height 1530.9
-set core_aspect 1.5
-set core_width [expr {$core_aspect * $core_height}]
+set die_aspect 1.5
 set core_inset_x 30.0
 set core_inset_y 20.0
 set target_utilization 52.0

@@ -43,11 +43,23 @@ set core [$block getCoreArea]
 set die_ratio [expr {double([$die dx]) / [$die dy]}]
 set core_ratio [expr {double([$core dx]) / [$core dy]}]
 verdict [expr {abs($die_ratio - 1.5) < 0.002}] [format "die %.2f x %.2f um, ratio %.4f" [um [$die dx]] [um [$die dy]] $die_ratio]
-verdict [expr {abs($core_ratio - 1.5) < 0.002}] [format "core %.2f x %.2f um, ratio %.4f" [um [$core dx]] [um [$core dy]] $core_ratio]
+# the insets are the settings' rounded up to the site and row grid, so the core is 3:2 within 1%
+verdict [expr {abs($core_ratio - 1.5) < 0.015}] [format "core %.2f x %.2f um, ratio %.4f" [um [$core dx]] [um [$core dy]] $core_ratio]
+verdict [expr {[$die xMin] == 0 && [$die yMin] == 0}] "die origin [um [$die xMin]] [um [$die yMin]] um"
 set insets [list [um [expr {[$core xMin] - [$die xMin]}]] [um [expr {[$die xMax] - [$core xMax]}]] \
   [um [expr {[$core yMin] - [$die yMin]}]] [um [expr {[$die yMax] - [$core yMax]}]]]
-verdict [expr {[lindex $insets 0] == $core_inset_x && [lindex $insets 1] == $core_inset_x
-  && [lindex $insets 2] == $core_inset_y && [lindex $insets 3] == $core_inset_y}] "core insets west, east, south, north: $insets um"
+set site [[lindex [$block getRows] 0] getSite]
+set grid_x [um [$site getWidth]]
+set grid_y [um [$site getHeight]]
+set inset_x [expr {ceil($core_inset_x / $grid_x - 1e-6) * $grid_x}]
+set inset_y [expr {ceil($core_inset_y / $grid_y - 1e-6) * $grid_y}]
+set inset_fit 1
+foreach inset $insets expected [list $inset_x $inset_x $inset_y $inset_y] {
+  if {abs($inset - $expected) > 1e-3} {
+    set inset_fit 0
+  }
+}
+verdict $inset_fit [format "core insets west, east, south, north: %s um, expected %.2f and %.2f" $insets $inset_x $inset_y]
 
 # utilization at the start: the synthesized cells, as swapped for scan, and the macros
 set synthesized {}

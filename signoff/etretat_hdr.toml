@@ -42,13 +42,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after the first global placement"
 
-# outline frozen at RTL freeze: 3:2 core of 2336 x 1557 um with 30 and 20 um insets
+# outline frozen at RTL freeze (12 bins): 3:2 die of 2364.48 x 1576.26 um, core inset 30.24 and 22.68 um
 [[goal]]
 figure = "die_width_um"
-min = 2396.0
-max = 2397.0
+min = 2364.0
+max = 2365.0
 
 [[goal]]
 figure = "die_height_um"
-min = 1597.0
-max = 1598.0
+min = 1576.0
+max = 1577.0
