@@ -134,3 +134,18 @@ synth-bins: $(DONT_USE_FILE)
 	  grep -q '^PASS  size' $$dir/logs/size.log || { cat $$dir/logs/size.log; exit 1; }; \
 	done
 	$(PYTHON) scripts/bins_survey.py $(BINS_DIR) $(BINS_SURVEY)
+
+# a short bench run at another bin count, so that the parameter stays buildable: make bench-bins BENCH_BINS=16
+BENCH_BINS ?= 16
+BENCH_BINS_TESTS = extremes bin_edges
+BENCH_SOURCES = $(RTL_SOURCES) tb/hdr_model_pkg.sv tb/etretat_hdr_tb.sv
+
+.PHONY: bench-bins
+bench-bins: | $(FLOW_DIR)/logs
+	@status=0; for test in $(BENCH_BINS_TESTS); do \
+	  log=$(FLOW_DIR)/logs/bench_bins$(BENCH_BINS)_$$test.log; \
+	  $(POPPY) sim -nospecify --top etretat_hdr_tb --seed 1 +define+HDR_BINS=$(BENCH_BINS) $(RESET_SIM_MODELS) \
+	    $(BENCH_SOURCES) +test=$$test > $$log 2>&1 || status=1; \
+	  echo "bins $(BENCH_BINS), test $$test: $$(grep -E 'BENCH (PASS|FAIL)' $$log || echo 'no verdict')"; \
+	  grep -q 'BENCH PASS' $$log || status=1; \
+	done; exit $$status
