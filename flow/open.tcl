@@ -61,6 +61,16 @@ proc read_constraints {{tree_built 0}} {
   if {[llength [get_ports -quiet scan_in*]]} {
     unset_path_exceptions -from [get_ports scan_in*]
     unset_path_exceptions -to [get_ports scan_out*]
+
+    # A chain's first register sits one buffer behind its port, and sign-off's lighter wires at the
+    # fast corner leave that path a few ps below the flow's estimate, so it is repaired with the
+    # SRAM hold margin.
+    global hold_uncertainty sram_hold_margin hold_margin
+    foreach pin [get_fanout -from [get_ports scan_in*] -endpoints_only] {
+      set head [get_cells -of_objects $pin]
+      set_clock_uncertainty -hold [expr {$hold_uncertainty + $sram_hold_margin - $hold_margin}] \
+        [get_pins -of_objects $head -filter "is_clock == 1"]
+    }
   }
   if {$tree_built} {
     set_propagated_clock [all_clocks]
