@@ -137,3 +137,64 @@ A second review of the plan, also by reviewers outside the work, gave two more c
        minimum, within which the blur's tail ends.
      - Bench runs ``test=geometry`` (short line, early ``in_sof``), ``test=blanking`` and
        ``test=grid_timing``
+
+The change of the intensity bin count from a fixed 16 to a build parameter of 12 to 16,
+set by synthesized cell count, was reviewed the same way, by a reviewer outside that
+work who read only the requirements and the changed specification and interface.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - B1
+     - The interface let B be any value from 12 to 16 and named none, so a testbench
+       written from it cannot predict ``out_pixel`` under a valid grid (Y = 30037 falls
+       in bin 5 at B = 12 and bin 7 at B = 16).
+     - medium
+     - The interface and the specification state B = 12 for this block, with the
+       survey that chose it; the formulas stay general in B.
+     - The size survey (``make synth-bins``, runs table); every bench run, whose model
+       takes B from the RTL package; a short run at B = 16 recorded in the runs table
+   * - B2
+     - The outline was frozen at 16 bins; at B = 12 the start utilization falls to
+       about 49.5%.
+     - medium
+     - RTL freeze was declared again at B = 12 and the outline derived from the
+       synthesized area at that value.
+     - ``make check-floorplan`` (start utilization within 1 point of 52%) and the
+       sign-off goals on die width and height
+   * - B3
+     - The specification said the clamped k1 needs no special case because fetches
+       past the grid are clamped, which holds for columns and rows but not for bins; an
+       unclamped k1 at B = 13 and Y = 65535 reads a zero lane (31753 for 63015).
+     - low
+     - The select tree has 16 positions and those past bin B - 1 repeat it, so
+       k1 = min(k0 + 1, B - 1); the specification says so.
+     - Bench run ``test=bin_edges`` (Y on both sides of every bin edge and slice knot,
+       up to 65534)
+   * - B4
+     - "12 clock gates" is 3 W, 9 at B = 12; at B = 13 the last word of a slot holds
+       32 bits.
+     - low
+     - The specification gives 3 W gates. The cache keeps only B bins, so the partly
+       used word's lanes are not stored.
+     - The synthesized netlist of the closure run (9 slice cache gates)
+   * - B5
+     - Flush and tail figures were still given for 16 bins (48 port cycles, 160 to
+       340 cycles).
+     - low
+     - Given in terms of B: a segment's flush lasts 4 B cycles, and the tail was
+       measured again at B = 12.
+     - Bench run ``test=grid_timing`` (tail figure) and the other grid runs
+   * - B6
+     - Where Y * B is formed was not placed; in the accumulate cycle it would break the
+       single-cycle budget "registers only".
+     - low
+     - The splat registers the bin a stage ahead of the accumulate. The slice splits
+       Y * B over stages 10 and 11, because Y arrives late from the splat's adder.
+     - Sign-off ``slack`` at the slow corner

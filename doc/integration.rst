@@ -8,42 +8,170 @@ the register map are in *Etretat-HDR interface*.
 Hand-off views
 --------------
 
-``make`` builds every view from the checkout. They come from one run of the flow and
-lie in ``build/flow/views`` and ``build/flow``.
+``make handoff`` gathers the views of one run of the flow into ``build/handoff``, beside
+the run's ``build/flow``. ``make signoff`` gathers them again once the sign-off command
+has judged the layout. Every file comes from that one run.
 
 .. list-table::
    :header-rows: 1
 
-   * - View
-     - File
-   * - Abstract
-     - ``views/etretat_hdr.lef``
-   * - Timing models
-     - ``views/etretat_hdr_slow.lib``, ``_typ.lib``, ``_fast.lib``
-   * - Netlist
-     - ``views/etretat_hdr.v`` (routed, with the scan chains)
-   * - Parasitics
-     - ``views/etretat_hdr_slow.spef``, ``_typ.spef``, ``_fast.spef``
-   * - Constraints
-     - ``views/etretat_hdr.sdc`` (functional mode)
-   * - Layout
-     - ``7_final.gds``
-   * - Pin order
-     - ``scripts/pin_order.tcl``, which writes ``pin_order.txt`` and places the pins
-   * - Don't-use list
-     - ``scripts/dont_use.tcl``, which derives the list from the installed Liberty
+   * - File
+     - Contents
+     - Mode and corner
+   * - ``etretat_hdr.lef``
+     - abstract, with Metal1 to TopMetal1 blocked over the block, the signal pins on
+       Metal2 at the south edge and VDD and VSS on TopMetal1
+     - all
+   * - ``etretat_hdr_slow.lib``
+     - timing model, one cell ``etretat_hdr`` in library ``etretat_hdr_slow``
+     - functional, slow (1.08 V, 125 C)
+   * - ``etretat_hdr_typ.lib``
+     - timing model, library ``etretat_hdr_typ``
+     - functional, typical (1.20 V, 25 C)
+   * - ``etretat_hdr_fast.lib``
+     - timing model, library ``etretat_hdr_fast``
+     - functional, fast (1.32 V, -40 C)
+   * - ``etretat_hdr.v``
+     - routed netlist, with the scan chains stitched
+     - all
+   * - ``etretat_hdr_slow.spef``, ``_typ.spef``, ``_fast.spef``
+     - extracted parasitics of the routed layout
+     - all, one file for each corner
+   * - ``etretat_hdr_func.sdc``
+     - constraints
+     - functional, all corners
+   * - ``etretat_hdr_scan_shift.sdc``
+     - constraints
+     - scan shift, all corners
+   * - ``etretat_hdr.gds``
+     - layout, with the kit's cell and SRAM layouts merged in
+     - all
+   * - ``etretat_hdr_scan_chains.txt``
+     - scan chain order
+     - scan shift
+   * - ``pin_order.tcl``, ``pin_order.txt``
+     - pin-order script, and the order and positions that it gave in this run
+     - all
+   * - ``dont_use.tcl``, ``dont_use.txt``
+     - script that derives the approved-list exclusions from the installed Liberty, and
+       the list that it derived for this run
+     - all
+   * - ``etretat_hdr_manifest.sha256``
+     - SHA-256 of every other file, with the commit and the sign-off verdict in comment
+       lines
+     - all
+
+``sha256sum -c etretat_hdr_manifest.sha256``, run in the folder, verifies the files. The
+comment lines give the commit of the checkout that built them, whether that checkout
+held uncommitted changes, and the verdict line of the sign-off run on this layout. The
+verdict is taken only from a sign-off report whose inputs, the GDS among them, are
+unchanged since, and otherwise the manifest says that there is none.
+
+The die, the abstract and the GDS share one outline, 2364.48 x 1576.26 um from the
+origin.
+
+Timing models
+~~~~~~~~~~~~~
+
+Each model is written in a session that holds only its own corner, from the functional
+constraints without their driving cells, because the model writer would otherwise count
+the clock port's driver into every arc. Setup and hold arcs include the block's 5%
+early and late derates. Clock-to-output arcs carry no derate, so the chip's own derates
+apply to them as to any cell delay.
+
+The clock-to-output arcs start at the registers' clock pins. The delay of the block's
+clock tree is given by the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of
+``clk``, which a timer adds only when ``clk`` is propagated. At zero slew on ``clk`` they
+are as follows (run 6 layout).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Minimum tree delay
+     - Maximum tree delay
+   * - slow
+     - 1.410 ns
+     - 2.454 ns
+   * - typical
+     - 0.905 ns
+     - 1.566 ns
+   * - fast
+     - 0.628 ns
+     - 1.047 ns
+
+The models are functional. They have no arc from ``scan_in``, which the functional
+constraints cut, nor from ``test_mode`` and ``scan_en``, which those constraints hold at
+0, and no arc for ``axi_bresp[0]`` and ``axi_rresp[0]``, which are constant. The
+``scan_out`` ports keep their clock-to-output arcs. Shift mode is timed from the netlist,
+the parasitics and ``etretat_hdr_scan_shift.sdc``.
+
+Constraints
+~~~~~~~~~~~
+
+Both constraint files are written on the routed layout with propagated clocks. Each port
+delay refers to the clock pin of the register nearest the mean clock arrival
+(``-reference_pin``), chosen over the three corners together, so one file serves every
+corner. The driving cells name no library, so the cell is found in whichever corner's
+Liberty is read.
 
 The three SPEF files are equal, because the kit's extraction rules are nominal. Sign-off
 scales their capacitance by 1.12 and 0.88 for the slow and fast corners.
 
+Reading the views back
+~~~~~~~~~~~~~~~~~~~~~~
+
+``make handoff-check`` reads the folder as the chip team would. It checks the manifest,
+compares every port of the netlist with the abstract and each model by name, direction
+and bus range, and matches the abstract's pins to the layout's. It loads the abstract
+and the models in the router beside the kit's LEF and Liberty, reads both constraint
+files on the netlist at each corner, and compares the chain file with a trace of the
+netlist. At each corner it compares every port's setup or clock-to-output arc with the
+block's own timing from the netlist and its SPEF, and a port passes where the two differ
+by at most 5% of the path that the arc stands for. On the run 6 layout all 42 checks
+passed, and the largest difference was 7.5 ps (``out_pixel[4]``, typical corner). Hold
+arcs are not compared. ``make handoff-case`` scales one setup arc of the slow model by
+1.2 and must see the check refuse that port alone.
+
+Test interface
+~~~~~~~~~~~~~~
+
+``etretat_hdr_scan_chains.txt`` lists every scan register, one a line, in tab-separated
+columns under a line of column names.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Column
+     - Meaning
+   * - ``chain``
+     - chain number, 0 to 7
+   * - ``position``
+     - place in the chain, 0 for the register nearest the scan input
+   * - ``instance``
+     - register instance as named in the routed netlist, without Verilog's escape
+   * - ``scan_in``
+     - the chain's scan input port
+   * - ``scan_out``
+     - the chain's scan output port
+   * - ``inverted``
+     - 1 where the register holds the complement of the bit shifted in, else 0
+
+The order is traced through the routed layout from each scan input, through the scan
+data pin and output of each register in turn, to the scan output. The chain count and
+each chain's length and last register are checked against what the flow stitched. In run
+6 every chain is 976 registers long with no inversion, and the last register drives its
+scan output through one buffer. A test team generates patterns from the routed netlist
+and this file, in shift mode as the next section gives.
+
 Outline and pins
 ----------------
 
-The die is 2396.16 x 1597.36 um, a 3:2 rectangle with the core inset 30 um at the west
-and east and 20 um at the north and south. Every signal pin lies on the south edge on
+The die is 2364.48 x 1576.26 um (3,727,035 um2), a 3:2 rectangle from the origin, with
+the core inset 30.24 um at the west and east and 22.68 um at the north and south. Every signal pin lies on the south edge on
 Metal2, 5.28 um apart, west to east in the order input stream, output stream, AXI4-Lite,
-scan, with each bus from bit 0. The pins span x = 50.6 to 1146.1 um, west of the line
-buffer. Signals use Metal1 to TopMetal1. TopMetal2 is left to the chip.
+scan, with each bus from bit 0. The pins span x = 50.40 to 1145.76 um, west of the line
+buffer (whose west edge is at x = 1549.44 um). Signals use Metal1 to TopMetal1. TopMetal2 is left to the chip.
 
 Clocks
 ------
@@ -73,7 +201,7 @@ rising edge of its AXI clock, and never at two consecutive edges. The block then
 ``clk_axi`` on the same ``clk`` edge as the master's AXI clock, whatever the reset
 history. ``clk_axi_en`` is timed on ``clk`` with 3.5 ns outside.
 
-The register tree has a mean insertion delay of about 3.2 ns at the slow corner. The
+The register tree has a mean insertion delay of about 2.5 ns at the slow corner (run 6). The
 SRAM clock pins are taken from their own trunk 0.8 to 1.0 ns ahead of it, which pays the
 macros' read time and most of their input hold.
 
@@ -113,13 +241,16 @@ may be asserted and released in any cycle, alone or together.
 Power
 -----
 
-VDD and VSS come in on 31 upright TopMetal1 straps each, 3 um wide at a 75.6 um pitch
+VDD and VSS come in on 30 and 31 upright TopMetal1 straps, 3 um wide at a 75.6 um pitch
 and alternating, which are the block's supply pins. The SRAM array supply joins VDD. The
 IR-drop analysis assumes that the chip's TopMetal2 supply straps cross the block every
 150 um for each net, VDD and VSS 75 um apart, and land on every strap of their own net
 (``signoff/etretat_hdr.power.toml``, written by ``scripts/power_sources.py``). The block's
-own static drop is held to 2% of the supply on each net from those points; the chip's
-TopMetal2 drop comes on top of it.
+own static drop is held to 2% of the supply on each net from those points (0.14% in run
+6); the chip's TopMetal2 drop comes on top of it.
+
+The block is delivered without metal fill. The chip's fill covers it, so metal density
+is checked at the chip, not in the block's sign-off.
 
 Test
 ----
@@ -127,6 +258,7 @@ Test
 ``test_mode`` high selects ``scan_clk`` for every register, opens the AXI clock gate,
 lets the reset pins drive their domains directly and keeps the SRAMs from being
 written. Hold ``rst_n`` and ``rst_axi_n`` high while shifting. ``scan_en`` selects the
-scan inputs. There are eight chains, ``scan_in[i]`` to ``scan_out[i]``, of 1114 or 1115
-registers, and no lockup latches. The chain order is in the routed netlist. Functional
+scan inputs. There are eight chains, ``scan_in[i]`` to ``scan_out[i]``, of 976 registers each,
+and no lockup latches. The chain order is in ``etretat_hdr_scan_chains.txt`` of the
+hand-off folder. Functional
 use holds ``test_mode`` and ``scan_en`` at 0.

@@ -194,8 +194,8 @@ Status flags are set on these violations:
      - fewer than 32 idle cycles follow an ``in_eol`` pixel before the next valid pixel
        of the same frame
    * - ``VBLANK_ERROR``
-     - fewer than 1024 idle cycles lie between the last pixel of a complete frame and the
-       next ``in_sof``
+     - fewer than 1024 idle cycles lie between the last pixel taken (that of a complete
+       frame, or a later one) and the next ``in_sof``
 
 A frame is good when it is complete, no flag is raised from its own ``in_sof`` up to
 the next ``in_sof``, and the next ``in_sof`` raises none either. A flag raised at a
@@ -209,6 +209,13 @@ pixels that arrive after a complete frame and before the next ``in_sof``, those 
 pixels with x >= ``WIDTH`` or y >= ``HEIGHT``, and those of the rest of a frame after a
 line of the wrong length. The markers
 and ``out_valid`` are always exact.
+
+Pixels past ``WIDTH`` come only in a line that is too long, and their outputs cannot be
+defined from the settings. Their log luminance Y needs the previous line at the same x,
+which the line buffer does not hold past ``WIDTH`` - 1. On a frame's last line the grid
+is also complete once the ``WIDTH`` - 1 pixel has been accumulated, and the slice may
+then fetch the next frame's grid columns while such pixels pass, so their base depends
+on the timing of that fetch.
 
 Output stream and latency
 -------------------------
@@ -251,11 +258,14 @@ L is the pixel's log radiance, 16 bits, and never exceeds 65535.
 Grid
 ~~~~
 
-The grid of a frame has one sample for each 128 x 128 pixel cell and each of 16 intensity
-bins. A frame of width WIDTH and height HEIGHT has C = ceil(WIDTH / 128) columns and
-R = ceil(HEIGHT / 128) rows of cells. The last column or row may be partial. Bin k spans
-log radiance [4096 k, 4096 k + 4095] and has the center intensity
-``center(k) = 4096 k + 2048``.
+The grid of a frame has one sample for each 128 x 128 pixel cell and each of B intensity
+bins. B is the build parameter ``BINS`` of the RTL package, which may take any value from
+12 to 16. This block is built with B = 12, and the formulas below hold for every B. A frame of width WIDTH and height HEIGHT has C = ceil(WIDTH / 128) columns and
+R = ceil(HEIGHT / 128) rows of cells. The last column or row may be partial. The bins
+divide the whole 16-stop range of log radiance evenly, so a bin is 65536 / B codes
+(16 / B stops) wide. Bin k has the center intensity, rounded down::
+
+    center(k) = floor((2 k + 1) * 32768 / B)
 
 Each pixel at (x, y) with x < WIDTH and y < HEIGHT has a log luminance Y, the mean of its
 2 x 2 window with the previous line::
@@ -263,7 +273,7 @@ Each pixel at (x, y) with x < WIDTH and y < HEIGHT has a log luminance Y, the me
     Y = (L(x, y) + L(x-1, y) + L(x, y-1) + L(x-1, y-1)) >> 2
 
 where a position with x - 1 < 0 takes x instead, and one with y - 1 < 0 takes y instead.
-The pixel adds Y and a count of one to the bin ``k = Y >> 12`` of its cell
+The pixel adds Y and a count of one to the bin ``k = floor(Y * B / 65536)`` of its cell
 ``(c, b) = (x >> 7, y >> 7)``. At the end of the frame this gives, for each cell and bin,
 the sum S(b, c, k) and the count N(b, c, k).
 
@@ -302,9 +312,9 @@ sample of cell c lies at x = 128 c + 64, and likewise in y::
     v = y - 64
     r0, fy = (0, 0) if v < 0, else (min(v >> 7, R - 1), v & 127)
     r1 = min(r0 + 1, R - 1)
-    q = Y - 2048
-    k0, fk = (0, 0) if q < 0, else (q >> 12, (q >> 4) & 255)
-    k1 = min(k0 + 1, 15)
+    q = Y * B - 32768
+    k0, fk = (0, 0) if q < 0, else (q >> 16, (q >> 8) & 255)
+    k1 = min(k0 + 1, B - 1)
 
     a(r, c) = (G(r, c, k0) (256 - fk) + G(r, c, k1) fk) >> 8
     b(c) = (a(r0, c) (128 - fy) + a(r1, c) fy) >> 7

@@ -123,10 +123,10 @@ only the markers travel, and the valid flag of stage 20 drives the curve read.
      - transport register
    * - 10
      - slice
-     - cell and bin indices, fractions
+     - cell indices and x and y fractions, the two parts of Y * B for each select tree
    * - 11
      - slice
-     - eight grid values selected from the cache
+     - bin index, eight grid values selected from the cache, intensity fraction
    * - 12, 13
      - slice
      - intensity interpolation
@@ -193,21 +193,29 @@ pixels it reads the previous line's word before it writes the current line's wor
 same address, so the port carries one read and one write for every four pixels. The
 first line of a frame reads nothing and uses its own pixels as the previous line.
 
-An accumulator of 16 bin registers (sum 23 bits, count 8 bits) takes the pixels of a
+The bin count B is the package parameter ``BINS``. The RTL builds at every value from 12
+to 16, and all nine macros keep their sizes. The bins divide the 16-stop range of Y
+evenly, so the bin of a pixel is ``(Y * B) >> 16``, which is ``Y >> 12`` at B = 16. The
+splat forms the bin from its stage-9 sum and registers it a stage ahead of the
+accumulate, so the accumulate still starts from registers. The bin selects of the
+accumulator and flush queue have 16 entries, with zero past bin B - 1.
+
+An accumulator of B bin registers (sum 23 bits, count 8 bits) takes the pixels of a
 cell segment, the part of one line inside one cell. A pixel adds Y to the sum and 1 to
 the count of its bin in the cycle that it arrives, so the next pixel sees the new sum
 even in the same bin. A segment ends at x mod 128 = 127 or at x = WIDTH - 1. The
 accumulator then hands its contents to a flush queue of two banks and starts the next
-segment. The queue sends each bank's 16 entries in bin order on a valid and ready stream
+segment. The queue sends each bank's B entries in bin order on a valid and ready stream
 to the blur, with the cell index, the band index y >> 7 and flags for the first and last
 line of the band. Pixels outside ``WIDTH`` or ``HEIGHT`` are not accumulated. When an
 ``in_sof`` pixel reaches the accumulate stage, the splat drops any segment of the old
 frame and pulses ``frame_start``, which restarts the blur.
 
-Two queued banks are needed because on a band's last line each flush entry costs three
-band-port accesses. With a short last cell (``WIDTH`` mod 128 of 4 to 16) the next line
-starts about 36 cycles after the last full segment ends, while that segment's flush
-needs 48 port cycles.
+Two queued banks are needed because the blur takes a flush entry every four cycles, so
+a segment's flush lasts 4 B cycles (48 at B = 12). With a short last cell (``WIDTH`` mod
+128 of 4 to 16) the last segment of a line ends 4 to 16 cycles after the full one before
+it, and the next line's first segment 164 cycles or more after that, so the second bank
+holds the short segment while the first drains.
 
 Blur
 ~~~~
@@ -230,13 +238,20 @@ cell and bin, forms the y blur of row b - 1 from bands b - 2, b - 1 and b (a ban
 0 counts as zero), and writes band b into slot b mod 2. At the last band of the frame it
 also forms row R - 1 from bands R - 2 and R - 1 in the same pass. The divider has fixed
 phases in the step for the mean and the two row divisions. Four bins of one grid row fill
-a grid word, which goes through a four-entry queue to the slice's grid port. A step that
+a grid word, and the last bin B - 1 closes the last word of a cell with its unused lanes
+written as zero. An empty neighborhood takes center(k) from a constant table of the
+bins' centers. After the band's last line the blur drains B steps, one for each bin of
+the last cell with a zero right neighbor, and then one tail step. The word goes through a four-entry queue to the slice's grid port. A step that
 completes a word reserves its queue entry before it starts, so the queue never overflows
 while the slice holds the port. Since W1 is at most 2^17, W1 >> 2 never exceeds 65535.
 
 Grid row r lies in grid macro r mod 3, at word ``256 h + 64 (r div 3) + 4 c + (k div 4)``,
 bin k in bits 16 (k mod 4) + 15 to 16 (k mod 4), where h is the half that the next frame
-reads. Every row of the frame is written by the end of the blur's tail, 160 to 340 cycles
+reads. A cell uses W = ceil(B / 4) words (3 at B = 12, 4 at 13 to 16). The band and grid
+layouts keep the address strides of 16 bins and 4 words, so the address map does not
+change with B and the unused words are never read.
+
+Every row of the frame is written by the end of the blur's tail, 160 to 340 cycles
 after the frame's last pixel at stage 8 (bound 900), so within the vertical blanking. The
 blur then raises ``grid_done`` for one cycle.
 
@@ -245,29 +260,35 @@ Slice
 
 The slice owns the three grid macros. Its own reads have priority and the blur's grid
 writes wait for a free cycle. The cache holds three columns of the two grid rows in use,
-with all 16 bins (1536 bits). The two rows lie in different macros, or are the same row,
-so a column is fetched in four cycles. At the start of a line the slice fetches columns 0,
+with all B bins (96 B bits). The two rows lie in different macros, or are the same row,
+so a column is fetched in W cycles. At the start of a line the slice fetches columns 0,
 1 and 2 for the line's rows. When the pixel's first column c0 moves to c0 + 1, the slot
 of column c0 is refilled with column c0 + 3, which is needed 128 pixels later. The fetch
 for a line starts when the previous line's last pixel has left the select stage, and for
 a frame's first line when ``grid_done`` has come and the previous frame's last pixel has
 left it. The fetch reads half h = 1 - (read half of the current frame). The 32-cycle
-horizontal blanking leaves room for the 14 cycles a line start takes.
+horizontal blanking leaves room for the 3 W + 2 cycles a line start takes (14 at W = 4).
 
 Column c is held in slot c mod 3, so the first column of a pixel is always in slot
 c0 mod 3 and the second in the next slot. Where a fetch would read a column or row past
-the grid it reads column C - 1 or row R - 1, so the clamped c1, r1 and k1 need no special
-case. Each slot and grid word has its own clock gate (12 in all). A fetch for a line
-starts one cycle after the end-of-line pixel's select and takes 12 requests, and a
-refill of column c0 + 3 starts at x = 128 n + 64 and takes 4. A blur write is taken in
+the grid it reads column C - 1 or row R - 1, so the clamped c1 and r1 need no special
+case for the rows and columns. Each slot and grid word has its own clock gate (3 W in
+all, 9 at B = 12). The cache keeps only the B bins of a column, so lanes past bin B - 1
+in the last word are read but not stored. A fetch for a line
+starts one cycle after the end-of-line pixel's select and takes 3 W requests, and a
+refill of column c0 + 3 starts at x = 128 n + 64 and takes W. A blur write is taken in
 any cycle in which its macro is not read, and ``grid_done`` must not come before the
 frame's last grid write is taken.
 
-The two bins k0 and k1 come from one shared 16-to-1 select tree for each row and column,
-and the 3-to-1 slot choice follows it. The bin index is registered once for each tree
-(six copies) to limit its fanout. The select tree and the grid word layout are written
-for 16 bins, which the trial synthesis showed to fit the area; another number of bins
-needs both edited. The intensity interpolation takes two stages, then y and x one stage
+The two bins k0 and k1 come from one shared select tree for each row and slot, and the
+3-to-1 slot choice follows it. The tree has 16 positions, and those past bin B - 1
+repeat that bin, so k1 = min(k0 + 1, B - 1) needs no special case and no index leaves
+the cache. Y arrives late in stage 9, after the splat's adder, so Y * B is split over
+two stages. Stage 10 registers ``Y[15:12]`` and ``(Y[11:0] * B) >> 12`` once for each
+tree (six copies, to limit the fanout of the index). In stage 11 each tree looks k0 up
+in a 256-entry constant table indexed by ``c = Y[15:12] * B + ((Y[11:0] * B) >> 12)``,
+which gives ``k0 = max(c - 8, 0) >> 4``, equal to the interface's rule, and fk is formed
+from the registered Y. The intensity interpolation takes two stages, then y and x one stage
 each. The bin index and fraction come from the pixel's log luminance Y, which the splat forms
 from its stage-9 registers (``luma_s9``), so the slice needs no line buffer of its own
 and the latency stays at 24 cycles. Y travels with the pixel to stage 15, where
@@ -367,18 +388,70 @@ location after a first global placement. No chain ends on a synchronizer's first
 No lockup latch is on the cell list, so hold between clock branches in shift mode is
 met with buffers.
 
+Size and bin count
+------------------
+
+The requirements plan about 32,000 cells and let the bin count B set the size, from 12
+to 16. The RTL was synthesized once at each value with the flow's own settings (``make
+synth-bins``), and B is the value whose cell count, as the sign-off command counts it,
+lies nearest 32,000:
+
+.. list-table::
+   :header-rows: 1
+
+   * - B
+     - Cells
+     - Without buffers
+     - Registers
+     - Cell area (um2)
+   * - 12
+     - 37,655
+     - 36,581
+     - 7,808
+     - 762,498
+   * - 13
+     - 38,631
+     - 37,524
+     - 8,099
+     - 785,962
+   * - 14
+     - 38,568
+     - 37,448
+     - 8,372
+     - 795,908
+   * - 15
+     - 39,413
+     - 38,230
+     - 8,657
+     - 817,095
+   * - 16
+     - 39,847
+     - 38,540
+     - 8,918
+     - 830,672
+
+The block is built with B = 12, 18% above the planned size. Each bin costs about 280
+registers (the splat accumulator and its two queue banks, the blur's cell window and six
+cache entries of the slice), so no value in range reaches 32,000. Most of the rest is
+fixed by the pipeline and the grid path's control. The figures are from the survey
+recorded in the runs table.
+
 Floorplan
 ---------
 
-The die is a 3:2 rectangle, and the core is inset 30 um at the west and east and 20 um
-at the north and south, so it is 3:2 as well. At RTL freeze the core was sized to 52%
-utilization, counting the standard-cell area after every register became a scan
-register (939,193 um2) and the nine macros (948,466 um2)::
+The die is a 3:2 rectangle with its origin at (0, 0). The core is inset 30.24 um at the
+west and east and 22.68 um at the north and south, which are 30 and 20 um rounded up to
+the site and row grid, so the core is 3:2 within 0.4%. At RTL freeze (12 bins) the core
+was sized to 52% utilization, counting the synthesized standard-cell area after every
+register became a scan register (875,833 um2) and the nine macros (948,466 um2)::
 
-    core area   = (939,193 + 948,466) / 0.52 = 3.63 mm2
-    core height = sqrt(3.63 mm2 / 1.5)       = 1557 um
-    core width  = 1.5 x 1557                 = 2336 um
-    die         = 2396 x 1597 um
+    core area   = (875,833 + 948,466) / 0.52  = 3.508 mm2
+    core height = sqrt(3.508 mm2 / 1.5)       = 1529.3 um, 405 rows = 1530.90 um
+    die height  = 1530.90 + 2 x 22.68         = 1576.26 um
+    die width   = 1.5 x 1576.26               = 2364.48 um (core 2304.00 um, 4800 sites)
+    die area    = 3,727,035 um2
+
+The start utilization is then 51.7%.
 
 The macros keep R0 or MX, so that their upright Metal4 supply pins cross the Metal5
 straps, and each macro's pin edge faces the logic that uses it.
@@ -411,13 +484,14 @@ straps, and each macro's pin edge faces the logic that uses it.
 The grid channel holds the blur and the grid and band ports, the middle band between the
 second row and the table row holds the slice and the splat accumulators, and the south
 band holds the input, linearize, merge, compress, output and AXI logic. The table
-row's last macro (``u_ocurve``) overlaps the line buffer in x by about 280 um, and their
+row's last macro (``u_ocurve``) overlaps the line buffer in x by about 310 um, and their
 pin edges face each other across the 150 um channel, which leaves 110 um of placement
-inside the halos. Halos are 20 um, and soft blockages 50 um deep sit in the channel
+inside the halos. The middle band is 518 um high. Halos are 20 um, and soft blockages 50 um deep sit in the channel
 mouths so that the placer leaves room for the wires that enter them.
 
 The 197 signal pins are on Metal2 on the south edge, 5.28 um apart (11 tracks), with
-20 um between groups, from x = 50.6 to 1146.1 um. All lie west of the line buffer.
+20 um between groups, from x = 50.40 to 1145.76 um. All lie west of the line buffer, whose
+west edge is at x = 1549.44 um.
 
 Power grid
 ----------
