@@ -36,20 +36,16 @@
     "plusargs": [
       "+test=workload",
       "+test=wide",
-      "+test=extremes",
+      "+test=extremes,bin_edges",
       "+test=blanking",
-      "+test=geometry +phase=1",
+      "+test=geometry,stray_lines +phase=1",
       "+test=tables +phase=1",
       "+test=axi",
       "+test=reset_core",
       "+test=reset_axi +phase=1",
       "+test=reset_sweep +phase=1",
-      "+test=grid_timing +phase=1",
-      "+test=scan",
-      "+test=bin_edges",
-      "+test=last_line_gap +phase=1",
-      "+test=restart",
-      "+test=stray_lines +phase=1"
+      "+test=grid_timing,last_line_gap +phase=1",
+      "+test=scan,restart"
     ]
   },
   "spec": "doc/interface.rst",

@@ -8,6 +8,7 @@ module etretat_hdr_tb;
   int phase = 0;
   real period_ns = 8.695;
   longint watchdog_cycles = 2000000;
+  longint watchdog_start = 0;
 
   // ports
   logic clk = 0;
@@ -130,7 +131,7 @@ module etretat_hdr_tb;
   end
 
   always @(posedge clk)
-    if (cycle > watchdog_cycles) begin
+    if (cycle - watchdog_start > watchdog_cycles) begin
       fail("watchdog expired");
       finish_run();
     end
@@ -1124,8 +1125,8 @@ module etretat_hdr_tb;
     rst_axi_n = 0;
     core_down = 1;
     axi_down = 1;
-    core_assert = 0;
-    axi_assert = 0;
+    core_assert = cycle;
+    axi_assert = cycle;
     stream_checking = 1;
     axi_checking = 1;
     repeat (16) @(negedge clk);
@@ -2615,13 +2616,130 @@ module etretat_hdr_tb;
     wait_drain();
   endtask
 
-  // main
-  initial begin
-    void'($value$plusargs("test=%s", test_name));
-    void'($value$plusargs("phase=%d", phase));
-    if (phase != 0) phase = 1;
-    $display("test %s, clk_axi_en phase %0d, clk period %0.3f ns", test_name, phase, period_ns);
-    case (test_name)
+  // bench and model state as at time zero, so that a test later in a run starts as it would alone
+  string start_random_state;
+
+  task automatic reset_bench_state();
+    // pixels still in flight from the test before are checked first
+    if (expected.size() > 0) wait_drain();
+    process::self().set_randstate(start_random_state);
+    watchdog_start = cycle;
+    watchdog_cycles = 2000000;
+
+    // ports
+    rst_n = 0;
+    rst_axi_n = 0;
+    in_valid = 0;
+    in_sof = 0;
+    in_eol = 0;
+    in_raw0 = 0;
+    in_raw1 = 0;
+    in_raw2 = 0;
+    axi_awaddr = 0;
+    axi_awprot = 0;
+    axi_awvalid = 0;
+    axi_wdata = 0;
+    axi_wstrb = 0;
+    axi_wvalid = 0;
+    axi_bready = 0;
+    axi_araddr = 0;
+    axi_arprot = 0;
+    axi_arvalid = 0;
+    axi_rready = 0;
+    test_mode = 0;
+    scan_en = 0;
+    scan_in = 0;
+
+    // clocks
+    clk_stopped = 0;
+    axi_pauses = 0;
+    pause_left = 0;
+    scan_running = 0;
+    scan_period_ns = 40.0;
+
+    // register and table shadows
+    registers_to_defaults();
+    for (int i = 0; i < 256; i++) begin
+      for (int t = 0; t < 3; t++) lin_table[t][i] = 32'h0;
+      curve_table[i] = 32'h0;
+    end
+    lin_updates.delete();
+    curve_updates.delete();
+
+    // luminance coverage
+    for (int k = 0; k < BINS; k++) begin
+      bin_count[k] = 0;
+      edge_count[k] = '{0, 0};
+      knot_count[k] = 0;
+    end
+
+    // frames and pixel records
+    expected.delete();
+    frames.delete();
+    current = -1;
+    seen_sof = 0;
+    pos_x = 0;
+    pos_y = 0;
+    last_eol = 0;
+    after_eol = 0;
+    next_seq = 0;
+    flags = 3'b000;
+    frames_started = 0;
+
+    // reset records
+    core_down = 1;
+    core_assert = cycle;
+    core_release = cycle;
+    core_ready = cycle;
+    axi_down = 1;
+    axi_assert = cycle;
+    axi_release = cycle;
+    axi_abort = 0;
+
+    // output stream and AXI checks
+    stream_checking = 0;
+    in_output_line = 0;
+    line_start = 0;
+    open_line_pixels = 0;
+    open_line_first_input = 0;
+    axi_checking = 0;
+    last_bvalid = 0;
+    last_bready = 0;
+    last_bresp = 0;
+    last_rvalid = 0;
+    last_rready = 0;
+    last_rresp = 0;
+    last_rdata = 0;
+    writes_open = 0;
+    reads_open = 0;
+
+    // AXI master
+    axi_busy = 0;
+    last_present = 0;
+    last_accept = 0;
+    last_response = 0;
+    bready_hold = 0;
+    rready_hold = 0;
+
+    // stimulus
+    scene = SCENE_NATURAL;
+    brightness = 0.0;
+    uniform_raw = '{2600, 650, 162};
+    aim.delete();
+    foreach (aim_by_lane[lane]) aim_by_lane[lane].delete();
+    aim_lanes = 0;
+    gap_percent = 0;
+    line_pixel = 0;
+    line_number = 0;
+
+    // test mode checks
+    scan_checking = 0;
+    scan_outputs = 0;
+    scan_expected.delete();
+  endtask
+
+  task automatic run_test(string name);
+    case (name)
       "workload": test_workload();
       "wide": test_wide();
       "extremes": test_extremes();
@@ -2638,8 +2756,46 @@ module etretat_hdr_tb;
       "last_line_gap": test_last_line_gap();
       "restart": test_restart();
       "stray_lines": test_stray_lines();
-      default: fail($sformatf("unknown test %s", test_name));
+      default: fail($sformatf("unknown test %s", name));
     endcase
+  endtask
+
+  // main
+  // a run may hold several tests, separated by commas, each from its own reset
+  initial begin
+    string remaining;
+    string name;
+    int comma;
+    longint test_start;
+    int test_errors;
+    longint test_checked;
+    start_random_state = process::self().get_randstate();
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("phase=%d", phase));
+    if (phase != 0) phase = 1;
+    $display("test %s, clk_axi_en phase %0d, clk period %0.3f ns", test_name, phase, period_ns);
+    remaining = test_name;
+    while (remaining.len() > 0) begin
+      comma = -1;
+      for (int i = 0; i < remaining.len(); i++) begin
+        if (comma < 0 && remaining[i] == ",") comma = i;
+      end
+      if (comma < 0) begin
+        name = remaining;
+        remaining = "";
+      end else begin
+        name = remaining.substr(0, comma - 1);
+        remaining = remaining.substr(comma + 1, remaining.len() - 1);
+      end
+      reset_bench_state();
+      test_start = cycle;
+      test_errors = errors;
+      test_checked = checked_pixels;
+      run_test(name);
+      if (checked_pixels == test_checked) fail($sformatf("no pixel was checked in test %s", name));
+      $display("test %s: %0d cycles, %0d pixels checked, %0d errors", name, cycle - test_start,
+               checked_pixels - test_checked, errors - test_errors);
+    end
     finish_run();
   end
 
