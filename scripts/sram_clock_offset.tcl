@@ -9,7 +9,8 @@ if {![file exists $flow_dir/$stage.odb]} {
   exit 1
 }
 read_db $flow_dir/$stage.odb
-read_constraints 1
+# before the tree is built the clocks are ideal, so every macro is clocked with its registers
+read_constraints [expr {$stage ni {2_floorplan 3_place}}]
 if {[file exists $flow_dir/$stage.spef]} {
   read_spef $flow_dir/$stage.spef
   set parasitics "extracted"
