@@ -451,7 +451,8 @@ register became a scan register (875,833 um2) and the nine macros (948,466 um2):
     die width   = 1.5 x 1576.26               = 2364.48 um (core 2304.00 um, 4800 sites)
     die area    = 3,727,035 um2
 
-The start utilization is then 51.7%.
+The floorplan check reads a start utilization of 51.4% in run 6, from the synthesized
+instances as they reach the floorplan (864,008 um2).
 
 The macros keep R0 or MX, so that their upright Metal4 supply pins cross the Metal5
 straps, and each macro's pin edge faces the logic that uses it.

@@ -1,7 +1,8 @@
 Runs
 ====
 
-One row for each layout run that decided something. Slack is from the sign-off
+One row for each layout run that decided something. Run 5 is the synthesis survey of
+the bin counts (``run05_bin_survey.rst``) and placed nothing. Slack is from the sign-off
 command where it ran, otherwise from the flow's own report after the final stage.
 Area is the placed standard-cell area without fill. Overflow is global-route
 overflow before detailed routing, and DRC counts router and deck markers.
@@ -69,3 +70,13 @@ overflow before detailed routing, and DRC counts router and deck markers.
      - 0
      - 1,064,645
      - ``run04_luminance_slice.rst``
+   * - 6
+     - 7408f40
+     - whole sign-off, SIGNOFF PASS (12 bins)
+     - +1.269
+     - 0
+     - +0.029
+     - 0
+     - 0
+     - 971,949
+     - ``run06_closure_12_bins.rst``

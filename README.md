@@ -2,7 +2,7 @@
 
 Etretat-HDR is the HDR merge and bilateral-grid tone compressor of a camera SoC. It
 takes three aligned 12-bit raw Bayer brackets a clock, linearizes each through its own
-table, merges them into 16-bit log2 radiance, builds a 16-bin bilateral grid of
+table, merges them into 16-bit log2 radiance, builds a 12-bin bilateral grid of
 128 x 128-pixel cells from each frame, and compresses the next frame's range against it
 before exp2 and an output curve give a 16-bit stream. It is one flat block on IHP
 SG13G2, built from the yield-approved cell list, with nine SRAM macros and an AXI4-Lite
@@ -12,54 +12,68 @@ register port, and runs at 115 MHz at the slow corner.
 
 ## Targets and results
 
-Figures are from the sign-off run of commit d102aca (`make signoff` from a clean
-build), unless the row names another run.
+Figures are from the sign-off run of commit 7408f40 (run 6, `make signoff
+SIGNOFF_ARGS=--record` from a clean build), unless the row names another run.
 
 | Target | Limit | Result |
 |---|---|---|
-| Core clock, slow corner (1.08 V, 125 C), 5% OCV | 115 MHz (8.695 ns), setup uncertainty 0.26 ns | setup slack +1.298 ns |
-| Hold, slow and fast corners | uncertainty 0.05 ns, no negative slack | +0.008 ns worst (shift mode, fast); +0.080 ns functional |
+| Core clock, slow corner (1.08 V, 125 C), 5% OCV | 115 MHz (8.695 ns), setup uncertainty 0.26 ns | setup slack +1.269 ns |
+| Hold, slow and fast corners | uncertainty 0.05 ns, no negative slack | +0.029 ns worst (shift mode, fast); +0.058 ns functional, fast |
 | AXI4-Lite clock | 57.5 MHz, synchronous, derived from the core clock | generated clock behind the `clk_axi_en` gate, met in every corner |
-| Scan shift clock | 25 MHz from a pad | setup +15.99 ns, 8 chains of 1114 to 1115 registers |
-| Port budgets | brackets 3.5 ns in, output stream 3.9 ns out, AXI 8.7 ns each way | `sdc` and `slack` pass; port skew 0.093 ns |
-| Modes | functional and scan shift, full scan, clock gating | both timed; 8,916 scan registers, 41 clock gates |
+| Scan shift clock | 25 MHz from a pad | setup +15.22 ns, 8 chains of 976 registers |
+| Port budgets | brackets 3.5 ns in, output stream 3.9 ns out, AXI 8.7 ns each way | `sdc` and `slack` pass |
+| Modes | functional and scan shift, full scan, clock gating | both timed at slow, typical and fast; 7,808 scan registers |
 | Latency | at most 28 cycles | 24 cycles in every bench run |
 | Throughput | one pixel per clock | 100% in every run |
-| Outline | 3:2 at 52% starting utilization | die 2396.16 x 1597.36 um, start 52.0%, final 55.3% |
+| Outline | 3:2 at 52% starting utilization, frozen at RTL freeze | die 2364.48 x 1576.26 um (3,727,035 um2), start 51.7%, final 54.4% |
 | Layers | Metal1 to TopMetal1; grid on Metal5 and TopMetal1 | no shape on TopMetal2 |
 | Static IR drop | 2% per rail | 0.14% (from TopMetal2 landings every 150 um) |
 | Approved-list audit | no instance off the list at any stage | 0 in every netlist and DEF |
-| SRAM clock lead | 0.8 to 1.0 ns at the slow corner | 0.878 to 0.969 ns |
+| SRAM clock lead | 0.8 to 1.0 ns at the slow corner | 0.889 to 0.962 ns |
 | DRC, LVS, antennas | clean | 0 markers (density not checked), LVS passes, 0 antenna violations |
-| Size | about 32,000 cells, nine SRAMs | 39,435 cells after synthesis (38,217 without buffers), 50,269 placed |
+| Size | about 32,000 cells, nine SRAMs | 37,655 cells after synthesis (12 bins), 47,312 placed; see below |
 | Power | reported | 54.8 mW on the workload at typical |
-| Bench, coverage, mutants | sign-off bars | 12 runs pass on RTL and netlists; 99.8% lines, 99.3% branches; 28 of 30 and 18 of 20 mutants caught |
+| Bench, coverage, mutants | sign-off bars | 12 runs pass on RTL and netlists; 100% lines, 99.8% branches; 28 of 30 and 18 of 20 mutants caught |
+| Hand-off views | LEF, Liberty, netlist, SPEF, SDC, GDS of the signed-off run | `make handoff`; read back by `make handoff-check` (42 checks pass) |
+
+The size is set by the number of intensity bins, which the requirements allow from 12
+to 16. Synthesis at each value gave 37,655 to 39,847 cells (`runs/run05_bin_survey.rst`),
+so the block uses 12 bins, the value nearest the planned 32,000. It is 18% above that
+plan: a bin costs about 280 registers, and the rest of the block is fixed by the
+pipeline and the grid path.
 
 ## Status
 
-The block is signed off: `make signoff` from a clean build at commit d102aca gave
-SIGNOFF PASS (29 checks passed, the rest not applicable), and every project check
-passed in the same run (approved-list audit, equivalence, reset and scan simulations,
-floorplan and SRAM clock checks). The run is recorded in `runs/run04_luminance_slice.rst`,
-with the command's verdict lines in `runs/run04_signoff.txt`.
+Closed: the block is signed off at 12 bins. `make signoff SIGNOFF_ARGS=--record` from a
+clean build at commit 7408f40 gave SIGNOFF PASS (29 checks passed, the rest not
+applicable), and every project check passed in the same run: approved-list audit at
+every stage, both equivalence jobs with the reference's unknowns refused, reset and
+scan simulations, floorplan and SRAM clock checks, and the hand-off read-back, each with
+its refusal case. The run is recorded in `runs/run06_closure_12_bins.rst`, with the
+verdict lines in `runs/run06_signoff.txt` and the figures in `runs/signoff.csv`.
+Release 1.0 is described below.
 
 Open or weak points:
 
-- The locked planned size (64,000 cells) is twice the requirements' "about 32,000";
-  it stands in `signoff/pending`. The design itself has 39,435 cells after synthesis,
-  more than planned because the grid path needs 4,777 registers.
-- Hold margin in shift mode at the fast corner is 8 ps.
-- The equivalence jobs treat unknowns of the RTL as free, because its reference reports
-  an unknown constant and index that have not been traced.
-- Metal density was not checked; the sign-off command leaves it out unless asked.
-- Four mutants survive (the bars pass). Two are judged equivalent and two unobservable
-  under the interface, by reasoning rather than proof. One of the latter (the slice's
-  end-of-frame condition inverted, `rtl/hdr_slice.sv` line 276) was caught by a long
-  last line in the `grid_timing` run until pixels past `WIDTH` became undefined: the
-  blur can finish a frame's grid only after the frame's last segment, and the only
-  pixels that reach the slice after that lie past `WIDTH` or after the complete frame,
-  whose outputs the interface leaves undefined.
-- The RTL is written for 16 intensity bins.
+- The block has 37,655 cells, 18% above the planned 32,000, at the smallest bin count
+  that the requirements accept.
+- Metal density is not checked: the block is delivered without fill, and the chip's fill
+  and density check cover it.
+- Hold in shift mode at the fast corner is +29 ps, and functional hold there +58 ps.
+- The sign-off `rtl` check rests 414 of 25,516 compare points on random simulation
+  rather than proof.
+- Outputs of pixels past `WIDTH` or `HEIGHT` are undefined, as the interface gives; in
+  the four-state simulator they can be unknown, and the bench counts them without
+  failing.
+- Four mutants survive (the bars pass). Each was tried by a test of its own, and each is
+  judged equivalent or unobservable by reasoning and simulation, not by proof:
+
+| Mutant | Reason it survives | Test that tried it |
+|---|---|---|
+| `rtl/hdr_blur.sv:216`, `step_count[5]` stuck at 0 when `frame_start` loads it | equivalent: `frame_start` also clears `step_valid` and `step_window`, and the next step reloads `step_count` before either can be set | `test=restart` (eight frame starts in every phase of the blur; the mutant fires twice and the run passes) |
+| `rtl/hdr_splat.sv:52`, bit 7 of `HEIGHT` stuck at 1 in the in-frame test | unobservable: it only accumulates lines at or past `HEIGHT`, which come after a complete frame, raise `GEOMETRY_ERROR` and leave the next frame without a grid; the rows written are rewritten before any frame slices them | `test=stray_lines` (HEIGHT 256, 300 and 512 with lines past it) |
+| `rtl/hdr_blur.sv:625`, lane compare stuck at 1 for lane 2 of the last grid word | equivalent: lane 2 is read only at the lane-3 write, when it always holds bin 4w + 2; at 13 to 15 bins a partly used word takes it from the result or writes zero | `test=bin_edges` (one lane of each grid word filled; the same fault on lane 0 fails it) |
+| `rtl/hdr_slice.sv:297`, end-of-frame condition inverted | unobservable: it lets the next frame's fetch start early only while pixels past `WIDTH` of the last line pass, whose outputs are undefined | `test=last_line_gap` (1200-cycle gaps inside the last line) and `test=grid_timing` |
 
 ## Layout of the repository
 
@@ -87,8 +101,13 @@ go to `build/`.
     bash .ci/run      # the test command: sign-off's function checks, the flow through
                       # placement with the project's checks, and sign-off's early checks
 
-The hand-off views (LEF, Liberty for three corners, netlist, SPEF, SDC and GDS) are
-described in `doc/integration.rst`.
+    make handoff      # the hand-off views of the last run, with chain order and manifest
+    make synth-bins   # synthesis at each bin count from 12 to 16, with the cell counts
+
+The hand-off views (LEF, Liberty for three corners, netlist, SPEF, SDC for both modes,
+GDS, the pin-order and don't-use scripts and the scan chain order) are gathered into
+`build/handoff` and described in `doc/integration.rst`; `make handoff-check` reads them
+back in the router and in static timing.
 
 CI (`bash .ci/run`) took about 10 minutes on a fresh clone. The block is one flat level,
 so sign-off's timing of the whole layout is already flat and no separate flat-timing
@@ -96,11 +115,32 @@ script is needed.
 
 ## RTL freeze
 
-The RTL was frozen together with the outline at commit 06dab6f, once trial synthesis had
-given the area (16 intensity bins: 823,337 um2 of cells against the planned 0.80 mm2, so
-the bins stayed at 16). Later RTL changes, each for a reason from a report or a review:
+The RTL was first frozen with the outline at commit 06dab6f at 16 intensity bins. RTL
+freeze was declared again at commit 29760ab with 12 bins, because the size survey
+(`runs/run05_bin_survey.rst`) showed 12 to be the count nearest the planned size; the
+outline was derived again from that synthesis (`doc/specification.rst`, Floorplan).
+RTL changes since the first freeze, each for a reason from a report or a review:
 
 | Commit | Change | Reason |
 |---|---|---|
 | 5ccf859 | blur grid-word lanes written with constant indices | the mutant check's simulator misread the netlist's variable part-select (a tool fault) |
 | d102aca | slice at the 2x2 log luminance instead of the pixel's radiance | second review case S1 in `doc/design_review.rst` |
+| 29760ab | bin count a parameter from 12 to 16, set to 12; unknown index and constants removed | the size requirement; the equivalence reference's unknowns |
+
+## Release 1.0
+
+Release 1.0 is the design signed off in run 6:
+
+- 12 intensity bins, 37,655 cells after synthesis against the planned 32,000, 7,808 scan
+  registers in 8 chains of 976, nine SRAM macros;
+- a 3:2 die of 2364.48 x 1576.26 um (3,727,035 um2), with every signal pin on the south
+  edge from x = 50.40 to 1145.76 um;
+- functional and scan-shift modes, each signed off at the slow, typical and fast
+  corners, with setup +1.269 ns and hold +0.029 ns worst;
+- the hand-off views of `make handoff` (`doc/integration.rst`).
+
+Its known weaknesses are the open points above: the size above plan, metal density left
+to the chip, thin hold margins at the fast corner, the partial proof of the `rtl` check,
+undefined outputs past `WIDTH` and `HEIGHT`, and the four surviving mutants. The release
+run is `make signoff SIGNOFF_ARGS=--release` from a clean checkout of the release
+commit; its record is in the runs table.
