@@ -80,3 +80,13 @@ overflow before detailed routing, and DRC counts router and deck markers.
      - 0
      - 971,949
      - ``run06_closure_12_bins.rst``
+   * - 7
+     - 17eb036
+     - release 1.0: whole sign-off with ``--release``, SIGNOFF PASS
+     - +1.269
+     - 0
+     - +0.029
+     - 0
+     - 0
+     - 971,949
+     - ``run07_release.rst``

@@ -51,7 +51,7 @@ every stage, both equivalence jobs with the reference's unknowns refused, reset 
 scan simulations, floorplan and SRAM clock checks, and the hand-off read-back, each with
 its refusal case. The run is recorded in `runs/run06_closure_12_bins.rst`, with the
 verdict lines in `runs/run06_signoff.txt` and the figures in `runs/signoff.csv`.
-Release 1.0 is described below.
+Release 1.0 (commit 17eb036) passed the release sign-off; see below.
 
 Open or weak points:
 
@@ -65,6 +65,15 @@ Open or weak points:
 - Outputs of pixels past `WIDTH` or `HEIGHT` are undefined, as the interface gives; in
   the four-state simulator they can be unknown, and the bench counts them without
   failing.
+- Tests that share a bench run start from a clean bench and model state but not from
+  clean SRAMs; no test reads a word that it has not written, but a fault that reads an
+  unwritten word would see stale data there rather than unknowns.
+- Hand-made mutants that the bench did not catch, beyond the sign-off draw, are listed as
+  weaknesses and not proven equivalent: seven restart clears in the splat and blur
+  (`load`, `queue_used`, `flush_bin`, `draining`, `step_valid`, `final_pending`,
+  `fifo_used`), whose effects fall on a cut frame's grid that is thrown away; the blur's
+  `frame_done` without its queue condition; the splat's in-frame test without its
+  `HEIGHT` term; and the slice's end-of-frame condition dropped.
 - Four mutants survive (the bars pass). Each was tried by a test of its own, and each is
   judged equivalent or unobservable by reasoning and simulation, not by proof:
 
@@ -109,7 +118,8 @@ GDS, the pin-order and don't-use scripts and the scan chain order) are gathered 
 `build/handoff` and described in `doc/integration.rst`; `make handoff-check` reads them
 back in the router and in static timing.
 
-CI (`bash .ci/run`) took about 10 minutes on a fresh clone. The block is one flat level,
+CI (`bash .ci/run`) passed in about 12 minutes on a fresh clone of commit 17eb036, with
+an empty home folder ("3 passed, 0 failed"). The block is one flat level,
 so sign-off's timing of the whole layout is already flat and no separate flat-timing
 script is needed.
 
@@ -141,6 +151,9 @@ Release 1.0 is the design signed off in run 6:
 
 Its known weaknesses are the open points above: the size above plan, metal density left
 to the chip, thin hold margins at the fast corner, the partial proof of the `rtl` check,
-undefined outputs past `WIDTH` and `HEIGHT`, and the four surviving mutants. The release
-run is `make signoff SIGNOFF_ARGS=--release` from a clean checkout of the release
-commit; its record is in the runs table.
+undefined outputs past `WIDTH` and `HEIGHT`, the bench's shared SRAM state and uncaught
+hand-made mutants, and the four surviving mutants.
+
+Release 1.0 is commit 17eb036. `make signoff SIGNOFF_ARGS=--release` in a clean checkout
+of that commit gave SIGNOFF PASS (30 checks passed, `record` among them, with every figure
+equal to run 6's), and every project check passed (`runs/run07_release.rst`).
