@@ -1,6 +1,6 @@
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 32000
+cells = 38000
 
 [limits]
 ir_drop_pct = 2.0
@@ -70,3 +70,8 @@ max = 28
 [[goal]]
 figure = "bench_min_pixels_per_clock_pct"
 min = 100
+
+[[goal]]
+figure = "die_area_um2"
+min = 3726000
+max = 3728100
