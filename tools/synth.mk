@@ -10,7 +10,9 @@ KIT_REF = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 SLOW_CELL_LIB = $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 SLOW_MACRO_LIBS = $(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib \
   $(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
-RTL_SOURCES = rtl/hdr_pkg.sv $(filter-out rtl/hdr_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+# the RTL is the committed one, or the ECO's patched copy (RTL_DIR), file for file
+RTL_DIR ?= rtl
+RTL_SOURCES = $(patsubst rtl/%,$(RTL_DIR)/%,rtl/hdr_pkg.sv $(filter-out rtl/hdr_pkg.sv,$(sort $(wildcard rtl/*.sv))))
 # stand-ins for units that have not landed; for runs in a scratch FLOW_DIR only
 SYNTH_EXTRA ?=
 
@@ -32,15 +34,18 @@ audit_cells = $(PYTHON) scripts/audit_cells.py --dont-use $(DONT_USE_FILE) --rep
 
 .PHONY: audit equiv-synth equiv-flow equiv-case reset-sim script-cases
 
+# every netlist and DEF of the flow folder; the ECO adds its target and final netlists
+AUDIT_NETLISTS ?=
+
 audit: $(DONT_USE_FILE) | $(FLOW_DIR)/logs
-	$(call audit_cells,$(wildcard $(SYNTH_NETLIST) $(FLOW_DIR)/*.def),$(FLOW_DIR)/logs/audit.txt)
+	$(call audit_cells,$(wildcard $(SYNTH_NETLIST) $(AUDIT_NETLISTS) $(FLOW_DIR)/*.def),$(FLOW_DIR)/logs/audit.txt)
 
 # synthesis
 $(FLOW_DIR)/1_synth.md5: $(SYNTH_INPUTS) FORCE | $(FLOW_DIR)/logs
 	@$(call synth_stamp,$(SYNTH_INPUTS))
 
 $(SYNTH_NETLIST): $(FLOW_DIR)/1_synth.md5 $(DONT_USE_FILE)
-	$(GATESYN) tools/synth.tcl $(FLOW_DIR) $(SYNTH_EXTRA) > $(SYNTH_LOG) 2>&1 || { tail -20 $(SYNTH_LOG); exit 1; }
+	SYNTH_RTL_DIR=$(RTL_DIR) $(GATESYN) tools/synth.tcl $(FLOW_DIR) $(SYNTH_EXTRA) > $(SYNTH_LOG) 2>&1 || { tail -20 $(SYNTH_LOG); exit 1; }
 	@grep -E 'FLOW-04[012]' $(SYNTH_LOG) || true
 	@cat $(FLOW_DIR)/reports/synth_summary.txt
 	$(call audit_cells,$@,$(FLOW_DIR)/logs/1_synth_audit.txt)
