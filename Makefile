@@ -1,17 +1,42 @@
 DESIGN := etretat_hdr
-FLOW_DIR ?= build/flow
+BASE_FLOW_DIR ?= build/flow
+ECO_FLOW_DIR ?= build/eco
+ECO_SIGNOFF_CONFIG = signoff/etretat_hdr_eco.toml
+
+# Release 1.1 is an ECO on the routed 1.0 layout. With ECO=1 every target below works on the ECO:
+# the patched copy of the sources, its synthesis and its layout in ECO_FLOW_DIR.
+ECO ?=
+ifeq ($(ECO),)
+FLOW_DIR ?= $(BASE_FLOW_DIR)
+SIGNOFF_CONFIG ?= signoff/etretat_hdr.toml
+FLOORPLAN_STAGE = 3_place
+RELEASE = 1.0
+else
+FLOW_DIR ?= $(ECO_FLOW_DIR)
+SIGNOFF_CONFIG ?= $(ECO_SIGNOFF_CONFIG)
+FLOORPLAN_STAGE = 7_final
+RELEASE = 1.1
+AUDIT_NETLISTS = $(FLOW_DIR)/2_eco_target.v $(FLOW_DIR)/7_final.v
+ECO_SOURCE = $(FLOW_DIR)/source
+RTL_DIR = $(ECO_SOURCE)/rtl
+SCAN_CHAIN_REPORT ?= $(FLOW_DIR)/logs/2_eco_target.log
+NETLIST ?= $(FLOW_DIR)/7_final.v
+FLOW_NETLIST ?= $(FLOW_DIR)/7_final.v
+endif
 SYNTH_NETLIST ?= $(FLOW_DIR)/1_synth.v
 FUNC_SDC ?= constraints/etretat_hdr_func.sdc
 DONT_USE_FILE ?= build/dont_use.txt
-SIGNOFF_CONFIG ?= signoff/etretat_hdr.toml
-export FLOW_DIR SYNTH_NETLIST FUNC_SDC DONT_USE_FILE
+export FLOW_DIR SYNTH_NETLIST FUNC_SDC DONT_USE_FILE BASE_FLOW_DIR
 
-.PHONY: all synth floorplan place cts route eco finish views picture ci-flow check-floorplan ci-function ci-checks \
+.PHONY: all eco-layout ci-function-eco synth floorplan place cts route eco finish views picture ci-flow check-floorplan ci-function ci-checks \
   ci-early scan-sim-final power-sources readme-picture \
   check-floorplan-case sram-clock-offset sram-clock-offset-case signoff clean-flow FORCE
 .DELETE_ON_ERROR:
 
 all: finish views
+ifeq ($(ECO),)
+all: eco-layout
+endif
 
 $(FLOW_DIR)/logs:
 	mkdir -p $(FLOW_DIR)/logs $(FLOW_DIR)/views
@@ -45,14 +70,18 @@ $(4): $(FLOW_DIR)/$(1).md5
 	$$(call pnr_stage,$(3),$(FLOW_DIR)/logs/$(1).log)
 endef
 
+ifeq ($(ECO),)
 $(eval $(call stage_rules,2_floorplan,$(FLOORPLAN_IN),flow/floorplan.tcl,$(FLOW_DIR)/2_floorplan.odb))
 $(eval $(call stage_rules,3_place,$(PLACE_IN),flow/place.tcl,$(FLOW_DIR)/3_place.odb))
 $(eval $(call stage_rules,4_cts,$(CTS_IN),flow/cts.tcl,$(FLOW_DIR)/4_cts.odb))
 $(eval $(call stage_rules,5_route,$(ROUTE_IN),flow/route.tcl,$(FLOW_DIR)/5_route.odb))
 $(eval $(call stage_rules,6_eco,$(ECO_IN),flow/eco.tcl,$(FLOW_DIR)/6_eco.odb))
-$(eval $(call stage_rules,7_final,$(FINISH_IN),flow/finish.tcl,$(FLOW_DIR)/7_final.odb))
 # written beside the databases
 $(FLOW_DIR)/3_place.v $(FLOW_DIR)/3_place.def: $(FLOW_DIR)/3_place.odb ;
+else
+include eco/eco.mk
+endif
+$(eval $(call stage_rules,7_final,$(FINISH_IN),flow/finish.tcl,$(FLOW_DIR)/7_final.odb))
 $(FLOW_DIR)/7_final.v $(FLOW_DIR)/7_final.def $(FLOW_DIR)/7_final.spef: $(FLOW_DIR)/7_final.odb ;
 
 $(FLOW_DIR)/8_views.md5: $(VIEWS_IN) FORCE | $(FLOW_DIR)/logs
@@ -84,15 +113,17 @@ readme-picture: $(FLOW_DIR)/7_final.odb
 	PICTURE_STAGE=7_final PICTURE_RESOLUTION=4.0 PICTURE_FILE=doc/layout.png $(PICTURE) flow/picture.tcl \
 	  > $(FLOW_DIR)/logs/readme_picture.log 2>&1
 
-check-floorplan: $(FLOW_DIR)/3_place.odb
-	$(PNR) scripts/check_floorplan.tcl > $(FLOW_DIR)/logs/check_floorplan.log 2>&1; \
+# the ECO's layout is checked whole, against the 1.0 pin order
+check-floorplan: $(FLOW_DIR)/$(FLOORPLAN_STAGE).odb
+	CHECK_DEF=$(FLOW_DIR)/$(FLOORPLAN_STAGE).def CHECK_PIN_ORDER=$(BASE_FLOW_DIR)/pin_order.txt \
+	  $(PNR) scripts/check_floorplan.tcl > $(FLOW_DIR)/logs/check_floorplan.log 2>&1; \
 	  status=$$?; grep -E '^(FAIL|check_floorplan)' $(FLOW_DIR)/logs/check_floorplan.log; exit $$status
 
 # the floorplan check must refuse a macro turned a quarter
-check-floorplan-case: $(FLOW_DIR)/3_place.odb
+check-floorplan-case: $(FLOW_DIR)/$(FLOORPLAN_STAGE).odb
 	@mkdir -p $(FLOW_DIR)/cases
-	tests/cases/macro_turned_r90.sh $(FLOW_DIR)/3_place.def $(FLOW_DIR)/cases/macro_turned_r90.def
-	@if CHECK_DEF=$(FLOW_DIR)/cases/macro_turned_r90.def $(PNR) scripts/check_floorplan.tcl \
+	tests/cases/macro_turned_r90.sh $(FLOW_DIR)/$(FLOORPLAN_STAGE).def $(FLOW_DIR)/cases/macro_turned_r90.def
+	@if CHECK_DEF=$(FLOW_DIR)/cases/macro_turned_r90.def CHECK_PIN_ORDER=$(BASE_FLOW_DIR)/pin_order.txt $(PNR) scripts/check_floorplan.tcl \
 	    > $(FLOW_DIR)/cases/check_floorplan_r90.log 2>&1; then \
 	  echo "FAIL: the check accepted a macro turned R90"; exit 1; \
 	elif grep -q '^FAIL macro u_linebuf orientation R90' $(FLOW_DIR)/cases/check_floorplan_r90.log; then \
@@ -107,10 +138,11 @@ sram-clock-offset: $(FLOW_DIR)/7_final.odb
 	$(PNR) scripts/sram_clock_offset.tcl > $(FLOW_DIR)/logs/sram_clock_offset.log 2>&1; \
 	  status=$$?; grep -vE '^(read |\[|generated-by)' $(FLOW_DIR)/logs/sram_clock_offset.log; exit $$status
 
-# the offset check must refuse a layout whose SRAMs are clocked with their registers (placement, ideal clocks)
-sram-clock-offset-case: $(FLOW_DIR)/3_place.odb
+# the offset check must refuse a layout whose SRAMs are clocked with their registers (placement, ideal
+# clocks); the ECO has no placement of its own, so the 1.0 one serves
+sram-clock-offset-case: $(BASE_FLOW_DIR)/3_place.odb
 	@mkdir -p $(FLOW_DIR)/cases
-	@if OFFSET_STAGE=3_place $(PNR) scripts/sram_clock_offset.tcl > $(FLOW_DIR)/cases/sram_clock_offset_placed.log 2>&1; then \
+	@if FLOW_DIR=$(BASE_FLOW_DIR) OFFSET_STAGE=3_place $(PNR) scripts/sram_clock_offset.tcl > $(FLOW_DIR)/cases/sram_clock_offset_placed.log 2>&1; then \
 	  echo "FAIL: the offset check accepted SRAMs clocked with their registers"; exit 1; \
 	elif grep -q ' 9 failed$$' $(FLOW_DIR)/cases/sram_clock_offset_placed.log; then \
 	  echo "refused as it should: $$(tail -1 $(FLOW_DIR)/cases/sram_clock_offset_placed.log)"; \
@@ -134,32 +166,43 @@ power-sources: $(FLOW_DIR)/7_final.odb
 ci-function:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff_ci
 
+# the same checks on the patched RTL and bench of release 1.1
+ci-function-eco:
+	$(MAKE) ECO=1 eco-source
+	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff_ci_eco
+
 ci-checks: ci-flow scan-sim scan-sim-case equiv-flow script-cases
 
 ci-early: $(FLOW_DIR)/3_place.odb
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/3_place.def --out build/signoff_early
 
+# sign-off of the delivered design, release 1.1: the 1.0 layout rebuilt, the ECO on it, every project
+# check on the ECO's layout, and the sign-off command on the ECO's configuration
 signoff: clean-flow
-	$(MAKE) finish views picture
-	$(MAKE) -k $(SIGNOFF_SCRIPTS); echo $$? > $(FLOW_DIR)/logs/own_checks.status
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS); status=$$?; \
-	  $(MAKE) handoff || status=1; \
-	  test $$status -eq 0 && test "$$(cat $(FLOW_DIR)/logs/own_checks.status)" -eq 0
+	$(MAKE) ECO=1 finish views picture
+	$(MAKE) ECO=1 -k $(SIGNOFF_SCRIPTS); echo $$? > $(ECO_FLOW_DIR)/logs/own_checks.status
+	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_ARGS); status=$$?; \
+	  $(MAKE) ECO=1 handoff || status=1; \
+	  test $$status -eq 0 && test "$$(cat $(ECO_FLOW_DIR)/logs/own_checks.status)" -eq 0
 
 clean-flow:
-	rm -rf $(FLOW_DIR)
+	rm -rf $(BASE_FLOW_DIR) $(ECO_FLOW_DIR)
+
+# the ECO's layout and views, from the 1.0 layout
+eco-layout:
+	$(MAKE) ECO=1 finish views
 
 # hand-off
 # The views of the run are gathered into one folder with the scan chain order and a manifest. The
 # manifest takes the sign-off verdict only from a report whose inputs are unchanged, so the folder is
 # gathered again once the sign-off command has run.
 HANDOFF_DIR ?= $(dir $(FLOW_DIR))handoff
-SIGNOFF_REPORT ?= build/signoff/$(DESIGN)/report.json
+SIGNOFF_REPORT ?= build/signoff/$(basename $(notdir $(SIGNOFF_CONFIG)))/report.json
 VIEW_MODES = func scan_shift
 MODE_SDC = $(foreach mode,$(VIEW_MODES),$(FLOW_DIR)/views/$(DESIGN)_$(mode).sdc)
 HANDOFF_COPIES = $(FLOW_DIR)/views/$(DESIGN).lef $(FLOW_DIR)/views/$(DESIGN).v $(MODE_SDC) \
   $(foreach corner,$(VIEW_CORNERS),$(FLOW_DIR)/views/$(DESIGN)_$(corner).lib $(FLOW_DIR)/views/$(DESIGN)_$(corner).spef) \
-  scripts/pin_order.tcl $(FLOW_DIR)/pin_order.txt scripts/dont_use.tcl $(DONT_USE_FILE)
+  scripts/pin_order.tcl $(BASE_FLOW_DIR)/pin_order.txt scripts/dont_use.tcl $(DONT_USE_FILE)
 HANDOFF_CHECK_DIR = $(FLOW_DIR)/handoff_check
 STA = sta -no_splash -exit
 
@@ -178,7 +221,7 @@ handoff: $(VIEWS_OUT) $(MODE_SDC) $(GDS_OUT) $(DONT_USE_FILE)
 	  $(call pnr_stage,scripts/handoff/scan_chains.tcl,$(FLOW_DIR)/logs/handoff_scan_chains.log)
 	@grep -E '^scan chain' $(FLOW_DIR)/logs/handoff_scan_chains.log
 	$(PYTHON) scripts/handoff/manifest.py --design $(DESIGN) --flow-dir $(FLOW_DIR) \
-	  --signoff-report $(SIGNOFF_REPORT) $(HANDOFF_DIR)
+	  --signoff-report $(SIGNOFF_REPORT) --release $(RELEASE) $(HANDOFF_DIR)
 
 # the views read back in the router and in static timing, against the block's own timing
 handoff_check = $(PYTHON) scripts/handoff/check_views.py --design $(DESIGN) --corners $(VIEW_CORNERS) \

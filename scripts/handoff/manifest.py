@@ -72,6 +72,7 @@ def main():
     parser.add_argument("--design", required=True)
     parser.add_argument("--signoff-report", required=True, help="report.json of the sign-off run")
     parser.add_argument("--flow-dir", required=True)
+    parser.add_argument("--release", required=True, help="release that the views belong to")
     options = parser.parse_args()
 
     manifest = os.path.join(options.folder, f"{options.design}_manifest.sha256")
@@ -87,7 +88,7 @@ def main():
         return 1
 
     try:
-        header = [f"{options.design} hand-off from {options.flow_dir}"] + commit_lines()
+        header = [f"{options.design} release {options.release} hand-off from {options.flow_dir}"] + commit_lines()
     except RuntimeError as error:
         print(f"manifest: {error}", file=sys.stderr)
         return 1
