@@ -202,20 +202,8 @@ the next ``in_sof``, and the next ``in_sof`` raises none either. A flag raised a
 frame's own ``in_sof`` (``VBLANK_ERROR``, or ``in_sof`` before the previous frame is
 complete) counts against that frame as well, so the two frames after a broken one slice
 no grid. Blanking counts cycles in which no pixel is taken. Pixels after a complete
-frame raise ``GEOMETRY_ERROR`` only. The output pixels of a frame in which a
-blanking minimum is broken are undefined from that point until the frame ends, and so are
-those of a frame whose ``in_sof`` is followed by another within 24 cycles, those of
-pixels that arrive after a complete frame and before the next ``in_sof``, those of
-pixels with x >= ``WIDTH`` or y >= ``HEIGHT``, and those of the rest of a frame after a
-line of the wrong length. The markers
-and ``out_valid`` are always exact.
-
-Pixels past ``WIDTH`` come only in a line that is too long, and their outputs cannot be
-defined from the settings. Their log luminance Y needs the previous line at the same x,
-which the line buffer does not hold past ``WIDTH`` - 1. On a frame's last line the grid
-is also complete once the ``WIDTH`` - 1 pixel has been accumulated, and the slice may
-then fetch the next frame's grid columns while such pixels pass, so their base depends
-on the timing of that fetch.
+frame raise ``GEOMETRY_ERROR`` only. The output pixels of a broken stream are given in
+the section Broken streams. The markers and ``out_valid`` are always exact.
 
 Output stream and latency
 -------------------------
@@ -389,6 +377,61 @@ The output curve OCURVE has 256 words in the format of the LIN tables::
 
     V, S = OCURVE[e >> 8]
     out_pixel = clamp(V + ((S * (e & 255)) >> 8), 0, 65535)
+
+Broken streams
+--------------
+
+Every output pixel has a defined value. Where the stream breaks a rule of the section
+Input stream, or a frame's settings are out of range, the pixels that the block cannot
+compute by the formulas above leave with ``out_pixel`` = 0. Their markers, ``out_valid``
+and latency are those of any other pixel. Each case is decided by what the block has
+taken by the time the pixel leaves. A pixel named by any case of this table leaves as 0,
+and every other pixel is computed by the formulas above with the settings of its own
+frame.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Pixels that leave as 0
+   * - ``WIDTH`` or ``HEIGHT`` taken at a frame's ``in_sof`` is outside its range or not a
+       multiple of 4 or 2
+     - every pixel of that frame, from its ``in_sof`` pixel up to the next ``in_sof``
+   * - the ``in_sof`` of a frame is taken at edge N and the next ``in_sof`` at edge N + k,
+       with k from 1 to 6
+     - every pixel of the first frame, which are those taken at edges N to N + k - 1
+   * - a pixel is taken after a complete frame and before the next ``in_sof``
+     - that pixel, so every pixel with y >= ``HEIGHT``
+   * - a line has more than ``WIDTH`` pixels
+     - every pixel of the line after its first ``WIDTH`` pixels (x >= ``WIDTH``, and in a
+       line of more than 2048 pixels every pixel after the first one at x = 2047)
+   * - a line of n pixels, with n < ``WIDTH``, is followed by another line of the same
+       frame
+     - the pixels of that next line with x >= 4 floor(n / 4)
+   * - a line of more than 2048 pixels is followed by another line of the same frame
+     - the pixel of that next line at x = 2047
+   * - the first pixel of a line follows the previous ``in_eol`` pixel by fewer than 32
+       idle cycles (``HBLANK_ERROR``)
+     - the pixels of that line with x < 16
+
+A second ``in_sof`` taken at edge N + k, k <= 6, comes before any pixel of the first
+frame has left, since the first of them leaves at edge N + 24. With k >= 7 the first
+frame's pixels are computed with its own settings and leave as usual, also those that
+leave after the second ``in_sof`` is taken. With k = 23, for example, the first frame's
+first pixel is already in the output register when the second ``in_sof`` is taken.
+
+The following are computed by the formulas above and leave as usual:
+
+- the frame that follows a broken vertical blanking, which slices no grid;
+- the rest of a frame after a line of the wrong length, apart from the next line's
+  pixels named in the table;
+- the pixels of a line that breaks the horizontal blanking from x = 16 on, and the lines
+  after it;
+- the first frame after a core reset. A reset clears every case of the table, and the
+  pixels in the pipeline when the reset asserts are lost.
+
+Once the four tables have been written after power-up, ``out_pixel`` never holds an
+unknown value while ``out_valid`` is high, whatever the stream and the settings.
 
 Registers
 ---------

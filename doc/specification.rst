@@ -40,7 +40,7 @@ Units
      - ``u_frame_timing``
      - clk
      - input and output registers, x and y counters, geometry and blanking checks,
-       settings taken at ``in_sof``, sideband delay line, status flags
+       settings taken at ``in_sof``, sideband delay line, zero tags, status flags
    * - ``hdr_linearize``
      - ``g_linearize[i].u_linearize``
      - clk
@@ -172,6 +172,73 @@ the first frame after reset reads half 0 and builds half 1.
 The three error flags live in the core domain. The register block clears them by
 toggling ``status_clear_toggle`` with the mask ``status_clear`` held. A flag set in the
 cycle of a clear stays set.
+
+Zeroed pixels
+~~~~~~~~~~~~~
+
+The pixels that the section Broken streams of the interface names leave as zero. Each
+pixel carries a zero tag in ``zero_line``, one register for each of stages 2 to 23 beside
+the sideband and the markers. The tag is set from stage 1 and clears ``out_pixel`` only in
+the output register. The pixel itself passes the whole path as before, so the
+accumulate, the grid fetches and the table reads are those of release 1.0. A zeroed
+pixel can still carry an unknown value (a line buffer word never written) down to
+``pixel_s23``, and the grid that its frame builds is never sliced.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Set
+     - Tags
+   * - ``geometry_invalid``
+     - at each ``in_sof``, from ``WIDTH`` and ``HEIGHT`` out of range
+     - every pixel of the frame, its ``in_sof`` pixel from the settings directly
+   * - ``frame_complete`` (existing)
+     - at the ``in_eol`` pixel of line ``HEIGHT`` - 1
+     - every later pixel up to the next ``in_sof``
+   * - ``beyond_width``
+     - at a pixel with x = ``WIDTH`` - 1 without ``in_eol``, cleared by ``in_eol`` and
+       ``in_sof``
+     - the later pixels of the line, also those at x = 2047 in a line of more than 2048
+   * - ``previous_line_words``, ``previous_line_overrun``
+     - at each ``in_eol`` pixel: the words floor(n / 4) that the line wrote in full, and
+       whether it ran past x = 2047
+     - pixels of the next line, not the first of the frame, with x >> 2 at or above that
+       count, or at x = 2047 after an overrun
+   * - ``hblank_broken_line``
+     - with ``HBLANK_ERROR`` at a line's first pixel, cleared by ``in_eol`` and ``in_sof``
+     - the pixels of that line with x < 16
+   * - none (``frame_cut``)
+     - an ``in_sof`` pixel in stage 1 while another ``in_sof`` pixel is in stages 2 to 7
+     - every pixel from stage 2 to the older ``in_sof`` as it moves to the next stage
+
+The cut window follows from the settings copies. The unit takes a frame's settings at
+edge N + 1 for its ``in_sof`` pixel taken at edge N, and ``cfg_s8``, ``cfg_s9`` and
+``cfg_s16`` load from the copy before them when that pixel enters stages 8, 9 and 16, at
+edges N + 7, N + 8 and N + 15. A second ``in_sof`` taken at edge N + k reaches ``cfg_s9``
+at edge N + k + 8. For k <= 6 that is no later than N + 14, so the first frame loads the
+second frame's ``FACTOR`` and ``OFFSET`` into ``cfg_s16``, and for k <= 5 also its
+geometry, read half and grid-valid flag into ``cfg_s8`` and ``cfg_s9``. With k >= 7 every
+copy of the first frame is loaded before the second frame's settings arrive, and no other
+state of the path is shared between two frames' first pixels. The pixels of the first
+frame are then in stages 2 to k + 1, which are the stages that ``frame_cut`` tags.
+
+The line buffer sets the other windows. A line reads the previous line's word x >> 2,
+which that line writes at its lane 3, so a line of n pixels leaves floor(n / 4) words of
+its own. After a line past 2048 pixels, x stays at 2047 and every further pixel rewrites
+lane 3 of word 511, so only x = 2047 of the next line reads a wrong value. A ``WIDTH``
+that is not a multiple of 4 leaves the last word of every line unwritten (``WIDTH`` = 258
+reads word 64 at x = 256 and 257), and pixels past ``WIDTH`` read words that the frame
+never writes. The read of word 0 for the next line needs four idle cycles after the
+``in_eol`` pixel. With fewer, the line's first read and this read reach ``next_word`` in
+the wrong order, which spoils at most x = 0 to 8. With a valid grid the line's grid fetch
+also lands too late for x = 0 when exactly four idle cycles follow. The tag takes x < 16,
+which holds every spoiled pixel of these cases with room to spare.
+
+A frame after a broken vertical blanking needs no tag. It slices no grid, its first line
+reads no line buffer word, and its settings copies are loaded only by its own
+``in_sof``, so it is computed exactly. A core reset clears the tags with the rest of the
+pipeline.
 
 Linearize and merge
 ~~~~~~~~~~~~~~~~~~~
@@ -430,11 +497,16 @@ lies nearest 32,000:
      - 8,918
      - 830,672
 
-The block is built with B = 12, 18% above the planned size. Each bin costs about 280
-registers (the splat accumulator and its two queue banks, the blur's cell window and six
-cache entries of the slice), so no value in range reaches 32,000. Most of the rest is
-fixed by the pipeline and the grid path's control. The figures are from the survey
-recorded in the runs table.
+Each bin costs about 280 registers (the splat accumulator and its two queue banks, the
+blur's cell window and six cache entries of the slice), so no value in range reaches
+32,000. Most of the rest is fixed by the pipeline and the grid path's control. The
+figures are from the survey recorded in the runs table.
+
+The planned size was corrected after the survey to 38,000 cells, beside the requirements'
+estimate of about 32,000, and the outline frozen at 12 bins is held as a limit on die
+area (3,726,000 to 3,728,100 um2). The block is built with B = 12: 37,655 cells at
+release 1.0, 0.9% under the corrected plan and 18% over the estimate. Release 1.1 adds
+the cells of its ECO (section "Release 1.1 ECO").
 
 Floorplan
 ---------
