@@ -143,7 +143,8 @@ synth-bins: $(DONT_USE_FILE)
 # a short bench run at another bin count, so that the parameter stays buildable: make bench-bins BENCH_BINS=16
 BENCH_BINS ?= 16
 BENCH_BINS_TESTS = extremes bin_edges
-BENCH_SOURCES = $(RTL_SOURCES) tb/hdr_model_pkg.sv tb/etretat_hdr_tb.sv
+TB_DIR ?= tb
+BENCH_SOURCES = $(RTL_SOURCES) $(TB_DIR)/hdr_model_pkg.sv $(TB_DIR)/etretat_hdr_tb.sv
 
 .PHONY: bench-bins
 bench-bins: | $(FLOW_DIR)/logs
@@ -154,3 +155,33 @@ bench-bins: | $(FLOW_DIR)/logs
 	  echo "bins $(BENCH_BINS), test $$test: $$(grep -E 'BENCH (PASS|FAIL)' $$log || echo 'no verdict')"; \
 	  grep -q 'BENCH PASS' $$log || status=1; \
 	done; exit $$status
+
+# The ECO's bench in the four-state simulator, every run of its design.json: on the patched RTL each
+# run must pass, and on the 1.0 RTL each run that holds a test of release 1.1 must fail.
+BASE_RTL_SOURCES = rtl/hdr_pkg.sv $(filter-out rtl/hdr_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+ECO_NEW_TESTS = long_lines hblank_break short_lines early_sof bad_geometry reset_broken
+FOUR_STATE_DIR = $(FLOW_DIR)/four_state
+
+.PHONY: bench-four-state
+bench-four-state: $(ECO_SOURCE)/design.json | $(FLOW_DIR)/logs
+	@rm -rf $(FOUR_STATE_DIR); mkdir -p $(FOUR_STATE_DIR)
+	@$(PYTHON) -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' \
+	  $(ECO_SOURCE)/design.json > $(FOUR_STATE_DIR)/runs.txt
+	@status=0; run=0; while read -r plusargs; do \
+	  run=$$((run + 1)); \
+	  for rtl in patched base; do \
+	    if [ $$rtl = patched ]; then sources="$(RTL_SOURCES)"; else sources="$(BASE_RTL_SOURCES)"; fi; \
+	    log=$(FOUR_STATE_DIR)/$${rtl}_$$run.log; \
+	    $(POPPY) sim -nospecify --top etretat_hdr_tb --seed 1 $(RESET_SIM_MODELS) $$sources \
+	      $(TB_DIR)/hdr_model_pkg.sv $(TB_DIR)/etretat_hdr_tb.sv $$plusargs > $$log 2>&1; \
+	    verdict=$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -1); \
+	    unknown=$$(grep -c 'unknown' $$log); \
+	    new=0; for test in $(ECO_NEW_TESTS); do case ",$${plusargs#+test=}" in *,$$test,*|*,$$test|*,$$test\ *) new=1;; esac; done; \
+	    if [ $$rtl = patched ]; then want="BENCH PASS"; elif [ $$new = 1 ]; then want="BENCH FAIL"; else want=""; fi; \
+	    if [ -z "$$verdict" ]; then result="FAIL (no verdict)"; status=1; \
+	    elif [ -n "$$want" ] && [ "$${verdict#$$want}" = "$$verdict" ]; then result="FAIL (expected $$want)"; status=1; \
+	    else result=pass; fi; \
+	    echo "four-state $$rtl RTL, $$plusargs: $$verdict, $$unknown lines naming unknowns: $$result"; \
+	  done; \
+	done < $(FOUR_STATE_DIR)/runs.txt; \
+	echo "bench-four-state: exit $$status"; exit $$status
