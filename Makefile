@@ -19,6 +19,7 @@ RELEASE = 1.1
 AUDIT_NETLISTS = $(FLOW_DIR)/2_eco_target.v $(FLOW_DIR)/7_final.v
 ECO_SOURCE = $(FLOW_DIR)/source
 RTL_DIR = $(ECO_SOURCE)/rtl
+TB_DIR = $(ECO_SOURCE)/tb
 SCAN_CHAIN_REPORT ?= $(FLOW_DIR)/logs/2_eco_target.log
 NETLIST ?= $(FLOW_DIR)/7_final.v
 FLOW_NETLIST ?= $(FLOW_DIR)/7_final.v
@@ -176,11 +177,14 @@ ci-checks: ci-flow scan-sim scan-sim-case equiv-flow script-cases
 ci-early: $(FLOW_DIR)/3_place.odb
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/3_place.def --out build/signoff_early
 
+# the ECO's bench in the four-state simulator, on the patched and the 1.0 RTL
+ECO_CHECKS = bench-four-state
+
 # sign-off of the delivered design, release 1.1: the 1.0 layout rebuilt, the ECO on it, every project
 # check on the ECO's layout, and the sign-off command on the ECO's configuration
 signoff: clean-flow
 	$(MAKE) ECO=1 finish views picture
-	$(MAKE) ECO=1 -k $(SIGNOFF_SCRIPTS); echo $$? > $(ECO_FLOW_DIR)/logs/own_checks.status
+	$(MAKE) ECO=1 -k $(SIGNOFF_SCRIPTS) $(ECO_CHECKS); echo $$? > $(ECO_FLOW_DIR)/logs/own_checks.status
 	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_ARGS); status=$$?; \
 	  $(MAKE) ECO=1 handoff || status=1; \
 	  test $$status -eq 0 && test "$$(cat $(ECO_FLOW_DIR)/logs/own_checks.status)" -eq 0

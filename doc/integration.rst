@@ -8,9 +8,12 @@ the register map are in *Etretat-HDR interface*.
 Hand-off views
 --------------
 
-``make handoff`` gathers the views of one run of the flow into ``build/handoff``, beside
-the run's ``build/flow``. ``make signoff`` gathers them again once the sign-off command
-has judged the layout. Every file comes from that one run.
+The delivered release is 1.1, the ECO on the 1.0 layout. ``make handoff`` gathers the
+views of one run into ``build/handoff``: those of the ECO's layout in ``build/eco`` with
+``make ECO=1 handoff``, which ``make signoff`` runs once the sign-off command has judged
+the layout, or those of the 1.0 layout in ``build/flow`` without ``ECO=1``. Every file
+comes from that one run, and the manifest names the release. The pin order and the
+outline of release 1.1 are those of release 1.0.
 
 .. list-table::
    :header-rows: 1
@@ -258,7 +261,8 @@ Test
 ``test_mode`` high selects ``scan_clk`` for every register, opens the AXI clock gate,
 lets the reset pins drive their domains directly and keeps the SRAMs from being
 written. Hold ``rst_n`` and ``rst_axi_n`` high while shifting. ``scan_en`` selects the
-scan inputs. There are eight chains, ``scan_in[i]`` to ``scan_out[i]``, of 976 registers each,
-and no lockup latches. The chain order is in ``etretat_hdr_scan_chains.txt`` of the
+scan inputs. There are eight chains, ``scan_in[i]`` to ``scan_out[i]``, with no lockup latches.
+In release 1.1 chain 2 holds 1008 registers, chain 3 holds 980 and the others 976, so a
+shift takes 1008 cycles (976 in release 1.0). The chain order is in ``etretat_hdr_scan_chains.txt`` of the
 hand-off folder. Functional
 use holds ``test_mode`` and ``scan_en`` at 0.

@@ -198,9 +198,11 @@ Status flags are set on these violations:
        frame, or a later one) and the next ``in_sof``
 
 A frame is good when it is complete, no flag is raised from its own ``in_sof`` up to
-the next ``in_sof``, and the next ``in_sof`` raises none either. A flag raised at a
-frame's own ``in_sof`` (``VBLANK_ERROR``, or ``in_sof`` before the previous frame is
-complete) counts against that frame as well, so the two frames after a broken one slice
+the next ``in_sof``, and the next ``in_sof`` raises no ``VBLANK_ERROR``. Any other flag
+that the next ``in_sof`` pixel raises (its settings out of range, or ``in_eol`` with it)
+counts against the next frame only. Every flag raised at a frame's own ``in_sof``
+(``VBLANK_ERROR``, or ``in_sof`` before the previous frame is complete, among others)
+counts against that frame, so the two frames after a broken one slice
 no grid. Blanking counts cycles in which no pixel is taken. Pixels after a complete
 frame raise ``GEOMETRY_ERROR`` only. The output pixels of a broken stream are given in
 the section Broken streams. The markers and ``out_valid`` are always exact.
@@ -410,8 +412,8 @@ frame.
      - the pixels of that next line with x >= 4 floor(n / 4)
    * - a line of more than 2048 pixels is followed by another line of the same frame
      - the pixel of that next line at x = 2047
-   * - the first pixel of a line follows the previous ``in_eol`` pixel by fewer than 32
-       idle cycles (``HBLANK_ERROR``)
+   * - the first pixel of a line other than a frame's first line raises ``HBLANK_ERROR``
+       (fewer than 32 idle cycles after the ``in_eol`` pixel of the line before it)
      - the pixels of that line with x < 16
 
 A second ``in_sof`` taken at edge N + k, k <= 6, comes before any pixel of the first
@@ -430,8 +432,10 @@ The following are computed by the formulas above and leave as usual:
 - the first frame after a core reset. A reset clears every case of the table, and the
   pixels in the pipeline when the reset asserts are lost.
 
-Once the four tables have been written after power-up, ``out_pixel`` never holds an
-unknown value while ``out_valid`` is high, whatever the stream and the settings.
+Once every word of LIN0, LIN1, LIN2 and OCURVE has been written since power-up,
+``out_pixel`` never holds an unknown value while ``out_valid`` is high, whatever the stream
+and the settings. A word that was never written holds an unknown value, which the block
+cannot tell from a written one, so a pixel that reads it can leave unknown.
 
 Registers
 ---------

@@ -232,8 +232,10 @@ reads word 64 at x = 256 and 257), and pixels past ``WIDTH`` read words that the
 never writes. The read of word 0 for the next line needs four idle cycles after the
 ``in_eol`` pixel. With fewer, the line's first read and this read reach ``next_word`` in
 the wrong order, which spoils at most x = 0 to 8. With a valid grid the line's grid fetch
-also lands too late for x = 0 when exactly four idle cycles follow. The tag takes x < 16,
-which holds every spoiled pixel of these cases with room to spare.
+also lands too late for the first pixels when few idle cycles follow: at B = 12 for
+x = 0 with four idle cycles, at B = 16 for x = 0 to 5 with none, x = 0 and 1 with four and
+x = 0 with five, since the fetch takes 3 W requests. The tag takes x < 16, which holds
+every spoiled pixel of these cases at every B with room to spare.
 
 A frame after a broken vertical blanking needs no tag. It slices no grid, its first line
 reads no line buffer word, and its settings copies are loaded only by its own
@@ -614,3 +616,72 @@ Budgets
      - 24 cycles of 28
    * - accumulate
      - one cycle, registers only
+
+Release 1.1 ECO
+---------------
+
+Release 1.1 is a functional ECO on the routed layout of release 1.0, which stays as it is
+and is rebuilt by ``make`` from the same RTL and scripts. The RTL change (the zero tags
+of ``hdr_frame_timing``) and the bench and model change are patches in ``eco/``, which
+``make ECO=1`` applies to a copy of the sources under ``build/eco/source``. The ECO runs
+as stages of its own on the 1.0 database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Work
+   * - ``1_synth``
+     - the patched RTL, synthesized with the flow's settings and the approved list
+   * - ``2_eco_target``
+     - the target netlist: that synthesis with every register made the scan register that
+       the 1.0 layout has under its name, on the same chain and in the same order; each
+       new register is stitched in front of the 1.0 scan register nearest to the
+       registers it connects to
+   * - ``5_patch``
+     - fill removed; the router's netlist patch brings the layout to the target netlist
+       and keeps every cell that still serves; the clock, reset and scan enable pins of
+       each new register go onto the nearest net of their tree with room for another load
+       (leaves only, for the clock), with a new leaf or buffer where none lies within
+       60 um (clock) or 120 um; every cell the ECO creates is named ``eco_*``; the new
+       cells are legalized with every 1.0 cell locked, and their nets routed incrementally
+   * - ``6_eco``
+     - repair of slew, fanout, setup and hold on extracted wires, held to the nets of the
+       ECO's cells (every other net and every 1.0 cell is marked don't-touch), incremental
+       route, antenna rounds
+   * - ``7_final``
+     - the finish stage of the 1.0 flow: fill, checks, database, DEF, netlist, SPEF and
+       GDS
+
+The ECO's targets follow from the patch. Synthesis of the patched RTL adds 36 registers,
+and the netlist patch brings 144 cells (the 36 registers and 108 gates) and removes one
+1.0 cell, a repair copy of the output stage's valid marker whose loads move to the new
+valid-and-not-zero signal. The allowance covers what the later steps may add: one clock
+leaf for every 8 new registers (5), one hold buffer for each new register (36) and one
+fanout or slew buffer for each 16 changed nets (15). The bound on rerouted nets cannot
+come from the patch, because the router also reroutes neighbours and clock leaves; it is
+the trial ECO route's 341 nets with a margin of 25%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Bound
+     - Derivation
+   * - cells added
+     - at most 200
+     - 144 + 5 + 36 + 15
+   * - cells removed
+     - at most 1
+     - the netlist patch
+   * - cells moved, cells resized
+     - 0
+     - every 1.0 cell is locked and held
+   * - nets rerouted
+     - at most 430
+     - trial route, 341 + 25%
+
+The new registers lengthen chain 2 to 1008 registers and chain 3 to 980; the other six
+keep 976. The ECO's sign-off configuration holds the ports, pins, pin order, outline,
+placement and clock tree of the 1.0 layout, with ``eco_*`` and the removed cell as its
+only exceptions.
