@@ -12,7 +12,9 @@ SIGNOFF_CONFIG ?= signoff/etretat_hdr.toml
 FLOORPLAN_STAGE = 3_place
 RELEASE = 1.0
 else
-FLOW_DIR ?= $(ECO_FLOW_DIR)
+# set here whatever a calling make exported, so that the ECO never writes into the 1.0 folder
+override FLOW_DIR := $(ECO_FLOW_DIR)
+override SYNTH_NETLIST := $(ECO_FLOW_DIR)/1_synth.v
 SIGNOFF_CONFIG ?= $(ECO_SIGNOFF_CONFIG)
 FLOORPLAN_STAGE = 7_final
 RELEASE = 1.1
