@@ -198,3 +198,97 @@ work who read only the requirements and the changed specification and interface.
      - The splat registers the bin a stage ahead of the accumulate. The slice splits
        Y * B over stages 10 and 11, because Y arrives late from the splat's adder.
      - Sign-off ``slack`` at the slow corner
+
+The change of release 1.1, which gives every output pixel a defined value, was reviewed
+against the interface, the specification and the RTL before it was made, and the changed
+interface was then given to a reviewer outside the change, who worked only from the
+requirements and the changed documents and the patched RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - Frame A's ``in_sof`` at edge N and frame B's at N + 23: A's first pixel is already
+       in the output register when B is seen, so "every pixel of a cut frame is zero"
+       cannot hold.
+     - serious
+     - The interface states each case by what the block has taken by the time the pixel
+       leaves. A cut frame's pixels are zero only where they mix two frames' settings,
+       which is for a second ``in_sof`` 1 to 6 cycles after the first.
+     - Bench run ``test=axi,early_sof`` (k = 1, 2, 6, 7, both with gaps, 22, 23 and 24,
+       with ``OFFSET`` changed between the two ``in_sof``), in both simulators; it fails
+       on the 1.0 RTL (``make ECO=1 bench-four-state``)
+   * - E2
+     - ECO targets set from the patch alone fail: the router reroutes neighbours and
+       clock trunks, antenna repair reroutes again, hold repair adds buffers, and a bound
+       raised after the run relaxes a target.
+     - serious
+     - The ECO's bounds on cells added and removed come from the patch with a written
+       allowance for repair cells; the bound on rerouted nets comes from a trial ECO route
+       with a stated margin. Both were set before the closing run.
+     - Sign-off ``goals`` on ``cells_added``, ``cells_removed``, ``cells_moved``,
+       ``cells_resized`` and ``nets_rerouted`` (ECO configuration); trial ECO route in run 8
+   * - E3
+     - An ``except`` entry that matches no change fails the frozen check, and new
+       registers need clock leaves within the fanout limit of 8.
+     - minor
+     - Every cell that the ECO creates is named ``eco_*``. The ECO script hangs each new
+       register's clock, reset and scan enable pins on the nearest tree net with room for
+       another load, adding a leaf buffer where none is within reach.
+     - Sign-off ``frozen`` (item ``listed``) and ``electrical`` (fanout at every corner)
+   * - E4
+     - ``WIDTH`` = 258 raises ``GEOMETRY_ERROR`` at ``in_sof`` yet no listed undefined
+       case applied; x = 256 and 257 read line-buffer word 64, never written, and give
+       unknowns.
+     - minor
+     - A frame with bad settings is zero from its ``in_sof`` pixel to the next
+       ``in_sof``.
+     - Bench run ``test=reset_axi,bad_geometry`` (``WIDTH`` 258, 252, 254, 2052 and 0,
+       ``HEIGHT`` 127, 129, 126, 1538 and 0), four-state; it fails on the 1.0 RTL with
+       unknown pixels
+   * - V1
+     - An ``in_sof`` pixel that also carries ``in_eol`` raises ``GEOMETRY_ERROR``, which by
+       the interface's wording made the frame before it not good; the RTL still gives the
+       next frame that frame's grid (``GRID_VALID`` reads 1).
+     - minor
+     - The RTL is kept. The interface now says that the next ``in_sof`` spoils a frame
+       only by ``VBLANK_ERROR``, and that its other flags count against the next frame.
+       The model already followed the RTL.
+     - The review's four-state run (a scratch bench outside the project). No test of the
+       project's bench drives this case; the README lists it.
+   * - V2
+     - The horizontal blanking row, read as written, also named the first line of a frame
+       that starts fewer than 32 cycles after the last ``in_eol``, which the same section
+       computes exactly.
+     - low
+     - The row names a line other than a frame's first line.
+     - Bench runs ``test=blanking,hblank_break`` and ``test=grid_timing`` (broken vertical
+       blanking, computed exactly)
+   * - V3
+     - "Once the four tables have been written" could not be decided: with one LIN0 word
+       never written, 512 pixels left unknown.
+     - low
+     - The interface states the condition as every word of the four tables written since
+       power-up, and why no tag can cover an unwritten word.
+     - The review's four-state run; every bench test loads all four tables first
+   * - V4
+     - The specification said the grid fetch spoils only x = 0, with exactly four idle
+       cycles; at 16 bins it spoils x = 0 to 5 with none, x = 0 and 1 with four and x = 0
+       with five.
+     - low
+     - The specification gives the measured pixels at B = 12 and 16; the tag's x < 16
+       holds every case with room to spare.
+     - The review's four-state sweeps at 12 and 16 bins; bench run
+       ``test=blanking,hblank_break`` at 12 bins
+   * - V5
+     - The README still called these outputs undefined, and gave that as the reason a
+       slice mutant survives.
+     - low
+     - The README states the 1.1 rule and gives the mutant's reason anew.
+     - The README of release 1.1
