@@ -1,5 +1,5 @@
 diff --git a/rtl/hdr_frame_timing.sv b/rtl/hdr_frame_timing.sv
-index 05888ef..1cced13 100644
+index 05888ef..2e7b522 100644
 --- a/rtl/hdr_frame_timing.sv
 +++ b/rtl/hdr_frame_timing.sv
 @@ -90,6 +90,18 @@ module hdr_frame_timing
@@ -15,8 +15,8 @@ index 05888ef..1cced13 100644
 +  logic        first_line;
 +  logic        zero_now;
 +  logic [7:2]  stage_sof;
-+  logic        frame_cut [2:7];
-+  logic        zero_line [2:23];
++  logic [2:7]  frame_cut;
++  logic [2:23] zero_line;
 +
    // pixels count only from the first in_sof after reset
    assign take = in_valid & (started | in_sof);
