@@ -654,7 +654,8 @@ as stages of its own on the 1.0 database:
        GDS
 
 The ECO's targets follow from the patch. Synthesis of the patched RTL adds 36 registers,
-and the netlist patch brings 144 cells (the 36 registers and 108 gates) and removes one
+and in run 8 the netlist patch brought 144 cells (the 36 registers and 108 gates; 145
+with the packed tag of commit e3d927b) and removed one
 1.0 cell, a repair copy of the output stage's valid marker whose loads move to the new
 valid-and-not-zero signal. The allowance covers what the later steps may add: one clock
 leaf for every 8 new registers (5), one hold buffer for each new register (36) and one

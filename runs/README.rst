@@ -90,3 +90,13 @@ overflow before detailed routing, and DRC counts router and deck markers.
      - 0
      - 971,949
      - ``run07_release.rst``
+   * - 8
+     - e771a51
+     - release 1.1 ECO on run 6's layout: whole sign-off, SIGNOFF FAIL on ``rtl`` alone
+     - +1.269
+     - 0
+     - +0.029
+     - 0
+     - 0
+     - 975,688
+     - ``run08_eco.rst``
