@@ -10,6 +10,9 @@ register port, and runs at 115 MHz at the slow corner.
 
 ![Layout of the block](doc/layout.png)
 
+The picture is the release 1.1 ECO layout, built by `make signoff` at commit b3f6ff1 from
+the patch of commit e3d927b.
+
 ## Targets and results
 
 Release 1.0 figures are from the sign-off run of commit 7408f40 (run 6, `make signoff
