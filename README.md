@@ -10,8 +10,7 @@ register port, and runs at 115 MHz at the slow corner.
 
 ![Layout of the block](doc/layout.png)
 
-The picture is the release 1.1 ECO layout, built by `make signoff` at commit b3f6ff1 from
-the patch of commit e3d927b.
+The picture is the release 1.1 ECO layout, built by `make signoff` at commit e3d927b.
 
 ## Targets and results
 
