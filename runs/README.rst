@@ -100,3 +100,13 @@ overflow before detailed routing, and DRC counts router and deck markers.
      - 0
      - 975,688
      - ``run08_eco.rst``
+   * - 9
+     - e3d927b
+     - release 1.1 ECO: sign-off command with ``--record``, SIGNOFF PASS
+     - +1.269
+     - 0
+     - +0.029
+     - 0
+     - 0
+     - see record
+     - ``run09_eco_signoff.rst``

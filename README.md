@@ -52,23 +52,19 @@ corrected plan and 18% over the estimate, and the ECO adds 108 cells in synthesi
 
 Release 1.0 is closed: commit 17eb036, SIGNOFF PASS with `--release` (run 7).
 
-Release 1.1 is built but **not signed off**. It is the ECO on the routed 1.0 layout that
-gives every output pixel a defined value (`doc/interface.rst`, Broken streams): the
-patches in `eco/`, the stages in `eco/eco.mk` and `flow/eco_*.tcl`, and its own sign-off
-configuration `signoff/etretat_hdr_eco.toml` with a `[frozen]` table and its targets.
-Run 8 (commit e771a51) passed every project check and 29 checks of the sign-off command,
-`frozen` and `goals` among them, and failed `rtl`: the check numbered the words of the
-RTL's unpacked tag array from 0 and paired them with the wrong registers, while the
-equivalence jobs proved the same netlist equal to the patched RTL. Commit e3d927b
-declares the tag as a packed vector; on that layout `rtl` and `frozen` pass
-(`signoff run --only rtl,frozen`), but no whole sign-off of it has been recorded,
-`runs/signoff.csv` still holds run 6's figures, and release 1.1 has not been made. That
-whole `make signoff SIGNOFF_ARGS=--record`, then the `--release` run from a clean
-checkout, are the next work (`runs/run08_eco.rst`).
+Release 1.1, the ECO on the routed 1.0 layout that gives every output pixel a defined
+value (`doc/interface.rst`, Broken streams), gave **SIGNOFF PASS** in run 9: `signoff run
+signoff/etretat_hdr_eco.toml --record` (30 checks passed, `frozen`, `goals` and `rtl`
+among them) on the ECO layout that `make signoff` built at commit e3d927b, and
+`runs/signoff.csv` comes from that run (`runs/run09_eco_signoff.rst`). The project's own
+checks passed on run 8's layout (commit e771a51, the same patch with an unpacked tag
+array, on which only the sign-off `rtl` check failed); on run 9's layout they were stopped
+before they ended. Still open: a whole `make signoff` with every own check on this
+layout, and the `--release` run from a clean checkout, so release 1.1 has not been made.
 
 Open or weak points:
 
-- Release 1.1 is not signed off (above).
+- Release 1.1 passed the sign-off command but is not released (above).
 - The block has 37,763 cells in release 1.1, under the corrected plan of 38,000 and 18%
   above the requirements' estimate of about 32,000.
 - Metal density is not checked: the block is delivered without fill, and the chip's fill
