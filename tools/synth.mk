@@ -159,7 +159,7 @@ bench-bins: | $(FLOW_DIR)/logs
 # The ECO's bench in the four-state simulator, every run of its design.json: on the patched RTL each
 # run must pass, and on the 1.0 RTL each run that holds a test of release 1.1 must fail.
 BASE_RTL_SOURCES = rtl/hdr_pkg.sv $(filter-out rtl/hdr_pkg.sv,$(sort $(wildcard rtl/*.sv)))
-ECO_NEW_TESTS = long_lines hblank_break short_lines early_sof bad_geometry reset_broken
+ECO_NEW_TESTS = long_lines hblank_break short_lines early_sof bad_geometry reset_broken sof_eol
 FOUR_STATE_DIR = $(FLOW_DIR)/four_state
 
 .PHONY: bench-four-state
