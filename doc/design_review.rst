@@ -260,8 +260,10 @@ requirements and the changed documents and the patched RTL.
      - The RTL is kept. The interface now says that the next ``in_sof`` spoils a frame
        only by ``VBLANK_ERROR``, and that its other flags count against the next frame.
        The model already followed the RTL.
-     - The review's four-state run (a scratch bench outside the project). No test of the
-       project's bench drives this case; the README lists it.
+     - Bench run ``test=axi,early_sof,sof_eol``: a frame whose ``in_sof`` pixel carries
+       ``in_eol`` after a good frame (``GRID_VALID`` 1, ``GEOMETRY_ERROR`` only for that
+       frame, its second line zero) and after a short vertical blanking (no grid), in
+       both simulators; the test alone fails on the 1.0 RTL on the zeroed lines
    * - V2
      - The horizontal blanking row, read as written, also named the first line of a frame
        that starts fewer than 32 cycles after the last ``in_eol``, which the same section

@@ -1,5 +1,5 @@
 diff --git a/design.json b/design.json
-index 03c0d30..ccd04c2 100644
+index 03c0d30..6a9cf9f 100644
 --- a/design.json
 +++ b/design.json
 @@ -35,14 +35,14 @@
@@ -17,14 +17,14 @@ index 03c0d30..ccd04c2 100644
 -      "+test=reset_core",
 -      "+test=reset_axi +phase=1",
 +      "+test=tables,short_lines +phase=1",
-+      "+test=axi,early_sof",
++      "+test=axi,early_sof,sof_eol",
 +      "+test=reset_core,reset_broken",
 +      "+test=reset_axi,bad_geometry +phase=1",
        "+test=reset_sweep +phase=1",
        "+test=grid_timing,last_line_gap +phase=1",
        "+test=scan,restart"
 diff --git a/tb/etretat_hdr_tb.sv b/tb/etretat_hdr_tb.sv
-index fa05384..578b3a4 100644
+index fa05384..60d80bf 100644
 --- a/tb/etretat_hdr_tb.sv
 +++ b/tb/etretat_hdr_tb.sv
 @@ -237,7 +237,7 @@ module etretat_hdr_tb;
@@ -223,7 +223,7 @@ index fa05384..578b3a4 100644
      if (checked_pixels == 0) fail("no pixel was checked");
      if (errors == 0) $display("BENCH PASS");
      else $display("BENCH FAIL (%0d errors)", errors);
-@@ -2439,6 +2493,465 @@ module etretat_hdr_tb;
+@@ -2439,6 +2493,569 @@ module etretat_hdr_tb;
      wait_drain();
    endtask
  
@@ -686,10 +686,114 @@ index fa05384..578b3a4 100644
 +    expect_status_flags(3'b000);
 +  endtask
 +
++  // a frame whose in_sof pixel also carries in_eol, so its first line is one pixel long
++  task automatic drive_sof_eol_frame(int frame, int width, int height);
++    int raw[3];
++    line_number = 0;
++    line_pixel = 0;
++    natural_pixel(frame, 0, 0, raw);
++    drive_pixel(1, 1, raw);
++    drive_idle(MIN_HBLANK);
++    drive_lines(frame, width, 1, height - 1, MIN_HBLANK);
++  endtask
++
++  task automatic test_sof_eol();
++    longint since;
++
++    start_block();
++    load_tables();
++    configure(256, 128, 'hA0, 'h5FFF, 1);
++    drive_idle(200);
++    fork
++      drive_frame(0, 256, 128);
++      begin
++        wait_line(10);
++        check_status({22'd0, 1'b0, 1'b0, 8'd0}, 32'h0000_0307);
++      end
++    join
++    fork
++      drive_idle(MIN_VBLANK);
++      begin
++        wait_cycles(40);
++        check_status({22'd0, 1'b1, 1'b0, 8'd0}, 32'h0000_0307);
++      end
++    join
++
++    // after a good frame this frame slices its grid, and the one-pixel line's flag counts
++    // against this frame only
++    since = zeroed_pixels;
++    fork
++      drive_sof_eol_frame(1, 256, 128);
++      begin
++        wait_line(1);
++        check_status({22'd0, 1'b0, 1'b1, 8'd1}, 32'h0000_0307);
++        check_register(ADDR_FRAMES, 2);
++      end
++    join
++    fork
++      drive_idle(MIN_VBLANK);
++      begin
++        wait_cycles(40);
++        check_status({22'd0, 1'b1, 1'b1, 8'd1}, 32'h0000_0307);
++        clear_flags(3'b001);
++      end
++    join
++    expect_zeroed(since, 256);
++
++    // the frame after it slices no grid
++    fork
++      drive_frame(2, 256, 128);
++      begin
++        wait_line(10);
++        check_status({22'd0, 1'b0, 1'b0, 8'd0}, 32'h0000_0307);
++      end
++    join
++
++    // after a short vertical blanking the frame before is not good, so no grid is sliced
++    drive_idle(MIN_VBLANK / 2);
++    since = zeroed_pixels;
++    fork
++      drive_sof_eol_frame(3, 256, 128);
++      begin
++        wait_line(1);
++        check_status({22'd0, 1'b0, 1'b0, 5'd0, 3'b101}, 32'h0000_0307);
++        check_register(ADDR_FRAMES, 4);
++      end
++    join
++    fork
++      drive_idle(MIN_VBLANK);
++      begin
++        wait_cycles(40);
++        check_status({22'd0, 1'b1, 1'b0, 5'd0, 3'b101}, 32'h0000_0307);
++        clear_flags(3'b101);
++      end
++    join
++    expect_zeroed(since, 256);
++
++    // a good frame without a grid, then one that slices its grid
++    fork
++      drive_frame(4, 256, 128);
++      begin
++        wait_line(10);
++        check_status({22'd0, 1'b0, 1'b0, 8'd0}, 32'h0000_0307);
++      end
++    join
++    drive_idle(MIN_VBLANK);
++    fork
++      drive_lines(5, 256, 0, 9, MIN_HBLANK);
++      begin
++        wait_line(3);
++        check_status({22'd0, 1'b0, 1'b1, 8'd0}, 32'h0000_0307);
++      end
++    join
++    wait_drain();
++    expect_status_flags(3'b000);
++  endtask
++
    // test mode
    // every register runs on scan_clk and the tables are never read, so only the markers,
    // out_valid and out_pixel while out_valid is low are predicted.
-@@ -2680,6 +3193,9 @@ module etretat_hdr_tb;
+@@ -2680,6 +3297,9 @@ module etretat_hdr_tb;
      seen_sof = 0;
      pos_x = 0;
      pos_y = 0;
@@ -699,7 +803,7 @@ index fa05384..578b3a4 100644
      last_eol = 0;
      after_eol = 0;
      next_seq = 0;
-@@ -2738,26 +3254,177 @@ module etretat_hdr_tb;
+@@ -2738,26 +3358,184 @@ module etretat_hdr_tb;
      scan_expected.delete();
    endtask
  
@@ -730,6 +834,7 @@ index fa05384..578b3a4 100644
 +    if (name == "early_sof") return 19;
 +    if (name == "bad_geometry") return 20;
 +    if (name == "reset_broken") return 21;
++    if (name == "sof_eol") return 22;
 +    return -1;
 +  endfunction
 +
@@ -865,6 +970,12 @@ index fa05384..578b3a4 100644
 +    test_request = -1;
 +  end
 +
++  initial forever begin
++    wait (test_request == 22);
++    test_sof_eol();
++    test_request = -1;
++  end
++
    task automatic run_test(string name);
 -    case (name)
 -      "workload": test_workload();
@@ -896,7 +1007,7 @@ index fa05384..578b3a4 100644
    endtask
  
    // main
-@@ -2769,6 +3436,7 @@ module etretat_hdr_tb;
+@@ -2769,6 +3547,7 @@ module etretat_hdr_tb;
      longint test_start;
      int test_errors;
      longint test_checked;
@@ -904,7 +1015,7 @@ index fa05384..578b3a4 100644
      start_random_state = process::self().get_randstate();
      void'($value$plusargs("test=%s", test_name));
      void'($value$plusargs("phase=%d", phase));
-@@ -2791,10 +3459,11 @@ module etretat_hdr_tb;
+@@ -2791,10 +3570,11 @@ module etretat_hdr_tb;
        test_start = cycle;
        test_errors = errors;
        test_checked = checked_pixels;

@@ -76,8 +76,6 @@ Open or weak points:
   pixel that reads it can leave unknown; the interface states the condition.
 - The broken-blanking window (x < 16) rests on reasoning and on sampled gap patterns
   (worst spoiled pixel x = 5 at 16 bins), not on proof.
-- An `in_sof` pixel that also carries `in_eol` leaves the frame before it good, as the
-  interface now says; no test of the bench drives that case (review item V1).
 - The ECO lengthens chain 2 to 1,008 registers and chain 3 to 980, so a shift takes
   1,008 cycles instead of 976.
 - The bench's twelve runs take 34 to 41 s in Verilator, at the 40 s the sign-off command
