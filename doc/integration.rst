@@ -262,7 +262,7 @@ Test
 lets the reset pins drive their domains directly and keeps the SRAMs from being
 written. Hold ``rst_n`` and ``rst_axi_n`` high while shifting. ``scan_en`` selects the
 scan inputs. There are eight chains, ``scan_in[i]`` to ``scan_out[i]``, with no lockup latches.
-In release 1.1 chain 2 holds 1008 registers, chain 3 holds 980 and the others 976, so a
-shift takes 1008 cycles (976 in release 1.0). The chain order is in ``etretat_hdr_scan_chains.txt`` of the
-hand-off folder. Functional
-use holds ``test_mode`` and ``scan_en`` at 0.
+In release 1.1 chain 2 holds 1000 registers, chain 3 holds 984, chain 4 holds 980 and
+the others 976, so a shift takes 1000 cycles (976 in release 1.0). The chain order is in
+``etretat_hdr_scan_chains.txt`` of the hand-off folder. Functional use holds
+``test_mode`` and ``scan_en`` at 0.

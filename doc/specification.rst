@@ -682,7 +682,7 @@ the trial ECO route's 341 nets with a margin of 25%.
      - at most 430
      - trial route, 341 + 25%
 
-The new registers lengthen chain 2 to 1008 registers and chain 3 to 980; the other six
-keep 976. The ECO's sign-off configuration holds the ports, pins, pin order, outline,
+The new registers lengthen chain 2 to 1000 registers, chain 3 to 984 and chain 4 to 980;
+the other five keep 976. The ECO's sign-off configuration holds the ports, pins, pin order, outline,
 placement and clock tree of the 1.0 layout, with ``eco_*`` and the removed cell as its
 only exceptions.

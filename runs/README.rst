@@ -110,3 +110,13 @@ overflow before detailed routing, and DRC counts router and deck markers.
      - 0
      - see record
      - ``run09_eco_signoff.rst``
+   * - 10
+     - 2ee8c2f
+     - release 1.1 ECO: whole sign-off with ``--record``, SIGNOFF PASS, every project check
+     - +1.269
+     - 0
+     - +0.029
+     - 0
+     - 0
+     - 975,641
+     - ``run10_eco_signoff.rst``

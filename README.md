@@ -15,16 +15,16 @@ The picture is the release 1.1 ECO layout, built by `make signoff` at commit e3d
 ## Targets and results
 
 Release 1.0 figures are from the sign-off run of commit 7408f40 (run 6, `make signoff
-SIGNOFF_ARGS=--record` from a clean build). Release 1.1 figures are from run 8 at commit
-e771a51, the first whole sign-off of the ECO, which failed only the `rtl` check (see
-Status). Both columns come from one run each, start utilization included.
+SIGNOFF_ARGS=--record` from a clean build). Release 1.1 figures are from run 10 at commit
+2ee8c2f, the same command on the ECO (`runs/run10_eco_signoff.rst`). Both columns come
+from one run each, start utilization included.
 
-| Target | Limit | Release 1.0 (run 6) | Release 1.1 ECO (run 8) |
+| Target | Limit | Release 1.0 (run 6) | Release 1.1 ECO (run 10) |
 |---|---|---|---|
 | Core clock, slow corner (1.08 V, 125 C), 5% OCV | 115 MHz (8.695 ns), setup uncertainty 0.26 ns | setup slack +1.269 ns | +1.269 ns |
 | Hold, slow and fast corners | uncertainty 0.05 ns, no negative slack | +0.029 ns worst (shift mode, fast); +0.058 ns functional, fast | +0.029 ns worst |
 | AXI4-Lite clock | 57.5 MHz, synchronous, derived from the core clock | met in every corner | met in every corner |
-| Scan shift clock | 25 MHz from a pad | 8 chains of 976 registers | 8 chains, longest 1,008 |
+| Scan shift clock | 25 MHz from a pad | 8 chains of 976 registers | 8 chains, longest 1,000 |
 | Port budgets | brackets 3.5 ns in, output stream 3.9 ns out, AXI 8.7 ns each way | `sdc` and `slack` pass | `sdc` and `slack` pass |
 | Modes | functional and scan shift, full scan, clock gating | both timed at slow, typical and fast; 7,808 scan registers | same; 7,844 scan registers |
 | Latency | at most 28 cycles | 24 cycles in every bench run | 24 cycles |
@@ -35,37 +35,37 @@ Status). Both columns come from one run each, start utilization included.
 | Approved-list audit | no instance off the list at any stage | 0 in every netlist and DEF | 0, ECO netlists included |
 | SRAM clock lead | 0.8 to 1.0 ns at the slow corner | 0.889 to 0.962 ns | passes (`sram-clock-offset`) |
 | DRC, LVS, antennas | clean | 0 markers (density not checked), LVS passes, 0 antenna violations | same |
-| Size | 38,000 cells planned (corrected from the requirements' estimate of about 32,000), nine SRAMs | 37,655 cells after synthesis (12 bins) | 37,763 cells after synthesis, 47,466 placed |
+| Size | 38,000 cells planned (corrected from the requirements' estimate of about 32,000), nine SRAMs | 37,655 cells after synthesis (12 bins) | 37,917 cells after synthesis; the ECO adds 150 cells to the layout |
 | Power | reported | 54.8 mW on the workload at typical | 55.0 mW |
-| Bench, coverage, mutants | sign-off bars | 12 runs pass; 100% lines, 99.8% branches; 28 of 30 and 18 of 20 mutants caught | 12 runs pass; coverage passes; 28 of 30 and 18 of 20 |
+| Bench, coverage, mutants | sign-off bars | 12 runs pass; 100% lines, 99.8% branches; 28 of 30 and 18 of 20 mutants caught | 12 runs pass; 100% lines, 99.8% branches; 28 of 30 and 18 of 20 |
 | Broken streams | every output pixel defined, no unknown while `out_valid` is high | outputs undefined | zero where the interface's Broken streams section says; every 1.1 test fails on the 1.0 RTL (`make ECO=1 bench-four-state`) |
-| ECO targets | cells added at most 200, removed at most 1, moved and resized 0, nets rerouted at most 430 | | 155, 1, 0, 0, 341 |
+| ECO targets | cells added at most 200, removed at most 1, moved and resized 0, nets rerouted at most 430 | | 150, 1, 0, 0, 334 |
 | Hand-off views | LEF, Liberty, netlist, SPEF, SDC, GDS of the signed-off run | `make handoff`; `make handoff-check` (42 checks pass) | from the ECO's layout; 42 checks pass |
 
 The size is set by the number of intensity bins, which the requirements allow from 12
 to 16. Synthesis at each value gave 37,655 to 39,847 cells (`runs/run05_bin_survey.rst`),
 so the block uses 12 bins. The planned size was corrected to 38,000 cells after that
 survey, beside the requirements' estimate of about 32,000: release 1.0 is 0.9% under the
-corrected plan and 18% over the estimate, and the ECO adds 108 cells in synthesis.
+corrected plan and 18% over the estimate. Synthesis of the release 1.1 RTL gives 262
+cells more than 1.0, since the synthesis restructures logic around the new tags, but the
+netlist patch keeps every 1.0 cell that still serves and adds 145 cells to the layout.
 
 ## Status
 
 Release 1.0 is closed: commit 17eb036, SIGNOFF PASS with `--release` (run 7).
 
 Release 1.1, the ECO on the routed 1.0 layout that gives every output pixel a defined
-value (`doc/interface.rst`, Broken streams), gave **SIGNOFF PASS** in run 9: `signoff run
-signoff/etretat_hdr_eco.toml --record` (30 checks passed, `frozen`, `goals` and `rtl`
-among them) on the ECO layout that `make signoff` built at commit e3d927b, and
-`runs/signoff.csv` comes from that run (`runs/run09_eco_signoff.rst`). The project's own
-checks passed on run 8's layout (commit e771a51, the same patch with an unpacked tag
-array, on which only the sign-off `rtl` check failed); on run 9's layout they were stopped
-before they ended. Still open: a whole `make signoff` with every own check on this
-layout, and the `--release` run from a clean checkout, so release 1.1 has not been made.
+value (`doc/interface.rst`, Broken streams), gave **SIGNOFF PASS** in run 10: `make
+signoff SIGNOFF_ARGS=--record` at commit 2ee8c2f, with every project check passing on the
+ECO's layout and 30 checks of the sign-off command passing, `frozen`, `goals` and `rtl`
+among them (`runs/run10_eco_signoff.rst`). Its figures equal run 9's, which wrote
+`runs/signoff.csv`. Since then the bench has gained test `sof_eol` (review item V1).
+Still open: the `--release` run from a clean checkout, so release 1.1 has not been made.
 
 Open or weak points:
 
-- Release 1.1 passed the sign-off command but is not released (above).
-- The block has 37,763 cells in release 1.1, under the corrected plan of 38,000 and 18%
+- Release 1.1 passed sign-off but is not released (above).
+- The block has 37,917 cells in release 1.1, under the corrected plan of 38,000 and 18%
   above the requirements' estimate of about 32,000.
 - Metal density is not checked: the block is delivered without fill, and the chip's fill
   and density check cover it.
@@ -76,10 +76,11 @@ Open or weak points:
   pixel that reads it can leave unknown; the interface states the condition.
 - The broken-blanking window (x < 16) rests on reasoning and on sampled gap patterns
   (worst spoiled pixel x = 5 at 16 bins), not on proof.
-- The ECO lengthens chain 2 to 1,008 registers and chain 3 to 980, so a shift takes
-  1,008 cycles instead of 976.
-- The bench's twelve runs take 34 to 41 s in Verilator, at the 40 s the sign-off command
-  advises; under load they took 90 s in run 8.
+- The ECO lengthens chain 2 to 1,000 registers, chain 3 to 984 and chain 4 to 980, so a
+  shift takes 1,000 cycles instead of 976.
+- The bench's twelve runs take 34 to 41 s in Verilator on a quiet machine, at the 40 s
+  the sign-off command advises, and test `sof_eol` adds about a second; beside the
+  sign-off command's other checks they took 76 s in run 10.
 - Tests that share a bench run start from a clean bench and model state but not from
   clean SRAMs; no test reads a word that it has not written.
 - Hand-made mutants that the bench did not catch, beyond the sign-off draw, are listed as
@@ -90,7 +91,7 @@ Open or weak points:
   `HEIGHT` term; and the slice's end-of-frame condition dropped.
 - Mutants survive in both releases (the bars pass). In release 1.0 four did, each tried
   by a test of its own and judged equivalent or unobservable by reasoning and simulation,
-  not by proof; run 8 drew two of the same (blur `step_count`, splat `HEIGHT` bit):
+  not by proof. Run 10 drew all four in release 1.1, two in each draw:
 
 | Mutant | Reason it survives | Test that tried it |
 |---|---|---|
