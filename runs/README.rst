@@ -120,3 +120,13 @@ overflow before detailed routing, and DRC counts router and deck markers.
      - 0
      - 975,641
      - ``run10_eco_signoff.rst``
+   * - 11
+     - 8a23e41
+     - release 1.1: whole sign-off with ``--release``, SIGNOFF PASS
+     - +1.269
+     - 0
+     - +0.029
+     - 0
+     - 0
+     - 975,641
+     - ``run11_release.rst``

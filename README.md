@@ -10,7 +10,8 @@ register port, and runs at 115 MHz at the slow corner.
 
 ![Layout of the block](doc/layout.png)
 
-The picture is the release 1.1 ECO layout, built by `make signoff` at commit e3d927b.
+The picture is the release 1.1 layout. It was made by `make signoff` at commit e3d927b, and
+made again byte for byte from the release run at commit 8a23e41.
 
 ## Targets and results
 
@@ -54,17 +55,17 @@ netlist patch keeps every 1.0 cell that still serves and adds 145 cells to the l
 
 Release 1.0 is closed: commit 17eb036, SIGNOFF PASS with `--release` (run 7).
 
-Release 1.1, the ECO on the routed 1.0 layout that gives every output pixel a defined
-value (`doc/interface.rst`, Broken streams), gave **SIGNOFF PASS** in run 10: `make
-signoff SIGNOFF_ARGS=--record` at commit 2ee8c2f, with every project check passing on the
-ECO's layout and 30 checks of the sign-off command passing, `frozen`, `goals` and `rtl`
-among them (`runs/run10_eco_signoff.rst`). Its figures equal run 9's, which wrote
-`runs/signoff.csv`. Since then the bench has gained test `sof_eol` (review item V1).
-Still open: the `--release` run from a clean checkout, so release 1.1 has not been made.
+Release 1.1 is closed: commit 8a23e41, **SIGNOFF PASS** with `--release` (run 11). It is
+the ECO on the routed 1.0 layout that gives every output pixel a defined value
+(`doc/interface.rst`, Broken streams). `make signoff SIGNOFF_ARGS=--release` in a clean
+checkout of that commit rebuilt the 1.0 layout and the ECO, passed every project check on
+the ECO's layout and 31 checks of the sign-off command, `frozen`, `goals`, `rtl` and
+`record` among them (`runs/run11_release.rst`). Its figures equal those of run 10, the
+whole `make signoff --record` at commit 2ee8c2f, which the table gives.
 
-Open or weak points:
+Nothing is open against the limits. The points below are weaknesses of release 1.1, most
+of which release 1.0 shares:
 
-- Release 1.1 passed sign-off but is not released (above).
 - The block has 37,917 cells in release 1.1, under the corrected plan of 38,000 and 18%
   above the requirements' estimate of about 32,000.
 - Metal density is not checked: the block is delivered without fill, and the chip's fill
@@ -138,9 +139,10 @@ GDS, the pin-order and don't-use scripts and the scan chain order) are gathered 
 `build/handoff` and described in `doc/integration.rst`; `make handoff-check` reads them
 back in the router and in static timing.
 
-CI (`bash .ci/run`) passed in about 12 minutes on a fresh clone of commit 17eb036, with
-an empty home folder ("3 passed, 0 failed"). With the ECO's function checks added it has
-not been run on a fresh clone yet. The block is one flat level, so sign-off's timing of
+CI (`bash .ci/run`) passed in 14 minutes on a fresh clone of commit 8a23e41, the release
+1.1 commit, with an empty home folder ("4 passed, 0 failed"); the function checks of
+both releases, the flow through placement with the project's checks and the early
+checks each passed. The block is one flat level, so sign-off's timing of
 the whole layout is already flat and no separate flat-timing script is needed.
 
 ## RTL freeze
@@ -161,7 +163,7 @@ RTL changes since the first freeze, each for a reason from a report or a review:
 
 Release 1.0 is the design signed off in run 6:
 
-- 12 intensity bins, 37,655 cells after synthesis against the planned 32,000, 7,808 scan
+- 12 intensity bins, 37,655 cells after synthesis against the corrected plan of 38,000, 7,808 scan
   registers in 8 chains of 976, nine SRAM macros;
 - a 3:2 die of 2364.48 x 1576.26 um (3,727,035 um2), with every signal pin on the south
   edge from x = 50.40 to 1145.76 um;
@@ -169,7 +171,7 @@ Release 1.0 is the design signed off in run 6:
   corners, with setup +1.269 ns and hold +0.029 ns worst;
 - the hand-off views of `make handoff` (`doc/integration.rst`).
 
-Its known weaknesses are the open points above: the size above plan, metal density left
+Its known weaknesses are the open points above: the size above the estimate, metal density left
 to the chip, thin hold margins at the fast corner, the partial proof of the `rtl` check,
 undefined outputs past `WIDTH` and `HEIGHT`, the bench's shared SRAM state and uncaught
 hand-made mutants, and the four surviving mutants.
@@ -177,3 +179,25 @@ hand-made mutants, and the four surviving mutants.
 Release 1.0 is commit 17eb036. `make signoff SIGNOFF_ARGS=--release` in a clean checkout
 of that commit gave SIGNOFF PASS (30 checks passed, `record` among them, with every figure
 equal to run 6's), and every project check passed (`runs/run07_release.rst`).
+
+## Release 1.1
+
+Release 1.1 is commit 8a23e41, an ECO on the routed layout of release 1.0:
+
+- every output pixel that release 1.0 left undefined leaves as zero, by the rule of the
+  interface's Broken streams section, with `out_valid`, `out_sof`, `out_eol`, the 24-cycle
+  latency and one pixel per clock unchanged;
+- the RTL change (36 zero-tag registers in `hdr_frame_timing`) and the bench change are
+  patches in `eco/`, and the 1.0 RTL and scripts stay as they were, so `make` rebuilds
+  the 1.0 database first;
+- the layout keeps the 1.0 ports, pins, outline, placement and clock tree; the ECO adds
+  150 cells, removes one, moves and resizes none and reroutes 334 nets;
+- scan chains 2, 3 and 4 grow to 1,000, 984 and 980 registers;
+- setup +1.269 ns and hold +0.029 ns worst, as in release 1.0;
+- the hand-off views of `make ECO=1 handoff`, from the ECO's layout, with release 1.1 in
+  the manifest.
+
+`make signoff SIGNOFF_ARGS=--release` in a clean checkout of that commit gave SIGNOFF PASS
+(31 checks passed, `record` among them, with every figure equal to run 10's), and every
+project check passed (`runs/run11_release.rst`). The layout picture at the top is of this
+layout.
