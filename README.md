@@ -30,7 +30,7 @@ from one run each, start utilization included.
 | Modes | functional and scan shift, full scan, clock gating | both timed at slow, typical and fast; 7,808 scan registers | same; 7,844 scan registers |
 | Latency | at most 28 cycles | 24 cycles in every bench run | 24 cycles |
 | Throughput | one pixel per clock | 100% in every run | 100% |
-| Outline | 3:2 at 52% starting utilization, frozen at RTL freeze; die area 3,726,000 to 3,728,100 um2 | die 2364.48 x 1576.26 um (3,727,035 um2), start 51.4%, final 54.4% | same outline; `goals` pass |
+| Outline | 3:2 at 52% starting utilization, frozen at RTL freeze; die area 3,726,000 to 3,728,100 um2 | die 2364.48 x 1576.26 um (3,727,035 um2), start 51.4%, final 54.4% | same outline, `goals` pass; start 51.2% (synthesis of the patched RTL), final 54.6% |
 | Layers | Metal1 to TopMetal1; grid on Metal5 and TopMetal1 | no shape on TopMetal2 | no shape on TopMetal2 |
 | Static IR drop | 2% per rail | 0.14% | 0.14% |
 | Approved-list audit | no instance off the list at any stage | 0 in every netlist and DEF | 0, ECO netlists included |
