@@ -1,45 +1,21 @@
 DESIGN := etretat_hdr
-BASE_FLOW_DIR ?= build/flow
-ECO_FLOW_DIR ?= build/eco
-ECO_SIGNOFF_CONFIG = signoff/etretat_hdr_eco.toml
+FLOW_DIR ?= build/flow
 
-# Release 1.1 is an ECO on the routed 1.0 layout. With ECO=1 every target below works on the ECO:
-# the patched copy of the sources, its synthesis and its layout in ECO_FLOW_DIR.
-ECO ?=
-ifeq ($(ECO),)
-FLOW_DIR ?= $(BASE_FLOW_DIR)
-SIGNOFF_CONFIG ?= signoff/etretat_hdr.toml
-FLOORPLAN_STAGE = 3_place
-RELEASE = 1.0
-else
-# set here whatever a calling make exported, so that the ECO never writes into the 1.0 folder
-override FLOW_DIR := $(ECO_FLOW_DIR)
-override SYNTH_NETLIST := $(ECO_FLOW_DIR)/1_synth.v
-SIGNOFF_CONFIG ?= $(ECO_SIGNOFF_CONFIG)
-FLOORPLAN_STAGE = 7_final
-RELEASE = 1.1
-AUDIT_NETLISTS = $(FLOW_DIR)/2_eco_target.v $(FLOW_DIR)/7_final.v
-ECO_SOURCE = $(FLOW_DIR)/source
-RTL_DIR = $(ECO_SOURCE)/rtl
-TB_DIR = $(ECO_SOURCE)/tb
-SCAN_CHAIN_REPORT ?= $(FLOW_DIR)/logs/2_eco_target.log
-NETLIST ?= $(FLOW_DIR)/7_final.v
-FLOW_NETLIST ?= $(FLOW_DIR)/7_final.v
-endif
+# One layout serves both speed grades. It is built for 140 MHz and signed off at each grade.
+SIGNOFF_CONFIG ?= signoff/etretat_hdr_140.toml
+GRADE_CONFIGS = signoff/etretat_hdr_140.toml signoff/etretat_hdr.toml
+RELEASE = 2.0
 SYNTH_NETLIST ?= $(FLOW_DIR)/1_synth.v
 FUNC_SDC ?= constraints/etretat_hdr_func.sdc
 DONT_USE_FILE ?= build/dont_use.txt
-export FLOW_DIR SYNTH_NETLIST FUNC_SDC DONT_USE_FILE BASE_FLOW_DIR
+export FLOW_DIR SYNTH_NETLIST FUNC_SDC DONT_USE_FILE
 
-.PHONY: all eco-layout ci-function-eco synth floorplan place cts route eco finish views picture ci-flow check-floorplan ci-function ci-checks \
+.PHONY: all synth floorplan place cts route eco finish views picture ci-flow check-floorplan ci-function ci-checks \
   ci-early scan-sim-final power-sources readme-picture \
   check-floorplan-case sram-clock-offset sram-clock-offset-case signoff clean-flow FORCE
 .DELETE_ON_ERROR:
 
 all: finish views
-ifeq ($(ECO),)
-all: eco-layout
-endif
 
 $(FLOW_DIR)/logs:
 	mkdir -p $(FLOW_DIR)/logs $(FLOW_DIR)/views
@@ -73,7 +49,6 @@ $(4): $(FLOW_DIR)/$(1).md5
 	$$(call pnr_stage,$(3),$(FLOW_DIR)/logs/$(1).log)
 endef
 
-ifeq ($(ECO),)
 $(eval $(call stage_rules,2_floorplan,$(FLOORPLAN_IN),flow/floorplan.tcl,$(FLOW_DIR)/2_floorplan.odb))
 $(eval $(call stage_rules,3_place,$(PLACE_IN),flow/place.tcl,$(FLOW_DIR)/3_place.odb))
 $(eval $(call stage_rules,4_cts,$(CTS_IN),flow/cts.tcl,$(FLOW_DIR)/4_cts.odb))
@@ -81,9 +56,6 @@ $(eval $(call stage_rules,5_route,$(ROUTE_IN),flow/route.tcl,$(FLOW_DIR)/5_route
 $(eval $(call stage_rules,6_eco,$(ECO_IN),flow/eco.tcl,$(FLOW_DIR)/6_eco.odb))
 # written beside the databases
 $(FLOW_DIR)/3_place.v $(FLOW_DIR)/3_place.def: $(FLOW_DIR)/3_place.odb ;
-else
-include eco/eco.mk
-endif
 $(eval $(call stage_rules,7_final,$(FINISH_IN),flow/finish.tcl,$(FLOW_DIR)/7_final.odb))
 $(FLOW_DIR)/7_final.v $(FLOW_DIR)/7_final.def $(FLOW_DIR)/7_final.spef: $(FLOW_DIR)/7_final.odb ;
 
@@ -116,9 +88,11 @@ readme-picture: $(FLOW_DIR)/7_final.odb
 	PICTURE_STAGE=7_final PICTURE_RESOLUTION=4.0 PICTURE_FILE=doc/layout.png $(PICTURE) flow/picture.tcl \
 	  > $(FLOW_DIR)/logs/readme_picture.log 2>&1
 
-# the ECO's layout is checked whole, against the 1.0 pin order
+# placement in CI; the final layout in make signoff
+FLOORPLAN_STAGE ?= 3_place
+
 check-floorplan: $(FLOW_DIR)/$(FLOORPLAN_STAGE).odb
-	CHECK_DEF=$(FLOW_DIR)/$(FLOORPLAN_STAGE).def CHECK_PIN_ORDER=$(BASE_FLOW_DIR)/pin_order.txt \
+	CHECK_DEF=$(FLOW_DIR)/$(FLOORPLAN_STAGE).def CHECK_PIN_ORDER=$(FLOW_DIR)/pin_order.txt \
 	  $(PNR) scripts/check_floorplan.tcl > $(FLOW_DIR)/logs/check_floorplan.log 2>&1; \
 	  status=$$?; grep -E '^(FAIL|check_floorplan)' $(FLOW_DIR)/logs/check_floorplan.log; exit $$status
 
@@ -126,7 +100,7 @@ check-floorplan: $(FLOW_DIR)/$(FLOORPLAN_STAGE).odb
 check-floorplan-case: $(FLOW_DIR)/$(FLOORPLAN_STAGE).odb
 	@mkdir -p $(FLOW_DIR)/cases
 	tests/cases/macro_turned_r90.sh $(FLOW_DIR)/$(FLOORPLAN_STAGE).def $(FLOW_DIR)/cases/macro_turned_r90.def
-	@if CHECK_DEF=$(FLOW_DIR)/cases/macro_turned_r90.def CHECK_PIN_ORDER=$(BASE_FLOW_DIR)/pin_order.txt $(PNR) scripts/check_floorplan.tcl \
+	@if CHECK_DEF=$(FLOW_DIR)/cases/macro_turned_r90.def CHECK_PIN_ORDER=$(FLOW_DIR)/pin_order.txt $(PNR) scripts/check_floorplan.tcl \
 	    > $(FLOW_DIR)/cases/check_floorplan_r90.log 2>&1; then \
 	  echo "FAIL: the check accepted a macro turned R90"; exit 1; \
 	elif grep -q '^FAIL macro u_linebuf orientation R90' $(FLOW_DIR)/cases/check_floorplan_r90.log; then \
@@ -142,10 +116,10 @@ sram-clock-offset: $(FLOW_DIR)/7_final.odb
 	  status=$$?; grep -vE '^(read |\[|generated-by)' $(FLOW_DIR)/logs/sram_clock_offset.log; exit $$status
 
 # the offset check must refuse a layout whose SRAMs are clocked with their registers (placement, ideal
-# clocks); the ECO has no placement of its own, so the 1.0 one serves
-sram-clock-offset-case: $(BASE_FLOW_DIR)/3_place.odb
+# clocks)
+sram-clock-offset-case: $(FLOW_DIR)/3_place.odb
 	@mkdir -p $(FLOW_DIR)/cases
-	@if FLOW_DIR=$(BASE_FLOW_DIR) OFFSET_STAGE=3_place $(PNR) scripts/sram_clock_offset.tcl > $(FLOW_DIR)/cases/sram_clock_offset_placed.log 2>&1; then \
+	@if OFFSET_STAGE=3_place $(PNR) scripts/sram_clock_offset.tcl > $(FLOW_DIR)/cases/sram_clock_offset_placed.log 2>&1; then \
 	  echo "FAIL: the offset check accepted SRAMs clocked with their registers"; exit 1; \
 	elif grep -q ' 9 failed$$' $(FLOW_DIR)/cases/sram_clock_offset_placed.log; then \
 	  echo "refused as it should: $$(tail -1 $(FLOW_DIR)/cases/sram_clock_offset_placed.log)"; \
@@ -169,46 +143,39 @@ power-sources: $(FLOW_DIR)/7_final.odb
 ci-function:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff_ci
 
-# the same checks on the patched RTL and bench of release 1.1
-ci-function-eco:
-	$(MAKE) ECO=1 eco-source
-	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff_ci_eco
-
 ci-checks: ci-flow scan-sim scan-sim-case equiv-flow script-cases
 
+# each grade's constraints on the placed layout
 ci-early: $(FLOW_DIR)/3_place.odb
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/3_place.def --out build/signoff_early
+	status=0; for config in $(GRADE_CONFIGS); do \
+	  $(SIGNOFF) run $$config --early $(FLOW_DIR)/3_place.def --out build/signoff_early/$$(basename $$config .toml) || status=1; \
+	done; exit $$status
 
-# the ECO's bench in the four-state simulator, on the patched and the 1.0 RTL
-ECO_CHECKS = bench-four-state
-
-# sign-off of the delivered design, release 1.1: the 1.0 layout rebuilt, the ECO on it, every project
-# check on the ECO's layout, and the sign-off command on the ECO's configuration
+# sign-off of release 2.0: the layout rebuilt from a clean folder, every project check on it, then the
+# sign-off command at each grade, one after the other
 signoff: clean-flow
-	$(MAKE) ECO=1 finish views picture
-	$(MAKE) ECO=1 -k $(SIGNOFF_SCRIPTS) $(ECO_CHECKS); echo $$? > $(ECO_FLOW_DIR)/logs/own_checks.status
-	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_ARGS); status=$$?; \
-	  $(MAKE) ECO=1 handoff || status=1; \
-	  test $$status -eq 0 && test "$$(cat $(ECO_FLOW_DIR)/logs/own_checks.status)" -eq 0
+	$(MAKE) finish views picture
+	$(MAKE) -k FLOORPLAN_STAGE=7_final $(SIGNOFF_SCRIPTS) bench-four-state; echo $$? > $(FLOW_DIR)/logs/own_checks.status
+	status=0; for config in $(GRADE_CONFIGS); do \
+	  $(SIGNOFF) run $$config $(SIGNOFF_ARGS) || status=1; \
+	done; \
+	$(MAKE) handoff || status=1; \
+	test $$status -eq 0 && test "$$(cat $(FLOW_DIR)/logs/own_checks.status)" -eq 0
 
 clean-flow:
-	rm -rf $(BASE_FLOW_DIR) $(ECO_FLOW_DIR)
-
-# the ECO's layout and views, from the 1.0 layout
-eco-layout:
-	$(MAKE) ECO=1 finish views
+	rm -rf $(FLOW_DIR)
 
 # hand-off
 # The views of the run are gathered into one folder with the scan chain order and a manifest. The
 # manifest takes the sign-off verdict only from a report whose inputs are unchanged, so the folder is
 # gathered again once the sign-off command has run.
 HANDOFF_DIR ?= $(dir $(FLOW_DIR))handoff
-SIGNOFF_REPORT ?= build/signoff/$(basename $(notdir $(SIGNOFF_CONFIG)))/report.json
+SIGNOFF_REPORTS = $(foreach config,$(GRADE_CONFIGS),build/signoff/$(basename $(notdir $(config)))/report.json)
 VIEW_MODES = func scan_shift
 MODE_SDC = $(foreach mode,$(VIEW_MODES),$(FLOW_DIR)/views/$(DESIGN)_$(mode).sdc)
 HANDOFF_COPIES = $(FLOW_DIR)/views/$(DESIGN).lef $(FLOW_DIR)/views/$(DESIGN).v $(MODE_SDC) \
   $(foreach corner,$(VIEW_CORNERS),$(FLOW_DIR)/views/$(DESIGN)_$(corner).lib $(FLOW_DIR)/views/$(DESIGN)_$(corner).spef) \
-  scripts/pin_order.tcl $(BASE_FLOW_DIR)/pin_order.txt scripts/dont_use.tcl $(DONT_USE_FILE)
+  scripts/pin_order.tcl $(FLOW_DIR)/pin_order.txt scripts/dont_use.tcl $(DONT_USE_FILE)
 HANDOFF_CHECK_DIR = $(FLOW_DIR)/handoff_check
 STA = sta -no_splash -exit
 
@@ -227,7 +194,7 @@ handoff: $(VIEWS_OUT) $(MODE_SDC) $(GDS_OUT) $(DONT_USE_FILE)
 	  $(call pnr_stage,scripts/handoff/scan_chains.tcl,$(FLOW_DIR)/logs/handoff_scan_chains.log)
 	@grep -E '^scan chain' $(FLOW_DIR)/logs/handoff_scan_chains.log
 	$(PYTHON) scripts/handoff/manifest.py --design $(DESIGN) --flow-dir $(FLOW_DIR) \
-	  --signoff-report $(SIGNOFF_REPORT) --release $(RELEASE) $(HANDOFF_DIR)
+	  $(addprefix --signoff-report ,$(SIGNOFF_REPORTS)) --release $(RELEASE) $(HANDOFF_DIR)
 
 # the views read back in the router and in static timing, against the block's own timing
 handoff_check = $(PYTHON) scripts/handoff/check_views.py --design $(DESIGN) --corners $(VIEW_CORNERS) \

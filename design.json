@@ -22,7 +22,7 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 8.695, "target_ns": 8.695},
+    {"port": "clk", "period_ns": 7.142, "target_ns": 8.695},
     {"port": "scan_clk", "period_ns": 40.0, "target_ns": 40.0}
   ],
   "reset": {"port": "rst_n", "active": "low", "sync": true},
@@ -35,14 +35,14 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=wide",
+      "+test=wide,long_lines",
       "+test=extremes,bin_edges",
-      "+test=blanking",
+      "+test=blanking,hblank_break",
       "+test=geometry,stray_lines +phase=1",
-      "+test=tables +phase=1",
-      "+test=axi",
-      "+test=reset_core",
-      "+test=reset_axi +phase=1",
+      "+test=tables,short_lines +phase=1",
+      "+test=axi,early_sof,sof_eol",
+      "+test=reset_core,reset_broken",
+      "+test=reset_axi,bad_geometry +phase=1",
       "+test=reset_sweep +phase=1",
       "+test=grid_timing,last_line_gap +phase=1",
       "+test=scan,restart"

@@ -1,7 +1,14 @@
 source /opt/signoff/sdc.tcl
 
 # core clock
-create_clock -name clk -period 8.695 [get_ports clk]
+# The layout is built for the 140 MHz grade. The 115 MHz grade's sign-off sets CLOCK_PERIOD_NS to 8.695.
+set clock_period 7.142
+if {[info exists ::CLOCK_PERIOD_NS]} {
+    set clock_period $::CLOCK_PERIOD_NS
+} elseif {[info exists ::env(CLOCK_PERIOD_NS)]} {
+    set clock_period $::env(CLOCK_PERIOD_NS)
+}
+create_clock -name clk -period $clock_period [get_ports clk]
 
 # clk_axi is clk through the divider's clock gate, which passes every other pulse while clk_axi_en toggles.
 # The gate has no arc from its enable to GCLK, so the latency is traced through CLK alone.

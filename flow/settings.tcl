@@ -109,9 +109,9 @@ set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_cluster_size 8
 set cts_cluster_diameter 60
 set cts_max_skew 0.15
-set sram_clock_advance_min 0.8
+set sram_clock_advance_min 0.85
 set sram_clock_advance_max 1.0
-set sram_clock_advance_aim 0.9
+set sram_clock_advance_aim 0.925
 set sram_clock_advance_margin 0.03
 set sram_trim_buffer sg13g2_buf_1
 set sram_clock_pin A_CLK

@@ -14,18 +14,3 @@ etretat_hdr,setup_slack_ns,1.26935
 etretat_hdr,synth_cells,37655
 etretat_hdr,timed_endpoints,47572
 etretat_hdr,wire_length_um,2.96827e+06
-etretat_hdr_eco,bench_cycles,128216
-etretat_hdr_eco,bench_latency_cycles,24
-etretat_hdr_eco,bench_pixels_per_clock_pct,100
-etretat_hdr_eco,cell_area_um2,975641
-etretat_hdr_eco,core_area_um2,3.52719e+06
-etretat_hdr_eco,die_area_um2,3.72704e+06
-etretat_hdr_eco,excepted_endpoints,16
-etretat_hdr_eco,exceptions,6
-etretat_hdr_eco,hold_slack_ns,0.028702
-etretat_hdr_eco,period_ns,8.695
-etretat_hdr_eco,power_mw,54.9983
-etretat_hdr_eco,setup_slack_ns,1.26935
-etretat_hdr_eco,synth_cells,37917
-etretat_hdr_eco,timed_endpoints,47788
-etretat_hdr_eco,wire_length_um,2.98187e+06

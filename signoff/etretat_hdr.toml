@@ -28,9 +28,11 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
+# the layout is built for 140 MHz; this grade times the same constraints at its own period
 [[mode]]
 name = "func"
 sdc = ["constraints/etretat_hdr_func.sdc"]
+vars = { CLOCK_PERIOD_NS = "8.695" }
 
 [[mode]]
 name = "scan_shift"

@@ -7,6 +7,9 @@ package hdr_model_pkg;
   localparam int MAX_ROWS = 12;
   localparam int MIN_HBLANK = 32;
   localparam int MIN_VBLANK = 1024;
+  localparam int LAST_POSITION = 2047;
+  localparam int EARLY_SOF_EDGES = 6;
+  localparam int BLANK_ZERO_PIXELS = 16;
 
   // address map
   localparam logic [13:0] ADDR_ID = 14'h0000;
@@ -283,6 +286,15 @@ package hdr_model_pkg;
     endfunction
   endclass
 
+  // where a pixel stands in a broken stream, as it is taken
+  typedef struct {
+    bit stray;
+    int index;
+    int x;
+    int previous_length;
+    bit short_blank;
+  } place_t;
+
   // one frame as the block sees it
   class hdr_frame;
     int index;
@@ -290,7 +302,7 @@ package hdr_model_pkg;
     hdr_grid grid;
     bit complete;
     bit flagged;
-    bit checked;
+    bit cut_early;
     longint first_cycle;
     longint last_cycle;
     int lum[];
@@ -301,7 +313,7 @@ package hdr_model_pkg;
       this.grid = grid;
       complete = 0;
       flagged = 0;
-      checked = 1;
+      cut_early = 0;
       first_cycle = 0;
       last_cycle = 0;
       lum = new[settings.width * settings.height];
@@ -315,6 +327,18 @@ package hdr_model_pkg;
 
     function void store(int x, int y, int value);
       if (x < settings.width && y < settings.height) lum[y * settings.width + x] = value;
+    endfunction
+
+    // index counts the pixels before this one in its line without stopping at 2047, and
+    // previous_length is that of the line before in the same frame (0 for none)
+    function bit zeroed(place_t place);
+      if (!geometry_legal() || cut_early || place.stray) return 1;
+      if (place.index >= settings.width) return 1;
+      if (place.previous_length > 0 && place.previous_length < settings.width &&
+          place.x >= 4 * (place.previous_length / 4))
+        return 1;
+      if (place.previous_length > LAST_POSITION + 1 && place.x == LAST_POSITION) return 1;
+      return place.short_blank && place.x < BLANK_ZERO_PIXELS;
     endfunction
 
     function hdr_grid build_grid();

@@ -70,7 +70,8 @@ def main():
     parser = argparse.ArgumentParser(description="write the hand-off manifest, which sha256sum -c reads")
     parser.add_argument("folder", help="hand-off folder")
     parser.add_argument("--design", required=True)
-    parser.add_argument("--signoff-report", required=True, help="report.json of the sign-off run")
+    parser.add_argument("--signoff-report", required=True, action="append",
+                        help="report.json of a sign-off run, once for each speed grade")
     parser.add_argument("--flow-dir", required=True)
     parser.add_argument("--release", required=True, help="release that the views belong to")
     options = parser.parse_args()
@@ -92,7 +93,7 @@ def main():
     except RuntimeError as error:
         print(f"manifest: {error}", file=sys.stderr)
         return 1
-    header.append(verdict_line(options.signoff_report, layout))
+    header += [verdict_line(report, layout) for report in options.signoff_report]
 
     lines = [f"# {line}" for line in header]
     lines += [f"{sha256(os.path.join(options.folder, name))}  {name}" for name in names]

@@ -2,7 +2,7 @@
 
 module reset_tb;
 
-  localparam real CLK_PERIOD = 8.695;
+  localparam real CLK_PERIOD = 7.142;
   localparam int MIN_RESET_CYCLES = 8;
   localparam int IDLE_CYCLES = 16;
 

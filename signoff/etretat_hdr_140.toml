@@ -1,10 +1,10 @@
-include = ["signoff/etretat_hdr.limits.toml", "signoff/etretat_hdr.power.toml"]
-design = "build/eco/source/design.json"
+include = ["signoff/etretat_hdr_140.limits.toml", "signoff/etretat_hdr.power.toml"]
+design = "design.json"
 
 [files]
-synth = "build/eco/1_synth.v"
-def = "build/eco/7_final.def"
-gds = "build/eco/7_final.gds"
+synth = "build/flow/1_synth.v"
+def = "build/flow/7_final.def"
+gds = "build/flow/7_final.gds"
 
 # both resets pass a two-register synchronizer on clk and are timed like the input stream
 [[timing.port]]
@@ -52,31 +52,3 @@ max = 2365.0
 figure = "die_height_um"
 min = 1576.0
 max = 1577.0
-
-# release 1.1 is an ECO on the routed 1.0 layout, which make rebuilds in build/flow
-[frozen]
-start = "build/flow/7_final.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["eco_*", "rebuffer2081"]
-reason = "eco_* are the cells that the ECO creates: its new logic and registers, their clock leaves, and repair buffers. rebuffer2081 is a 1.0 repair copy of the output stage's valid marker, whose loads the netlist patch moves to the new valid-and-not-zero signal, so it is removed."
-
-# ECO targets, derived in the specification (section Release 1.1 ECO) and set before the closing run
-[[goal]]
-figure = "cells_added"
-max = 200
-
-[[goal]]
-figure = "cells_removed"
-max = 1
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max = 430
