@@ -294,3 +294,122 @@ requirements and the changed documents and the patched RTL.
      - low
      - The README states the 1.1 rule and gives the mutant's reason anew.
      - The README of release 1.1
+
+An area-recovery plan for release 2.0, which would have brought the block from 37,917
+cells towards the requirements' estimate of about 32,000, was reviewed against the
+specification and the RTL by a reviewer outside the plan. The plan was dropped on these
+findings and the planned size stays at 38,000 cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A1
+     - The named directions recover about 650 cells where 4,300 to 5,900 are needed. Two
+       slice directions are already built (one select tree gives both bins, the bin index
+       is registered six times), settings already switch with the delayed frame marker,
+       and synthesis already drops unread carried bits (7,937 registers counted from the
+       RTL against 7,844 synthesized).
+     - serious
+     - Area recovery is not planned. The specification gives the cells by unit, which
+       shows that the rest would have to come from the pixel-path arithmetic at
+       bit-identical results.
+     - The unit breakdown in the specification's Size section (``make synth-units``)
+   * - A2
+     - With fewer cached grid words the column fetch breaks: at x = 191 to 192 the slice
+       moves from columns 0 and 1 to columns 1 and 2 in one cycle, in any bin and both
+       rows, and a column takes three requests and two cycles of read latency.
+     - serious
+     - The cache keeps three slots of every bin for both rows, which is the floor.
+     - Bench runs ``test=workload`` and ``test=wide,long_lines`` (every cell boundary of
+       2048-pixel lines against the model)
+   * - A3
+     - The blur has no band time for an iterative divider. The next band's first line
+       overwrites words 0 to 255, so normalization must keep pace with the flush stream;
+       at 16 cycles a quotient ``test=wide`` would lose sums from its fifth segment on.
+     - serious
+     - The divider stays pipelined, with fixed phases in the blur's four-cycle step, so
+       normalization keeps pace with the flush stream.
+     - Bench run ``test=wide,long_lines`` (2044 x 128 at 32 cycles of horizontal blanking)
+   * - A4
+     - One splat queue bank fails with a short last cell at the minimum blanking: in
+       ``test=geometry`` (260 x 320 at 32 cycles) the 4-pixel segment leaves the
+       accumulator 12 cycles late at 12 bins.
+     - serious
+     - Both queue banks are kept.
+     - Bench run ``test=geometry,stray_lines``
+   * - A5
+     - A new release changes the bench, the model and the limits that sign-off compares
+       with, so the sign-off of an earlier release commit with ``--release`` fails its
+       ``lock`` check.
+     - serious
+     - The README names each release's commit and says that a rebuild of it passes every
+       check but ``lock``, whose files changed with the later release.
+     - The README's Releases section
+
+Release 2.0, a 140 MHz grade of the same block signed off on one layout with the
+115 MHz grade, was reviewed before the work by a reviewer outside it, who read the
+requirements, the plan, the limits of both grades, the released specification,
+constraints, RTL and run records. Path delays in the failing cases are the reviewer's
+estimates from the run records and the slow Liberty, not timing reports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The setup gap at 7.142 ns is 0.26 to 0.76 ns, not 0.284 ns: the same worst class
+       (slice y interpolation) read +0.792 and +1.298 ns at 115 MHz in two placements, and
+       the 512x64 read into its register keeps only +0.25 ns at a lead of 0.8 ns.
+     - serious
+     - Each multiply-add stage is budgeted at 6.4 ns, and the SRAM clock lead is at least
+       0.85 ns.
+     - Run 12 (paths by class at placement and on the routed layout, worst logic class
+       +0.495 ns, 512x64 read +0.380 ns), sign-off ``slack`` at both grades, and
+       ``make sram-clock-offset`` (0.85 to 1.0 ns)
+   * - G2
+     - Moving registers cannot close the slice chain, since stages 13 to 15 each end in a
+       truncation that the next multiplier reads; the named classes are at or over the
+       period.
+     - serious
+     - The fix planned was an exact rewrite of those stages. Run 12 showed that synthesis
+       at 7.142 ns meets every named class with the release 1.1 RTL (slice x +0.580, y +0.625 ns,
+       merge reciprocal product +0.644 ns, exp2 mantissa +0.519 ns after routing), so the
+       RTL is unchanged and the locked bench passes on it as it did in release 1.1.
+     - Run 12 and sign-off ``slack`` at both grades; the bench, ``equiv`` and ``rtl``
+   * - G3
+     - The frozen outline leaves about 57,000 um2 of cell area before start utilization
+       passes 53%, and the rewrites and a faster mapping add to it.
+     - serious
+     - Start utilization is read from each synthesis before layout, and every change
+       carries an area budget. Synthesis at 7.142 ns adds 4,300 um2 of cells.
+     - ``make check-floorplan`` (start utilization 51.6% in run 12 and in the sign-off
+       run)
+   * - G4
+     - Rebuilds of releases 1.0 and 1.1 fail the ``lock`` check, because the locked bench
+       and limits changed with release 2.0 and ``--release`` allows nothing open.
+     - serious
+     - The README names each release commit and the files whose change fails ``lock``
+       there.
+     - The README's Releases section
+   * - G5
+     - The locked ``tb/pending`` row ``*`` was read as covering no item.
+     - rejected
+     - None. The row matches every item of the project's own list.
+     - ``signoff lock`` on the project's lists
+   * - G6
+     - The SRAM inputs keep about 5.2 ns, not 5.88 ns, after the enable setup and the
+       clock's variation.
+     - minor
+     - The specification's budget states 5.2 ns, still ample.
+     - Sign-off ``slack`` at the slow corner of the 140 MHz grade

@@ -8,12 +8,11 @@ the register map are in *Etretat-HDR interface*.
 Hand-off views
 --------------
 
-The delivered release is 1.1, the ECO on the 1.0 layout. ``make handoff`` gathers the
-views of one run into ``build/handoff``: those of the ECO's layout in ``build/eco`` with
-``make ECO=1 handoff``, which ``make signoff`` runs once the sign-off command has judged
-the layout, or those of the 1.0 layout in ``build/flow`` without ``ECO=1``. Every file
-comes from that one run, and the manifest names the release. The pin order and the
-outline of release 1.1 are those of release 1.0.
+The delivered release is 2.0. One layout serves the 140 MHz and the 115 MHz grades,
+and ``make handoff`` gathers its views into ``build/handoff``. ``make signoff`` runs it
+once the sign-off command has judged the layout at both grades. Every file comes from
+that one run, and the manifest names the release and the verdict of each grade. The pin
+order and the outline are those of releases 1.0 and 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -112,7 +111,10 @@ the parasitics and ``etretat_hdr_scan_shift.sdc``.
 Constraints
 ~~~~~~~~~~~
 
-Both constraint files are written on the routed layout with propagated clocks. Each port
+Both constraint files are written on the routed layout with propagated clocks. The
+functional file is written at the 140 MHz period. For the 115 MHz grade the chip's
+constraints give ``clk`` 8.695 ns, and ``clk_axi`` follows as ``clk`` divided by 2. The
+port delays are absolute times and stay as they are. Each port
 delay refers to the clock pin of the register nearest the mean clock arrival
 (``-reference_pin``), chosen over the three corners together, so one file serves every
 corner. The driving cells name no library, so the cell is found in whichever corner's
@@ -188,11 +190,11 @@ Clocks
      - Note
    * - ``clk``
      - port
-     - 8.695 ns
+     - 7.142 ns (140 MHz grade), 8.695 ns (115 MHz grade)
      - root of every register clock in functional mode
    * - ``clk_axi``
      - ``clk`` through the gate in ``u_clock_divider``
-     - 17.39 ns
+     - 14.284 ns or 17.39 ns
      - rises on edges 1 and 5 of ``clk``, falls on edge 2
    * - ``scan_clk``
      - port
@@ -205,7 +207,7 @@ rising edge of its AXI clock, and never at two consecutive edges. The block then
 history. ``clk_axi_en`` is timed on ``clk`` with 3.5 ns outside.
 
 The register tree has a mean insertion delay of about 2.5 ns at the slow corner (run 6). The
-SRAM clock pins are taken from their own trunk 0.8 to 1.0 ns ahead of it, which pays the
+SRAM clock pins are taken from their own trunk 0.85 to 1.0 ns ahead of it, which pays the
 macros' read time and most of their input hold.
 
 Port budgets

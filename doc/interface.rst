@@ -25,7 +25,7 @@ All signal pins lie on the south edge in the order of this table, west to east.
      - in
      - 1
      -
-     - Core clock, 115 MHz
+     - Core clock, 140 MHz or 115 MHz by speed grade
    * -
      - ``rst_n``
      - in

@@ -2,8 +2,8 @@ Etretat-HDR specification
 =========================
 
 Etretat-HDR is the HDR merge and bilateral-grid tone compressor of a camera SoC. It is
-one flat block on IHP SG13G2, built from the yield-approved cell list and closed at
-115 MHz at the slow corner. What is seen at the ports and registers is given in
+one flat block on IHP SG13G2, built from the yield-approved cell list. One layout is
+closed at the slow corner for two speed grades, 140 MHz and 115 MHz. What is seen at the ports and registers is given in
 *Etretat-HDR interface*. This document gives the structure that implements it: units,
 pipeline, memories, clocks, floorplan and budgets.
 
@@ -179,8 +179,8 @@ Zeroed pixels
 The pixels that the section Broken streams of the interface names leave as zero. Each
 pixel carries a zero tag in ``zero_line``, one register for each of stages 2 to 23 beside
 the sideband and the markers. The tag is set from stage 1 and clears ``out_pixel`` only in
-the output register. The pixel itself passes the whole path as before, so the
-accumulate, the grid fetches and the table reads are those of release 1.0. A zeroed
+the output register. The pixel itself passes the whole path unchanged, so the
+tags alter no accumulate, grid fetch or table read. A zeroed
 pixel can still carry an unknown value (a line buffer word never written) down to
 ``pixel_s23``, and the grid that its frame builds is never sliced.
 
@@ -506,9 +506,13 @@ figures are from the survey recorded in the runs table.
 
 The planned size was corrected after the survey to 38,000 cells, beside the requirements'
 estimate of about 32,000, and the outline frozen at 12 bins is held as a limit on die
-area (3,726,000 to 3,728,100 um2). The block is built with B = 12: 37,655 cells at
-release 1.0, 0.9% under the corrected plan and 18% over the estimate. Release 1.1 adds
-the cells of its ECO (section "Release 1.1 ECO").
+area (3,726,000 to 3,728,100 um2). The block is built with B = 12. The survey above was
+made at 8.695 ns. Synthesis of the present RTL at the 140 MHz period (7.142 ns) gives
+38,164 cells and 770,396 um2 of standard cells, 0.4% over the corrected plan and 19%
+over the estimate. Against 8.695 ns it adds 247 cells and 4,300 um2, since synthesis maps
+the arithmetic for speed at the shorter period.
+
+@UNITS@
 
 Floorplan
 ---------
@@ -525,8 +529,10 @@ register became a scan register (875,833 um2) and the nine macros (948,466 um2):
     die width   = 1.5 x 1576.26               = 2364.48 um (core 2304.00 um, 4800 sites)
     die area    = 3,727,035 um2
 
-The floorplan check reads a start utilization of 51.4% in run 6, from the synthesized
-instances as they reach the floorplan (864,008 um2).
+The floorplan check reads a start utilization of 51.6% at 7.142 ns, from the
+synthesized instances as they reach the floorplan (872,817 um2, run 12). The bound is
+52 +- 1%, so synthesis at 140 MHz may add about 48,000 um2 more before the outline must
+change.
 
 The macros keep R0 or MX, so that their upright Metal4 supply pins cross the Metal5
 straps, and each macro's pin edge faces the logic that uses it.
@@ -587,9 +593,44 @@ The clock mux is placed beside the ``clk`` pin. The register tree is built with
 sg13g2_buf_4, buf_8 and buf_16, clusters of at most 8 sinks (the Liberty fanout limit)
 within 60 um, and a skew bound of 0.15 ns. The SRAM clock pins leave the root on a trunk
 of their own, one tap buffer at each macro, and the register tree waits behind delay
-buffers at its root, so the macros are clocked 0.8 to 1.0 ns ahead of the registers that
-feed and capture them. Trim buffers set each macro's lead after global routing and again
+buffers at its root, so the macros are clocked 0.85 to 1.0 ns ahead of the registers that
+feed and capture them. The lower bound keeps the 512x64 read at 140 MHz about 0.3 ns of
+slack after placement spread. Trim buffers set each macro's lead after global routing and again
 on extracted wires.
+
+Speed grades
+------------
+
+One layout serves both grades. It is synthesized, placed, repaired and routed at the
+140 MHz period, and each grade is signed off with its own configuration and limits.
+Only the period differs between them. ``clk_axi`` is ``clk`` divided by 2 through the
+same clock gate in both, and the port budgets are absolute times, so the 140 MHz grade
+leaves less time inside the block on every port than the 115 MHz grade does.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - Sign-off configuration
+     - ``clk``
+     - ``clk_axi``
+     - ``scan_clk``
+   * - 140 MHz
+     - ``signoff/etretat_hdr_140.toml``
+     - 7.142 ns
+     - 14.284 ns
+     - 40 ns
+   * - 115 MHz
+     - ``signoff/etretat_hdr.toml``
+     - 8.695 ns
+     - 17.39 ns
+     - 40 ns
+
+The functional constraints take the period from ``CLOCK_PERIOD_NS`` and default to
+7.142 ns. The 115 MHz configuration sets it to 8.695 ns. A sensor of 2048 x 1536 at
+40 frames/s needs 127.8 MHz at the minimum blanking, so the 140 MHz grade leaves about 9%
+for further sensor blanking. The RTL, the latency of 24 cycles, the pins, the outline and
+the cell list are the same in both grades.
 
 Budgets
 -------
@@ -600,89 +641,28 @@ Budgets
    * - Path
      - Budget
    * - clock
-     - 8.695 ns, setup uncertainty 0.26 ns, hold 0.05 ns, 5% derate early and late
+     - 7.142 ns (140 MHz) or 8.695 ns (115 MHz), setup uncertainty 0.26 ns, hold 0.05 ns,
+       5% derate early and late
+   * - multiply-add stage
+     - 6.4 ns at 140 MHz, which leaves 0.5 ns for the spread between placements
    * - 512x64 read into its pin-edge register
-     - 6.7 ns clock to A_DOUT at the slow corner, about 1.0 ns of slack before the SRAM
-       clock lead and 1.8 ns with it
+     - 6.7 ns clock to A_DOUT at the slow corner; at 140 MHz about +0.25 ns at a lead of
+       0.8 ns and +0.45 ns at 1.0 ns, so the lead is at least 0.85 ns
+   * - SRAM inputs
+     - 7.142 - 1.0 - 0.26 = 5.88 ns before the enable setup (0.3 to 0.6 ns) and the
+       clock's variation, about 5.2 ns
    * - input stream, resets and ``clk_axi_en``
-     - 3.5 ns outside, about 4.0 ns inside to the first register
+     - 3.5 ns outside, about 2.4 ns inside to the first register at 140 MHz (4.0 ns at
+       115 MHz)
    * - output stream
      - 3.9 ns outside, so the output register drives the pin through a buffer only
    * - AXI4-Lite
-     - 8.7 ns outside each way of the 17.39 ns ``clk_axi`` period
+     - 8.7 ns outside each way of the 14.284 ns ``clk_axi`` period at 140 MHz, which
+       leaves 14.284 - 8.7 - 0.26 = 5.32 ns inside, so every AXI input and output is
+       registered at the port (17.39 ns at 115 MHz)
    * - scan shift
      - 16 ns outside each way of 40 ns
    * - latency
-     - 24 cycles of 28
+     - 24 cycles of 28, in both grades
    * - accumulate
      - one cycle, registers only
-
-Release 1.1 ECO
----------------
-
-Release 1.1 is a functional ECO on the routed layout of release 1.0, which stays as it is
-and is rebuilt by ``make`` from the same RTL and scripts. The RTL change (the zero tags
-of ``hdr_frame_timing``) and the bench and model change are patches in ``eco/``, which
-``make ECO=1`` applies to a copy of the sources under ``build/eco/source``. The ECO runs
-as stages of its own on the 1.0 database:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Stage
-     - Work
-   * - ``1_synth``
-     - the patched RTL, synthesized with the flow's settings and the approved list
-   * - ``2_eco_target``
-     - the target netlist: that synthesis with every register made the scan register that
-       the 1.0 layout has under its name, on the same chain and in the same order; each
-       new register is stitched in front of the 1.0 scan register nearest to the
-       registers it connects to
-   * - ``5_patch``
-     - fill removed; the router's netlist patch brings the layout to the target netlist
-       and keeps every cell that still serves; the clock, reset and scan enable pins of
-       each new register go onto the nearest net of their tree with room for another load
-       (leaves only, for the clock), with a new leaf or buffer where none lies within
-       60 um (clock) or 120 um; every cell the ECO creates is named ``eco_*``; the new
-       cells are legalized with every 1.0 cell locked, and their nets routed incrementally
-   * - ``6_eco``
-     - repair of slew, fanout, setup and hold on extracted wires, held to the nets of the
-       ECO's cells (every other net and every 1.0 cell is marked don't-touch), incremental
-       route, antenna rounds
-   * - ``7_final``
-     - the finish stage of the 1.0 flow: fill, checks, database, DEF, netlist, SPEF and
-       GDS
-
-The ECO's targets follow from the patch. Synthesis of the patched RTL adds 36 registers,
-and in run 8 the netlist patch brought 144 cells (the 36 registers and 108 gates; 145
-with the packed tag of commit e3d927b) and removed one
-1.0 cell, a repair copy of the output stage's valid marker whose loads move to the new
-valid-and-not-zero signal. The allowance covers what the later steps may add: one clock
-leaf for every 8 new registers (5), one hold buffer for each new register (36) and one
-fanout or slew buffer for each 16 changed nets (15). The bound on rerouted nets cannot
-come from the patch, because the router also reroutes neighbours and clock leaves; it is
-the trial ECO route's 341 nets with a margin of 25%.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Figure
-     - Bound
-     - Derivation
-   * - cells added
-     - at most 200
-     - 144 + 5 + 36 + 15
-   * - cells removed
-     - at most 1
-     - the netlist patch
-   * - cells moved, cells resized
-     - 0
-     - every 1.0 cell is locked and held
-   * - nets rerouted
-     - at most 430
-     - trial route, 341 + 25%
-
-The new registers lengthen chain 2 to 1000 registers, chain 3 to 984 and chain 4 to 980;
-the other five keep 976. The ECO's sign-off configuration holds the ports, pins, pin order, outline,
-placement and clock tree of the 1.0 layout, with ``eco_*`` and the removed cell as its
-only exceptions.

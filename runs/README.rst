@@ -1,7 +1,8 @@
 Runs
 ====
 
-One row for each layout run that decided something. Run 5 is the synthesis survey of
+One row for each layout run that decided something. From run 12 on, slack is at the
+140 MHz grade unless the row names the grade. Run 5 is the synthesis survey of
 the bin counts (``run05_bin_survey.rst``) and placed nothing. Slack is from the sign-off
 command where it ran, otherwise from the flow's own report after the final stage.
 Area is the placed standard-cell area without fill. Overflow is global-route
@@ -130,3 +131,13 @@ overflow before detailed routing, and DRC counts router and deck markers.
      - 0
      - 975,641
      - ``run11_release.rst``
+   * - 12
+     - c7e1ce3
+     - 140 MHz trial with the release 1.1 RTL: whole layout, sign-off timing groups at both grades
+     - +0.446 (140 MHz), +2.000 (115 MHz)
+     - 0
+     - +0.035
+     - 0
+     - 0
+     - 977,288
+     - ``run12_trial_140.rst``
