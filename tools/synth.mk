@@ -10,9 +10,7 @@ KIT_REF = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 SLOW_CELL_LIB = $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 SLOW_MACRO_LIBS = $(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib \
   $(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
-# the RTL is the committed one, or the ECO's patched copy (RTL_DIR), file for file
-RTL_DIR ?= rtl
-RTL_SOURCES = $(patsubst rtl/%,$(RTL_DIR)/%,rtl/hdr_pkg.sv $(filter-out rtl/hdr_pkg.sv,$(sort $(wildcard rtl/*.sv))))
+RTL_SOURCES = rtl/hdr_pkg.sv $(filter-out rtl/hdr_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 # stand-ins for units that have not landed; for runs in a scratch FLOW_DIR only
 SYNTH_EXTRA ?=
 
@@ -34,18 +32,16 @@ audit_cells = $(PYTHON) scripts/audit_cells.py --dont-use $(DONT_USE_FILE) --rep
 
 .PHONY: audit equiv-synth equiv-flow equiv-case reset-sim script-cases
 
-# every netlist and DEF of the flow folder; the ECO adds its target and final netlists
-AUDIT_NETLISTS ?=
-
+# every netlist and DEF of the flow folder
 audit: $(DONT_USE_FILE) | $(FLOW_DIR)/logs
-	$(call audit_cells,$(wildcard $(SYNTH_NETLIST) $(AUDIT_NETLISTS) $(FLOW_DIR)/*.def),$(FLOW_DIR)/logs/audit.txt)
+	$(call audit_cells,$(wildcard $(SYNTH_NETLIST) $(FLOW_DIR)/*.v $(FLOW_DIR)/*.def),$(FLOW_DIR)/logs/audit.txt)
 
 # synthesis
 $(FLOW_DIR)/1_synth.md5: $(SYNTH_INPUTS) FORCE | $(FLOW_DIR)/logs
 	@$(call synth_stamp,$(SYNTH_INPUTS))
 
 $(SYNTH_NETLIST): $(FLOW_DIR)/1_synth.md5 $(DONT_USE_FILE)
-	SYNTH_RTL_DIR=$(RTL_DIR) $(GATESYN) tools/synth.tcl $(FLOW_DIR) $(SYNTH_EXTRA) > $(SYNTH_LOG) 2>&1 || { tail -20 $(SYNTH_LOG); exit 1; }
+	$(GATESYN) tools/synth.tcl $(FLOW_DIR) $(SYNTH_EXTRA) > $(SYNTH_LOG) 2>&1 || { tail -20 $(SYNTH_LOG); exit 1; }
 	@grep -E 'FLOW-04[012]' $(SYNTH_LOG) || true
 	@cat $(FLOW_DIR)/reports/synth_summary.txt
 	$(call audit_cells,$@,$(FLOW_DIR)/logs/1_synth_audit.txt)
@@ -140,11 +136,32 @@ synth-bins: $(DONT_USE_FILE)
 	done
 	$(PYTHON) scripts/bins_survey.py $(BINS_DIR) $(BINS_SURVEY)
 
+# cell count by unit
+# The units are kept as modules, so the count differs a little from the flat netlist. The run goes beside the
+# flow, on half its threads.
+UNITS_DIR = build/units
+UNITS_THREADS = 4
+UNITS_BREAKDOWN = $(PYTHON) scripts/unit_breakdown.py
+
+.PHONY: synth-units unit-breakdown-cases
+synth-units:
+	@mkdir -p $(UNITS_DIR)/logs
+	SYNTH_KEEP_UNITS=1 SYNTH_THREADS=$(UNITS_THREADS) $(GATESYN) tools/synth.tcl $(UNITS_DIR) $(SYNTH_EXTRA) \
+	  > $(UNITS_DIR)/logs/1_synth.log 2>&1 || { tail -20 $(UNITS_DIR)/logs/1_synth.log; exit 1; }
+	@grep -E 'FLOW-04[012]' $(UNITS_DIR)/logs/1_synth.log || true
+	@cat $(UNITS_DIR)/reports/synth_summary.txt
+	$(UNITS_BREAKDOWN) --rst $(UNITS_DIR)/reports/synth_cells.txt $(UNITS_DIR)/1_synth.v > $(UNITS_DIR)/unit_breakdown.rst
+	$(UNITS_BREAKDOWN) $(UNITS_DIR)/reports/synth_cells.txt $(UNITS_DIR)/1_synth.v
+
+unit-breakdown-cases:
+	@mkdir -p $(UNITS_DIR)/cases
+	@$(call expect_fail,$(UNITS_DIR)/cases/unit_breakdown_total.log,$(UNITS_BREAKDOWN) tests/cases/unit_breakdown_total.txt tests/cases/unit_breakdown_top.v)
+	@$(call expect_fail,$(UNITS_DIR)/cases/unit_breakdown_garbled.log,$(UNITS_BREAKDOWN) tests/cases/unit_breakdown_garbled.txt tests/cases/unit_breakdown_top.v)
+
 # a short bench run at another bin count, so that the parameter stays buildable: make bench-bins BENCH_BINS=16
 BENCH_BINS ?= 16
 BENCH_BINS_TESTS = extremes bin_edges
-TB_DIR ?= tb
-BENCH_SOURCES = $(RTL_SOURCES) $(TB_DIR)/hdr_model_pkg.sv $(TB_DIR)/etretat_hdr_tb.sv
+BENCH_SOURCES = $(RTL_SOURCES) tb/hdr_model_pkg.sv tb/etretat_hdr_tb.sv
 
 .PHONY: bench-bins
 bench-bins: | $(FLOW_DIR)/logs
@@ -156,32 +173,21 @@ bench-bins: | $(FLOW_DIR)/logs
 	  grep -q 'BENCH PASS' $$log || status=1; \
 	done; exit $$status
 
-# The ECO's bench in the four-state simulator, every run of its design.json: on the patched RTL each
-# run must pass, and on the 1.0 RTL each run that holds a test of release 1.1 must fail.
-BASE_RTL_SOURCES = rtl/hdr_pkg.sv $(filter-out rtl/hdr_pkg.sv,$(sort $(wildcard rtl/*.sv)))
-ECO_NEW_TESTS = long_lines hblank_break short_lines early_sof bad_geometry reset_broken sof_eol
+# Every run of the bench in the four-state simulator, where an unknown output pixel fails the run. Verilator,
+# which the sign-off command uses, holds no unknowns.
 FOUR_STATE_DIR = $(FLOW_DIR)/four_state
 
 .PHONY: bench-four-state
-bench-four-state: $(ECO_SOURCE)/design.json | $(FLOW_DIR)/logs
+bench-four-state: | $(FLOW_DIR)/logs
 	@rm -rf $(FOUR_STATE_DIR); mkdir -p $(FOUR_STATE_DIR)
 	@$(PYTHON) -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' \
-	  $(ECO_SOURCE)/design.json > $(FOUR_STATE_DIR)/runs.txt
+	  design.json > $(FOUR_STATE_DIR)/runs.txt
 	@status=0; run=0; while read -r plusargs; do \
 	  run=$$((run + 1)); \
-	  for rtl in patched base; do \
-	    if [ $$rtl = patched ]; then sources="$(RTL_SOURCES)"; else sources="$(BASE_RTL_SOURCES)"; fi; \
-	    log=$(FOUR_STATE_DIR)/$${rtl}_$$run.log; \
-	    $(POPPY) sim -nospecify --top etretat_hdr_tb --seed 1 $(RESET_SIM_MODELS) $$sources \
-	      $(TB_DIR)/hdr_model_pkg.sv $(TB_DIR)/etretat_hdr_tb.sv $$plusargs > $$log 2>&1; \
-	    verdict=$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -1); \
-	    unknown=$$(grep -c 'unknown' $$log); \
-	    new=0; for test in $(ECO_NEW_TESTS); do case ",$${plusargs#+test=}" in *,$$test,*|*,$$test|*,$$test\ *) new=1;; esac; done; \
-	    if [ $$rtl = patched ]; then want="BENCH PASS"; elif [ $$new = 1 ]; then want="BENCH FAIL"; else want=""; fi; \
-	    if [ -z "$$verdict" ]; then result="FAIL (no verdict)"; status=1; \
-	    elif [ -n "$$want" ] && [ "$${verdict#$$want}" = "$$verdict" ]; then result="FAIL (expected $$want)"; status=1; \
-	    else result=pass; fi; \
-	    echo "four-state $$rtl RTL, $$plusargs: $$verdict, $$unknown lines naming unknowns: $$result"; \
-	  done; \
+	  log=$(FOUR_STATE_DIR)/run_$$run.log; \
+	  $(POPPY) sim -nospecify --top etretat_hdr_tb --seed 1 $(RESET_SIM_MODELS) $(BENCH_SOURCES) $$plusargs > $$log 2>&1; \
+	  verdict=$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -1); \
+	  if [ "$$verdict" != "BENCH PASS" ]; then result="FAIL ($${verdict:-no verdict})"; status=1; else result=pass; fi; \
+	  echo "four-state $$plusargs: $$result, $$(grep -c 'unknown' $$log) lines naming unknowns"; \
 	done < $(FOUR_STATE_DIR)/runs.txt; \
 	echo "bench-four-state: exit $$status"; exit $$status

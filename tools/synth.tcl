@@ -10,7 +10,11 @@ if {$out_dir eq ""} {
 file mkdir $out_dir/reports
 
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-set_thread_count 8
+set threads 8
+if {[info exists ::env(SYNTH_THREADS)] && $::env(SYNTH_THREADS) ne ""} {
+    set threads $::env(SYNTH_THREADS)
+}
+set_thread_count $threads
 
 # libraries: standard cells first, since the first sets the units, then the macros
 read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
@@ -29,17 +33,20 @@ set_design_rules -same_polarity
 set_register_policy keep
 set_keep_registers
 
+# units and wrappers kept as modules, for the cell count by unit (make synth-units)
+# The clock divider stays flat because the constraints name its gate by the flat path.
+if {[info exists ::env(SYNTH_KEEP_UNITS)] && $::env(SYNTH_KEEP_UNITS) eq "1"} {
+    set_keep_hierarchy hdr_frame_timing hdr_linearize hdr_merge hdr_splat hdr_blur hdr_slice hdr_compress \
+        hdr_regs hdr_axi_slave hdr_table_port hdr_sram_256x32 hdr_sram_512x64 hdr_clock_mux hdr_reset_sync
+}
+
 # bin count of the size survey (make synth-bins); the package's own value otherwise
 set rtl_defines {}
 if {[info exists ::env(SYNTH_BINS)] && $::env(SYNTH_BINS) ne ""} {
     lappend rtl_defines -define HDR_BINS=$::env(SYNTH_BINS)
 }
 
-# the committed RTL, or the ECO's patched copy
 set rtl_dir $root/rtl
-if {[info exists ::env(SYNTH_RTL_DIR)] && $::env(SYNTH_RTL_DIR) ne ""} {
-    set rtl_dir [file normalize $::env(SYNTH_RTL_DIR)]
-}
 set sources [lsearch -all -inline -not [lsort [glob $rtl_dir/*.sv]] */hdr_pkg.sv]
 read_rtl -top etretat_hdr {*}$rtl_defines $rtl_dir/hdr_pkg.sv {*}$sources {*}$extra_sources
 read_sdc -read_dir /opt/signoff $root/constraints/etretat_hdr_func.sdc

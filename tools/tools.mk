@@ -13,12 +13,8 @@ pnr_stage = $(PNR) $(1) > $(2) 2>&1 || { tail -20 $(2); exit 1; }
 # stream the final DEF with the kit's cell and SRAM layouts: $(call gds_merge,DEF,GDS,LOG)
 gds_merge = $(KLAYOUT) -r flow/gds.py -rd def_file=$(1) -rd gds_file=$(2) > $(3) 2>&1 || { tail -20 $(3); exit 1; }
 
-# the ECO's netlist patch, which uses the router's own command
-ECO_HOOK = tools/hooks/eco_netlist.tcl
-export ECO_NETLIST_HOOK := $(ECO_HOOK)
-
 include tools/synth.mk
 include tools/scan_sim.mk
 
 # the project's own checks that run on these tools, for make signoff
-TOOL_CHECKS = audit equiv-synth equiv-flow reset-sim script-cases scan-sim scan-sim-case
+TOOL_CHECKS = audit equiv-synth equiv-flow reset-sim script-cases unit-breakdown-cases scan-sim scan-sim-case
