@@ -512,7 +512,150 @@ made at 8.695 ns. Synthesis of the present RTL at the 140 MHz period (7.142 ns) 
 over the estimate. Against 8.695 ns it adds 247 cells and 4,300 um2, since synthesis maps
 the arithmetic for speed at the shorter period.
 
-@UNITS@
+The cells by unit come from a synthesis at 7.142 ns that keeps each unit and wrapper
+as a module (``make synth-units``). It gives 38,296 cells and 771,015 um2, 0.35% and 0.08%
+over the flat netlist, because the unit borders stop some optimization, so the table
+gives shares rather than the flat count. Cells and area are standard cells only, and
+registers are flip-flops (the 34 clock gates count as cells).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Module
+     - Cells
+     - Registers
+     - Area (um2)
+     - Cells (%)
+     - Area (%)
+   * - ``u_slice``
+     - ``hdr_slice``
+     - 10,943
+     - 2,007
+     - 211,062
+     - 28.6
+     - 27.4
+   * - ``u_blur``
+     - ``hdr_blur``
+     - 10,114
+     - 2,593
+     - 225,559
+     - 26.4
+     - 29.3
+   * - ``u_merge``
+     - ``hdr_merge``
+     - 6,098
+     - 314
+     - 87,692
+     - 15.9
+     - 11.4
+   * - ``u_splat``
+     - ``hdr_splat``
+     - 4,539
+     - 1,458
+     - 109,504
+     - 11.9
+     - 14.2
+   * - ``u_compress``
+     - ``hdr_compress``
+     - 2,350
+     - 151
+     - 35,432
+     - 6.1
+     - 4.6
+   * - ``u_frame_timing``
+     - ``hdr_frame_timing``
+     - 1,330
+     - 607
+     - 39,993
+     - 3.5
+     - 5.2
+   * - ``g_linearize[0].u_linearize``
+     - ``hdr_linearize``
+     - 408
+     - 24
+     - 5,975
+     - 1.1
+     - 0.8
+   * - ``g_linearize[2].u_linearize``
+     - ``hdr_linearize``
+     - 406
+     - 24
+     - 5,958
+     - 1.1
+     - 0.8
+   * - ``g_linearize[1].u_linearize``
+     - ``hdr_linearize``
+     - 405
+     - 24
+     - 5,946
+     - 1.1
+     - 0.8
+   * - ``u_regs``
+     - ``hdr_regs``
+     - 387
+     - 88
+     - 8,397
+     - 1.0
+     - 1.1
+   * - ``u_table_port``
+     - ``hdr_table_port``
+     - 379
+     - 47
+     - 6,693
+     - 1.0
+     - 0.9
+   * - ``u_axi_slave``
+     - ``hdr_axi_slave``
+     - 154
+     - 54
+     - 4,135
+     - 0.4
+     - 0.5
+   * - line, band and grid memory wrappers (5)
+     - ``hdr_sram_512x64``
+     - 485
+     - 320
+     - 16,892
+     - 1.3
+     - 2.2
+   * - table memory wrappers (4)
+     - ``hdr_sram_256x32``
+     - 208
+     - 128
+     - 6,866
+     - 0.5
+     - 0.9
+   * - clock and reset wrappers (3)
+     - ``hdr_clock_mux``, ``hdr_reset_sync``
+     - 7
+     - 4
+     - 256
+     - 0.0
+     - 0.0
+   * - top glue
+     - ``etretat_hdr``
+     - 83
+     - 1
+     - 655
+     - 0.2
+     - 0.1
+   * - total
+     -
+     - 38,296
+     - 7,844
+     - 771,015
+     - 100.0
+     - 100.0
+
+The slice and the blur hold over half the cells. The slice's share is its grid cache
+(three columns of two rows and 12 bins, 1,152 registers), the eight bin selects and the
+four interpolation stages. The blur's share is its cell window, divider and three band
+products. The linearizers, the merge and the compress stage hold 9,667 cells, and the
+slice's interpolators lie within its 10,943, which the breakdown does not divide. That is
+why the 5,900 cells between the
+corrected plan and the estimate cannot come from the grid path alone, whose cache, queue
+banks and divider rate are at the floor that its deadlines set.
 
 Floorplan
 ---------
