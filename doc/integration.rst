@@ -84,7 +84,7 @@ apply to them as to any cell delay.
 The clock-to-output arcs start at the registers' clock pins. The delay of the block's
 clock tree is given by the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of
 ``clk``, which a timer adds only when ``clk`` is propagated. At zero slew on ``clk`` they
-are as follows (run 6 layout).
+are as follows (run 13 layout).
 
 .. list-table::
    :header-rows: 1
@@ -93,14 +93,14 @@ are as follows (run 6 layout).
      - Minimum tree delay
      - Maximum tree delay
    * - slow
-     - 1.410 ns
-     - 2.454 ns
+     - 1.512 ns
+     - 2.500 ns
    * - typical
-     - 0.905 ns
-     - 1.566 ns
+     - 0.967 ns
+     - 1.597 ns
    * - fast
-     - 0.628 ns
-     - 1.047 ns
+     - 0.666 ns
+     - 1.084 ns
 
 The models are functional. They have no arc from ``scan_in``, which the functional
 constraints cut, nor from ``test_mode`` and ``scan_en``, which those constraints hold at
@@ -133,8 +133,8 @@ and the models in the router beside the kit's LEF and Liberty, reads both constr
 files on the netlist at each corner, and compares the chain file with a trace of the
 netlist. At each corner it compares every port's setup or clock-to-output arc with the
 block's own timing from the netlist and its SPEF, and a port passes where the two differ
-by at most 5% of the path that the arc stands for. On the run 6 layout all 42 checks
-passed, and the largest difference was 7.5 ps (``out_pixel[4]``, typical corner). Hold
+by at most 5% of the path that the arc stands for. On the run 13 layout all 42 checks
+passed, and the largest difference was 2.3 ps (``scan_out[3]``, typical corner). Hold
 arcs are not compared. ``make handoff-case`` scales one setup arc of the slow model by
 1.2 and must see the check refuse that port alone.
 
@@ -165,7 +165,7 @@ columns under a line of column names.
 The order is traced through the routed layout from each scan input, through the scan
 data pin and output of each register in turn, to the scan output. The chain count and
 each chain's length and last register are checked against what the flow stitched. In run
-6 every chain is 976 registers long with no inversion, and the last register drives its
+13 the chains hold 980 or 981 registers with no inversion, and the last register drives its
 scan output through one buffer. A test team generates patterns from the routed netlist
 and this file, in shift mode as the next section gives.
 
@@ -206,7 +206,7 @@ rising edge of its AXI clock, and never at two consecutive edges. The block then
 ``clk_axi`` on the same ``clk`` edge as the master's AXI clock, whatever the reset
 history. ``clk_axi_en`` is timed on ``clk`` with 3.5 ns outside.
 
-The register tree has a mean insertion delay of about 2.5 ns at the slow corner (run 6). The
+The register tree has a mean insertion delay of about 2.6 ns at the slow corner (run 13). The
 SRAM clock pins are taken from their own trunk 0.85 to 1.0 ns ahead of it, which pays the
 macros' read time and most of their input hold.
 
@@ -251,8 +251,8 @@ and alternating, which are the block's supply pins. The SRAM array supply joins 
 IR-drop analysis assumes that the chip's TopMetal2 supply straps cross the block every
 150 um for each net, VDD and VSS 75 um apart, and land on every strap of their own net
 (``signoff/etretat_hdr.power.toml``, written by ``scripts/power_sources.py``). The block's
-own static drop is held to 2% of the supply on each net from those points (0.14% in run
-6); the chip's TopMetal2 drop comes on top of it.
+own static drop is held to 2% of the supply on each net from those points (0.166% on VDD
+at 140 MHz in run 13); the chip's TopMetal2 drop comes on top of it.
 
 The block is delivered without metal fill. The chip's fill covers it, so metal density
 is checked at the chip, not in the block's sign-off.
@@ -264,7 +264,6 @@ Test
 lets the reset pins drive their domains directly and keeps the SRAMs from being
 written. Hold ``rst_n`` and ``rst_axi_n`` high while shifting. ``scan_en`` selects the
 scan inputs. There are eight chains, ``scan_in[i]`` to ``scan_out[i]``, with no lockup latches.
-In release 1.1 chain 2 holds 1000 registers, chain 3 holds 984, chain 4 holds 980 and
-the others 976, so a shift takes 1000 cycles (976 in release 1.0). The chain order is in
+Chains 1, 3, 5 and 7 hold 981 registers and the others 980, so a shift takes 981 cycles. The chain order is in
 ``etretat_hdr_scan_chains.txt`` of the hand-off folder. Functional use holds
 ``test_mode`` and ``scan_en`` at 0.

@@ -141,3 +141,23 @@ overflow before detailed routing, and DRC counts router and deck markers.
      - 0
      - 977,288
      - ``run12_trial_140.rst``
+   * - 13
+     - f5150cd
+     - whole sign-off with ``--record``: SIGNOFF PASS at 140 MHz, FAIL at 115 MHz on ``power`` and ``ir`` alone
+     - +0.446 (140 MHz), +2.000 (115 MHz)
+     - 0
+     - +0.035
+     - 0
+     - 0
+     - 977,288
+     - ``run13_signoff.rst``
+   * - 14
+     - f5150cd and the 115 MHz workload
+     - sign-off of the 115 MHz grade with ``--record`` on run 13's layout, SIGNOFF PASS
+     - +2.000 (115 MHz)
+     - 0
+     - +0.035
+     - 0
+     - 0
+     - 977,288
+     - ``run13_signoff.rst``

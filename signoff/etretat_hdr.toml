@@ -34,6 +34,10 @@ name = "func"
 sdc = ["constraints/etretat_hdr_func.sdc"]
 vars = { CLOCK_PERIOD_NS = "8.695" }
 
+# the workload runs at this grade's period, so power is that of 115 MHz
+[power]
+workload = "test=workload +period_ns=8.695"
+
 [[mode]]
 name = "scan_shift"
 sdc = ["constraints/etretat_hdr_scan_shift.sdc"]
