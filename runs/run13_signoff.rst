@@ -87,4 +87,5 @@ release 1.0 rows of ``etretat_hdr`` in ``runs/signoff.csv``.
    SIGNOFF PASS etretat_hdr: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
 Power on the workload is 54.96 mW at 115 MHz, against 66.91 mW at 140 MHz, and the static
-drop is 0.137% on VDD and 0.068% on VSS. The run took 38 minutes.
+drop is 0.137% on VDD and 0.068% on VSS. The run took 38 minutes. The check lines of both
+sign-off runs are in ``run13_signoff.txt``.
