@@ -202,7 +202,10 @@ work who read only the requirements and the changed specification and interface.
 The change of release 1.1, which gives every output pixel a defined value, was reviewed
 against the interface, the specification and the RTL before it was made, and the changed
 interface was then given to a reviewer outside the change, who worked only from the
-requirements and the changed documents and the patched RTL.
+requirements and the changed documents and the patched RTL. The ECO stages, the ECO's
+configuration and the checks named below with ``ECO=1`` are in the history at the
+release 1.1 commit (8a23e41). Release 2.0 builds the same RTL and bench from ``rtl/`` and
+``tb/``, where ``make bench-four-state`` runs every bench run in four states.
 
 .. list-table::
    :header-rows: 1

@@ -3,9 +3,9 @@ Etretat-HDR specification
 
 Etretat-HDR is the HDR merge and bilateral-grid tone compressor of a camera SoC. It is
 one flat block on IHP SG13G2, built from the yield-approved cell list. One layout is
-closed at the slow corner for two speed grades, 140 MHz and 115 MHz. What is seen at the ports and registers is given in
-*Etretat-HDR interface*. This document gives the structure that implements it: units,
-pipeline, memories, clocks, floorplan and budgets.
+closed at the slow corner for two speed grades, 140 MHz and 115 MHz. What is seen at
+the ports and registers is given in *Etretat-HDR interface*. This document gives the
+structure that implements it: units, pipeline, memories, clocks, floorplan and budgets.
 
 Data flow
 ---------
