@@ -161,3 +161,13 @@ overflow before detailed routing, and DRC counts router and deck markers.
      - 0
      - 977,288
      - ``run13_signoff.rst``
+   * - 15
+     - 885e60c
+     - release 2.0: whole sign-off with ``--release`` at both grades, SIGNOFF PASS
+     - +0.446 (140 MHz), +2.000 (115 MHz)
+     - 0
+     - +0.035
+     - 0
+     - 0
+     - 977,288
+     - ``run15_release.rst``

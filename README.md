@@ -11,7 +11,8 @@ slow corner.
 
 ![Layout of the block](doc/layout.png)
 
-The picture is the release 2.0 layout, made from the layout of run 13 (commit f5150cd).
+The picture is the release 2.0 layout, made from run 13 (commit f5150cd) and made again
+byte for byte from the release run at commit 885e60c.
 
 ## Targets and results
 
@@ -50,11 +51,13 @@ specification's Size section gives the cells by unit.
 
 ## Status
 
-Both grades pass the sign-off command on one layout: SIGNOFF PASS for
-`signoff/etretat_hdr_140.toml` in run 13 and for `signoff/etretat_hdr.toml` in run 14,
-with every project check passing in run 13. Nothing is open against the limits, and
-`signoff/pending` is empty. The release run, `make signoff SIGNOFF_ARGS=--release` in a
-clean checkout of the commit that records runs 13 and 14, has not yet been made.
+Release 2.0 is closed at both grades: commit 885e60c, **SIGNOFF PASS** with `--release`
+for `signoff/etretat_hdr_140.toml` and for `signoff/etretat_hdr.toml` (run 15). `make
+signoff SIGNOFF_ARGS=--release` in a clean checkout of that commit rebuilt the layout,
+passed every project check on it and 30 checks of the sign-off command at each grade,
+`lock`, `goals` and `record` among them (`runs/run15_release.rst`). Its figures equal
+those of runs 13 and 14, which the table gives. Nothing is open against the limits, and
+`signoff/pending` is empty.
 
 Open points and weaknesses of release 2.0:
 
@@ -126,9 +129,9 @@ GDS, the pin-order and don't-use scripts and the scan chain order) are gathered 
 `build/handoff` and described in `doc/integration.rst`; `make handoff-check` reads them
 back in the router and in static timing.
 
-CI (`bash .ci/run`) passed in 12 minutes on a fresh clone of commit f5150cd with an
-empty home folder ("3 passed, 0 failed"): the function checks, the flow through placement
-with the project's checks, and the early checks at both grades. The block is one flat level, so sign-off's timing of the whole layout is already
+CI (`bash .ci/run`) passed in 10 minutes on a fresh clone of commit 885e60c, the release
+2.0 commit, with an empty home folder ("3 passed, 0 failed"): the function checks, the
+flow through placement with the project's checks, and the early checks at both grades. The block is one flat level, so sign-off's timing of the whole layout is already
 flat and no separate flat-timing script is needed.
 
 ## RTL freeze
@@ -153,7 +156,7 @@ The 140 MHz grade needed no RTL change: run 12 met 7.142 ns with the release 1.1
 |---|---|---|---|
 | 1.0 | 17eb036 | 115 MHz, 12 bins | SIGNOFF PASS with `--release` (run 7) |
 | 1.1 | 8a23e41 | ECO on the 1.0 layout: every output pixel defined | SIGNOFF PASS with `--release` (run 11) |
-| 2.0 | not yet tagged | one layout at 140 MHz and 115 MHz, built from the 1.1 RTL | SIGNOFF PASS at both grades (runs 13 and 14); release run not yet made |
+| 2.0 | 885e60c | one layout at 140 MHz and 115 MHz, built from the 1.1 RTL | SIGNOFF PASS with `--release` at both grades (run 15) |
 
 Releases 1.0 and 1.1 are rebuilt from their commits with that commit's own `make
 signoff`. Such a rebuild passes every check but `lock`, since the locked bench, model and
