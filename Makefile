@@ -172,7 +172,12 @@ clean-flow:
 HANDOFF_DIR ?= $(dir $(FLOW_DIR))handoff
 SIGNOFF_REPORTS = $(foreach config,$(GRADE_CONFIGS),build/signoff/$(basename $(notdir $(config)))/report.json)
 VIEW_MODES = func scan_shift
-MODE_SDC = $(foreach mode,$(VIEW_MODES),$(FLOW_DIR)/views/$(DESIGN)_$(mode).sdc)
+# the constraints are written for each grade, whose clk period the functional constraints read; the
+# timing models are written at the first grade, the one the layout is built for
+VIEW_GRADES = 140 115
+GRADE_PERIOD_140 = 7.142
+GRADE_PERIOD_115 = 8.695
+MODE_SDC = $(foreach grade,$(VIEW_GRADES),$(foreach mode,$(VIEW_MODES),$(FLOW_DIR)/views/$(DESIGN)_$(grade)_$(mode).sdc))
 HANDOFF_COPIES = $(FLOW_DIR)/views/$(DESIGN).lef $(FLOW_DIR)/views/$(DESIGN).v $(MODE_SDC) \
   $(foreach corner,$(VIEW_CORNERS),$(FLOW_DIR)/views/$(DESIGN)_$(corner).lib $(FLOW_DIR)/views/$(DESIGN)_$(corner).spef) \
   scripts/pin_order.tcl $(FLOW_DIR)/pin_order.txt scripts/dont_use.tcl $(DONT_USE_FILE)
@@ -182,8 +187,11 @@ STA = sta -no_splash -exit
 .PHONY: handoff handoff-check handoff-case
 views: $(MODE_SDC)
 
+view_grade = $(firstword $(subst _, ,$(1)))
 $(MODE_SDC): $(FLOW_DIR)/views/$(DESIGN)_%.sdc: $(FLOW_DIR)/8_views.md5 constraints/$(DESIGN)_scan_shift.sdc
-	VIEW_MODE=$* $(call pnr_stage,flow/views.tcl,$(FLOW_DIR)/logs/8_views_$*.log)
+	VIEW_GRADE=$(call view_grade,$*) VIEW_MODE=$(patsubst $(call view_grade,$*)_%,%,$*) \
+	  CLOCK_PERIOD_NS=$(GRADE_PERIOD_$(call view_grade,$*)) \
+	  $(call pnr_stage,flow/views.tcl,$(FLOW_DIR)/logs/8_views_$*.log)
 
 handoff: $(VIEWS_OUT) $(MODE_SDC) $(GDS_OUT) $(DONT_USE_FILE)
 	rm -rf $(HANDOFF_DIR)
@@ -198,6 +206,7 @@ handoff: $(VIEWS_OUT) $(MODE_SDC) $(GDS_OUT) $(DONT_USE_FILE)
 
 # the views read back in the router and in static timing, against the block's own timing
 handoff_check = $(PYTHON) scripts/handoff/check_views.py --design $(DESIGN) --corners $(VIEW_CORNERS) \
+  --grades $(foreach grade,$(VIEW_GRADES),$(grade):$(GRADE_PERIOD_$(grade))) \
   --def $(FLOW_DIR)/7_final.def --router "$(PNR)" --sta "$(STA)" --cell-models $(SCAN_SIM_MODELS) \
   --chain-report $(SCAN_CHAIN_REPORT) --jobs 4 --work $(2) $(1)
 
@@ -218,4 +227,24 @@ handoff-case: handoff
 	  echo "refused as it should: $$(grep '^FAIL ' $(HANDOFF_CASE_DIR)/check.log)"; \
 	else \
 	  grep '^FAIL' $(HANDOFF_CASE_DIR)/check.log; echo "FAIL: the check failed, but not on the scaled setup alone"; exit 1; \
+	fi
+# and constraints of the 115 MHz grade that carry the 140 MHz period, on that alone (one line a corner)
+HANDOFF_GRADE_CASE_DIR = $(FLOW_DIR)/cases/handoff_sdc_swapped
+
+handoff-case: handoff-grade-case
+.PHONY: handoff-grade-case
+handoff-grade-case: handoff
+	@rm -rf $(HANDOFF_GRADE_CASE_DIR)
+	$(PYTHON) tests/cases/handoff_sdc_swapped.py $(HANDOFF_DIR) $(HANDOFF_GRADE_CASE_DIR)/views \
+	  $(DESIGN)_115_func.sdc $(DESIGN)_140_func.sdc
+	@if $(call handoff_check,$(HANDOFF_GRADE_CASE_DIR)/views,$(HANDOFF_GRADE_CASE_DIR)/work) \
+	    > $(HANDOFF_GRADE_CASE_DIR)/check.log 2>&1; then \
+	  echo "FAIL: the hand-off check accepted the 140 MHz period in the 115 MHz constraints"; exit 1; \
+	elif test "$$(grep -c '^FAIL [a-z]* sdc 115 func: .*clk period 7.1420 ns, grade 115 wants 8.6950 ns' \
+	    $(HANDOFF_GRADE_CASE_DIR)/check.log)" -eq $(words $(VIEW_CORNERS)) && \
+	    test "$$(grep -c '^FAIL ' $(HANDOFF_GRADE_CASE_DIR)/check.log)" -eq $(words $(VIEW_CORNERS)); then \
+	  echo "refused as it should: $$(grep -m1 '^FAIL ' $(HANDOFF_GRADE_CASE_DIR)/check.log) (and at each corner)"; \
+	else \
+	  grep '^FAIL' $(HANDOFF_GRADE_CASE_DIR)/check.log; \
+	  echo "FAIL: the check failed, but not on the 115 MHz period alone"; exit 1; \
 	fi

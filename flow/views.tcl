@@ -35,9 +35,14 @@ if {[info exists ::env(VIEW_CORNER)]} {
   }
 }
 
-# constraints of one mode, as sign-off reads them on the routed layout
+# constraints of one mode at one speed grade, as sign-off reads them on the routed layout; the grade's
+# period comes in CLOCK_PERIOD_NS, which the functional constraints read
 if {[info exists ::env(VIEW_MODE)]} {
   set view_mode $::env(VIEW_MODE)
+  if {![info exists ::env(VIEW_GRADE)] || ![info exists ::env(CLOCK_PERIOD_NS)]} {
+    error "views: a mode's constraints need VIEW_GRADE and CLOCK_PERIOD_NS"
+  }
+  set view_grade $::env(VIEW_GRADE)
   set mode_sdc [dict get [list func $func_sdc scan_shift constraints/${design}_scan_shift.sdc] $view_mode]
 
   # the budgets refer to the register nearest the mean clock arrival, chosen here at all three corners
@@ -49,7 +54,7 @@ if {[info exists ::env(VIEW_MODE)]} {
 
   set ::clock_tree_built 1
   read_sdc $mode_sdc
-  set written $flow_dir/views/${design}_$view_mode.sdc
+  set written $flow_dir/views/${design}_${view_grade}_$view_mode.sdc
   write_sdc -no_timestamp $written
 
   # write_sdc names the slow library in set_driving_cell, which a session at another corner lacks, so

@@ -18,7 +18,7 @@ link_design $design
 
 # The port delays, driving cells and uncertainty are left out, because the model is written without
 # them. Clocks, case analysis, loads, derates and exceptions stay.
-set lines [read_constraint_lines $views/${design}_func.sdc]
+set lines [read_constraint_lines $views/$::env(CHECK_MODEL_SDC)]
 set kept [lsearch -all -inline -not -regexp $lines \
   {^\s*(set_input_delay|set_output_delay|set_driving_cell|set_clock_uncertainty)\s}]
 set block_sdc $::env(CHECK_WORK)/block_$corner.sdc

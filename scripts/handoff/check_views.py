@@ -325,6 +325,8 @@ def main():
     parser.add_argument("views", help="hand-off folder")
     parser.add_argument("--design", required=True)
     parser.add_argument("--corners", nargs="+", required=True)
+    parser.add_argument("--grades", nargs="+", required=True,
+                        help="speed grades as NAME:PERIOD_NS; the models are written at the first")
     parser.add_argument("--def", dest="def_path", required=True, help="the run's final DEF")
     parser.add_argument("--router", required=True, help="router command that runs a Tcl script and exits")
     parser.add_argument("--sta", required=True, help="static timing command that runs a Tcl script and exits")
@@ -337,13 +339,21 @@ def main():
 
     checks = Checks()
     views, design = options.views, options.design
+    grades = []
+    for text in options.grades:
+        name, _, period = text.partition(":")
+        try:
+            grades.append((name, float(period)))
+        except ValueError:
+            print(f"handoff-check: FAIL, grade {text} is not NAME:PERIOD_NS")
+            return 1
     os.makedirs(options.work, exist_ok=True)
 
     # files and manifest
     expected = [f"{design}.lef", f"{design}.v", f"{design}.gds", f"{design}_scan_chains.txt",
                 f"{design}_manifest.sha256"]
     expected += [f"{design}_{corner}.{kind}" for corner in options.corners for kind in ("lib", "spef")]
-    expected += [f"{design}_{mode}.sdc" for mode in MODES]
+    expected += [f"{design}_{grade}_{mode}.sdc" for grade, _ in grades for mode in MODES]
     missing = [name for name in expected if not os.path.isfile(os.path.join(views, name))]
     checks.record("files", not missing, f"{len(expected) - len(missing)} of {len(expected)} views present in {views}"
                   + (f"; missing: {', '.join(missing)}" if missing else ""))
@@ -386,16 +396,18 @@ def main():
         handle.write("\n".join(wrapper) + "\n")
 
     environment = dict(os.environ, CHECK_VIEWS=views, CHECK_WORK=options.work, CHECK_CLOCK=options.clock,
-                       CHECK_CORNERS=" ".join(options.corners))
+                       CHECK_CORNERS=" ".join(options.corners), CHECK_MODEL_SDC=f"{design}_{grades[0][0]}_func.sdc")
     router = shlex.split(options.router)
     sta = shlex.split(options.sta)
     jobs = {"load": (router + ["scripts/handoff/load_views.tcl"], {})}
     for corner in options.corners:
         jobs[f"block {corner}"] = (sta + ["scripts/handoff/block_timing.tcl"], {"CHECK_CORNER": corner})
         jobs[f"model {corner}"] = (sta + ["scripts/handoff/model_timing.tcl"], {"CHECK_CORNER": corner})
-        for mode in MODES:
-            jobs[f"sdc {mode} {corner}"] = (sta + ["scripts/handoff/read_sdc.tcl"],
-                                            {"CHECK_CORNER": corner, "CHECK_MODE": mode})
+        for grade, _ in grades:
+            for mode in MODES:
+                jobs[f"sdc {grade} {mode} {corner}"] = (sta + ["scripts/handoff/read_sdc.tcl"],
+                                                        {"CHECK_CORNER": corner,
+                                                         "CHECK_SDC": f"{design}_{grade}_{mode}.sdc"})
     # the chains once more, traced back from each scan output through the hand-off netlist
     traced = os.path.join(options.work, "chains_traced.txt")
     jobs["chains"] = ([sys.executable, "scripts/scan_sim/scan_chains.py", "--chain-report", options.chain_report,
@@ -416,14 +428,26 @@ def main():
                   "; ".join(lines) if status == 0 and not errors else
                   f"exit {status}: {'; '.join(errors[:3]) or last_line(text)}")
     for corner in options.corners:
-        for mode in MODES:
-            status, text = results[f"sdc {mode} {corner}"]
-            summary = [line for line in text.splitlines() if line.startswith("sdc: ")]
-            problems = [line for line in text.splitlines() if re.match(r"^(Error|Warning)", line)]
-            checks.record(f"{corner} sdc {mode}", status == 0 and summary and not problems,
-                          f"read on the hand-off netlist with the kit's {corner} Liberty, {summary[0][5:]}"
-                          if status == 0 and summary and not problems else
-                          f"exit {status}: {'; '.join(problems[:3]) or last_line(text)}")
+        for grade, period in grades:
+            for mode in MODES:
+                status, text = results[f"sdc {grade} {mode} {corner}"]
+                summary = [line for line in text.splitlines() if line.startswith("sdc: ")]
+                problems = [line for line in text.splitlines() if re.match(r"^(Error|Warning)", line)]
+                if status != 0 or not summary or problems:
+                    checks.record(f"{corner} sdc {grade} {mode}", False,
+                                  f"exit {status}: {'; '.join(problems[:3]) or last_line(text)}")
+                    continue
+                # the grade's clk period in functional mode; shift mode has scan_clk alone
+                clocks = dict(re.findall(r"(\S+) ([0-9.]+) ns", summary[0]))
+                if mode == "func":
+                    faults = [f"{clock} period {clocks.get(clock, 'missing')} ns, grade {grade} wants {want:.4f} ns"
+                              for clock, want in (("clk", period), ("clk_axi", 2 * period))
+                              if clock not in clocks or abs(float(clocks[clock]) - want) > 0.0005]
+                else:
+                    faults = [] if set(clocks) == {"scan_clk"} else [f"clocks {', '.join(clocks)}, not scan_clk alone"]
+                checks.record(f"{corner} sdc {grade} {mode}", not faults,
+                              f"read on the hand-off netlist with the kit's {corner} Liberty, {summary[0][5:]}"
+                              + (f"; {'; '.join(faults)}" if faults else ""))
 
     # scan chain order
     status, text = results["chains"]

@@ -12,7 +12,7 @@ read_liberty $views/${design}_$corner.lib
 read_verilog $::env(CHECK_WORK)/wrapper.v
 link_design ${design}_wrapper
 
-set lines [read_constraint_lines $views/${design}_func.sdc]
+set lines [read_constraint_lines $views/$::env(CHECK_MODEL_SDC)]
 foreach line $lines {
   if {[regexp {^set_load -pin_load (\S+) \[get_ports \{(\S+)\}\]$} $line -> load port_name]} {
     set_load -pin_load $load [get_ports $port_name]
