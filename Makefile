@@ -109,7 +109,8 @@ check-floorplan-case: $(FLOW_DIR)/$(FLOORPLAN_STAGE).odb
 	  echo "FAIL: the check failed, but not on the turned macro"; exit 1; \
 	fi
 
-ci-flow: place audit check-floorplan check-floorplan-case sram-clock-offset-case
+ci-flow: place audit check-floorplan check-floorplan-case sram-clock-offset-case path-classes-case
+	$(MAKE) path-classes PATH_STAGE=3_place
 
 sram-clock-offset: $(FLOW_DIR)/7_final.odb
 	$(PNR) scripts/sram_clock_offset.tcl > $(FLOW_DIR)/logs/sram_clock_offset.log 2>&1; \
@@ -127,9 +128,30 @@ sram-clock-offset-case: $(FLOW_DIR)/3_place.odb
 	  echo "FAIL: the offset check failed, but not on the nine macros"; exit 1; \
 	fi
 
+# worst setup path of each class that the 140 MHz budget names, at placement or on the final layout
+PATH_STAGE ?= 7_final
+.PHONY: path-classes path-classes-case
+path-classes: $(FLOW_DIR)/$(PATH_STAGE).odb
+	@PATH_STAGE=$(PATH_STAGE) $(PNR) scripts/path_classes.tcl > $(FLOW_DIR)/logs/path_classes_$(PATH_STAGE).log 2>&1; \
+	  status=$$?; grep -E '^(path classes|FAIL|[a-zA-Z].* ns  )' $(FLOW_DIR)/logs/path_classes_$(PATH_STAGE).log; exit $$status
+
+# the report must fail on a class whose registers are not in the layout
+path-classes-case: $(FLOW_DIR)/3_place.odb
+	@mkdir -p $(FLOW_DIR)/cases
+	@if PATH_STAGE=3_place PATH_REPORT=$(FLOW_DIR)/cases/path_classes_renamed.txt \
+	    PATH_CLASS_EXTRA='renamed slice stage=^u_slice\.grid_s99' \
+	    $(PNR) scripts/path_classes.tcl > $(FLOW_DIR)/cases/path_classes_renamed.log 2>&1; then \
+	  echo "FAIL: the path class report accepted a class that matches no register"; exit 1; \
+	elif grep -q '^FAIL renamed slice stage: no pin matches the class' $(FLOW_DIR)/cases/path_classes_renamed.log && \
+	    test "$$(grep -c '^FAIL ' $(FLOW_DIR)/cases/path_classes_renamed.log)" -eq 1; then \
+	  echo "refused as it should: $$(grep '^FAIL ' $(FLOW_DIR)/cases/path_classes_renamed.log)"; \
+	else \
+	  echo "FAIL: the report failed, but not on the unmatched class alone"; exit 1; \
+	fi
+
 # the project's own checks beside the sign-off command; every one runs, and any failure fails the target
 SIGNOFF_SCRIPTS = $(TOOL_CHECKS) scan-sim-final check-floorplan check-floorplan-case sram-clock-offset \
-  sram-clock-offset-case handoff-check handoff-case
+  sram-clock-offset-case path-classes path-classes-case handoff-check handoff-case
 
 scan-sim-final: $(FLOW_DIR)/7_final.odb
 	$(MAKE) scan-sim NETLIST=$(FLOW_DIR)/7_final.v

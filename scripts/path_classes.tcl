@@ -1,0 +1,125 @@
+# Worst setup path of each path class that the 140 MHz budget names, at one stage, in functional mode
+# at the slow corner. Placement (3_place) is read with ideal clocks and wires estimated from the
+# placement; the final layout (7_final) with the built tree and the flow's extracted parasitics. The
+# clock period is the functional constraints' own, or CLOCK_PERIOD_NS.
+#
+# A class is a set of endpoints, and for the SRAM reads a set of pins the path passes. A class that
+# matches no pin or has no timed path fails the run, so that a renamed register cannot drop a class.
+source flow/open.tcl
+
+set stage [expr {[info exists ::env(PATH_STAGE)] ? $::env(PATH_STAGE) : "7_final"}]
+set report [expr {[info exists ::env(PATH_REPORT)] ? $::env(PATH_REPORT) : "$flow_dir/reports/path_classes_$stage.txt"}]
+set timing_corners slow
+read_views
+if {![file exists $flow_dir/$stage.odb]} {
+  puts "FAIL path classes: $flow_dir/$stage.odb is missing"
+  exit 1
+}
+read_db $flow_dir/$stage.odb
+set tree_built [expr {$stage ni {2_floorplan 3_place}}]
+set ::clock_tree_built $tree_built
+read_sdc $func_sdc
+source $rc_script
+if {$tree_built} {
+  if {![file exists $flow_dir/$stage.spef]} {
+    puts "FAIL path classes: $flow_dir/$stage.spef is missing"
+    exit 1
+  }
+  read_spef $flow_dir/$stage.spef
+  set parasitics "extracted, propagated clocks"
+} else {
+  estimate_parasitics -placement
+  set parasitics "estimated from placement, ideal clocks"
+}
+
+# register data pins whose instance name matches a pattern
+set register_data {}
+foreach cell [get_cells -hierarchical *] {
+  if {[get_property [get_lib_cells -of_objects $cell] is_sequential]} {
+    set pin [cell_pin $cell D]
+    if {$pin ne ""} {
+      lappend register_data [list [get_full_name $cell] $pin]
+    }
+  }
+}
+proc register_pins {pattern} {
+  set pins {}
+  foreach entry $::register_data {
+    if {[regexp $pattern [lindex $entry 0]]} {
+      lappend pins [lindex $entry 1]
+    }
+  }
+  return $pins
+}
+
+# SRAM pins by direction
+proc macro_pins {direction} {
+  set pins {}
+  foreach inst [macro_instances] {
+    foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
+      if {[get_property $pin direction] eq $direction && [get_property $pin lib_pin_name] ne $::sram_clock_pin} {
+        lappend pins $pin
+      }
+    }
+  }
+  return $pins
+}
+
+# class name, kind (to or through), pins
+set classes [list \
+  [list "splat single-cycle accumulate (bin sums and counts)" to \
+    [register_pins {^u_splat\.g_bin\[\d+\]\.stored_(sum|count)}]] \
+  [list "slice bin selects and their fanout (stage 11 grid words)" to \
+    [register_pins {^u_slice\.grid_s11}]] \
+  [list "slice intensity interpolation (stage 13)" to [register_pins {^u_slice\.intensity_s13}]] \
+  [list "slice y interpolation (stage 14)" to [register_pins {^u_slice\.row_s14}]] \
+  [list "slice x interpolation (stage 15)" to [register_pins {^u_slice\.base_s15}]] \
+  [list "merge weight products (stage 5)" to [register_pins {^u_merge\.product_s5}]] \
+  [list "merge reciprocal product (stage 7)" to [register_pins {^u_merge\.(upper|lower)_s7}]] \
+  [list "merge reciprocal table (stages 4 to 6)" to [register_pins {^u_merge\.reciprocal_s[456]}]] \
+  [list "compress exp2 mantissa and shift (stage 19)" to [register_pins {^u_compress\.(mantissa|shift)_s19}]] \
+  [list "compress exp2 to linear (stage 20)" to [register_pins {^u_compress\.linear_s20}]] \
+  [list "output curve interpolation (stages 21 to 23)" to [register_pins {^u_compress\.(fraction_s2[12]|pixel_s23)}]] \
+  [list "blur divider" to [register_pins {^u_blur\.(quotient|remainder|held_dividend|held_divisor)}]] \
+  [list "SRAM inputs" to [macro_pins input]] \
+  [list "SRAM reads (A_DOUT to the registers)" through [macro_pins output]] \
+  [list "AXI4-Lite through the gated clock (clk_axi endpoints)" to [get_clocks clk_axi]] \
+]
+
+# a class more, NAME=PATTERN on register names, for the bad-input case
+if {[info exists ::env(PATH_CLASS_EXTRA)]} {
+  lassign [split $::env(PATH_CLASS_EXTRA) =] extra_name extra_pattern
+  lappend classes [list $extra_name to [register_pins $extra_pattern]]
+}
+
+set channel [open $report w]
+set header [format "path classes at %s, functional mode, slow corner, clk %.3f ns; parasitics %s" $stage \
+  [get_property [get_clocks clk] period] $parasitics]
+puts $header
+puts $channel $header
+set failures 0
+foreach class $classes {
+  lassign $class name kind pins
+  if {[llength $pins] == 0} {
+    puts "FAIL $name: no pin matches the class"
+    incr failures
+    continue
+  }
+  set paths [find_timing_paths -$kind $pins -path_delay max -group_path_count 1 -sort_by_slack]
+  if {[llength $paths] == 0} {
+    puts "FAIL $name: no timed path"
+    incr failures
+    continue
+  }
+  set path [lindex $paths 0]
+  set line [format "%-58s %8.3f ns  %s -> %s" $name [get_property $path slack] \
+    [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+  puts $line
+  puts $channel $line
+}
+close $channel
+if {$failures} {
+  puts "path classes: FAIL, $failures classes unmatched or untimed"
+  exit 1
+}
+puts "path classes: [llength $classes] classes written to $report"
