@@ -109,16 +109,20 @@ reset-sim: $(SYNTH_NETLIST) | $(FLOW_DIR)/logs
 	  test $$status -eq 0 && grep -q '^RESET_SIM PASS' $(FLOW_DIR)/logs/reset_sim.log
 
 # bad inputs that each of these checks must refuse
-# expect_fail LOG,COMMAND: passes only when COMMAND fails
-expect_fail = if $(2) > $(1) 2>&1; then echo "FAIL: accepted, see $(1)"; exit 1; else echo "refused as it should: $(1)"; fi
+# expect_fail LOG,COMMAND[,MESSAGE]: passes only when COMMAND fails, and with MESSAGE only when its output
+# holds that text
+expect_fail = if $(2) > $(1) 2>&1; then echo "FAIL: accepted, see $(1)"; exit 1; \
+  $(if $(3),$(call refused_for,$(1),$(3)),else echo "refused as it should: $(1)";) fi
+refused_for = elif grep -qF -- '$(2)' $(1); then echo "refused as it should: $$(grep -F -m 1 -- '$(2)' $(1))"; \
+  else echo "FAIL: refused, but not for '$(2)', see $(1)"; exit 1;
 
 script-cases: $(DONT_USE_FILE) | $(FLOW_DIR)/logs
 	@mkdir -p $(FLOW_DIR)/cases
-	@$(call expect_fail,$(FLOW_DIR)/cases/dont_use_no_cells.log,$(TCLSH) scripts/dont_use.tcl tests/cases/dont_use_no_cells.lib $(FLOW_DIR)/cases/no_cells.txt)
-	@$(call expect_fail,$(FLOW_DIR)/cases/dont_use_no_mux4.log,$(TCLSH) scripts/dont_use.tcl tests/cases/dont_use_no_mux4.lib $(FLOW_DIR)/cases/no_mux4.txt)
-	@$(call expect_fail,$(FLOW_DIR)/cases/audit_barred_cells.log,$(call audit_cells,tests/cases/audit_barred_cells.v,$(FLOW_DIR)/cases/audit_barred_cells.txt))
-	@$(call expect_fail,$(FLOW_DIR)/cases/audit_not_understood.log,$(call audit_cells,tests/cases/audit_not_understood.v,$(FLOW_DIR)/cases/audit_not_understood.txt))
-	@$(call expect_fail,$(FLOW_DIR)/cases/reset_sim_unreset_output.log,$(RESET_SIM) tests/cases/reset_sim_unreset_output.v)
+	@$(call expect_fail,$(FLOW_DIR)/cases/dont_use_no_cells.log,$(TCLSH) scripts/dont_use.tcl tests/cases/dont_use_no_cells.lib $(FLOW_DIR)/cases/no_cells.txt,dont_use: no cell found in)
+	@$(call expect_fail,$(FLOW_DIR)/cases/dont_use_no_mux4.log,$(TCLSH) scripts/dont_use.tcl tests/cases/dont_use_no_mux4.lib $(FLOW_DIR)/cases/no_mux4.txt,dont_use: rule mux4 matches no cell)
+	@$(call expect_fail,$(FLOW_DIR)/cases/audit_barred_cells.log,$(call audit_cells,tests/cases/audit_barred_cells.v,$(FLOW_DIR)/cases/audit_barred_cells.txt),2 instances off the approved list)
+	@$(call expect_fail,$(FLOW_DIR)/cases/audit_not_understood.log,$(call audit_cells,tests/cases/audit_not_understood.v,$(FLOW_DIR)/cases/audit_not_understood.txt),statement not understood)
+	@$(call expect_fail,$(FLOW_DIR)/cases/reset_sim_unreset_output.log,$(RESET_SIM) tests/cases/reset_sim_unreset_output.v,RESET_SIM FAIL: a control output was unknown)
 
 # size survey: synthesis at each bin count, and the sign-off command's cell count of each netlist
 BINS_SURVEY = 12 13 14 15 16
@@ -153,10 +157,15 @@ synth-units:
 	$(UNITS_BREAKDOWN) --rst $(UNITS_DIR)/reports/synth_cells.txt $(UNITS_DIR)/1_synth.v > $(UNITS_DIR)/unit_breakdown.rst
 	$(UNITS_BREAKDOWN) $(UNITS_DIR)/reports/synth_cells.txt $(UNITS_DIR)/1_synth.v
 
+UNIT_TOTAL_REASON = tests/cases/unit_breakdown_total.txt: the parts do not add up to the design
+UNIT_GARBLED_REASON = tests/cases/unit_breakdown_garbled.txt:7: line not understood
+
 unit-breakdown-cases:
 	@mkdir -p $(UNITS_DIR)/cases
-	@$(call expect_fail,$(UNITS_DIR)/cases/unit_breakdown_total.log,$(UNITS_BREAKDOWN) tests/cases/unit_breakdown_total.txt tests/cases/unit_breakdown_top.v)
-	@$(call expect_fail,$(UNITS_DIR)/cases/unit_breakdown_garbled.log,$(UNITS_BREAKDOWN) tests/cases/unit_breakdown_garbled.txt tests/cases/unit_breakdown_top.v)
+	@$(call expect_fail,$(UNITS_DIR)/cases/unit_breakdown_total.log,$(UNITS_BREAKDOWN) \
+	  tests/cases/unit_breakdown_total.txt tests/cases/unit_breakdown_top.v,$(UNIT_TOTAL_REASON))
+	@$(call expect_fail,$(UNITS_DIR)/cases/unit_breakdown_garbled.log,$(UNITS_BREAKDOWN) \
+	  tests/cases/unit_breakdown_garbled.txt tests/cases/unit_breakdown_top.v,$(UNIT_GARBLED_REASON))
 
 # a short bench run at another bin count, so that the parameter stays buildable: make bench-bins BENCH_BINS=16
 BENCH_BINS ?= 16
@@ -176,12 +185,12 @@ bench-bins: | $(FLOW_DIR)/logs
 # Every run of the bench in the four-state simulator, where an unknown output pixel fails the run. Verilator,
 # which the sign-off command uses, holds no unknowns.
 FOUR_STATE_DIR = $(FLOW_DIR)/four_state
+BENCH_RUNS = $(PYTHON) -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' design.json
 
 .PHONY: bench-four-state
 bench-four-state: | $(FLOW_DIR)/logs
 	@rm -rf $(FOUR_STATE_DIR); mkdir -p $(FOUR_STATE_DIR)
-	@$(PYTHON) -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' \
-	  design.json > $(FOUR_STATE_DIR)/runs.txt
+	@$(BENCH_RUNS) > $(FOUR_STATE_DIR)/runs.txt
 	@status=0; run=0; while read -r plusargs; do \
 	  run=$$((run + 1)); \
 	  log=$(FOUR_STATE_DIR)/run_$$run.log; \
@@ -191,3 +200,32 @@ bench-four-state: | $(FLOW_DIR)/logs
 	  echo "four-state $$plusargs: $$result, $$(grep -c 'unknown' $$log) lines naming unknowns"; \
 	done < $(FOUR_STATE_DIR)/runs.txt; \
 	echo "bench-four-state: exit $$status"; exit $$status
+
+# A copy of the RTL without the zero tags of release 1.1 must fail the bad geometry run, on pixels that
+# should have left as 0, and on nothing else.
+FOUR_STATE_CASE_DIR = $(FLOW_DIR)/four_state_case
+FOUR_STATE_CASE_PATCH = tests/cases/bench_four_state_no_zero_tag.patch
+FOUR_STATE_CASE_TEST = bad_geometry
+FOUR_STATE_CASE_SOURCES = $(addprefix $(FOUR_STATE_CASE_DIR)/,$(RTL_SOURCES)) tb/hdr_model_pkg.sv tb/etretat_hdr_tb.sv
+ZEROED_MISMATCH = out_pixel [0-9]+, expected 0 \(zeroed\)
+UNKNOWN_PIXEL = out_pixel [01xz]+ unknown at|out_pixel unknown at
+
+.PHONY: bench-four-state-case
+bench-four-state-case: | $(FLOW_DIR)/logs
+	@rm -rf $(FOUR_STATE_CASE_DIR); mkdir -p $(FOUR_STATE_CASE_DIR)/rtl
+	@cp $(RTL_SOURCES) $(FOUR_STATE_CASE_DIR)/rtl/
+	@patch -s -d $(FOUR_STATE_CASE_DIR) -p1 < $(FOUR_STATE_CASE_PATCH)
+	@$(BENCH_RUNS) | grep -E '^\+test=([a-z_]+,)*$(FOUR_STATE_CASE_TEST)(,| |$$)' > $(FOUR_STATE_CASE_DIR)/run.txt; \
+	  test "$$(wc -l < $(FOUR_STATE_CASE_DIR)/run.txt)" -eq 1 || \
+	  { echo "FAIL: design.json holds no single bench run of $(FOUR_STATE_CASE_TEST)"; exit 1; }
+	@plusargs=$$(cat $(FOUR_STATE_CASE_DIR)/run.txt); log=$(FOUR_STATE_CASE_DIR)/run.log; \
+	  $(POPPY) sim -nospecify --top etretat_hdr_tb --seed 1 $(RESET_SIM_MODELS) $(FOUR_STATE_CASE_SOURCES) $$plusargs > $$log 2>&1; \
+	  verdict=$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -1); \
+	  zeroed=$$(grep -cE '$(ZEROED_MISMATCH)' $$log); \
+	  unknown=$$(grep -cE '$(UNKNOWN_PIXEL)' $$log); \
+	  other=$$(grep -E '^ERROR' $$log | grep -cvE '$(ZEROED_MISMATCH)|$(UNKNOWN_PIXEL)'); \
+	  if [ "$$verdict" = "BENCH PASS" ]; then echo "FAIL: four-state $$plusargs passed without the zero tags, see $$log"; exit 1; \
+	  elif [ -z "$$verdict" ]; then tail -5 $$log; echo "FAIL: four-state $$plusargs gave no verdict, see $$log"; exit 1; \
+	  elif [ "$$zeroed" -eq 0 ] || [ "$$other" -ne 0 ]; then \
+	    echo "FAIL: four-state $$plusargs failed, but not on the zeroed pixels alone ($$zeroed zeroed, $$other other errors), see $$log"; exit 1; \
+	  else echo "refused as it should: four-state $$plusargs, $$verdict, printed: $$zeroed zeroed pixels that differ, $$unknown lines naming unknown pixels"; fi
