@@ -128,6 +128,41 @@ sram-clock-offset-case: $(FLOW_DIR)/3_place.odb
 	  echo "FAIL: the offset check failed, but not on the nine macros"; exit 1; \
 	fi
 
+# and a final layout whose u_lin0 leads its registers by 0.825 ns, which release 1.1's window of 0.8 to
+# 1.0 ns took and this grade's 0.85 ns must not
+.PHONY: sram-clock-offset-lead-case
+sram-clock-offset-lead-case: $(FLOW_DIR)/7_final.odb
+	@mkdir -p $(FLOW_DIR)/cases
+	@if OFFSET_CASE_SLOW=u_lin0 $(PNR) scripts/sram_clock_offset.tcl > $(FLOW_DIR)/cases/sram_clock_offset_short.log 2>&1; then \
+	  echo "FAIL: the offset check accepted a lead of 0.825 ns"; exit 1; \
+	elif grep -qE '^u_lin0.u_macro +[0-9]+ +[0-9.]+ +[0-9.]+ +0\.825 FAIL$$' $(FLOW_DIR)/cases/sram_clock_offset_short.log && \
+	    grep -q ' 1 failed$$' $(FLOW_DIR)/cases/sram_clock_offset_short.log; then \
+	  echo "refused as it should: $$(grep '^u_lin0.u_macro' $(FLOW_DIR)/cases/sram_clock_offset_short.log)"; \
+	else \
+	  echo "FAIL: the offset check failed, but not on u_lin0 alone"; exit 1; \
+	fi
+
+# cells, registers and area of the synthesized netlist by unit and main structure, for the
+# specification's Size section; each bad input must be refused for its own reason
+STRUCTURE_BREAKDOWN = $(PYTHON) scripts/structure_breakdown.py
+.PHONY: structure-breakdown structure-breakdown-cases
+structure-breakdown: $(SYNTH_NETLIST) | $(FLOW_DIR)/logs
+	@mkdir -p $(FLOW_DIR)/reports
+	$(STRUCTURE_BREAKDOWN) $(SYNTH_NETLIST) $(SLOW_CELL_LIB) > $(FLOW_DIR)/reports/structure_breakdown.rst
+	@tail -1 $(FLOW_DIR)/reports/structure_breakdown.rst
+
+# expect_refusal LOG,REASON,COMMAND: the command must fail and say REASON
+expect_refusal = if $(3) > $(1) 2>&1; then echo "FAIL: accepted: $(3)"; exit 1; \
+  elif grep -q -- '$(2)' $(1); then echo "refused as it should: $$(grep -m1 -- '$(2)' $(1))"; \
+  else echo "FAIL: failed, but not for '$(2)': $$(tail -1 $(1))"; exit 1; fi
+
+structure-breakdown-cases: | $(FLOW_DIR)/logs
+	@mkdir -p $(FLOW_DIR)/cases
+	@$(call expect_refusal,$(FLOW_DIR)/cases/structure_unmatched.log,registers matched by no structure,$(STRUCTURE_BREAKDOWN) tests/cases/structure_breakdown_unmatched.v $(SLOW_CELL_LIB))
+	@$(call expect_refusal,$(FLOW_DIR)/cases/structure_unknown_cell.log,is not in the Liberty file,$(STRUCTURE_BREAKDOWN) tests/cases/structure_breakdown_unknown_cell.v $(SLOW_CELL_LIB))
+	@$(call expect_refusal,$(FLOW_DIR)/cases/structure_garbled.log,character not understood,$(STRUCTURE_BREAKDOWN) tests/cases/structure_breakdown_garbled.v $(SLOW_CELL_LIB))
+	@$(call expect_refusal,$(FLOW_DIR)/cases/structure_no_area.log,has no area in the Liberty file,$(STRUCTURE_BREAKDOWN) tests/cases/structure_breakdown_unmatched.v tests/cases/structure_breakdown_no_area.txt)
+
 # worst setup path of each class that the 140 MHz budget names, at placement or on the final layout
 PATH_STAGE ?= 7_final
 .PHONY: path-classes path-classes-case
@@ -151,7 +186,8 @@ path-classes-case: $(FLOW_DIR)/3_place.odb
 
 # the project's own checks beside the sign-off command; every one runs, and any failure fails the target
 SIGNOFF_SCRIPTS = $(TOOL_CHECKS) scan-sim-final check-floorplan check-floorplan-case sram-clock-offset \
-  sram-clock-offset-case path-classes path-classes-case handoff-check handoff-case
+  sram-clock-offset-case sram-clock-offset-lead-case path-classes path-classes-case structure-breakdown \
+  structure-breakdown-cases handoff-check handoff-case
 
 scan-sim-final: $(FLOW_DIR)/7_final.odb
 	$(MAKE) scan-sim NETLIST=$(FLOW_DIR)/7_final.v
@@ -177,7 +213,7 @@ ci-early: $(FLOW_DIR)/3_place.odb
 # sign-off command at each grade, one after the other
 signoff: clean-flow
 	$(MAKE) finish views picture
-	$(MAKE) -k FLOORPLAN_STAGE=7_final $(SIGNOFF_SCRIPTS) bench-four-state; echo $$? > $(FLOW_DIR)/logs/own_checks.status
+	$(MAKE) -k FLOORPLAN_STAGE=7_final $(SIGNOFF_SCRIPTS) bench-four-state bench-four-state-case; echo $$? > $(FLOW_DIR)/logs/own_checks.status
 	status=0; for config in $(GRADE_CONFIGS); do \
 	  $(SIGNOFF) run $$config $(SIGNOFF_ARGS) || status=1; \
 	done; \
@@ -194,11 +230,11 @@ clean-flow:
 HANDOFF_DIR ?= $(dir $(FLOW_DIR))handoff
 SIGNOFF_REPORTS = $(foreach config,$(GRADE_CONFIGS),build/signoff/$(basename $(notdir $(config)))/report.json)
 VIEW_MODES = func scan_shift
-# the constraints are written for each grade, whose clk period the functional constraints read; the
-# timing models are written at the first grade, the one the layout is built for
+# the constraints are written for each grade at the clk period of its limits, which the functional
+# constraints read; the timing models are written at the first grade, the one the layout is built for
 VIEW_GRADES = 140 115
-GRADE_PERIOD_140 = 7.142
-GRADE_PERIOD_115 = 8.695
+GRADE_LIMITS_140 = signoff/etretat_hdr_140.limits.toml
+GRADE_LIMITS_115 = signoff/etretat_hdr.limits.toml
 MODE_SDC = $(foreach grade,$(VIEW_GRADES),$(foreach mode,$(VIEW_MODES),$(FLOW_DIR)/views/$(DESIGN)_$(grade)_$(mode).sdc))
 HANDOFF_COPIES = $(FLOW_DIR)/views/$(DESIGN).lef $(FLOW_DIR)/views/$(DESIGN).v $(MODE_SDC) \
   $(foreach corner,$(VIEW_CORNERS),$(FLOW_DIR)/views/$(DESIGN)_$(corner).lib $(FLOW_DIR)/views/$(DESIGN)_$(corner).spef) \
@@ -210,9 +246,11 @@ STA = sta -no_splash -exit
 views: $(MODE_SDC)
 
 view_grade = $(firstword $(subst _, ,$(1)))
-$(MODE_SDC): $(FLOW_DIR)/views/$(DESIGN)_%.sdc: $(FLOW_DIR)/8_views.md5 constraints/$(DESIGN)_scan_shift.sdc
-	VIEW_GRADE=$(call view_grade,$*) VIEW_MODE=$(patsubst $(call view_grade,$*)_%,%,$*) \
-	  CLOCK_PERIOD_NS=$(GRADE_PERIOD_$(call view_grade,$*)) \
+.SECONDEXPANSION:
+$(MODE_SDC): $(FLOW_DIR)/views/$(DESIGN)_%.sdc: $(FLOW_DIR)/8_views.md5 constraints/$(DESIGN)_scan_shift.sdc \
+    $$(GRADE_LIMITS_$$(call view_grade,$$*)) scripts/handoff/grade_clocks.py
+	period=$$($(PYTHON) scripts/handoff/grade_clocks.py $(GRADE_LIMITS_$(call view_grade,$*)) func clk) || exit 1; \
+	VIEW_GRADE=$(call view_grade,$*) VIEW_MODE=$(patsubst $(call view_grade,$*)_%,%,$*) CLOCK_PERIOD_NS=$$period \
 	  $(call pnr_stage,flow/views.tcl,$(FLOW_DIR)/logs/8_views_$*.log)
 
 handoff: $(VIEWS_OUT) $(MODE_SDC) $(GDS_OUT) $(DONT_USE_FILE)
@@ -228,7 +266,7 @@ handoff: $(VIEWS_OUT) $(MODE_SDC) $(GDS_OUT) $(DONT_USE_FILE)
 
 # the views read back in the router and in static timing, against the block's own timing
 handoff_check = $(PYTHON) scripts/handoff/check_views.py --design $(DESIGN) --corners $(VIEW_CORNERS) \
-  --grades $(foreach grade,$(VIEW_GRADES),$(grade):$(GRADE_PERIOD_$(grade))) \
+  --grades $(foreach grade,$(VIEW_GRADES),$(grade):$(GRADE_LIMITS_$(grade))) \
   --def $(FLOW_DIR)/7_final.def --router "$(PNR)" --sta "$(STA)" --cell-models $(SCAN_SIM_MODELS) \
   --chain-report $(SCAN_CHAIN_REPORT) --jobs 4 --work $(2) $(1)
 

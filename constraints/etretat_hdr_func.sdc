@@ -70,8 +70,9 @@ set_output_delay {*}$on_axi -max 8.7 $axi_outputs
 set_output_delay {*}$on_axi -min 0.0 $axi_outputs
 
 # scan ports
-# The delays give each port its clock for check_setup. The paths are cut only once the chains are stitched,
-# since before that the ports reach no register.
+# The delays give each port its clock for check_setup. scan_in is cut only once the chains are stitched,
+# since before that it reaches no register. scan_out is not cut: in this mode it carries the last
+# register of its chain and is timed like the output stream.
 set scan_inputs [get_ports {scan_in[*]}]
 set_input_delay {*}$on_clk -max 3.5 $scan_inputs
 set_input_delay {*}$on_clk -min 0.0 $scan_inputs
@@ -82,6 +83,4 @@ if {[llength [get_fanout -from $scan_inputs -endpoints_only]] > 0} {
     # scan_en is held 0 here, so no scan flop loads scan_in; the equivalence check of the stitched netlist,
     # run with scan_en at 0, proves that scan_in reaches no register
     set_false_path -from $scan_inputs
-    # scan_out carries chain data that only the tester reads, in shift mode
-    set_false_path -to $scan_outputs
 }

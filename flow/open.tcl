@@ -56,11 +56,10 @@ proc read_constraints {{tree_built 0}} {
     unset_case_analysis [get_ports scan_en]
   }
 
-  # the functional constraints cut the scan ports; the flow times them on clk like the shift paths,
-  # so that the ends of each chain get hold repair too
+  # the functional constraints cut scan_in; the flow times it on clk like the shift paths, so that the
+  # head of each chain gets hold repair too (scan_out is timed in both)
   if {[llength [get_ports -quiet scan_in*]]} {
     unset_path_exceptions -from [get_ports scan_in*]
-    unset_path_exceptions -to [get_ports scan_out*]
 
     # A chain's first register sits one buffer behind its port, and sign-off's lighter wires at the
     # fast corner leave that path a few ps below the flow's estimate, so it is repaired with the

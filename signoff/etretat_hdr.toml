@@ -12,6 +12,13 @@ name = "rst_*"
 modes = ["func"]
 input_ns = [0.0, 3.5]
 
+# in functional mode each scan output carries the last register of its chain, timed with the output
+# stream's budget
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 3.9]
+
 [[allow]]
 what = "constant_output"
 names = ["axi_bresp[0]", "axi_rresp[0]"]

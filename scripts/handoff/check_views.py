@@ -7,6 +7,9 @@ import re
 import shlex
 import subprocess
 import sys
+import tomllib
+
+from grade_clocks import grade_clocks
 
 # each port belongs to one group; the clocks have no arc of their own to compare
 PORT_GROUPS = [
@@ -326,7 +329,8 @@ def main():
     parser.add_argument("--design", required=True)
     parser.add_argument("--corners", nargs="+", required=True)
     parser.add_argument("--grades", nargs="+", required=True,
-                        help="speed grades as NAME:PERIOD_NS; the models are written at the first")
+                        help="speed grades as NAME:LIMITS, the grade's limits file with its clocks; the models "
+                             "are written at the first")
     parser.add_argument("--def", dest="def_path", required=True, help="the run's final DEF")
     parser.add_argument("--router", required=True, help="router command that runs a Tcl script and exits")
     parser.add_argument("--sta", required=True, help="static timing command that runs a Tcl script and exits")
@@ -339,13 +343,14 @@ def main():
 
     checks = Checks()
     views, design = options.views, options.design
+    # each grade's clocks of each mode, with their periods, from its limits
     grades = []
     for text in options.grades:
-        name, _, period = text.partition(":")
+        name, _, limits = text.partition(":")
         try:
-            grades.append((name, float(period)))
-        except ValueError:
-            print(f"handoff-check: FAIL, grade {text} is not NAME:PERIOD_NS")
+            grades.append((name, {mode: grade_clocks(limits, mode) for mode in MODES}))
+        except (OSError, ValueError, KeyError, tomllib.TOMLDecodeError) as error:
+            print(f"handoff-check: FAIL, grade {text}: {error}")
             return 1
     os.makedirs(options.work, exist_ok=True)
 
@@ -428,7 +433,7 @@ def main():
                   "; ".join(lines) if status == 0 and not errors else
                   f"exit {status}: {'; '.join(errors[:3]) or last_line(text)}")
     for corner in options.corners:
-        for grade, period in grades:
+        for grade, wanted in grades:
             for mode in MODES:
                 status, text = results[f"sdc {grade} {mode} {corner}"]
                 summary = [line for line in text.splitlines() if line.startswith("sdc: ")]
@@ -437,14 +442,13 @@ def main():
                     checks.record(f"{corner} sdc {grade} {mode}", False,
                                   f"exit {status}: {'; '.join(problems[:3]) or last_line(text)}")
                     continue
-                # the grade's clk period in functional mode; shift mode has scan_clk alone
+                # the clocks and periods of the grade's limits in this mode, and no other clock
                 clocks = dict(re.findall(r"(\S+) ([0-9.]+) ns", summary[0]))
-                if mode == "func":
-                    faults = [f"{clock} period {clocks.get(clock, 'missing')} ns, grade {grade} wants {want:.4f} ns"
-                              for clock, want in (("clk", period), ("clk_axi", 2 * period))
-                              if clock not in clocks or abs(float(clocks[clock]) - want) > 0.0005]
-                else:
-                    faults = [] if set(clocks) == {"scan_clk"} else [f"clocks {', '.join(clocks)}, not scan_clk alone"]
+                faults = [f"{clock} period {clocks.get(clock, 'missing')} ns, grade {grade} wants {want:.4f} ns"
+                          for clock, want in wanted[mode].items()
+                          if clock not in clocks or abs(float(clocks[clock]) - want) > 0.0005]
+                faults += [f"clock {clock} is not in the grade's limits" for clock in clocks
+                           if clock not in wanted[mode]]
                 checks.record(f"{corner} sdc {grade} {mode}", not faults,
                               f"read on the hand-off netlist with the kit's {corner} Liberty, {summary[0][5:]}"
                               + (f"; {'; '.join(faults)}" if faults else ""))
