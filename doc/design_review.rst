@@ -359,7 +359,10 @@ Release 2.0, a 140 MHz grade of the same block signed off on one layout with the
 115 MHz grade, was reviewed before the work by a reviewer outside it, who read the
 requirements, the plan, the limits of both grades, the released specification,
 constraints, RTL and run records. Path delays in the failing cases are the reviewer's
-estimates from the run records and the slow Liberty, not timing reports.
+estimates from the run records and the slow Liberty, not timing reports. Items G1 to G4
+are that review's serious cases S1 to S4, named anew because S1 and S2 already name the
+second review's cases above. G5 and G6 are findings on the same plan from the project's
+own reading of the locked lists and the budgets before the trial.
 
 .. list-table::
    :header-rows: 1
@@ -416,3 +419,72 @@ estimates from the run records and the slow Liberty, not timing reports.
      - minor
      - The specification's budget states 5.2 ns, still ample.
      - Sign-off ``slack`` at the slow corner of the 140 MHz grade
+
+The changes of release 2.0 against release 1.1 (constraints, flow settings, sign-off
+configurations, hand-off views and the project's checks; the RTL and bench are those of
+release 1.1) were then reviewed by a reviewer outside them, who read the requirements,
+the changed files and the specification. Each row gives the failing case, the fix now
+in the project and the run or test that shows it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The hand-off constraints were written and checked at periods from the same make
+       variables: a wrong 115 MHz period there gives wrong constraints to the chip team
+       behind two passing verdicts, since sign-off reads its own period.
+     - minor
+     - Each grade's clocks and periods are taken from that grade's limits, which the
+       sign-off command judges it by, both to write the constraints and to check them.
+     - ``make handoff-check`` (each grade's ``clk`` and ``clk_axi`` periods at each
+       corner) and ``make handoff-case`` (115 MHz constraints with the 140 MHz text are
+       refused at each corner, and for that alone); run 16
+   * - C2
+     - The functional constraints cut ``clk`` to ``scan_out``, a path inside one clock,
+       with a reason but no proof, while the flow timed it anyway.
+     - minor
+     - The cut is removed: in functional mode ``scan_out`` carries the last register of
+       its chain and is timed like the output stream (3.9 ns). The layout is unchanged,
+       since the flow had already timed it so.
+     - Sign-off ``slack`` and ``sdc`` at both grades with ``scan_out`` timed; run 16
+   * - C3
+     - ``make bench-four-state`` required a pass but no longer ran a bad input, after the
+       release 1.1 runs on the 1.0 RTL left with the ECO.
+     - minor
+     - A case runs a copy of the RTL without the output zero tag and must see the bench
+       fail on the broken-stream run.
+     - ``make bench-four-state-case`` in ``make signoff``; run 16
+   * - C4
+     - The size-breakdown cases took any failure as a refusal, so a missing case file
+       passed.
+     - low
+     - Each case requires its own message.
+     - ``make unit-breakdown-cases``; run 16
+   * - C5
+     - The SRAM clock lead's only bad input was a placed layout, refused against the upper
+       end; no case showed the new lower end of 0.85 ns refusing a lead that release 1.1's
+       0.8 ns accepted.
+     - low
+     - A case annotates one macro's clock wire so that its lead is 0.825 ns, and the check
+       must refuse that macro alone.
+     - ``make sram-clock-offset-lead-case`` in ``make signoff``; run 16
+   * - C6
+     - The integration notes still listed the release 1.1 constraint files and told the
+       chip team to derive the 115 MHz constraints.
+     - low
+     - The notes list the four constraint files of both grades and the 48 checks that
+       read them back.
+     - The integration notes, Hand-off views; ``make handoff-check``
+   * - C7
+     - The timing models are written once, from the 140 MHz constraints: do they serve
+       the 115 MHz grade?
+     - rejected
+     - None. The models' arcs are port checks and clock-to-output delays, with no period
+       term, and the slow model's minimum period (6.762 ns) lies below both periods.
+     - ``make handoff-check`` (each model against the block's own port timing)

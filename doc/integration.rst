@@ -39,11 +39,15 @@ order and the outline are those of releases 1.0 and 1.1.
    * - ``etretat_hdr_slow.spef``, ``_typ.spef``, ``_fast.spef``
      - extracted parasitics of the routed layout
      - all, one file for each corner
-   * - ``etretat_hdr_func.sdc``
-     - constraints
+   * - ``etretat_hdr_140_func.sdc``
+     - constraints of the 140 MHz grade: ``clk`` 7.142 ns, ``clk_axi`` 14.284 ns
      - functional, all corners
-   * - ``etretat_hdr_scan_shift.sdc``
-     - constraints
+   * - ``etretat_hdr_115_func.sdc``
+     - constraints of the 115 MHz grade: ``clk`` 8.695 ns, ``clk_axi`` 17.39 ns
+     - functional, all corners
+   * - ``etretat_hdr_140_scan_shift.sdc``, ``etretat_hdr_115_scan_shift.sdc``
+     - constraints of each grade in shift mode: ``scan_clk`` 40 ns, the same at both
+       grades
      - scan shift, all corners
    * - ``etretat_hdr.gds``
      - layout, with the kit's cell and SRAM layouts merged in
@@ -106,15 +110,19 @@ The models are functional. They have no arc from ``scan_in``, which the function
 constraints cut, nor from ``test_mode`` and ``scan_en``, which those constraints hold at
 0, and no arc for ``axi_bresp[0]`` and ``axi_rresp[0]``, which are constant. The
 ``scan_out`` ports keep their clock-to-output arcs. Shift mode is timed from the netlist,
-the parasitics and ``etretat_hdr_scan_shift.sdc``.
+the parasitics and the shift-mode constraints.
+
+The models are written from the 140 MHz constraints and serve both grades: their arcs
+are clock-to-output delays and setup and hold checks at the ports, which do not depend
+on the period. The period enters only through the chip's own constraints.
 
 Constraints
 ~~~~~~~~~~~
 
-Both constraint files are written on the routed layout with propagated clocks. The
-functional file is written at the 140 MHz period. For the 115 MHz grade the chip's
-constraints give ``clk`` 8.695 ns, and ``clk_axi`` follows as ``clk`` divided by 2. The
-port delays are absolute times and stay as they are. Each port
+The four constraint files are written on the routed layout with propagated clocks, one
+session for each grade and mode, from the block's own constraints with the grade's
+``clk`` period. The grades differ only in the period: ``clk_axi`` follows as ``clk``
+divided by 2, and the port delays are absolute times, the same at both. Each port
 delay refers to the clock pin of the register nearest the mean clock arrival
 (``-reference_pin``), chosen over the three corners together, so one file serves every
 corner. The driving cells name no library, so the cell is found in whichever corner's
@@ -129,14 +137,16 @@ Reading the views back
 ``make handoff-check`` reads the folder as the chip team would. It checks the manifest,
 compares every port of the netlist with the abstract and each model by name, direction
 and bus range, and matches the abstract's pins to the layout's. It loads the abstract
-and the models in the router beside the kit's LEF and Liberty, reads both constraint
-files on the netlist at each corner, and compares the chain file with a trace of the
+and the models in the router beside the kit's LEF and Liberty, reads the four
+constraint files on the netlist at each corner and checks each grade's ``clk`` and
+``clk_axi`` periods (shift mode: ``scan_clk`` alone), and compares the chain file with a trace of the
 netlist. At each corner it compares every port's setup or clock-to-output arc with the
 block's own timing from the netlist and its SPEF, and a port passes where the two differ
-by at most 5% of the path that the arc stands for. On the run 13 layout all 42 checks
+by at most 5% of the path that the arc stands for. On the run 16 layout all 48 checks
 passed, and the largest difference was 2.3 ps (``scan_out[3]``, typical corner). Hold
 arcs are not compared. ``make handoff-case`` scales one setup arc of the slow model by
-1.2 and must see the check refuse that port alone.
+1.2 and must see the check refuse that port alone, and gives the 115 MHz functional
+file the 140 MHz text and must see the check refuse that file alone, at each corner.
 
 Test interface
 ~~~~~~~~~~~~~~

@@ -648,14 +648,454 @@ registers are flip-flops (the 34 clock gates count as cells).
      - 100.0
      - 100.0
 
-The slice and the blur hold over half the cells. The slice's share is its grid cache
-(three columns of two rows and 12 bins, 1,152 registers), the eight bin selects and the
-four interpolation stages. The blur's share is its cell window, divider and three band
-products. The linearizers, the merge and the compress stage hold 9,667 cells, and the
-slice's interpolators lie within its 10,943, which the breakdown does not divide. That is
-why the 5,900 cells between the
-corrected plan and the estimate cannot come from the grid path alone, whose cache, queue
-banks and divider rate are at the floor that its deadlines set.
+The slice and the blur hold over half the cells. The breakdown by main structure below
+is made from the flat netlist that the layout is built from (``make structure-breakdown``
+on the synthesis of run 16: 38,164 cells, 7,844 registers, 770,396 um2, every cell in
+one row). Registers are sorted into structures by their RTL names. A logic cell goes to
+the structure whose registers it feeds, so a stage's row holds the logic in front of
+that stage; a cell that feeds registers of several structures of one unit goes to that
+unit's shared row, and one that feeds several units to the last row. Cells that feed a
+clock pin or an asynchronous reset form the clock and reset network rows. This sorting
+by fan-out is an attribution rule, not a boundary that synthesis kept: logic that one
+unit computes for another lands with the receiving structure (most of the blur's step
+sum row is the splat's flush-bank select, and the blur's grid-queue read selects sit in
+the slice's fetch control).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Structure
+     - Cells
+     - Registers
+     - Area (um2)
+     - Cells (%)
+     - Area (%)
+   * - slice
+     - grid cache
+     - 1,621
+     - 1,152
+     - 62,372
+     - 4.2
+     - 8.1
+   * -
+     - bin index and selects (stages 10 and 11)
+     - 3,300
+     - 180
+     - 48,018
+     - 8.6
+     - 6.2
+   * -
+     - intensity interpolation (stages 12 and 13)
+     - 3,109
+     - 204
+     - 46,637
+     - 8.1
+     - 6.1
+   * -
+     - y interpolation (stage 14)
+     - 1,354
+     - 32
+     - 18,211
+     - 3.5
+     - 2.4
+   * -
+     - x interpolation (stage 15)
+     - 697
+     - 16
+     - 9,480
+     - 1.8
+     - 1.2
+   * -
+     - position, fraction and log transport
+     - 447
+     - 278
+     - 15,715
+     - 1.2
+     - 2.0
+   * -
+     - fetch control and grid port
+     - 728
+     - 145
+     - 14,327
+     - 1.9
+     - 1.9
+   * -
+     - shared within slice
+     - 22
+     - 0
+     - 194
+     - 0.1
+     - 0.0
+   * - blur
+     - cell window
+     - 1,179
+     - 1,125
+     - 56,067
+     - 3.1
+     - 7.3
+   * -
+     - x blur
+     - 701
+     - 147
+     - 14,528
+     - 1.8
+     - 1.9
+   * -
+     - divider inputs
+     - 1,484
+     - 103
+     - 23,092
+     - 3.9
+     - 3.0
+   * -
+     - divider stages
+     - 2,426
+     - 398
+     - 46,628
+     - 6.4
+     - 6.1
+   * -
+     - band products
+     - 1,722
+     - 128
+     - 27,198
+     - 4.5
+     - 3.5
+   * -
+     - band port and slot word
+     - 444
+     - 139
+     - 10,716
+     - 1.2
+     - 1.4
+   * -
+     - grid words and queue
+     - 678
+     - 408
+     - 24,177
+     - 1.8
+     - 3.1
+   * -
+     - step sum and count
+     - 1,124
+     - 31
+     - 15,261
+     - 2.9
+     - 2.0
+   * -
+     - step control
+     - 453
+     - 114
+     - 9,800
+     - 1.2
+     - 1.3
+   * -
+     - shared within blur
+     - 526
+     - 0
+     - 6,015
+     - 1.4
+     - 0.8
+   * - merge
+     - hat weights
+     - 211
+     - 81
+     - 5,674
+     - 0.6
+     - 0.7
+   * -
+     - reciprocal table
+     - 1,375
+     - 69
+     - 18,725
+     - 3.6
+     - 2.4
+   * -
+     - weight products and sum
+     - 2,046
+     - 94
+     - 29,333
+     - 5.4
+     - 3.8
+   * -
+     - reciprocal product
+     - 2,374
+     - 54
+     - 32,189
+     - 6.2
+     - 4.2
+   * -
+     - merged sum
+     - 117
+     - 16
+     - 2,068
+     - 0.3
+     - 0.3
+   * - splat
+     - line buffer port and words
+     - 364
+     - 206
+     - 12,313
+     - 1.0
+     - 1.6
+   * -
+     - window and luminance
+     - 532
+     - 70
+     - 9,299
+     - 1.4
+     - 1.2
+   * -
+     - accumulator bins
+     - 1,496
+     - 372
+     - 31,073
+     - 3.9
+     - 4.0
+   * -
+     - queue banks
+     - 767
+     - 764
+     - 37,466
+     - 2.0
+     - 4.9
+   * -
+     - segment and flush control
+     - 235
+     - 46
+     - 4,652
+     - 0.6
+     - 0.6
+   * -
+     - shared within splat
+     - 37
+     - 0
+     - 350
+     - 0.1
+     - 0.0
+   * - compress
+     - scale, detail and log sum
+     - 964
+     - 83
+     - 15,279
+     - 2.5
+     - 2.0
+   * -
+     - exp2
+     - 699
+     - 36
+     - 10,244
+     - 1.8
+     - 1.3
+   * -
+     - output curve
+     - 697
+     - 32
+     - 9,968
+     - 1.8
+     - 1.3
+   * - frame timing
+     - input register and position
+     - 203
+     - 84
+     - 5,577
+     - 0.5
+     - 0.7
+   * -
+     - settings copies
+     - 453
+     - 205
+     - 14,254
+     - 1.2
+     - 1.9
+   * -
+     - stream checks and status
+     - 239
+     - 35
+     - 4,434
+     - 0.6
+     - 0.6
+   * -
+     - sideband and zero-tag delay lines
+     - 316
+     - 264
+     - 13,590
+     - 0.8
+     - 1.8
+   * -
+     - output register
+     - 39
+     - 19
+     - 1,141
+     - 0.1
+     - 0.1
+   * -
+     - shared within frame timing
+     - 77
+     - 0
+     - 998
+     - 0.2
+     - 0.1
+   * - linearizers
+     - fraction delay
+     - 24
+     - 24
+     - 1,181
+     - 0.1
+     - 0.2
+   * -
+     - table interpolation
+     - 1,198
+     - 48
+     - 16,763
+     - 3.1
+     - 2.2
+   * - register access
+     - AXI slave
+     - 153
+     - 54
+     - 4,122
+     - 0.4
+     - 0.5
+   * -
+     - settings and status clear
+     - 130
+     - 53
+     - 3,890
+     - 0.3
+     - 0.5
+   * -
+     - register read and table request
+     - 242
+     - 35
+     - 4,340
+     - 0.6
+     - 0.6
+   * -
+     - table port
+     - 337
+     - 47
+     - 5,929
+     - 0.9
+     - 0.8
+   * -
+     - shared within register access
+     - 14
+     - 0
+     - 145
+     - 0.0
+     - 0.0
+   * - memory wrappers
+     - table read registers
+     - 128
+     - 128
+     - 6,271
+     - 0.3
+     - 0.8
+   * -
+     - line, band and grid read registers
+     - 320
+     - 320
+     - 15,676
+     - 0.8
+     - 2.0
+   * -
+     - table SRAM inputs
+     - 55
+     - 0
+     - 855
+     - 0.1
+     - 0.1
+   * -
+     - line, band and grid SRAM inputs
+     - 10
+     - 0
+     - 82
+     - 0.0
+     - 0.0
+   * - clocks, resets and ports
+     - clock divider
+     - 1
+     - 1
+     - 49
+     - 0.0
+     - 0.0
+   * -
+     - reset synchronizers
+     - 4
+     - 4
+     - 196
+     - 0.0
+     - 0.0
+   * -
+     - clock gates
+     - 34
+     - 0
+     - 1,049
+     - 0.1
+     - 0.1
+   * -
+     - clock network
+     - 1
+     - 0
+     - 20
+     - 0.0
+     - 0.0
+   * -
+     - reset network
+     - 2
+     - 0
+     - 40
+     - 0.0
+     - 0.0
+   * -
+     - tie cells
+     - 2
+     - 0
+     - 15
+     - 0.0
+     - 0.0
+   * -
+     - output port drivers
+     - 12
+     - 0
+     - 87
+     - 0.0
+     - 0.0
+   * - shared between units
+     -
+     - 241
+     - 0
+     - 2,624
+     - 0.6
+     - 0.3
+   * - total
+     -
+     - 38,164
+     - 7,844
+     - 770,396
+     - 100.0
+     - 100.0
+
+The arithmetic on the pixel and grid paths holds most of the block: the slice's three
+interpolation stages (5,160 cells), the merge's weight products and reciprocal (5,795),
+the blur's divider (3,910) and band products (1,722), the linearizers' and the compress
+stage's interpolations and exp2 (3,558), and the slice's bin index and selects (3,300
+cells for 180 registers). Together they are about 23,400 cells, 61% of the block. The
+grid storage (the slice's cache, the blur's cell window, the splat's accumulator bins
+and queue banks) is about 5,100 cells, and the control of every unit together under
+2,300.
+
+The gap of 6,164 cells between the synthesized 38,164 and the requirements' estimate of
+about 32,000 therefore lies in the arithmetic, not in the grid path, whose cache, queue
+banks and divider rate are at the floor that its deadlines set (design review, items A1
+to A4). Two properties of the approved cell list make that arithmetic larger than a
+count of operators suggests: the four-input multiplexer is off the list, so the bin
+selects are trees of two-input multiplexers, and the complex gates of drive strength 1
+are off it too. Both are readings of the netlist's cell mix, not measured against a
+synthesis without those bars. The corrected plan of 38,000 cells covers the block to
+within 164 cells (0.4%).
 
 Floorplan
 ---------
@@ -790,7 +1230,8 @@ Budgets
      - 6.4 ns at 140 MHz, which leaves 0.5 ns for the spread between placements
    * - 512x64 read into its pin-edge register
      - 6.7 ns clock to A_DOUT at the slow corner; at 140 MHz about +0.25 ns at a lead of
-       0.8 ns and +0.45 ns at 1.0 ns, so the lead is at least 0.85 ns
+       0.8 ns and +0.45 ns at 1.0 ns, so the lead is at least 0.85 ns; it is at most
+       1.0 ns, since each 0.1 ns more is taken from the SRAM inputs below
    * - SRAM inputs
      - 7.142 - 1.0 - 0.26 = 5.88 ns before the enable setup (0.3 to 0.6 ns) and the
        clock's variation, about 5.2 ns
