@@ -88,7 +88,7 @@ apply to them as to any cell delay.
 The clock-to-output arcs start at the registers' clock pins. The delay of the block's
 clock tree is given by the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of
 ``clk``, which a timer adds only when ``clk`` is propagated. At zero slew on ``clk`` they
-are as follows (run 13 layout).
+are as follows (run 16 layout, the same as that of run 13).
 
 .. list-table::
    :header-rows: 1
@@ -175,7 +175,7 @@ columns under a line of column names.
 The order is traced through the routed layout from each scan input, through the scan
 data pin and output of each register in turn, to the scan output. The chain count and
 each chain's length and last register are checked against what the flow stitched. In run
-13 the chains hold 980 or 981 registers with no inversion, and the last register drives its
+16 the chains hold 980 or 981 registers with no inversion, and the last register drives its
 scan output through one buffer. A test team generates patterns from the routed netlist
 and this file, in shift mode as the next section gives.
 
@@ -216,7 +216,7 @@ rising edge of its AXI clock, and never at two consecutive edges. The block then
 ``clk_axi`` on the same ``clk`` edge as the master's AXI clock, whatever the reset
 history. ``clk_axi_en`` is timed on ``clk`` with 3.5 ns outside.
 
-The register tree has a mean insertion delay of about 2.6 ns at the slow corner (run 13). The
+The register tree has a mean insertion delay of about 2.6 ns at the slow corner (2.555 ns in run 16). The
 SRAM clock pins are taken from their own trunk 0.85 to 1.0 ns ahead of it, which pays the
 macros' read time and most of their input hold.
 
@@ -262,7 +262,7 @@ IR-drop analysis assumes that the chip's TopMetal2 supply straps cross the block
 150 um for each net, VDD and VSS 75 um apart, and land on every strap of their own net
 (``signoff/etretat_hdr.power.toml``, written by ``scripts/power_sources.py``). The block's
 own static drop is held to 2% of the supply on each net from those points (0.166% on VDD
-at 140 MHz in run 13); the chip's TopMetal2 drop comes on top of it.
+at 140 MHz in run 16); the chip's TopMetal2 drop comes on top of it.
 
 The block is delivered without metal fill. The chip's fill covers it, so metal density
 is checked at the chip, not in the block's sign-off.

@@ -1215,6 +1215,17 @@ The functional constraints take the period from ``CLOCK_PERIOD_NS`` and default 
 for further sensor blanking. The RTL, the latency of 24 cycles, the pins, the outline and
 the cell list are the same in both grades.
 
+So what the grades share is written once: one file for each mode, arranged by clock
+(``clk`` with the grade's period, ``clk_axi`` generated from it, uncertainty and
+derates) and then by interface (boundary cells and loads, the input stream and resets
+on ``clk``, the output stream, ``clk_axi_en``, AXI4-Lite on ``clk_axi``, the scan ports).
+The shift-mode file has ``scan_clk`` alone and is the same for both grades. The one
+exception is the cut from ``scan_in`` in functional mode, which holds ``scan_en`` at 0: the
+equivalence check of the stitched netlist with ``scan_en`` at 0 proves that ``scan_in``
+then reaches no register. In functional mode ``scan_out`` carries the last register of
+its chain and is timed with the output stream's 3.9 ns; in shift mode every port has
+16 ns each way of the 40 ns ``scan_clk``.
+
 Budgets
 -------
 

@@ -3,8 +3,8 @@ Runs
 
 One row for each layout run that decided something. From run 12 on, slack is at the
 140 MHz grade unless the row names the grade. Run 5 is the synthesis survey of
-the bin counts (``run05_bin_survey.rst``) and placed nothing. Slack is from the sign-off
-command where it ran, otherwise from the flow's own report after the final stage.
+the bin counts (*Run 5: bin count survey and RTL freeze at 12 bins*) and placed nothing.
+Slack is from the sign-off command where it ran, otherwise from the flow's own report after the final stage.
 Area is the placed standard-cell area without fill. Overflow is global-route
 overflow before detailed routing, and DRC counts router and deck markers.
 
@@ -30,7 +30,7 @@ overflow before detailed routing, and DRC counts router and deck markers.
      - 0
      - 0
      - 1,062,117
-     - ``run01_first_layout.rst``
+     - *Run 1: first layout of the full design*
    * - 2
      - 06dab6f
      - sign-off (timing, layout, logic)
@@ -40,7 +40,7 @@ overflow before detailed routing, and DRC counts router and deck markers.
      - 0
      - 0
      - see record
-     - ``run02_frozen_outline.rst``
+     - *Run 2: frozen outline*
    * - 2b
      - 08fbf3e
      - whole sign-off (FAIL: ir, goals, record)
@@ -50,7 +50,7 @@ overflow before detailed routing, and DRC counts router and deck markers.
      - 0
      - 0
      - 1,060,500
-     - ``run03_signoff.rst``
+     - *Run 3: clean rebuild and whole sign-off*
    * - 3
      - e63d54d
      - whole sign-off, SIGNOFF PASS
@@ -60,7 +60,7 @@ overflow before detailed routing, and DRC counts router and deck markers.
      - 0
      - 0
      - 1,070,779
-     - ``run03_signoff.rst``
+     - *Run 3: clean rebuild and whole sign-off*
    * - 4
      - d102aca
      - whole sign-off, SIGNOFF PASS
@@ -70,7 +70,7 @@ overflow before detailed routing, and DRC counts router and deck markers.
      - 0
      - 0
      - 1,064,645
-     - ``run04_luminance_slice.rst``
+     - *Run 4: luminance slice, whole sign-off*
    * - 6
      - 7408f40
      - whole sign-off, SIGNOFF PASS (12 bins)
@@ -80,7 +80,7 @@ overflow before detailed routing, and DRC counts router and deck markers.
      - 0
      - 0
      - 971,949
-     - ``run06_closure_12_bins.rst``
+     - *Run 6: closure at 12 bins, whole sign-off*
    * - 7
      - 17eb036
      - release 1.0: whole sign-off with ``--release``, SIGNOFF PASS
@@ -90,7 +90,7 @@ overflow before detailed routing, and DRC counts router and deck markers.
      - 0
      - 0
      - 971,949
-     - ``run07_release.rst``
+     - *Run 7: release 1.0*
    * - 8
      - e771a51
      - release 1.1 ECO on run 6's layout: whole sign-off, SIGNOFF FAIL on ``rtl`` alone
@@ -100,7 +100,7 @@ overflow before detailed routing, and DRC counts router and deck markers.
      - 0
      - 0
      - 975,688
-     - ``run08_eco.rst``
+     - *Run 8: release 1.1 ECO*
    * - 9
      - e3d927b
      - release 1.1 ECO: sign-off command with ``--record``, SIGNOFF PASS
@@ -110,7 +110,7 @@ overflow before detailed routing, and DRC counts router and deck markers.
      - 0
      - 0
      - see record
-     - ``run09_eco_signoff.rst``
+     - *Run 9: release 1.1 ECO sign-off*
    * - 10
      - 2ee8c2f
      - release 1.1 ECO: whole sign-off with ``--record``, SIGNOFF PASS, every project check
@@ -120,7 +120,7 @@ overflow before detailed routing, and DRC counts router and deck markers.
      - 0
      - 0
      - 975,641
-     - ``run10_eco_signoff.rst``
+     - *Run 10: whole sign-off of the release 1.1 ECO*
    * - 11
      - 8a23e41
      - release 1.1: whole sign-off with ``--release``, SIGNOFF PASS
@@ -130,9 +130,9 @@ overflow before detailed routing, and DRC counts router and deck markers.
      - 0
      - 0
      - 975,641
-     - ``run11_release.rst``
+     - *Run 11: release 1.1*
    * - 12
-     - c7e1ce3
+     - c7e1ce3 (off the main line; 5723947 holds the same inputs)
      - 140 MHz trial with the release 1.1 RTL: whole layout, sign-off timing groups at both grades
      - +0.446 (140 MHz), +2.000 (115 MHz)
      - 0
@@ -140,7 +140,7 @@ overflow before detailed routing, and DRC counts router and deck markers.
      - 0
      - 0
      - 977,288
-     - ``run12_trial_140.rst``
+     - *Run 12: release 1.1 RTL at 140 MHz*
    * - 13
      - f5150cd
      - whole sign-off with ``--record``: SIGNOFF PASS at 140 MHz, FAIL at 115 MHz on ``power`` and ``ir`` alone
@@ -150,7 +150,7 @@ overflow before detailed routing, and DRC counts router and deck markers.
      - 0
      - 0
      - 977,288
-     - ``run13_signoff.rst``
+     - *Run 13: first whole sign-off of release 2.0*
    * - 14
      - f5150cd and the 115 MHz workload
      - sign-off of the 115 MHz grade with ``--record`` on run 13's layout, SIGNOFF PASS
@@ -160,14 +160,24 @@ overflow before detailed routing, and DRC counts router and deck markers.
      - 0
      - 0
      - 977,288
-     - ``run13_signoff.rst``
+     - *Run 13: first whole sign-off of release 2.0*
    * - 15
      - 885e60c
-     - release 2.0: whole sign-off with ``--release`` at both grades, SIGNOFF PASS
+     - first release 2.0 candidate: whole sign-off with ``--release`` at both grades, SIGNOFF PASS; the release then moved to run 17's commit after the review of the release 2.0 changes
      - +0.446 (140 MHz), +2.000 (115 MHz)
      - 0
      - +0.035
      - 0
      - 0
      - 977,288
-     - ``run15_release.rst``
+     - *Run 15: release 2.0*
+   * - 16
+     - 2f51cb7
+     - whole sign-off with ``--record`` after the review of the release 2.0 changes: SIGNOFF PASS at 140 MHz and at 115 MHz on one layout, every project check passing
+     - +0.446 (140 MHz), +2.000 (115 MHz)
+     - 0
+     - +0.035
+     - 0
+     - 0
+     - 977,288
+     - *Run 16: whole sign-off of release 2.0 after the review of its changes*

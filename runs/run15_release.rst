@@ -50,3 +50,8 @@ folder in 10 minutes ("3 passed, 0 failed").
 Not checked: metal density (the block is delivered without fill). The sign-off ``rtl``
 check rests 414 of 25,624 compare points on random simulation. The weaknesses that the
 README lists stand for this release.
+
+This commit was not kept as release 2.0. The review of the release 2.0 changes that
+followed (design review, items C1 to C7) changed the hand-off constraints, the functional
+constraints' treatment of ``scan_out`` and the project's checks, so run 16 recorded the
+sign-off again and run 17 made the release from a later commit. The layout is the same.
