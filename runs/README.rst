@@ -181,3 +181,13 @@ overflow before detailed routing, and DRC counts router and deck markers.
      - 0
      - 977,288
      - *Run 16: whole sign-off of release 2.0 after the review of its changes*
+   * - 17
+     - 514f01f
+     - release 2.0: whole sign-off with ``--release`` at both grades, SIGNOFF PASS, every figure of run 16 repeated
+     - +0.446 (140 MHz), +2.000 (115 MHz)
+     - 0
+     - +0.035
+     - 0
+     - 0
+     - 977,288
+     - *Run 17: release 2.0*

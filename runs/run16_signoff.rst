@@ -174,5 +174,5 @@ this sign-off, in 8 minutes ("3 passed, 0 failed"). ``make readme-picture`` on t
 layout gave the README's picture byte for byte.
 
 Not checked: metal density (the block is delivered without fill). The sign-off ``rtl``
-check rests 414 of 25,624 compare points on random simulation. The DRC deck took 2,005 s
+check rests the next states of 414 of the 7,844 registers on random simulation. The DRC deck took 2,005 s
 at 140 MHz because CI ran beside it.

@@ -11,8 +11,8 @@ slow corner.
 
 ![Layout of the block](doc/layout.png)
 
-The picture is the release 2.0 layout, made by `make readme-picture`; the layout of run 16
-gives it byte for byte.
+The picture is the release 2.0 layout, made by `make readme-picture`; the layouts of run 16
+and of the release run (run 17, commit 514f01f) give it byte for byte.
 
 ## Targets and results
 
@@ -20,7 +20,8 @@ Each column comes from one whole sign-off run: release 1.0 from run 6 (`make sig
 SIGNOFF_ARGS=--record` at commit 7408f40), release 1.1 from run 10 (the same command on
 its ECO layout at 2ee8c2f), and both grades of release 2.0 from run 16 (`make signoff
 SIGNOFF_ARGS=--record` from a clean checkout of commit 2f51cb7, which judged the one
-layout at 140 MHz and then at 115 MHz).
+layout at 140 MHz and then at 115 MHz). Run 17, the release run of commit 514f01f,
+repeated every figure of run 16.
 
 | Target | Limit | 1.0 (run 6) | 1.1 (run 10) | 2.0 at 140 MHz (run 16) | 2.0 at 115 MHz (run 16) |
 |---|---|---|---|---|---|
@@ -64,12 +65,14 @@ and by main structure: 61% of them are the pixel and grid arithmetic.
 
 ## Status
 
-Release 2.0 is closed at both grades. Run 16, `make signoff SIGNOFF_ARGS=--record` in a
-clean checkout of 2f51cb7, passed every project check on the rebuilt layout and gave
-**SIGNOFF PASS** for `signoff/etretat_hdr_140.toml` and `signoff/etretat_hdr.toml` on
-that one layout; `runs/signoff.csv` is its record. The release is made from the commit
-that records run 16, by `make signoff SIGNOFF_ARGS=--release` in a clean checkout (run
-17). Nothing is
+Release 2.0 is closed at both grades and released as commit 514f01f: `make signoff
+SIGNOFF_ARGS=--release` in a clean checkout of it (run 17) rebuilt the layout, passed
+every project check on it and gave **SIGNOFF PASS** for `signoff/etretat_hdr_140.toml`
+and for `signoff/etretat_hdr.toml` on that one layout, 30 checks each with `lock`, `goals`
+and `record`. Run 16, `make signoff SIGNOFF_ARGS=--record` in a clean checkout of 2f51cb7,
+gave the same verdicts and wrote `runs/signoff.csv`, which run 17 repeated. The figures
+above come from run 16. Commit 885e60c (run 15) was an earlier release candidate of the
+same layout, replaced after the review of the release 2.0 changes. Nothing is
 open against the limits: `signoff/pending` is empty, and the locked `tb/pending` row `*`
 is dropped from the project's copy, which the lock allows, since nothing of the bench is
 open.
@@ -86,8 +89,8 @@ Open points and weaknesses of release 2.0:
   a target of 8.695 ns, the 115 MHz grade's period, which the sign-off command's `sdc`
   check compares with that grade's constraints. Both grades' periods are in their
   limits.
-- The sign-off `rtl` check rests 414 of 25,624 compare points on random simulation
-  rather than proof.
+- The sign-off `rtl` check proves the next states of 7,430 of the 7,844 registers and
+  rests the other 414 on random simulation (64 runs of 20,000 cycles, no difference).
 - A word of LIN0 to LIN2 or OCURVE that was never written holds an unknown value, and a
   pixel that reads it can leave unknown; the interface states the condition.
 - The broken-blanking window (x < 16) rests on reasoning and on sampled gap patterns
@@ -154,8 +157,8 @@ both modes, GDS, the pin-order and don't-use scripts and the scan chain order) a
 gathered into `build/handoff` and described in the integration notes, Hand-off views;
 `make handoff-check` reads them back in the router and in static timing.
 
-CI (`bash .ci/run`) passed in 8 minutes on a fresh clone of commit 2f51cb7, the commit of
-run 16, with an empty home folder ("3 passed, 0 failed"): the function checks with mutants
+CI (`bash .ci/run`) passed in 8 minutes (468 s) on a fresh clone of commit 514f01f, the
+release 2.0 commit, with an empty home folder ("3 passed, 0 failed"): the function checks with mutants
 and coverage, the flow through placement with the project's checks (path classes at
 placement among them), equivalence, and the early checks at both grades. The block is one
 flat level, so sign-off's timing of the whole layout is already flat and no separate
@@ -183,7 +186,7 @@ The 140 MHz grade needed no RTL change: run 12 met 7.142 ns with the release 1.1
 |---|---|---|---|
 | 1.0 | 17eb036 | 115 MHz, 12 bins | SIGNOFF PASS with `--release` (run 7) |
 | 1.1 | 8a23e41 | ECO on the 1.0 layout: every output pixel defined | SIGNOFF PASS with `--release` (run 11) |
-| 2.0 | named by run 17 | one layout at 140 MHz and 115 MHz, built from the 1.1 RTL | SIGNOFF PASS with `--record` at both grades (run 16) |
+| 2.0 | 514f01f | one layout at 140 MHz and 115 MHz, built from the 1.1 RTL | SIGNOFF PASS with `--release` at both grades (run 17) |
 
 A release is rebuilt and signed off from a clean checkout of its own commit, beside this
 one so that the sign-off command finds the same locked files:
