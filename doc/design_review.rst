@@ -351,8 +351,9 @@ findings and the planned size stays at 38,000 cells.
        with, so the sign-off of an earlier release commit with ``--release`` fails its
        ``lock`` check.
      - serious
-     - The README names each release's commit and says that a rebuild of it passes every
-       check but ``lock``, whose files changed with the later release.
+     - The README names each release's commit, gives the command that rebuilds it, and
+       says that such a rebuild fails ``lock``, whose files changed with the later
+       release; the other checks were not run again at those commits.
      - The README's Releases section
 
 Release 2.0, a 140 MHz grade of the same block signed off on one layout with the
@@ -381,7 +382,7 @@ own reading of the locked lists and the budgets before the trial.
      - Each multiply-add stage is budgeted at 6.4 ns, and the SRAM clock lead is at least
        0.85 ns.
      - Run 12 (paths by class at placement and on the routed layout, worst logic class
-       +0.495 ns, 512x64 read +0.380 ns), sign-off ``slack`` at both grades, and
+       +0.495 ns in the path-class report on run 16's layout, 512x64 read +0.380 ns), sign-off ``slack`` at both grades, and
        ``make sram-clock-offset`` (0.85 to 1.0 ns)
    * - G2
      - Moving registers cannot close the slice chain, since stages 13 to 15 each end in a
@@ -399,8 +400,8 @@ own reading of the locked lists and the budgets before the trial.
      - serious
      - Start utilization is read from each synthesis before layout, and every change
        carries an area budget. Synthesis at 7.142 ns adds 4,300 um2 of cells.
-     - ``make check-floorplan`` (start utilization 51.6% in run 12 and in the sign-off
-       run)
+     - ``make check-floorplan`` (start utilization 51.6% in run 12 and in runs 16 and
+       17)
    * - G4
      - Rebuilds of releases 1.0 and 1.1 fail the ``lock`` check, because the locked bench
        and limits changed with release 2.0 and ``--release`` allows nothing open.

@@ -216,7 +216,9 @@ rising edge of its AXI clock, and never at two consecutive edges. The block then
 ``clk_axi`` on the same ``clk`` edge as the master's AXI clock, whatever the reset
 history. ``clk_axi_en`` is timed on ``clk`` with 3.5 ns outside.
 
-The register tree has a mean insertion delay of about 2.6 ns at the slow corner (2.555 ns in run 16). The
+The register tree has a mean insertion delay of about 2.6 ns at the slow corner (2.555 ns in
+run 16, with the constraints' driving cell on ``clk``, which the timing models leave out;
+their tree arcs above are taken at zero slew). The
 SRAM clock pins are taken from their own trunk 0.85 to 1.0 ns ahead of it, which pays the
 macros' read time and most of their input hold.
 
@@ -234,7 +236,7 @@ All delays count from the mean clock arrival at the block's registers.
    * - ``in_*``, ``rst_n``, ``rst_axi_n``, ``clk_axi_en``
      - ``clk``
      - 3.5 ns input
-   * - ``out_*``
+   * - ``out_*``; ``scan_out`` in functional mode
      - ``clk``
      - 3.9 ns output
    * - ``axi_*``

@@ -502,18 +502,19 @@ lies nearest 32,000:
 Each bin costs about 280 registers (the splat accumulator and its two queue banks, the
 blur's cell window and six cache entries of the slice), so no value in range reaches
 32,000. Most of the rest is fixed by the pipeline and the grid path's control. The
-figures are from the survey recorded in the runs table.
+figures are from the survey of run 5.
 
 The planned size was corrected after the survey to 38,000 cells, beside the requirements'
 estimate of about 32,000, and the outline frozen at 12 bins is held as a limit on die
 area (3,726,000 to 3,728,100 um2). The block is built with B = 12. The survey above was
 made at 8.695 ns. Synthesis of the present RTL at the 140 MHz period (7.142 ns) gives
 38,164 cells and 770,396 um2 of standard cells, 0.4% over the corrected plan and 19%
-over the estimate. Against 8.695 ns it adds 247 cells and 4,300 um2, since synthesis maps
-the arithmetic for speed at the shorter period.
+over the estimate. Against release 1.1's synthesis at 8.695 ns (37,917 cells, 766,062 um2)
+it adds 247 cells and 4,300 um2, since synthesis maps the arithmetic for speed at the
+shorter period.
 
 The cells by unit come from a synthesis at 7.142 ns that keeps each unit and wrapper
-as a module (``make synth-units``). It gives 38,296 cells and 771,015 um2, 0.35% and 0.08%
+as a module (``make synth-units``, run 18). It gives 38,296 cells and 771,015 um2, 0.35% and 0.08%
 over the flat netlist, because the unit borders stop some optimization, so the table
 gives shares rather than the flat count. Cells and area are standard cells only, and
 registers are flip-flops (the 34 clock gates count as cells).

@@ -4,6 +4,9 @@ Runs
 One row for each layout run that decided something. From run 12 on, slack is at the
 140 MHz grade unless the row names the grade. Run 5 is the synthesis survey of
 the bin counts (*Run 5: bin count survey and RTL freeze at 12 bins*) and placed nothing.
+Run 18 is ``make synth-units`` at commit 66487ad, the release 2.0 RTL synthesized at
+7.142 ns with each unit kept as a module: 38,296 cells and 771,015 um2, the figures of the
+specification's unit table; it placed nothing and has no row below.
 Slack is from the sign-off command where it ran, otherwise from the flow's own report after the final stage.
 Area is the placed standard-cell area without fill. Overflow is global-route
 overflow before detailed routing, and DRC counts router and deck markers.
@@ -170,7 +173,7 @@ overflow before detailed routing, and DRC counts router and deck markers.
      - 0
      - 0
      - 977,288
-     - *Run 15: release 2.0*
+     - *Run 15: first release 2.0 candidate*
    * - 16
      - 2f51cb7
      - whole sign-off with ``--record`` after the review of the release 2.0 changes: SIGNOFF PASS at 140 MHz and at 115 MHz on one layout, every project check passing

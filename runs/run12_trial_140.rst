@@ -23,7 +23,7 @@ which the SRAM clock lead pays for. The classes named by the budget kept slack:
 .. list-table::
    :header-rows: 1
 
-   * - Class (start to end)
+   * - Class (start to end at placement)
      - Placement, ideal clocks (ns)
      - Final layout, extracted, slow corner (ns)
    * - merge ``sum_s6`` to ``upper_s7`` (reciprocal product)
@@ -63,8 +63,10 @@ sdc,slack,clocks,electrical,constrained,exceptions`` for 140 MHz, ``sdc,slack,cl
 
 Decision: the 140 MHz grade closes with the release 1.1 RTL. The synthesis at 7.142 ns
 maps the arithmetic for speed where the 8.695 ns run had mapped it for area, which the
-budget did not allow for, and the worst logic class, the blur's divider, keeps +0.495 ns
-after routing (table below). The
+budget did not allow for. The classes that the budget expected to miss keep +0.519 ns or
+more after routing; the path-class report, written later and run on run 16's layout of
+the same RTL and flow, puts the worst logic class, the blur's divider, at +0.495 ns
+(table below). The
 exact rewrites of the slice, merge and compress stages are therefore not made, and no
 stage is rebalanced. The one RTL source serves both grades.
 

@@ -1,14 +1,14 @@
-Run 15: release 2.0
-===================
+Run 15: first release 2.0 candidate
+===================================
 
-Release 2.0 is commit 885e60c. ``make signoff SIGNOFF_ARGS=--release`` ran in a clean
+The first release 2.0 candidate was commit 885e60c. ``make signoff SIGNOFF_ARGS=--release`` ran in a clean
 checkout of that commit, with an empty ``build/`` and an empty ``signoff/pending``. The
 run rebuilt the layout at 7.142 ns, ran every project check on it, then the sign-off
 command with the release bars at 140 MHz and at 115 MHz, and gathered the hand-off
 folder. Both grades gave SIGNOFF PASS with 30 checks each, among them ``lock``, ``goals``
 and ``record``, which held every recorded figure to runs 13 and 14. Every project check
 passed (own-check status 0), and the hand-off manifest carries both verdicts with the
-commit and a clean tree. The check lines are in ``run15_release_signoff.txt``.
+commit and a clean tree. The check lines are in the run's verdict excerpt beside this record.
 
 .. code-block:: text
 

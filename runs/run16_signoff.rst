@@ -39,8 +39,10 @@ The ECO stage on the routed database (``flow/eco.tcl``) found nothing to repair 
 timing: on extracted wires the routed layout had setup +0.346 ns, hold +0.017 ns in the
 flow's view (which repairs hold with its own margin) and no pin at a slew, capacitance or
 fanout limit. It trimmed the SRAM clocks again on those wires in one round, which moved
-the leads from 0.881 to 0.981 ns on the router's estimates to 0.891 to 0.958 ns, routed
-the changed nets and ended with 0 router violations and 0 antenna violations.
+the leads from 0.881 to 0.981 ns on the router's estimates to 0.891 to 0.958 ns on the
+stage's own extraction, routed the changed nets and ended with 0 router violations and 0
+antenna violations. The project's lead check reads the final layout after the finish
+stage, with its extraction, and gives 0.891 to 0.964 ns (table below).
 
 Closure by class
 ----------------
@@ -65,7 +67,7 @@ class.
      - ``in_sof`` to ``u_frame_timing.next_x[1]``
    * - output setup, functional, slow
      - +1.412 ns
-     - OUT+2.000 ns
+     - +2.965 ns
      - ``u_splat.linebuf_write_data[22]`` to ``scan_out[5]``
    * - hold, functional (slow, typical, fast)
      - +0.258, +0.148, +0.072 ns
@@ -128,11 +130,20 @@ constraints only, where these paths keep more.
 Path classes
 ------------
 
-``make path-classes`` on the final layout (functional mode, slow corner, 7.142 ns, the
-flow's extraction) gave the same figures as the placement and final-layout table of run
-12: the worst logic class is the blur's divider at +0.495 ns, and the 512x64 reads keep
-+0.380 ns on the flow's extraction (+0.446 ns in sign-off). CI reads the same report at
-placement.
+``make path-classes`` on this run's final layout (functional mode, slow corner, 7.142 ns,
+the flow's extraction) gave the final-layout column that the run 12 record lists for every
+class of the budget: the worst logic class is the blur's divider at +0.495 ns, and the
+512x64 reads keep +0.380 ns on the flow's extraction (+0.446 ns in sign-off). CI reads the
+same report at placement.
+
+Function
+--------
+
+The bench passed its 12 runs at both grades; coverage was 100% of lines (1,189) and 99.8%
+of branches (487 of 488), and the mutant draw caught 28 of 30 (93.3%) and 18 of 20 control
+mutants (90%). The ``rtl`` check proved the next states of 7,430 of the 7,844 registers,
+every output, clock, reset and macro input, and found no difference in 64 random runs of
+20,000 cycles for the rest.
 
 Project checks
 --------------
@@ -145,7 +156,7 @@ among them the new ones:
    refused as it should: u_lin0.u_macro                85        2.572        1.747     0.825 FAIL
    refused as it should: FAIL renamed slice stage: no pin matches the class
    structure_breakdown: 38,164 standard cells, 7,844 registers and 770,396 um2 in 57 rows; 9 SRAM macros not counted
-   refused as it should: structure_breakdown: registers matched by no structure (1): u_merge.spare_s9[0]$_DFF_PN0_
+   refused as it should: structure_breakdown: registers matched by no structure (1): u_merge.spare_s9[0] ...
    refused as it should: FAIL slow sdc 115 func: ... clk period 7.1420 ns, grade 115 wants 8.6950 ns; clk_axi period 14.2840 ns, grade 115 wants 17.3900 ns (and at each corner)
    refused as it should: four-state +test=reset_axi,bad_geometry +phase=1, BENCH FAIL (43285 errors), printed: 40 zeroed pixels that differ, 4 lines naming unknown pixels
 
@@ -175,4 +186,5 @@ layout gave the README's picture byte for byte.
 
 Not checked: metal density (the block is delivered without fill). The sign-off ``rtl``
 check rests the next states of 414 of the 7,844 registers on random simulation. The DRC deck took 2,005 s
-at 140 MHz because CI ran beside it.
+at 140 MHz and 2,020 s at 115 MHz; the cause of the spread against run 17's 609 and 731 s
+was not found.

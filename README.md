@@ -59,7 +59,8 @@ hold is +0.072 ns at the fast corner, from `in_raw2[6]` to `u_frame_timing.raw_s
 The size is set by the number of intensity bins, which the requirements allow from 12
 to 16. Synthesis at each value gave 37,655 to 39,847 cells at 8.695 ns (run 5), so the
 block uses 12 bins, and the planned size was corrected to 38,000 cells. Synthesis at the
-140 MHz period adds 247 cells and 4,300 um2, so release 2.0 is 0.4% over the corrected
+140 MHz period adds 247 cells and 4,300 um2 to release 1.1's synthesis at 8.695 ns
+(37,917 cells), so release 2.0 is 0.4% over the corrected
 plan and 19% over the estimate. The specification's Size section gives the cells by unit
 and by main structure: 61% of them are the pixel and grid arithmetic.
 
@@ -90,7 +91,8 @@ Open points and weaknesses of release 2.0:
   check compares with that grade's constraints. Both grades' periods are in their
   limits.
 - The sign-off `rtl` check proves the next states of 7,430 of the 7,844 registers and
-  rests the other 414 on random simulation (64 runs of 20,000 cycles, no difference).
+  rests the other 414 on random simulation (64 runs of 20,000 cycles, no difference; run
+  16).
 - A word of LIN0 to LIN2 or OCURVE that was never written holds an unknown value, and a
   pixel that reads it can leave unknown; the interface states the condition.
 - The broken-blanking window (x < 16) rests on reasoning and on sampled gap patterns
