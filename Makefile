@@ -10,7 +10,7 @@ FUNC_SDC ?= constraints/etretat_hdr_func.sdc
 DONT_USE_FILE ?= build/dont_use.txt
 export FLOW_DIR SYNTH_NETLIST FUNC_SDC DONT_USE_FILE
 
-.PHONY: all synth floorplan place cts route eco finish views picture ci-flow check-floorplan ci-function ci-checks \
+.PHONY: all synth floorplan place cts groute route eco finish views picture ci-flow check-floorplan ci-function ci-checks \
   ci-early scan-sim-final power-sources readme-picture \
   check-floorplan-case sram-clock-offset sram-clock-offset-case signoff clean-flow FORCE
 .DELETE_ON_ERROR:
@@ -27,12 +27,13 @@ content_stamp = $(MD5) $(1) > $@.new; echo "tool $$($(PNR_VERSION))" >> $@.new; 
 
 include tools/tools.mk
 
-COMMON = flow/settings.tcl flow/open.tcl $(FUNC_SDC) $(DONT_USE_FILE)
+COMMON = flow/settings.tcl flow/open.tcl $(FUNC_SDC) constraints/$(DESIGN)_scan_shift.sdc $(DONT_USE_FILE)
 FLOORPLAN_IN = $(SYNTH_NETLIST) $(COMMON) flow/floorplan.tcl flow/scan.tcl flow/pins.tcl flow/pdn.tcl \
   scripts/pin_order.tcl
-PLACE_IN = $(FLOW_DIR)/2_floorplan.odb $(COMMON) flow/place.tcl flow/scan.tcl
+PLACE_IN = $(FLOW_DIR)/2_floorplan.odb $(COMMON) flow/place.tcl flow/spares.tcl flow/scan.tcl
 CTS_IN = $(FLOW_DIR)/3_place.odb $(COMMON) flow/cts.tcl
-ROUTE_IN = $(FLOW_DIR)/4_cts.odb $(COMMON) flow/route.tcl
+GROUTE_IN = $(FLOW_DIR)/4_cts.odb $(COMMON) flow/groute.tcl
+ROUTE_IN = $(FLOW_DIR)/5_1_groute.odb $(COMMON) flow/route.tcl
 ECO_IN = $(FLOW_DIR)/5_route.odb $(COMMON) flow/eco.tcl
 FINISH_IN = $(FLOW_DIR)/6_eco.odb $(COMMON) flow/finish.tcl flow/gds.py
 VIEWS_IN = $(FLOW_DIR)/7_final.odb $(COMMON) flow/views.tcl
@@ -52,10 +53,12 @@ endef
 $(eval $(call stage_rules,2_floorplan,$(FLOORPLAN_IN),flow/floorplan.tcl,$(FLOW_DIR)/2_floorplan.odb))
 $(eval $(call stage_rules,3_place,$(PLACE_IN),flow/place.tcl,$(FLOW_DIR)/3_place.odb))
 $(eval $(call stage_rules,4_cts,$(CTS_IN),flow/cts.tcl,$(FLOW_DIR)/4_cts.odb))
+$(eval $(call stage_rules,5_1_groute,$(GROUTE_IN),flow/groute.tcl,$(FLOW_DIR)/5_1_groute.odb))
 $(eval $(call stage_rules,5_route,$(ROUTE_IN),flow/route.tcl,$(FLOW_DIR)/5_route.odb))
 $(eval $(call stage_rules,6_eco,$(ECO_IN),flow/eco.tcl,$(FLOW_DIR)/6_eco.odb))
 # written beside the databases
 $(FLOW_DIR)/3_place.v $(FLOW_DIR)/3_place.def: $(FLOW_DIR)/3_place.odb ;
+$(FLOW_DIR)/5_1_groute.def: $(FLOW_DIR)/5_1_groute.odb ;
 $(eval $(call stage_rules,7_final,$(FINISH_IN),flow/finish.tcl,$(FLOW_DIR)/7_final.odb))
 $(FLOW_DIR)/7_final.v $(FLOW_DIR)/7_final.def $(FLOW_DIR)/7_final.spef: $(FLOW_DIR)/7_final.odb ;
 
@@ -75,6 +78,7 @@ synth: $(SYNTH_NETLIST)
 floorplan: $(FLOW_DIR)/2_floorplan.odb
 place: $(FLOW_DIR)/3_place.odb
 cts: $(FLOW_DIR)/4_cts.odb
+groute: $(FLOW_DIR)/5_1_groute.odb
 route: $(FLOW_DIR)/5_route.odb
 eco: $(FLOW_DIR)/6_eco.odb
 finish: $(FLOW_DIR)/7_final.odb $(GDS_OUT)
@@ -109,8 +113,9 @@ check-floorplan-case: $(FLOW_DIR)/$(FLOORPLAN_STAGE).odb
 	  echo "FAIL: the check failed, but not on the turned macro"; exit 1; \
 	fi
 
-ci-flow: place audit check-floorplan check-floorplan-case sram-clock-offset-case path-classes-case
+ci-flow: place audit check-floorplan check-floorplan-case sram-clock-offset-case path-classes-case hold-modes-case
 	$(MAKE) path-classes PATH_STAGE=3_place
+	$(MAKE) hold-modes MODE_STAGES="4_cts 5_1_groute"
 
 sram-clock-offset: $(FLOW_DIR)/7_final.odb
 	$(PNR) scripts/sram_clock_offset.tcl > $(FLOW_DIR)/logs/sram_clock_offset.log 2>&1; \
@@ -184,10 +189,28 @@ path-classes-case: $(FLOW_DIR)/3_place.odb
 	  echo "FAIL: the report failed, but not on the unmatched class alone"; exit 1; \
 	fi
 
+# functional setup, port budgets and hold of both modes before and after each stage's shift-mode
+# hold repair; the functional setup slack may not fall and every port budget must hold
+MODE_STAGES ?= 4_cts 5_1_groute 6_eco
+MODE_COMPARE = $(PYTHON) scripts/mode_compare.py
+.PHONY: hold-modes hold-modes-case
+hold-modes: $(foreach stage,$(MODE_STAGES),$(FLOW_DIR)/$(stage).odb)
+	@status=0; for stage in $(MODE_STAGES); do \
+	  for saved in $${stage}_func $$stage; do \
+	    MODE_STAGE=$$saved $(PNR) scripts/mode_timing.tcl > $(FLOW_DIR)/logs/mode_timing_$$saved.log 2>&1 || \
+	      { grep '^FAIL' $(FLOW_DIR)/logs/mode_timing_$$saved.log; echo "FAIL mode timing of $$saved did not run"; status=1; }; \
+	  done; \
+	  $(MODE_COMPARE) $$stage $(FLOW_DIR)/logs/mode_timing_$${stage}_func.log $(FLOW_DIR)/logs/mode_timing_$$stage.log || status=1; \
+	done; exit $$status
+
+hold-modes-case: | $(FLOW_DIR)/logs
+	@mkdir -p $(FLOW_DIR)/cases
+	@$(call expect_refusal,$(FLOW_DIR)/cases/mode_compare_setup_lost.log,FAIL functional setup fell by 0.0200 ns,$(MODE_COMPARE) 4_cts tests/cases/mode_timing_before.log tests/cases/mode_timing_setup_lost.log)
+
 # the project's own checks beside the sign-off command; every one runs, and any failure fails the target
 SIGNOFF_SCRIPTS = $(TOOL_CHECKS) scan-sim-final check-floorplan check-floorplan-case sram-clock-offset \
   sram-clock-offset-case sram-clock-offset-lead-case path-classes path-classes-case structure-breakdown \
-  structure-breakdown-cases handoff-check handoff-case
+  structure-breakdown-cases handoff-check handoff-case hold-modes hold-modes-case
 
 scan-sim-final: $(FLOW_DIR)/7_final.odb
 	$(MAKE) scan-sim NETLIST=$(FLOW_DIR)/7_final.v

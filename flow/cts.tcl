@@ -178,4 +178,16 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_hold_by_corner "tree, functional"
+save_stage 4_cts_func 0
+
+# hold in shift mode
+read_shift_constraints
+estimate_parasitics -placement
+report_hold_by_corner "tree, shift before repair"
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_hold_by_corner "tree, shift"
 save_stage 4_cts

@@ -8,9 +8,12 @@ foreach inst [macro_instances] {
 }
 file mkdir $flow_dir/reports
 
+set decaps_routed [decap_count]
+
 # timing on extracted wires
 set_extraction_rules_file $rcx_rules
-repair_routed_timing -extract_args "-ext_model_file $rcx_rules"
+repair_routed_timing -hold_margin $hold_margin -extract_args "-ext_model_file $rcx_rules"
+puts "routed repair: [clear_decaps_under_cells] decaps removed under new cells, [remove_stray_fill] fill cells of the repair removed"
 
 # SRAM clock trims on extracted wires; each round routes the changed nets again, and the last one
 # only measures
@@ -26,6 +29,7 @@ for {set round 0} {$round < $sram_eco_rounds} {incr round} {
     global_route -end_incremental
     break
   }
+  puts "sram clock trims: [clear_decaps_under_cells] decaps removed under them"
   detailed_placement
   foreach net $changed {
     if {[$net getWire] ne "NULL"} {
@@ -43,6 +47,7 @@ for {set round 0} {$round < $antenna_rounds} {incr round} {
     break
   }
   repair_antennas $antenna_cell -ratio_margin $antenna_margin
+  puts "antenna diodes: [clear_decaps_under_cells] decaps removed under them"
   detailed_route -output_drc $flow_dir/reports/6_eco_drc.rpt \
     -bottom_routing_layer $min_signal_layer -top_routing_layer $max_route_layer
 }
@@ -52,4 +57,26 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_hold_by_corner "routed, functional"
+save_stage 6_eco_func 0
+
+# hold in shift mode
+read_shift_constraints
+extract_parasitics -for_timing -ext_model_file $rcx_rules
+report_hold_by_corner "routed, shift before repair"
+repair_routed_timing -hold_margin $hold_margin -skip_design -extract_args "-ext_model_file $rcx_rules"
+puts "routed shift repair: [clear_decaps_under_cells] decaps removed under new cells, [remove_stray_fill] fill cells of the repair removed"
+for {set round 0} {$round < $antenna_rounds} {incr round} {
+  if {[check_antennas -report_file $flow_dir/reports/6_eco_antenna.rpt] == 0} {
+    break
+  }
+  repair_antennas $antenna_cell -ratio_margin $antenna_margin
+  puts "antenna diodes: [clear_decaps_under_cells] decaps removed under them"
+  detailed_route -output_drc $flow_dir/reports/6_eco_drc.rpt \
+    -bottom_routing_layer $min_signal_layer -top_routing_layer $max_route_layer
+}
+extract_parasitics -for_timing -ext_model_file $rcx_rules
+report_hold_by_corner "routed, shift"
+check_placement -verbose
+puts "decaps: $decaps_routed after routing, [decap_count] after the routed stage"
 save_stage 6_eco

@@ -279,3 +279,109 @@ proc tune_sram_clocks {update rounds} {
   }
   return [lsort -unique $changed]
 }
+
+proc check_supply_pins {} {
+  set unconnected 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+        incr unconnected
+      }
+    }
+  }
+  if {$unconnected} {
+    error "$unconnected supply pins are not connected"
+  }
+}
+
+# shift mode
+# The functional constraints are dropped for the shift ones (scan_clk through the mux, the divider's gate
+# open), so that hold is repaired as sign-off times that mode, with its own reference register for the
+# ports. The next stage reads the functional constraints again.
+proc read_shift_constraints {} {
+  global shift_sdc rc_script hold_uncertainty sram_hold_margin hold_margin sram_clock_pin
+  set_mode scan_shift
+  set ::clock_tree_built 1
+  read_sdc $shift_sdc
+  set_propagated_clock [all_clocks]
+  source $rc_script
+  set_dont_use [read_dont_use]
+  foreach inst [macro_instances] {
+    set_clock_uncertainty -hold [expr {$hold_uncertainty + $sram_hold_margin - $hold_margin}] \
+      [cell_pin [get_cells [$inst getName]] $sram_clock_pin]
+  }
+}
+
+proc report_hold_by_corner {label} {
+  global timing_corners
+  set figures {}
+  foreach corner $timing_corners {
+    lappend figures [format "%s %.3f" $corner [sta::worst_slack -min -scene $corner]]
+  }
+  puts "$label: hold [join $figures {, }] ns, setup [format %.3f [sta::worst_slack -max]] ns"
+}
+
+# decaps
+# A cell added after the decaps takes the place of those under it, removed one by one; the rest of the
+# fill stays.
+proc is_decap {inst} {
+  return [expr {[lsearch $::decap_cells [[$inst getMaster] getName]] >= 0}]
+}
+
+proc clear_decaps_under_cells {} {
+  set block [ord::get_db_block]
+  set decaps {}
+  foreach inst [$block getInsts] {
+    if {[is_decap $inst]} {
+      set box [$inst getBBox]
+      dict lappend decaps [$box yMin] [list [$box xMin] [$box xMax] $inst]
+    }
+  }
+  set removed 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] eq "CORE_SPACER" || ![$inst isPlaced]} {
+      continue
+    }
+    set box [$inst getBBox]
+    for {set y [$box yMin]} {$y < [$box yMax]} {incr y [$master getHeight]} {
+      if {![dict exists $decaps $y]} {
+        continue
+      }
+      set kept {}
+      foreach decap [dict get $decaps $y] {
+        lassign $decap x0 x1 decap_inst
+        if {$x0 < [$box xMax] && [$box xMin] < $x1} {
+          odb::dbInst_destroy $decap_inst
+          incr removed
+        } else {
+          lappend kept $decap
+        }
+      }
+      dict set decaps $y $kept
+    }
+  }
+  return $removed
+}
+
+# the routed repair can leave filler of its own, decaps among it, which must not stay on a routed layout
+proc remove_stray_fill {} {
+  set removed 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getType] eq "CORE_SPACER" && ![string match decap_* [$inst getName]]} {
+      odb::dbInst_destroy $inst
+      incr removed
+    }
+  }
+  return $removed
+}
+
+proc decap_count {} {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[is_decap $inst]} {
+      incr count
+    }
+  }
+  return $count
+}

@@ -3,8 +3,9 @@ open_stage 2_floorplan
 set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_route_layer-$max_route_layer
 set_max_fanout $max_fanout [current_design]
 
-# first placement, for the chains
+# first placement, for the spares and the chains
 global_placement -density $place_density -pad_left $place_pad -pad_right $place_pad
+source flow/spares.tcl
 
 set scan_step stitch
 source flow/scan.tcl
@@ -28,17 +29,7 @@ unset_case_analysis [get_ports scan_en]
 if {[file size $flow_dir/reports/3_place_check_setup.rpt] > 0} {
   error "constraints leave gaps, see $flow_dir/reports/3_place_check_setup.rpt"
 }
-set unconnected 0
-foreach inst [[ord::get_db_block] getInsts] {
-  foreach iterm [$inst getITerms] {
-    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
-      incr unconnected
-    }
-  }
-}
-if {$unconnected} {
-  error "$unconnected supply pins are not connected"
-}
+check_supply_pins
 
 estimate_parasitics -placement
 report_design_area

@@ -1,5 +1,5 @@
 source flow/open.tcl
-open_stage 4_cts 1
+open_stage 5_1_groute 1
 set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_route_layer-$max_route_layer
 set_max_fanout $max_fanout [current_design]
 foreach inst [macro_instances] {
@@ -8,37 +8,14 @@ foreach inst [macro_instances] {
 }
 file mkdir $flow_dir/reports
 file delete -force $flow_dir/reports/congestion.rpt
-
-# global route
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -allow_congestion -congestion_report_file $flow_dir/reports/congestion.rpt
-
-# repairs and the SRAM clock trims on global-route parasitics, routed again incrementally
-global_route -start_incremental
-estimate_parasitics -global_routing
-repair_design
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
-hold_sram_clocks 0
-tune_sram_clocks {estimate_parasitics -global_routing} 4
-hold_sram_clocks 1
-detailed_placement
-check_placement -verbose
-file delete -force $flow_dir/reports/congestion.rpt
-global_route -end_incremental -allow_congestion -congestion_report_file $flow_dir/reports/congestion.rpt
-repair_antennas $antenna_cell -ratio_margin $antenna_margin
-detailed_placement
-check_placement -verbose
-
 estimate_parasitics -global_routing
 set setup_wns [sta::worst_slack -max]
 set hold_wns [sta::worst_slack -min]
 puts [format "global route: setup %.3f ns, hold %.3f ns" $setup_wns $hold_wns]
-report_tns
-report_check_types -max_slew -max_capacitance -max_fanout -violators
-save_stage 5_1_groute
 
 # detailed routing starts only from a clean global route with timing nearly met; the congestion report
 # counts gcell edges over the adjusted capacity, which still have free tracks, so a few are let pass
@@ -53,6 +30,7 @@ if {$overflow_edges > $route_overflow_edges || $setup_wns < $route_setup_gate ||
   error "global route not ready for detailed routing: $overflow_edges edges over capacity, setup $setup_wns, hold $hold_wns"
 }
 
+puts "decaps before detailed routing: [decap_count]"
 detailed_route -output_drc $flow_dir/reports/5_route_drc.rpt \
   -bottom_routing_layer $min_signal_layer -top_routing_layer $max_route_layer
 
@@ -62,8 +40,10 @@ for {set round 0} {$round < $antenna_rounds} {incr round} {
     break
   }
   repair_antennas $antenna_cell -ratio_margin $antenna_margin
+  puts "antenna diodes: [clear_decaps_under_cells] decaps removed under them"
   detailed_route -output_drc $flow_dir/reports/5_route_drc.rpt \
     -bottom_routing_layer $min_signal_layer -top_routing_layer $max_route_layer
 }
 puts "antenna violations: [check_antennas -report_file $flow_dir/reports/5_route_antenna.rpt]"
+puts "decaps after detailed routing: [decap_count]"
 save_stage 5_route

@@ -5,6 +5,7 @@ set thread_count 8
 # inputs
 set synth_netlist [expr {[info exists ::env(SYNTH_NETLIST)] ? $::env(SYNTH_NETLIST) : "$flow_dir/1_synth.v"}]
 set func_sdc [expr {[info exists ::env(FUNC_SDC)] ? $::env(FUNC_SDC) : "constraints/etretat_hdr_func.sdc"}]
+set shift_sdc constraints/etretat_hdr_scan_shift.sdc
 set dont_use_file [expr {[info exists ::env(DONT_USE_FILE)] ? $::env(DONT_USE_FILE) : "build/dont_use.txt"}]
 
 # kit views
@@ -97,8 +98,36 @@ set scan_flop_map {
   sg13g2_dfrbp_2  sg13g2_sdfrbpq_2
 }
 set scan_flop_masters {sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2}
-# a chain may pass a synchronizer's first stage but must never end on one
-set scan_end_excluded {*stage1_n*}
+# a chain may pass a synchronizer's first stage but must never end on one, nor on a spare, whose data
+# is tied
+set scan_end_excluded {*stage1_n* spare_*}
+
+# spare cells
+# One group in each lattice tile that holds rows, and one beside the control of each unit named
+# here; the groups beside the register file and AXI slave hang on clk_axi.
+set spare_tile 250.0
+set spare_rows 3
+set spare_macro_clearance 40.0
+set spare_group {
+  sg13g2_inv_2 2
+  sg13g2_buf_2 3
+  sg13g2_buf_4 1
+  sg13g2_nand2_2 1
+  sg13g2_nor2_2 1
+  sg13g2_and2_2 1
+  sg13g2_or2_2 1
+  sg13g2_a21oi_2 1
+  sg13g2_xor2_1 1
+  sg13g2_xnor2_1 1
+  sg13g2_mux2_2 2
+  sg13g2_sdfrbpq_1 2
+  sg13g2_antennanp 2
+}
+set spare_tie_low sg13g2_tielo
+set spare_tie_high sg13g2_tiehi
+set spare_tie_loads 8
+set spare_units {u_frame_timing u_axi_slave u_regs u_compress u_splat u_blur u_slice}
+set spare_axi_units {u_axi_slave u_regs}
 
 # placement
 set place_density 0.60
@@ -119,8 +148,10 @@ set repeater_distance 400.0
 set sram_eco_rounds 4
 
 # repair
+# Hold is repaired in both modes to 0.03 ns above the sign-off target of 0.05 ns, for the gap between
+# the flow's parasitics and sign-off's at the fast corner.
 set setup_margin 0.0
-set hold_margin 0.05
+set hold_margin 0.08
 set hold_uncertainty 0.05
 set sram_hold_margin 0.10
 set max_fanout 8
@@ -139,6 +170,16 @@ set route_hold_gate -0.05
 set antenna_cell sg13g2_antennanp
 set antenna_margin 30
 set antenna_rounds 3
+
+# decaps
+# Decaps go in before detailed routing. Each row piece of 41 sites (19.7 um) that gets a decap keeps a free
+# run of five sites for the cells of the routed stages (trims, hold buffers, diodes).
+set decap_cells {sg13g2_decap_8 sg13g2_decap_4}
+set decap_piece_sites 41
+set decap_reserve_sites 5
+set decap_sram_clearance 30.0
+set decap_port_clearance 10.0
+set decap_port_skip {clk scan_clk scan_en test_mode rst_n rst_axi_n}
 
 # finish
 set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -65,3 +65,8 @@ max = 2365.0
 figure = "die_height_um"
 min = 1576.0
 max = 1577.0
+
+# hold of both modes at every corner, with room for the routed stages of a metal-only change
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.05
