@@ -19,20 +19,22 @@ foreach blockage [$block getBlockages] {
   set box [$blockage getBBox]
   lappend taken [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
-# groups keep clear of the macros' pin edges, where the SRAM paths end
+# groups keep clear of the macros' pin edges, where the SRAM paths end, unless a tile has no other room
 set clearance [expr {round($spare_macro_clearance * $dbu)}]
+set macro_clearance {}
 foreach inst [$block getInsts] {
   set box [$inst getBBox]
   if {[[$inst getMaster] isBlock]} {
-    lappend taken [list [expr {[$box xMin] - $clearance}] [expr {[$box yMin] - $clearance}] \
+    lappend macro_clearance [list [expr {[$box xMin] - $clearance}] [expr {[$box yMin] - $clearance}] \
       [expr {[$box xMax] + $clearance}] [expr {[$box yMax] + $clearance}]]
   } elseif {[$inst getPlacementStatus] in {FIRM LOCKED}} {
     lappend taken [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
 }
+set keep_clearance 1
 
 proc overlaps_taken {x0 y0 x1 y1} {
-  foreach box $::taken {
+  foreach box [expr {$::keep_clearance ? [concat $::taken $::macro_clearance] : $::taken}] {
     lassign $box bx0 by0 bx1 by1
     if {$x0 < $bx1 && $bx0 < $x1 && $y0 < $by1 && $by0 < $y1} {
       return 1
@@ -228,14 +230,14 @@ proc make_group {name place clock} {
   }
   set index 0
   foreach tie $ties_low {
-    set net [odb::dbNet_create $block [$tie getName]]
+    set net [odb::dbNet_create $block [$tie getName]_out]
     [$tie findITerm L_LO] connect $net
     foreach iterm [lrange $low_pins $index [expr {$index + $spare_tie_loads - 1}]] {
       $iterm connect $net
     }
     incr index $spare_tie_loads
   }
-  set net [odb::dbNet_create $block [$tie_high getName]]
+  set net [odb::dbNet_create $block [$tie_high getName]_out]
   [$tie_high findITerm L_HI] connect $net
   foreach iterm $high_pins {
     $iterm connect $net
@@ -264,12 +266,23 @@ set tile_y [expr {[$core dy] / $lines}]
 set groups 0
 set spare_cells 0
 set empty_tiles 0
+set near_macros 0
 for {set line 0} {$line < $lines} {incr line} {
   for {set column 0} {$column < $columns} {incr column} {
     set x0 [expr {$core_x0 + $column * $tile_x}]
     set y0 [expr {$core_y0 + $line * $tile_y}]
-    set bound [list $x0 $y0 [expr {$x0 + $tile_x}] [expr {$y0 + $tile_y}]]
+    # a tile that holds only a row or two at its edge lends the group rows of its neighbour
+    set bound [list $x0 [expr {$y0 - $spare_rows * $row_pitch}] [expr {$x0 + $tile_x}] \
+      [expr {$y0 + $tile_y + $spare_rows * $row_pitch}]]
     set place [group_place [expr {$x0 + $tile_x / 2}] [expr {$y0 + $tile_y / 2}] $bound]
+    if {[llength $place] == 0} {
+      set keep_clearance 0
+      set place [group_place [expr {$x0 + $tile_x / 2}] [expr {$y0 + $tile_y / 2}] $bound]
+      set keep_clearance 1
+      if {[llength $place]} {
+        incr near_macros
+      }
+    }
     if {[llength $place] == 0} {
       incr empty_tiles
       continue
@@ -278,7 +291,7 @@ for {set line 0} {$line < $lines} {incr line} {
     incr groups
   }
 }
-puts "spare lattice: $columns x $lines tiles of [format %.1f [expr {$tile_x / double($dbu)}]] x [format %.1f [expr {$tile_y / double($dbu)}]] um, $groups groups, $empty_tiles tiles without rows"
+puts "spare lattice: $columns x $lines tiles of [format %.1f [expr {$tile_x / double($dbu)}]] x [format %.1f [expr {$tile_y / double($dbu)}]] um, $groups groups ($near_macros beside macros), $empty_tiles tiles without room for a group"
 
 # beside the control of the south band and of the grid units, at their registers' centre
 set reach [expr {round($spare_tile * $dbu)}]
