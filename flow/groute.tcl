@@ -57,9 +57,10 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set keepouts {}
 foreach inst [macro_instances] {
-  lassign [lrange [[$inst findITerm $sram_clock_pin] getAvgXY] 1 2] pin_x pin_y
+  set pin_box [[$inst findITerm $sram_clock_pin] getBBox]
   set reach [expr {round($decap_sram_clearance * $dbu)}]
-  lappend keepouts [list [expr {$pin_x - $reach}] [expr {$pin_y - $reach}] [expr {$pin_x + $reach}] [expr {$pin_y + $reach}]]
+  lappend keepouts [list [expr {[$pin_box xMin] - $reach}] [expr {[$pin_box yMin] - $reach}] \
+    [expr {[$pin_box xMax] + $reach}] [expr {[$pin_box yMax] + $reach}]]
 }
 set port_cells {}
 foreach port [get_ports *] {

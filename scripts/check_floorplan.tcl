@@ -61,7 +61,7 @@ foreach inset $insets expected [list $inset_x $inset_x $inset_y $inset_y] {
 }
 verdict $inset_fit [format "core insets west, east, south, north: %s um, expected %.2f and %.2f" $insets $inset_x $inset_y]
 
-# utilization at the start: the synthesized cells, as swapped for scan, and the macros
+# utilization at the start: the synthesized cells, as swapped for scan, the spare groups and the macros
 set synthesized {}
 set channel [open $synth_netlist]
 while {[gets $channel line] >= 0} {
@@ -71,20 +71,24 @@ while {[gets $channel line] >= 0} {
 }
 close $channel
 set start_area 0.0
+set spare_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
+  } elseif {[string match spare_* [$inst getName]]} {
+    set spare_area [expr {$spare_area + $area}]
   } elseif {[dict exists $synthesized [plain [$inst getName]]]} {
     set start_area [expr {$start_area + $area}]
   }
 }
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
-set utilization [expr {100.0 * ($start_area + $macro_area) / $core_area}]
+set utilization [expr {100.0 * ($start_area + $spare_area + $macro_area) / $core_area}]
 verdict [expr {abs($utilization - $target_utilization) <= $utilization_tolerance}] \
-  [format "start utilization %.1f%% (cells %.0f um2, macros %.0f um2), target %.1f%%" $utilization $start_area $macro_area $target_utilization]
+  [format "start utilization %.1f%% (cells %.0f um2, spares %.0f um2 or %.2f%%, macros %.0f um2), target %.1f%%" \
+    $utilization $start_area $spare_area [expr {100.0 * $spare_area / $core_area}] $macro_area $target_utilization]
 
 # macros
 set pin_faces {north south second north table south corner north}
@@ -295,6 +299,483 @@ foreach bterm [$block getBTerms] {
   }
 }
 verdict [expr {$chip_shapes == 0}] "nothing drawn on $chip_layer ($chip_shapes shapes)"
+
+# spare cells
+# A group holds the settings' cells, one low tie for every spare_tie_loads logic inputs and flop D pins,
+# and one high tie for the flop resets.
+proc short_type {master_name} {
+  return [regsub {^sg13g2_} $master_name ""]
+}
+
+set db [ord::get_db]
+set group_mix {}
+set tied_pins 0
+set mix_width 0
+dict for {master_name count} $spare_group {
+  set master [$db findMaster $master_name]
+  if {$master eq "NULL"} {
+    verdict 0 "spare master $master_name is in the cell library"
+    continue
+  }
+  dict set group_mix [short_type $master_name] $count
+  incr mix_width [expr {$count * [$master getWidth]}]
+  if {[$master findMTerm CLK] ne "NULL"} {
+    incr tied_pins $count
+  } elseif {[$master getType] ne "CORE_ANTENNACELL"} {
+    foreach mterm [$master getMTerms] {
+      if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "INPUT"} {
+        incr tied_pins $count
+      }
+    }
+  }
+}
+set low_ties [expr {int(ceil($tied_pins / double($spare_tie_loads)))}]
+dict set group_mix [short_type $spare_tie_low] $low_ties
+dict set group_mix [short_type $spare_tie_high] 1
+foreach master_name [list $spare_tie_low $spare_tie_high] count [list $low_ties 1] {
+  incr mix_width [expr {$count * [[$db findMaster $master_name] getWidth]}]
+}
+set group_size [tcl::mathop::+ {*}[dict values $group_mix]]
+
+# spares by group, and the cells they serve
+set unit_groups {}
+foreach unit $spare_units {
+  dict set unit_groups spare_[regsub {^u_} $unit ""] $unit
+}
+set group_cells {}
+set group_boxes {}
+set strays {}
+set spare_points {}
+set served {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || ![$inst isPlaced]} {
+    continue
+  }
+  set name [$inst getName]
+  set box [$inst getBBox]
+  set centre [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  if {![string match spare_* $name]} {
+    if {[$master getType] ne "CORE_SPACER" && ![string match sg13g2_fill_* [$master getName]]} {
+      lappend served [concat $centre [list $name]]
+    }
+    continue
+  }
+  set group ""
+  if {![regexp {^(spare_t\d+_\d+)_} $name -> group]} {
+    foreach unit_group [dict keys $unit_groups] {
+      if {[string match ${unit_group}_* $name] && [string length $unit_group] > [string length $group]} {
+        set group $unit_group
+      }
+    }
+  }
+  if {$group eq ""} {
+    lappend strays $name
+    continue
+  }
+  dict lappend group_cells $group $inst
+  set type [short_type [$master getName]]
+  dict lappend spare_points $type $centre
+  if {[dict exists $group_boxes $group]} {
+    lassign [dict get $group_boxes $group] x0 y0 x1 y1
+    dict set group_boxes $group [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
+      [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
+  } else {
+    dict set group_boxes $group [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+verdict [expr {[llength $strays] == 0}] "every spare cell in a group ([llength $strays] outside[expr {[llength $strays] ? ", such as [lindex $strays 0]" : ""}])"
+
+# lattice of the core
+# A tile needs a group where it holds cells and at least spare_rows rows with room for a third of a
+# group clear of the macro halos. The strips beside the north macros and the line buffer hold cells in
+# two rows only; a group there may take rows of the next tile, and the reach below bounds them either way.
+set columns [expr {int(ceil([um [$core dx]] / $spare_tile - 1e-9))}]
+set lines [expr {int(ceil([um [$core dy]] / $spare_tile - 1e-9))}]
+set tile_x [expr {double([$core dx]) / $columns}]
+set tile_y [expr {double([$core dy]) / $lines}]
+proc tile_index {x y} {
+  set column [expr {min($::columns - 1, max(0, int(($x - [$::core xMin]) / $::tile_x)))}]
+  set line [expr {min($::lines - 1, max(0, int(($y - [$::core yMin]) / $::tile_y)))}]
+  return [list $column $line]
+}
+set tile_cells {}
+foreach cell $served {
+  dict incr tile_cells [tile_index [lindex $cell 0] [lindex $cell 1]]
+}
+set halo_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend halo_boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+      [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+  }
+}
+set room [expr {$mix_width / $spare_rows}]
+set tile_rows {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set line [lindex [tile_index [$box xMin] [expr {([$box yMin] + [$box yMax]) / 2}]] 1]
+  for {set column 0} {$column < $columns} {incr column} {
+    set x0 [expr {max([$box xMin], round([$core xMin] + $column * $tile_x))}]
+    set x1 [expr {min([$box xMax], round([$core xMin] + ($column + 1) * $tile_x))}]
+    if {$x1 - $x0 < $room} {
+      continue
+    }
+    set blocked {}
+    foreach halo_box $halo_boxes {
+      lassign $halo_box bx0 by0 bx1 by1
+      if {$by0 < [$box yMax] && [$box yMin] < $by1 && $bx0 < $x1 && $x0 < $bx1} {
+        lappend blocked [list $bx0 $bx1]
+      }
+    }
+    set widest 0
+    set free_x $x0
+    foreach span [lsort -integer -index 0 $blocked] {
+      lassign $span bx0 bx1
+      set widest [expr {max($widest, $bx0 - $free_x)}]
+      set free_x [expr {max($free_x, $bx1)}]
+    }
+    set widest [expr {max($widest, $x1 - $free_x)}]
+    if {$widest >= $room} {
+      dict set tile_rows [list $column $line] [$box yMin] 1
+    }
+  }
+}
+set needed {}
+set spared {}
+set empty 0
+for {set line 0} {$line < $lines} {incr line} {
+  for {set column 0} {$column < $columns} {incr column} {
+    set tile [list $column $line]
+    set cells [expr {[dict exists $tile_cells $tile] ? [dict get $tile_cells $tile] : 0}]
+    set rows [expr {[dict exists $tile_rows $tile] ? [dict size [dict get $tile_rows $tile]] : 0}]
+    if {$cells == 0} {
+      incr empty
+    } elseif {$rows >= $spare_rows} {
+      dict set needed spare_t${column}_${line} [list $cells $rows]
+    } else {
+      lappend spared "t${column}_${line} ($cells cells, $rows rows, [expr {[dict exists $group_cells spare_t${column}_${line}] ? "a group" : "no group"}])"
+    }
+  }
+}
+set lattice_missing 0
+dict for {group figures} $needed {
+  if {![dict exists $group_cells $group]} {
+    lassign $figures cells rows
+    verdict 0 "lattice group $group missing: its tile holds $cells cells and $rows rows clear of the macro halos"
+    incr lattice_missing
+  }
+}
+verdict [expr {$lattice_missing == 0}] [format "spare lattice %d x %d tiles of %.2f x %.2f um: %d of %d tiles with cells and rows need a group and have one; %d hold cells in fewer than %d rows clear of the macro halos and need none%s; %d hold no cells" \
+  $columns $lines [um $tile_x] [um $tile_y] [expr {[dict size $needed] - $lattice_missing}] [dict size $needed] \
+  [llength $spared] $spare_rows [expr {[llength $spared] ? " ([join $spared {, }])" : ""}] $empty]
+dict for {group unit} $unit_groups {
+  if {![dict exists $group_cells $group]} {
+    verdict 0 "unit group $group missing (beside $unit)"
+  }
+}
+
+# each group's contents
+set type_totals {}
+set group_order [concat \
+  [lsort -dictionary [lsearch -all -inline -regexp [dict keys $group_cells] {^spare_t\d+_\d+$}]] \
+  [lsearch -all -inline -not -regexp [dict keys $group_cells] {^spare_t\d+_\d+$}]]
+foreach group $group_order {
+  set counts {}
+  set unfixed {}
+  foreach inst [dict get $group_cells $group] {
+    set type [short_type [[$inst getMaster] getName]]
+    dict incr counts $type
+    dict incr type_totals $type
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
+      lappend unfixed [$inst getName]
+    }
+  }
+  set faults {}
+  dict for {type count} $group_mix {
+    set found [expr {[dict exists $counts $type] ? [dict get $counts $type] : 0}]
+    if {$found < $count} {
+      lappend faults "$type $found of $count"
+    }
+  }
+  set contents {}
+  dict for {type count} $group_mix {
+    if {[dict exists $counts $type]} {
+      lappend contents "$type [dict get $counts $type]"
+    }
+  }
+  set extra {}
+  dict for {type count} $counts {
+    if {![dict exists $group_mix $type]} {
+      lappend extra "$type $count"
+    }
+  }
+  lassign [dict get $group_boxes $group] x0 y0 x1 y1
+  set place [format "at %.2f %.2f um" [um $x0] [um $y0]]
+  set inside 1
+  if {[regexp {^spare_t(\d+)_(\d+)$} $group -> column line]} {
+    set tile_x0 [expr {round([$core xMin] + $column * $tile_x)}]
+    set tile_y0 [expr {round([$core yMin] + $line * $tile_y)}]
+    set tile_x1 [expr {round([$core xMin] + ($column + 1) * $tile_x)}]
+    set tile_y1 [expr {round([$core yMin] + ($line + 1) * $tile_y)}]
+    set lent [expr {$spare_rows * [$site getHeight]}]
+    set inside [expr {$column < $columns && $line < $lines && $x0 >= $tile_x0 && $x1 <= $tile_x1
+      && $y0 >= $tile_y0 - $lent && $y1 <= $tile_y1 + $lent}]
+    append place [expr {!$inside ? " outside its tile" : ($y0 >= $tile_y0 && $y1 <= $tile_y1 ? " in its tile" :
+      " in its tile and the rows beside it")}]
+  }
+  verdict [expr {[llength $faults] == 0 && [llength $unfixed] == 0 && $inside}] \
+    "group $group $place: [llength [dict get $group_cells $group]] cells, [expr {[llength $unfixed] ? "[llength $unfixed] not fixed ([lindex $unfixed 0])" : "fixed"}][expr {[llength $faults] ? ", short [join $faults {, }]" : ""}][expr {[llength $extra] ? ", also [join $extra {, }]" : ""}]: [join $contents {, }]"
+}
+set count_fit 1
+set totals {}
+dict for {type count} $group_mix {
+  set found [expr {[dict exists $type_totals $type] ? [dict get $type_totals $type] : 0}]
+  if {$found != $count * [dict size $group_cells]} {
+    set count_fit 0
+  }
+  lappend totals "$type $found"
+}
+dict for {type count} $type_totals {
+  if {![dict exists $group_mix $type]} {
+    set count_fit 0
+    lappend totals "$type $count"
+  }
+}
+verdict $count_fit "spare cells by type, $group_size a group in [dict size $group_cells] groups: [join $totals {, }]"
+
+# reach: from every cell to the nearest spare of each type, centre to centre
+# Cells are binned by 50 um; a bin whose farthest corner is no farther from a spare than the worst cell
+# found so far is skipped.
+set reach_bound 300.0
+proc farthest_cell {cells spares} {
+  set bin [expr {round(50 * $::dbu)}]
+  set bins {}
+  foreach cell $cells {
+    dict lappend bins [list [expr {[lindex $cell 0] / $bin}] [expr {[lindex $cell 1] / $bin}]] $cell
+  }
+  set bounded {}
+  dict for {key members} $bins {
+    set xs [lmap cell $members {lindex $cell 0}]
+    set ys [lmap cell $members {lindex $cell 1}]
+    set x0 [tcl::mathfunc::min {*}$xs]
+    set x1 [tcl::mathfunc::max {*}$xs]
+    set y0 [tcl::mathfunc::min {*}$ys]
+    set y1 [tcl::mathfunc::max {*}$ys]
+    set bound ""
+    foreach spare $spares {
+      lassign $spare sx sy
+      set far [expr {max(abs($x0 - $sx), abs($x1 - $sx)) + max(abs($y0 - $sy), abs($y1 - $sy))}]
+      if {$bound eq "" || $far < $bound} {
+        set bound $far
+      }
+    }
+    lappend bounded [list $bound $key]
+  }
+  set worst -1
+  set worst_cell ""
+  foreach entry [lsort -integer -decreasing -index 0 $bounded] {
+    if {[lindex $entry 0] <= $worst} {
+      break
+    }
+    foreach cell [dict get $bins [lindex $entry 1]] {
+      lassign $cell x y
+      set nearest ""
+      foreach spare $spares {
+        set distance [expr {abs($x - [lindex $spare 0]) + abs($y - [lindex $spare 1])}]
+        if {$nearest eq "" || $distance < $nearest} {
+          set nearest $distance
+        }
+      }
+      if {$nearest > $worst} {
+        set worst $nearest
+        set worst_cell [lindex $cell 2]
+      }
+    }
+  }
+  return [list $worst $worst_cell]
+}
+dict for {master_name count} $spare_group {
+  set type [short_type $master_name]
+  if {![dict exists $spare_points $type] || [llength $served] == 0} {
+    verdict 0 "reach of spare $type: none placed"
+    continue
+  }
+  lassign [farthest_cell $served [dict get $spare_points $type]] worst worst_cell
+  verdict [expr {[um $worst] <= $reach_bound}] [format "reach of spare %s: farthest cell %.1f um away (%s), bound %.0f um" \
+    $type [um $worst] [plain $worst_cell] $reach_bound]
+}
+
+# ties, open outputs, clocks and scan enables of the spares
+proc net_loads {net} {
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      incr loads
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "OUTPUT"} {
+      incr loads
+    }
+  }
+  return $loads
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# a spare pin's tie: empty when it is tied as it should be
+proc tie_fault {iterm tie_master group} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    return "open"
+  }
+  set drivers [lsearch -all -inline -not [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : ""}}] {}]
+  if {[llength $drivers] != 1} {
+    return "on [plain [$net getName]], which [llength $drivers] cells drive"
+  }
+  set tie [[lindex $drivers 0] getInst]
+  if {[[$tie getMaster] getName] ne $tie_master} {
+    return "driven by [plain [$tie getName]], not a [short_type $tie_master]"
+  }
+  if {![string match ${group}_* [$tie getName]]} {
+    return "tied by [$tie getName] of another group"
+  }
+  set loads [net_loads $net]
+  set ::most_tie_loads [expr {max($::most_tie_loads, $loads)}]
+  if {$loads > $::spare_tie_loads} {
+    return "tie [$tie getName] has $loads loads"
+  }
+  return ""
+}
+
+proc is_open {iterm} {
+  set net [$iterm getNet]
+  return [expr {$net eq "NULL" || ([llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0)}]
+}
+
+# back from a net through buffers and inverters to the cell or port that drives it:
+# {instance pin inversions stages}, with an empty instance and the port's name at a port
+proc trace_source {net} {
+  set inversions 0
+  for {set stages 0} {$stages < 100} {incr stages} {
+    set driver [net_driver $net]
+    if {$driver eq ""} {
+      set ports [lmap bterm [$net getBTerms] {plain [$bterm getName]}]
+      return [list "" [join $ports ,] $inversions $stages]
+    }
+    set inst [$driver getInst]
+    if {![regexp {^sg13g2_(buf|inv)_\d+$} [[$inst getMaster] getName] -> kind]} {
+      return [list [plain [$inst getName]] [[$driver getMTerm] getName] $inversions $stages]
+    }
+    set input [$inst findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      return [list [plain [$inst getName]] A $inversions $stages]
+    }
+    incr inversions [expr {$kind eq "inv"}]
+    set net [$input getNet]
+  }
+  return [list "" "a loop" $inversions $stages]
+}
+
+set most_tie_loads 0
+set tie_faults {}
+set open_faults {}
+set clock_faults {}
+set enable_faults {}
+set low_pins 0
+set high_pins 0
+set open_pins 0
+set clocked {}
+set deepest 0
+set axi_groups [lmap unit $spare_axi_units {string cat spare_ [regsub {^u_} $unit ""]}]
+foreach group $group_order {
+  set clock_root [expr {$group in $axi_groups ? {u_clock_divider[./]u_gate[./]u_cell GCLK} : {u_clock_mux[./]u_cell X}}]
+  foreach inst [dict get $group_cells $group] {
+    set master [$inst getMaster]
+    set master_name [$master getName]
+    if {$master_name in [list $spare_tie_low $spare_tie_high]} {
+      continue
+    }
+    if {[$master findMTerm CLK] ne "NULL"} {
+      foreach pin {D RESET_B} tie [list $spare_tie_low $spare_tie_high] {
+        set iterm [$inst findITerm $pin]
+        set fault [expr {$iterm eq "NULL" ? "missing" : [tie_fault $iterm $tie $group]}]
+        if {$fault ne ""} {
+          lappend tie_faults "[$inst getName]/$pin $fault"
+        } elseif {$pin eq "D"} {
+          incr low_pins
+        } else {
+          incr high_pins
+        }
+      }
+      set clock_net [[$inst findITerm CLK] getNet]
+      if {$clock_net eq "NULL"} {
+        lappend clock_faults "[$inst getName]/CLK open"
+      } else {
+        lassign [trace_source $clock_net] source pin inversions stages
+        lassign $clock_root root_pattern root_pin
+        if {![regexp "^${root_pattern}\$" $source] || $pin ne $root_pin || $inversions % 2} {
+          lappend clock_faults "[$inst getName]/CLK traced to [expr {$source eq "" ? "port $pin" : "$source/$pin"}] after $stages stages, $inversions inversions, not [regsub -all {\[\./\]} $root_pattern .]/$root_pin"
+        } else {
+          dict incr clocked "$source/$pin"
+          set deepest [expr {max($deepest, $stages)}]
+        }
+      }
+      set enable_net [[$inst findITerm SCE] getNet]
+      if {$enable_net eq "NULL"} {
+        lappend enable_faults "[$inst getName]/SCE open"
+      } else {
+        lassign [trace_source $enable_net] source pin inversions stages
+        if {$source ne "" || $pin ne "scan_en" || $inversions % 2} {
+          lappend enable_faults "[$inst getName]/SCE traced to [expr {$source eq "" ? "port $pin" : "$source/$pin"}], not scan_en"
+        }
+      }
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set mterm [$iterm getMTerm]
+      if {[$mterm getSigType] ne "SIGNAL"} {
+        continue
+      }
+      if {[$master getType] eq "CORE_ANTENNACELL" || [$mterm getIoType] eq "OUTPUT"} {
+        if {[is_open $iterm]} {
+          incr open_pins
+        } else {
+          lappend open_faults "[$inst getName]/[$mterm getName] on [plain [[$iterm getNet] getName]]"
+        }
+      } else {
+        set fault [tie_fault $iterm $spare_tie_low $group]
+        if {$fault ne ""} {
+          lappend tie_faults "[$inst getName]/[$mterm getName] $fault"
+        } else {
+          incr low_pins
+        }
+      }
+    }
+  }
+}
+proc fault_list {faults} {
+  if {[llength $faults] == 0} {
+    return ""
+  }
+  return "; [join [lrange $faults 0 4] {; }][expr {[llength $faults] > 5 ? " and [expr {[llength $faults] - 5}] more" : ""}]"
+}
+verdict [expr {[llength $tie_faults] == 0}] \
+  "spare ties: $low_pins logic inputs and D pins on low ties, $high_pins resets on high ties, at most $most_tie_loads loads a tie (limit $spare_tie_loads)[fault_list $tie_faults]"
+verdict [expr {[llength $open_faults] == 0}] "spare logic outputs and diode pins open: $open_pins[fault_list $open_faults]"
+set clock_counts [join [lmap {source count} $clocked {string cat $count " from " $source}] ", "]
+verdict [expr {[llength $clock_faults] == 0}] \
+  "spare flop clocks: $clock_counts, at most $deepest tree stages[fault_list $clock_faults]"
+verdict [expr {[llength $enable_faults] == 0}] "spare flop scan enables on scan_en[fault_list $enable_faults]"
 
 puts "check_floorplan: $failures failed"
 exit [expr {$failures ? 1 : 0}]

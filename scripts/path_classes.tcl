@@ -1,22 +1,25 @@
 # Worst setup path of each path class that the 140 MHz budget names, at one stage, in functional mode
-# at the slow corner. Placement (3_place) is read with ideal clocks and wires estimated from the
-# placement; the final layout (7_final) with the built tree and the flow's extracted parasitics. The
-# clock period is the functional constraints' own, or CLOCK_PERIOD_NS.
+# at the slow corner, and once the clock tree is built the worst hold slack of each class at the fast
+# corner in functional and scan shift modes. Placement (3_place) is read with ideal clocks and wires
+# estimated from the placement, and gets setup alone; the final layout (7_final) gets the built tree and
+# the flow's extracted parasitics, one SPEF read for both corners. The clock period is the functional
+# constraints' own, or CLOCK_PERIOD_NS.
 #
-# A class is a set of endpoints, and for the SRAM reads a set of pins the path passes. A class that
-# matches no pin or has no timed path fails the run, so that a renamed register cannot drop a class.
+# A class is a set of endpoints, and for the SRAM reads a set of pins the path passes; hold takes the
+# same sets in both modes. A class that matches no pin or has no timed path fails the run, so that a
+# renamed register cannot drop a class.
 source flow/open.tcl
 
 set stage [expr {[info exists ::env(PATH_STAGE)] ? $::env(PATH_STAGE) : "7_final"}]
 set report [expr {[info exists ::env(PATH_REPORT)] ? $::env(PATH_REPORT) : "$flow_dir/reports/path_classes_$stage.txt"}]
-set timing_corners slow
+set tree_built [expr {$stage ni {2_floorplan 3_place}}]
+set timing_corners [expr {$tree_built ? {slow fast} : {slow}}]
 read_views
 if {![file exists $flow_dir/$stage.odb]} {
   puts "FAIL path classes: $flow_dir/$stage.odb is missing"
   exit 1
 }
 read_db $flow_dir/$stage.odb
-set tree_built [expr {$stage ni {2_floorplan 3_place}}]
 set ::clock_tree_built $tree_built
 read_sdc $func_sdc
 source $rc_script
@@ -65,7 +68,7 @@ proc macro_pins {direction} {
   return $pins
 }
 
-# class name, kind (to or through), pins
+# class name, kind (to, through, or clock for the endpoints a clock captures), objects
 set classes [list \
   [list "splat single-cycle accumulate (bin sums and counts)" to \
     [register_pins {^u_splat\.g_bin\[\d+\]\.stored_(sum|count)}]] \
@@ -83,7 +86,7 @@ set classes [list \
   [list "blur divider" to [register_pins {^u_blur\.(quotient|remainder|held_dividend|held_divisor)}]] \
   [list "SRAM inputs" to [macro_pins input]] \
   [list "SRAM reads (A_DOUT to the registers)" through [macro_pins output]] \
-  [list "AXI4-Lite through the gated clock (clk_axi endpoints)" to [get_clocks clk_axi]] \
+  [list "AXI4-Lite through the gated clock (clk_axi endpoints)" clock [get_clocks clk_axi]] \
 ]
 
 # a class more, NAME=PATTERN on register names, for the bad-input case
@@ -92,34 +95,121 @@ if {[info exists ::env(PATH_CLASS_EXTRA)]} {
   lappend classes [list $extra_name to [register_pins $extra_pattern]]
 }
 
+proc worst_path {kind objects delay scene} {
+  set option [expr {$kind eq "through" ? "-through" : "-to"}]
+  set paths [find_timing_paths $option $objects -path_delay $delay -scenes $scene -group_path_count 1 \
+    -sort_by_slack]
+  return [lindex $paths 0]
+}
+
+# The kit's SRAMs check their inputs only while A_MEN is high, so pins of macros whose A_MEN a mode
+# holds at 0 have no hold in that mode.
+proc macros_held_off {pins} {
+  foreach pin $pins {
+    set enable [cell_pin [get_cells -of_objects $pin] A_MEN]
+    if {$enable eq "" || [sta::pin_sim_logic_value $enable] ne "0"} {
+      return 0
+    }
+  }
+  return [expr {[llength $pins] > 0}]
+}
+
 set channel [open $report w]
-set header [format "path classes at %s, functional mode, slow corner, clk %.3f ns; parasitics %s" $stage \
+proc report_line {line} {
+  puts $line
+  puts $::channel $line
+}
+
+# setup
+report_line [format "path classes at %s, functional mode, slow corner, clk %.3f ns; parasitics %s" $stage \
   [get_property [get_clocks clk] period] $parasitics]
-puts $header
-puts $channel $header
 set failures 0
 foreach class $classes {
-  lassign $class name kind pins
-  if {[llength $pins] == 0} {
+  lassign $class name kind objects
+  if {[llength $objects] == 0} {
     puts "FAIL $name: no pin matches the class"
     incr failures
     continue
   }
-  set paths [find_timing_paths -$kind $pins -path_delay max -group_path_count 1 -sort_by_slack]
-  if {[llength $paths] == 0} {
+  set path [worst_path $kind $objects max slow]
+  if {$path eq ""} {
     puts "FAIL $name: no timed path"
     incr failures
     continue
   }
-  set path [lindex $paths 0]
-  set line [format "%-58s %8.3f ns  %s -> %s" $name [get_property $path slack] \
+  report_line [format "%-58s %8.3f ns  %s -> %s" $name [get_property $path slack] \
     [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
-  puts $line
-  puts $channel $line
+}
+
+# hold, functional mode
+# The shift mode has scan_clk alone, so a clock class is turned here into the endpoints that its clock
+# captures, and both modes time those.
+if {$tree_built} {
+  set func_period [get_property [get_clocks clk] period]
+  set hold_classes {}
+  foreach class $classes {
+    lassign $class name kind objects
+    if {$kind eq "clock"} {
+      set ends [find_timing_paths -to $objects -path_delay min -scenes fast -group_path_count 100000 \
+        -endpoint_path_count 1 -slack_max 1000]
+      set kind to
+      set objects [lsort -unique [lmap end $ends {get_property $end endpoint}]]
+    }
+    set func_path ""
+    if {[llength $objects]} {
+      set func_path [worst_path $kind $objects min fast]
+    }
+    lappend hold_classes [list $name $kind $objects $func_path [macros_held_off $objects]]
+  }
+
+  # hold, scan shift mode
+  set_mode scan_shift
+  read_sdc $shift_sdc
+  report_line [format "path classes hold at %s, fast corner, functional (clk %.3f ns) and scan shift (scan_clk %.3f ns)\
+ modes; parasitics extracted, one SPEF for both corners, propagated clocks" $stage $func_period \
+    [get_property [get_clocks scan_clk] period]]
+  foreach class $hold_classes {
+    lassign $class name kind objects func_path func_held_off
+    if {[llength $objects] == 0} {
+      puts "FAIL $name: no pin matches the class, so it has no hold"
+      incr failures
+      continue
+    }
+    set figures {}
+    set untimed {}
+    set worst ""
+    foreach {mode path held_off} [list func $func_path $func_held_off \
+        shift [worst_path $kind $objects min fast] [macros_held_off $objects]] {
+      if {$path ne ""} {
+        lappend figures [format "%s fast %+7.3f ns" $mode [get_property $path slack]]
+        if {$worst eq "" || [get_property $path slack] < [get_property $worst slack]} {
+          set worst $path
+          set worst_mode $mode
+        }
+      } elseif {$held_off} {
+        lappend figures "$mode fast  not timed, A_MEN held at 0 turns the SRAM input checks off"
+      } else {
+        lappend untimed $mode
+      }
+    }
+    if {[llength $untimed]} {
+      puts "FAIL $name: no timed hold path ([join $untimed {, }])"
+      incr failures
+      continue
+    }
+    set line [format "%-58s hold %s" $name [join $figures "  "]]
+    if {$worst ne ""} {
+      append line [format "  %s -> %s (%s)" [get_full_name [get_property $worst startpoint]] \
+        [get_full_name [get_property $worst endpoint]] $worst_mode]
+    }
+    report_line $line
+  }
+} else {
+  report_line "path classes hold: not timed at $stage, whose clocks are ideal and whose hold is repaired only after the tree"
 }
 close $channel
 if {$failures} {
-  puts "path classes: FAIL, $failures classes unmatched or untimed"
+  puts "path classes: FAIL, $failures setup or hold figures unmatched or untimed"
   exit 1
 }
 puts "path classes: [llength $classes] classes written to $report"
