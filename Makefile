@@ -113,7 +113,9 @@ check-floorplan-case: $(FLOW_DIR)/$(FLOORPLAN_STAGE).odb
 	  echo "FAIL: the check failed, but not on the turned macro"; exit 1; \
 	fi
 
-ci-flow: place audit check-floorplan check-floorplan-case sram-clock-offset-case path-classes-case hold-modes-case
+ci-flow: place check-floorplan check-floorplan-case check-floorplan-spare-cases sram-clock-offset-case \
+  path-classes-case hold-modes-case check-decap decap-reserve-case
+	$(MAKE) audit
 	$(MAKE) path-classes PATH_STAGE=3_place
 	$(MAKE) hold-modes MODE_STAGES="4_cts 5_1_groute"
 
@@ -207,10 +209,18 @@ hold-modes-case: | $(FLOW_DIR)/logs
 	@mkdir -p $(FLOW_DIR)/cases
 	@$(call expect_refusal,$(FLOW_DIR)/cases/mode_compare_setup_lost.log,FAIL functional setup fell by 0.0200 ns,$(MODE_COMPARE) 4_cts tests/cases/mode_timing_before.log tests/cases/mode_timing_setup_lost.log)
 
+# and on the final layout, on a class whose registers are spares, whose data is tied, so that no hold
+# path is timed
+.PHONY: path-classes-hold-case
+path-classes-hold-case: $(FLOW_DIR)/7_final.odb
+	@mkdir -p $(FLOW_DIR)/cases
+	@$(call expect_refusal,$(FLOW_DIR)/cases/path_classes_spares.log,FAIL spare registers: no timed hold path,env PATH_STAGE=7_final PATH_REPORT=$(FLOW_DIR)/cases/path_classes_spares.txt PATH_CLASS_EXTRA='spare registers=^spare_' $(PNR) scripts/path_classes.tcl)
+
 # the project's own checks beside the sign-off command; every one runs, and any failure fails the target
 SIGNOFF_SCRIPTS = $(TOOL_CHECKS) scan-sim-final check-floorplan check-floorplan-case sram-clock-offset \
   sram-clock-offset-case sram-clock-offset-lead-case path-classes path-classes-case structure-breakdown \
-  structure-breakdown-cases handoff-check handoff-case hold-modes hold-modes-case
+  structure-breakdown-cases handoff-check handoff-case hold-modes hold-modes-case path-classes-hold-case \
+  check-floorplan-spare-cases check-decap check-decap-final check-decap-cases
 
 scan-sim-final: $(FLOW_DIR)/7_final.odb
 	$(MAKE) scan-sim NETLIST=$(FLOW_DIR)/7_final.v
@@ -236,12 +246,17 @@ ci-early: $(FLOW_DIR)/3_place.odb
 # sign-off command at each grade, one after the other
 signoff: clean-flow
 	$(MAKE) finish views picture
-	$(MAKE) -k FLOORPLAN_STAGE=7_final $(SIGNOFF_SCRIPTS) bench-four-state bench-four-state-case; echo $$? > $(FLOW_DIR)/logs/own_checks.status
+	$(MAKE) own-checks; echo $$? > $(FLOW_DIR)/logs/own_checks.status
 	status=0; for config in $(GRADE_CONFIGS); do \
 	  $(SIGNOFF) run $$config $(SIGNOFF_ARGS) || status=1; \
 	done; \
 	$(MAKE) handoff || status=1; \
 	test $$status -eq 0 && test "$$(cat $(FLOW_DIR)/logs/own_checks.status)" -eq 0
+
+# every project check on the final layout; each runs, and any failure fails the target
+.PHONY: own-checks
+own-checks:
+	$(MAKE) -k FLOORPLAN_STAGE=7_final $(SIGNOFF_SCRIPTS) bench-four-state bench-four-state-case
 
 clean-flow:
 	rm -rf $(FLOW_DIR)
@@ -281,6 +296,7 @@ handoff: $(VIEWS_OUT) $(MODE_SDC) $(GDS_OUT) $(DONT_USE_FILE)
 	mkdir -p $(HANDOFF_DIR)
 	cp $(HANDOFF_COPIES) $(HANDOFF_DIR)/
 	cp $(GDS_OUT) $(HANDOFF_DIR)/$(DESIGN).gds
+	$(PYTHON) scripts/handoff/spare_list.py $(FLOW_DIR)/7_final.def $(HANDOFF_DIR)/$(DESIGN)_spares.txt
 	SCAN_CHAIN_FILE=$(HANDOFF_DIR)/$(DESIGN)_scan_chains.txt SCAN_CHAIN_REPORT=$(SCAN_CHAIN_REPORT) \
 	  $(call pnr_stage,scripts/handoff/scan_chains.tcl,$(FLOW_DIR)/logs/handoff_scan_chains.log)
 	@grep -E '^scan chain' $(FLOW_DIR)/logs/handoff_scan_chains.log
@@ -331,3 +347,83 @@ handoff-grade-case: handoff
 	  grep '^FAIL' $(HANDOFF_GRADE_CASE_DIR)/check.log; \
 	  echo "FAIL: the check failed, but not on the 115 MHz period alone"; exit 1; \
 	fi
+
+# spare groups and decaps
+.PHONY: check-floorplan-spare-cases spare-lattice-case spare-unit-case spare-clock-case check-decap \
+  check-decap-cases decap-reserve-case decap-shifted-case spare-list
+
+# the floorplan check must refuse a layout without one lattice group, without the AXI slave's group,
+# or with a spare flop clocked behind a clock gate
+check-floorplan-spare-cases: spare-lattice-case spare-unit-case spare-clock-case
+
+floorplan_check = CHECK_DEF=$(1) CHECK_PIN_ORDER=$(FLOW_DIR)/pin_order.txt $(PNR) scripts/check_floorplan.tcl
+
+spare-lattice-case: $(FLOW_DIR)/$(FLOORPLAN_STAGE).odb
+	@mkdir -p $(FLOW_DIR)/cases
+	@CASE_DEF=$(FLOW_DIR)/$(FLOORPLAN_STAGE).def CASE_BAD_DEF=$(FLOW_DIR)/cases/spare_lattice_removed.def CASE_GROUP=spare_t3_2 \
+	  $(call pnr_stage,tests/cases/spare_group_removed.tcl,$(FLOW_DIR)/cases/spare_lattice_removed_make.log)
+	@$(call expect_refusal,$(FLOW_DIR)/cases/spare_lattice_removed.log,^FAIL lattice group spare_t3_2 missing,$(call floorplan_check,$(FLOW_DIR)/cases/spare_lattice_removed.def))
+
+spare-unit-case: $(FLOW_DIR)/$(FLOORPLAN_STAGE).odb
+	@mkdir -p $(FLOW_DIR)/cases
+	@CASE_DEF=$(FLOW_DIR)/$(FLOORPLAN_STAGE).def CASE_BAD_DEF=$(FLOW_DIR)/cases/spare_unit_removed.def CASE_GROUP=spare_axi_slave \
+	  $(call pnr_stage,tests/cases/spare_group_removed.tcl,$(FLOW_DIR)/cases/spare_unit_removed_make.log)
+	@$(call expect_refusal,$(FLOW_DIR)/cases/spare_unit_removed.log,^FAIL unit group spare_axi_slave missing,$(call floorplan_check,$(FLOW_DIR)/cases/spare_unit_removed.def))
+
+spare-clock-case: $(FLOW_DIR)/$(FLOORPLAN_STAGE).odb
+	@mkdir -p $(FLOW_DIR)/cases
+	@CASE_DEF=$(FLOW_DIR)/$(FLOORPLAN_STAGE).def CASE_BAD_DEF=$(FLOW_DIR)/cases/spare_clock_gated.def CASE_FLOP=spare_t3_2_sdfrbpq_1_0 \
+	  $(call pnr_stage,tests/cases/spare_clock_gated.tcl,$(FLOW_DIR)/cases/spare_clock_gated_make.log)
+	@$(call expect_refusal,$(FLOW_DIR)/cases/spare_clock_gated.log,^FAIL spare flop clocks: .*spare_t3_2_sdfrbpq_1_0/CLK traced to [^ ]*/GCLK,$(call floorplan_check,$(FLOW_DIR)/cases/spare_clock_gated.def))
+
+# decaps before detailed routing, or with DECAP_FINAL=1 the final layout against them
+DECAP_STAGE ?= 5_1_groute
+DECAP_FINAL ?= 0
+DECAP_CHECK_DEF = $(if $(filter 1,$(DECAP_FINAL)),$(FLOW_DIR)/7_final.def,$(FLOW_DIR)/$(DECAP_STAGE).def)
+DECAP_CHECK_BEFORE = $(if $(filter 1,$(DECAP_FINAL)),$(FLOW_DIR)/$(DECAP_STAGE).def)
+DECAP_CHECK_LOG = $(FLOW_DIR)/logs/check_decap$(if $(filter 1,$(DECAP_FINAL)),_final).log
+
+check-decap: $(DECAP_CHECK_DEF) $(DECAP_CHECK_BEFORE) | $(FLOW_DIR)/logs
+	@DECAP_DEF=$(DECAP_CHECK_DEF) DECAP_BEFORE_DEF=$(DECAP_CHECK_BEFORE) $(PNR) scripts/check_decap.tcl > $(DECAP_CHECK_LOG) 2>&1; \
+	  status=$$?; grep -E '^(pass|FAIL|not run|not checked|check_decap)' $(DECAP_CHECK_LOG); exit $$status
+
+# the decap check must refuse a row piece whose free run a decap_4 fills, and a final decap moved by a site
+check-decap-cases: decap-reserve-case decap-shifted-case
+
+decap-reserve-case: $(FLOW_DIR)/$(DECAP_STAGE).def
+	@mkdir -p $(FLOW_DIR)/cases
+	@CASE_DEF=$(FLOW_DIR)/$(DECAP_STAGE).def CASE_BAD_DEF=$(FLOW_DIR)/cases/decap_reserve_filled.def \
+	  $(call pnr_stage,tests/cases/decap_reserve_filled.tcl,$(FLOW_DIR)/cases/decap_reserve_filled_make.log)
+	@piece=$$(sed -n 's/^filled row \([^ ]*\) piece \([0-9]*\) .*/\1 piece \2/p' $(FLOW_DIR)/cases/decap_reserve_filled_make.log); \
+	if DECAP_DEF=$(FLOW_DIR)/cases/decap_reserve_filled.def $(PNR) scripts/check_decap.tcl \
+	    > $(FLOW_DIR)/cases/decap_reserve_filled.log 2>&1; then \
+	  echo "FAIL: the decap check accepted a filled reserve"; exit 1; \
+	elif test -n "$$piece" && grep -q "^FAIL reserve of row $$piece " $(FLOW_DIR)/cases/decap_reserve_filled.log; then \
+	  echo "refused as it should: $$(grep "^FAIL reserve of row $$piece " $(FLOW_DIR)/cases/decap_reserve_filled.log)"; \
+	else \
+	  echo "FAIL: the decap check failed, but not on the filled piece ($$piece)"; exit 1; \
+	fi
+
+decap-shifted-case: $(FLOW_DIR)/7_final.def $(FLOW_DIR)/$(DECAP_STAGE).def
+	@mkdir -p $(FLOW_DIR)/cases
+	@CASE_DEF=$(FLOW_DIR)/7_final.def CASE_BAD_DEF=$(FLOW_DIR)/cases/decap_shifted.def \
+	  $(call pnr_stage,tests/cases/decap_shifted.tcl,$(FLOW_DIR)/cases/decap_shifted_make.log)
+	@decap=$$(sed -n 's/^shifted \(decap_[0-9]*\) .*/\1/p' $(FLOW_DIR)/cases/decap_shifted_make.log); \
+	if DECAP_DEF=$(FLOW_DIR)/cases/decap_shifted.def DECAP_BEFORE_DEF=$(FLOW_DIR)/$(DECAP_STAGE).def \
+	    $(PNR) scripts/check_decap.tcl > $(FLOW_DIR)/cases/decap_shifted.log 2>&1; then \
+	  echo "FAIL: the decap check accepted a shifted decap"; exit 1; \
+	elif test -n "$$decap" && grep -q "^FAIL decap $$decap moved:" $(FLOW_DIR)/cases/decap_shifted.log; then \
+	  echo "refused as it should: $$(grep "^FAIL decap $$decap moved:" $(FLOW_DIR)/cases/decap_shifted.log)"; \
+	else \
+	  echo "FAIL: the decap check failed, but not on the shifted decap ($$decap)"; exit 1; \
+	fi
+
+# the final layout's decaps against those before detailed routing
+.PHONY: check-decap-final
+check-decap-final: $(FLOW_DIR)/7_final.def $(FLOW_DIR)/$(DECAP_STAGE).def
+	$(MAKE) check-decap DECAP_FINAL=1
+
+# spare cells of the final layout for the hand-off
+spare-list: $(FLOW_DIR)/7_final.def
+	@mkdir -p $(HANDOFF_DIR)
+	$(PYTHON) scripts/handoff/spare_list.py $(FLOW_DIR)/7_final.def $(HANDOFF_DIR)/$(DESIGN)_spares.txt
