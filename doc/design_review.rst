@@ -489,3 +489,116 @@ in the project and the run or test that shows it.
      - None. The models' arcs are port checks and clock-to-output delays, with no period
        term, and the slow model's minimum period (6.762 ns) lies below both periods.
      - ``make handoff-check`` (each model against the block's own port timing)
+
+Release 2.1 lays the release 2.0 design out for tape-out and for later metal-only changes:
+spare cells, hold repaired in both modes, and decap fill. The plan came with six cases from
+a review against the released design (T1 to T6). Before the flow changed, the plan was
+reviewed again by a reviewer outside the work, who read the requirements, the plan, the
+specification, the flow scripts, constraints and configurations, the floorplan check, run
+16's record and its DEF files, and the kit's LEF and Liberty (R1 to R7). Figures in the
+failing cases are that review's estimates, not reports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - Decaps in every free site leave no gap for the cells that the routed stages add
+       (a trim or hold buffer of four or five sites, a diode of three), so the detailed
+       placer fails, and removing the fill strips every decap.
+     - serious
+     - Each row piece of 41 sites (19.7 um) that takes decaps keeps a free run of five
+       sites. A cell added after the decaps takes the place of those under it, which are
+       removed one by one; filler that the routed repair leaves is removed by name.
+     - ``make check-decap`` (reserve on the layout before detailed routing) and
+       ``decap-reserve-case``; ``make check-decap-final`` (no decap moved or new, each one
+       removed lay under an added cell) and ``decap-shifted-case``; the decap counts in
+       the routed stage's log (run 20)
+   * - T2
+     - A metal-only change can insert no cell, so it can repair no antenna, hold or drive
+       fault with the flow's own repairs.
+     - serious
+     - Every spare group holds four extra buffers and two unconnected antenna diodes. The
+       specification gives what such a change may spend.
+     - ``make check-floorplan`` (count by type, each group's contents, reach of each type)
+       and its spare cases; the specification, Margins for a metal-only change
+   * - T3
+     - ``dont_touch`` on spare flops stops the stitch, the tree and hold repair.
+     - minor
+     - Only spare logic, ties and diodes are held; spare flops are free.
+     - The chain lines of ``make check-floorplan``; sign-off ``clocks``; run 20
+   * - T4
+     - A lattice of groups misses rows, the ties were not counted, and the floorplan check
+       counted only synthesized cells.
+     - minor
+     - One group in each tile of the core, a tile with one or two rows lending rows of its
+       neighbour, and one beside the control of seven units; ties are part of each
+       group; spares count in start utilization.
+     - ``make check-floorplan`` (every tile with cells has its group, reach of each type at
+       most 300 um, start utilization with spares) and ``spare-lattice-case``,
+       ``spare-unit-case``
+   * - T5
+     - Spare flops outside the chains fail the chain check.
+     - minor
+     - Spares are made before the stitch, and the stitch chains them.
+     - The chain lines of ``make check-floorplan``; ``make scan-sim-final``
+   * - T6
+     - A hold target equal to the repair margin misses by a few ps at the fast corner.
+     - minor
+     - Hold is repaired to 0.08 ns in both modes, 0.03 ns above the target of 0.05 ns.
+     - Sign-off ``goals`` (``hold_slack_ns`` at least 0.05 ns) at both grades
+   * - R1
+     - A group at the free place nearest its tile centre lands on the first row beside a
+       macro's pin edge, where the SRAM paths end, or inside a channel mouth's soft
+       blockage.
+     - minor
+     - Groups keep 40 um from every macro unless their tile has no other room (9 of 77),
+       and never overlap a blockage.
+     - The spare step's log; ``make check-floorplan`` (halos, each group's place);
+       ``make path-classes`` (SRAM read class)
+   * - R2
+     - The kit's decaps are spacer cells, which the detailed placer may move as filler
+       after routing, under routed Metal1, and which a removal of fill deletes wholesale.
+     - minor
+     - Decaps are created locked and removed only by instance. The final layout is compared
+       with the one before detailed routing.
+     - ``make check-decap-final`` and ``decap-shifted-case``
+   * - R3
+     - The decaps reach detailed routing with their supply pins on no net, and the gate for
+       unconnected supply pins runs only at placement.
+     - minor
+     - The global-route stage connects the supplies after the decaps and runs the same gate
+       before it saves.
+     - The gate in the global-route stage, which CI runs; sign-off ``grid``. No bad input
+       was made for the gate.
+   * - R4
+     - A check that only counts the spares it finds cannot see a missing group, and an
+       unbounded reach lets a lost corner pass.
+     - minor
+     - The check derives the tiles from the core and the rows, requires each unit group
+       that the settings name, and bounds the reach of each type at 300 um.
+     - ``spare-lattice-case``, ``spare-unit-case`` and ``spare-clock-case``
+   * - R5
+     - The margins by class for a metal-only change named hold, which no report gave by
+       class.
+     - low
+     - The path-class report gives the worst hold of each class at the fast corner in both
+       modes on the final layout.
+     - ``make path-classes`` on the final layout and ``path-classes-hold-case``
+   * - R6
+     - A chain can end on a spare flop, whose data is tied, so ``scan_out`` would carry a
+       constant in functional mode.
+     - low
+     - No chain ends on a spare.
+     - The chain lines of ``make check-floorplan`` (last flop of each chain)
+   * - R7
+     - Decap leakage and tie fanout were checked against the kit's Liberty.
+     - rejected
+     - None. About 75,000 decaps leak under 0.1 mW at typical, and 8 loads a tie meets
+       the fanout limit of 8.
+     - Sign-off ``power`` and ``electrical``
