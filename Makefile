@@ -4,7 +4,7 @@ FLOW_DIR ?= build/flow
 # One layout serves both speed grades. It is built for 140 MHz and signed off at each grade.
 SIGNOFF_CONFIG ?= signoff/etretat_hdr_140.toml
 GRADE_CONFIGS = signoff/etretat_hdr_140.toml signoff/etretat_hdr.toml
-RELEASE = 2.0
+RELEASE = 2.1
 SYNTH_NETLIST ?= $(FLOW_DIR)/1_synth.v
 FUNC_SDC ?= constraints/etretat_hdr_func.sdc
 DONT_USE_FILE ?= build/dont_use.txt
@@ -84,13 +84,16 @@ eco: $(FLOW_DIR)/6_eco.odb
 finish: $(FLOW_DIR)/7_final.odb $(GDS_OUT)
 views: $(VIEWS_OUT)
 
-picture: $(FLOW_DIR)/7_final.odb
-	PICTURE_STAGE=7_final $(PICTURE) flow/picture.tcl > $(FLOW_DIR)/logs/picture.log 2>&1
+picture: $(FLOW_DIR)/7_final.gds $(FLOW_DIR)/7_final.def flow/picture.py
+	$(KLAYOUT) -r flow/picture.py -rd gds_file=$(FLOW_DIR)/7_final.gds -rd def_file=$(FLOW_DIR)/7_final.def \
+	  -rd picture=$(FLOW_DIR)/7_final.png -rd resolution=2.0 > $(FLOW_DIR)/logs/picture.log 2>&1 \
+	  || { tail -20 $(FLOW_DIR)/logs/picture.log; exit 1; }
 
 # the small picture that the README shows, 4 um a pixel
-readme-picture: $(FLOW_DIR)/7_final.odb
-	PICTURE_STAGE=7_final PICTURE_RESOLUTION=4.0 PICTURE_FILE=doc/layout.png $(PICTURE) flow/picture.tcl \
-	  > $(FLOW_DIR)/logs/readme_picture.log 2>&1
+readme-picture: $(FLOW_DIR)/7_final.gds $(FLOW_DIR)/7_final.def flow/picture.py
+	$(KLAYOUT) -r flow/picture.py -rd gds_file=$(FLOW_DIR)/7_final.gds -rd def_file=$(FLOW_DIR)/7_final.def \
+	  -rd picture=doc/layout.png -rd resolution=4.0 > $(FLOW_DIR)/logs/readme_picture.log 2>&1 \
+	  || { tail -20 $(FLOW_DIR)/logs/readme_picture.log; exit 1; }
 
 # placement in CI; the final layout in make signoff
 FLOORPLAN_STAGE ?= 3_place
@@ -242,7 +245,7 @@ ci-early: $(FLOW_DIR)/3_place.odb
 	  $(SIGNOFF) run $$config --early $(FLOW_DIR)/3_place.def --out build/signoff_early/$$(basename $$config .toml) || status=1; \
 	done; exit $$status
 
-# sign-off of release 2.0: the layout rebuilt from a clean folder, every project check on it, then the
+# sign-off of release 2.1: the layout rebuilt from a clean folder, every project check on it, then the
 # sign-off command at each grade, one after the other
 signoff: clean-flow
 	$(MAKE) finish views picture
