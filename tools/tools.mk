@@ -2,7 +2,6 @@ PNR_THREADS := 8
 LAYPNR ?= laypnr
 PNR = $(LAYPNR) -threads $(PNR_THREADS) -no_splash -exit
 PNR_VERSION = $(LAYPNR) -version
-PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_splash -threads $(PNR_THREADS) -exit
 KLAYOUT = klayout -zz
 SIGNOFF = signoff
 MD5 = md5sum
