@@ -43,7 +43,7 @@
       "+test=axi,early_sof,sof_eol",
       "+test=reset_core,reset_broken",
       "+test=reset_axi,bad_geometry +phase=1",
-      "+test=reset_sweep +phase=1",
+      "+test=reset_sweep,restart_short_frame +phase=1",
       "+test=grid_timing,last_line_gap +phase=1",
       "+test=scan,restart"
     ]

@@ -2447,6 +2447,81 @@ module etretat_hdr_tb;
     wait_drain();
   endtask
 
+  task automatic test_restart_short_frame();
+    // early in_sof pulses land in the blur's last steps, after frames whose only full line is the
+    // last, and then in the flush of a segment; the frame after the last cut has lines too short to
+    // end a segment, so the next good frame's first segment is the first flush after the cut
+    int gaps[6] = '{45, 61, 77, 93, 109, 125};
+    int single[int];
+    int none[int];
+    int short_line[int];
+    int frame;
+
+    start_block();
+    load_tables();
+    configure(256, 128, 'hA0, 'h5FFF, 1);
+    drive_idle(200);
+    for (int y = 0; y < 128; y++) begin
+      single[y] = 1;
+      short_line[y] = 8;
+      none[y] = 0;
+    end
+    frame = 0;
+
+    // the blur steps every four cycles from the end of the core reset, so the cuts start from one
+    // step phase whatever came before them
+    while ((cycle - core_release) % 4 != 3) drive_idle(1);
+
+    // one-pixel lines without blanking and a full last line, then a short vertical blanking
+    foreach (gaps[i]) begin
+      brightness = (i % 2 == 1) ? -3.0 : 0.0;
+      drive_shaped_frame(frame, 256, 127, single, none);
+      drive_idle(MIN_HBLANK);
+      drive_lines(frame, 256, 127, 127, MIN_HBLANK);
+      drive_idle(gaps[i]);
+      frame++;
+    end
+
+    // dark frame cut in the flush of cell 0 of its second line
+    brightness = -3.0;
+    drive_lines(frame, 256, 0, 0, MIN_HBLANK, 0);
+    drive_part_line(frame, 1, 160);
+    frame++;
+
+    // a complete frame of 8-pixel lines without blanking
+    brightness = 0.0;
+    drive_shaped_frame(frame, 256, 128, short_line, none);
+    frame++;
+    fork
+      drive_idle(MIN_VBLANK);
+      begin
+        wait_cycles(40);
+        expect_status_flags(flags);
+        clear_flags(flags);
+      end
+    join
+
+    // a good frame without a grid, then one that slices its grid
+    fork
+      drive_frame(frame, 256, 128);
+      begin
+        wait_line(10);
+        check_status({22'd0, 1'b0, 1'b0, 8'd0}, 32'h0000_0307);
+      end
+    join
+    frame++;
+    drive_idle(MIN_VBLANK);
+    fork
+      drive_lines(frame, 256, 0, 9, MIN_HBLANK);
+      begin
+        wait_line(3);
+        check_status({22'd0, 1'b0, 1'b1, 8'd0}, 32'h0000_0307);
+      end
+    join
+    wait_drain();
+    expect_status_flags(3'b000);
+  endtask
+
   task automatic test_stray_lines();
     int heights[3] = '{256, 300, 512};
     int frame;
@@ -3386,6 +3461,7 @@ module etretat_hdr_tb;
     if (name == "bad_geometry") return 20;
     if (name == "reset_broken") return 21;
     if (name == "sof_eol") return 22;
+    if (name == "restart_short_frame") return 23;
     return -1;
   endfunction
 
@@ -3524,6 +3600,12 @@ module etretat_hdr_tb;
   initial forever begin
     wait (test_request == 22);
     test_sof_eol();
+    test_request = -1;
+  end
+
+  initial forever begin
+    wait (test_request == 23);
+    test_restart_short_frame();
     test_request = -1;
   end
 
