@@ -518,7 +518,7 @@ failing cases are that review's estimates, not reports.
      - ``make check-decap`` (reserve on the layout before detailed routing) and
        ``decap-reserve-case``; ``make check-decap-final`` (no decap moved or new, each one
        removed lay under an added cell) and ``decap-shifted-case``; the decap counts in
-       the routed stage's log (run 20)
+       the routed stage's log (run 21)
    * - T2
      - A metal-only change can insert no cell, so it can repair no antenna, hold or drive
        fault with the flow's own repairs.
@@ -531,7 +531,7 @@ failing cases are that review's estimates, not reports.
      - ``dont_touch`` on spare flops stops the stitch, the tree and hold repair.
      - minor
      - Only spare logic, ties and diodes are held; spare flops are free.
-     - The chain lines of ``make check-floorplan``; sign-off ``clocks``; run 20
+     - The chain lines of ``make check-floorplan``; sign-off ``clocks``; run 21
    * - T4
      - A lattice of groups misses rows, the ties were not counted, and the floorplan check
        counted only synthesized cells.

@@ -8,11 +8,13 @@ the register map are in *Etretat-HDR interface*.
 Hand-off views
 --------------
 
-The delivered release is 2.0. One layout serves the 140 MHz and the 115 MHz grades,
+The delivered release is 2.1. One layout serves the 140 MHz and the 115 MHz grades,
 and ``make handoff`` gathers its views into ``build/handoff``. ``make signoff`` runs it
 once the sign-off command has judged the layout at both grades. Every file comes from
 that one run, and the manifest names the release and the verdict of each grade. The pin
-order and the outline are those of releases 1.0 and 1.1.
+order and the outline are those of releases 1.0 to 2.0. Release 2.1 adds spare cells, hold
+repaired in shift mode too, and decap fill to the release 2.0 design, whose RTL, function
+and limits it keeps.
 
 .. list-table::
    :header-rows: 1
@@ -55,6 +57,10 @@ order and the outline are those of releases 1.0 and 1.1.
    * - ``etretat_hdr_scan_chains.txt``
      - scan chain order
      - scan shift
+   * - ``etretat_hdr_spares.txt``
+     - every spare cell with its group, type, position and orientation, and for the spare
+       flops their clock and scan nets, generated from the final layout
+     - all
    * - ``pin_order.tcl``, ``pin_order.txt``
      - pin-order script, and the order and positions that it gave in this run
      - all
@@ -88,7 +94,7 @@ apply to them as to any cell delay.
 The clock-to-output arcs start at the registers' clock pins. The delay of the block's
 clock tree is given by the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of
 ``clk``, which a timer adds only when ``clk`` is propagated. At zero slew on ``clk`` they
-are as follows (run 16 layout, the same as that of run 13).
+are as follows (run 21 layout).
 
 .. list-table::
    :header-rows: 1
@@ -97,14 +103,14 @@ are as follows (run 16 layout, the same as that of run 13).
      - Minimum tree delay
      - Maximum tree delay
    * - slow
-     - 1.512 ns
-     - 2.500 ns
+     - 1.482 ns
+     - 2.546 ns
    * - typical
-     - 0.967 ns
-     - 1.597 ns
+     - 0.938 ns
+     - 1.621 ns
    * - fast
-     - 0.666 ns
-     - 1.084 ns
+     - 0.641 ns
+     - 1.092 ns
 
 The models are functional. They have no arc from ``scan_in``, which the functional
 constraints cut, nor from ``test_mode`` and ``scan_en``, which those constraints hold at
@@ -142,8 +148,8 @@ constraint files on the netlist at each corner and checks each grade's ``clk`` a
 ``clk_axi`` periods (shift mode: ``scan_clk`` alone), and compares the chain file with a trace of the
 netlist. At each corner it compares every port's setup or clock-to-output arc with the
 block's own timing from the netlist and its SPEF, and a port passes where the two differ
-by at most 5% of the path that the arc stands for. On the run 16 layout all 48 checks
-passed, and the largest difference was 2.3 ps (``scan_out[3]``, typical corner). Hold
+by at most 5% of the path that the arc stands for. On the run 21 layout all 48 checks
+passed, and the largest difference was 7.1 ps (``axi_awvalid``, slow corner). Hold
 arcs are not compared. ``make handoff-case`` scales one setup arc of the slow model by
 1.2 and must see the check refuse that port alone, and gives the 115 MHz functional
 file the 140 MHz text and must see the check refuse that file alone, at each corner.
@@ -175,7 +181,8 @@ columns under a line of column names.
 The order is traced through the routed layout from each scan input, through the scan
 data pin and output of each register in turn, to the scan output. The chain count and
 each chain's length and last register are checked against what the flow stitched. In run
-16 the chains hold 980 or 981 registers with no inversion, and the last register drives its
+21 the chains hold 999 or 1,000 registers, 154 spare flops among them, with no inversion,
+and the last register drives its
 scan output through one buffer. A test team generates patterns from the routed netlist
 and this file, in shift mode as the next section gives.
 
@@ -216,8 +223,8 @@ rising edge of its AXI clock, and never at two consecutive edges. The block then
 ``clk_axi`` on the same ``clk`` edge as the master's AXI clock, whatever the reset
 history. ``clk_axi_en`` is timed on ``clk`` with 3.5 ns outside.
 
-The register tree has a mean insertion delay of about 2.6 ns at the slow corner (2.555 ns in
-run 16, with the constraints' driving cell on ``clk``, which the timing models leave out;
+The register tree has a mean insertion delay of about 2.6 ns at the slow corner (2.559 ns in
+run 21, with the constraints' driving cell on ``clk``, which the timing models leave out;
 their tree arcs above are taken at zero slew). The
 SRAM clock pins are taken from their own trunk 0.85 to 1.0 ns ahead of it, which pays the
 macros' read time and most of their input hold.
@@ -263,8 +270,8 @@ and alternating, which are the block's supply pins. The SRAM array supply joins 
 IR-drop analysis assumes that the chip's TopMetal2 supply straps cross the block every
 150 um for each net, VDD and VSS 75 um apart, and land on every strap of their own net
 (``signoff/etretat_hdr.power.toml``, written by ``scripts/power_sources.py``). The block's
-own static drop is held to 2% of the supply on each net from those points (0.166% on VDD
-at 140 MHz in run 16); the chip's TopMetal2 drop comes on top of it.
+own static drop is held to 2% of the supply on each net from those points (0.140% on VDD
+at 140 MHz in run 21); the chip's TopMetal2 drop comes on top of it.
 
 The block is delivered without metal fill. The chip's fill covers it, so metal density
 is checked at the chip, not in the block's sign-off.
@@ -276,6 +283,7 @@ Test
 lets the reset pins drive their domains directly and keeps the SRAMs from being
 written. Hold ``rst_n`` and ``rst_axi_n`` high while shifting. ``scan_en`` selects the
 scan inputs. There are eight chains, ``scan_in[i]`` to ``scan_out[i]``, with no lockup latches.
-Chains 1, 3, 5 and 7 hold 981 registers and the others 980, so a shift takes 981 cycles. The chain order is in
+Chains 0 and 4 hold 999 registers and the others 1,000, spare flops included, so a shift
+takes 1,000 cycles. The chain order is in
 ``etretat_hdr_scan_chains.txt`` of the hand-off folder. Functional use holds
 ``test_mode`` and ``scan_en`` at 0.

@@ -453,9 +453,10 @@ Test
 ----
 
 Every register is a scan register (sg13g2_sdfrbpq), stitched into eight chains by
-location after a first global placement. No chain ends on a synchronizer's first stage.
-No lockup latch is on the cell list, so hold between clock branches in shift mode is
-met with buffers.
+location after a first global placement, together with the spare flops (Spare cells).
+No chain ends on a synchronizer's first stage or on a spare. No lockup latch is on the
+cell list, so hold between clock branches in shift mode is met with buffers, which the
+flow repairs against the shift-mode constraints (Hold in both modes).
 
 Size and bin count
 ------------------
@@ -1113,9 +1114,10 @@ register became a scan register (875,833 um2) and the nine macros (948,466 um2):
     die width   = 1.5 x 1576.26               = 2364.48 um (core 2304.00 um, 4800 sites)
     die area    = 3,727,035 um2
 
-The floorplan check reads a start utilization of 51.6% at 7.142 ns, from the
-synthesized instances as they reach the floorplan (872,817 um2, run 12). The bound is
-52 +- 1%, so synthesis at 140 MHz may add about 48,000 um2 more before the outline must
+The floorplan check reads a start utilization of 52.4% at 7.142 ns, from the
+synthesized instances as they reach the placement (872,901 um2), the spare cells
+(27,523 um2) and the macros (run 21). Without the spares it is 51.6%, as in release 2.0.
+The bound is 52 +- 1%, so about 21,000 um2 more may be added before the outline must
 change.
 
 The macros keep R0 or MX, so that their upright Metal4 supply pins cross the Metal5
@@ -1181,6 +1183,119 @@ buffers at its root, so the macros are clocked 0.85 to 1.0 ns ahead of the regis
 feed and capture them. The lower bound keeps the 512x64 read at 140 MHz about 0.3 ns of
 slack after placement spread. Trim buffers set each macro's lead after global routing and again
 on extracted wires.
+
+Hold in both modes
+------------------
+
+Hold is repaired in both modes, first against the functional constraints at the slow and
+fast corners and then against the shift-mode constraints, at the clock tree, after global
+routing and on the routed layout. In shift mode every register runs on ``scan_clk``
+through the clock mux, the AXI clock gate is open, and each port refers to the register
+nearest the mean ``scan_clk`` arrival with a minimum delay of 0. The AXI registers sit
+behind the divider's gate, about 0.13 ns later than that register, so the AXI, reset and
+``clk_axi_en`` inputs need hold buffers in shift mode that functional mode does not ask
+for. The repair aims at 0.08 ns in both modes, 0.03 ns above the sign-off target of
+0.05 ns, for the difference between the flow's parasitics and sign-off's at the fast
+corner.
+
+The shift repair may only add delay on paths that functional setup does not bind. ``make
+hold-modes`` times each stage as saved before and after its shift repair and fails if
+functional setup falls by more than 5 ps or a port budget is missed. The figures of run
+21, in ns at the slow corner for setup and ports and at the fast corner for hold:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Functional setup
+     - AXI inputs
+     - Resets
+     - ``clk_axi_en``
+     - Shift hold, fast
+   * - clock tree
+     - +0.278, +0.278
+     - +3.894, +3.846
+     - +2.263, +2.158
+     - +2.218, +2.117
+     - +0.056, +0.080
+   * - global route
+     - +0.391, +0.397
+     - +3.874, +3.783
+     - +2.132, +2.133
+     - +2.078, +2.079
+     - +0.046, +0.041
+   * - routed
+     - +0.340, +0.340
+     - +3.800, +3.800
+     - +2.160, +2.160
+     - +2.082, +2.082
+     - +0.088, +0.088
+
+Each cell gives the figure before and after the shift repair. The other port groups
+moved by less than 0.07 ns and keep at least +0.59 ns. At global route the stage is timed
+again on a fresh global route of the layout with its decaps, which reads about 0.05 ns
+below the stage's own estimate (+0.091 ns), and the routed stage repairs it.
+
+Spare cells
+-----------
+
+A metal-only change can add no cell, so the layout carries spare groups for it. A group
+holds 24 cells, fixed in three rows about 41 um wide:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Use in a metal-only change
+   * - 2 ``inv_2``, 3 ``buf_2``, 1 ``buf_4``
+     - inversions, and the only repair of hold or drive, since the flow's repairs add
+       cells
+   * - ``nand2_2``, ``nor2_2``, ``and2_2``, ``or2_2``, ``a21oi_2``, ``xor2_1``,
+       ``xnor2_1``, 2 ``mux2_2``
+     - the gates of a small logic change
+   * - 2 ``sdfrbpq_1``
+     - a register with reset, already a scan register on a chain
+   * - 2 ``antennanp``, unconnected
+     - the only antenna repair: a 250 um Metal2 run to a ``buf_2`` input has a ratio of
+       about 235, against a limit of 200
+   * - 4 ``tielo``, 1 ``tiehi``
+     - ties for every logic input and both flops' data (low) and resets (high), at most
+       8 loads each
+
+The core is cut into 10 x 7 tiles of 230.4 x 218.7 um, and every tile gets one group at
+the free place nearest its centre, at least 40 um from any macro unless the tile has no
+other room (9 tiles). A tile that holds only one or two rows at its edge takes the rows
+of its neighbour. Seven more groups sit at the register centre of the frame timing, the
+AXI slave, the register file and the output stage in the south band, and of the splat,
+blur and slice control. Run 21 has 77 groups of 1,848 cells and 27,523 um2, 0.78% of the
+core, counted in start utilization (52.4%). Every placed cell lies within 237 um of a
+spare of each type. Logic outputs stay open, and the logic, ties and diodes are held
+against repair. The spare flops are left free: the stitch chains them (no chain ends on
+one), they are ordinary sinks of the ``clk`` tree with their data tied low, and the two
+groups beside the register file and AXI slave hang on the ``clk_axi`` branch. In
+functional mode nothing reads them, and the equivalence checks accept them as such.
+
+A metal-only change reconnects a spare's inputs from its tie to the new logic, routes its
+output, and leaves every cell in place. The spare list of the hand-off folder gives each
+spare's group, type, position and, for the flops, clock and scan nets.
+
+Decaps
+------
+
+After global routing and its repairs, and before detailed routing, the free sites take
+``decap_8`` and ``decap_4``. The target is every free site outside the reserve and the
+keep-outs below, widest cell first. Each row is cut into pieces of 41 sites (19.7 um). A piece that
+takes decaps keeps a free run of five sites, for the cells that routing and the routed
+stages still add (SRAM clock trims and hold buffers of four or five sites, diodes of
+three), and a piece without such a run takes none. No decap lies within 30 um of an SRAM
+clock pin or 10 um of a port buffer or port register. A cell added after the decaps
+takes the place of the decaps under it, which are removed one by one, and plain filler
+takes what is left at the finish. Decaps placed after detailed routing would break the
+kit's Metal1 spacing, so none is added then.
+
+Run 21 has 74,411 decaps (62,183 ``decap_8`` and 12,228 ``decap_4``) of 878,520 um2, in
+23,550 of the 31,540 row pieces. The routed stages added 6 cells, all in reserve runs,
+and removed no decap.
 
 Speed grades
 ------------
@@ -1262,3 +1377,111 @@ Budgets
      - 24 cycles of 28, in both grades
    * - accumulate
      - one cycle, registers only
+
+Margins for a metal-only change
+-------------------------------
+
+A metal-only change on the release 2.1 layout keeps every cell in place, so it may spend
+only the slack below, the SRAM clock lead's distance from its ends, and the spares. Setup
+is at the slow corner, hold at the fast corner, both from ``make path-classes`` on the
+final layout of run 21, which times each grade at its own period with extracted
+parasitics. Hold does not depend on the period and is the same at both grades.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path class
+     - Setup, 140 MHz
+     - Setup, 115 MHz
+     - Hold, functional
+     - Hold, shift
+   * - splat single-cycle accumulate
+     - +0.846
+     - +2.399
+     - +0.333
+     - +0.333
+   * - slice bin selects (stage 11)
+     - +1.496
+     - +3.049
+     - +0.354
+     - +0.354
+   * - slice intensity interpolation (stage 13)
+     - +0.584
+     - +2.137
+     - +0.445
+     - +0.445
+   * - slice y interpolation (stage 14)
+     - +0.812
+     - +2.365
+     - +0.437
+     - +0.437
+   * - slice x interpolation (stage 15)
+     - +0.605
+     - +2.158
+     - +0.245
+     - +0.245
+   * - merge weight products (stage 5)
+     - +0.716
+     - +2.269
+     - +0.256
+     - +0.256
+   * - merge reciprocal product (stage 7)
+     - +0.655
+     - +2.208
+     - +0.338
+     - +0.338
+   * - merge reciprocal table (stages 4 to 6)
+     - +1.229
+     - +2.782
+     - +0.154
+     - +0.154
+   * - compress exp2 mantissa and shift (stage 19)
+     - +0.571
+     - +2.124
+     - +0.182
+     - +0.182
+   * - compress exp2 to linear (stage 20)
+     - +3.856
+     - +5.409
+     - +0.298
+     - +0.298
+   * - output curve interpolation (stages 21 to 23)
+     - +0.699
+     - +2.252
+     - +0.130
+     - +0.130
+   * - blur divider
+     - +0.497
+     - +2.050
+     - +0.136
+     - +0.136
+   * - SRAM inputs
+     - +2.473
+     - +4.026
+     - +0.125
+     - not timed (the enable is held low)
+   * - SRAM reads into their registers
+     - +0.340
+     - +1.893
+     - +1.337
+     - +1.337
+   * - AXI4-Lite on ``clk_axi``
+     - +2.445
+     - +3.998
+     - +0.099
+     - +0.098
+
+Slack is in ns. The blur divider and the SRAM reads are the setup classes nearest their
+limit at 140 MHz, and the AXI endpoints, whose inputs refer to a register ahead of the
+gated branch, are the nearest for hold. Sign-off's worst hold on
+the same layout is +0.085 ns at the fast corner in both modes, on a scan step into the
+slice (``u_slice.grid_s11[16]`` to a scan data pin), and +0.275 ns (functional) and
++0.267 ns (shift) at the slow corner (run 21, 140 MHz).
+
+The SRAM clock leads of run 21 lie between 0.882 ns (``u_grid0``) and 0.950 ns
+(``u_lin0``) at the slow corner, 32 ps above the lower end of 0.85 ns and 50 ps below the
+upper end of 1.0 ns. A change on an SRAM's clock or its read path must keep the lead
+inside those ends, which only a spare buffer or a rerouted clock wire can move.
+
+The spares are described in Spare cells. Their positions are in the hand-off folder's
+spare list, generated from the final layout.

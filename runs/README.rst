@@ -8,7 +8,8 @@ Run 18 is ``make synth-units`` at commit 66487ad, the release 2.0 RTL synthesize
 7.142 ns with each unit kept as a module: 38,296 cells and 771,015 um2, the figures of the
 specification's unit table; it placed nothing and has no row below.
 Slack is from the sign-off command where it ran, otherwise from the flow's own report after the final stage.
-Area is the placed standard-cell area without fill. Overflow is global-route
+Area is the placed standard-cell area without fill; from run 19 on it includes the spare
+cells and leaves out the decaps. Overflow is global-route
 overflow before detailed routing, and DRC counts router and deck markers.
 
 .. list-table::
@@ -194,3 +195,33 @@ overflow before detailed routing, and DRC counts router and deck markers.
      - 0
      - 977,288
      - *Run 17: release 2.0*
+   * - 19
+     - d3cb7ea to 2332298
+     - release 2.1 layout trials: spares, shift-mode hold repair and decaps; project checks and a partial sign-off at 140 MHz
+     - +0.369 (140 MHz)
+     - 0
+     - +0.085
+     - 0
+     - 0 (router; no deck run)
+     - 1,010,532
+     - *Run 19: release 2.1 layout trials*
+   * - 20
+     - 142be34
+     - whole sign-off with ``--record`` of the release 2.1 flow: SIGNOFF PASS at 140 MHz, every project check passing; stopped in the 115 MHz sign-off to rebuild with the new bench test
+     - +0.369 (140 MHz)
+     - 0
+     - +0.085
+     - 0
+     - 0
+     - 1,010,532
+     - *Run 21: whole sign-off of release 2.1*
+   * - 21
+     - 8acff4a
+     - whole sign-off with ``--record`` of release 2.1: SIGNOFF PASS at 140 MHz and at 115 MHz on one layout, every project check passing
+     - +0.369 (140 MHz), +1.922 (115 MHz)
+     - 0
+     - +0.085
+     - 0
+     - 0
+     - 1,010,532
+     - *Run 21: whole sign-off of release 2.1*

@@ -2,30 +2,30 @@ name,figure,value
 etretat_hdr,bench_cycles,128216
 etretat_hdr,bench_latency_cycles,24
 etretat_hdr,bench_pixels_per_clock_pct,100
-etretat_hdr,cell_area_um2,977288
+etretat_hdr,cell_area_um2,1.01053e+06
 etretat_hdr,core_area_um2,3.52719e+06
 etretat_hdr,die_area_um2,3.72704e+06
 etretat_hdr,excepted_endpoints,8
 etretat_hdr,exceptions,5
-etretat_hdr,hold_slack_ns,0.035327
+etretat_hdr,hold_slack_ns,0.08457
 etretat_hdr,period_ns,8.695
-etretat_hdr,power_mw,54.9558
-etretat_hdr,setup_slack_ns,1.99947
+etretat_hdr,power_mw,56.0894
+etretat_hdr,setup_slack_ns,1.92244
 etretat_hdr,synth_cells,38164
-etretat_hdr,timed_endpoints,47796
-etretat_hdr,wire_length_um,2.91259e+06
+etretat_hdr,timed_endpoints,48104
+etretat_hdr,wire_length_um,2.97054e+06
 etretat_hdr_140,bench_cycles,128216
 etretat_hdr_140,bench_latency_cycles,24
 etretat_hdr_140,bench_pixels_per_clock_pct,100
-etretat_hdr_140,cell_area_um2,977288
+etretat_hdr_140,cell_area_um2,1.01053e+06
 etretat_hdr_140,core_area_um2,3.52719e+06
 etretat_hdr_140,die_area_um2,3.72704e+06
 etretat_hdr_140,excepted_endpoints,8
 etretat_hdr_140,exceptions,5
-etretat_hdr_140,hold_slack_ns,0.035327
+etretat_hdr_140,hold_slack_ns,0.08457
 etretat_hdr_140,period_ns,7.142
-etretat_hdr_140,power_mw,66.91
-etretat_hdr_140,setup_slack_ns,0.446473
+etretat_hdr_140,power_mw,68.2784
+etretat_hdr_140,setup_slack_ns,0.369446
 etretat_hdr_140,synth_cells,38164
-etretat_hdr_140,timed_endpoints,47796
-etretat_hdr_140,wire_length_um,2.91259e+06
+etretat_hdr_140,timed_endpoints,48104
+etretat_hdr_140,wire_length_um,2.97054e+06
