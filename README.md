@@ -72,13 +72,14 @@ are the pixel and grid arithmetic.
 
 ## Status
 
-Release 2.1 is closed at both grades and released as commit RELEASE_COMMIT: `make signoff
-SIGNOFF_ARGS=--release` in a clean checkout of it (run 22) rebuilt the layout, passed
-every project check on it and gave **SIGNOFF PASS** for `signoff/etretat_hdr_140.toml` and
-for `signoff/etretat_hdr.toml` on that one layout, with `lock`, `goals` and `record`. Run
-21, `make signoff SIGNOFF_ARGS=--record` in a clean checkout of 8acff4a, gave the same
-verdicts and wrote `runs/signoff.csv`. The figures above come from run 21. Nothing is
-open against the limits: `signoff/pending` is empty and the lock holds only the limits.
+Release 2.1 is closed at both grades: run 21, `make signoff SIGNOFF_ARGS=--record` in a
+clean checkout of 8acff4a, rebuilt the layout, passed every project check on it and gave
+**SIGNOFF PASS** for `signoff/etretat_hdr_140.toml` and for `signoff/etretat_hdr.toml` on
+that one layout, and wrote `runs/signoff.csv`. The figures above come from run 21. This
+commit adds that record and the documents to 8acff4a, and is the release candidate: it is
+released once `make signoff SIGNOFF_ARGS=--release` in a clean checkout of it passes at
+both grades. Nothing is open against the limits: `signoff/pending` is empty and the lock
+holds only the limits.
 
 Open points and weaknesses of release 2.1:
 
@@ -205,7 +206,7 @@ The 140 MHz grade needed no RTL change: run 12 met 7.142 ns with the release 1.1
 | 1.0 | 17eb036 | 115 MHz, 12 bins | SIGNOFF PASS with `--release` (run 7) |
 | 1.1 | 8a23e41 | ECO on the 1.0 layout: every output pixel defined | SIGNOFF PASS with `--release` (run 11) |
 | 2.0 | 514f01f | one layout at 140 MHz and 115 MHz, built from the 1.1 RTL | SIGNOFF PASS with `--release` at both grades (run 17) |
-| 2.1 | RELEASE_COMMIT | the 2.0 design with spare cells, hold repaired in both modes and decap fill | SIGNOFF PASS with `--release` at both grades (run 22) |
+| 2.1 | this commit, the candidate | the 2.0 design with spare cells, hold repaired in both modes and decap fill | SIGNOFF PASS with `--record` at both grades (run 21); the release run follows |
 
 A release is rebuilt and signed off from a clean checkout of its own commit, beside this
 one so that the sign-off command finds the same locked files:
