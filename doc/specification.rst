@@ -1195,8 +1195,11 @@ nearest the mean ``scan_clk`` arrival with a minimum delay of 0. The AXI registe
 behind the divider's gate, about 0.13 ns later than that register, so the AXI, reset and
 ``clk_axi_en`` inputs need hold buffers in shift mode that functional mode does not ask
 for. The repair aims at 0.08 ns in both modes, 0.03 ns above the sign-off target of
-0.05 ns, for the difference between the flow's parasitics and sign-off's at the fast
-corner.
+0.05 ns. On the worst shift path of run 16 the flow's extraction and sign-off differed by
+4 ps (+0.032 and +0.035 ns), and the repair at the clock tree and global route works on
+estimates that move more by the end of routing, so the margin leaves several times that gap. In
+run 21 the routed layout read +0.088 ns in the flow's extraction and +0.085 ns at sign-off
+on the worst hold path.
 
 The shift repair may only add delay on paths that functional setup does not bind. ``make
 hold-modes`` times each stage as saved before and after its shift repair and fails if

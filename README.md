@@ -106,6 +106,11 @@ Open points and weaknesses of release 2.1:
   metal-only change has the spares and that reserve, nothing more.
 - The removal of decaps under a cell added after routing was not needed in the release
   run (no added cell overlapped one); it is shown only by the check's bad input.
+- The flow times shift mode by replacing the functional constraints in its session: with
+  both modes loaded at once, the router's timer referred the shift-mode ports to another
+  register (worst shift hold 0.006 ns against 0.032 ns with the mode alone, on run 16's
+  layout). The shift repair therefore does not see functional setup, and `make
+  hold-modes` shows afterwards that it lost none.
 - A word of LIN0 to LIN2 or OCURVE that was never written holds an unknown value, and a
   pixel that reads it can leave unknown; the interface states the condition.
 - The broken-blanking window (x < 16) rests on reasoning and on sampled gap patterns
