@@ -225,3 +225,13 @@ overflow before detailed routing, and DRC counts router and deck markers.
      - 0
      - 1,010,532
      - *Run 21: whole sign-off of release 2.1*
+   * - 22
+     - 84bdbb5
+     - release 2.1: whole sign-off with ``--release`` at both grades, SIGNOFF PASS, every figure of run 21 repeated
+     - +0.369 (140 MHz), +1.922 (115 MHz)
+     - 0
+     - +0.085
+     - 0
+     - 0
+     - 1,010,532
+     - *Run 22: release 2.1*

@@ -14,8 +14,9 @@ modes, and decap fill (release 2.1).
 
 ![Layout of the block](doc/layout.png)
 
-The picture is the release 2.1 layout of run 21, drawn by `make readme-picture` from the
-merged GDS. The magenta marks are the 77 spare-cell groups and the blue blocks the nine
+The picture is the release 2.1 layout, drawn by `make readme-picture` from the merged
+GDS; the layouts of run 21 and of the release run (run 22, commit 84bdbb5) give it byte
+for byte. The magenta marks are the 77 spare-cell groups and the blue blocks the nine
 SRAMs.
 
 ## Targets and results
@@ -25,7 +26,7 @@ SIGNOFF_ARGS=--record` at commit 7408f40), release 1.1 from run 10 (the same com
 its ECO layout at 2ee8c2f), release 2.0 from run 16 (`make signoff SIGNOFF_ARGS=--record`
 from a clean checkout of 2f51cb7) and release 2.1 from run 21 (the same command from a
 clean checkout of 8acff4a). Each of the last two judged one layout at 140 MHz and then
-at 115 MHz.
+at 115 MHz. Run 22, the release run of commit 84bdbb5, repeated every figure of run 21.
 
 | Target | Limit | 1.0 (run 6) | 1.1 (run 10) | 2.0 at 140 MHz (run 16) | 2.0 at 115 MHz (run 16) | 2.1 at 140 MHz (run 21) | 2.1 at 115 MHz (run 21) |
 |---|---|---|---|---|---|---|---|
@@ -72,14 +73,14 @@ are the pixel and grid arithmetic.
 
 ## Status
 
-Release 2.1 is closed at both grades: run 21, `make signoff SIGNOFF_ARGS=--record` in a
-clean checkout of 8acff4a, rebuilt the layout, passed every project check on it and gave
-**SIGNOFF PASS** for `signoff/etretat_hdr_140.toml` and for `signoff/etretat_hdr.toml` on
-that one layout, and wrote `runs/signoff.csv`. The figures above come from run 21. This
-commit adds that record and the documents to 8acff4a, and is the release candidate: it is
-released once `make signoff SIGNOFF_ARGS=--release` in a clean checkout of it passes at
-both grades. Nothing is open against the limits: `signoff/pending` is empty and the lock
-holds only the limits.
+Release 2.1 is closed at both grades and released as commit 84bdbb5: `make signoff
+SIGNOFF_ARGS=--release` in a clean checkout of it (run 22) rebuilt the layout, passed every
+project check on it and gave **SIGNOFF PASS** for `signoff/etretat_hdr_140.toml` and for
+`signoff/etretat_hdr.toml` on that one layout, 30 checks each with `lock`, `goals` and
+`record`. Run 21, `make signoff SIGNOFF_ARGS=--record` in a clean checkout of 8acff4a,
+gave the same verdicts and wrote `runs/signoff.csv`, which run 22 repeated. The figures
+above come from run 21. Later commits add only records and documents to 84bdbb5. Nothing
+is open against the limits: `signoff/pending` is empty and the lock holds only the limits.
 
 Open points and weaknesses of release 2.1:
 
@@ -180,8 +181,8 @@ list) are
 gathered into `build/handoff` and described in the integration notes, Hand-off views;
 `make handoff-check` reads them back in the router and in static timing.
 
-CI (`bash .ci/run`) passed in 8 minutes (503 s) on a fresh clone of commit 8acff4a, the
-commit of run 21, with an empty home folder ("3 passed, 0 failed"): the function checks
+CI (`bash .ci/run`) passed in 9 minutes (511 s) on a fresh clone of commit 84bdbb5, the
+release 2.1 commit, with an empty home folder ("3 passed, 0 failed"): the function checks
 with mutants and coverage, the flow through global route with the project's checks (the
 spare and decap checks, the path classes at placement and the timing of both modes around
 the shift repairs among them), equivalence, and the early checks at both grades. The block
@@ -211,7 +212,7 @@ The 140 MHz grade needed no RTL change: run 12 met 7.142 ns with the release 1.1
 | 1.0 | 17eb036 | 115 MHz, 12 bins | SIGNOFF PASS with `--release` (run 7) |
 | 1.1 | 8a23e41 | ECO on the 1.0 layout: every output pixel defined | SIGNOFF PASS with `--release` (run 11) |
 | 2.0 | 514f01f | one layout at 140 MHz and 115 MHz, built from the 1.1 RTL | SIGNOFF PASS with `--release` at both grades (run 17) |
-| 2.1 | this commit, the candidate | the 2.0 design with spare cells, hold repaired in both modes and decap fill | SIGNOFF PASS with `--record` at both grades (run 21); the release run follows |
+| 2.1 | 84bdbb5 | the 2.0 design with spare cells, hold repaired in both modes and decap fill | SIGNOFF PASS with `--release` at both grades (run 22) |
 
 A release is rebuilt and signed off from a clean checkout of its own commit, beside this
 one so that the sign-off command finds the same locked files:
