@@ -235,3 +235,13 @@ overflow before detailed routing, and DRC counts router and deck markers.
      - 0
      - 1,010,532
      - *Run 22: release 2.1*
+   * - 23
+     - 514f01f
+     - release 2.0 rebuilt with ``--release`` against the present lock: SIGNOFF PASS at both grades, every figure of run 16 repeated
+     - +0.446 (140 MHz), +2.000 (115 MHz)
+     - 0
+     - +0.035
+     - 0
+     - 0
+     - 977,288
+     - *Run 23: release 2.0 rebuilt against the present lock*

@@ -220,14 +220,15 @@ one so that the sign-off command finds the same locked files:
     git worktree add ../etretat-hdr-2.0 514f01f    # 17eb036 for 1.0, 8a23e41 for 1.1
     cd ../etretat-hdr-2.0 && make signoff SIGNOFF_ARGS=--release
 
-The lock now holds only the limits of both grades. `signoff lock` ran in clean checkouts of
-the three earlier release commits against it, and no other check was run there in
-release 2.1. At 514f01f it passes, since the bench is no longer locked and the limits are
-unchanged; the other checks passed at that commit in run 17. At 17eb036 it fails, with
-both limits files changed or missing (release 1.0 had no 140 MHz grade and older limits),
-and at 8a23e41 it fails on the missing 140 MHz limits, so `--release` rebuilds of 1.0
-and 1.1 fail `lock` alone; their other checks passed in runs 7 and 11. The ECO stages of
-release 1.1 stay in the history at its commit.
+The lock now holds only the limits of both grades. `signoff lock` ran in clean checkouts
+of the three earlier release commits against it, and release 2.0 was also rebuilt. At
+514f01f the lock passes, since the bench is no longer locked and the limits are unchanged,
+and a whole `make signoff SIGNOFF_ARGS=--release` there (run 23) gave SIGNOFF PASS at both
+grades with every figure of run 16. At 17eb036 the lock fails, with both limits files
+changed or missing (release 1.0 had no 140 MHz grade and older limits), and at 8a23e41 it
+fails on the missing 140 MHz limits, so `--release` rebuilds of 1.0 and 1.1 fail `lock`;
+they were not rebuilt in release 2.1, and their other checks passed in runs 7 and 11. The
+ECO stages of release 1.1 stay in the history at its commit.
 
 ### Release note 2.1
 
