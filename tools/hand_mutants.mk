@@ -52,8 +52,8 @@ hand-mutants: | $(FLOW_DIR)/logs
 	  mkdir -p $$dir/rtl; cp $(RTL_SOURCES) $$dir/rtl/; \
 	  if ! patch -s -d $$dir -p1 < tests/mutants/$$name.patch > $$dir/patch.log 2>&1; then \
 	    echo "FAIL: tests/mutants/$$name.patch does not apply, see $$dir/patch.log"; status=1; continue; fi; \
-	  sources=""; for source in $(RTL_SOURCES); do sources="$$sources $$dir/$$source"; done; \
-	  $(HAND_MUTANT_SIM) $$sources tb/hdr_model_pkg.sv tb/etretat_hdr_tb.sv $$plusargs > $$log 2>&1; exit_code=$$?; \
+	  sources=""; for source in $(notdir $(RTL_SOURCES)); do sources="$$sources $$dir/rtl/$$source"; done; \
+	  $(HAND_MUTANT_SIM) $$sources $(TB_DIR)/hdr_model_pkg.sv $(TB_DIR)/etretat_hdr_tb.sv $$plusargs > $$log 2>&1; exit_code=$$?; \
 	  verdict=$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -1); \
 	  if ! grep -q '^test .*, clk_axi_en phase' $$log; then \
 	    echo "FAIL: $$name did not run: exit $$exit_code, see $$log"; status=1; \

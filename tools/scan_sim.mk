@@ -2,7 +2,7 @@
 
 NETLIST ?= $(FLOW_DIR)/3_place.v
 SCAN_CHAIN_REPORT ?= $(FLOW_DIR)/logs/3_place.log
-SCAN_SIM_ROOT = build/scan_sim
+SCAN_SIM_ROOT ?= build/scan_sim
 SCAN_SIM_DIR = $(SCAN_SIM_ROOT)/$(basename $(notdir $(NETLIST)))
 SCAN_SIM_THREADS = 4
 SCAN_SIM_MODELS = $(RESET_SIM_MODELS)

@@ -10,7 +10,11 @@ KIT_REF = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 SLOW_CELL_LIB = $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 SLOW_MACRO_LIBS = $(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib \
   $(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
-RTL_SOURCES = rtl/hdr_pkg.sv $(filter-out rtl/hdr_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+# the committed RTL, or an ECO's patched copy (RTL_DIR), file for file
+RTL_DIR ?= rtl
+TB_DIR ?= tb
+DESIGN_JSON ?= design.json
+RTL_SOURCES = $(patsubst rtl/%,$(RTL_DIR)/%,rtl/hdr_pkg.sv $(filter-out rtl/hdr_pkg.sv,$(sort $(wildcard rtl/*.sv))))
 # stand-ins for units that have not landed; for runs in a scratch FLOW_DIR only
 SYNTH_EXTRA ?=
 
@@ -41,7 +45,7 @@ $(FLOW_DIR)/1_synth.md5: $(SYNTH_INPUTS) FORCE | $(FLOW_DIR)/logs
 	@$(call synth_stamp,$(SYNTH_INPUTS))
 
 $(SYNTH_NETLIST): $(FLOW_DIR)/1_synth.md5 $(DONT_USE_FILE)
-	$(GATESYN) tools/synth.tcl $(FLOW_DIR) $(SYNTH_EXTRA) > $(SYNTH_LOG) 2>&1 || { tail -20 $(SYNTH_LOG); exit 1; }
+	SYNTH_RTL_DIR=$(RTL_DIR) $(GATESYN) tools/synth.tcl $(FLOW_DIR) $(SYNTH_EXTRA) > $(SYNTH_LOG) 2>&1 || { tail -20 $(SYNTH_LOG); exit 1; }
 	@grep -E 'FLOW-04[012]' $(SYNTH_LOG) || true
 	@cat $(FLOW_DIR)/reports/synth_summary.txt
 	$(call audit_cells,$@,$(FLOW_DIR)/logs/1_synth_audit.txt)
@@ -170,7 +174,7 @@ unit-breakdown-cases:
 # a short bench run at another bin count, so that the parameter stays buildable: make bench-bins BENCH_BINS=16
 BENCH_BINS ?= 16
 BENCH_BINS_TESTS = extremes bin_edges
-BENCH_SOURCES = $(RTL_SOURCES) tb/hdr_model_pkg.sv tb/etretat_hdr_tb.sv
+BENCH_SOURCES = $(RTL_SOURCES) $(TB_DIR)/hdr_model_pkg.sv $(TB_DIR)/etretat_hdr_tb.sv
 
 .PHONY: bench-bins
 bench-bins: | $(FLOW_DIR)/logs
@@ -185,7 +189,7 @@ bench-bins: | $(FLOW_DIR)/logs
 # Every run of the bench in the four-state simulator, where an unknown output pixel fails the run. Verilator,
 # which the sign-off command uses, holds no unknowns.
 FOUR_STATE_DIR = $(FLOW_DIR)/four_state
-BENCH_RUNS = $(PYTHON) -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' design.json
+BENCH_RUNS = $(PYTHON) -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' $(DESIGN_JSON)
 
 .PHONY: bench-four-state
 bench-four-state: | $(FLOW_DIR)/logs
@@ -206,7 +210,7 @@ bench-four-state: | $(FLOW_DIR)/logs
 FOUR_STATE_CASE_DIR = $(FLOW_DIR)/four_state_case
 FOUR_STATE_CASE_PATCH = tests/cases/bench_four_state_no_zero_tag.patch
 FOUR_STATE_CASE_TEST = bad_geometry
-FOUR_STATE_CASE_SOURCES = $(addprefix $(FOUR_STATE_CASE_DIR)/,$(RTL_SOURCES)) tb/hdr_model_pkg.sv tb/etretat_hdr_tb.sv
+FOUR_STATE_CASE_SOURCES = $(addprefix $(FOUR_STATE_CASE_DIR)/rtl/,$(notdir $(RTL_SOURCES))) $(TB_DIR)/hdr_model_pkg.sv $(TB_DIR)/etretat_hdr_tb.sv
 ZEROED_MISMATCH = out_pixel [0-9]+, expected 0 \(zeroed\)
 UNKNOWN_PIXEL = out_pixel [01xz]+ unknown at|out_pixel unknown at
 

@@ -46,7 +46,11 @@ if {[info exists ::env(SYNTH_BINS)] && $::env(SYNTH_BINS) ne ""} {
     lappend rtl_defines -define HDR_BINS=$::env(SYNTH_BINS)
 }
 
+# the committed RTL, or an ECO's patched copy
 set rtl_dir $root/rtl
+if {[info exists ::env(SYNTH_RTL_DIR)] && $::env(SYNTH_RTL_DIR) ne ""} {
+    set rtl_dir [file normalize $::env(SYNTH_RTL_DIR)]
+}
 set sources [lsearch -all -inline -not [lsort [glob $rtl_dir/*.sv]] */hdr_pkg.sv]
 read_rtl -top etretat_hdr {*}$rtl_defines $rtl_dir/hdr_pkg.sv {*}$sources {*}$extra_sources
 read_sdc -read_dir /opt/signoff $root/constraints/etretat_hdr_func.sdc
