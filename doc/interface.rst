@@ -283,8 +283,8 @@ The blur in y uses the same taps over rows, again with terms outside the grid ta
 
 A cell holds at most 16384 pixels, so W1 is at most 131072 and w1 at most 32768.
 G is the grid that the next frame slices. It is valid for the next frame when the frame
-that built it was good, the next frame's ``WIDTH`` and ``HEIGHT`` equal its own, and the
-next frame's ``CONTROL.GRID_ENABLE`` is 1. The first frame after a core reset has no valid
+that built it was good and not muted, the next frame's ``WIDTH`` and ``HEIGHT`` equal its
+own, and the next frame's ``CONTROL.GRID_ENABLE`` is 1. The first frame after a core reset has no valid
 grid.
 
 Slice
@@ -432,10 +432,48 @@ The following are computed by the formulas above and leave as usual:
 - the first frame after a core reset. A reset clears every case of the table, and the
   pixels in the pipeline when the reset asserts are lost.
 
+Mute
+----
+
+``CONTROL.MUTE`` blanks whole frames, so that a display shows neither a frame torn by a
+table reload nor the unknown pixels of unwritten table words. ``MUTE`` is taken at
+``in_sof`` with the other settings, and a write in the middle of a frame acts from the
+next frame. Every pixel of a frame whose ``in_sof`` was taken with ``MUTE`` = 1, from its
+``in_sof`` pixel up to the next ``in_sof``, leaves with ``out_pixel`` = 0. Its markers,
+``out_valid`` and latency are those of any other pixel, and a pixel that a case of the
+section Broken streams zeroes stays 0.
+
+A muted frame builds no valid grid, because the tables may change while it passes. The
+frame after a muted frame slices no grid (base = Y), and ``GRID_VALID`` reads 0 for it.
+The status flags, ``FRAMES`` and ``IN_VBLANK`` are set and cleared as without ``MUTE``.
+
+An AXI reset clears ``MUTE`` and leaves the frame now passing muted or not as it was
+taken at its ``in_sof``. A core reset clears the frame's copy, so that the first frame
+after it is muted only when ``MUTE`` is 1 at its ``in_sof``.
+
+A table reload that no frame may show runs as follows:
+
+1. Write ``CONTROL`` with ``MUTE`` = 1, then read ``FRAMES``.
+2. Wait until ``FRAMES`` differs from that value. The frame now passing and every later
+   one is muted.
+3. Write the tables, then read any table word. The read returns after every earlier
+   write has been applied.
+4. Write ``CONTROL`` with ``MUTE`` = 0. The first frame taken after this write leaves
+   with the new tables and slices no grid. The frame after it slices the grid that the
+   first one built.
+
+After power-up the tables hold unknown words. Software writes ``MUTE`` = 1 before the
+sensor stream starts and loads every table as above. Frames taken before ``MUTE`` is set
+are not muted, and their pixels can leave unknown.
+
+Unknown values
+--------------
+
 Once every word of LIN0, LIN1, LIN2 and OCURVE has been written since power-up,
 ``out_pixel`` never holds an unknown value while ``out_valid`` is high, whatever the stream
 and the settings. A word that was never written holds an unknown value, which the block
-cannot tell from a written one, so a pixel that reads it can leave unknown.
+cannot tell from a written one, so a pixel that reads it can leave unknown. Every pixel
+of a muted frame leaves as 0, whatever the tables hold.
 
 Registers
 ---------
@@ -461,7 +499,7 @@ returns 0.
      - ``CONTROL``
      - RW
      - 0x00000001
-     - bit 0 ``GRID_ENABLE``
+     - bit 0 ``GRID_ENABLE``, bit 1 ``MUTE``
    * - 0x0008
      - ``WIDTH``
      - RW
