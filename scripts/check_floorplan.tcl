@@ -2,7 +2,12 @@ source flow/settings.tcl
 
 set placed_def [expr {[info exists ::env(CHECK_DEF)] ? $::env(CHECK_DEF) : "$flow_dir/3_place.def"}]
 set pin_order_file [expr {[info exists ::env(CHECK_PIN_ORDER)] ? $::env(CHECK_PIN_ORDER) : "$flow_dir/pin_order.txt"}]
-foreach file [list $placed_def $pin_order_file $synth_netlist] {
+set change_list [expr {[info exists ::env(ECO_CHANGE_LIST)] ? $::env(ECO_CHANGE_LIST) : ""}]
+set inputs [list $placed_def $pin_order_file $synth_netlist]
+if {$change_list ne ""} {
+  lappend inputs $change_list
+}
+foreach file $inputs {
   if {![file exists $file]} {
     puts "FAIL input: $file is missing"
     exit 1
@@ -337,6 +342,41 @@ foreach master_name [list $spare_tie_low $spare_tie_high] count [list $low_ties 
 }
 set group_size [tcl::mathop::+ {*}[dict values $group_mix]]
 
+# spares that a metal-only change puts to use, with their function
+# Pin and move lines are read for their form alone; the connection script checks them against the layout.
+set used_spares {}
+if {$change_list ne ""} {
+  set pin_owners {}
+  set line_number 0
+  set channel [open $change_list]
+  foreach line [split [read $channel] "\n"] {
+    incr line_number
+    set line [string trim $line]
+    if {$line eq "" || [string match "#*" $line]} {
+      continue
+    }
+    if {[regexp {^spare\s+(\S+)\s+(\S.*)$} $line -> name function]} {
+      if {[dict exists $used_spares $name]} {
+        verdict 0 "$change_list:$line_number: spare $name listed twice"
+      }
+      dict set used_spares $name $function
+    } elseif {[regexp {^pin\s+(\S+)\s+\S+\s+\S+$} $line -> name]} {
+      lappend pin_owners $line_number $name
+    } elseif {![regexp {^move\s+\S+\s+\S+\s+\S+$} $line]} {
+      verdict 0 "$change_list:$line_number: line not understood: $line"
+    }
+  }
+  close $channel
+  foreach {line_number name} $pin_owners {
+    if {![dict exists $used_spares $name]} {
+      verdict 0 "$change_list:$line_number: pin of $name, which no spare line names"
+    }
+  }
+  if {[dict size $used_spares] == 0} {
+    verdict 0 "change list $change_list names no spare"
+  }
+}
+
 # spares by group, and the cells they serve
 set unit_groups {}
 foreach unit $spare_units {
@@ -346,6 +386,7 @@ set group_cells {}
 set group_boxes {}
 set strays {}
 set spare_points {}
+set used_types {}
 set served {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -375,7 +416,11 @@ foreach inst [$block getInsts] {
   }
   dict lappend group_cells $group $inst
   set type [short_type [$master getName]]
-  dict lappend spare_points $type $centre
+  if {[dict exists $used_spares $name]} {
+    dict incr used_types $type
+  } else {
+    dict lappend spare_points $type $centre
+  }
   if {[dict exists $group_boxes $group]} {
     lassign [dict get $group_boxes $group] x0 y0 x1 y1
     dict set group_boxes $group [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
@@ -385,6 +430,81 @@ foreach inst [$block getInsts] {
   }
 }
 verdict [expr {[llength $strays] == 0}] "every spare cell in a group ([llength $strays] outside[expr {[llength $strays] ? ", such as [lindex $strays 0]" : ""}])"
+
+# spares in use
+# A spare is in use when an input leaves the ties, or an output or diode reaches more than the next
+# scan input, buffers on the shift path followed.
+proc spare_use {inst} {
+  global spare_tie_low spare_tie_high
+  set uses {}
+  foreach iterm [$inst getITerms] {
+    set mterm [$iterm getMTerm]
+    set pin [$mterm getName]
+    set net [$iterm getNet]
+    if {[$mterm getSigType] ne "SIGNAL" || $pin in {CLK SCD SCE} || $net eq "NULL"} {
+      continue
+    }
+    if {[$iterm isOutputSignal]} {
+      foreach load [loads_through_buffers $net 0] {
+        set object [lindex $load 0]
+        if {[string match *dbBTerm $object] ? ![string match scan_out* [plain [$object getName]]] :
+            [[$object getMTerm] getName] ne "SCD"} {
+          lappend uses "$pin drives [plain [$net getName]]"
+          break
+        }
+      }
+    } elseif {[[$inst getMaster] getType] eq "CORE_ANTENNACELL"} {
+      lappend uses "diode on [plain [$net getName]]"
+    } else {
+      set tied 0
+      foreach driver [$net getITerms] {
+        if {[$driver isOutputSignal] && [[[$driver getInst] getMaster] getName] in [list $spare_tie_low $spare_tie_high]} {
+          set tied 1
+        }
+      }
+      if {!$tied} {
+        lappend uses "$pin on [plain [$net getName]]"
+      }
+    }
+  }
+  return $uses
+}
+
+if {$change_list ne ""} {
+  set spare_groups {}
+  dict for {group insts} $group_cells {
+    foreach inst $insts {
+      dict set spare_groups [$inst getName] $group
+    }
+  }
+  dict for {name function} $used_spares {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      verdict 0 "used spare $name ($function): no such cell in the layout"
+      continue
+    }
+    set master_name [[$inst getMaster] getName]
+    if {![dict exists $spare_groups $name] || $master_name in [list $spare_tie_low $spare_tie_high]} {
+      verdict 0 "used spare $name ($function): a [short_type $master_name], not a spare cell of a group"
+      continue
+    }
+    set uses [spare_use $inst]
+    verdict [expr {[llength $uses] > 0}] "used spare $name ([short_type $master_name] in [dict get $spare_groups $name]):\
+ $function[expr {[llength $uses] ? "" : ", but it is still tied and open in the layout"}]"
+  }
+  foreach name [lsort -dictionary [dict keys $spare_groups]] {
+    set inst [$block findInst $name]
+    set master_name [[$inst getMaster] getName]
+    if {[dict exists $used_spares $name] || $master_name in [list $spare_tie_low $spare_tie_high]} {
+      continue
+    }
+    set uses [spare_use $inst]
+    if {[llength $uses]} {
+      verdict 0 "spare $name ([short_type $master_name] in [dict get $spare_groups $name]) is in use but not in\
+ the change list: [join $uses {, }]"
+    }
+  }
+}
 
 # lattice of the core
 # A tile needs a group where it holds cells and at least spare_rows rows with room for a third of a
@@ -484,10 +604,14 @@ set group_order [concat \
 foreach group $group_order {
   set counts {}
   set unfixed {}
+  set used {}
   foreach inst [dict get $group_cells $group] {
     set type [short_type [[$inst getMaster] getName]]
     dict incr counts $type
     dict incr type_totals $type
+    if {[dict exists $used_spares [$inst getName]]} {
+      lappend used $type
+    }
     if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
       lappend unfixed [$inst getName]
     }
@@ -526,7 +650,16 @@ foreach group $group_order {
       " in its tile and the rows beside it")}]
   }
   verdict [expr {[llength $faults] == 0 && [llength $unfixed] == 0 && $inside}] \
-    "group $group $place: [llength [dict get $group_cells $group]] cells, [expr {[llength $unfixed] ? "[llength $unfixed] not fixed ([lindex $unfixed 0])" : "fixed"}][expr {[llength $faults] ? ", short [join $faults {, }]" : ""}][expr {[llength $extra] ? ", also [join $extra {, }]" : ""}]: [join $contents {, }]"
+    "group $group $place: [llength [dict get $group_cells $group]] cells, [expr {[llength $unfixed] ? "[llength $unfixed] not fixed ([lindex $unfixed 0])" : "fixed"}][expr {[llength $faults] ? ", short [join $faults {, }]" : ""}][expr {[llength $extra] ? ", also [join $extra {, }]" : ""}]: [join $contents {, }][expr {[llength $used] ? "; [llength $used] used by the change list ([join $used {, }])" : ""}]"
+}
+
+# spares left of each type, with a change list
+proc spare_total {type placed} {
+  if {$::change_list eq ""} {
+    return "$type $placed"
+  }
+  set used [expr {[dict exists $::used_types $type] ? [dict get $::used_types $type] : 0}]
+  return "$type [expr {$placed - $used}] of $placed"
 }
 set count_fit 1
 set totals {}
@@ -535,15 +668,16 @@ dict for {type count} $group_mix {
   if {$found != $count * [dict size $group_cells]} {
     set count_fit 0
   }
-  lappend totals "$type $found"
+  lappend totals [spare_total $type $found]
 }
 dict for {type count} $type_totals {
   if {![dict exists $group_mix $type]} {
     set count_fit 0
-    lappend totals "$type $count"
+    lappend totals [spare_total $type $count]
   }
 }
-verdict $count_fit "spare cells by type, $group_size a group in [dict size $group_cells] groups: [join $totals {, }]"
+verdict $count_fit "spare cells by type, $group_size a group in [dict size $group_cells] groups[expr {$change_list ne "" ?
+  ", less the [dict size $used_spares] that the change list uses" : ""}]: [join $totals {, }]"
 
 # reach: from every cell to the nearest spare of each type, centre to centre
 # Cells are binned by 50 um; a bin whose farthest corner is no farther from a spare than the worst cell
@@ -598,13 +732,14 @@ proc farthest_cell {cells spares} {
 }
 dict for {master_name count} $spare_group {
   set type [short_type $master_name]
+  set used [expr {[dict exists $used_types $type] ? ", [dict get $used_types $type] used left out" : ""}]
   if {![dict exists $spare_points $type] || [llength $served] == 0} {
-    verdict 0 "reach of spare $type: none placed"
+    verdict 0 "reach of spare $type: none placed$used"
     continue
   }
   lassign [farthest_cell $served [dict get $spare_points $type]] worst worst_cell
-  verdict [expr {[um $worst] <= $reach_bound}] [format "reach of spare %s: farthest cell %.1f um away (%s), bound %.0f um" \
-    $type [um $worst] [plain $worst_cell] $reach_bound]
+  verdict [expr {[um $worst] <= $reach_bound}] [format "reach of spare %s: farthest cell %.1f um away (%s), bound %.0f um%s" \
+    $type [um $worst] [plain $worst_cell] $reach_bound $used]
 }
 
 # ties, open outputs, clocks and scan enables of the spares
@@ -696,6 +831,7 @@ set high_pins 0
 set open_pins 0
 set clocked {}
 set deepest 0
+set used_flops 0
 set axi_groups [lmap unit $spare_axi_units {string cat spare_ [regsub {^u_} $unit ""]}]
 foreach group $group_order {
   set clock_root [expr {$group in $axi_groups ? {u_clock_divider[./]u_gate[./]u_cell GCLK} : {u_clock_mux[./]u_cell X}}]
@@ -705,8 +841,10 @@ foreach group $group_order {
     if {$master_name in [list $spare_tie_low $spare_tie_high]} {
       continue
     }
+    set used [dict exists $used_spares [$inst getName]]
     if {[$master findMTerm CLK] ne "NULL"} {
-      foreach pin {D RESET_B} tie [list $spare_tie_low $spare_tie_high] {
+      set tied_pins [expr {$used ? {} : [list D $spare_tie_low RESET_B $spare_tie_high]}]
+      foreach {pin tie} $tied_pins {
         set iterm [$inst findITerm $pin]
         set fault [expr {$iterm eq "NULL" ? "missing" : [tie_fault $iterm $tie $group]}]
         if {$fault ne ""} {
@@ -728,6 +866,7 @@ foreach group $group_order {
         } else {
           dict incr clocked "$source/$pin"
           set deepest [expr {max($deepest, $stages)}]
+          incr used_flops $used
         }
       }
       set enable_net [[$inst findITerm SCE] getNet]
@@ -739,6 +878,9 @@ foreach group $group_order {
           lappend enable_faults "[$inst getName]/SCE traced to [expr {$source eq "" ? "port $pin" : "$source/$pin"}], not scan_en"
         }
       }
+      continue
+    }
+    if {$used} {
       continue
     }
     foreach iterm [$inst getITerms] {
@@ -774,7 +916,7 @@ verdict [expr {[llength $tie_faults] == 0}] \
 verdict [expr {[llength $open_faults] == 0}] "spare logic outputs and diode pins open: $open_pins[fault_list $open_faults]"
 set clock_counts [join [lmap {source count} $clocked {string cat $count " from " $source}] ", "]
 verdict [expr {[llength $clock_faults] == 0}] \
-  "spare flop clocks: $clock_counts, at most $deepest tree stages[fault_list $clock_faults]"
+  "spare flop clocks: $clock_counts, at most $deepest tree stages[expr {$used_flops ? ", $used_flops of these flops used by the change list" : ""}][fault_list $clock_faults]"
 verdict [expr {[llength $enable_faults] == 0}] "spare flop scan enables on scan_en[fault_list $enable_faults]"
 
 puts "check_floorplan: $failures failed"

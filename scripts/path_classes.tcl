@@ -23,16 +23,62 @@ read_db $flow_dir/$stage.odb
 set ::clock_tree_built $tree_built
 read_sdc $func_sdc
 source $rc_script
-if {$tree_built} {
+
+# A layout whose routing is not redone yet after a metal-only change is timed with PATH_PARASITICS=placement,
+# on its built tree but with every wire estimated from the placement, because its wires are stale.
+set estimated [expr {!$tree_built || [info exists ::env(PATH_PARASITICS)]}]
+if {[info exists ::env(PATH_PARASITICS)] && $::env(PATH_PARASITICS) ne "placement"} {
+  puts "FAIL path classes: PATH_PARASITICS=$::env(PATH_PARASITICS) is not understood, placement is the one choice"
+  exit 1
+}
+if {$estimated} {
+  estimate_parasitics -placement
+  set parasitics "estimated from placement, [expr {$tree_built ? "propagated" : "ideal"}] clocks"
+} else {
   if {![file exists $flow_dir/$stage.spef]} {
     puts "FAIL path classes: $flow_dir/$stage.spef is missing"
     exit 1
   }
   read_spef $flow_dir/$stage.spef
   set parasitics "extracted, propagated clocks"
-} else {
-  estimate_parasitics -placement
-  set parasitics "estimated from placement, ideal clocks"
+}
+
+# spares and moved inputs of a metal-only change
+# Pin lines are read for their form alone; the connection script checks them against the layout.
+set change_list [expr {[info exists ::env(ECO_CHANGE_LIST)] ? $::env(ECO_CHANGE_LIST) : ""}]
+set used_spares {}
+set moved_pins {}
+if {$change_list ne ""} {
+  if {![file exists $change_list]} {
+    puts "FAIL path classes: change list $change_list is missing"
+    exit 1
+  }
+  set faults 0
+  set line_number 0
+  set channel [open $change_list]
+  foreach line [split [read $channel] "\n"] {
+    incr line_number
+    set line [string trim $line]
+    if {$line eq "" || [string match "#*" $line]} {
+      continue
+    }
+    if {[regexp {^spare\s+(\S+)\s+\S} $line -> name]} {
+      lappend used_spares $name
+    } elseif {[regexp {^move\s+(\S+)\s+(\S+)\s+\S+$} $line -> name pin]} {
+      lappend moved_pins $name $pin
+    } elseif {![regexp {^pin\s+\S+\s+\S+\s+\S+$} $line]} {
+      puts "FAIL path classes: $change_list:$line_number: line not understood: $line"
+      incr faults
+    }
+  }
+  close $channel
+  if {[llength $used_spares] == 0} {
+    puts "FAIL path classes: change list $change_list names no spare"
+    incr faults
+  }
+  if {$faults} {
+    exit 1
+  }
 }
 
 # register data pins whose instance name matches a pattern
@@ -48,7 +94,7 @@ foreach cell [get_cells -hierarchical *] {
 proc register_pins {pattern} {
   set pins {}
   foreach entry $::register_data {
-    if {[regexp $pattern [lindex $entry 0]]} {
+    if {[regexp $pattern [lindex $entry 0]] && [lindex $entry 0] ni $::used_spares} {
       lappend pins [lindex $entry 1]
     }
   }
@@ -89,6 +135,48 @@ set classes [list \
   [list "AXI4-Lite through the gated clock (clk_axi endpoints)" clock [get_clocks clk_axi]] \
 ]
 
+# new paths of a metal-only change: through an output of a used spare or a moved input, or to the data
+# and reset pins of a used spare register
+if {$change_list ne ""} {
+  set through {}
+  set ends {}
+  set missing {}
+  foreach name $used_spares {
+    set cell [get_cells -quiet $name]
+    if {[llength $cell] == 0} {
+      lappend missing $name
+      continue
+    }
+    foreach pin [get_pins -of_objects $cell] {
+      if {[get_property $pin direction] eq "output"} {
+        lappend through $pin
+      }
+    }
+    if {[get_property [get_lib_cells -of_objects $cell] is_sequential]} {
+      foreach pin_name {D RESET_B} {
+        set pin [cell_pin $cell $pin_name]
+        if {$pin ne ""} {
+          lappend ends $pin
+        }
+      }
+    }
+  }
+  foreach {name pin_name} $moved_pins {
+    set pin [get_pins -quiet $name/$pin_name]
+    if {[llength $pin] == 0} {
+      lappend missing $name/$pin_name
+    } else {
+      lappend through $pin
+    }
+  }
+  if {[llength $missing]} {
+    puts "FAIL path classes: not in the layout, though the change list names them: [join $missing {, }]"
+    exit 1
+  }
+  lappend classes [list "metal-only change (used spares, moved inputs)" change \
+    [expr {[llength $through] + [llength $ends] ? [list $through $ends] : {}}]]
+}
+
 # a class more, NAME=PATTERN on register names, for the bad-input case
 if {[info exists ::env(PATH_CLASS_EXTRA)]} {
   lassign [split $::env(PATH_CLASS_EXTRA) =] extra_name extra_pattern
@@ -96,6 +184,20 @@ if {[info exists ::env(PATH_CLASS_EXTRA)]} {
 }
 
 proc worst_path {kind objects delay scene} {
+  if {$kind eq "change"} {
+    set worst ""
+    foreach option {-through -to} pins $objects {
+      if {[llength $pins] == 0} {
+        continue
+      }
+      set path [lindex [find_timing_paths $option $pins -path_delay $delay -scenes $scene -group_path_count 1 \
+        -sort_by_slack] 0]
+      if {$path ne "" && ($worst eq "" || [get_property $path slack] < [get_property $worst slack])} {
+        set worst $path
+      }
+    }
+    return $worst
+  }
   set option [expr {$kind eq "through" ? "-through" : "-to"}]
   set paths [find_timing_paths $option $objects -path_delay $delay -scenes $scene -group_path_count 1 \
     -sort_by_slack]
@@ -159,15 +261,15 @@ if {$tree_built} {
     if {[llength $objects]} {
       set func_path [worst_path $kind $objects min fast]
     }
-    lappend hold_classes [list $name $kind $objects $func_path [macros_held_off $objects]]
+    lappend hold_classes [list $name $kind $objects $func_path [macros_held_off [concat {*}$objects]]]
   }
 
   # hold, scan shift mode
   set_mode scan_shift
   read_sdc $shift_sdc
   report_line [format "path classes hold at %s, fast corner, functional (clk %.3f ns) and scan shift (scan_clk %.3f ns)\
- modes; parasitics extracted, one SPEF for both corners, propagated clocks" $stage $func_period \
-    [get_property [get_clocks scan_clk] period]]
+ modes; parasitics %s" $stage $func_period [get_property [get_clocks scan_clk] period] \
+    [expr {$estimated ? $parasitics : "extracted, one SPEF for both corners, propagated clocks"}]]
   foreach class $hold_classes {
     lassign $class name kind objects func_path func_held_off
     if {[llength $objects] == 0} {
@@ -179,7 +281,7 @@ if {$tree_built} {
     set untimed {}
     set worst ""
     foreach {mode path held_off} [list func $func_path $func_held_off \
-        shift [worst_path $kind $objects min fast] [macros_held_off $objects]] {
+        shift [worst_path $kind $objects min fast] [macros_held_off [concat {*}$objects]]] {
       if {$path ne ""} {
         lappend figures [format "%s fast %+7.3f ns" $mode [get_property $path slack]]
         if {$worst eq "" || [get_property $path slack] < [get_property $worst slack]} {

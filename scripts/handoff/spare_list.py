@@ -11,6 +11,10 @@ COMPONENT = re.compile(
 )
 CONNECTION = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
 LATTICE_GROUP = re.compile(r"^(spare_t\d+_\d+)_")
+BUFFER = re.compile(r"^sg13g2_(buf|inv)_\d+$")
+SPARE_LINE = re.compile(r"^spare\s+(\S+)\s+(\S.*)$")
+PIN_LINE = re.compile(r"^pin\s+(\S+)\s+\S+\s+\S+$")
+MOVE_LINE = re.compile(r"^move\s+\S+\s+\S+\s+\S+$")
 
 
 class DefError(Exception):
@@ -54,7 +58,7 @@ def read_cell_pins(path):
                 continue
             if words[0] == "MACRO":
                 macro = words[1]
-                cells[macro] = {"inputs": 0, "clocked": False, "antenna": False}
+                cells[macro] = {"inputs": 0, "clocked": False, "antenna": False, "outputs": set()}
             elif macro and words[0] == "CLASS":
                 cells[macro]["antenna"] = "ANTENNACELL" in words
             elif macro and words[0] == "PIN":
@@ -67,6 +71,8 @@ def read_cell_pins(path):
                 if direction == "INPUT" and use == "SIGNAL":
                     cells[macro]["inputs"] += 1
                     cells[macro]["clocked"] |= pin == "CLK"
+                elif direction == "OUTPUT":
+                    cells[macro]["outputs"].add(pin)
                 pin = None
             elif macro and words[0] == "END" and words[1:] == [macro]:
                 macro = None
@@ -102,6 +108,7 @@ def read_def(path):
     components = []
     declared = None
     nets = {}
+    members = {}
     section = None
     statement = []
     with open(path) as handle:
@@ -131,14 +138,78 @@ def read_def(path):
                 text = " ".join(statement)
                 statement = []
                 name = text.split()[1]
-                for inst, pin in CONNECTION.findall(text.split(" + ")[0]):
+                members[name] = CONNECTION.findall(text.split(" + ")[0])
+                for inst, pin in members[name]:
                     if inst.startswith("spare_") and pin in ("CLK", "SCD"):
                         nets[(inst, pin)] = name
     if units is None:
         raise DefError(f"{path}: no UNITS line")
     if declared is None or declared != len(components):
         raise DefError(f"{path}: {len(components)} components read, {declared} declared")
-    return units, components, nets
+    return units, components, nets, members
+
+
+# the spare lines of a metal-only change list; pin and move lines are read for their form alone
+def read_change_list(path):
+    functions = {}
+    owners = []
+    faults = []
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            text = line.strip()
+            if not text or text.startswith("#"):
+                continue
+            if match := SPARE_LINE.match(text):
+                if match.group(1) in functions:
+                    faults.append(f"{path}:{number}: spare {match.group(1)} listed twice")
+                functions[match.group(1)] = match.group(2)
+            elif match := PIN_LINE.match(text):
+                owners.append((number, match.group(1)))
+            elif not MOVE_LINE.match(text):
+                faults.append(f"{path}:{number}: line not understood: {text}")
+    faults += [f"{path}:{number}: pin of {name}, which no spare line names"
+               for number, name in owners if name not in functions]
+    if not functions:
+        faults.append(f"{path} names no spare")
+    return functions, faults
+
+
+# A spare is in use when an input leaves the ties, or an output or diode reaches more than the next
+# scan input, buffers on the shift path followed.
+def spare_uses(name, master, own_pins, cells, masters, members, pin_nets, ties):
+    uses = []
+    for pin, net in sorted(own_pins.items()):
+        if pin in ("CLK", "SCD", "SCE"):
+            continue
+        others = [connection for connection in members[net] if connection != (name, pin)]
+        if not others:
+            continue
+        if cells[master]["antenna"]:
+            uses.append(f"diode on {plain(net)}")
+        elif pin in cells[master]["outputs"]:
+            if beyond_chain(others, masters, members, pin_nets):
+                uses.append(f"{pin} drives {plain(net)}")
+        elif not any(masters.get(inst) in ties for inst, _ in others):
+            uses.append(f"{pin} on {plain(net)}")
+    return uses
+
+
+def beyond_chain(loads, masters, members, pin_nets, depth=0):
+    for inst, pin in loads:
+        if inst == "PIN":
+            if not pin.startswith("scan_out"):
+                return True
+            continue
+        kind = BUFFER.match(masters.get(inst, ""))
+        if kind and pin == "A" and depth < 100:
+            output = (inst, "X" if kind.group(1) == "buf" else "Y")
+            net = pin_nets.get(output)
+            if net and beyond_chain([load for load in members[net] if load != output], masters, members, pin_nets,
+                                    depth + 1):
+                return True
+        elif pin != "SCD":
+            return True
+    return False
 
 
 def main():
@@ -146,19 +217,25 @@ def main():
     parser.add_argument("def_file")
     parser.add_argument("output")
     parser.add_argument("--settings", default="flow/settings.tcl")
+    parser.add_argument("--change-list", help="metal-only change list whose spare lines name the spares put to use")
     options = parser.parse_args()
     try:
         settings = read_settings(options.settings)
         cells = read_cell_pins(settings["cell_lef"])
         mix = group_mix(settings, cells)
+        functions, faults = read_change_list(options.change_list) if options.change_list else ({}, [])
     except (OSError, ValueError) as error:
         print(f"spare_list: {error}", file=sys.stderr)
+        return 1
+    if faults:
+        for fault in faults:
+            print(f"spare_list: {fault}", file=sys.stderr)
         return 1
     unit_groups = ["spare_" + unit.removeprefix("u_") for unit in settings["units"]]
     flop_types = {short_type(master) for master in settings["cells"] if cells[master]["clocked"]}
 
     try:
-        units, components, nets = read_def(options.def_file)
+        units, components, nets, members = read_def(options.def_file)
     except OSError as error:
         print(f"spare_list: {error}", file=sys.stderr)
         return 1
@@ -169,6 +246,7 @@ def main():
     rows = []
     counts = {}
     strays = []
+    used = {}
     for name, master, status, x, y, orient in components:
         if not name.startswith("spare_"):
             continue
@@ -188,8 +266,15 @@ def main():
         rows.append([group, name, kind, f"{int(x) / units:.2f}", f"{int(y) / units:.2f}", orient,
                      plain(nets.get((name, "CLK"), "open")) if clocked else "-",
                      plain(nets.get((name, "SCD"), "open")) if clocked else "-"])
+        if options.change_list:
+            rows[-1].append(functions.get(name, "-"))
+            if name in functions:
+                used.setdefault(group, {}).setdefault(kind, 0)
+                used[group][kind] += 1
 
     faults = [f"spare cell {name} belongs to no group" for name in strays]
+    if options.change_list:
+        faults += check_uses(functions, components, members, rows, cells, settings)
     if not rows:
         faults.append(f"no spare cell in {options.def_file}")
     for group in unit_groups:
@@ -209,15 +294,74 @@ def main():
         [group for group in unit_groups if group in counts]
     rows.sort(key=lambda row: (order.index(row[0]), row[1]))
     heading = ["group", "cell", "type", "x_um", "y_um", "orient", "clock_net", "scan_in_net"]
+    summary = []
+    if options.change_list:
+        heading.append("function")
+        summary = spares_left(counts, used, mix, order)
     widths = [max(len(row[column]) for row in rows + [heading]) for column in range(len(heading))]
     with open(options.output, "w") as handle:
-        handle.write(f"# generated by scripts/handoff/spare_list.py from {options.def_file}\n")
+        if options.change_list:
+            handle.write(f"# generated by scripts/handoff/spare_list.py from {options.def_file} "
+                         f"and {options.change_list}\n")
+        else:
+            handle.write(f"# generated by scripts/handoff/spare_list.py from {options.def_file}\n")
         handle.write(f"# {len(rows)} spare cells in {len(order)} groups, x and y of the lower-left corner, "
                      "net names without the DEF's escapes\n")
+        for line in summary:
+            handle.write(f"# {line}\n")
         for row in [heading] + rows:
             handle.write("  ".join(value.ljust(width) for value, width in zip(row, widths)).rstrip() + "\n")
     print(f"spare list: {len(rows)} cells in {len(order)} groups, {options.output}")
+    for line in summary:
+        print(f"spare list: {line}")
     return 0
+
+
+# listed spares must be spare cells in use, and every other spare must be unused
+def check_uses(functions, components, members, rows, cells, settings):
+    masters = {name: master for name, master, *_ in components}
+    ties = {settings["tie_low"], settings["tie_high"]}
+    grouped = {row[1] for row in rows}
+    pin_nets = {}
+    spare_pins = {}
+    for net, connections in members.items():
+        for inst, pin in connections:
+            pin_nets[(inst, pin)] = net
+            if inst in grouped:
+                spare_pins.setdefault(inst, {})[pin] = net
+    faults = []
+    for name, function in functions.items():
+        if name not in masters:
+            faults.append(f"used spare {name} ({function}) is not in the layout")
+        elif name not in grouped or masters[name] in ties:
+            faults.append(f"used spare {name} ({function}) is a {short_type(masters[name])}, not a spare cell of a group")
+        elif not spare_uses(name, masters[name], spare_pins.get(name, {}), cells, masters, members, pin_nets, ties):
+            faults.append(f"used spare {name} ({function}) is still tied and open in the layout")
+    for name in sorted(grouped - set(functions)):
+        if masters[name] in ties:
+            continue
+        uses = spare_uses(name, masters[name], spare_pins.get(name, {}), cells, masters, members, pin_nets, ties)
+        if uses:
+            faults.append(f"spare {name} is in use but not in the change list: {', '.join(uses)}")
+    return faults
+
+
+# unused spares by type, and the groups that the change leaves short of their mix
+def spares_left(counts, used, mix, order):
+    total_used = sum(sum(kinds.values()) for kinds in used.values())
+    left = []
+    for kind in mix:
+        placed = sum(found.get(kind, 0) for found in counts.values())
+        taken = sum(kinds.get(kind, 0) for kinds in used.values())
+        left.append(f"{kind} {placed - taken} of {placed}")
+    lines = [f"{total_used} used by the change list; unused by type: {', '.join(left)}"]
+    for group in order:
+        short = [f"{kind} {counts[group].get(kind, 0) - used.get(group, {}).get(kind, 0)} of {count}"
+                 for kind, count in mix.items()
+                 if counts[group].get(kind, 0) - used.get(group, {}).get(kind, 0) < count]
+        if short:
+            lines.append(f"group {group} short after the change: {', '.join(short)}")
+    return lines
 
 
 if __name__ == "__main__":
