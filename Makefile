@@ -1,21 +1,58 @@
 DESIGN := etretat_hdr
-FLOW_DIR ?= build/flow
+BASE_FLOW_DIR ?= build/flow
+ECO_FLOW_DIR ?= build/eco
 
 # One layout serves both speed grades. It is built for 140 MHz and signed off at each grade.
-SIGNOFF_CONFIG ?= signoff/etretat_hdr_140.toml
+# Release 2.2 is a metal-only change on the routed release 2.1 layout. With ECO=1 every target below
+# works on it: the patched copy of the sources, its synthesis and its layout in ECO_FLOW_DIR.
+ECO ?=
+ifeq ($(ECO),)
+FLOW_DIR ?= $(BASE_FLOW_DIR)
 GRADE_CONFIGS = signoff/etretat_hdr_140.toml signoff/etretat_hdr.toml
 RELEASE = 2.1
+unexport ECO_CHANGE_LIST
+else
+# set here whatever a calling make exported, so that the change never writes into the base folder
+override FLOW_DIR := $(ECO_FLOW_DIR)
+override SYNTH_NETLIST := $(ECO_FLOW_DIR)/1_synth.v
+GRADE_CONFIGS = signoff/etretat_hdr_140_eco.toml signoff/etretat_hdr_eco.toml
+RELEASE = 2.2
+ECO_SOURCE = $(FLOW_DIR)/source
+RTL_DIR = $(ECO_SOURCE)/rtl
+TB_DIR = $(ECO_SOURCE)/tb
+DESIGN_JSON = $(ECO_SOURCE)/design.json
+ECO_CHANGE_LIST = eco/change_list.txt
+export ECO_CHANGE_LIST
+SCAN_CHAIN_REPORT = $(BASE_FLOW_DIR)/logs/3_place.log
+SCAN_SIM_ROOT = $(FLOW_DIR)/scan_sim
+NETLIST = $(FLOW_DIR)/7_final.v
+FLOW_NETLIST = $(FLOW_DIR)/7_final.v
+PIN_ORDER_FILE = $(BASE_FLOW_DIR)/pin_order.txt
+# the floorplan check counts the release 2.1 cells by the netlist they were placed from
+FLOORPLAN_NETLIST = $(BASE_FLOW_DIR)/1_synth.v
+DECAP_BEFORE_DIR = $(BASE_FLOW_DIR)
+endif
+PIN_ORDER_FILE ?= $(FLOW_DIR)/pin_order.txt
+DECAP_BEFORE_DIR ?= $(FLOW_DIR)
+FLOORPLAN_NETLIST ?= $(SYNTH_NETLIST)
+SIGNOFF_CONFIG ?= $(firstword $(GRADE_CONFIGS))
 SYNTH_NETLIST ?= $(FLOW_DIR)/1_synth.v
 FUNC_SDC ?= constraints/etretat_hdr_func.sdc
 DONT_USE_FILE ?= build/dont_use.txt
-export FLOW_DIR SYNTH_NETLIST FUNC_SDC DONT_USE_FILE
+export FLOW_DIR SYNTH_NETLIST FUNC_SDC DONT_USE_FILE BASE_FLOW_DIR
 
 .PHONY: all synth floorplan place cts groute route eco finish views picture ci-flow check-floorplan ci-function ci-checks \
   ci-early scan-sim-final power-sources readme-picture \
   check-floorplan-case sram-clock-offset sram-clock-offset-case signoff clean-flow FORCE
 .DELETE_ON_ERROR:
 
+# the delivered design is release 2.2, on the release 2.1 layout
+ifeq ($(ECO),)
+all:
+	$(MAKE) ECO=1 finish views
+else
 all: finish views
+endif
 
 $(FLOW_DIR)/logs:
 	mkdir -p $(FLOW_DIR)/logs $(FLOW_DIR)/views
@@ -50,6 +87,7 @@ $(4): $(FLOW_DIR)/$(1).md5
 	$$(call pnr_stage,$(3),$(FLOW_DIR)/logs/$(1).log)
 endef
 
+ifeq ($(ECO),)
 $(eval $(call stage_rules,2_floorplan,$(FLOORPLAN_IN),flow/floorplan.tcl,$(FLOW_DIR)/2_floorplan.odb))
 $(eval $(call stage_rules,3_place,$(PLACE_IN),flow/place.tcl,$(FLOW_DIR)/3_place.odb))
 $(eval $(call stage_rules,4_cts,$(CTS_IN),flow/cts.tcl,$(FLOW_DIR)/4_cts.odb))
@@ -60,6 +98,9 @@ $(eval $(call stage_rules,6_eco,$(ECO_IN),flow/eco.tcl,$(FLOW_DIR)/6_eco.odb))
 $(FLOW_DIR)/3_place.v $(FLOW_DIR)/3_place.def: $(FLOW_DIR)/3_place.odb ;
 $(FLOW_DIR)/5_1_groute.def: $(FLOW_DIR)/5_1_groute.odb ;
 $(eval $(call stage_rules,7_final,$(FINISH_IN),flow/finish.tcl,$(FLOW_DIR)/7_final.odb))
+else
+include eco/eco.mk
+endif
 $(FLOW_DIR)/7_final.v $(FLOW_DIR)/7_final.def $(FLOW_DIR)/7_final.spef: $(FLOW_DIR)/7_final.odb ;
 
 $(FLOW_DIR)/8_views.md5: $(VIEWS_IN) FORCE | $(FLOW_DIR)/logs
@@ -86,20 +127,20 @@ views: $(VIEWS_OUT)
 
 picture: $(FLOW_DIR)/7_final.gds $(FLOW_DIR)/7_final.def flow/picture.py
 	$(KLAYOUT) -r flow/picture.py -rd gds_file=$(FLOW_DIR)/7_final.gds -rd def_file=$(FLOW_DIR)/7_final.def \
-	  -rd picture=$(FLOW_DIR)/7_final.png -rd resolution=2.0 > $(FLOW_DIR)/logs/picture.log 2>&1 \
+	  -rd change_list=$(ECO_CHANGE_LIST) -rd picture=$(FLOW_DIR)/7_final.png -rd resolution=2.0 > $(FLOW_DIR)/logs/picture.log 2>&1 \
 	  || { tail -20 $(FLOW_DIR)/logs/picture.log; exit 1; }
 
 # the small picture that the README shows, 4 um a pixel
 readme-picture: $(FLOW_DIR)/7_final.gds $(FLOW_DIR)/7_final.def flow/picture.py
 	$(KLAYOUT) -r flow/picture.py -rd gds_file=$(FLOW_DIR)/7_final.gds -rd def_file=$(FLOW_DIR)/7_final.def \
-	  -rd picture=doc/layout.png -rd resolution=4.0 > $(FLOW_DIR)/logs/readme_picture.log 2>&1 \
+	  -rd change_list=$(ECO_CHANGE_LIST) -rd picture=doc/layout.png -rd resolution=4.0 > $(FLOW_DIR)/logs/readme_picture.log 2>&1 \
 	  || { tail -20 $(FLOW_DIR)/logs/readme_picture.log; exit 1; }
 
 # placement in CI; the final layout in make signoff
 FLOORPLAN_STAGE ?= 3_place
 
 check-floorplan: $(FLOW_DIR)/$(FLOORPLAN_STAGE).odb
-	CHECK_DEF=$(FLOW_DIR)/$(FLOORPLAN_STAGE).def CHECK_PIN_ORDER=$(FLOW_DIR)/pin_order.txt \
+	CHECK_DEF=$(FLOW_DIR)/$(FLOORPLAN_STAGE).def CHECK_PIN_ORDER=$(PIN_ORDER_FILE) SYNTH_NETLIST=$(FLOORPLAN_NETLIST) \
 	  $(PNR) scripts/check_floorplan.tcl > $(FLOW_DIR)/logs/check_floorplan.log 2>&1; \
 	  status=$$?; grep -E '^(FAIL|check_floorplan)' $(FLOW_DIR)/logs/check_floorplan.log; exit $$status
 
@@ -107,7 +148,7 @@ check-floorplan: $(FLOW_DIR)/$(FLOORPLAN_STAGE).odb
 check-floorplan-case: $(FLOW_DIR)/$(FLOORPLAN_STAGE).odb
 	@mkdir -p $(FLOW_DIR)/cases
 	tests/cases/macro_turned_r90.sh $(FLOW_DIR)/$(FLOORPLAN_STAGE).def $(FLOW_DIR)/cases/macro_turned_r90.def
-	@if CHECK_DEF=$(FLOW_DIR)/cases/macro_turned_r90.def CHECK_PIN_ORDER=$(FLOW_DIR)/pin_order.txt $(PNR) scripts/check_floorplan.tcl \
+	@if CHECK_DEF=$(FLOW_DIR)/cases/macro_turned_r90.def CHECK_PIN_ORDER=$(PIN_ORDER_FILE) $(PNR) scripts/check_floorplan.tcl \
 	    > $(FLOW_DIR)/cases/check_floorplan_r90.log 2>&1; then \
 	  echo "FAIL: the check accepted a macro turned R90"; exit 1; \
 	elif grep -q '^FAIL macro u_linebuf orientation R90' $(FLOW_DIR)/cases/check_floorplan_r90.log; then \
@@ -199,6 +240,7 @@ path-classes-case: $(FLOW_DIR)/3_place.odb
 MODE_STAGES ?= 4_cts 5_1_groute 6_eco
 MODE_COMPARE = $(PYTHON) scripts/mode_compare.py
 .PHONY: hold-modes hold-modes-case
+ifeq ($(ECO),)
 hold-modes: $(foreach stage,$(MODE_STAGES),$(FLOW_DIR)/$(stage).odb)
 	@status=0; for stage in $(MODE_STAGES); do \
 	  for saved in $${stage}_func $$stage; do \
@@ -207,6 +249,17 @@ hold-modes: $(foreach stage,$(MODE_STAGES),$(FLOW_DIR)/$(stage).odb)
 	  done; \
 	  $(MODE_COMPARE) $$stage $(FLOW_DIR)/logs/mode_timing_$${stage}_func.log $(FLOW_DIR)/logs/mode_timing_$$stage.log || status=1; \
 	done; exit $$status
+else
+# the changed layout against release 2.1's: functional setup may not fall and every port budget must hold
+hold-modes: $(FLOW_DIR)/7_final.odb $(BASE_FLOW_DIR)/7_final.odb
+	@status=0; \
+	FLOW_DIR=$(BASE_FLOW_DIR) MODE_STAGE=7_final $(PNR) scripts/mode_timing.tcl > $(FLOW_DIR)/logs/mode_timing_base.log 2>&1 || \
+	  { grep '^FAIL' $(FLOW_DIR)/logs/mode_timing_base.log; echo "FAIL mode timing of the base did not run"; status=1; }; \
+	MODE_STAGE=7_final $(PNR) scripts/mode_timing.tcl > $(FLOW_DIR)/logs/mode_timing_7_final.log 2>&1 || \
+	  { grep '^FAIL' $(FLOW_DIR)/logs/mode_timing_7_final.log; echo "FAIL mode timing of 7_final did not run"; status=1; }; \
+	$(MODE_COMPARE) 7_final $(FLOW_DIR)/logs/mode_timing_base.log $(FLOW_DIR)/logs/mode_timing_7_final.log || status=1; \
+	exit $$status
+endif
 
 hold-modes-case: | $(FLOW_DIR)/logs
 	@mkdir -p $(FLOW_DIR)/cases
@@ -232,12 +285,15 @@ scan-sim-final: $(FLOW_DIR)/7_final.odb
 power-sources: $(FLOW_DIR)/7_final.odb
 	python3 scripts/power_sources.py $(FLOW_DIR)/7_final.def signoff/etretat_hdr.power.toml
 
-# continuous integration: sign-off's function checks, the flow through placement with the
-# project's checks on it, and sign-off's early checks of the placed layout
+# continuous integration: sign-off's function checks on the patched design of release 2.2, the
+# release 2.1 flow through global route with the project's checks on it and the change list checked
+# against it, and sign-off's early checks of the placed layout
 ci-function:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff_ci
+	$(MAKE) ECO=1 eco-source
+	$(SIGNOFF) run signoff/etretat_hdr_140_eco.toml --only lock,design,bench,coverage,mutants --out build/signoff_ci
 
 ci-checks: ci-flow scan-sim scan-sim-case equiv-flow script-cases
+	$(MAKE) change-list-check change-list-cases CHANGE_LIST_STAGE=5_1_groute
 
 # each grade's constraints on the placed layout
 ci-early: $(FLOW_DIR)/3_place.odb
@@ -245,9 +301,15 @@ ci-early: $(FLOW_DIR)/3_place.odb
 	  $(SIGNOFF) run $$config --early $(FLOW_DIR)/3_place.def --out build/signoff_early/$$(basename $$config .toml) || status=1; \
 	done; exit $$status
 
-# sign-off of release 2.1: the layout rebuilt from a clean folder, every project check on it, then the
-# sign-off command at each grade, one after the other
-signoff: clean-flow
+# sign-off of release 2.2: the release 2.1 layout rebuilt from a clean folder and checked against its
+# digest, the change made on it, every project check on the changed layout, then the sign-off command
+# at each grade, one after the other
+ifeq ($(ECO),)
+signoff:
+	rm -rf $(BASE_FLOW_DIR) $(ECO_FLOW_DIR)
+	$(MAKE) ECO=1 signoff SIGNOFF_ARGS="$(SIGNOFF_ARGS)"
+else
+signoff:
 	$(MAKE) finish views picture
 	$(MAKE) own-checks; echo $$? > $(FLOW_DIR)/logs/own_checks.status
 	status=0; for config in $(GRADE_CONFIGS); do \
@@ -255,11 +317,17 @@ signoff: clean-flow
 	done; \
 	$(MAKE) handoff || status=1; \
 	test $$status -eq 0 && test "$$(cat $(FLOW_DIR)/logs/own_checks.status)" -eq 0
+endif
 
 # every project check on the final layout; each runs, and any failure fails the target
 .PHONY: own-checks
+ifeq ($(ECO),)
 own-checks:
 	$(MAKE) -k FLOORPLAN_STAGE=7_final $(SIGNOFF_SCRIPTS) bench-four-state bench-four-state-case
+else
+own-checks:
+	$(MAKE) -k FLOORPLAN_STAGE=7_final $(ECO_SIGNOFF_SCRIPTS)
+endif
 
 clean-flow:
 	rm -rf $(FLOW_DIR)
@@ -299,7 +367,8 @@ handoff: $(VIEWS_OUT) $(MODE_SDC) $(GDS_OUT) $(DONT_USE_FILE)
 	mkdir -p $(HANDOFF_DIR)
 	cp $(HANDOFF_COPIES) $(HANDOFF_DIR)/
 	cp $(GDS_OUT) $(HANDOFF_DIR)/$(DESIGN).gds
-	$(PYTHON) scripts/handoff/spare_list.py $(FLOW_DIR)/7_final.def $(HANDOFF_DIR)/$(DESIGN)_spares.txt
+	$(PYTHON) scripts/handoff/spare_list.py $(if $(ECO_CHANGE_LIST),--change-list $(ECO_CHANGE_LIST)) $(FLOW_DIR)/7_final.def \
+	  $(HANDOFF_DIR)/$(DESIGN)_spares.txt
 	SCAN_CHAIN_FILE=$(HANDOFF_DIR)/$(DESIGN)_scan_chains.txt SCAN_CHAIN_REPORT=$(SCAN_CHAIN_REPORT) \
 	  $(call pnr_stage,scripts/handoff/scan_chains.tcl,$(FLOW_DIR)/logs/handoff_scan_chains.log)
 	@grep -E '^scan chain' $(FLOW_DIR)/logs/handoff_scan_chains.log
@@ -351,6 +420,27 @@ handoff-grade-case: handoff
 	  echo "FAIL: the check failed, but not on the 115 MHz period alone"; exit 1; \
 	fi
 
+# the change list of release 2.2 against a base database: at global route in CI, and on the routed
+# layout in make signoff, since the routed stages add cells
+CHANGE_LIST_STAGE ?= 7_final
+change_list_check = ECO_CHECK_ONLY=1 ECO_BASE_STAGE=$(CHANGE_LIST_STAGE) ECO_CHANGE_LIST=$(1) $(PNR) flow/spare_connect.tcl
+.PHONY: change-list-check change-list-cases
+
+change-list-check: $(BASE_FLOW_DIR)/$(CHANGE_LIST_STAGE).odb | $(FLOW_DIR)/logs
+	@$(call change_list_check,eco/change_list.txt) > $(FLOW_DIR)/logs/change_list_$(CHANGE_LIST_STAGE).log 2>&1; \
+	  status=$$?; grep -E '^(FAIL|spare_connect)' $(FLOW_DIR)/logs/change_list_$(CHANGE_LIST_STAGE).log; exit $$status
+
+# it must refuse a cell that is not a spare, a spare already in use and a pin that its cell lacks
+
+change-list-cases: $(BASE_FLOW_DIR)/$(CHANGE_LIST_STAGE).odb | $(FLOW_DIR)/logs
+	@mkdir -p $(FLOW_DIR)/cases
+	@cat eco/change_list.txt tests/cases/change_list_not_spare.txt > $(FLOW_DIR)/cases/change_list_not_spare.txt
+	@$(call expect_refusal,$(FLOW_DIR)/cases/change_list_not_spare.log,FAIL spare _32013_: not a spare cell,$(call change_list_check,$(FLOW_DIR)/cases/change_list_not_spare.txt))
+	@cat eco/change_list.txt tests/cases/change_list_used_spare.txt > $(FLOW_DIR)/cases/change_list_used_spare.txt
+	@$(call expect_refusal,$(FLOW_DIR)/cases/change_list_used_spare.log,FAIL spare spare_regs_tielo_0: already used,$(call change_list_check,$(FLOW_DIR)/cases/change_list_used_spare.txt))
+	@cat eco/change_list.txt tests/cases/change_list_no_pin.txt > $(FLOW_DIR)/cases/change_list_no_pin.txt
+	@$(call expect_refusal,$(FLOW_DIR)/cases/change_list_no_pin.log,FAIL pin spare_regs_mux2_2_0/B: no such signal pin,$(call change_list_check,$(FLOW_DIR)/cases/change_list_no_pin.txt))
+
 # spare groups and decaps
 .PHONY: check-floorplan-spare-cases spare-lattice-case spare-unit-case spare-clock-case check-decap \
   check-decap-cases decap-reserve-case decap-shifted-case spare-list
@@ -359,7 +449,7 @@ handoff-grade-case: handoff
 # or with a spare flop clocked behind a clock gate
 check-floorplan-spare-cases: spare-lattice-case spare-unit-case spare-clock-case
 
-floorplan_check = CHECK_DEF=$(1) CHECK_PIN_ORDER=$(FLOW_DIR)/pin_order.txt $(PNR) scripts/check_floorplan.tcl
+floorplan_check = CHECK_DEF=$(1) CHECK_PIN_ORDER=$(PIN_ORDER_FILE) SYNTH_NETLIST=$(FLOORPLAN_NETLIST) $(PNR) scripts/check_floorplan.tcl
 
 spare-lattice-case: $(FLOW_DIR)/$(FLOORPLAN_STAGE).odb
 	@mkdir -p $(FLOW_DIR)/cases
@@ -383,7 +473,7 @@ spare-clock-case: $(FLOW_DIR)/$(FLOORPLAN_STAGE).odb
 DECAP_STAGE ?= 5_1_groute
 DECAP_FINAL ?= 0
 DECAP_CHECK_DEF = $(if $(filter 1,$(DECAP_FINAL)),$(FLOW_DIR)/7_final.def,$(FLOW_DIR)/$(DECAP_STAGE).def)
-DECAP_CHECK_BEFORE = $(if $(filter 1,$(DECAP_FINAL)),$(FLOW_DIR)/$(DECAP_STAGE).def)
+DECAP_CHECK_BEFORE = $(if $(filter 1,$(DECAP_FINAL)),$(DECAP_BEFORE_DIR)/$(DECAP_STAGE).def)
 DECAP_CHECK_LOG = $(FLOW_DIR)/logs/check_decap$(if $(filter 1,$(DECAP_FINAL)),_final).log
 
 check-decap: $(DECAP_CHECK_DEF) $(DECAP_CHECK_BEFORE) | $(FLOW_DIR)/logs
@@ -423,7 +513,7 @@ decap-shifted-case: $(FLOW_DIR)/7_final.def $(FLOW_DIR)/$(DECAP_STAGE).def
 
 # the final layout's decaps against those before detailed routing
 .PHONY: check-decap-final
-check-decap-final: $(FLOW_DIR)/7_final.def $(FLOW_DIR)/$(DECAP_STAGE).def
+check-decap-final: $(FLOW_DIR)/7_final.def $(DECAP_BEFORE_DIR)/$(DECAP_STAGE).def
 	$(MAKE) check-decap DECAP_FINAL=1
 
 # spare cells of the final layout for the hand-off

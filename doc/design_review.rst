@@ -602,3 +602,72 @@ failing cases are that review's estimates, not reports.
      - None. About 75,000 decaps leak under 0.1 mW at typical, and 8 loads a tie meets
        the fanout limit of 8.
      - Sign-off ``power`` and ``electrical``
+
+Release 2.2 adds ``CONTROL.MUTE`` as a metal-only change on the release 2.1 layout. A review
+of the plan found the cases E1 to E7. The gate-level change list was then reviewed by a
+reviewer who had no part in it, from the interface, the RTL patch, the list, the connect
+stage and the release 2.1 netlist and DEF (V rows).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - Rerouting on the routed database moves neighbouring nets and clock trunks, and can
+       take an SRAM clock lead that is only 32 ps above its 0.85 ns end out of range. The
+       router's layer range is global.
+     - serious
+     - The changed nets are routed in a scratch session read from the DEF, every other net
+       held as special wiring, on Metal1 to Metal4 only, and spliced into the connected
+       DEF. Via4 and every layer above are frozen at sign-off.
+     - Sign-off ``frozen`` (layers Via4 to TopMetal2, base layers, clock tree) in both
+       change configurations; ``make sram-clock-offset`` on the changed layout
+   * - E2
+     - A muted frame handed its grid to the next: frame A is torn by a reload, and the
+       unmuted frame B slices A's grid and shows A's tear line, or unknowns after power-up.
+     - serious
+     - A muted frame leaves no valid grid, so the frame after it slices none.
+     - Bench test of a muted frame whose LIN0 changes, then an unmuted frame that slices
+       no grid, then one that slices the new grid
+   * - E3
+     - Nothing tied the rebuilt base to the released masks: no digest was committed, and a
+       GDS digest never repeats.
+     - serious
+     - The digest of release 2.1's final DEF is committed, and make stops before the
+       change when the rebuild's differs. GDS files are compared by layer XOR.
+     - ``make base-digest`` ahead of the connect stage and ``base-digest-case``;
+       ``make gds-xor`` and ``gds-xor-case``
+   * - E4
+     - The change list named RTL signals that the netlist lacks, and it undercounted
+       gates.
+     - serious
+     - The list is written by instance and pin from the release 2.1 netlist, with the count
+       made first (2 flops, 10 gates, 3 moved inputs).
+     - The connect stage's checks with ``change-list-cases``; sign-off ``equiv`` and
+       ``rtl``
+   * - E5
+     - Logic spares and ties carry dont_touch, and the database refuses to reconnect their
+       pins.
+     - minor
+     - The connect stage clears dont_touch on the used spares and the nets they leave, and
+       sets it again after.
+     - The connect stage
+   * - E6
+     - The floorplan check and the hold-class bad input reject used spares.
+     - minor
+     - Both take the change list. They exempt the used spares and still check every other
+       spare.
+     - ``make check-floorplan`` and ``path-classes-hold-case`` on the changed layout
+   * - E7
+     - The change's own bars were loose: a net checked only at global route, no margin
+       class for the new paths, and tapped nets already at fanout 8.
+     - minor
+     - The list is checked again on the routed database, the new paths are a class of
+       their own at both grades, and no tapped net passes 8 loads.
+     - ``make change-list-check`` at both stages; ``make path-classes-grades``; the
+       connect stage's fanout check

@@ -1488,3 +1488,152 @@ inside those ends, which only a spare buffer or a rerouted clock wire can move.
 
 The spares are described in Spare cells. Their positions are in the hand-off folder's
 spare list, generated from the final layout.
+
+Release 2.2 change
+------------------
+
+Release 2.2 adds ``CONTROL.MUTE`` (*Etretat-HDR interface*, section Mute) as a metal-only
+change on the release 2.1 layout. The committed ``rtl/`` and ``tb/`` stay those of release
+2.1, so that make rebuilds its layout. The RTL, model and bench changes are patches in
+``eco/`` that make applies to a copy, and the layout change is a list of spare-cell
+connections that a scripted stage makes on the routed release 2.1 database.
+
+Logic
+~~~~~
+
+The register file holds ``set_mute`` beside ``set_grid_enable``. Both are loaded by a
+lane-0 write of ``CONTROL`` and cleared by the AXI domain's reset, and bit 1 of a
+``CONTROL`` read returns ``set_mute``. The frame timing keeps the frame's copy
+``frame_muted``, loaded with ``set_mute`` at the ``in_sof`` pixel like ``geometry_invalid``
+and cleared by the core domain's reset. The pixel in the input register is muted when::
+
+    mute_now = side_s1.sof ? set_mute : frame_muted
+
+and the zero tag at stage 2 becomes ``valid & (zero_now | mute_now)``, so a muted frame's
+pixels leave as 0 with their markers and latency unchanged. At the next ``in_sof`` the
+grid-valid decision gains ``~frame_muted``, so the frame after a muted one slices no grid.
+``set_mute`` crosses from ``clk_axi`` to ``clk`` as ``set_grid_enable`` does, and is read
+only at ``in_sof``.
+
+Change list
+~~~~~~~~~~~
+
+The change list (``eco/change_list.txt``) is written at gate level from the release 2.1
+final netlist, by instance and pin. The netlist has no decode of register index 1, since
+bits 1 of ``ID`` and ``CONTROL`` read 0 in release 2.1, but its read path forms
+``register_value[1]`` from the index bits before the hit and response logic. The read-back
+term joins that value, so it needs the index decode (two gates) and the term itself (two
+gates), and no hit decode. The change uses 2 flops and 10 gates, 5 in each of the two
+groups beside the register file and the frame timing, and moves 3 inputs of release 2.1
+cells. Both groups keep 10 gates and 1 flop unused.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Spare
+     - Group
+     - Function
+     - Nets
+   * - ``sdfrbpq_1_0``
+     - ``spare_regs``
+     - ``set_mute`` register on ``clk_axi``
+     - D ``eco_mute_next``, RESET_B ``net2822`` (AXI reset), Q ``spare_regs_sdfrbpq_1_0_q``
+   * - ``mux2_2_0``
+     - ``spare_regs``
+     - load on a lane-0 write of ``CONTROL``
+     - A0 ``set_mute``, A1 ``net2962`` (write data bit 1), S ``_30450_`` (the load enable
+       of ``set_grid_enable``), X ``eco_mute_next``
+   * - ``nand2_2_0``
+     - ``spare_regs``
+     - index bit 1 or bit 2 set
+     - A ``_01766_`` (``~word_address[1]``), B ``net7694`` (``~word_address[2]``),
+       Y ``eco_index_high``
+   * - ``nor2_2_0``
+     - ``spare_regs``
+     - index 1 (``CONTROL``)
+     - A ``eco_index_high``, B ``_01703_`` (``~word_address[0]``), Y ``eco_control_index``
+   * - ``a21oi_2_0``
+     - ``spare_regs``
+     - read value bit 1 with ``MUTE``, inverted
+     - A1 ``eco_control_index``, A2 ``set_mute``, B1 ``_01741_``, Y ``eco_read_bit1_n``
+   * - ``inv_2_0``
+     - ``spare_regs``
+     - read value bit 1 with ``MUTE``
+     - A ``eco_read_bit1_n``, Y ``eco_read_bit1``, which replaces ``_01741_`` at
+       ``_32013_``/B1
+   * - ``sdfrbpq_1_0``
+     - ``spare_frame_timing``
+     - ``frame_muted`` register on ``clk``
+     - D ``eco_mute_now``, RESET_B ``net6394`` (core reset), Q
+       ``spare_frame_timing_sdfrbpq_1_0_q``
+   * - ``mux2_2_0``
+     - ``spare_frame_timing``
+     - ``mute_now``
+     - A0 ``frame_muted``, A1 ``set_mute``, S ``_01966_`` (``sof_s1``), X ``eco_mute_now``
+   * - ``a21oi_2_0``
+     - ``spare_frame_timing``
+     - zero tag of a valid muted pixel, inverted
+     - A1 ``side_s1[24]`` (valid), A2 ``eco_mute_now``, B1 ``_30628_``, Y
+       ``eco_zero_mute_n``
+   * - ``inv_2_0``
+     - ``spare_frame_timing``
+     - zero tag of a valid muted pixel
+     - A ``eco_zero_mute_n``, Y ``eco_zero_mute``, which replaces ``_30628_`` at
+       ``_60900_``/B1
+   * - ``inv_2_1``
+     - ``spare_frame_timing``
+     - frame not muted
+     - A ``frame_muted``, Y ``eco_frame_unmuted``
+   * - ``and2_2_0``
+     - ``spare_frame_timing``
+     - grid-valid term
+     - A ``_30486_``, B ``eco_frame_unmuted``, X ``eco_grid_valid_next``, which replaces
+       ``_30486_`` at ``_60758_``/B1
+
+The three moved inputs are B1 pins of ``a21o`` gates, (A1 & A2) | B1, whose outputs are
+``register_value[1]`` ahead of the hit, the zero tag's D input, and the grid-valid
+register's D input. Each tapped net keeps at most 7 loads against the Liberty limit of 8,
+and none has a shape on Metal5 or above. The spare flops keep their clock, scan data and
+scan enable, so the chains and their order are those of release 2.1.
+
+Every input of a used spare leaves its tie. The connect stage refuses a list that names a
+cell that is not an unused ``spare_*`` cell, a pin that the cell lacks, a clock or scan pin,
+a tie net, a new net with no spare driving it, or a moved input whose new net no listed
+spare drives. It fails on a net over the fanout limit or wired on Metal5 or above. make
+checks the list against the global-route database of the base build in CI, and against the
+routed database in ``make signoff``, since the routed stages add cells.
+
+Layout stages
+~~~~~~~~~~~~~
+
+The base is the release 2.1 layout, which make rebuilds in ``build/flow`` from the
+committed RTL and flow. Its final DEF must give the digest that runs 21 and 22 gave
+(``eco/release_2_1_final_def.md5``), or make stops before the change.
+
+#. Connect (``flow/spare_connect.tcl``). On the routed database, dont_touch is cleared on
+   the used spares and on the nets they leave, the ties are disconnected and the list's
+   connections made, and dont_touch is set again. Nothing is inserted, sized or moved. The
+   stage writes the connected DEF and the list of changed nets.
+#. Route (``flow/spare_route.tcl``). A scratch session reads the connected DEF, holds
+   every other net as special wiring with its shapes, and routes the changed nets on
+   Metal1 to Metal4 only. Rerouting on the routed database itself moves neighbouring nets
+   and clock trunks whatever their wire type, and a lower top layer there stops at the old
+   guides.
+#. Splice (``scripts/eco/splice_def.py``). The changed nets' wiring replaces theirs in the
+   connected DEF. Every other line is carried over byte for byte, and a changed net with a
+   shape on Metal5 or above is refused.
+#. Finish (``flow/spare_finish.tcl``). The spliced DEF is read as the final layout and
+   fails on any router or antenna violation. Decaps and fill stay as they are.
+#. Timing (``flow/spare_timing.tcl``). The base and the changed layout are timed with the
+   flow's extraction. The stage fails on negative setup at either grade, a new path's hold
+   under +0.08 ns in either mode, or any other endpoint's hold below its base value.
+
+Targets
+~~~~~~~
+
+The change adds, removes, moves and resizes no cell, so those four figures are 0. The
+connect stage changes 34 nets: the 10 new ones, the 12 existing nets that are tapped or
+lose a moved input, the 2 spare flops' outputs, which gain loads, and the 10 tie nets of
+the two groups, which lose loads. Every other net's wiring is carried over byte for byte
+by the splice, so no allowance is needed above 34 rerouted nets. Sign-off hold stays at
++0.05 ns or more in both modes.

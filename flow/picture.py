@@ -106,6 +106,25 @@ for group, cells in spares.items():
         area += pya.DBox(x, y, x + width, y + height)
     top.shapes(spare_layer).insert(area.enlarged(10.0, 10.0))
 
+# spares that a metal-only change uses, from its change list when one is given
+used = set()
+if "change_list" in globals() and change_list:
+    with open(change_list) as lines:
+        for line in lines:
+            words = line.split()
+            if words and words[0] == "spare":
+                if len(words) < 2:
+                    fail(f"{change_list}: cannot read: {line.strip()}")
+                used.add(words[1])
+    placed = {name for cells in spares.values() for name, master, x, y, orient in cells}
+    if not used or not used <= placed:
+        fail(f"{change_list}: used spares not in {def_file}: {sorted(used - placed) or 'none listed'}")
+used_layer = layout.layer(pya.LayerInfo("used spares"))
+for cells in spares.values():
+    for name, master, x, y, orient in cells:
+        if name in used:
+            top.shapes(used_layer).insert(pya.DBox(x, y, x + sizes[master].width(), y + sizes[master].height()).enlarged(6.0, 6.0))
+
 # legend in a strip under the die
 die_box = pya.DBox(die[0] * dbu, die[1] * dbu, die[2] * dbu, die[3] * dbu)
 strip = 16 * resolution
@@ -113,7 +132,10 @@ legend_layer = layout.layer(pya.LayerInfo("legend"))
 font = pya.TextGenerator.default_generator()
 left = die_box.left + 4 * resolution
 bottom = die_box.bottom - 13 * resolution
-for label, layer in (("spare cell groups", spare_layer), ("SRAM macros", macro_layer)):
+legend = [("spare cell groups", spare_layer), ("SRAM macros", macro_layer)]
+if used:
+    legend.insert(1, ("spares used by the change", used_layer))
+for label, layer in legend:
     top.shapes(layer).insert(pya.DBox(left, bottom, left + 14 * resolution, bottom + 10 * resolution))
     text = font.text(label, layout.dbu, 10 * resolution / font.dheight())
     text.move(int((left + 20 * resolution) / layout.dbu), int(bottom / layout.dbu))
@@ -130,6 +152,7 @@ styles = [
     (layers["Metal5"], 0, (120, 140, 255), 0.3),
     (layers["TopMetal1"], 0, (235, 235, 235), 0.4),
     (spare_layer, None, (255, 0, 255), 1.0),
+    (used_layer, None, (255, 230, 0), 1.0),
     (legend_layer, None, (220, 220, 220), 1.0),
 ]
 

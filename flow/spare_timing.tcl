@@ -10,7 +10,13 @@ if {![file exists $database]} {
   puts "FAIL spare timing: $database is missing"
   exit 1
 }
-read_db $database
+# the base is read from its DEF like the changed layout, so that both take the same path into the
+# database and differ only by the change
+if {[file extension $database] eq ".def"} {
+  read_def $database
+} else {
+  read_db $database
+}
 set ::clock_tree_built 1
 read_sdc $func_sdc
 set_propagated_clock [all_clocks]
@@ -55,7 +61,29 @@ proc change_pin_objects {} {
   return [get_pins [dict keys $change_pins]]
 }
 
+# endpoints downstream of a changed net, whose slews and loads the change may move
+set touched {}
+if {[info exists ::env(ECO_CHANGED_NETS)]} {
+  set channel [open $::env(ECO_CHANGED_NETS)]
+  set drivers {}
+  foreach net_name [split [string trim [read $channel]] "\n"] {
+    set net [get_nets -quiet $net_name]
+    if {[llength $net] == 0} {
+      puts "FAIL spare timing: no changed net $net_name"
+      exit 1
+    }
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction == output"] {
+      lappend drivers $pin
+    }
+  }
+  close $channel
+  set touched [get_fanout -from $drivers -endpoints_only]
+}
+
 set out [open $report_file w]
+foreach pin $touched {
+  puts $out "touched [get_full_name $pin]"
+}
 set period [expr {[info exists ::env(CLOCK_PERIOD_NS)] ? $::env(CLOCK_PERIOD_NS) : 7.142}]
 puts $out [format "setup func slow %.3f %.4f" $period [sta::worst_slack -max -scene slow]]
 

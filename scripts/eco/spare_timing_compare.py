@@ -9,14 +9,16 @@ SAME_NS = 0.00005
 
 
 def read_report(path):
-    report = {"setup": None, "new_setup": None, "hold": {}, "new_hold": [], "new_counts": {}}
+    report = {"setup": None, "new_setup": None, "hold": {}, "new_hold": [], "new_counts": {}, "touched": set()}
     with open(path) as handle:
         for number, line in enumerate(handle, 1):
             line = line.strip()
             if not line:
                 continue
             fields = line.split()
-            if re.match(r"setup func slow [0-9.]+ -?[0-9.]+$", line):
+            if re.match(r"touched \S+$", line):
+                report["touched"].add(fields[1])
+            elif re.match(r"setup func slow [0-9.]+ -?[0-9.]+$", line):
                 report["setup"] = (float(fields[3]), float(fields[4]))
             elif line == "new setup func slow none":
                 report["new_setup"] = None
@@ -74,11 +76,17 @@ def main():
                                     f"{corner}: {entry[3]} to {entry[4]}")
 
     # hold of every other path against the base
+    # The new wires load the nets they tap and couple to their neighbours, clock leaves among them,
+    # so many old paths move by a few picoseconds. An old path may fall only while it keeps the new
+    # paths' floor, and one already under that floor may not fall at all.
+    if not change["touched"]:
+        failures.append("no endpoint lies downstream of a changed net")
     new_ends = {}
     for mode, corner, slack, start, end in change["new_hold"]:
         key = (mode, corner, end)
         new_ends[key] = min(slack, new_ends.get(key, slack))
-    compared = worse = 0
+    compared = touched = coupled = 0
+    worst_fall = {"downstream of a changed net": (0.0, None), "elsewhere": (0.0, None)}
     for key, slack in sorted(change["hold"].items()):
         if key not in base["hold"]:
             if key not in new_ends:
@@ -86,16 +94,28 @@ def main():
                                 f"and not by a new path")
             continue
         compared += 1
-        if slack < base["hold"][key] - SAME_NS:
-            if key in new_ends and abs(new_ends[key] - slack) <= SAME_NS:
-                continue
-            worse += 1
-            failures.append(f"hold at {key[2]} in {key[0]} at {key[1]} fell from {base['hold'][key]:+.4f} "
-                            f"to {slack:+.4f} ns on a path that the change does not pass")
+        before = base["hold"][key]
+        fall = before - slack
+        if fall <= SAME_NS:
+            continue
+        kind = "downstream of a changed net" if key[2] in change["touched"] else "elsewhere"
+        if kind == "elsewhere":
+            coupled += 1
+        else:
+            touched += 1
+        if fall > worst_fall[kind][0]:
+            worst_fall[kind] = (fall, key)
+        if slack < min(before, NEW_HOLD_MIN_NS) - SAME_NS:
+            failures.append(f"hold at {key[2]} in {key[0]} at {key[1]} fell from {before:+.4f} to {slack:+.4f} ns")
+    print(f"hold of {compared} endpoints compared with the base: {touched} lower downstream of a changed net, "
+          f"{coupled} lower elsewhere")
+    for kind, (fall, key) in worst_fall.items():
+        if key is not None:
+            print(f"largest fall, {kind}: {fall * 1000:.1f} ps at {key[2]} in {key[0]} at {key[1]}")
     lost = [key for key in base["hold"] if key not in change["hold"]]
     for key in lost:
         failures.append(f"hold endpoint {key[2]} in {key[0]} at {key[1]} is no longer timed")
-    print(f"hold of {compared} endpoints compared with the base: {worse} worse on old paths, {len(lost)} no longer timed")
+    print(f"{len(lost)} endpoints no longer timed")
     for mode in ("func", "scan_shift"):
         for corner in ("slow", "fast"):
             before = min((s for k, s in base["hold"].items() if k[:2] == (mode, corner)), default=None)

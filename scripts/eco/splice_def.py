@@ -17,9 +17,8 @@ class SpliceError(Exception):
 
 
 class Entry:
-    def __init__(self, name, first, lines):
+    def __init__(self, name, lines):
         self.name = name
-        self.first = first
         self.lines = lines
 
     def tokens(self):
@@ -56,7 +55,7 @@ class Def:
                 index += 1
                 if index >= self.end:
                     raise SpliceError(f"{self.path}:{first + 1}: net {fields[1].decode()} has no end")
-            entry = Entry(fields[1], first, self.lines[first:index + 1])
+            entry = Entry(fields[1], self.lines[first:index + 1])
             if entry.name in self.by_name:
                 raise SpliceError(f"{self.path}: net {entry.name.decode()} is written twice")
             self.entries.append(entry)
@@ -150,7 +149,7 @@ def read_changed(path):
             names = [line.strip() for line in handle]
     except OSError as error:
         raise SpliceError(f"{path}: {error.strerror}") from None
-    names = sorted({name for name in names if name and not name.startswith(b"#")})
+    names = {name for name in names if name and not name.startswith(b"#")}
     if not names:
         raise SpliceError(f"{path}: no changed nets")
     return names
@@ -159,7 +158,7 @@ def read_changed(path):
 def splice(connected, scratch, changed):
     if scratch.count != connected.count:
         raise SpliceError(f"{scratch.path} has {scratch.count} nets, {connected.path} {connected.count}")
-    for name in changed:
+    for name in sorted(changed):
         for design in (connected, scratch):
             if name not in design.by_name:
                 raise SpliceError(f"changed net {name.decode()} is not in the NETS of {design.path}")
@@ -176,7 +175,7 @@ def splice(connected, scratch, changed):
             raise SpliceError(f"connections of net {entry.name.decode()} differ between the two DEFs")
 
     barred = []
-    for name in changed:
+    for name in sorted(changed):
         reached = wiring_layers(scratch.by_name[name], scratch) & BARRED_LAYERS
         if reached:
             barred.append(f"{name.decode()} ({' '.join(sorted(layer.decode() for layer in reached))})")
