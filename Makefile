@@ -430,7 +430,8 @@ change-list-check: $(BASE_FLOW_DIR)/$(CHANGE_LIST_STAGE).odb | $(FLOW_DIR)/logs
 	@$(call change_list_check,eco/change_list.txt) > $(FLOW_DIR)/logs/change_list_$(CHANGE_LIST_STAGE).log 2>&1; \
 	  status=$$?; grep -E '^(FAIL|spare_connect)' $(FLOW_DIR)/logs/change_list_$(CHANGE_LIST_STAGE).log; exit $$status
 
-# it must refuse a cell that is not a spare, a spare already in use and a pin that its cell lacks
+# it must refuse a cell that is not a spare, a spare already in use, a pin that its cell lacks, a second
+# driver, a clock net, a moved scan pin and a pin named twice
 
 change-list-cases: $(BASE_FLOW_DIR)/$(CHANGE_LIST_STAGE).odb | $(FLOW_DIR)/logs
 	@mkdir -p $(FLOW_DIR)/cases
@@ -440,6 +441,14 @@ change-list-cases: $(BASE_FLOW_DIR)/$(CHANGE_LIST_STAGE).odb | $(FLOW_DIR)/logs
 	@$(call expect_refusal,$(FLOW_DIR)/cases/change_list_used_spare.log,FAIL spare spare_regs_tielo_0: already used,$(call change_list_check,$(FLOW_DIR)/cases/change_list_used_spare.txt))
 	@cat eco/change_list.txt tests/cases/change_list_no_pin.txt > $(FLOW_DIR)/cases/change_list_no_pin.txt
 	@$(call expect_refusal,$(FLOW_DIR)/cases/change_list_no_pin.log,FAIL pin spare_regs_mux2_2_0/B: no such signal pin,$(call change_list_check,$(FLOW_DIR)/cases/change_list_no_pin.txt))
+	@cat eco/change_list.txt tests/cases/change_list_two_drivers.txt > $(FLOW_DIR)/cases/change_list_two_drivers.txt
+	@$(call expect_refusal,$(FLOW_DIR)/cases/change_list_two_drivers.log,FAIL pin spare_regs_inv_2_1/Y: eco_read_bit1 is already driven by spare_regs_inv_2_0/Y,$(call change_list_check,$(FLOW_DIR)/cases/change_list_two_drivers.txt))
+	@cat eco/change_list.txt tests/cases/change_list_clock_net.txt > $(FLOW_DIR)/cases/change_list_clock_net.txt
+	@$(call expect_refusal,$(FLOW_DIR)/cases/change_list_clock_net.log,FAIL pin spare_regs_buf_2_0/A: clknet_leaf_22__00455_ is a clock net,$(call change_list_check,$(FLOW_DIR)/cases/change_list_clock_net.txt))
+	@cat eco/change_list.txt tests/cases/change_list_scan_move.txt > $(FLOW_DIR)/cases/change_list_scan_move.txt
+	@$(call expect_refusal,$(FLOW_DIR)/cases/change_list_scan_move.log,/SCD: the clock and scan pins and the reset stay connected,$(call change_list_check,$(FLOW_DIR)/cases/change_list_scan_move.txt))
+	@cat eco/change_list.txt tests/cases/change_list_pin_twice.txt > $(FLOW_DIR)/cases/change_list_pin_twice.txt
+	@$(call expect_refusal,$(FLOW_DIR)/cases/change_list_pin_twice.log,FAIL pin spare_regs_mux2_2_0/A1: named twice,$(call change_list_check,$(FLOW_DIR)/cases/change_list_pin_twice.txt))
 
 # spare groups and decaps
 .PHONY: check-floorplan-spare-cases spare-lattice-case spare-unit-case spare-clock-case check-decap \

@@ -671,3 +671,38 @@ stage and the release 2.1 netlist and DEF (V rows).
        their own at both grades, and no tapped net passes 8 loads.
      - ``make change-list-check`` at both stages; ``make path-classes-grades``; the
        connect stage's fanout check
+   * - V1 to V10
+     - The reviewer traced every tapped and moved net of the list to RTL signals in the
+       release 2.1 netlist, compared the five changed register inputs with the patched RTL
+       on 20,000 random register states (no mismatch), traced ``net2822`` and ``net6394``
+       to the AXI and core reset synchronizers in both modes, and found the spare flops on
+       the right clock and chains, no tapped net over 7 loads or on Metal5, and no piece of
+       the RTL change missing.
+     - rejected
+     - None.
+     - Sign-off ``equiv`` and ``rtl``; ``reset-sim-final``, ``scan-order``; the connect
+       stage's checks; sign-off ``frozen``, ``antenna``, ``electrical`` and ``slack``
+   * - V11
+     - The connect stage accepted two spares driving one new net.
+     - minor
+     - A new net with a driver already listed is refused.
+     - ``change-list-cases`` (second driver)
+   * - V12
+     - The connect stage accepted a spare input on a clock or scan-enable net, and a move
+       of a scan data pin, which cuts a chain where the functional equivalence cannot see
+       it.
+     - minor
+     - Nets that reach a clock or scan-enable pin are refused as taps, and clock, scan and
+       reset pins are never moved.
+     - ``change-list-cases`` (clock net, moved scan pin); ``scan-order``
+   * - V13
+     - A pin named twice was accepted, the last line winning.
+     - low
+     - A pin named twice is refused.
+     - ``change-list-cases`` (pin named twice)
+   * - V14
+     - The reload sequence wrote ``CONTROL`` with only ``MUTE`` set, which clears
+       ``GRID_ENABLE`` in the same byte lane, so the promised grid never comes.
+     - low
+     - The sequence keeps ``GRID_ENABLE`` (0x3, then 0x1).
+     - *Etretat-HDR interface*, section Mute; the bench's reload test

@@ -453,12 +453,14 @@ after it is muted only when ``MUTE`` is 1 at its ``in_sof``.
 
 A table reload that no frame may show runs as follows:
 
-1. Write ``CONTROL`` with ``MUTE`` = 1, then read ``FRAMES``.
+1. Write ``CONTROL`` with ``MUTE`` = 1 and ``GRID_ENABLE`` unchanged (0x3 with the grid
+   on), then read ``FRAMES``.
 2. Wait until ``FRAMES`` differs from that value. The frame now passing and every later
    one is muted.
 3. Write the tables, then read any table word. The read returns after every earlier
    write has been applied.
-4. Write ``CONTROL`` with ``MUTE`` = 0. The first frame taken after this write leaves
+4. Write ``CONTROL`` with ``MUTE`` = 0 and ``GRID_ENABLE`` unchanged (0x1 with the grid
+   on). The first frame taken after this write leaves
    with the new tables and slices no grid. The frame after it slices the grid that the
    first one built.
 

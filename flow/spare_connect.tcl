@@ -59,6 +59,16 @@ proc net_loads {net} {
 # the chain and clock pins of a spare flop stay as the stitch made them
 set fixed_pins {CLK SCD SCE}
 
+# clock and scan-enable nets, by the pins they reach
+proc net_reaches {net pins} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] in $pins} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # A spare is unused while its outputs feed nothing but the next register's scan input and its
 # other inputs sit on tie cells.
 proc unused_spare {inst} {
@@ -146,8 +156,14 @@ foreach name $spares {
 # driven nets, new and existing
 set new_nets {}
 set driven {}
+set named_pins {}
 foreach connection $connections {
   lassign $connection name pin net_name
+  if {[dict exists $named_pins $name/$pin]} {
+    fail "pin $name/$pin: named twice"
+    continue
+  }
+  dict set named_pins $name/$pin 1
   set inst [$block findInst $name]
   if {$name ni $spares} {
     fail "pin $name/$pin: $name is not a listed spare"
@@ -172,6 +188,9 @@ foreach connection $connections {
       if {$current ne "-"} {
         fail "pin $name/$pin: output already drives $current"
       }
+      if {[dict exists $driven $net_name]} {
+        fail "pin $name/$pin: $net_name is already driven by [dict get $driven $net_name]"
+      }
       dict set driven $net_name $name/$pin
     } elseif {$net_name ne $current} {
       fail "pin $name/$pin: an output can drive only a new eco_* net or keep its own net"
@@ -183,6 +202,10 @@ foreach connection $connections {
         fail "pin $name/$pin: no net $net_name"
       } elseif {[is_tie_net $net]} {
         fail "pin $name/$pin: $net_name is a tie net"
+      } elseif {[net_reaches $net {CLK}]} {
+        fail "pin $name/$pin: $net_name is a clock net"
+      } elseif {[net_reaches $net {SCE}]} {
+        fail "pin $name/$pin: $net_name is a scan enable net"
       }
     }
   }
@@ -213,6 +236,15 @@ foreach move $moves {
     fail "move $name/$pin: no such input pin on [[$inst getMaster] getName]"
     continue
   }
+  if {$pin in [concat $fixed_pins RESET_B]} {
+    fail "move $name/$pin: the clock and scan pins and the reset stay connected"
+    continue
+  }
+  if {[dict exists $named_pins $name/$pin]} {
+    fail "move $name/$pin: named twice"
+    continue
+  }
+  dict set named_pins $name/$pin 1
   if {![dict exists $driven $net_name]} {
     fail "move $name/$pin: $net_name is not driven by a listed spare"
   }
