@@ -672,12 +672,12 @@ stage and the release 2.1 netlist and DEF (V rows).
      - ``make change-list-check`` at both stages; ``make path-classes-grades``; the
        connect stage's fanout check
    * - V1 to V10
-     - The reviewer traced every tapped and moved net of the list to RTL signals in the
-       release 2.1 netlist, compared the five changed register inputs with the patched RTL
-       on 20,000 random register states (no mismatch), traced ``net2822`` and ``net6394``
-       to the AXI and core reset synchronizers in both modes, and found the spare flops on
-       the right clock and chains, no tapped net over 7 loads or on Metal5, and no piece of
-       the RTL change missing.
+     - Every tapped and moved net of the list was traced to RTL signals in the release 2.1
+       netlist, the five changed register inputs were compared with the patched RTL on
+       20,000 random register states (no mismatch), and ``net2822`` and ``net6394`` were
+       traced to the AXI and core reset synchronizers in both modes. The spare flops are on
+       the right clock and chains, no tapped net has over 7 loads or a shape on Metal5, and
+       no piece of the RTL change is missing.
      - rejected
      - None.
      - Sign-off ``equiv`` and ``rtl``; ``reset-sim-final``, ``scan-order``; the connect
