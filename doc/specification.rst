@@ -1624,9 +1624,21 @@ committed RTL and flow. Its final DEF must give the digest that runs 21 and 22 g
    shape on Metal5 or above is refused.
 #. Finish (``flow/spare_finish.tcl``). The spliced DEF is read as the final layout and
    fails on any router or antenna violation. Decaps and fill stay as they are.
-#. Timing (``flow/spare_timing.tcl``). The base and the changed layout are timed with the
-   flow's extraction. The stage fails on negative setup at either grade, a new path's hold
-   under +0.08 ns in either mode, or any other endpoint's hold below its base value.
+#. Timing (``flow/spare_timing.tcl``, ``scripts/eco/spare_timing_compare.py``). The base
+   and the changed layout are both read from their DEF and timed with the flow's
+   extraction. A new path is one that passes an input pin that the list connects or moves.
+   The stage fails on negative setup at either grade, a new path's hold under +0.08 ns in
+   either mode, or an old endpoint whose hold falls below the lesser of its base value and
+   +0.08 ns.
+
+Old paths cannot keep their hold to the picosecond. The tapped nets carry more load, so
+the paths through them see slower slews, and the extraction adds the new wires' coupling
+to their neighbours' capacitance, clock leaves and a ``clk`` branch among them. In run 24
+the change moved the capacitance of 425 nets, and 16,897 of 96,208 endpoint checks
+(both modes, both corners) lost between 0.1 and 5.2 ps of hold, the worst at
+``u_regs.set_width[0]`` (slow corner), which lies downstream of a tapped net. A rule of no
+fall at all would refuse any metal change, so an old path may fall only while it keeps
+the floor of the new paths, and one already under that floor may not fall.
 
 Targets
 ~~~~~~~

@@ -154,3 +154,20 @@ check-floorplan-change-list-case: $(FLOW_DIR)/$(FLOORPLAN_STAGE).odb
 splice-case: | $(FLOW_DIR)/logs
 	@mkdir -p $(FLOW_DIR)/cases
 	@$(call expect_refusal,$(FLOW_DIR)/cases/splice_metal5.log,changed nets routed on Metal5 or above: eco_test,$(PYTHON) scripts/eco/splice_def.py tests/cases/splice_metal5_connected.def tests/cases/splice_metal5_scratch.def tests/cases/splice_metal5_changed.txt $(FLOW_DIR)/cases/splice_metal5.def)
+
+# the masks that the change touches: release 2.1's GDS and the changed one, layer by layer
+GDS_XOR = $(KLAYOUT) -r scripts/gds_xor.py -rd top=$(DESIGN)
+.PHONY: gds-xor gds-xor-case
+
+gds-xor: $(FLOW_DIR)/7_final.gds $(BASE_FLOW_DIR)/7_final.gds | $(FLOW_DIR)/logs
+	@mkdir -p $(FLOW_DIR)/reports
+	@$(GDS_XOR) -rd base_gds=$(BASE_FLOW_DIR)/7_final.gds -rd new_gds=$(FLOW_DIR)/7_final.gds \
+	  -rd report=$(FLOW_DIR)/reports/gds_xor.txt > $(FLOW_DIR)/logs/gds_xor.log 2>&1; status=$$?; \
+	  cat $(FLOW_DIR)/reports/gds_xor.txt 2>/dev/null || tail -5 $(FLOW_DIR)/logs/gds_xor.log; exit $$status
+
+# a copy of release 2.1's GDS with one cell moved must fail on the base layers
+gds-xor-case: $(BASE_FLOW_DIR)/7_final.gds | $(FLOW_DIR)/logs
+	@mkdir -p $(FLOW_DIR)/cases
+	@$(KLAYOUT) -r tests/cases/gds_moved_cell.py -rd source=$< -rd target=$(FLOW_DIR)/cases/gds_moved_cell.gds \
+	  > $(FLOW_DIR)/cases/gds_moved_cell_make.log 2>&1 || { tail -5 $(FLOW_DIR)/cases/gds_moved_cell_make.log; exit 1; }
+	@$(call expect_refusal,$(FLOW_DIR)/cases/gds_xor_moved.log,FAIL: base layers differ: Activ.drawing,$(GDS_XOR) -rd base_gds=$< -rd new_gds=$(FLOW_DIR)/cases/gds_moved_cell.gds -rd report=$(FLOW_DIR)/cases/gds_xor_moved.txt)
