@@ -347,7 +347,7 @@ GRADE_LIMITS_115 = signoff/etretat_hdr.limits.toml
 MODE_SDC = $(foreach grade,$(VIEW_GRADES),$(foreach mode,$(VIEW_MODES),$(FLOW_DIR)/views/$(DESIGN)_$(grade)_$(mode).sdc))
 HANDOFF_COPIES = $(FLOW_DIR)/views/$(DESIGN).lef $(FLOW_DIR)/views/$(DESIGN).v $(MODE_SDC) \
   $(foreach corner,$(VIEW_CORNERS),$(FLOW_DIR)/views/$(DESIGN)_$(corner).lib $(FLOW_DIR)/views/$(DESIGN)_$(corner).spef) \
-  scripts/pin_order.tcl $(FLOW_DIR)/pin_order.txt scripts/dont_use.tcl $(DONT_USE_FILE)
+  scripts/pin_order.tcl $(PIN_ORDER_FILE) scripts/dont_use.tcl $(DONT_USE_FILE)
 HANDOFF_CHECK_DIR = $(FLOW_DIR)/handoff_check
 STA = sta -no_splash -exit
 

@@ -445,7 +445,9 @@ section Broken streams zeroes stays 0.
 
 A muted frame builds no valid grid, because the tables may change while it passes. The
 frame after a muted frame slices no grid (base = Y), and ``GRID_VALID`` reads 0 for it.
-The status flags, ``FRAMES`` and ``IN_VBLANK`` are set and cleared as without ``MUTE``.
+The status flags, ``FRAMES`` and ``IN_VBLANK`` are set and cleared as without ``MUTE``. A
+muted frame still slices the grid of the frame before it, and ``GRID_VALID`` reads for it
+as without ``MUTE``, though its pixels leave as 0.
 
 An AXI reset clears ``MUTE`` and leaves the frame now passing muted or not as it was
 taken at its ``in_sof``. A core reset clears the frame's copy, so that the first frame

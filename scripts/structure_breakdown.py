@@ -63,7 +63,7 @@ STRUCTURES = [
          r"u_frame_timing\.(width_s1|height_s1|cells_[xy]_s1|factor_s1|offset_s1|read_half_s1|status_frames"
          r"|cfg_s(8|9|16))"),
         ("stream checks and status",
-         r"u_frame_timing\.(geometry_invalid|beyond_width|hblank_broken_line|previous_line_(words|overrun)"
+         r"u_frame_timing\.(geometry_invalid|frame_muted|beyond_width|hblank_broken_line|previous_line_(words|overrun)"
          r"|frame_(active|complete|clean)|last_was_eol|idle_count|grid_valid_s1|status_(in_vblank|errors)"
          r"|clear_toggle_seen)"),
         ("sideband and zero-tag delay lines", r"u_frame_timing\.(side_line|marker_line|zero_line)"),
