@@ -8,13 +8,15 @@ the register map are in *Etretat-HDR interface*.
 Hand-off views
 --------------
 
-The delivered release is 2.1. One layout serves the 140 MHz and the 115 MHz grades,
+The delivered release is 2.2. One layout serves the 140 MHz and the 115 MHz grades,
 and ``make handoff`` gathers its views into ``build/handoff``. ``make signoff`` runs it
 once the sign-off command has judged the layout at both grades. Every file comes from
 that one run, and the manifest names the release and the verdict of each grade. The pin
-order and the outline are those of releases 1.0 to 2.0. Release 2.1 adds spare cells, hold
-repaired in shift mode too, and decap fill to the release 2.0 design, whose RTL, function
-and limits it keeps.
+order and the outline are those of releases 1.0 to 2.0. Release 2.1 added spare cells,
+hold repaired in shift mode too, and decap fill to the release 2.0 design. Release 2.2 is
+a metal-only change on the release 2.1 layout: it adds ``CONTROL.MUTE`` with 12 spare
+cells, and changes only the Metal1 to Metal4 and Via1 to Via3 masks. Its views replace
+release 2.1's, and its pins, outline, abstract shapes and scan chains are release 2.1's.
 
 .. list-table::
    :header-rows: 1
@@ -58,8 +60,9 @@ and limits it keeps.
      - scan chain order
      - scan shift
    * - ``etretat_hdr_spares.txt``
-     - every spare cell with its group, type, position and orientation, and for the spare
-       flops their clock and scan nets, generated from the final layout
+     - every spare cell with its group, type, position and orientation, for the spare
+       flops their clock and scan nets, and for the 12 that release 2.2 uses their new
+       function, with the spares left by type, generated from the final layout
      - all
    * - ``pin_order.tcl``, ``pin_order.txt``
      - pin-order script, and the order and positions that it gave in this run
@@ -181,7 +184,8 @@ columns under a line of column names.
 The order is traced through the routed layout from each scan input, through the scan
 data pin and output of each register in turn, to the scan output. The chain count and
 each chain's length and last register are checked against what the flow stitched. In run
-21 the chains hold 999 or 1,000 registers, 154 spare flops among them, with no inversion,
+21, and unchanged by release 2.2 (``make scan-order``), the chains hold 999 or 1,000
+registers, 154 spare flops among them, with no inversion,
 and the last register drives its
 scan output through one buffer. A test team generates patterns from the routed netlist
 and this file, in shift mode as the next section gives.

@@ -1623,7 +1623,10 @@ committed RTL and flow. Its final DEF must give the digest that runs 21 and 22 g
    connected DEF. Every other line is carried over byte for byte, and a changed net with a
    shape on Metal5 or above is refused.
 #. Finish (``flow/spare_finish.tcl``). The spliced DEF is read as the final layout and
-   fails on any router or antenna violation. Decaps and fill stay as they are.
+   fails on any router or antenna violation. Decaps and fill stay as they are. Since no
+   cell may be added, the only antenna repair is a spare diode (``antennanp``) named in
+   the change list. The longest new connection of release 2.2 is about 140 um, and none
+   needed one.
 #. Timing (``flow/spare_timing.tcl``, ``scripts/eco/spare_timing_compare.py``). The base
    and the changed layout are both read from their DEF and timed with the flow's
    extraction. A new path is one that passes an input pin that the list connects or moves.
