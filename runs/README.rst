@@ -245,3 +245,23 @@ overflow before detailed routing, and DRC counts router and deck markers.
      - 0
      - 977,288
      - *Run 23: release 2.0 rebuilt against the present lock*
+   * - 24
+     - df041bf to 9c7e786
+     - release 2.2 change trials on a rebuild of release 2.1: connect, scratch routing, splice, finish, timing; partial sign-off at 140 MHz
+     - +0.369 (140 MHz)
+     - 0
+     - +0.085
+     - 0
+     - 0
+     - 1,010,532
+     - *Run 24: release 2.2 change trials*
+   * - 25
+     - 9c7e786
+     - whole sign-off with ``--record`` of release 2.2: release 2.1 rebuilt and checked against its digest, the change made, SIGNOFF PASS at 140 MHz and at 115 MHz on the changed layout, every project check passing
+     - +0.369 (140 MHz), +1.922 (115 MHz)
+     - 0
+     - +0.085
+     - 0
+     - 0
+     - 1,010,532
+     - *Run 25: whole sign-off of release 2.2*

@@ -29,3 +29,33 @@ etretat_hdr_140,setup_slack_ns,0.369446
 etretat_hdr_140,synth_cells,38164
 etretat_hdr_140,timed_endpoints,48104
 etretat_hdr_140,wire_length_um,2.97054e+06
+etretat_hdr_140_eco,bench_cycles,128216
+etretat_hdr_140_eco,bench_latency_cycles,24
+etretat_hdr_140_eco,bench_pixels_per_clock_pct,100
+etretat_hdr_140_eco,cell_area_um2,1.01053e+06
+etretat_hdr_140_eco,core_area_um2,3.52719e+06
+etretat_hdr_140_eco,die_area_um2,3.72704e+06
+etretat_hdr_140_eco,excepted_endpoints,8
+etretat_hdr_140_eco,exceptions,5
+etretat_hdr_140_eco,hold_slack_ns,0.08457
+etretat_hdr_140_eco,period_ns,7.142
+etretat_hdr_140_eco,power_mw,68.2795
+etretat_hdr_140_eco,setup_slack_ns,0.369428
+etretat_hdr_140_eco,synth_cells,38155
+etretat_hdr_140_eco,timed_endpoints,48112
+etretat_hdr_140_eco,wire_length_um,2.97183e+06
+etretat_hdr_eco,bench_cycles,128216
+etretat_hdr_eco,bench_latency_cycles,24
+etretat_hdr_eco,bench_pixels_per_clock_pct,100
+etretat_hdr_eco,cell_area_um2,1.01053e+06
+etretat_hdr_eco,core_area_um2,3.52719e+06
+etretat_hdr_eco,die_area_um2,3.72704e+06
+etretat_hdr_eco,excepted_endpoints,8
+etretat_hdr_eco,exceptions,5
+etretat_hdr_eco,hold_slack_ns,0.08457
+etretat_hdr_eco,period_ns,8.695
+etretat_hdr_eco,power_mw,56.0903
+etretat_hdr_eco,setup_slack_ns,1.92243
+etretat_hdr_eco,synth_cells,38155
+etretat_hdr_eco,timed_endpoints,48112
+etretat_hdr_eco,wire_length_um,2.97183e+06
