@@ -265,3 +265,13 @@ overflow before detailed routing, and DRC counts router and deck markers.
      - 0
      - 1,010,532
      - *Run 25: whole sign-off of release 2.2*
+   * - 26
+     - 6c35ae1
+     - release 2.2: whole sign-off with ``--release`` of both change configurations, SIGNOFF PASS, every figure of run 25 repeated
+     - +0.369 (140 MHz), +1.922 (115 MHz)
+     - 0
+     - +0.085
+     - 0
+     - 0
+     - 1,010,532
+     - *Run 26: release 2.2*

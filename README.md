@@ -74,15 +74,17 @@ by main structure: 61% of them are the pixel and grid arithmetic.
 
 ## Status
 
-Release 2.2 is signed off at both grades. Run 25, `make signoff SIGNOFF_ARGS=--record` in a
-clean checkout of 9c7e786, rebuilt release 2.1, found its final DEF equal to the released
-one by digest, made the change, passed every project check on the changed layout, and
-gave **SIGNOFF PASS** for `signoff/etretat_hdr_140_eco.toml` and for
-`signoff/etretat_hdr_eco.toml` on that one layout, 30 checks each with `lock`, `frozen`
-and `goals`. `runs/signoff.csv` comes from run 25. This commit is the release 2.2
-candidate, to be released by `make signoff SIGNOFF_ARGS=--release` in a clean checkout of
-it. Nothing is open against the limits: `signoff/pending` is empty and the lock holds only
-the limits.
+Release 2.2 is closed at both grades and released as commit 6c35ae1: `make signoff
+SIGNOFF_ARGS=--release` in a clean checkout of it (run 26) rebuilt release 2.1, found its
+final DEF equal to the released one by digest, made the change, passed every project
+check on the changed layout and gave **SIGNOFF PASS** for
+`signoff/etretat_hdr_140_eco.toml` and for `signoff/etretat_hdr_eco.toml` on that one
+layout, 31 checks each with `lock`, `frozen`, `goals` and `record`. Run 25, `make signoff
+SIGNOFF_ARGS=--record` in a clean checkout of 9c7e786, gave the same verdicts and wrote
+`runs/signoff.csv`, which run 26 repeated. The figures above come from run 25. Later
+commits add only records and documents to 6c35ae1. Nothing is open against the limits:
+`signoff/pending` is empty and the lock holds only the limits. Release 2.1 stays
+rebuildable from its own commit, 84bdbb5.
 
 Open points and weaknesses:
 
@@ -205,8 +207,8 @@ both modes, GDS, the pin-order and don't-use scripts, the scan chain order and t
 list) are gathered into `build/handoff` and described in the integration notes, Hand-off
 views; `make handoff-check` reads them back in the router and in static timing.
 
-CI (`bash .ci/run`) passed in 9 minutes (560 s) on a fresh clone of commit 9c7e786 with an
-empty home folder ("3 passed, 0 failed"): the function checks of the patched design with
+CI (`bash .ci/run`) passed in 9 minutes on fresh clones of commit 9c7e786 (560 s) and of
+the release commit 6c35ae1 (520 s) with an empty home folder ("3 passed, 0 failed"): the function checks of the patched design with
 mutants and coverage, the release 2.1 flow through global route with the project's checks
 (the spare and decap checks, the path classes at placement and the timing of both modes
 around the shift repairs among them), the change list and its eight bad inputs against
@@ -240,7 +242,7 @@ The 140 MHz grade needed no RTL change: run 12 met 7.142 ns with the release 1.1
 | 1.1 | 8a23e41 | ECO on the 1.0 layout: every output pixel defined | SIGNOFF PASS with `--release` (run 11) |
 | 2.0 | 514f01f | one layout at 140 MHz and 115 MHz, built from the 1.1 RTL | SIGNOFF PASS with `--release` at both grades (run 17) |
 | 2.1 | 84bdbb5 | the 2.0 design with spare cells, hold repaired in both modes and decap fill | SIGNOFF PASS with `--release` at both grades (run 22) |
-| 2.2 | this commit (candidate) | metal-only change on the 2.1 layout: `CONTROL.MUTE` on 12 spare cells | SIGNOFF PASS with `--record` at both grades (run 25); the release run follows |
+| 2.2 | 6c35ae1 | metal-only change on the 2.1 layout: `CONTROL.MUTE` on 12 spare cells | SIGNOFF PASS with `--release` for both change configurations (run 26) |
 
 A release is rebuilt and signed off from a clean checkout of its own commit, beside this
 one so that the sign-off command finds the same locked files:
