@@ -35,14 +35,14 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=wide,long_lines",
+      "+test=mute_reload,wide,long_lines",
       "+test=extremes,bin_edges",
       "+test=blanking,hblank_break",
       "+test=geometry,stray_lines +phase=1",
-      "+test=tables,short_lines +phase=1",
-      "+test=axi,early_sof,sof_eol",
-      "+test=reset_core,reset_broken",
-      "+test=reset_axi,bad_geometry +phase=1",
+      "+test=tables,short_lines,mute_frames +phase=1",
+      "+test=axi,early_sof,sof_eol,mute_registers",
+      "+test=reset_core,reset_broken,mute_cut",
+      "+test=reset_axi,bad_geometry,mute_resets +phase=1",
       "+test=reset_sweep,restart_short_frame +phase=1",
       "+test=grid_timing,last_line_gap +phase=1",
       "+test=scan,restart"

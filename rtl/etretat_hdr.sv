@@ -91,6 +91,7 @@ module etretat_hdr
   logic [8:0]  set_factor;
   logic [15:0] set_offset;
   logic        set_grid_enable;
+  logic        set_mute;
 
   logic        table_request;
   logic        table_write;
@@ -119,6 +120,7 @@ module etretat_hdr
   hdr_axi_slave u_axi_slave (
     .clk               (clk_axi),
     .rst_n             (axi_rst_n),
+    .scan_en           (scan_en),
     .axi_awaddr        (axi_awaddr),
     .axi_awprot        (axi_awprot),
     .axi_awvalid       (axi_awvalid),
@@ -151,6 +153,7 @@ module etretat_hdr
   hdr_regs u_regs (
     .clk                 (clk_axi),
     .rst_n               (axi_rst_n),
+    .scan_en             (scan_en),
     .core_rst_n          (core_rst_n),
     .access_valid        (access_valid),
     .access_write        (access_write),
@@ -165,6 +168,7 @@ module etretat_hdr
     .set_factor          (set_factor),
     .set_offset          (set_offset),
     .set_grid_enable     (set_grid_enable),
+    .set_mute            (set_mute),
     .status_clear        (status_clear),
     .status_clear_toggle (status_clear_toggle),
     .status_errors       (status_errors),
@@ -194,6 +198,7 @@ module etretat_hdr
   hdr_frame_timing u_frame_timing (
     .clk                 (clk_core),
     .rst_n               (core_rst_n),
+    .scan_en             (scan_en),
     .in_valid            (in_valid),
     .in_sof              (in_sof),
     .in_eol              (in_eol),
@@ -205,6 +210,7 @@ module etretat_hdr
     .set_factor          (set_factor),
     .set_offset          (set_offset),
     .set_grid_enable     (set_grid_enable),
+    .set_mute            (set_mute),
     .status_clear        (status_clear),
     .status_clear_toggle (status_clear_toggle),
     .status_errors       (status_errors),
@@ -238,6 +244,7 @@ module etretat_hdr
   hdr_table_port u_table_port (
     .clk               (clk_core),
     .rst_n             (core_rst_n),
+    .scan_en           (scan_en),
     .pixel_read_s1     (side_s1.valid),
     .lin_address_s1    ({raw_s1[2][11:4], raw_s1[1][11:4], raw_s1[0][11:4]}),
     .curve_read_s20    (valid_s20),
@@ -259,6 +266,7 @@ module etretat_hdr
   hdr_sram_256x32 u_lin0 (
     .clk        (clk_core),
     .rst_n      (core_rst_n),
+    .scan_en    (scan_en),
     .test_mode  (test_mode),
     .enable     (table_enable[0]),
     .write      (table_write_strobe[0]),
@@ -270,6 +278,7 @@ module etretat_hdr
   hdr_sram_256x32 u_lin1 (
     .clk        (clk_core),
     .rst_n      (core_rst_n),
+    .scan_en    (scan_en),
     .test_mode  (test_mode),
     .enable     (table_enable[1]),
     .write      (table_write_strobe[1]),
@@ -281,6 +290,7 @@ module etretat_hdr
   hdr_sram_256x32 u_lin2 (
     .clk        (clk_core),
     .rst_n      (core_rst_n),
+    .scan_en    (scan_en),
     .test_mode  (test_mode),
     .enable     (table_enable[2]),
     .write      (table_write_strobe[2]),
@@ -292,6 +302,7 @@ module etretat_hdr
   hdr_sram_256x32 u_ocurve (
     .clk        (clk_core),
     .rst_n      (core_rst_n),
+    .scan_en    (scan_en),
     .test_mode  (test_mode),
     .enable     (table_enable[3]),
     .write      (table_write_strobe[3]),
@@ -308,6 +319,7 @@ module etretat_hdr
     hdr_linearize u_linearize (
       .clk           (clk_core),
       .rst_n         (core_rst_n),
+      .scan_en       (scan_en),
       .raw_s1        (raw_s1[bracket]),
       .table_data_s3 (table_data_s3[bracket]),
       .lin_s4        (lin_s4[bracket])
@@ -317,6 +329,7 @@ module etretat_hdr
   hdr_merge u_merge (
     .clk       (clk_core),
     .rst_n     (core_rst_n),
+    .scan_en   (scan_en),
     .raw_s1    (raw_s1),
     .lin_s4    (lin_s4),
     .merged_s8 (merged_s8)
@@ -369,6 +382,7 @@ module etretat_hdr
   hdr_sram_512x64 u_linebuf (
     .clk        (clk_core),
     .rst_n      (core_rst_n),
+    .scan_en    (scan_en),
     .test_mode  (test_mode),
     .enable     (linebuf_enable),
     .write      (linebuf_write),
@@ -421,6 +435,7 @@ module etretat_hdr
   hdr_sram_512x64 u_band (
     .clk        (clk_core),
     .rst_n      (core_rst_n),
+    .scan_en    (scan_en),
     .test_mode  (test_mode),
     .enable     (band_enable),
     .write      (band_write),
@@ -464,6 +479,7 @@ module etretat_hdr
   hdr_sram_512x64 u_grid0 (
     .clk        (clk_core),
     .rst_n      (core_rst_n),
+    .scan_en    (scan_en),
     .test_mode  (test_mode),
     .enable     (grid_enable[0]),
     .write      (grid_write[0]),
@@ -475,6 +491,7 @@ module etretat_hdr
   hdr_sram_512x64 u_grid1 (
     .clk        (clk_core),
     .rst_n      (core_rst_n),
+    .scan_en    (scan_en),
     .test_mode  (test_mode),
     .enable     (grid_enable[1]),
     .write      (grid_write[1]),
@@ -486,6 +503,7 @@ module etretat_hdr
   hdr_sram_512x64 u_grid2 (
     .clk        (clk_core),
     .rst_n      (core_rst_n),
+    .scan_en    (scan_en),
     .test_mode  (test_mode),
     .enable     (grid_enable[2]),
     .write      (grid_write[2]),
@@ -498,6 +516,7 @@ module etretat_hdr
   hdr_compress u_compress (
     .clk               (clk_core),
     .rst_n             (core_rst_n),
+    .scan_en           (scan_en),
     .base_s15          (base_s15),
     .log_s15           (log_s15),
     .cfg_s16           (cfg_s16),

@@ -1,6 +1,7 @@
 module hdr_axi_slave (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // AXI4-Lite
   input  logic [13:0] axi_awaddr,

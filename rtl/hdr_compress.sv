@@ -3,6 +3,7 @@ module hdr_compress
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic [15:0] base_s15,
   input  logic [15:0] log_s15,
   input  frame_cfg_t  cfg_s16,

@@ -3,6 +3,7 @@ module hdr_frame_timing
 (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic             in_valid,
   input  logic             in_sof,
   input  logic             in_eol,
@@ -14,6 +15,7 @@ module hdr_frame_timing
   input  logic [8:0]       set_factor,
   input  logic [15:0]      set_offset,
   input  logic             set_grid_enable,
+  input  logic             set_mute,
   input  logic [2:0]       status_clear,
   input  logic             status_clear_toggle,
   output logic [2:0]       status_errors,
@@ -92,6 +94,8 @@ module hdr_frame_timing
 
   logic        settings_out_of_range;
   logic        geometry_invalid;
+  logic        frame_muted;
+  logic        mute_now;
   logic        beyond_width;
   logic        hblank_broken_line;
   logic [9:0]  previous_line_words;
@@ -255,9 +259,12 @@ module hdr_frame_timing
     end
   end
 
+  assign mute_now = side_s1.sof ? set_mute : frame_muted;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       geometry_invalid <= 1'b0;
+      frame_muted <= 1'b0;
       beyond_width <= 1'b0;
       hblank_broken_line <= 1'b0;
       previous_line_words <= '0;
@@ -265,6 +272,7 @@ module hdr_frame_timing
     end else if (side_s1.valid) begin
       if (side_s1.sof) begin
         geometry_invalid <= settings_out_of_range;
+        frame_muted <= set_mute;
       end
       beyond_width <= ~side_s1.eol & ((beyond_width & ~side_s1.sof) | at_last_column);
       hblank_broken_line <= ~side_s1.eol & ~side_s1.sof & (hblank_error | hblank_broken_line);
@@ -289,7 +297,7 @@ module hdr_frame_timing
         zero_line[stage] <= 1'b0;
       end
     end else begin
-      zero_line[2] <= side_s1.valid & zero_now;
+      zero_line[2] <= side_s1.valid & (zero_now | mute_now);
       for (int stage = 3; stage <= 8; stage++) begin
         zero_line[stage] <= zero_line[stage - 1] | frame_cut[stage - 1];
       end
@@ -328,7 +336,7 @@ module hdr_frame_timing
       grid_valid_s1 <= 1'b0;
       frame_clean <= 1'b0;
     end else if (sof_s1) begin
-      grid_valid_s1 <= frame_clean & frame_complete & ~vblank_error & same_size & set_grid_enable;
+      grid_valid_s1 <= frame_clean & frame_complete & ~vblank_error & same_size & set_grid_enable & ~frame_muted;
       frame_clean <= ~|errors_now;
     end else if (|errors_now) begin
       frame_clean <= 1'b0;

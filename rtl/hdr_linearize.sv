@@ -1,6 +1,7 @@
 module hdr_linearize (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic [11:0] raw_s1,
   input  logic [31:0] table_data_s3,
   output logic [15:0] lin_s4

@@ -1,6 +1,7 @@
 module hdr_merge (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic [2:0][11:0] raw_s1,
   input  logic [2:0][15:0] lin_s4,
   output logic [15:0]      merged_s8

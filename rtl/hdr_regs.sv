@@ -3,6 +3,7 @@ module hdr_regs
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        core_rst_n,
 
   // access from the AXI slave
@@ -21,6 +22,7 @@ module hdr_regs
   output logic [8:0]  set_factor,
   output logic [15:0] set_offset,
   output logic        set_grid_enable,
+  output logic        set_mute,
 
   // status
   output logic [2:0]  status_clear,
@@ -69,6 +71,7 @@ module hdr_regs
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       set_grid_enable <= 1'b1;
+      set_mute <= 1'b0;
       set_width <= 12'd2048;
       set_height <= 11'd1536;
       set_factor <= 9'h100;
@@ -77,6 +80,7 @@ module hdr_regs
       if (register_index == REG_CONTROL[4:2]) begin
         if (access_strobe[0]) begin
           set_grid_enable <= access_write_data[0];
+          set_mute <= access_write_data[1];
         end
       end
 
@@ -136,7 +140,10 @@ module hdr_regs
     register_value = '0;
     case (register_index)
       REG_ID[4:2]: register_value = ID_VALUE;
-      REG_CONTROL[4:2]: register_value[0] = set_grid_enable;
+      REG_CONTROL[4:2]: begin
+        register_value[0] = set_grid_enable;
+        register_value[1] = set_mute;
+      end
       REG_WIDTH[4:2]: register_value[11:0] = set_width;
       REG_HEIGHT[4:2]: register_value[10:0] = set_height;
       REG_FACTOR[4:2]: register_value[8:0] = set_factor;

@@ -1,6 +1,7 @@
 module hdr_sram_512x64 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        test_mode,
   input  logic        enable,
   input  logic        write,

@@ -1,6 +1,7 @@
 module hdr_table_port (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
 
   // pixel path reads
   input  logic             pixel_read_s1,

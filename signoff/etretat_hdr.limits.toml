@@ -75,3 +75,7 @@ min = 100
 figure = "die_area_um2"
 min = 3726000
 max = 3728100
+
+[[goal]]
+figure = "power_mw"
+max = 50.5

@@ -43,6 +43,7 @@ package hdr_model_pkg;
     int height;
     int factor;
     int offset;
+    bit mute;
   } settings_t;
 
   function automatic int clamp16(longint value);
@@ -332,7 +333,7 @@ package hdr_model_pkg;
     // index counts the pixels before this one in its line without stopping at 2047, and
     // previous_length is that of the line before in the same frame (0 for none)
     function bit zeroed(place_t place);
-      if (!geometry_legal() || cut_early || place.stray) return 1;
+      if (settings.mute || !geometry_legal() || cut_early || place.stray) return 1;
       if (place.index >= settings.width) return 1;
       if (place.previous_length > 0 && place.previous_length < settings.width &&
           place.x >= 4 * (place.previous_length / 4))
