@@ -3,32 +3,34 @@ BASE_FLOW_DIR ?= build/flow
 ECO_FLOW_DIR ?= build/eco
 
 # One layout serves both speed grades. It is built for 140 MHz and signed off at each grade.
-# Release 2.2 is a metal-only change on the routed release 2.1 layout. With ECO=1 every target below
-# works on it: the patched copy of the sources, its synthesis and its layout in ECO_FLOW_DIR.
+# With ECO=1 every target below works on a metal-only change of the routed layout in BASE_FLOW_DIR:
+# the sources patched by ECO_PATCHES, their synthesis and the changed layout in ECO_FLOW_DIR, with the
+# change list ECO_CHANGE_LIST and the sign-off configurations ECO_CONFIGS.
 ECO ?=
 ifeq ($(ECO),)
 FLOW_DIR ?= $(BASE_FLOW_DIR)
 GRADE_CONFIGS = signoff/etretat_hdr_140.toml signoff/etretat_hdr.toml
-RELEASE = 2.1
+RELEASE = 3.0
 unexport ECO_CHANGE_LIST
 else
 # set here whatever a calling make exported, so that the change never writes into the base folder
 override FLOW_DIR := $(ECO_FLOW_DIR)
 override SYNTH_NETLIST := $(ECO_FLOW_DIR)/1_synth.v
-GRADE_CONFIGS = signoff/etretat_hdr_140_eco.toml signoff/etretat_hdr_eco.toml
-RELEASE = 2.2
+ECO_CONFIGS ?= signoff/etretat_hdr_140_eco.toml signoff/etretat_hdr_eco.toml
+GRADE_CONFIGS = $(ECO_CONFIGS)
+RELEASE ?= 3.0.1
 ECO_SOURCE = $(FLOW_DIR)/source
 RTL_DIR = $(ECO_SOURCE)/rtl
 TB_DIR = $(ECO_SOURCE)/tb
 DESIGN_JSON = $(ECO_SOURCE)/design.json
-ECO_CHANGE_LIST = eco/change_list.txt
+ECO_CHANGE_LIST ?= eco/change_list.txt
 export ECO_CHANGE_LIST
 SCAN_CHAIN_REPORT = $(BASE_FLOW_DIR)/logs/3_place.log
 SCAN_SIM_ROOT = $(FLOW_DIR)/scan_sim
 NETLIST = $(FLOW_DIR)/7_final.v
 FLOW_NETLIST = $(FLOW_DIR)/7_final.v
 PIN_ORDER_FILE = $(BASE_FLOW_DIR)/pin_order.txt
-# the floorplan check counts the release 2.1 cells by the netlist they were placed from
+# the floorplan check counts the base cells by the netlist they were placed from
 FLOORPLAN_NETLIST = $(BASE_FLOW_DIR)/1_synth.v
 DECAP_BEFORE_DIR = $(BASE_FLOW_DIR)
 endif
@@ -46,13 +48,7 @@ export FLOW_DIR SYNTH_NETLIST FUNC_SDC DONT_USE_FILE BASE_FLOW_DIR
   check-floorplan-case sram-clock-offset sram-clock-offset-case signoff clean-flow FORCE
 .DELETE_ON_ERROR:
 
-# the delivered design is release 2.2, on the release 2.1 layout
-ifeq ($(ECO),)
-all:
-	$(MAKE) ECO=1 finish views
-else
 all: finish views
-endif
 
 $(FLOW_DIR)/logs:
 	mkdir -p $(FLOW_DIR)/logs $(FLOW_DIR)/views
@@ -285,15 +281,12 @@ scan-sim-final: $(FLOW_DIR)/7_final.odb
 power-sources: $(FLOW_DIR)/7_final.odb
 	python3 scripts/power_sources.py $(FLOW_DIR)/7_final.def signoff/etretat_hdr.power.toml
 
-# continuous integration: sign-off's function checks on the patched design of release 2.2, the
-# release 2.1 flow through global route with the project's checks on it and the change list checked
-# against it, and sign-off's early checks of the placed layout
+# continuous integration: sign-off's function checks, the flow through global route with the project's
+# checks on it, and sign-off's early checks of the placed layout
 ci-function:
-	$(MAKE) ECO=1 eco-source
-	$(SIGNOFF) run signoff/etretat_hdr_140_eco.toml --only lock,design,bench,coverage,mutants --out build/signoff_ci
+	$(SIGNOFF) run signoff/etretat_hdr_140.toml --only lock,design,bench,coverage,mutants --out build/signoff_ci
 
 ci-checks: ci-flow scan-sim scan-sim-case equiv-flow script-cases
-	$(MAKE) change-list-check change-list-cases CHANGE_LIST_STAGE=5_1_groute
 
 # each grade's constraints on the placed layout
 ci-early: $(FLOW_DIR)/3_place.odb
@@ -301,13 +294,18 @@ ci-early: $(FLOW_DIR)/3_place.odb
 	  $(SIGNOFF) run $$config --early $(FLOW_DIR)/3_place.def --out build/signoff_early/$$(basename $$config .toml) || status=1; \
 	done; exit $$status
 
-# sign-off of release 2.2: the release 2.1 layout rebuilt from a clean folder and checked against its
-# digest, the change made on it, every project check on the changed layout, then the sign-off command
+# sign-off: the layout built from a clean folder, every project check on it, then the sign-off command
 # at each grade, one after the other
 ifeq ($(ECO),)
 signoff:
 	rm -rf $(BASE_FLOW_DIR) $(ECO_FLOW_DIR)
-	$(MAKE) ECO=1 signoff SIGNOFF_ARGS="$(SIGNOFF_ARGS)"
+	$(MAKE) finish views picture
+	$(MAKE) own-checks; echo $$? > $(FLOW_DIR)/logs/own_checks.status
+	status=0; for config in $(GRADE_CONFIGS); do \
+	  $(SIGNOFF) run $$config $(SIGNOFF_ARGS) || status=1; \
+	done; \
+	$(MAKE) handoff || status=1; \
+	test $$status -eq 0 && test "$$(cat $(FLOW_DIR)/logs/own_checks.status)" -eq 0
 else
 signoff:
 	$(MAKE) finish views picture
@@ -420,34 +418,36 @@ handoff-grade-case: handoff
 	  echo "FAIL: the check failed, but not on the 115 MHz period alone"; exit 1; \
 	fi
 
-# the change list of release 2.2 against a base database: at global route in CI, and on the routed
-# layout in make signoff, since the routed stages add cells
+# a change list against a base database: at global route while it is drawn, and on the routed layout
+# in make signoff, since the routed stages add cells
 CHANGE_LIST_STAGE ?= 7_final
 change_list_check = ECO_CHECK_ONLY=1 ECO_BASE_STAGE=$(CHANGE_LIST_STAGE) ECO_CHANGE_LIST=$(1) $(PNR) flow/spare_connect.tcl
 .PHONY: change-list-check change-list-cases
 
 change-list-check: $(BASE_FLOW_DIR)/$(CHANGE_LIST_STAGE).odb | $(FLOW_DIR)/logs
-	@$(call change_list_check,eco/change_list.txt) > $(FLOW_DIR)/logs/change_list_$(CHANGE_LIST_STAGE).log 2>&1; \
+	@$(call change_list_check,$(ECO_CHANGE_LIST)) > $(FLOW_DIR)/logs/change_list_$(CHANGE_LIST_STAGE).log 2>&1; \
 	  status=$$?; grep -E '^(FAIL|spare_connect)' $(FLOW_DIR)/logs/change_list_$(CHANGE_LIST_STAGE).log; exit $$status
 
 # it must refuse a cell that is not a spare, a spare already in use, a pin that its cell lacks, a second
-# driver, a clock net, a moved scan pin and a pin named twice
+# driver, a clock net, a moved scan pin and a pin named twice; each bad line is added to a small valid
+# change list of the base layout
+CHANGE_CASE_BASE = tests/cases/change_list_base.txt
 
 change-list-cases: $(BASE_FLOW_DIR)/$(CHANGE_LIST_STAGE).odb | $(FLOW_DIR)/logs
 	@mkdir -p $(FLOW_DIR)/cases
-	@cat eco/change_list.txt tests/cases/change_list_not_spare.txt > $(FLOW_DIR)/cases/change_list_not_spare.txt
+	@cat $(CHANGE_CASE_BASE) tests/cases/change_list_not_spare.txt > $(FLOW_DIR)/cases/change_list_not_spare.txt
 	@$(call expect_refusal,$(FLOW_DIR)/cases/change_list_not_spare.log,FAIL spare _32013_: not a spare cell,$(call change_list_check,$(FLOW_DIR)/cases/change_list_not_spare.txt))
-	@cat eco/change_list.txt tests/cases/change_list_used_spare.txt > $(FLOW_DIR)/cases/change_list_used_spare.txt
+	@cat $(CHANGE_CASE_BASE) tests/cases/change_list_used_spare.txt > $(FLOW_DIR)/cases/change_list_used_spare.txt
 	@$(call expect_refusal,$(FLOW_DIR)/cases/change_list_used_spare.log,FAIL spare spare_regs_tielo_0: already used,$(call change_list_check,$(FLOW_DIR)/cases/change_list_used_spare.txt))
-	@cat eco/change_list.txt tests/cases/change_list_no_pin.txt > $(FLOW_DIR)/cases/change_list_no_pin.txt
+	@cat $(CHANGE_CASE_BASE) tests/cases/change_list_no_pin.txt > $(FLOW_DIR)/cases/change_list_no_pin.txt
 	@$(call expect_refusal,$(FLOW_DIR)/cases/change_list_no_pin.log,FAIL pin spare_regs_mux2_2_0/B: no such signal pin,$(call change_list_check,$(FLOW_DIR)/cases/change_list_no_pin.txt))
-	@cat eco/change_list.txt tests/cases/change_list_two_drivers.txt > $(FLOW_DIR)/cases/change_list_two_drivers.txt
+	@cat $(CHANGE_CASE_BASE) tests/cases/change_list_two_drivers.txt > $(FLOW_DIR)/cases/change_list_two_drivers.txt
 	@$(call expect_refusal,$(FLOW_DIR)/cases/change_list_two_drivers.log,FAIL pin spare_regs_inv_2_1/Y: eco_read_bit1 is already driven by spare_regs_inv_2_0/Y,$(call change_list_check,$(FLOW_DIR)/cases/change_list_two_drivers.txt))
-	@cat eco/change_list.txt tests/cases/change_list_clock_net.txt > $(FLOW_DIR)/cases/change_list_clock_net.txt
+	@cat $(CHANGE_CASE_BASE) tests/cases/change_list_clock_net.txt > $(FLOW_DIR)/cases/change_list_clock_net.txt
 	@$(call expect_refusal,$(FLOW_DIR)/cases/change_list_clock_net.log,FAIL pin spare_regs_buf_2_0/A: clknet_leaf_22__00455_ is a clock net,$(call change_list_check,$(FLOW_DIR)/cases/change_list_clock_net.txt))
-	@cat eco/change_list.txt tests/cases/change_list_scan_move.txt > $(FLOW_DIR)/cases/change_list_scan_move.txt
+	@cat $(CHANGE_CASE_BASE) tests/cases/change_list_scan_move.txt > $(FLOW_DIR)/cases/change_list_scan_move.txt
 	@$(call expect_refusal,$(FLOW_DIR)/cases/change_list_scan_move.log,/SCD: the clock and scan pins and the reset stay connected,$(call change_list_check,$(FLOW_DIR)/cases/change_list_scan_move.txt))
-	@cat eco/change_list.txt tests/cases/change_list_pin_twice.txt > $(FLOW_DIR)/cases/change_list_pin_twice.txt
+	@cat $(CHANGE_CASE_BASE) tests/cases/change_list_pin_twice.txt > $(FLOW_DIR)/cases/change_list_pin_twice.txt
 	@$(call expect_refusal,$(FLOW_DIR)/cases/change_list_pin_twice.log,FAIL pin spare_regs_mux2_2_0/A1: named twice,$(call change_list_check,$(FLOW_DIR)/cases/change_list_pin_twice.txt))
 
 # spare groups and decaps

@@ -1,8 +1,9 @@
-# release 2.2 stages, on the routed release 2.1 layout in BASE_FLOW_DIR; included by the Makefile with ECO=1
+# metal-only change stages, on the routed layout in BASE_FLOW_DIR; included by the Makefile with ECO=1
+# A change names its RTL and bench patches (ECO_PATCHES), its change list and its configurations.
 
-ECO_PATCHES = eco/release_2_2_rtl.patch eco/release_2_2_bench.patch
+ECO_PATCHES ?=
 ECO_SOURCE_IN = $(ECO_PATCHES) $(sort $(wildcard rtl/*.sv tb/*.sv)) design.json scripts/eco/source_design.py
-BASE_DIGEST = eco/release_2_1_final_def.md5
+BASE_DIGEST ?= eco/release_3_0_final_def.md5
 
 # patched copy of the sources
 $(FLOW_DIR)/0_source.md5: $(ECO_SOURCE_IN) FORCE | $(FLOW_DIR)/logs
@@ -20,7 +21,7 @@ $(RTL_SOURCES) $(TB_DIR)/hdr_model_pkg.sv $(TB_DIR)/etretat_hdr_tb.sv: $(DESIGN_
 .PHONY: eco-source base-layout base-digest base-digest-case
 eco-source: $(DESIGN_JSON)
 
-# the release 2.1 layout, rebuilt by its own rules when its inputs change
+# the base layout, rebuilt by its own rules when its inputs change
 BASE_FILES = $(addprefix $(BASE_FLOW_DIR)/,1_synth.v 5_1_groute.odb 5_1_groute.def 7_final.odb 7_final.def \
   7_final.v 7_final.gds pin_order.txt)
 $(BASE_FILES): base-layout ;
@@ -28,8 +29,8 @@ $(BASE_FILES): base-layout ;
 base-layout:
 	$(MAKE) ECO= FLOW_DIR=$(BASE_FLOW_DIR) SYNTH_NETLIST=$(BASE_FLOW_DIR)/1_synth.v finish
 
-# The change is made only on the layout that was released: the rebuilt final DEF must give release
-# 2.1's digest, which runs 21 and 22 gave alike. GDS files carry a time stamp and are compared by XOR.
+# The change is made only on the layout that was released: the rebuilt final DEF must give that
+# release's digest. GDS files carry a time stamp and are compared by XOR.
 CHECK_DIGEST = $(PYTHON) scripts/eco/check_digest.py $(BASE_DIGEST)
 
 $(FLOW_DIR)/base_digest.txt: $(BASE_FLOW_DIR)/7_final.def $(BASE_DIGEST) scripts/eco/check_digest.py FORCE | $(FLOW_DIR)/logs
@@ -109,7 +110,7 @@ reset-sim-final: $(FLOW_DIR)/7_final.v | $(FLOW_DIR)/logs
 	  status=$$?; tail -3 $(FLOW_DIR)/logs/reset_sim_final.log; \
 	  test $$status -eq 0 && grep -q '^RESET_SIM PASS' $(FLOW_DIR)/logs/reset_sim_final.log
 
-# the chains of the changed layout, traced from its netlist, in release 2.1's order
+# the chains of the changed layout, traced from its netlist, in the base layout's order
 BASE_CHAIN_DIR = $(SCAN_SIM_ROOT)/base
 scan-order: scan-sim-final $(BASE_FLOW_DIR)/7_final.v
 	@mkdir -p $(BASE_CHAIN_DIR)
@@ -117,8 +118,8 @@ scan-order: scan-sim-final $(BASE_FLOW_DIR)/7_final.v
 	  --chain-report $(SCAN_CHAIN_REPORT) --plusargs $(BASE_CHAIN_DIR)/chains.f --order $(BASE_CHAIN_DIR)/chains.txt \
 	  $(BASE_FLOW_DIR)/7_final.v > $(BASE_CHAIN_DIR)/scan_chains.log 2>&1 || { tail -5 $(BASE_CHAIN_DIR)/scan_chains.log; exit 1; }
 	@if cmp -s $(BASE_CHAIN_DIR)/chains.txt $(SCAN_SIM_ROOT)/7_final/chains.txt; then \
-	  echo "scan order: $$(wc -l < $(BASE_CHAIN_DIR)/chains.txt) lines, the changed layout's chains are release 2.1's"; \
-	else echo "FAIL scan order: the chains differ from release 2.1's"; \
+	  echo "scan order: $$(wc -l < $(BASE_CHAIN_DIR)/chains.txt) lines, the changed layout's chains are the base layout's"; \
+	else echo "FAIL scan order: the chains differ from the base layout's"; \
 	  diff $(BASE_CHAIN_DIR)/chains.txt $(SCAN_SIM_ROOT)/7_final/chains.txt | head -10; exit 1; fi
 
 # a report whose new path holds 0.05 ns must be refused
@@ -128,7 +129,7 @@ spare-timing-case: $(FLOW_DIR)/7_final.odb
 	  $(SPARE_TIMING)_140.txt > $(FLOW_DIR)/cases/spare_timing_short.txt
 	@$(call expect_refusal,$(FLOW_DIR)/cases/spare_timing_short.log,FAIL new path hold +0.0500 ns under 0.08 ns in func at fast,$(PYTHON) scripts/eco/spare_timing_compare.py $(SPARE_TIMING)_base.txt $(FLOW_DIR)/cases/spare_timing_short.txt)
 
-# bad inputs of the release 2.1 checks, on the release 2.1 layout
+# bad inputs of the base checks, on the base layout
 base-cases:
 	$(MAKE) ECO= FLOW_DIR=$(BASE_FLOW_DIR) SYNTH_NETLIST=$(BASE_FLOW_DIR)/1_synth.v -k check-floorplan-case \
 	  sram-clock-offset-case path-classes-case check-decap-cases
@@ -155,7 +156,7 @@ splice-case: | $(FLOW_DIR)/logs
 	@mkdir -p $(FLOW_DIR)/cases
 	@$(call expect_refusal,$(FLOW_DIR)/cases/splice_metal5.log,changed nets routed on Metal5 or above: eco_test,$(PYTHON) scripts/eco/splice_def.py tests/cases/splice_metal5_connected.def tests/cases/splice_metal5_scratch.def tests/cases/splice_metal5_changed.txt $(FLOW_DIR)/cases/splice_metal5.def)
 
-# the masks that the change touches: release 2.1's GDS and the changed one, layer by layer
+# the masks that the change touches: the base GDS and the changed one, layer by layer
 GDS_XOR = $(KLAYOUT) -r scripts/gds_xor.py -rd top=$(DESIGN)
 .PHONY: gds-xor gds-xor-case
 
@@ -165,7 +166,7 @@ gds-xor: $(FLOW_DIR)/7_final.gds $(BASE_FLOW_DIR)/7_final.gds | $(FLOW_DIR)/logs
 	  -rd report=$(FLOW_DIR)/reports/gds_xor.txt > $(FLOW_DIR)/logs/gds_xor.log 2>&1; status=$$?; \
 	  cat $(FLOW_DIR)/reports/gds_xor.txt 2>/dev/null || tail -5 $(FLOW_DIR)/logs/gds_xor.log; exit $$status
 
-# a copy of release 2.1's GDS with one cell moved must fail on the base layers
+# a copy of the base GDS with one cell moved must fail on the base layers
 gds-xor-case: $(BASE_FLOW_DIR)/7_final.gds | $(FLOW_DIR)/logs
 	@mkdir -p $(FLOW_DIR)/cases
 	@$(KLAYOUT) -r tests/cases/gds_moved_cell.py -rd source=$< -rd target=$(FLOW_DIR)/cases/gds_moved_cell.gds \

@@ -102,6 +102,7 @@ def main():
 
     # clock tree: walk from each register's, gate's and macro's clock pin up to the root or a gate
     tree_level = {}
+    tree_branch = {}
     register_class = {}
     register_gate = {}
 
@@ -124,8 +125,10 @@ def main():
         if clock_pin is None or clock_pin not in pins:
             continue
         path, source = clock_path(pins[clock_pin])
+        behind_gate = bool(source and GATE.match(cells[source][0]))
         for depth, buffer in enumerate(reversed(path)):
             tree_level[buffer] = max(tree_level.get(buffer, 0), depth)
+            tree_branch[buffer] = "behind gates" if behind_gate else "root"
         if REGISTER.match(cell):
             gated_by = source if source and GATE.match(cells[source][0]) else None
             if name.startswith("spare_"):
@@ -181,7 +184,7 @@ def main():
             groups["class unit"][(register_class[name], unit_of(name) or "top")] += mw
             counts["class unit"][(register_class[name], unit_of(name) or "top")] += 1
         if name in tree_level:
-            key = (tree_level[name], cell)
+            key = (tree_branch[name], tree_level[name], cell)
             groups["tree"][key] += mw
             counts["tree"][key] += 1
         if GATE.match(cell):
@@ -200,9 +203,13 @@ def main():
     print("\n## registers by class and unit (mW, registers)")
     for k, mw in sorted(groups["class unit"].items(), key=lambda kv: (kv[0][0], -kv[1])):
         print(f"{k[0] + ' / ' + k[1]:50s} {mw:8.3f} {counts['class unit'][k]:7d}")
-    print("\n## clock tree by level below the root or a gate (mW, buffers)")
+    print("\n## clock tree by branch and level below the root or a gate (mW, buffers)")
     for k, mw in sorted(groups["tree"].items()):
-        print(f"level {k[0]:2d} {k[1]:40s} {mw:8.3f} {counts['tree'][k]:7d}")
+        print(f"{k[0]:12s} level {k[1]:2d} {k[2]:28s} {mw:8.3f} {counts['tree'][k]:7d}")
+    print("\n## clock tree by branch (mW, buffers)")
+    for branch in ("root", "behind gates"):
+        keys = [k for k in groups["tree"] if k[0] == branch]
+        print(f"{branch:50s} {sum(groups['tree'][k] for k in keys):8.3f} {sum(counts['tree'][k] for k in keys):7d}")
     return 0
 
 
