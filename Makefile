@@ -153,8 +153,8 @@ check-floorplan-case: $(FLOW_DIR)/$(FLOORPLAN_STAGE).odb
 	  echo "FAIL: the check failed, but not on the turned macro"; exit 1; \
 	fi
 
-ci-flow: place check-floorplan check-floorplan-case check-floorplan-spare-cases sram-clock-offset-case \
-  path-classes-case hold-modes-case check-decap decap-reserve-case
+ci-flow: place check-floorplan check-floorplan-case check-floorplan-spare-cases check-floorplan-gate-case \
+  sram-clock-offset-case path-classes-case path-classes-gate-case hold-modes-case check-decap decap-reserve-case
 	$(MAKE) audit
 	$(MAKE) path-classes PATH_STAGE=3_place
 	$(MAKE) hold-modes MODE_STAGES="4_cts 5_1_groute"
@@ -210,12 +210,17 @@ structure-breakdown-cases: | $(FLOW_DIR)/logs
 	@$(call expect_refusal,$(FLOW_DIR)/cases/structure_garbled.log,character not understood,$(STRUCTURE_BREAKDOWN) tests/cases/structure_breakdown_garbled.v $(SLOW_CELL_LIB))
 	@$(call expect_refusal,$(FLOW_DIR)/cases/structure_no_area.log,has no area in the Liberty file,$(STRUCTURE_BREAKDOWN) tests/cases/structure_breakdown_unmatched.v tests/cases/structure_breakdown_no_area.txt)
 
-# worst setup path of each class that the 140 MHz budget names, at placement or on the final layout
+# worst setup path of each class that the 140 MHz budget names, at placement or on the final layout, and
+# again at the 115 MHz grade's period
 PATH_STAGE ?= 7_final
-.PHONY: path-classes path-classes-case
+.PHONY: path-classes path-classes-case path-classes-gate-case
 path-classes: $(FLOW_DIR)/$(PATH_STAGE).odb
 	@PATH_STAGE=$(PATH_STAGE) $(PNR) scripts/path_classes.tcl > $(FLOW_DIR)/logs/path_classes_$(PATH_STAGE).log 2>&1; \
-	  status=$$?; grep -E '^(path classes|FAIL|[a-zA-Z].* ns  )' $(FLOW_DIR)/logs/path_classes_$(PATH_STAGE).log; exit $$status
+	  status=$$?; grep -E '^(path classes|FAIL|[a-zA-Z].* ns  )' $(FLOW_DIR)/logs/path_classes_$(PATH_STAGE).log; \
+	period=$$($(PYTHON) scripts/handoff/grade_clocks.py $(GRADE_LIMITS_115) func clk) || exit 1; \
+	CLOCK_PERIOD_NS=$$period PATH_STAGE=$(PATH_STAGE) PATH_REPORT=$(FLOW_DIR)/reports/path_classes_$(PATH_STAGE)_115.txt \
+	  $(PNR) scripts/path_classes.tcl > $(FLOW_DIR)/logs/path_classes_$(PATH_STAGE)_115.log 2>&1 || status=1; \
+	grep -E '^(path classes|FAIL|[a-zA-Z].* ns  )' $(FLOW_DIR)/logs/path_classes_$(PATH_STAGE)_115.log; exit $$status
 
 # the report must fail on a class whose registers are not in the layout
 path-classes-case: $(FLOW_DIR)/3_place.odb
@@ -230,6 +235,11 @@ path-classes-case: $(FLOW_DIR)/3_place.odb
 	else \
 	  echo "FAIL: the report failed, but not on the unmatched class alone"; exit 1; \
 	fi
+
+# and on the clock gate enables, when no gate is found under its name
+path-classes-gate-case: $(FLOW_DIR)/3_place.odb
+	@mkdir -p $(FLOW_DIR)/cases
+	@$(call expect_refusal,$(FLOW_DIR)/cases/path_classes_no_gate.log,^FAIL clock gate enables (GATE pins): no pin matches the class,env PATH_STAGE=3_place PATH_REPORT=$(FLOW_DIR)/cases/path_classes_no_gate.txt PATH_GATE_PATTERN='^u_renamed' $(PNR) scripts/path_classes.tcl)
 
 # functional setup, port budgets and hold of both modes before and after each stage's shift-mode
 # hold repair; the functional setup slack may not fall and every port budget must hold
@@ -272,7 +282,8 @@ path-classes-hold-case: $(FLOW_DIR)/7_final.odb
 SIGNOFF_SCRIPTS = $(TOOL_CHECKS) scan-sim-final check-floorplan check-floorplan-case sram-clock-offset \
   sram-clock-offset-case sram-clock-offset-lead-case path-classes path-classes-case structure-breakdown \
   structure-breakdown-cases handoff-check handoff-case hold-modes hold-modes-case path-classes-hold-case \
-  check-floorplan-spare-cases check-decap check-decap-final check-decap-cases
+  check-floorplan-spare-cases check-floorplan-gate-case path-classes-gate-case check-decap check-decap-final \
+  check-decap-cases
 
 scan-sim-final: $(FLOW_DIR)/7_final.odb
 	$(MAKE) scan-sim NETLIST=$(FLOW_DIR)/7_final.v
@@ -455,7 +466,7 @@ change-list-cases: $(BASE_FLOW_DIR)/$(CHANGE_LIST_STAGE).odb | $(FLOW_DIR)/logs
   check-decap-cases decap-reserve-case decap-shifted-case spare-list
 
 # the floorplan check must refuse a layout without one lattice group, without the AXI slave's group,
-# or with a spare flop clocked behind a clock gate
+# or with a spare flop clocked behind another group's gate
 check-floorplan-spare-cases: spare-lattice-case spare-unit-case spare-clock-case
 
 floorplan_check = CHECK_DEF=$(1) CHECK_PIN_ORDER=$(PIN_ORDER_FILE) SYNTH_NETLIST=$(FLOORPLAN_NETLIST) $(PNR) scripts/check_floorplan.tcl
@@ -475,8 +486,16 @@ spare-unit-case: $(FLOW_DIR)/$(FLOORPLAN_STAGE).odb
 spare-clock-case: $(FLOW_DIR)/$(FLOORPLAN_STAGE).odb
 	@mkdir -p $(FLOW_DIR)/cases
 	@CASE_DEF=$(FLOW_DIR)/$(FLOORPLAN_STAGE).def CASE_BAD_DEF=$(FLOW_DIR)/cases/spare_clock_gated.def CASE_FLOP=spare_t3_2_sdfrbpq_1_0 \
-	  $(call pnr_stage,tests/cases/spare_clock_gated.tcl,$(FLOW_DIR)/cases/spare_clock_gated_make.log)
-	@$(call expect_refusal,$(FLOW_DIR)/cases/spare_clock_gated.log,^FAIL spare flop clocks: .*spare_t3_2_sdfrbpq_1_0/CLK traced to [^ ]*/GCLK,$(call floorplan_check,$(FLOW_DIR)/cases/spare_clock_gated.def))
+	  CASE_GATE=spare_t4_2_slgcp_1_0 $(call pnr_stage,tests/cases/spare_clock_gated.tcl,$(FLOW_DIR)/cases/spare_clock_gated_make.log)
+	@$(call expect_refusal,$(FLOW_DIR)/cases/spare_clock_gated.log,^FAIL spare flop clocks: .*spare_t3_2_sdfrbpq_1_0/CLK traced to spare_t4_2_slgcp_1_0/GCLK .* not its group.s gate spare_t3_2_slgcp_1_0/GCLK,$(call floorplan_check,$(FLOW_DIR)/cases/spare_clock_gated.def))
+
+# the floorplan check must refuse a clock gate whose test input is not scan_en
+.PHONY: check-floorplan-gate-case
+check-floorplan-gate-case: $(FLOW_DIR)/$(FLOORPLAN_STAGE).odb
+	@mkdir -p $(FLOW_DIR)/cases
+	@CASE_DEF=$(FLOW_DIR)/$(FLOORPLAN_STAGE).def CASE_BAD_DEF=$(FLOW_DIR)/cases/clock_gate_test_input.def \
+	  $(call pnr_stage,tests/cases/clock_gate_test_input.tcl,$(FLOW_DIR)/cases/clock_gate_test_input_make.log)
+	@$(call expect_refusal,$(FLOW_DIR)/cases/clock_gate_test_input.log,^FAIL clock gate test inputs: .*/SCE traced to port test_mode. not scan_en,$(call floorplan_check,$(FLOW_DIR)/cases/clock_gate_test_input.def))
 
 # decaps before detailed routing, or with DECAP_FINAL=1 the final layout against them
 DECAP_STAGE ?= 5_1_groute
@@ -524,6 +543,24 @@ decap-shifted-case: $(FLOW_DIR)/7_final.def $(FLOW_DIR)/$(DECAP_STAGE).def
 .PHONY: check-decap-final
 check-decap-final: $(FLOW_DIR)/7_final.def $(DECAP_BEFORE_DIR)/$(DECAP_STAGE).def
 	$(MAKE) check-decap DECAP_FINAL=1
+
+# the clock tree of the final layout by cell size, branch and power, against release 2.2's; the power
+# figures come from the sign-off power check of each
+TREE_POWER ?= build/signoff/$(basename $(notdir $(SIGNOFF_CONFIG)))/power/instances.tsv
+TREE_REFERENCE_NETLIST ?= $(ECO_FLOW_DIR)/7_final.v
+TREE_REFERENCE_SPEF ?= $(ECO_FLOW_DIR)/7_final.spef
+TREE_REFERENCE_POWER ?= build/signoff/etretat_hdr_140_eco/power/instances.tsv
+TREE_REFERENCE_SUMMARY = $(FLOW_DIR)/reports/clock_tree_reference.txt
+
+.PHONY: clock-tree-report
+clock-tree-report: $(FLOW_DIR)/7_final.odb | $(FLOW_DIR)/logs
+	@TREE_LABEL="release 2.2" TREE_NETLIST=$(TREE_REFERENCE_NETLIST) TREE_SPEF=$(TREE_REFERENCE_SPEF) \
+	  TREE_POWER=$(TREE_REFERENCE_POWER) TREE_SUMMARY=$(TREE_REFERENCE_SUMMARY) \
+	  $(PNR) scripts/clock_tree_report.tcl > $(FLOW_DIR)/logs/clock_tree_reference.log 2>&1 || \
+	  { grep '^FAIL' $(FLOW_DIR)/logs/clock_tree_reference.log; echo "FAIL clock tree report of release 2.2"; exit 1; }
+	@TREE_LABEL="$(FLOW_DIR)" TREE_POWER=$(TREE_POWER) TREE_REFERENCE=$(TREE_REFERENCE_SUMMARY) \
+	  $(PNR) scripts/clock_tree_report.tcl > $(FLOW_DIR)/logs/clock_tree.log 2>&1; \
+	  status=$$?; grep -vE '^(read |\[|generated-by)' $(FLOW_DIR)/logs/clock_tree.log; exit $$status
 
 # spare cells of the final layout for the hand-off
 spare-list: $(FLOW_DIR)/7_final.def

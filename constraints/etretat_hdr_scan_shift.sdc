@@ -34,3 +34,12 @@ set_input_delay {*}$on_scan -max 16.0 $shift_inputs
 set_input_delay {*}$on_scan -min 0.0 $shift_inputs
 set_output_delay {*}$on_scan -max 16.0 [all_outputs]
 set_output_delay {*}$on_scan -min 0.0 [all_outputs]
+
+# spare flip-flops
+# Each spare group's two flops hang on a clock gate whose enable is tied low until a metal-only change
+# moves it to a tie-high. The timer reads a gate with a constant low enable as stopped, even where its
+# test input is high in shift, so the spare flops are timed in both modes as such a change leaves them.
+set spare_gate_enables [get_pins -quiet spare_*_slgcp_*/GATE]
+if {[llength $spare_gate_enables] > 0} {
+    set_case_analysis 1 $spare_gate_enables
+}

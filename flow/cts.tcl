@@ -12,10 +12,75 @@ foreach inst [macro_instances] {
   $iterm disconnect
 }
 
+# the clock gate, or the root, ahead of a register: {gate} or {root}
+proc clock_branch {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return root
+    }
+    if {[regexp {^sg13g2_(buf|inv)_\d+$} [[$driver getMaster] getName]]} {
+      set net [[$driver findITerm A] getNet]
+      continue
+    }
+    return [expr {[$driver findITerm GCLK] ne "NULL" ? [$driver getName] : "root"}]
+  }
+  return root
+}
+
+proc register_clock_pins {} {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isSequential] && ![$master isBlock] && [$inst findITerm GCLK] eq "NULL"} {
+      set iterm [$inst findITerm CLK]
+      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+        lappend pins $iterm
+      }
+    }
+  }
+  return $pins
+}
+
+set branch_before {}
+foreach iterm [register_clock_pins] {
+  dict set branch_before [[$iterm getInst] getName] [clock_branch $iterm]
+}
+
 clock_tree_synthesis -buf_list $cts_buffers -sink_clustering_size $cts_cluster_size \
   -sink_clustering_max_diameter $cts_cluster_diameter -max_skew $cts_max_skew -apply_ndr none
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# leaf clusters by gate: a leaf net drives registers of one gate, or of the root alone, and every
+# register keeps the branch it had before the tree
+set leaf_branches {}
+set moved_registers {}
+foreach iterm [register_clock_pins] {
+  set name [[$iterm getInst] getName]
+  set branch [dict get $branch_before $name]
+  if {[clock_branch $iterm] ne $branch} {
+    lappend moved_registers $name
+  }
+  dict set leaf_branches [[$iterm getNet] getName] $branch 1
+}
+set mixed_leaves {}
+dict for {net branches} $leaf_branches {
+  if {[dict size $branches] > 1} {
+    lappend mixed_leaves "$net ([join [dict keys $branches] {, }])"
+  }
+}
+puts "clock leaves: [dict size $leaf_branches] leaf nets, [llength $mixed_leaves] mix gates or a gate and the\
+ root, [llength $moved_registers] registers on another branch than before the tree"
+if {[llength $mixed_leaves] || [llength $moved_registers]} {
+  error "clock leaves: [join [lrange [concat $mixed_leaves $moved_registers] 0 4] {; }]"
+}
 
 proc driver_place {net} {
   foreach iterm [$net getITerms] {
@@ -67,9 +132,9 @@ proc add_buffer {inst cell suffix} {
 # taps: the SRAMs hang on a trunk of their own that leaves the root through a buffer beside the mux,
 # split into branches within the fanout limit and with repeaters along the way, so that the register
 # tree is not loaded by the long wires
-set tap_buffer [lindex $cts_buffers 1]
-set delay_buffer [lindex $cts_buffers 0]
-set repeater_buffer [lindex $cts_buffers end]
+set tap_buffer $sram_tap_buffer
+set delay_buffer $sram_delay_buffer
+set repeater_buffer $sram_repeater_buffer
 set dbu [$block getDbUnitsPerMicron]
 set roots [lsort -unique [dict values $sram_root]]
 if {[llength $roots] != 1} {

@@ -1,6 +1,7 @@
 set design etretat_hdr
 set flow_dir [expr {[info exists ::env(FLOW_DIR)] ? $::env(FLOW_DIR) : "build/flow"}]
-set thread_count 8
+# the count given to the router on its command line (-threads) stands
+set thread_count [expr {[llength [info commands thread_count]] ? [thread_count] : 8}]
 
 # inputs
 set synth_netlist [expr {[info exists ::env(SYNTH_NETLIST)] ? $::env(SYNTH_NETLIST) : "$flow_dir/1_synth.v"}]
@@ -121,11 +122,15 @@ set spare_group {
   sg13g2_xnor2_1 1
   sg13g2_mux2_2 2
   sg13g2_sdfrbpq_1 2
+  sg13g2_slgcp_1 1
   sg13g2_antennanp 2
 }
 set spare_tie_low sg13g2_tielo
 set spare_tie_high sg13g2_tiehi
 set spare_tie_loads 8
+# The group's flops hang on a clock gate of their own, whose GATE is tied low and whose SCE is scan_en,
+# so they shift in test and stop in function. A change that uses a flop moves GATE to the high tie.
+set spare_clock_gate sg13g2_slgcp_1
 set spare_units {u_frame_timing u_axi_slave u_regs u_compress u_splat u_blur u_slice}
 set spare_axi_units {u_axi_slave u_regs}
 
@@ -143,6 +148,9 @@ set sram_clock_advance_max 1.0
 set sram_clock_advance_aim 0.925
 set sram_clock_advance_margin 0.03
 set sram_trim_buffer sg13g2_buf_1
+set sram_tap_buffer sg13g2_buf_8
+set sram_delay_buffer sg13g2_buf_4
+set sram_repeater_buffer sg13g2_buf_16
 set sram_clock_pin A_CLK
 set repeater_distance 400.0
 set sram_eco_rounds 4

@@ -71,6 +71,7 @@ foreach master_name $group_cells {
   if {$master eq "NULL"} {
     error "spare master $master_name is not in the library"
   }
+  # a flop's D and the clock gate's GATE take one low tie each
   if {[$master isSequential]} {
     incr flop_count
     continue
@@ -181,9 +182,10 @@ if {$enable_net eq "NULL"} {
   error "scan_en has no net"
 }
 
-# one group: cells laid lane by lane, inputs tied, flops on the scan enable and a clock branch
+# one group: cells laid lane by lane, inputs tied, flops on the scan enable and behind the group's clock
+# gate on a clock branch
 proc make_group {name place clock} {
-  global db block lanes spare_gap spare_tie_low spare_tie_high spare_tie_loads clock_nets enable_net
+  global db block lanes spare_gap spare_tie_low spare_tie_high spare_tie_loads spare_clock_gate clock_nets enable_net
   lassign $place x y covered
   set made {}
   set count {}
@@ -209,17 +211,21 @@ proc make_group {name place clock} {
   set high_pins {}
   set ties_low {}
   set tie_high ""
+  set gate ""
+  set flops {}
   foreach inst $made {
     set master [$inst getMaster]
     if {[$master getName] eq $spare_tie_low} {
       lappend ties_low $inst
     } elseif {[$master getName] eq $spare_tie_high} {
       set tie_high $inst
+    } elseif {[$master getName] eq $spare_clock_gate} {
+      set gate $inst
     } elseif {[$master isSequential]} {
       lappend low_pins [$inst findITerm D]
       lappend high_pins [$inst findITerm RESET_B]
       [$inst findITerm SCE] connect $enable_net
-      [$inst findITerm CLK] connect [dict get $clock_nets $clock]
+      lappend flops $inst
     } elseif {[$master getType] ne "CORE_ANTENNACELL"} {
       foreach iterm [$inst getITerms] {
         if {[$iterm isInputSignal]} {
@@ -228,6 +234,18 @@ proc make_group {name place clock} {
       }
     }
   }
+  if {$gate eq ""} {
+    error "group $name has no $spare_clock_gate"
+  }
+  set gated_clock [odb::dbNet_create $block [$gate getName]_gclk]
+  [$gate findITerm CLK] connect [dict get $clock_nets $clock]
+  [$gate findITerm SCE] connect $enable_net
+  [$gate findITerm GCLK] connect $gated_clock
+  lappend low_pins [$gate findITerm GATE]
+  foreach flop $flops {
+    [$flop findITerm CLK] connect $gated_clock
+  }
+
   set index 0
   foreach tie $ties_low {
     set net [odb::dbNet_create $block [$tie getName]_out]
@@ -243,8 +261,8 @@ proc make_group {name place clock} {
     $iterm connect $net
   }
 
-  # logic spares and ties must survive repair with open outputs; flops stay free for the
-  # stitch, the tree and hold repair
+  # logic spares and ties must survive repair with open outputs; flops and the gate stay free for
+  # the stitch, the tree and hold repair
   foreach inst $made {
     if {![[$inst getMaster] isSequential]} {
       $inst setDoNotTouch 1

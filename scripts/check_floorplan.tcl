@@ -435,8 +435,22 @@ verdict [expr {[llength $strays] == 0}] "every spare cell in a group ([llength $
 # A spare is in use when an input leaves the ties, or an output or diode reaches more than the next
 # scan input, buffers on the shift path followed.
 proc spare_use {inst} {
-  global spare_tie_low spare_tie_high
+  global spare_tie_low spare_tie_high spare_clock_gate
   set uses {}
+
+  # a clock gate is in use once its GATE leaves the low tie; GCLK always clocks the group's flops
+  if {[[$inst getMaster] getName] eq $spare_clock_gate} {
+    set net [[$inst findITerm GATE] getNet]
+    if {$net eq "NULL"} {
+      return [list "GATE open"]
+    }
+    foreach driver [$net getITerms] {
+      if {[$driver isOutputSignal] && [[[$driver getInst] getMaster] getName] eq $spare_tie_low} {
+        return {}
+      }
+    }
+    return [list "GATE on [plain [$net getName]]"]
+  }
   foreach iterm [$inst getITerms] {
     set mterm [$iterm getMTerm]
     set pin [$mterm getName]
@@ -825,20 +839,104 @@ set most_tie_loads 0
 set tie_faults {}
 set open_faults {}
 set clock_faults {}
+set gate_faults {}
 set enable_faults {}
 set low_pins 0
 set high_pins 0
 set open_pins 0
 set clocked {}
 set deepest 0
+set gate_depth 0
 set used_flops 0
+set open_gates 0
 set axi_groups [lmap unit $spare_axi_units {string cat spare_ [regsub {^u_} $unit ""]}]
+
+proc trace_text {source pin} {
+  return [expr {$source eq "" ? "port $pin" : "$source/$pin"}]
+}
+
+# scan_en, through buffers and an even number of inversions
+proc enable_fault {inst} {
+  set net [[$inst findITerm SCE] getNet]
+  if {$net eq "NULL"} {
+    return "[$inst getName]/SCE open"
+  }
+  lassign [trace_source $net] source pin inversions stages
+  if {$source ne "" || $pin ne "scan_en" || $inversions % 2} {
+    return "[$inst getName]/SCE traced to [trace_text $source $pin], not scan_en"
+  }
+  return ""
+}
+
 foreach group $group_order {
   set clock_root [expr {$group in $axi_groups ? {u_clock_divider[./]u_gate[./]u_cell GCLK} : {u_clock_mux[./]u_cell X}}]
+  lassign $clock_root root_pattern root_pin
+  set gates {}
+  set flops {}
+  set flops_used 0
+  foreach inst [dict get $group_cells $group] {
+    set master [$inst getMaster]
+    if {[$master getName] eq $spare_clock_gate} {
+      lappend gates $inst
+    } elseif {[$master findMTerm CLK] ne "NULL"} {
+      lappend flops $inst
+      incr flops_used [dict exists $used_spares [$inst getName]]
+    }
+  }
+
+  # the group's clock gate: CLK on the group's clock, GATE on a tie of the group, low until a change
+  # uses a flop behind it, SCE on scan_en, and GCLK reaching the group's flops alone
+  set gate_name ""
+  if {[llength $gates] == 1} {
+    set gate [lindex $gates 0]
+    set gate_name [$gate getName]
+    set opened [expr {[dict exists $used_spares $gate_name] || $flops_used > 0}]
+    incr open_gates $opened
+    set iterm [$gate findITerm GATE]
+    set fault [tie_fault $iterm [expr {$opened ? $spare_tie_high : $spare_tie_low}] $group]
+    if {$fault ne ""} {
+      lappend gate_faults "$gate_name/GATE $fault[expr {$opened ? ", though the change list uses the group's flops" : ""}]"
+    } elseif {!$opened} {
+      incr low_pins
+    }
+    set clock_net [[$gate findITerm CLK] getNet]
+    if {$clock_net eq "NULL"} {
+      lappend gate_faults "$gate_name/CLK open"
+    } else {
+      lassign [trace_source $clock_net] source pin inversions stages
+      if {![regexp "^${root_pattern}\$" $source] || $pin ne $root_pin || $inversions % 2} {
+        lappend gate_faults "$gate_name/CLK traced to [trace_text $source $pin] after $stages stages, $inversions inversions, not [regsub -all {\[\./\]} $root_pattern .]/$root_pin"
+      } else {
+        dict incr clocked "$source/$pin"
+        set gate_depth [expr {max($gate_depth, $stages)}]
+      }
+    }
+    set fault [enable_fault $gate]
+    if {$fault ne ""} {
+      lappend gate_faults $fault
+    }
+    set gated_net [[$gate findITerm GCLK] getNet]
+    set strays {}
+    if {$gated_net ne "NULL"} {
+      foreach load [loads_through_buffers $gated_net 0] {
+        lassign $load object inversions
+        if {[string match *dbBTerm $object] || [[$object getMTerm] getName] ne "CLK" || [$object getInst] ni $flops} {
+          lappend strays [expr {[string match *dbBTerm $object] ? "port [$object getName]" :
+            "[[$object getInst] getName]/[[$object getMTerm] getName]"}]
+        }
+      }
+    }
+    if {[llength $strays]} {
+      lappend gate_faults "$gate_name/GCLK reaches [llength $strays] pins outside its group's flops, such as [lindex $strays 0]"
+    }
+  } else {
+    lappend gate_faults "group $group has [llength $gates] clock gates, one wanted"
+  }
+
   foreach inst [dict get $group_cells $group] {
     set master [$inst getMaster]
     set master_name [$master getName]
-    if {$master_name in [list $spare_tie_low $spare_tie_high]} {
+    if {$master_name in [list $spare_tie_low $spare_tie_high $spare_clock_gate]} {
       continue
     }
     set used [dict exists $used_spares [$inst getName]]
@@ -860,23 +958,16 @@ foreach group $group_order {
         lappend clock_faults "[$inst getName]/CLK open"
       } else {
         lassign [trace_source $clock_net] source pin inversions stages
-        lassign $clock_root root_pattern root_pin
-        if {![regexp "^${root_pattern}\$" $source] || $pin ne $root_pin || $inversions % 2} {
-          lappend clock_faults "[$inst getName]/CLK traced to [expr {$source eq "" ? "port $pin" : "$source/$pin"}] after $stages stages, $inversions inversions, not [regsub -all {\[\./\]} $root_pattern .]/$root_pin"
+        if {$gate_name eq "" || $source ne [plain $gate_name] || $pin ne "GCLK" || $inversions % 2} {
+          lappend clock_faults "[$inst getName]/CLK traced to [trace_text $source $pin] after $stages stages, $inversions inversions, not its group's gate [expr {$gate_name eq "" ? "(none)" : [plain $gate_name]}]/GCLK"
         } else {
-          dict incr clocked "$source/$pin"
           set deepest [expr {max($deepest, $stages)}]
           incr used_flops $used
         }
       }
-      set enable_net [[$inst findITerm SCE] getNet]
-      if {$enable_net eq "NULL"} {
-        lappend enable_faults "[$inst getName]/SCE open"
-      } else {
-        lassign [trace_source $enable_net] source pin inversions stages
-        if {$source ne "" || $pin ne "scan_en" || $inversions % 2} {
-          lappend enable_faults "[$inst getName]/SCE traced to [expr {$source eq "" ? "port $pin" : "$source/$pin"}], not scan_en"
-        }
+      set fault [enable_fault $inst]
+      if {$fault ne ""} {
+        lappend enable_faults $fault
       }
       continue
     }
@@ -912,12 +1003,48 @@ proc fault_list {faults} {
   return "; [join [lrange $faults 0 4] {; }][expr {[llength $faults] > 5 ? " and [expr {[llength $faults] - 5}] more" : ""}]"
 }
 verdict [expr {[llength $tie_faults] == 0}] \
-  "spare ties: $low_pins logic inputs and D pins on low ties, $high_pins resets on high ties, at most $most_tie_loads loads a tie (limit $spare_tie_loads)[fault_list $tie_faults]"
+  "spare ties: $low_pins logic inputs, D pins and gate enables on low ties, $high_pins resets on high ties, at most $most_tie_loads loads a tie (limit $spare_tie_loads)[fault_list $tie_faults]"
 verdict [expr {[llength $open_faults] == 0}] "spare logic outputs and diode pins open: $open_pins[fault_list $open_faults]"
 set clock_counts [join [lmap {source count} $clocked {string cat $count " from " $source}] ", "]
+set spare_gate_count [expr {[dict exists $type_totals [short_type $spare_clock_gate]] ? [dict get $type_totals [short_type $spare_clock_gate]] : 0}]
+verdict [expr {[llength $gate_faults] == 0 && $spare_gate_count == [dict size $group_cells]}] \
+  "spare clock gates: $spare_gate_count in [dict size $group_cells] groups, GATE on the group's low tie[expr {$open_gates ? " ($open_gates on the high tie for the change list)" : ""}], SCE on scan_en, CLK $clock_counts, at most $gate_depth tree stages[fault_list $gate_faults]"
 verdict [expr {[llength $clock_faults] == 0}] \
-  "spare flop clocks: $clock_counts, at most $deepest tree stages[expr {$used_flops ? ", $used_flops of these flops used by the change list" : ""}][fault_list $clock_faults]"
+  "spare flop clocks: each flop behind its own group's gate, at most $deepest tree stages from it[expr {$used_flops ? ", $used_flops of these flops used by the change list" : ""}][fault_list $clock_faults]"
 verdict [expr {[llength $enable_faults] == 0}] "spare flop scan enables on scan_en[fault_list $enable_faults]"
+
+# test inputs of every clock gate: scan_en, and test_mode at the AXI clock divider, whose gate must be
+# open while shifting
+set test_mode_gates {u_clock_divider[./]u_gate[./]u_cell}
+set gate_counts {}
+set test_faults {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master findMTerm GCLK] eq "NULL" || [$master findMTerm SCE] eq "NULL"} {
+    continue
+  }
+  set name [plain [$inst getName]]
+  set wanted scan_en
+  foreach pattern $test_mode_gates {
+    if {[regexp "^${pattern}\$" $name]} {
+      set wanted test_mode
+    }
+  }
+  set net [[$inst findITerm SCE] getNet]
+  if {$net eq "NULL"} {
+    lappend test_faults "$name/SCE open"
+    continue
+  }
+  lassign [trace_source $net] source pin inversions stages
+  if {$source ne "" || $pin ne $wanted || $inversions % 2} {
+    lappend test_faults "$name/SCE traced to [trace_text $source $pin], not $wanted"
+  } else {
+    dict incr gate_counts $wanted
+  }
+}
+set gate_total [expr {[tcl::mathop::+ 0 {*}[dict values $gate_counts]] + [llength $test_faults]}]
+verdict [expr {[llength $test_faults] == 0 && [dict exists $gate_counts test_mode] && [dict get $gate_counts test_mode] == [llength $test_mode_gates]}] \
+  "clock gate test inputs: $gate_total gates ([expr {$gate_total - $spare_gate_count}] of the design, $spare_gate_count spare), [join [lmap {net count} $gate_counts {string cat $count " on " $net}] {, }][fault_list $test_faults]"
 
 puts "check_floorplan: $failures failed"
 exit [expr {$failures ? 1 : 0}]

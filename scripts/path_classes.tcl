@@ -81,13 +81,21 @@ if {$change_list ne ""} {
   }
 }
 
-# register data pins whose instance name matches a pattern
+# register data pins whose instance name matches a pattern, and the enables of the design's clock gates
+# (the spare groups' gates are tied); PATH_GATE_PATTERN narrows the gates, for the bad-input case
+set gate_pattern [expr {[info exists ::env(PATH_GATE_PATTERN)] ? $::env(PATH_GATE_PATTERN) : "."}]
 set register_data {}
+set gate_enables {}
 foreach cell [get_cells -hierarchical *] {
   if {[get_property [get_lib_cells -of_objects $cell] is_sequential]} {
+    set name [get_full_name $cell]
     set pin [cell_pin $cell D]
     if {$pin ne ""} {
-      lappend register_data [list [get_full_name $cell] $pin]
+      lappend register_data [list $name $pin]
+    }
+    set enable [cell_pin $cell GATE]
+    if {$enable ne "" && [cell_pin $cell GCLK] ne "" && ![string match spare_* $name] && [regexp $gate_pattern $name]} {
+      lappend gate_enables $enable
     }
   }
 }
@@ -133,6 +141,7 @@ set classes [list \
   [list "SRAM inputs" to [macro_pins input]] \
   [list "SRAM reads (A_DOUT to the registers)" through [macro_pins output]] \
   [list "AXI4-Lite through the gated clock (clk_axi endpoints)" clock [get_clocks clk_axi]] \
+  [list "clock gate enables (GATE pins)" to $gate_enables] \
 ]
 
 # new paths of a metal-only change: through an output of a used spare or a moved input, or to the data

@@ -1,6 +1,6 @@
-# one spare flop's clock moved onto the branch of a clock gate, which the floorplan check must refuse
+# one spare flop's clock moved onto the clock gate of another group, which the floorplan check must refuse
 source flow/settings.tcl
-foreach name {CASE_DEF CASE_BAD_DEF CASE_FLOP} {
+foreach name {CASE_DEF CASE_BAD_DEF CASE_FLOP CASE_GATE} {
   if {![info exists ::env($name)]} {
     error "$name is not set"
   }
@@ -17,16 +17,9 @@ set flop [$block findInst $::env(CASE_FLOP)]
 if {$flop eq "NULL"} {
   error "no flop $::env(CASE_FLOP) in $::env(CASE_DEF)"
 }
-set gate ""
-foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getInsts]] {
-  set output [$inst findITerm GCLK]
-  if {$output ne "NULL" && [$output getNet] ne "NULL" && ![regexp {^u_clock_divider[./]} [$inst getName]]} {
-    set gate $inst
-    break
-  }
-}
-if {$gate eq ""} {
-  error "no clock gate with a branch in $::env(CASE_DEF)"
+set gate [$block findInst $::env(CASE_GATE)]
+if {$gate eq "NULL" || [[$gate getMaster] getName] ne $spare_clock_gate} {
+  error "no spare clock gate $::env(CASE_GATE) in $::env(CASE_DEF)"
 }
 set clock [$flop findITerm CLK]
 $clock disconnect
