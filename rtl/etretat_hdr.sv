@@ -190,6 +190,7 @@ module etretat_hdr
   side_t            side_s8;
   side_t            side_s9;
   logic             valid_s20;
+  logic [22:1]      stage_valid;
   frame_cfg_t       cfg_s8;
   frame_cfg_t       cfg_s9;
   frame_cfg_t       cfg_s16;
@@ -222,6 +223,7 @@ module etretat_hdr
     .side_s8             (side_s8),
     .side_s9             (side_s9),
     .valid_s20           (valid_s20),
+    .stage_valid         (stage_valid),
     .cfg_s8              (cfg_s8),
     .cfg_s9              (cfg_s9),
     .cfg_s16             (cfg_s16),
@@ -320,6 +322,7 @@ module etretat_hdr
       .clk           (clk_core),
       .rst_n         (core_rst_n),
       .scan_en       (scan_en),
+      .stage_valid   (stage_valid[3:1]),
       .raw_s1        (raw_s1[bracket]),
       .table_data_s3 (table_data_s3[bracket]),
       .lin_s4        (lin_s4[bracket])
@@ -327,12 +330,13 @@ module etretat_hdr
   end
 
   hdr_merge u_merge (
-    .clk       (clk_core),
-    .rst_n     (core_rst_n),
-    .scan_en   (scan_en),
-    .raw_s1    (raw_s1),
-    .lin_s4    (lin_s4),
-    .merged_s8 (merged_s8)
+    .clk         (clk_core),
+    .rst_n       (core_rst_n),
+    .scan_en     (scan_en),
+    .stage_valid (stage_valid[7:1]),
+    .raw_s1      (raw_s1),
+    .lin_s4      (lin_s4),
+    .merged_s8   (merged_s8)
   );
 
   // grid build: splat and blur
@@ -517,6 +521,7 @@ module etretat_hdr
     .clk               (clk_core),
     .rst_n             (core_rst_n),
     .scan_en           (scan_en),
+    .stage_valid       (stage_valid[22:15]),
     .base_s15          (base_s15),
     .log_s15           (log_s15),
     .cfg_s16           (cfg_s16),

@@ -1,15 +1,16 @@
 module hdr_compress
   import hdr_pkg::*;
 (
-  input  logic        clk,
-  input  logic        rst_n,
-  input  logic        scan_en,
-  input  logic [15:0] base_s15,
-  input  logic [15:0] log_s15,
-  input  frame_cfg_t  cfg_s16,
-  output logic [7:0]  curve_address_s20,
-  input  logic [31:0] curve_data_s22,
-  output logic [15:0] pixel_s23
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+  input  logic [22:15] stage_valid,
+  input  logic [15:0]  base_s15,
+  input  logic [15:0]  log_s15,
+  input  frame_cfg_t   cfg_s16,
+  output logic [7:0]   curve_address_s20,
+  input  logic [31:0]  curve_data_s22,
+  output logic [15:0]  pixel_s23
 );
 
   typedef logic [16:0][16:0] exponent_table_t;
@@ -48,9 +49,20 @@ module hdr_compress
   logic signed [15:0] curve_slope;
   logic signed [23:0] curve_step;
   logic signed [17:0] curve_sum;
+  logic [23:16]       stage_clk;
+
+  // stage clocks, open for a pixel
+  for (genvar stage = 16; stage <= 23; stage++) begin : g_stage
+    hdr_clock_gate u_stage_gate (
+      .clk         (clk),
+      .enable      (stage_valid[stage - 1]),
+      .test_enable (scan_en),
+      .gated_clk   (stage_clk[stage])
+    );
+  end
 
   // transport
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge stage_clk[16] or negedge rst_n) begin
     if (!rst_n) begin
       base_s16 <= '0;
       log_s16 <= '0;
@@ -63,7 +75,7 @@ module hdr_compress
   // base scale and detail with offset
   assign scaled_product = cfg_s16.factor * base_s16;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge stage_clk[17] or negedge rst_n) begin
     if (!rst_n) begin
       scaled_s17 <= '0;
       detail_s17 <= '0;
@@ -76,7 +88,7 @@ module hdr_compress
   // out_log
   assign out_log_sum = $signed({2'b00, scaled_s17}) + 19'(detail_s17);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge stage_clk[18] or negedge rst_n) begin
     if (!rst_n) begin
       out_log_s18 <= '0;
     end else if (out_log_sum[18]) begin
@@ -95,7 +107,7 @@ module hdr_compress
   assign segment_rise = 12'(EXPONENT[5'(segment) + 5'd1] - EXPONENT[segment]);
   assign rise_product = segment_rise * segment_fraction;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge stage_clk[19] or negedge rst_n) begin
     if (!rst_n) begin
       mantissa_s19 <= '0;
       shift_s19 <= '0;
@@ -108,7 +120,7 @@ module hdr_compress
   // exp2 shift
   assign shifted = 31'(mantissa_s19) << shift_s19;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge stage_clk[20] or negedge rst_n) begin
     if (!rst_n) begin
       linear_s20 <= '0;
     end else begin
@@ -119,12 +131,18 @@ module hdr_compress
   assign curve_address_s20 = linear_s20[15:8];
 
   // fraction waits for the curve read
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge stage_clk[21] or negedge rst_n) begin
     if (!rst_n) begin
       fraction_s21 <= '0;
-      fraction_s22 <= '0;
     end else begin
       fraction_s21 <= linear_s20[7:0];
+    end
+  end
+
+  always_ff @(posedge stage_clk[22] or negedge rst_n) begin
+    if (!rst_n) begin
+      fraction_s22 <= '0;
+    end else begin
       fraction_s22 <= fraction_s21;
     end
   end
@@ -135,7 +153,7 @@ module hdr_compress
   assign curve_step = curve_slope * $signed({1'b0, fraction_s22});
   assign curve_sum = $signed({2'b00, curve_value}) + 18'(curve_step >>> 8);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge stage_clk[23] or negedge rst_n) begin
     if (!rst_n) begin
       pixel_s23 <= '0;
     end else if (curve_sum[17]) begin

@@ -27,6 +27,7 @@ module hdr_frame_timing
   output side_t            side_s8,
   output side_t            side_s9,
   output logic             valid_s20,
+  output logic [22:1]      stage_valid,
   output frame_cfg_t       cfg_s8,
   output frame_cfg_t       cfg_s9,
   output frame_cfg_t       cfg_s16,
@@ -106,6 +107,13 @@ module hdr_frame_timing
   logic [2:7]  frame_cut;
   logic [2:23] zero_line;
 
+  logic        settings_clk;
+  logic        line_words_clk;
+  logic        idle_clk;
+  logic        cfg_s8_clk;
+  logic        cfg_s9_clk;
+  logic        cfg_s16_clk;
+
   // pixels count only from the first in_sof after reset
   assign take = in_valid & (started | in_sof);
   assign frame_start = in_valid & in_sof;
@@ -165,7 +173,14 @@ module hdr_frame_timing
   assign cells_y = (set_height > 11'd1408) ? 4'd12 : 4'(({1'b0, set_height} + 12'd127) >> 7);
   assign same_size = (set_width == width_s1) & (set_height == height_s1);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  hdr_clock_gate u_settings_gate (
+    .clk         (clk),
+    .enable      (sof_s1),
+    .test_enable (scan_en),
+    .gated_clk   (settings_clk)
+  );
+
+  always_ff @(posedge settings_clk or negedge rst_n) begin
     if (!rst_n) begin
       width_s1 <= '0;
       height_s1 <= '0;
@@ -175,7 +190,7 @@ module hdr_frame_timing
       offset_s1 <= '0;
       read_half_s1 <= 1'b0;
       status_frames <= '0;
-    end else if (sof_s1) begin
+    end else begin
       width_s1 <= set_width;
       height_s1 <= set_height;
       cells_x_s1 <= cells_x;
@@ -267,8 +282,6 @@ module hdr_frame_timing
       frame_muted <= 1'b0;
       beyond_width <= 1'b0;
       hblank_broken_line <= 1'b0;
-      previous_line_words <= '0;
-      previous_line_overrun <= 1'b0;
     end else if (side_s1.valid) begin
       if (side_s1.sof) begin
         geometry_invalid <= settings_out_of_range;
@@ -276,11 +289,24 @@ module hdr_frame_timing
       end
       beyond_width <= ~side_s1.eol & ((beyond_width & ~side_s1.sof) | at_last_column);
       hblank_broken_line <= ~side_s1.eol & ~side_s1.sof & (hblank_error | hblank_broken_line);
-      // the line buffer words that this line wrote in full, for the line after it
-      if (side_s1.eol) begin
-        previous_line_words <= 10'(({1'b0, side_s1.x} + 12'd1) >> 2);
-        previous_line_overrun <= beyond_width & ~side_s1.sof & (side_s1.x == 11'h7FF);
-      end
+    end
+  end
+
+  // the line buffer words that this line wrote in full, for the line after it
+  hdr_clock_gate u_line_words_gate (
+    .clk         (clk),
+    .enable      (side_s1.valid & side_s1.eol),
+    .test_enable (scan_en),
+    .gated_clk   (line_words_clk)
+  );
+
+  always_ff @(posedge line_words_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      previous_line_words <= '0;
+      previous_line_overrun <= 1'b0;
+    end else begin
+      previous_line_words <= 10'(({1'b0, side_s1.x} + 12'd1) >> 2);
+      previous_line_overrun <= beyond_width & ~side_s1.sof & (side_s1.x == 11'h7FF);
     end
   end
 
@@ -308,7 +334,14 @@ module hdr_frame_timing
   end
 
   // frame state and blanking count
-  always_ff @(posedge clk or negedge rst_n) begin
+  hdr_clock_gate u_idle_gate (
+    .clk         (clk),
+    .enable      (side_s1.valid | (idle_count != 11'(MIN_VBLANK))),
+    .test_enable (scan_en),
+    .gated_clk   (idle_clk)
+  );
+
+  always_ff @(posedge idle_clk or negedge rst_n) begin
     if (!rst_n) begin
       frame_active <= 1'b0;
       frame_complete <= 1'b0;
@@ -325,7 +358,7 @@ module hdr_frame_timing
       end
       last_was_eol <= side_s1.eol;
       idle_count <= '0;
-    end else if (idle_count != 11'(MIN_VBLANK)) begin
+    end else begin
       idle_count <= idle_count + 11'd1;
     end
   end
@@ -397,22 +430,60 @@ module hdr_frame_timing
   assign side_s9 = side_line[9];
   assign valid_s20 = marker_line[20].valid;
 
+  // stage valid bits for the pixel path clock gates
+  assign stage_valid[1] = side_s1.valid;
+
+  for (genvar stage = 2; stage <= 9; stage++) begin : g_side_valid
+    assign stage_valid[stage] = side_line[stage].valid;
+  end
+
+  for (genvar stage = 10; stage <= 22; stage++) begin : g_marker_valid
+    assign stage_valid[stage] = marker_line[stage].valid;
+  end
+
   // settings follow the frame's first pixel down the pipeline
-  always_ff @(posedge clk or negedge rst_n) begin
+  hdr_clock_gate u_cfg_s8_gate (
+    .clk         (clk),
+    .enable      (side_line[7].valid & side_line[7].sof),
+    .test_enable (scan_en),
+    .gated_clk   (cfg_s8_clk)
+  );
+
+  always_ff @(posedge cfg_s8_clk or negedge rst_n) begin
     if (!rst_n) begin
       cfg_s8 <= '0;
+    end else begin
+      cfg_s8 <= cfg_s1;
+    end
+  end
+
+  hdr_clock_gate u_cfg_s9_gate (
+    .clk         (clk),
+    .enable      (side_line[8].valid & side_line[8].sof),
+    .test_enable (scan_en),
+    .gated_clk   (cfg_s9_clk)
+  );
+
+  always_ff @(posedge cfg_s9_clk or negedge rst_n) begin
+    if (!rst_n) begin
       cfg_s9 <= '0;
+    end else begin
+      cfg_s9 <= cfg_s8;
+    end
+  end
+
+  hdr_clock_gate u_cfg_s16_gate (
+    .clk         (clk),
+    .enable      (marker_line[15].valid & marker_line[15].sof),
+    .test_enable (scan_en),
+    .gated_clk   (cfg_s16_clk)
+  );
+
+  always_ff @(posedge cfg_s16_clk or negedge rst_n) begin
+    if (!rst_n) begin
       cfg_s16 <= '0;
     end else begin
-      if (side_line[7].valid & side_line[7].sof) begin
-        cfg_s8 <= cfg_s1;
-      end
-      if (side_line[8].valid & side_line[8].sof) begin
-        cfg_s9 <= cfg_s8;
-      end
-      if (marker_line[15].valid & marker_line[15].sof) begin
-        cfg_s16 <= cfg_s9;
-      end
+      cfg_s16 <= cfg_s9;
     end
   end
 
