@@ -214,10 +214,28 @@ module hdr_slice
   logic [3:0]                    next_row0_s10;
   logic [3:0]                    next_row1_s10;
 
+  // markers run on every edge
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       valid_s10 <= 1'b0;
       eol_s10 <= 1'b0;
+    end else begin
+      valid_s10 <= side_s9.valid;
+      eol_s10 <= side_s9.eol;
+    end
+  end
+
+  logic stage10_clk;
+
+  hdr_clock_gate u_stage10_gate (
+    .clk         (clk),
+    .enable      (side_s9.valid),
+    .test_enable (scan_en),
+    .gated_clk   (stage10_clk)
+  );
+
+  always_ff @(posedge stage10_clk or negedge rst_n) begin
+    if (!rst_n) begin
       last_line_s10 <= 1'b0;
       advance_s10 <= 1'b0;
       grid_valid_s10 <= 1'b0;
@@ -233,8 +251,6 @@ module hdr_slice
       next_row0_s10 <= '0;
       next_row1_s10 <= '0;
     end else begin
-      valid_s10 <= side_s9.valid;
-      eol_s10 <= side_s9.eol;
       last_line_s10 <= last_line;
       advance_s10 <= advance;
       grid_valid_s10 <= cfg_s9.grid_valid;
@@ -303,8 +319,18 @@ module hdr_slice
     end
   end
 
+  // the fetch registers change only on a start or while a job runs
+  logic fetch_clk;
+
+  hdr_clock_gate u_fetch_gate (
+    .clk         (clk),
+    .enable      (fetch_busy | line_start | refill_start | (grid_pending & frame_over)),
+    .test_enable (scan_en),
+    .gated_clk   (fetch_clk)
+  );
+
   // one slot for a refill, all three for a line or frame start
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge fetch_clk or negedge rst_n) begin
     if (!rst_n) begin
       fetch_single <= 1'b0;
     end else if (line_start | frame_start | refill_start) begin
@@ -313,7 +339,7 @@ module hdr_slice
   end
 
   // a new job replaces the one under way, because its writes land after the old job's
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge fetch_clk or negedge rst_n) begin
     if (!rst_n) begin
       fetch_busy <= 1'b0;
       fetch_slot <= '0;
@@ -377,7 +403,22 @@ module hdr_slice
                                           | (line_macro1 == grid_write_macro)));
   assign write_take = grid_write_valid & grid_write_ready;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // requests and read tags
+  // The gate stays open while any request or tag is set, so each clears on its own edge as before.
+  fill_tag_t request_tag;
+  fill_tag_t access_tag;
+  fill_tag_t fill_tag;
+  logic      request_clk;
+
+  hdr_clock_gate u_request_gate (
+    .clk         (clk),
+    .enable      (fetch_busy | grid_write_valid | (|memory_enable)
+                  | request_tag.valid | access_tag.valid | fill_tag.valid),
+    .test_enable (scan_en),
+    .gated_clk   (request_clk)
+  );
+
+  always_ff @(posedge request_clk or negedge rst_n) begin
     if (!rst_n) begin
       memory_enable <= '0;
       memory_write <= '0;
@@ -413,11 +454,7 @@ module hdr_slice
   assign memory_write_data = {3{write_data}};
 
   // read tags, aligned with the request, the macro and the read register
-  fill_tag_t request_tag;
-  fill_tag_t access_tag;
-  fill_tag_t fill_tag;
-
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge request_clk or negedge rst_n) begin
     if (!rst_n) begin
       request_tag <= '0;
       access_tag <= '0;
@@ -487,6 +524,7 @@ module hdr_slice
   logic [7:0]                            bin_fraction_s11;
   logic [6:0]                            row_fraction_s11;
   logic [6:0]                            column_fraction_s11;
+  logic                                  valid_s11;
   logic                                  grid_valid_s11;
   logic [15:0]                           log_s11;
   logic [15:0]                           luma_s11;
@@ -503,15 +541,47 @@ module hdr_slice
   // q = Y * BINS - 32768, below zero in the lower half of bin 0
   assign bin_offset = 21'(luma_s10) * 21'(BINS) - 21'd32768;
 
+  // The fetch and the select stage never wait for grid-valid, because the frame-start fetch runs
+  // before that decision. Past the select, each pixel's own grid-valid bit stops the interpolation
+  // in frames without a grid and the luminance copies in frames with one.
+  logic stage11_clk;
+  logic interpolation11_clk;
+  logic luma11_clk;
+
+  hdr_clock_gate u_stage11_gate (
+    .clk         (clk),
+    .enable      (valid_s10),
+    .test_enable (scan_en),
+    .gated_clk   (stage11_clk)
+  );
+
+  hdr_clock_gate u_interpolation11_gate (
+    .clk         (clk),
+    .enable      (valid_s10 & grid_valid_s10),
+    .test_enable (scan_en),
+    .gated_clk   (interpolation11_clk)
+  );
+
+  hdr_clock_gate u_luma11_gate (
+    .clk         (clk),
+    .enable      (valid_s10 & ~grid_valid_s10),
+    .test_enable (scan_en),
+    .gated_clk   (luma11_clk)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      valid_s11 <= 1'b0;
+    end else begin
+      valid_s11 <= valid_s10;
+    end
+  end
+
+  always_ff @(posedge stage11_clk or negedge rst_n) begin
+    if (!rst_n) begin
       grid_s11 <= '0;
-      bin_fraction_s11 <= '0;
-      row_fraction_s11 <= '0;
-      column_fraction_s11 <= '0;
       grid_valid_s11 <= 1'b0;
       log_s11 <= '0;
-      luma_s11 <= '0;
     end else begin
       for (int row = 0; row < ROWS; row++) begin
         for (int column = 0; column < 2; column++) begin
@@ -524,11 +594,27 @@ module hdr_slice
           end
         end
       end
+      grid_valid_s11 <= grid_valid_s10;
+      log_s11 <= log_s10;
+    end
+  end
+
+  always_ff @(posedge interpolation11_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bin_fraction_s11 <= '0;
+      row_fraction_s11 <= '0;
+      column_fraction_s11 <= '0;
+    end else begin
       bin_fraction_s11 <= bin_offset[20] ? 8'd0 : bin_offset[15:8];
       row_fraction_s11 <= row_fraction_s10;
       column_fraction_s11 <= column_fraction_s10;
-      grid_valid_s11 <= grid_valid_s10;
-      log_s11 <= log_s10;
+    end
+  end
+
+  always_ff @(posedge luma11_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      luma_s11 <= '0;
+    end else begin
       luma_s11 <= luma_s10;
     end
   end
@@ -539,20 +625,61 @@ module hdr_slice
   logic [7:0]                 bin_fraction_s12;
   logic [6:0]                 row_fraction_s12;
   logic [6:0]                 column_fraction_s12;
+  logic                       valid_s12;
   logic                       grid_valid_s12;
   logic [15:0]                log_s12;
   logic [15:0]                luma_s12;
 
+  logic stage12_clk;
+  logic interpolation12_clk;
+  logic luma12_clk;
+
+  hdr_clock_gate u_stage12_gate (
+    .clk         (clk),
+    .enable      (valid_s11),
+    .test_enable (scan_en),
+    .gated_clk   (stage12_clk)
+  );
+
+  hdr_clock_gate u_interpolation12_gate (
+    .clk         (clk),
+    .enable      (valid_s11 & grid_valid_s11),
+    .test_enable (scan_en),
+    .gated_clk   (interpolation12_clk)
+  );
+
+  hdr_clock_gate u_luma12_gate (
+    .clk         (clk),
+    .enable      (valid_s11 & ~grid_valid_s11),
+    .test_enable (scan_en),
+    .gated_clk   (luma12_clk)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      valid_s12 <= 1'b0;
+    end else begin
+      valid_s12 <= valid_s11;
+    end
+  end
+
+  always_ff @(posedge stage12_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      grid_valid_s12 <= 1'b0;
+      log_s12 <= '0;
+    end else begin
+      grid_valid_s12 <= grid_valid_s11;
+      log_s12 <= log_s11;
+    end
+  end
+
+  always_ff @(posedge interpolation12_clk or negedge rst_n) begin
     if (!rst_n) begin
       low_s12 <= '0;
       step_s12 <= '0;
       bin_fraction_s12 <= '0;
       row_fraction_s12 <= '0;
       column_fraction_s12 <= '0;
-      grid_valid_s12 <= 1'b0;
-      log_s12 <= '0;
-      luma_s12 <= '0;
     end else begin
       for (int row = 0; row < ROWS; row++) begin
         for (int column = 0; column < 2; column++) begin
@@ -563,8 +690,13 @@ module hdr_slice
       bin_fraction_s12 <= bin_fraction_s11;
       row_fraction_s12 <= row_fraction_s11;
       column_fraction_s12 <= column_fraction_s11;
-      grid_valid_s12 <= grid_valid_s11;
-      log_s12 <= log_s11;
+    end
+  end
+
+  always_ff @(posedge luma12_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      luma_s12 <= '0;
+    end else begin
       luma_s12 <= luma_s11;
     end
   end
@@ -574,6 +706,7 @@ module hdr_slice
   logic [ROWS-1:0][1:0][15:0]        intensity_s13;
   logic [6:0]                        row_fraction_s13;
   logic [6:0]                        column_fraction_s13;
+  logic                              valid_s13;
   logic                              grid_valid_s13;
   logic [15:0]                       log_s13;
   logic [15:0]                       luma_s13;
@@ -587,14 +720,54 @@ module hdr_slice
     end
   end
 
+  logic stage13_clk;
+  logic interpolation13_clk;
+  logic luma13_clk;
+
+  hdr_clock_gate u_stage13_gate (
+    .clk         (clk),
+    .enable      (valid_s12),
+    .test_enable (scan_en),
+    .gated_clk   (stage13_clk)
+  );
+
+  hdr_clock_gate u_interpolation13_gate (
+    .clk         (clk),
+    .enable      (valid_s12 & grid_valid_s12),
+    .test_enable (scan_en),
+    .gated_clk   (interpolation13_clk)
+  );
+
+  hdr_clock_gate u_luma13_gate (
+    .clk         (clk),
+    .enable      (valid_s12 & ~grid_valid_s12),
+    .test_enable (scan_en),
+    .gated_clk   (luma13_clk)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      valid_s13 <= 1'b0;
+    end else begin
+      valid_s13 <= valid_s12;
+    end
+  end
+
+  always_ff @(posedge stage13_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      grid_valid_s13 <= 1'b0;
+      log_s13 <= '0;
+    end else begin
+      grid_valid_s13 <= grid_valid_s12;
+      log_s13 <= log_s12;
+    end
+  end
+
+  always_ff @(posedge interpolation13_clk or negedge rst_n) begin
     if (!rst_n) begin
       intensity_s13 <= '0;
       row_fraction_s13 <= '0;
       column_fraction_s13 <= '0;
-      grid_valid_s13 <= 1'b0;
-      log_s13 <= '0;
-      luma_s13 <= '0;
     end else begin
       for (int row = 0; row < ROWS; row++) begin
         for (int column = 0; column < 2; column++) begin
@@ -603,8 +776,13 @@ module hdr_slice
       end
       row_fraction_s13 <= row_fraction_s12;
       column_fraction_s13 <= column_fraction_s12;
-      grid_valid_s13 <= grid_valid_s12;
-      log_s13 <= log_s12;
+    end
+  end
+
+  always_ff @(posedge luma13_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      luma_s13 <= '0;
+    end else begin
       luma_s13 <= luma_s12;
     end
   end
@@ -614,6 +792,7 @@ module hdr_slice
   logic [1:0][23:0] row_sum;
   logic [1:0][15:0] row_s14;
   logic [6:0]       column_fraction_s14;
+  logic             valid_s14;
   logic             grid_valid_s14;
   logic [15:0]      log_s14;
   logic [15:0]      luma_s14;
@@ -626,20 +805,65 @@ module hdr_slice
     end
   end
 
+  logic stage14_clk;
+  logic interpolation14_clk;
+  logic luma14_clk;
+
+  hdr_clock_gate u_stage14_gate (
+    .clk         (clk),
+    .enable      (valid_s13),
+    .test_enable (scan_en),
+    .gated_clk   (stage14_clk)
+  );
+
+  hdr_clock_gate u_interpolation14_gate (
+    .clk         (clk),
+    .enable      (valid_s13 & grid_valid_s13),
+    .test_enable (scan_en),
+    .gated_clk   (interpolation14_clk)
+  );
+
+  hdr_clock_gate u_luma14_gate (
+    .clk         (clk),
+    .enable      (valid_s13 & ~grid_valid_s13),
+    .test_enable (scan_en),
+    .gated_clk   (luma14_clk)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      valid_s14 <= 1'b0;
+    end else begin
+      valid_s14 <= valid_s13;
+    end
+  end
+
+  always_ff @(posedge stage14_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      grid_valid_s14 <= 1'b0;
+      log_s14 <= '0;
+    end else begin
+      grid_valid_s14 <= grid_valid_s13;
+      log_s14 <= log_s13;
+    end
+  end
+
+  always_ff @(posedge interpolation14_clk or negedge rst_n) begin
     if (!rst_n) begin
       row_s14 <= '0;
       column_fraction_s14 <= '0;
-      grid_valid_s14 <= 1'b0;
-      log_s14 <= '0;
-      luma_s14 <= '0;
     end else begin
       for (int column = 0; column < 2; column++) begin
         row_s14[column] <= row_sum[column][22:7];
       end
       column_fraction_s14 <= column_fraction_s13;
-      grid_valid_s14 <= grid_valid_s13;
-      log_s14 <= log_s13;
+    end
+  end
+
+  always_ff @(posedge luma14_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      luma_s14 <= '0;
+    end else begin
       luma_s14 <= luma_s13;
     end
   end
@@ -652,7 +876,17 @@ module hdr_slice
   assign column_sum = $signed({1'b0, row_s14[0], 7'd0})
                     + $signed(column_step) * $signed({1'b0, column_fraction_s14});
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // base and log hold the last pixel's values between pixels
+  logic stage15_clk;
+
+  hdr_clock_gate u_stage15_gate (
+    .clk         (clk),
+    .enable      (valid_s14),
+    .test_enable (scan_en),
+    .gated_clk   (stage15_clk)
+  );
+
+  always_ff @(posedge stage15_clk or negedge rst_n) begin
     if (!rst_n) begin
       base_s15 <= '0;
       log_s15 <= '0;

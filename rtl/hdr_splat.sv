@@ -66,32 +66,54 @@ module hdr_splat
   assign pixel_write = pixel && (lane == 2'd3);
   assign pixel_read = pixel && (lane == 2'd0) && !first_row;
 
+  logic address_clk;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       linebuf_enable <= 1'b0;
       linebuf_write <= 1'b0;
-      linebuf_address <= '0;
       prefetch_pending <= 1'b0;
     end else begin
       linebuf_enable <= pixel_write || pixel_read || prefetch_pending;
       linebuf_write <= pixel_write;
-      if (pixel_write) begin
-        linebuf_address <= word;
-      end else if (pixel_read) begin
-        linebuf_address <= word + 9'd1;
-      end else if (prefetch_pending) begin
-        linebuf_address <= '0;
-      end
       prefetch_pending <= (pixel && side_s8.eol) || (prefetch_pending && (pixel_write || pixel_read));
+    end
+  end
+
+  hdr_clock_gate u_address_gate (
+    .clk         (clk),
+    .enable      (pixel || prefetch_pending),
+    .test_enable (scan_en),
+    .gated_clk   (address_clk)
+  );
+
+  always_ff @(posedge address_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      linebuf_address <= '0;
+    end else if (pixel_write) begin
+      linebuf_address <= word;
+    end else if (pixel_read) begin
+      linebuf_address <= word + 9'd1;
+    end else if (prefetch_pending) begin
+      linebuf_address <= '0;
     end
   end
 
   // current line words
   for (genvar index = 0; index < 4; index++) begin : g_lane
-    always_ff @(posedge clk or negedge rst_n) begin
+    logic lane_clk;
+
+    hdr_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (pixel && (lane == index)),
+      .test_enable (scan_en),
+      .gated_clk   (lane_clk)
+    );
+
+    always_ff @(posedge lane_clk or negedge rst_n) begin
       if (!rst_n) begin
         linebuf_write_data[16*index +: 16] <= '0;
-      end else if (pixel && (lane == index)) begin
+      end else begin
         linebuf_write_data[16*index +: 16] <= merged_s8;
       end
     end
@@ -171,15 +193,8 @@ module hdr_splat
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      previous_pixel <= '0;
-    end else if (pixel) begin
-      previous_pixel <= merged_s8;
-    end
-  end
-
   // stage a: pair sums
+  // The pair sums feed the slice as luma_s9, which it takes only behind side_s9.valid.
   logic        a_valid;
   logic        a_sof;
   logic        a_start;
@@ -187,19 +202,35 @@ module hdr_splat
   logic [16:0] a_this_line;
   logic [16:0] a_above_line;
   segment_t    a_segment;
+  logic        stage_a_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       a_valid <= 1'b0;
       a_sof <= 1'b0;
+    end else begin
+      a_valid <= in_frame;
+      a_sof <= pixel && side_s8.sof;
+    end
+  end
+
+  hdr_clock_gate u_stage_a_gate (
+    .clk         (clk),
+    .enable      (pixel),
+    .test_enable (scan_en),
+    .gated_clk   (stage_a_clk)
+  );
+
+  always_ff @(posedge stage_a_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      previous_pixel <= '0;
       a_start <= 1'b0;
       a_end <= 1'b0;
       a_this_line <= '0;
       a_above_line <= '0;
       a_segment <= '0;
     end else begin
-      a_valid <= in_frame;
-      a_sof <= pixel && side_s8.sof;
+      previous_pixel <= merged_s8;
       a_start <= (side_s8.x[6:0] == 7'd0);
       a_end <= segment_end;
       a_this_line <= {1'b0, merged_s8} + {1'b0, left};
@@ -231,18 +262,33 @@ module hdr_splat
 
   assign a_bin = BIN_BITS'((SCALED_BITS'(luma_s9) * SCALED_BITS'(BINS)) >> 16);
 
+  logic stage_b_clk;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       b_valid <= 1'b0;
       b_sof <= 1'b0;
+    end else begin
+      b_valid <= a_valid;
+      b_sof <= a_sof;
+    end
+  end
+
+  hdr_clock_gate u_stage_b_gate (
+    .clk         (clk),
+    .enable      (a_valid),
+    .test_enable (scan_en),
+    .gated_clk   (stage_b_clk)
+  );
+
+  always_ff @(posedge stage_b_clk or negedge rst_n) begin
+    if (!rst_n) begin
       b_start <= 1'b0;
       b_end <= 1'b0;
       b_total <= '0;
       b_bin <= '0;
       b_segment <= '0;
     end else begin
-      b_valid <= a_valid;
-      b_sof <= a_sof;
       b_start <= a_start;
       b_end <= a_end;
       b_total <= a_total;
@@ -317,15 +363,28 @@ module hdr_splat
     end
   end
 
+  logic segment_clk;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       bank_full <= 1'b0;
-      bank_segment <= '0;
     end else begin
       bank_full <= b_valid && b_end;
-      if (b_valid) begin
-        bank_segment <= b_segment;
-      end
+    end
+  end
+
+  hdr_clock_gate u_segment_gate (
+    .clk         (clk),
+    .enable      (b_valid),
+    .test_enable (scan_en),
+    .gated_clk   (segment_clk)
+  );
+
+  always_ff @(posedge segment_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bank_segment <= '0;
+    end else begin
+      bank_segment <= b_segment;
     end
   end
 
