@@ -202,17 +202,13 @@ module hdr_blur
   logic [22:0]         step_sum;
   logic [7:0]          step_count;
   context_t            step_context;
+  logic                step_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       step_valid <= 1'b0;
       step_window <= 1'b0;
       step_read <= 1'b0;
-      step_cell <= '0;
-      step_bin <= '0;
-      step_sum <= '0;
-      step_count <= '0;
-      step_context <= '0;
     end else if (frame_start) begin
       step_valid <= 1'b0;
       step_window <= 1'b0;
@@ -220,6 +216,26 @@ module hdr_blur
       step_valid <= start_flush || start_drain;
       step_window <= start_drain || (start_flush && flush_last_line);
       step_read <= start_flush && !flush_first_line;
+    end
+  end
+
+  // The step bank loads only where a flush entry waits or the drain runs. Elsewhere step_valid falls,
+  // and every reader of the bank waits for step_valid.
+  hdr_clock_gate u_step_gate (
+    .clk         (clk),
+    .enable      ((phase == 2'd0) && (flush_valid || draining)),
+    .test_enable (scan_en),
+    .gated_clk   (step_clk)
+  );
+
+  always_ff @(posedge step_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      step_cell <= '0;
+      step_bin <= '0;
+      step_sum <= '0;
+      step_count <= '0;
+      step_context <= '0;
+    end else if (!frame_start) begin
       if (start_drain) begin
         step_cell <= drain_cell;
         step_bin <= drain_bin;
@@ -236,6 +252,35 @@ module hdr_blur
     end
   end
 
+  // band-end datapath gate
+  // A window step loads the datapath from 3 to 27 cycles after it starts and empties the grid context
+  // at 28, so the gate stays open while the step register or any context holds one. A stalled grid
+  // port only delays later starts. frame_start opens it too, for the clear of the contexts.
+  context_t window_context;
+  context_t slot_context;
+  context_t mean_context;
+  context_t row_context;
+  context_t queue_context;
+  context_t grid_context;
+  logic     datapath_busy;
+  logic     datapath_clk;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      datapath_busy <= 1'b0;
+    end else begin
+      datapath_busy <= step_window || window_context.window || slot_context.window || mean_context.window ||
+                       row_context.window || queue_context.window || grid_context.window;
+    end
+  end
+
+  hdr_clock_gate u_datapath_gate (
+    .clk         (clk),
+    .enable      (datapath_busy || frame_start),
+    .test_enable (scan_en),
+    .gated_clk   (datapath_clk)
+  );
+
   // final sums of the last line
   total_t read_total;
   total_t entry_total;
@@ -246,7 +291,7 @@ module hdr_blur
   assign entry_total.sum = (step_read ? read_total.sum : 30'd0) + {7'd0, step_sum};
   assign entry_total.count = (step_read ? read_total.count : 15'd0) + {7'd0, step_count};
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge datapath_clk or negedge rst_n) begin
     if (!rst_n) begin
       current <= '0;
     end else if ((phase == 2'd3) && step_window) begin
@@ -295,16 +340,16 @@ module hdr_blur
   assign x_blur.sum = {2'd0, left_term.sum} + {1'b0, middle_cells[0].sum, 1'b0} + {2'd0, current.sum};
   assign x_blur.count = {2'd0, left_term.count} + {1'b0, middle_cells[0].count, 1'b0} + {2'd0, current.count};
 
-  context_t window_context;
-  context_t slot_context;
-  context_t mean_context;
-  context_t row_context;
-  context_t queue_context;
-  context_t grid_context;
-
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge window_clk or negedge rst_n) begin
     if (!rst_n) begin
       x_new <= '0;
+    end else if (!frame_start) begin
+      x_new <= x_blur;
+    end
+  end
+
+  always_ff @(posedge datapath_clk or negedge rst_n) begin
+    if (!rst_n) begin
       window_context <= '0;
       slot_context <= '0;
       mean_context <= '0;
@@ -319,9 +364,6 @@ module hdr_blur
       queue_context <= '0;
       grid_context <= '0;
     end else if (phase == 2'd0) begin
-      if (window_step) begin
-        x_new <= x_blur;
-      end
       window_context <= window_step ? step_context : '0;
       slot_context <= window_context;
       mean_context <= slot_context;
@@ -415,7 +457,7 @@ module hdr_blur
 
   assign product = factor_mean * factor_weight;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge datapath_clk or negedge rst_n) begin
     if (!rst_n) begin
       older_product <= '0;
       previous_product <= '0;
@@ -442,7 +484,7 @@ module hdr_blur
   logic [32:0] held_dividend;
   logic [17:0] held_divisor;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge datapath_clk or negedge rst_n) begin
     if (!rst_n) begin
       held_dividend <= '0;
       held_divisor <= '0;
@@ -459,7 +501,7 @@ module hdr_blur
   logic [15:0] quotient [DIVIDER_STAGES + 1];
   logic [17:0] divisor [DIVIDER_STAGES + 1];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge datapath_clk or negedge rst_n) begin
     if (!rst_n) begin
       remainder[0] <= '0;
       quotient[0] <= '0;
@@ -502,7 +544,7 @@ module hdr_blur
       assign bits[step+1] = {bits[step][14:0], !difference[step][18]};
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge datapath_clk or negedge rst_n) begin
       if (!rst_n) begin
         remainder[stage+1] <= '0;
         quotient[stage+1] <= '0;
@@ -538,7 +580,7 @@ module hdr_blur
   assign result_bin = (phase == 2'd2) ? mean_context.bin : grid_context.bin;
   assign result = (divisor[DIVIDER_STAGES] == 18'd0) ? CENTER[result_bin] : quotient[DIVIDER_STAGES];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge datapath_clk or negedge rst_n) begin
     if (!rst_n) begin
       fresh_mean <= '0;
       fresh_weight <= '0;
@@ -559,29 +601,60 @@ module hdr_blur
     if (!rst_n) begin
       band_enable <= 1'b0;
       band_write <= 1'b0;
-      band_address <= '0;
-      band_write_data <= '0;
     end else begin
       band_enable <= 1'b0;
       band_write <= 1'b0;
       case (phase)
         2'd0: begin
           band_enable <= start_flush && !flush_first_line;
-          band_address <= {1'b0, flush_cell, 4'(flush_bin)};
         end
         2'd1: begin
           band_enable <= slot_context.valid;
-          band_address <= {1'b1, slot_context.column, 4'(slot_context.bin)};
         end
         2'd2: begin
           band_enable <= mean_context.valid;
           band_write <= 1'b1;
-          band_address <= {1'b1, mean_context.column, 4'(mean_context.bin)};
-          band_write_data <= slot_update;
         end
         default: begin
           band_enable <= step_valid && !step_window;
           band_write <= 1'b1;
+        end
+      endcase
+    end
+  end
+
+  // The address and write data load in every cycle that can enable the port (a waiting flush entry
+  // stands in for the start of a flush step), so the macro sees the same values whenever it is enabled.
+  logic band_access;
+  logic band_port_clk;
+
+  assign band_access = ((phase == 2'd0) && flush_valid) || ((phase == 2'd1) && slot_context.valid) ||
+                       ((phase == 2'd2) && mean_context.valid) || ((phase == 2'd3) && step_valid && !step_window);
+
+  hdr_clock_gate u_band_port_gate (
+    .clk         (clk),
+    .enable      (band_access),
+    .test_enable (scan_en),
+    .gated_clk   (band_port_clk)
+  );
+
+  always_ff @(posedge band_port_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      band_address <= '0;
+      band_write_data <= '0;
+    end else begin
+      case (phase)
+        2'd0: begin
+          band_address <= {1'b0, flush_cell, 4'(flush_bin)};
+        end
+        2'd1: begin
+          band_address <= {1'b1, slot_context.column, 4'(slot_context.bin)};
+        end
+        2'd2: begin
+          band_address <= {1'b1, mean_context.column, 4'(mean_context.bin)};
+          band_write_data <= slot_update;
+        end
+        default: begin
           band_address <= {1'b0, step_cell[3:0], 4'(step_bin)};
           band_write_data <= {17'd0, entry_total.count, 2'd0, entry_total.sum};
         end
@@ -613,7 +686,7 @@ module hdr_blur
   assign grid_partial = (LAST_LANE != 3) && (grid_context.bin == BIN_BITS'(BINS - 1));
   assign grid_row = middle_result ? band - 4'd1 : band;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge datapath_clk or negedge rst_n) begin
     if (!rst_n) begin
       middle_lanes <= '0;
       last_lanes <= '0;
