@@ -40,6 +40,8 @@ module hdr_axi_slave (
   logic        idle;
   logic [11:0] word_address;
   logic        unused_inputs;
+  logic        active;
+  logic        transfer_clk;
 
   // protection and byte offset are ignored
   assign unused_inputs = ^{axi_awprot, axi_arprot, axi_awaddr[1:0], axi_araddr[1:0]};
@@ -59,12 +61,24 @@ module hdr_axi_slave (
     end
   end
 
+  // The accept registers stay on the free clock to see a new valid. The rest is clocked in reset and
+  // while a transfer is open, up to the edge that takes its response, so bvalid and rvalid are in the
+  // enable.
+  assign active = ~rst_n | write_accept | read_accept | access_valid | axi_bvalid | axi_rvalid;
+
+  hdr_clock_gate u_transfer_gate (
+    .clk         (clk),
+    .enable      (active),
+    .test_enable (scan_en),
+    .gated_clk   (transfer_clk)
+  );
+
   assign axi_awready = write_accept;
   assign axi_wready = write_accept;
   assign axi_arready = read_accept;
 
   // access held until the register block is done
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge transfer_clk or negedge rst_n) begin
     if (!rst_n) begin
       access_valid <= 1'b0;
       access_write <= 1'b0;
@@ -84,7 +98,7 @@ module hdr_axi_slave (
 
   assign access_address = {word_address, 2'b00};
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge transfer_clk or negedge rst_n) begin
     if (!rst_n) begin
       access_write_data <= '0;
       access_strobe <= '0;
@@ -95,7 +109,7 @@ module hdr_axi_slave (
   end
 
   // responses
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge transfer_clk or negedge rst_n) begin
     if (!rst_n) begin
       axi_bvalid <= 1'b0;
       axi_rvalid <= 1'b0;

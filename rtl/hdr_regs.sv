@@ -53,12 +53,27 @@ module hdr_regs
   logic        immediate;
   logic        table_finish;
   logic [31:0] register_value;
+  logic        active;
+  logic        access_clk;
 
   // address decode
   assign unused_address = ^access_address[1:0];
   assign register_hit = access_address[13:5] == '0;
   assign table_hit = access_address[13:12] == LIN0_BASE[13:12];
   assign register_index = access_address[4:2];
+
+  // Clock only in reset and while an access or table request is open. Done falls on the edge after it
+  // rises, while the slave still holds the access valid, and the request waits here for the table ack.
+  // The reset term lets a simulator that sees no falling reset edge at power-up still load the reset
+  // values.
+  assign active = ~rst_n | access_valid | access_done | table_request;
+
+  hdr_clock_gate u_access_gate (
+    .clk         (clk),
+    .enable      (active),
+    .test_enable (scan_en),
+    .gated_clk   (access_clk)
+  );
 
   assign start = access_valid & ~access_done & ~table_request;
   assign register_write = start & access_write & register_hit;
@@ -68,7 +83,7 @@ module hdr_regs
   assign immediate = start & ~table_start;
 
   // settings
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge access_clk or negedge rst_n) begin
     if (!rst_n) begin
       set_grid_enable <= 1'b1;
       set_mute <= 1'b0;
@@ -125,7 +140,7 @@ module hdr_regs
   // status clear, the core applies the mask when the toggle changes
   assign status_write = register_write & (register_index == REG_STATUS[4:2]) & access_strobe[0];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge access_clk or negedge rst_n) begin
     if (!rst_n) begin
       status_clear <= '0;
       status_clear_toggle <= 1'b0;
@@ -164,7 +179,7 @@ module hdr_regs
   // clk_axi edges than the table port needs to drop the ack of the last request
   assign table_finish = table_request & (~core_rst_n | table_ack);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge access_clk or negedge rst_n) begin
     if (!rst_n) begin
       table_request <= 1'b0;
     end else if (table_start | table_finish) begin
@@ -179,7 +194,7 @@ module hdr_regs
   assign table_write_data = access_write_data;
 
   // response, held until the next access ends
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge access_clk or negedge rst_n) begin
     if (!rst_n) begin
       access_done <= 1'b0;
       access_error <= 1'b0;

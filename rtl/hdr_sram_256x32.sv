@@ -11,6 +11,8 @@ module hdr_sram_256x32 (
 );
 
   logic        memory_enable;
+  logic        read_strobe;
+  logic        read_clk;
   logic [31:0] macro_data;
 
   // shifting must never write the array
@@ -20,7 +22,7 @@ module hdr_sram_256x32 (
     .A_CLK       (clk),
     .A_MEN       (memory_enable),
     .A_WEN       (write),
-    .A_REN       (~write),
+    .A_REN       (enable & ~write),
     .A_ADDR      (address),
     .A_DIN       (write_data),
     .A_DLY       (1'b1),
@@ -36,8 +38,25 @@ module hdr_sram_256x32 (
     .A_BIST_BM   (32'd0)
   );
 
-  // pin-edge register, no logic in front of it
+  // A_DOUT moves only on a read, so the read register loads in the cycle after one. The strobe resets
+  // high so that the first edge after a reset still takes the macro output, as an ungated register does.
   always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_strobe <= 1'b1;
+    end else begin
+      read_strobe <= memory_enable & ~write;
+    end
+  end
+
+  hdr_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (read_strobe),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  // pin-edge register, no logic in front of it
+  always_ff @(posedge read_clk or negedge rst_n) begin
     if (!rst_n) begin
       read_data <= '0;
     end else begin

@@ -38,6 +38,8 @@ module hdr_table_port (
   logic [3:0][7:0]  pixel_address;
   logic [3:0]       go;
   logic             issue;
+  logic             active;
+  logic             port_clk;
 
   // pixel reads
   assign pixel_read = {curve_read_s20, {3{pixel_read_s1}}};
@@ -47,7 +49,19 @@ module hdr_table_port (
   assign busy = pending | read_wait[0] | read_wait[1];
   assign take = request & ~ack & ~busy;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The clock runs in reset and while any part of the handshake is open. The ack falls on the edge
+  // after the request falls, and a posted write can wait a line for a free cycle, so both stay in the
+  // enable.
+  assign active = ~rst_n | request | ack | busy;
+
+  hdr_clock_gate u_port_gate (
+    .clk         (clk),
+    .enable      (active),
+    .test_enable (scan_en),
+    .gated_clk   (port_clk)
+  );
+
+  always_ff @(posedge port_clk or negedge rst_n) begin
     if (!rst_n) begin
       command_write <= 1'b0;
       command_select <= '0;
@@ -71,7 +85,7 @@ module hdr_table_port (
   // A write stays posted until applied, and a read not yet issued is dropped when its request falls.
   // A read already issued still finishes, and its ack falls a cycle later, while the register block is
   // still in the reset that dropped the request.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge port_clk or negedge rst_n) begin
     if (!rst_n) begin
       pending <= 1'b0;
       read_wait <= '0;
@@ -85,7 +99,7 @@ module hdr_table_port (
   end
 
   // write data in, read word out
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge port_clk or negedge rst_n) begin
     if (!rst_n) begin
       command_data <= '0;
     end else if (take | read_wait[1]) begin
