@@ -233,3 +233,31 @@ bench-four-state-case: | $(FLOW_DIR)/logs
 	  elif [ "$$zeroed" -eq 0 ] || [ "$$other" -ne 0 ]; then \
 	    echo "FAIL: four-state $$plusargs failed, but not on the zeroed pixels alone ($$zeroed zeroed, $$other other errors), see $$log"; exit 1; \
 	  else echo "refused as it should: four-state $$plusargs, $$verdict, printed: $$zeroed zeroed pixels that differ, $$unknown lines naming unknown pixels"; fi
+
+# Clock gates that close too early must fail the locked bench in the four-state simulator: the blur's
+# datapath gate without its hold for the steps in flight, the table port's and the AXI slave's gates on
+# their access enables alone, and the slice's grid fetch held on the frame's grid-valid decision. Each
+# case is a patch of the RTL, the bench run that holds the named test, and a message it must print.
+GATING_CASE_DIR = $(FLOW_DIR)/gating_cases
+gating_case = rm -rf $(GATING_CASE_DIR)/$(1); mkdir -p $(GATING_CASE_DIR)/$(1)/rtl; \
+  cp $(RTL_SOURCES) $(GATING_CASE_DIR)/$(1)/rtl/; \
+  patch -s -d $(GATING_CASE_DIR)/$(1) -p1 < tests/cases/$(1).patch || { echo "FAIL $(1): the patch does not apply"; exit 1; }; \
+  plusargs=$$($(BENCH_RUNS) | grep -E '^\+test=([a-z_]+,)*$(2)(,| |$$)' | head -1); \
+  test -n "$$plusargs" || { echo "FAIL $(1): design.json holds no bench run of $(2)"; exit 1; }; \
+  log=$(GATING_CASE_DIR)/$(1)/run.log; \
+  $(POPPY) sim -nospecify --top etretat_hdr_tb --seed 1 $(RESET_SIM_MODELS) \
+    $(addprefix $(GATING_CASE_DIR)/$(1)/rtl/,$(notdir $(RTL_SOURCES))) $(TB_DIR)/hdr_model_pkg.sv $(TB_DIR)/etretat_hdr_tb.sv \
+    $$plusargs > $$log 2>&1; \
+  if grep -q '^BENCH PASS' $$log; then echo "FAIL $(1): the bench passed $$plusargs"; exit 1; \
+  elif ! grep -q '^BENCH FAIL' $$log; then tail -3 $$log; echo "FAIL $(1): no verdict, see $$log"; exit 1; \
+  elif grep -qE '$(3)' $$log; then echo "refused as it should: $(1), $$plusargs: $$(grep -m1 -E '$(3)' $$log)"; \
+  else grep -m3 ERROR $$log; echo "FAIL $(1): the bench failed, but without '$(3)', see $$log"; exit 1; fi
+
+.PHONY: gating-cases
+gating-cases: | $(FLOW_DIR)/logs
+	@status=0; \
+	( $(call gating_case,gate_blur_no_hold,workload,frame 1) ) || status=1; \
+	( $(call gating_case,gate_table_port_request_only,axi,table 0 word 1 reads) ) || status=1; \
+	( $(call gating_case,gate_slave_no_bvalid,axi,write response without a write) ) || status=1; \
+	( $(call gating_case,gate_grid_fetch_on_grid_valid,workload,frame 1 .0. 0.. pixel 0 of its line: out_pixel) ) || status=1; \
+	exit $$status
