@@ -283,7 +283,7 @@ SIGNOFF_SCRIPTS = $(TOOL_CHECKS) scan-sim-final check-floorplan check-floorplan-
   sram-clock-offset-case sram-clock-offset-lead-case path-classes path-classes-case structure-breakdown \
   structure-breakdown-cases handoff-check handoff-case hold-modes hold-modes-case path-classes-hold-case \
   check-floorplan-spare-cases check-floorplan-gate-case path-classes-gate-case check-decap check-decap-final \
-  check-decap-cases
+  check-decap-cases clock-gate-table-check clock-gate-table-case
 
 scan-sim-final: $(FLOW_DIR)/7_final.odb
 	$(MAKE) scan-sim NETLIST=$(FLOW_DIR)/7_final.v
@@ -315,7 +315,7 @@ signoff:
 	status=0; for config in $(GRADE_CONFIGS); do \
 	  $(SIGNOFF) run $$config $(SIGNOFF_ARGS) || status=1; \
 	done; \
-	$(MAKE) handoff || status=1; \
+	$(MAKE) handoff power-report || status=1; \
 	test $$status -eq 0 && test "$$(cat $(FLOW_DIR)/logs/own_checks.status)" -eq 0
 else
 signoff:
@@ -561,6 +561,42 @@ clock-tree-report: $(FLOW_DIR)/7_final.odb | $(FLOW_DIR)/logs
 	@TREE_LABEL="$(FLOW_DIR)" TREE_POWER=$(TREE_POWER) TREE_REFERENCE=$(TREE_REFERENCE_SUMMARY) \
 	  $(PNR) scripts/clock_tree_report.tcl > $(FLOW_DIR)/logs/clock_tree.log 2>&1; \
 	  status=$$?; grep -vE '^(read |\[|generated-by)' $(FLOW_DIR)/logs/clock_tree.log; exit $$status
+
+# the specification's table of clock gates, written from the RTL and the synthesized netlist; the check
+# fails when the committed table differs or a gate's test input is not scan_en (test_mode for the AXI
+# clock gate), and the case gives one gate test_mode
+CLOCK_GATE_TABLE = $(PYTHON) scripts/clock_gate_table.py --rtl $(RTL_DIR)
+.PHONY: clock-gate-table clock-gate-table-check clock-gate-table-case
+clock-gate-table: $(SYNTH_NETLIST)
+	$(CLOCK_GATE_TABLE) $(SYNTH_NETLIST) doc/clock_gates.rst
+
+clock-gate-table-check: $(SYNTH_NETLIST) | $(FLOW_DIR)/logs
+	@mkdir -p $(FLOW_DIR)/reports
+	@$(CLOCK_GATE_TABLE) $(SYNTH_NETLIST) $(FLOW_DIR)/reports/clock_gates.rst && \
+	  if cmp -s $(FLOW_DIR)/reports/clock_gates.rst doc/clock_gates.rst; then \
+	    echo "clock gate table: doc/clock_gates.rst is this netlist's"; \
+	  else diff doc/clock_gates.rst $(FLOW_DIR)/reports/clock_gates.rst | head -10; \
+	    echo "FAIL clock gate table: doc/clock_gates.rst differs from this netlist's (make clock-gate-table)"; exit 1; fi
+
+clock-gate-table-case: $(SYNTH_NETLIST) | $(FLOW_DIR)/logs
+	@mkdir -p $(FLOW_DIR)/cases
+	@awk '/sg13g2_slgcp_1 .u_blur.u_datapath_gate.u_cell/ {inside = 1} inside && /\.SCE\(scan_en\)/ {sub(/scan_en/, "test_mode"); inside = 0} {print}' \
+	  $(SYNTH_NETLIST) > $(FLOW_DIR)/cases/clock_gate_test_mode.v
+	@$(call expect_refusal,$(FLOW_DIR)/cases/clock_gate_table_test_mode.log,^FAIL u_blur.u_datapath_gate.u_cell: test input test_mode. wants scan_en,$(CLOCK_GATE_TABLE) $(FLOW_DIR)/cases/clock_gate_test_mode.v $(FLOW_DIR)/cases/clock_gates.rst)
+
+# power of the signed-off layout by group, unit, register class and clock tree, from each grade's
+# sign-off power check, against release 2.2 (run 26)
+POWER_GRADES = 140:etretat_hdr_140 115:etretat_hdr
+.PHONY: power-report
+power-report: $(FLOW_DIR)/7_final.v
+	@mkdir -p $(FLOW_DIR)/reports
+	@status=0; for grade in $(POWER_GRADES); do \
+	  mhz=$${grade%%:*}; run=build/signoff/$${grade#*:}; \
+	  $(PYTHON) scripts/power_breakdown.py $$run/power/instances.tsv $(FLOW_DIR)/7_final.v --report $$run/report.json \
+	    --label "release $(RELEASE) at $$mhz MHz" --reference runs/power_release22_$$mhz.json \
+	    > $(FLOW_DIR)/reports/power_$$mhz.txt || status=1; \
+	  head -12 $(FLOW_DIR)/reports/power_$$mhz.txt; \
+	done; exit $$status
 
 # spare cells of the final layout for the hand-off
 spare-list: $(FLOW_DIR)/7_final.def

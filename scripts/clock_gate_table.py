@@ -114,8 +114,12 @@ def main():
         if test != wanted:
             failures.append(f"FAIL {gate}: test input {test or 'unconnected'}, wants {wanted}")
         parts = gate.split(".")
+        kind = "etretat_hdr"
         unit = parts[0]
-        kind = units.get(unit, "etretat_hdr") if len(parts) > 2 else "etretat_hdr"
+        for index, part in enumerate(parts[:-2]):
+            if part in units:
+                kind = units[part]
+                unit = ".".join(parts[:index + 1])
         instance = parts[-2] if len(parts) > 1 else gate
         enable = enables.get((kind, instance))
         if enable is None:
@@ -124,7 +128,8 @@ def main():
         if not banks[gate]:
             failures.append(f"FAIL {gate}: no register behind it")
         total = sum(banks[gate].values())
-        listed = ", ".join(f"{bank.split('.', 1)[-1] if bank.startswith(unit + '.') else bank} ({bits})"
+        prefix = re.sub(r"\[\d+\]", "[*]", unit) + "."
+        listed = ", ".join(f"{bank[len(prefix):] if bank.startswith(prefix) else bank} ({bits})"
                            for bank, bits in sorted(banks[gate].items()))
         rows.append((gate.removesuffix(".u_cell"), enable, f"{total}: {listed}", test))
 

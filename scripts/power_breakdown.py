@@ -18,6 +18,7 @@ the layout added on the clock are the clock tree; their level is the number of t
 and the root or their clock gate.
 """
 import argparse
+import json
 import re
 import sys
 from collections import defaultdict, deque
@@ -78,6 +79,9 @@ def main():
     parser.add_argument("instances", help="the power check's power/instances.tsv")
     parser.add_argument("netlist", help="the final netlist that the power check ran on")
     parser.add_argument("--label", default="", help="a title line for the report")
+    parser.add_argument("--report", help="the power check's report.json, for its figures by group")
+    parser.add_argument("--json", help="also write the sums to this file")
+    parser.add_argument("--reference", help="sums of an earlier run (from --json) to compare against")
     args = parser.parse_args()
     try:
         power = read_power(args.instances)
@@ -191,25 +195,75 @@ def main():
             groups["class"]["clock gates"] += mw
             counts["class"]["clock gates"] += 1
 
-    if args.label:
-        print(args.label)
-    print(f"total {total:.3f} mW over {len(power)} instances")
-    print("\n## by unit (mW, cells)")
-    for u, mw in sorted(groups["unit"].items(), key=lambda kv: -kv[1]):
-        print(f"{u:50s} {mw:8.3f} {counts['unit'][u]:7d}")
-    print("\n## registers by class (mW, registers)")
-    for k, mw in sorted(groups["class"].items(), key=lambda kv: -kv[1]):
-        print(f"{k:50s} {mw:8.3f} {counts['class'][k]:7d}")
-    print("\n## registers by class and unit (mW, registers)")
-    for k, mw in sorted(groups["class unit"].items(), key=lambda kv: (kv[0][0], -kv[1])):
-        print(f"{k[0] + ' / ' + k[1]:50s} {mw:8.3f} {counts['class unit'][k]:7d}")
-    print("\n## clock tree by branch and level below the root or a gate (mW, buffers)")
-    for k, mw in sorted(groups["tree"].items()):
-        print(f"{k[0]:12s} level {k[1]:2d} {k[2]:28s} {mw:8.3f} {counts['tree'][k]:7d}")
-    print("\n## clock tree by branch (mW, buffers)")
+    group_rows = []
+    if args.report:
+        try:
+            figures = json.load(open(args.report))["figures"]
+            for group in ("clock", "sequential", "combinational", "macro", "leakage", "internal", "switching"):
+                group_rows.append((group, figures[f"{group}_power_mw"]))
+        except (OSError, ValueError, KeyError) as error:
+            print(f"power_breakdown: report {args.report}: {error}", file=sys.stderr)
+            return 1
+
+    sections = {
+        "power check groups (mW)": group_rows,
+        "by unit (mW, cells)": sorted(groups["unit"].items(), key=lambda kv: -kv[1]),
+        "registers by class (mW, registers)": sorted(groups["class"].items(), key=lambda kv: -kv[1]),
+        "registers by class and unit (mW, registers)":
+            [(k[0] + " / " + k[1], mw) for k, mw in sorted(groups["class unit"].items(), key=lambda kv: (kv[0][0], -kv[1]))],
+        "clock tree by branch, level and cell (mW, buffers)":
+            [(f"{k[0]} level {k[1]} {k[2]}", mw) for k, mw in sorted(groups["tree"].items())],
+    }
+    section_counts = {
+        "power check groups (mW)": {},
+        "by unit (mW, cells)": counts["unit"],
+        "registers by class (mW, registers)": counts["class"],
+        "registers by class and unit (mW, registers)":
+            {k[0] + " / " + k[1]: n for k, n in counts["class unit"].items()},
+        "clock tree by branch, level and cell (mW, buffers)":
+            {f"{k[0]} level {k[1]} {k[2]}": n for k, n in counts["tree"].items()},
+    }
+    branches = []
     for branch in ("root", "behind gates"):
         keys = [k for k in groups["tree"] if k[0] == branch]
-        print(f"{branch:50s} {sum(groups['tree'][k] for k in keys):8.3f} {sum(counts['tree'][k] for k in keys):7d}")
+        branches.append((branch, sum(groups["tree"][k] for k in keys), sum(counts["tree"][k] for k in keys)))
+    sections["clock tree by branch (mW, buffers)"] = [(b, mw) for b, mw, n in branches]
+    section_counts["clock tree by branch (mW, buffers)"] = {b: n for b, mw, n in branches}
+
+    summary = {"label": args.label, "total_mw": total,
+               "sections": {name: {key: [mw, section_counts[name].get(key, 0)] for key, mw in rows}
+                            for name, rows in sections.items()}}
+    if args.json:
+        with open(args.json, "w") as out:
+            json.dump(summary, out, indent=1, sort_keys=True)
+            out.write("\n")
+    reference = None
+    if args.reference:
+        try:
+            reference = json.load(open(args.reference))
+            reference["sections"]
+        except (OSError, ValueError, KeyError) as error:
+            print(f"power_breakdown: reference {args.reference}: {error}", file=sys.stderr)
+            return 1
+
+    if args.label:
+        print(args.label)
+    if reference:
+        print(f"total {total:.3f} mW over {len(power)} instances, {reference['total_mw']:.3f} mW in {reference['label']}")
+    else:
+        print(f"total {total:.3f} mW over {len(power)} instances")
+    for name, rows in sections.items():
+        print(f"\n## {name}" + (f", then {reference['label']} and the change" if reference else ""))
+        keys = [key for key, mw in rows]
+        if reference:
+            keys += sorted(k for k in reference["sections"].get(name, {}) if k not in keys)
+        values = dict(rows)
+        for key in keys:
+            line = f"{key:56s} {values.get(key, 0.0):8.3f} {section_counts[name].get(key, 0):7d}"
+            if reference:
+                before_mw, before_count = reference["sections"].get(name, {}).get(key, [0.0, 0])
+                line += f" {before_mw:8.3f} {before_count:7d} {values.get(key, 0.0) - before_mw:+8.3f}"
+            print(line)
     return 0
 
 
