@@ -298,6 +298,7 @@ ci-function:
 	$(SIGNOFF) run signoff/etretat_hdr_140.toml --only lock,design,bench,coverage,mutants --out build/signoff_ci
 
 ci-checks: ci-flow scan-sim scan-sim-case equiv-flow script-cases
+	$(MAKE) change-list-check change-list-cases CHANGE_LIST_STAGE=5_1_groute ECO_CHANGE_LIST=tests/cases/change_list_base.txt
 
 # each grade's constraints on the placed layout
 ci-early: $(FLOW_DIR)/3_place.odb
@@ -440,26 +441,41 @@ change-list-check: $(BASE_FLOW_DIR)/$(CHANGE_LIST_STAGE).odb | $(FLOW_DIR)/logs
 	  status=$$?; grep -E '^(FAIL|spare_connect)' $(FLOW_DIR)/logs/change_list_$(CHANGE_LIST_STAGE).log; exit $$status
 
 # it must refuse a cell that is not a spare, a spare already in use, a pin that its cell lacks, a second
-# driver, a clock net, a moved scan pin and a pin named twice; each bad line is added to a small valid
-# change list of the base layout
+# driver, a clock net, a moved scan pin, a pin named twice, a spare clock gate's gated clock taken
+# elsewhere and its enable on a net other than its group's high tie; each bad fragment is added to a
+# small valid change list of the base layout and must be refused for its own reason alone
 CHANGE_CASE_BASE = tests/cases/change_list_base.txt
+
+# change_list_case NAME,REASON
+change_list_case = cat $(CHANGE_CASE_BASE) tests/cases/change_list_$(1).txt > $(FLOW_DIR)/cases/change_list_$(1).txt; \
+  $(call expect_refusal,$(FLOW_DIR)/cases/change_list_$(1).log,$(2),$(call change_list_check,$(FLOW_DIR)/cases/change_list_$(1).txt)); \
+  if [ "$$(grep -c '^FAIL' $(FLOW_DIR)/cases/change_list_$(1).log)" -ne 1 ]; then grep '^FAIL' $(FLOW_DIR)/cases/change_list_$(1).log; \
+    echo "FAIL: change list case $(1) refused for more than its own reason"; exit 1; fi
 
 change-list-cases: $(BASE_FLOW_DIR)/$(CHANGE_LIST_STAGE).odb | $(FLOW_DIR)/logs
 	@mkdir -p $(FLOW_DIR)/cases
-	@cat $(CHANGE_CASE_BASE) tests/cases/change_list_not_spare.txt > $(FLOW_DIR)/cases/change_list_not_spare.txt
-	@$(call expect_refusal,$(FLOW_DIR)/cases/change_list_not_spare.log,FAIL spare _32013_: not a spare cell,$(call change_list_check,$(FLOW_DIR)/cases/change_list_not_spare.txt))
-	@cat $(CHANGE_CASE_BASE) tests/cases/change_list_used_spare.txt > $(FLOW_DIR)/cases/change_list_used_spare.txt
-	@$(call expect_refusal,$(FLOW_DIR)/cases/change_list_used_spare.log,FAIL spare spare_regs_tielo_0: already used,$(call change_list_check,$(FLOW_DIR)/cases/change_list_used_spare.txt))
-	@cat $(CHANGE_CASE_BASE) tests/cases/change_list_no_pin.txt > $(FLOW_DIR)/cases/change_list_no_pin.txt
-	@$(call expect_refusal,$(FLOW_DIR)/cases/change_list_no_pin.log,FAIL pin spare_regs_mux2_2_0/B: no such signal pin,$(call change_list_check,$(FLOW_DIR)/cases/change_list_no_pin.txt))
-	@cat $(CHANGE_CASE_BASE) tests/cases/change_list_two_drivers.txt > $(FLOW_DIR)/cases/change_list_two_drivers.txt
-	@$(call expect_refusal,$(FLOW_DIR)/cases/change_list_two_drivers.log,FAIL pin spare_regs_inv_2_1/Y: eco_read_bit1 is already driven by spare_regs_inv_2_0/Y,$(call change_list_check,$(FLOW_DIR)/cases/change_list_two_drivers.txt))
-	@cat $(CHANGE_CASE_BASE) tests/cases/change_list_clock_net.txt > $(FLOW_DIR)/cases/change_list_clock_net.txt
-	@$(call expect_refusal,$(FLOW_DIR)/cases/change_list_clock_net.log,FAIL pin spare_regs_buf_2_0/A: clknet_leaf_22__00455_ is a clock net,$(call change_list_check,$(FLOW_DIR)/cases/change_list_clock_net.txt))
-	@cat $(CHANGE_CASE_BASE) tests/cases/change_list_scan_move.txt > $(FLOW_DIR)/cases/change_list_scan_move.txt
-	@$(call expect_refusal,$(FLOW_DIR)/cases/change_list_scan_move.log,/SCD: the clock and scan pins and the reset stay connected,$(call change_list_check,$(FLOW_DIR)/cases/change_list_scan_move.txt))
-	@cat $(CHANGE_CASE_BASE) tests/cases/change_list_pin_twice.txt > $(FLOW_DIR)/cases/change_list_pin_twice.txt
-	@$(call expect_refusal,$(FLOW_DIR)/cases/change_list_pin_twice.log,FAIL pin spare_regs_mux2_2_0/A1: named twice,$(call change_list_check,$(FLOW_DIR)/cases/change_list_pin_twice.txt))
+	@$(call change_list_case,not_spare,^FAIL spare u_regs.set_offset.*: not a spare cell)
+	@$(call change_list_case,used_spare,^FAIL spare spare_regs_tielo_0: already used)
+	@$(call change_list_case,no_pin,^FAIL pin spare_regs_inv_2_0/B: no such signal pin)
+	@$(call change_list_case,two_drivers,^FAIL pin spare_regs_inv_2_1/Y: eco_offset_bit10_n is already driven by spare_regs_inv_2_0/Y)
+	@$(call change_list_case,clock_net,^FAIL pin spare_regs_buf_2_0/A: spare_regs_slgcp_1_0_gclk is a clock net)
+	@$(call change_list_case,scan_move,/SCD: the clock and scan pins and the reset stay connected)
+	@$(call change_list_case,pin_twice,^FAIL pin spare_regs_inv_2_0/A: named twice)
+	@$(call change_list_case,gate_clock,^FAIL pin spare_regs_slgcp_1_0/GCLK: the clock pins and the scan enable of a spare clock gate stay connected)
+	@$(call change_list_case,gate_enable,^FAIL pin spare_regs_slgcp_1_0/GATE: a spare clock gate opens only on the high tie of its group (spare_regs_tiehi_0_out))
+
+# the floorplan check must refuse a change list that leaves out a used spare: the base layout is
+# connected by the small valid change list and checked against that list without spare_regs_inv_2_0,
+# and every failure must name that spare
+CHANGE_CASE_CONNECT = $(FLOW_DIR)/cases/change_list_connect
+.PHONY: check-floorplan-change-list-case
+check-floorplan-change-list-case: $(BASE_FLOW_DIR)/$(FLOORPLAN_STAGE).odb
+	@mkdir -p $(CHANGE_CASE_CONNECT)
+	@FLOW_DIR=$(CHANGE_CASE_CONNECT) ECO_BASE_STAGE=$(FLOORPLAN_STAGE) ECO_CHANGE_LIST=$(CHANGE_CASE_BASE) \
+	  $(call pnr_stage,flow/spare_connect.tcl,$(CHANGE_CASE_CONNECT)/connect.log)
+	@$(call expect_refusal,$(FLOW_DIR)/cases/check_floorplan_spare_left_out.log,^FAIL spare spare_regs_inv_2_0 (inv_2 in spare_regs) is in use but not in the change list,env ECO_CHANGE_LIST=tests/cases/change_list_spare_left_out.txt $(call floorplan_check,$(CHANGE_CASE_CONNECT)/6_1_connect.def))
+	@if grep '^FAIL' $(FLOW_DIR)/cases/check_floorplan_spare_left_out.log | grep -v spare_regs_inv_2_0; then \
+	  echo "FAIL: refused for more than the spare left out"; exit 1; fi
 
 # spare groups and decaps
 .PHONY: check-floorplan-spare-cases spare-lattice-case spare-unit-case spare-clock-case check-decap \

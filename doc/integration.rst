@@ -8,15 +8,15 @@ the register map are in *Etretat-HDR interface*.
 Hand-off views
 --------------
 
-The delivered release is 2.2. One layout serves the 140 MHz and the 115 MHz grades,
+The delivered release is 3.0. One layout serves the 140 MHz and the 115 MHz grades,
 and ``make handoff`` gathers its views into ``build/handoff``. ``make signoff`` runs it
 once the sign-off command has judged the layout at both grades. Every file comes from
 that one run, and the manifest names the release and the verdict of each grade. The pin
-order and the outline are those of releases 1.0 to 2.0. Release 2.1 added spare cells,
-hold repaired in shift mode too, and decap fill to the release 2.0 design. Release 2.2 is
-a metal-only change on the release 2.1 layout: it adds ``CONTROL.MUTE`` with 12 spare
-cells, and changes only the Metal1 to Metal4 and Via1 to Via3 masks. Its views replace
-release 2.1's, and its pins, outline, abstract shapes and scan chains are release 2.1's.
+order and the outline are those of releases 1.0 to 2.2. Release 3.0 is a new layout on a
+new mask set. Its RTL holds ``CONTROL.MUTE``, which release 2.2 added as a metal-only
+change, and puts most registers behind clock gates to cut the block's power
+(*Etretat-HDR specification*, sections Power and Release history). Its views replace
+release 2.2's, and its netlist, scan chains, timing models and masks are all new.
 
 .. list-table::
    :header-rows: 1
@@ -61,8 +61,8 @@ release 2.1's, and its pins, outline, abstract shapes and scan chains are releas
      - scan shift
    * - ``etretat_hdr_spares.txt``
      - every spare cell with its group, type, position and orientation, for the spare
-       flops their clock and scan nets, and for the 12 that release 2.2 uses their new
-       function, with the spares left by type, generated from the final layout
+       flops their clock and scan nets, and for the spare clock gates their ``GATE`` net,
+       with the spares by type, generated from the final layout
      - all
    * - ``pin_order.tcl``, ``pin_order.txt``
      - pin-order script, and the order and positions that it gave in this run
@@ -97,7 +97,7 @@ apply to them as to any cell delay.
 The clock-to-output arcs start at the registers' clock pins. The delay of the block's
 clock tree is given by the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of
 ``clk``, which a timer adds only when ``clk`` is propagated. At zero slew on ``clk`` they
-are as follows (run 21 layout).
+are as follows (run 28 layout).
 
 .. list-table::
    :header-rows: 1
@@ -106,14 +106,14 @@ are as follows (run 21 layout).
      - Minimum tree delay
      - Maximum tree delay
    * - slow
-     - 1.482 ns
-     - 2.546 ns
+     - 1.491 ns
+     - 2.501 ns
    * - typical
-     - 0.938 ns
-     - 1.621 ns
+     - 0.951 ns
+     - 1.595 ns
    * - fast
-     - 0.641 ns
-     - 1.092 ns
+     - 0.656 ns
+     - 1.081 ns
 
 The models are functional. They have no arc from ``scan_in``, which the functional
 constraints cut, nor from ``test_mode`` and ``scan_en``, which those constraints hold at
@@ -151,8 +151,8 @@ constraint files on the netlist at each corner and checks each grade's ``clk`` a
 ``clk_axi`` periods (shift mode: ``scan_clk`` alone), and compares the chain file with a trace of the
 netlist. At each corner it compares every port's setup or clock-to-output arc with the
 block's own timing from the netlist and its SPEF, and a port passes where the two differ
-by at most 5% of the path that the arc stands for. On the run 21 layout all 48 checks
-passed, and the largest difference was 7.1 ps (``axi_awvalid``, slow corner). Hold
+by at most 5% of the path that the arc stands for. On the release 2.1 layout (run 21) all
+48 checks passed, and the largest difference was 7.1 ps (``axi_awvalid``, slow corner). Hold
 arcs are not compared. ``make handoff-case`` scales one setup arc of the slow model by
 1.2 and must see the check refuse that port alone, and gives the 115 MHz functional
 file the 140 MHz text and must see the check refuse that file alone, at each corner.
@@ -183,12 +183,10 @@ columns under a line of column names.
 
 The order is traced through the routed layout from each scan input, through the scan
 data pin and output of each register in turn, to the scan output. The chain count and
-each chain's length and last register are checked against what the flow stitched. In run
-21, and unchanged by release 2.2 (``make scan-order``), the chains hold 999 or 1,000
-registers, 154 spare flops among them, with no inversion,
-and the last register drives its
-scan output through one buffer. A test team generates patterns from the routed netlist
-and this file, in shift mode as the next section gives.
+each chain's length and last register are checked against what the flow stitched. No
+chain inverts, and the last register drives its scan output through one buffer. A test
+team generates patterns from the routed netlist and this file, in shift mode as the
+section Test gives.
 
 Outline and pins
 ----------------
@@ -227,10 +225,10 @@ rising edge of its AXI clock, and never at two consecutive edges. The block then
 ``clk_axi`` on the same ``clk`` edge as the master's AXI clock, whatever the reset
 history. ``clk_axi_en`` is timed on ``clk`` with 3.5 ns outside.
 
-The register tree has a mean insertion delay of about 2.6 ns at the slow corner (2.559 ns in
-run 21, with the constraints' driving cell on ``clk``, which the timing models leave out;
-their tree arcs above are taken at zero slew). The
-SRAM clock pins are taken from their own trunk 0.85 to 1.0 ns ahead of it, which pays the
+The register tree has a mean insertion delay of about 2.5 ns at the slow corner (2.541 ns
+over the 7,865 registers in run 28, with the constraints' driving cell on ``clk``, which
+the timing models leave out; their tree arcs above are taken at zero slew). The SRAM
+clock pins are taken from their own trunk 0.85 to 1.0 ns ahead of it, which pays the
 macros' read time and most of their input hold.
 
 Port budgets
@@ -275,10 +273,17 @@ IR-drop analysis assumes that the chip's TopMetal2 supply straps cross the block
 150 um for each net, VDD and VSS 75 um apart, and land on every strap of their own net
 (``signoff/etretat_hdr.power.toml``, written by ``scripts/power_sources.py``). The block's
 own static drop is held to 2% of the supply on each net from those points (0.140% on VDD
-at 140 MHz in run 21); the chip's TopMetal2 drop comes on top of it.
+at 140 MHz on the release 2.1 layout, run 21); the chip's TopMetal2 drop comes on top of
+it.
 
 The block is delivered without metal fill. The chip's fill covers it, so metal density
 is checked at the chip, not in the block's sign-off.
+
+On the testbench's workload at the typical corner the block draws 43.04 mW at 140 MHz and
+35.36 mW at 115 MHz on the first release 3.0 layout (run 28), against goals of at most
+61.5 mW and 50.5 mW. Release 2.2 drew 68.3 mW and 56.1 mW. The workload, the way the
+figure is measured and its split by group are in *Etretat-HDR specification*, section
+Power.
 
 Test
 ----
@@ -286,8 +291,24 @@ Test
 ``test_mode`` high selects ``scan_clk`` for every register, opens the AXI clock gate,
 lets the reset pins drive their domains directly and keeps the SRAMs from being
 written. Hold ``rst_n`` and ``rst_axi_n`` high while shifting. ``scan_en`` selects the
-scan inputs. There are eight chains, ``scan_in[i]`` to ``scan_out[i]``, with no lockup latches.
-Chains 0 and 4 hold 999 registers and the others 1,000, spare flops included, so a shift
-takes 1,000 cycles. The chain order is in
-``etretat_hdr_scan_chains.txt`` of the hand-off folder. Functional use holds
-``test_mode`` and ``scan_en`` at 0.
+scan inputs and opens every other clock gate of the block, the spare groups' gates among
+them, so every register shifts. In capture, with ``scan_en`` low, each gate follows its
+own enable as in functional use. There are eight chains, ``scan_in[i]`` to
+``scan_out[i]``, with no lockup latches. In run 28 chains 2, 5 and 7 hold 1,003 registers
+and the others 1,002, 8,019 in all with the 154 spare flops, so a shift takes 1,003
+cycles. The chain order is in ``etretat_hdr_scan_chains.txt`` of the hand-off folder.
+Functional use holds ``test_mode`` and ``scan_en`` at 0.
+
+Spare cells
+-----------
+
+The layout carries 77 groups of spare cells for a metal-only change (*Etretat-HDR
+specification*, section Spare cells), and ``etretat_hdr_spares.txt`` lists every one. The
+two spare flops of a group hang on the group's own clock gate (sg13g2_slgcp_1), whose
+``GATE`` pin is on the group's low tie and whose test input is on ``scan_en``. In
+functional use the gate is closed and the flops stop, and in shift they shift with their
+chains like any other register. A metal-only change that uses a spare flop moves the
+``GATE`` pin of its group's gate to the group's high tie, which lets the flop load on
+every edge of its clock, and leaves the clock tree as it is. The delivered constraints
+hold the ``GATE`` pins of all 77 spare gates at 1 in both modes, so a chip-level timer
+already times every spare flop as such a change leaves it.

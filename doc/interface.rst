@@ -119,7 +119,8 @@ never be high at two consecutive edges of ``clk``. It may stay low, which stops 
 clock, and it is not affected by either reset.
 
 In test mode (``test_mode`` = 1) every register is clocked by ``scan_clk``, the AXI clock
-gate is held open, and both reset pins drive their domains directly. The tester holds
+gate is held open, and both reset pins drive their domains directly. ``scan_en`` = 1 opens
+every other clock gate of the block, so that every register shifts. The tester holds
 ``rst_n`` and ``rst_axi_n`` high while shifting. The SRAMs are never written in test mode.
 
 Resets

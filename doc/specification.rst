@@ -40,7 +40,8 @@ Units
      - ``u_frame_timing``
      - clk
      - input and output registers, x and y counters, geometry and blanking checks,
-       settings taken at ``in_sof``, sideband delay line, zero tags, status flags
+       settings taken at ``in_sof``, sideband delay line, stage valid bits, zero tags and
+       mute, status flags
    * - ``hdr_linearize``
      - ``g_linearize[i].u_linearize``
      - clk
@@ -80,7 +81,7 @@ Units
    * - ``hdr_sram_256x32``, ``hdr_sram_512x64``
      - ``u_lin0`` to ``u_grid2``
      - clk
-     - SRAM macro with its read data register
+     - SRAM macro with its read data register and read-strobe gate
    * - ``hdr_clock_mux``, ``hdr_clock_divider``, ``hdr_clock_gate``, ``hdr_reset_sync``
      -
      -
@@ -93,6 +94,16 @@ Stage n is the register that a pixel taken at edge N reaches at edge N + n - 1. 
 sideband (valid, start of frame, end of line, x, y) travels in a delay line in
 ``hdr_frame_timing``, which gives it to the units at stages 1, 8 and 9. From stage 10 on
 only the markers travel, and the valid flag of stage 20 drives the curve read.
+
+The sideband and the markers load on every edge, and the data registers of a stage load
+only for a pixel.
+``hdr_frame_timing`` gives the valid bit of every stage from 1 to 22 (``stage_valid``) to
+the linearize, merge and compress units, and each of their stages sits behind a clock
+gate opened by the valid bit of the stage before it. The splat and the slice gate their
+stages on valid bits of their own. Stage 2 therefore holds on the registered input valid,
+so the random codes that a sensor may drive on ``in_raw0`` to ``in_raw2`` in blanking stop
+at the input register. The output register loads on every edge and clears ``out_pixel``
+while ``out_valid`` is low, so a stage that holds a stale value never reaches the port.
 
 .. list-table::
    :header-rows: 1
@@ -166,8 +177,19 @@ The input register takes a pixel when ``in_valid`` is high and the domain has se
 after it takes the ``in_sof`` pixel, while that pixel is in stage 1, the unit takes the
 settings, derives C = min(ceil(WIDTH / 128), 16) and
 R = min(ceil(HEIGHT / 128), 12), increments the frame counter, and decides grid-valid.
-The read half of the grid is the parity of the frame counter before the increment, so
-the first frame after reset reads half 0 and builds half 1.
+Grid-valid is the AND of the previous frame's ``frame_clean`` and ``frame_complete``, no
+``VBLANK_ERROR`` at this ``in_sof``, equal ``WIDTH`` and ``HEIGHT``, ``GRID_ENABLE`` and
+the previous frame's ``~frame_muted``, which together give the rule of *Etretat-HDR
+interface*, section Grid. The read half of the grid is the parity of the frame
+counter before the increment, so the first frame after reset reads half 0 and builds
+half 1.
+
+``MUTE`` is held in the register file as ``set_mute`` beside ``set_grid_enable``. Both
+are loaded by a write of ``CONTROL`` with lane 0 enabled and cleared by the AXI domain's
+reset, and bit 1 of a ``CONTROL`` read returns ``set_mute``. The frame timing keeps the
+frame's copy ``frame_muted``, loaded from ``set_mute`` at the ``in_sof`` pixel and cleared
+by the core domain's reset. ``set_mute`` crosses from ``clk_axi`` to ``clk`` as
+``set_grid_enable`` does and is read only at ``in_sof``.
 
 The three error flags live in the core domain. The register block clears them by
 toggling ``status_clear_toggle`` with the mask ``status_clear`` held. A flag set in the
@@ -176,8 +198,8 @@ cycle of a clear stays set.
 Zeroed pixels
 ~~~~~~~~~~~~~
 
-The pixels that the section Broken streams of the interface names leave as zero. Each
-pixel carries a zero tag in ``zero_line``, one register for each of stages 2 to 23 beside
+The pixels that the sections Broken streams and Mute of the interface name leave as
+zero. Each pixel carries a zero tag in ``zero_line``, one register for each of stages 2 to 23 beside
 the sideband and the markers. The tag is set from stage 1 and clears ``out_pixel`` only in
 the output register. The pixel itself passes the whole path unchanged, so the
 tags alter no accumulate, grid fetch or table read. A zeroed
@@ -208,6 +230,9 @@ pixel can still carry an unknown value (a line buffer word never written) down t
    * - ``hblank_broken_line``
      - with ``HBLANK_ERROR`` at a line's first pixel, cleared by ``in_eol`` and ``in_sof``
      - the pixels of that line with x < 16
+   * - ``frame_muted``
+     - at each ``in_sof``, from ``set_mute``
+     - every pixel of the frame, its ``in_sof`` pixel from ``set_mute`` directly
    * - none (``frame_cut``)
      - an ``in_sof`` pixel in stage 1 while another ``in_sof`` pixel is in stages 2 to 7
      - every pixel from stage 2 to the older ``in_sof`` as it moves to the next stage
@@ -428,19 +453,27 @@ Memories
      - grid rows r mod 3, two halves
      - slice reads first, blur writes
 
-Each wrapper registers ``A_DOUT`` in a register with no logic in front of it, ties the
-BIST inputs inactive and the bit masks on, sets ``A_DLY`` to 1, and holds ``A_MEN`` low in
-test mode. Read data is valid in the second cycle after the request.
+Each wrapper registers ``A_DOUT`` in ``read_data``, a register with no logic in front of
+it, ties the BIST inputs inactive and the bit masks on, sets ``A_DLY`` to 1, and holds
+``A_MEN`` low in test mode. ``A_REN`` is the enable and not the write, so the macro reads
+only when it is asked to. Read data is valid in the second cycle after the request.
+
+``A_DOUT`` changes only after a read, so ``read_data`` loads only in the cycle after one.
+It sits behind a clock gate whose enable is the registered read strobe (``A_MEN`` and not
+the write). The strobe resets to 1, so the first edge after a reset loads ``A_DOUT`` as an
+ungated register would. The grid, band and line buffer read registers then stop between
+their reads, and ``read_data`` holds its word until the next read.
 
 Clocks and resets
 -----------------
 
 ``hdr_clock_mux`` selects ``scan_clk`` in test mode, and its output is the root of every
-register clock. ``hdr_clock_divider`` registers ``clk_axi_en`` and gates the root with an
-integrated clock gate (sg13g2_slgcp_1), whose test input is ``test_mode`` so that it is
-open while shifting. Further clock gates (``hdr_clock_gate``) sit in front of register
-banks of 64 bits or more that load on a common enable, such as the splat banks, the blur
-window and the slice cache. Their test input is ``scan_en``.
+register clock. ``hdr_clock_divider`` registers ``clk_axi_en`` and gates the root with a
+clock gate whose test input is ``test_mode``, so that ``clk_axi`` runs while shifting.
+Every register bank that loads on a common condition sits behind a clock gate of its
+own, from the 4-bit fraction registers of a linearize stage to the 1,129 registers of
+the blur's cell window, so that a register that holds its value draws no clock power.
+The gates are described in the next section.
 
 Each reset synchronizer is two registers on the clock root followed by a mux that selects
 the reset pin in test mode. Its registers have no reset of their own. Every other
@@ -449,11 +482,143 @@ cycles clears the whole pipeline in its first cycle, and the register block sees
 ``CORE_RESET`` for at least three ``clk_axi`` edges, so it drops any table request
 before the core leaves reset.
 
+Clock gates
+~~~~~~~~~~~
+
+Every clock gate is an ``hdr_clock_gate`` instance written in the RTL, a wrapper of
+sg13g2_slgcp_1. The design has 103 of them, and 7,402 of its 7,865 registers sit behind
+one (synthesis of run 28). The other 463 registers are on the root: the input register,
+the sideband, marker and zero-tag delay lines and the output register of the frame
+timing, the step phase and control state of the blur, splat and slice, the read strobes
+of the memory wrappers, the AXI enable register and the reset synchronizers. Of these,
+53 keep a hold multiplexer (run 28).
+
+The test input of every gate is ``scan_en``, except the AXI clock gate, whose test input
+is ``test_mode``. While shifting, every gate is therefore open and every register
+shifts. In capture each gate follows its enable as in functional use. The floorplan
+check refuses a gate with any other test input (``make check-floorplan-gate-case`` gives
+it one).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Gates
+     - Enable
+     - Where
+   * - pixel stage
+     - 48
+     - valid bit of the stage before
+     - linearize stages 2 to 4, merge stages 2 to 8, compress stages 16 to 23 (from
+       ``stage_valid``), slice stages 10 to 15, splat stages a and b, segment, line buffer
+       lanes, words and address
+   * - load condition
+     - 39
+     - the condition that loads the bank
+     - frame timing settings, ``cfg_s8``, ``cfg_s9``, ``cfg_s16``, line word count and
+       idle count; splat bins and queue banks; blur step bank, cell window, x blur, slot
+       word, band port and grid queue entries; slice cache words and write data
+   * - busy set
+     - 5
+     - the unit's open work, with ``~rst_n`` in the last three
+     - slice fetch and requests; table port; register file; AXI slave
+   * - read strobe
+     - 9
+     - registered read strobe (Memories)
+     - every memory wrapper
+   * - blur datapath
+     - 1
+     - registered busy flag, or ``frame_start``
+     - final sums, x-blur rows, divider, band products and grid lanes (850 registers)
+   * - AXI clock
+     - 1
+     - registered ``clk_axi_en``
+     - root of ``clk_axi``
+
+In the slice, stages 11 to 14 have three gates each. The select stage and the
+transport of the log radiance open on the stage valid. The interpolation opens only for
+a pixel whose frame slices a valid grid (the pixel's own grid-valid bit), and the copies
+of the luminance Y only for a pixel whose frame does not, since Y is then the base.
+
+The busy-set gates of the table port, the register file and the AXI slave include
+``~rst_n``. A simulator that starts with the reset pin low sees no falling reset edge, and
+the registers then take their reset values only from clock edges during reset.
+
+Hazards
+^^^^^^^
+
+A gate that closes one edge too early loses a load, so each enable below is derived from
+the edge on which its last register loads. ``make gating-cases`` runs the testbench on
+four RTL copies whose gates close too early (the blur datapath without its hold, the
+table port on the request alone, the AXI slave without ``axi_bvalid`` in its busy set,
+and the grid fetch held on grid-valid) and requires it to fail on each.
+
+Blur tail step
+   A band-end step that starts at edge S loads ``current`` at S + 3 and moves its
+   context through the six context registers at S + 4 to S + 24, one every four-cycle
+   step. The last of them, ``grid_context``, pushes a grid word into the queue at S + 25
+   for a middle row and at S + 27 for the frame's last row, and empties at S + 28. The
+   tail step starts on the edge on which ``draining`` falls, so the band's last grid
+   word is written 27 edges after it. ``datapath_busy`` is the OR of ``step_window`` and
+   the window bits of the six contexts, registered, so it opens the gate for edges S + 2
+   to S + 29, one edge before the first load and one after ``grid_context`` empties
+   (29 edges after ``draining`` falls for the tail step). ``frame_start`` opens the gate as
+   well, because the contexts are cleared on that edge. A stalled grid port does not
+   stretch a step, because the contexts advance at fixed phases and a step reserves its
+   queue entries before it starts. The stall only delays the start of later steps.
+
+Handshakes
+   The table port's gate is open while ``request``, ``ack`` or a posted or waiting
+   access is set. ``ack`` falls on the edge after the request drops, and a posted write
+   can wait a whole line for a cycle in which the pixel path does not read its table, so
+   neither the request alone nor the ack alone would do. The AXI slave's gate is open
+   while an access is accepted or held, and while ``axi_bvalid`` or ``axi_rvalid`` is
+   high, since each falls on the edge that takes ``axi_bready`` or ``axi_rready``. The
+   slave's two accept registers stay behind the AXI clock gate alone, so that they see a
+   new valid. The register file's gate is open while the slave holds an access, while
+   ``access_done`` is high (it falls on the edge after it rises) and while a table
+   request waits for its ack.
+
+Grid reads
+   The slice's fetch and request gates open on their busy sets (a fetch job, a line or
+   refill start, a pending frame-start fetch, a grid write, a request or a read tag) and
+   never on grid-valid. The fetch for a frame's first line runs once ``grid_done`` has
+   come and the previous frame's last pixel has left the select stage, which is before the
+   ``in_sof`` at which grid-valid is decided. A fetch held on grid-valid would leave the
+   cache empty for the first line of a frame with a valid grid.
+
+Enable budget
+   The enable must reach the gate's ``GATE`` pin its setup time (0.19 ns at the slow
+   corner) before the gate's own clock edge, and the gate's clock runs ahead of its
+   registers by the insertion delay from the gate to them. A register that launches an
+   enable is clocked at about the time of the gated registers, so the enable has the
+   period less the gate's setup, the insertion delay, the derates on both clock paths
+   (about 0.1 ns) and the setup uncertainty (0.26 ns). In run 28 the insertion delay
+   lies between 0.33 and 0.98 ns (median 0.66 ns) at the slow corner, which leaves 5.6
+   to 6.3 ns at 140 MHz from the launching register's clock pin, or 5.2 to 5.9 ns for
+   the logic after its clock-to-output delay (0.39 ns). Enables therefore come from
+   registers or a few levels of logic. ``make path-classes`` reports the gate enables as
+   a class of their own at both grades. On the final layout of run 28 the worst is the
+   grid queue entry's push in the blur (``u_blur.g_fifo[1].u_gate``), at +1.807 ns at
+   140 MHz and +3.360 ns at 115 MHz, and the worst hold is +0.304 ns at the fast corner.
+
+Gate table
+^^^^^^^^^^
+
+The table lists every gate of the design with its enable as the RTL writes it, the
+registers behind it and its test input. ``make clock-gate-table`` writes it from the RTL
+and the synthesized netlist, and ``make clock-gate-table-check`` fails when it differs
+from the netlist's or when a gate's test input is not the one above.
+
+.. include:: clock_gates.rst
+
 Test
 ----
 
 Every register is a scan register (sg13g2_sdfrbpq), stitched into eight chains by
 location after a first global placement, together with the spare flops (Spare cells).
+Every clock gate, the spare groups' gates among them, is open while ``scan_en`` is high,
+so each register shifts on every ``scan_clk`` edge.
 No chain ends on a synchronizer's first stage or on a spare. No lockup latch is on the
 cell list, so hold between clock branches in shift mode is met with buffers, which the
 flow repairs against the shift-mode constraints (Hold in both modes).
@@ -508,13 +673,18 @@ figures are from the survey of run 5.
 The planned size was corrected after the survey to 38,000 cells, beside the requirements'
 estimate of about 32,000, and the outline frozen at 12 bins is held as a limit on die
 area (3,726,000 to 3,728,100 um2). The block is built with B = 12. The survey above was
-made at 8.695 ns. Synthesis of the present RTL at the 140 MHz period (7.142 ns) gives
-38,164 cells and 770,396 um2 of standard cells, 0.4% over the corrected plan and 19%
-over the estimate. Against release 1.1's synthesis at 8.695 ns (37,917 cells, 766,062 um2)
-it adds 247 cells and 4,300 um2, since synthesis maps the arithmetic for speed at the
-shorter period.
+made at 8.695 ns. Synthesis of the RTL of releases 2.0 and 2.1 at the 140 MHz period
+(7.142 ns) gave 38,164 cells and 770,396 um2 of standard cells (run 16), 0.4% over the
+corrected plan and 19% over the estimate. Against release 1.1's synthesis at 8.695 ns
+(37,917 cells, 766,062 um2) it added 247 cells and 4,300 um2, since synthesis maps the
+arithmetic for speed at the shorter period. The release 3.0 RTL gives 37,830 cells,
+7,865 registers and 766,629 um2 at 7.142 ns (run 28). Its 103 clock gates take the place
+of the hold multiplexers of the registers behind them, which saves more cells than the
+gates and 21 more registers add.
 
-The cells by unit come from a synthesis at 7.142 ns that keeps each unit and wrapper
+The tables below were made from the RTL of releases 2.0 and 2.1. Release 3.0 changes its
+clock gating and adds the MUTE logic, and leaves the arithmetic that the tables attribute
+as it was. The cells by unit come from a synthesis at 7.142 ns that keeps each unit and wrapper
 as a module (``make synth-units``, run 18). It gives 38,296 cells and 771,015 um2, 0.35% and 0.08%
 over the flat netlist, because the unit borders stop some optimization, so the table
 gives shares rather than the flat count. Cells and area are standard cells only, and
@@ -1114,10 +1284,15 @@ register became a scan register (875,833 um2) and the nine macros (948,466 um2):
     die width   = 1.5 x 1576.26               = 2364.48 um (core 2304.00 um, 4800 sites)
     die area    = 3,727,035 um2
 
-The floorplan check reads a start utilization of 52.4% at 7.142 ns, from the
-synthesized instances as they reach the placement (872,901 um2), the spare cells
-(27,523 um2) and the macros (run 21). Without the spares it is 51.6%, as in release 2.0.
-The bound is 52 +- 1%, so about 21,000 um2 more may be added before the outline must
+The floorplan check reads a start utilization of 52.4% on the placed layout of run 28,
+from the synthesized instances as they reach the placement (870,785 um2), the spare cells
+(29,898 um2) and the macros. Without the spares it is 51.6%. The floorplan stage's own
+report, before the spares are placed, is 1,829,257 um2 or 52%. Release 2.1 read the same
+52.4% with 872,901 um2 of synthesized cells and 27,523 um2 of spares (run 21). The
+synthesized cells of release 3.0 take about 2,100 um2 less, because the clock gates
+replace the hold multiplexers of the registers behind them, and the spare clock gates add
+about 2,400 um2. The outline stays as frozen at RTL freeze, and nothing is added to refill
+it. The bound is 52 +- 1%, so about 20,000 um2 more may be added before the outline must
 change.
 
 The macros keep R0 or MX, so that their upright Metal4 supply pins cross the Metal5
@@ -1184,6 +1359,16 @@ feed and capture them. The lower bound keeps the 512x64 read at 140 MHz about 0.
 slack after placement spread. Trim buffers set each macro's lead after global routing and again
 on extracted wires.
 
+A clock gate is placed by its data pins, which may lie far from its registers, so after
+the timing-driven global placement every gate of the design is moved to the centre of
+its registers, before legalization. The tree then builds each gate's branch behind the
+gate. The spare groups' gates stay in their groups. The clock stage notes the branch of
+every register (the gate ahead of it, or the root) before the tree is built, and stops if
+a leaf net drives registers of two gates, or of a gate and the root, or if a register has
+changed branch. In run 28 the 103 gates moved by 238 um on average and 902 um at most,
+and none of the 2,295 leaf nets mixed two branches. The buffer list is the same for the
+gated branches.
+
 Hold in both modes
 ------------------
 
@@ -1243,7 +1428,8 @@ Spare cells
 -----------
 
 A metal-only change can add no cell, so the layout carries spare groups for it. A group
-holds 24 cells, fixed in three rows about 41 um wide:
+holds 25 cells (``spare_group`` in ``flow/settings.tcl``), fixed in three rows about
+43 um wide:
 
 .. list-table::
    :header-rows: 1
@@ -1258,29 +1444,44 @@ holds 24 cells, fixed in three rows about 41 um wide:
      - the gates of a small logic change
    * - 2 ``sdfrbpq_1``
      - a register with reset, already a scan register on a chain
+   * - 1 ``slgcp_1``, the group's clock gate
+     - clocks the two flops, closed until a change uses one of them
    * - 2 ``antennanp``, unconnected
      - the only antenna repair: a 250 um Metal2 run to a ``buf_2`` input has a ratio of
        about 235, against a limit of 200
    * - 4 ``tielo``, 1 ``tiehi``
-     - ties for every logic input and both flops' data (low) and resets (high), at most
-       8 loads each
+     - ties for every logic input, both flops' data and the gate's enable (low) and the
+       flops' resets (high), at most 8 loads each
 
 The core is cut into 10 x 7 tiles of 230.4 x 218.7 um, and every tile gets one group at
 the free place nearest its centre, at least 40 um from any macro unless the tile has no
 other room (9 tiles). A tile that holds only one or two rows at its edge takes the rows
 of its neighbour. Seven more groups sit at the register centre of the frame timing, the
 AXI slave, the register file and the output stage in the south band, and of the splat,
-blur and slice control. Run 21 has 77 groups of 1,848 cells and 27,523 um2, 0.78% of the
-core, counted in start utilization (52.4%). Every placed cell lies within 237 um of a
-spare of each type. Logic outputs stay open, and the logic, ties and diodes are held
-against repair. The spare flops are left free: the stitch chains them (no chain ends on
-one), they are ordinary sinks of the ``clk`` tree with their data tied low, and the two
-groups beside the register file and AXI slave hang on the ``clk_axi`` branch. In
-functional mode nothing reads them, and the equivalence checks accept them as such.
+blur and slice control. On the placed layout of run 28 the floorplan check finds 77
+groups of 1,925 cells and 29,898 um2, 0.85% of the core, counted in start utilization
+(52.4%), and every placed cell within 233 um of a spare of each type.
+Logic outputs stay open, and the logic, ties and diodes are held against repair.
+
+The spare flops and the group's gate are left free for the stitch, the tree and hold
+repair. The stitch chains the flops (no chain ends on one) with their data tied low. The
+gate takes the ``clk`` tree, or ``clk_axi`` in the two groups beside the register file
+and the AXI slave. Its ``GATE`` pin is on the group's low tie and its test input ``SCE`` on
+``scan_en``, and its output clocks the group's two flops alone. The spare flops therefore
+shift in test and stop in functional use, where nothing reads them, and the equivalence
+checks accept them as such. The floorplan check refuses a group whose gate is missing,
+whose ``GATE`` is not on the group's tie, whose ``SCE`` is not on ``scan_en``, or whose
+flops hang elsewhere.
 
 A metal-only change reconnects a spare's inputs from its tie to the new logic, routes its
-output, and leaves every cell in place. The spare list of the hand-off folder gives each
-spare's group, type, position and, for the flops, clock and scan nets.
+output, and leaves every cell in place. A change that uses a spare flop also moves the
+group gate's ``GATE`` pin to the group's high tie, which opens the gate for good and
+leaves the clock tree alone. The constraints hold the ``GATE`` pins of all spare gates at
+1 for timing, in both modes, because the timer reads a gate whose enable is a constant 0
+as stopped even where its test input opens it in shift. Every spare flop is therefore
+timed as a change that uses it leaves it. The spare list of the hand-off folder gives each
+spare's group, type and position, for the flops their clock and scan nets, and for the
+gates their ``GATE`` net.
 
 Decaps
 ------
@@ -1345,6 +1546,105 @@ then reaches no register. In functional mode ``scan_out`` carries the last regis
 its chain and is timed with the output stream's 3.9 ns; in shift mode every port has
 16 ns each way of the 40 ns ``scan_clk``.
 
+Power
+-----
+
+The block must draw at most 61.5 mW at 140 MHz and 50.5 mW at 115 MHz on the workload,
+which are the power goals of the two grades' sign-off limits. The figure is that of the
+sign-off power check on the routed layout at the typical corner, with the activity of the
+testbench's workload run at the grade's period. The workload has 128,216 cycles, 98,304
+of them with a pixel: the table load, then three frames of 128 lines of 256 pixels, each
+line followed by 32 idle cycles, with vertical blanking between the frames. The activity
+comes from a simulation without cell delays, so glitch power is left out. ``make
+power-report`` sums each grade's power check by group, unit, register class and clock
+tree level, and compares the sums with those of release 2.2.
+
+The baseline is release 2.2, whose layout of run 26 is taken apart in *Run 27: power
+breakdown of release 2.2*. Each group below includes its own leakage, which is 0.07 mW in
+all at both grades. The release 3.0 figures are those of the first layout (run 28), from
+the sign-off power check run alone at each grade.
+
+.. list-table:: Power by group, typical corner (mW)
+   :header-rows: 1
+
+   * - Group
+     - 140 MHz, release 2.2
+     - 140 MHz, run 28
+     - 115 MHz, release 2.2
+     - 115 MHz, run 28
+   * - clock (tree and clock pins' nets)
+     - 13.48
+     - 10.14
+     - 11.07
+     - 8.33
+   * - sequential
+     - 26.88
+     - 12.89
+     - 22.08
+     - 10.59
+   * - combinational
+     - 11.19
+     - 8.81
+     - 9.20
+     - 7.25
+   * - macro (nine SRAMs)
+     - 16.72
+     - 11.20
+     - 13.73
+     - 9.20
+   * - total
+     - 68.28
+     - 43.04
+     - 56.09
+     - 35.36
+
+Run 28 is 18.5 mW under the goal at 140 MHz and 15.1 mW under it at 115 MHz. Most of the
+saving is in the registers. At 140 MHz the registers clocked on every edge fall from
+2,697 (18.87 mW) to 410 (2.61 mW), and those with a hold multiplexer from 983 (5.82 mW)
+to 53 (0.31 mW), while the 7,400 registers behind gates draw 9.95 mW. The root tree falls
+from 12.87 mW to 5.37 mW, and the branches behind the gates grow from 0.52 mW to 4.23 mW.
+In the table below combinational cells count with the register or memory that they feed.
+
+.. list-table:: Power by unit at 140 MHz (mW)
+   :header-rows: 1
+
+   * - Unit
+     - Release 2.2
+     - Run 28
+   * - clock tree
+     - 13.39
+     - 9.61
+   * - blur
+     - 8.10
+     - 1.40
+   * - slice
+     - 8.08
+     - 5.28
+   * - merge
+     - 6.47
+     - 5.39
+   * - output curve and linearization memories with their wrappers
+     - 12.30
+     - 9.60
+   * - line buffer memory with its wrapper
+     - 3.89
+     - 1.72
+   * - band and grid memories with their wrappers
+     - 3.43
+     - 1.07
+   * - frame timing
+     - 3.83
+     - 2.60
+   * - compress, splat and linearize
+     - 6.83
+     - 5.85
+   * - spares
+     - 0.94
+     - 0.18
+   * - table port, register file, AXI slave and the rest
+     - 1.03
+     - 0.35
+
 Budgets
 -------
 
@@ -1384,13 +1684,15 @@ Budgets
 Margins for a metal-only change
 -------------------------------
 
-A metal-only change on the release 2.1 layout keeps every cell in place, so it may spend
-only the slack below, the SRAM clock lead's distance from its ends, and the spares. Setup
-is at the slow corner, hold at the fast corner, both from ``make path-classes`` on the
-final layout of run 21, which times each grade at its own period with extracted
-parasitics. Hold does not depend on the period and is the same at both grades.
+A metal-only change keeps every cell in place, so it may spend only the slack of each path
+class, the SRAM clock lead's distance from its ends, and the spares. The figures below are
+release 2.1's: setup at the slow corner and hold at the fast corner, both from ``make
+path-classes`` on the final layout of run 21, which times each grade at its own period
+with extracted parasitics. Hold does not depend on the period and is the same at both
+grades. They are renewed from the release 3.0 sign-off run, whose path classes also give
+the clock gate enables (Clock gates).
 
-.. list-table::
+.. list-table:: Margins of release 2.1 (run 21)
    :header-rows: 1
 
    * - Path class
@@ -1481,7 +1783,7 @@ the same layout is +0.085 ns at the fast corner in both modes, on a scan step in
 slice (``u_slice.grid_s11[16]`` to a scan data pin), and +0.275 ns (functional) and
 +0.267 ns (shift) at the slow corner (run 21, 140 MHz).
 
-The SRAM clock leads of run 21 lie between 0.882 ns (``u_grid0``) and 0.950 ns
+The SRAM clock leads of release 2.1 (run 21) lie between 0.882 ns (``u_grid0``) and 0.950 ns
 (``u_lin0``) at the slow corner, 32 ps above the lower end of 0.85 ns and 50 ps below the
 upper end of 1.0 ns. A change on an SRAM's clock or its read path must keep the lead
 inside those ends, which only a spare buffer or a rerouted clock wire can move.
@@ -1489,166 +1791,63 @@ inside those ends, which only a spare buffer or a rerouted clock wire can move.
 The spares are described in Spare cells. Their positions are in the hand-off folder's
 spare list, generated from the final layout.
 
-Release 2.2 change
-------------------
+Release history
+---------------
 
-Release 2.2 adds ``CONTROL.MUTE`` (*Etretat-HDR interface*, section Mute) as a metal-only
-change on the release 2.1 layout. The committed ``rtl/`` and ``tb/`` stay those of release
-2.1, so that make rebuilds its layout. The RTL, model and bench changes are patches in
-``eco/`` that make applies to a copy, and the layout change is a list of spare-cell
-connections that a scripted stage makes on the routed release 2.1 database.
-
-Logic
-~~~~~
-
-The register file holds ``set_mute`` beside ``set_grid_enable``. Both are loaded by a
-lane-0 write of ``CONTROL`` and cleared by the AXI domain's reset, and bit 1 of a
-``CONTROL`` read returns ``set_mute``. The frame timing keeps the frame's copy
-``frame_muted``, loaded with ``set_mute`` at the ``in_sof`` pixel like ``geometry_invalid``
-and cleared by the core domain's reset. The pixel in the input register is muted when::
-
-    mute_now = side_s1.sof ? set_mute : frame_muted
-
-and the zero tag at stage 2 becomes ``valid & (zero_now | mute_now)``, so a muted frame's
-pixels leave as 0 with their markers and latency unchanged. At the next ``in_sof`` the
-grid-valid decision gains ``~frame_muted``, so the frame after a muted one slices no grid.
-``set_mute`` crosses from ``clk_axi`` to ``clk`` as ``set_grid_enable`` does, and is read
-only at ``in_sof``.
-
-Change list
+Release 3.0
 ~~~~~~~~~~~
 
-The change list (``eco/change_list.txt``) is written at gate level from the release 2.1
-final netlist, by instance and pin. The netlist has no decode of register index 1, since
-bits 1 of ``ID`` and ``CONTROL`` read 0 in release 2.1, but its read path forms
-``register_value[1]`` from the index bits before the hit and response logic. The read-back
-term joins that value, so it needs the index decode (two gates) and the term itself (two
-gates), and no hit decode. The change uses 2 flops and 10 gates, 5 in each of the two
-groups beside the register file and the frame timing, and moves 3 inputs of release 2.1
-cells. Both groups keep 10 gates and 1 flop unused.
+Release 3.0 is a power revision on a new mask set, laid out afresh from its RTL. It merges
+``CONTROL.MUTE`` of release 2.2 into the RTL and the testbench, and puts the registers that
+load rarely or not at all behind clock gates, to meet the power goals of section Power.
+The pins and their order, the outline, the macros and their places, the cell list, the
+latency and the register map are those of release 2.2. The changes are:
 
-.. list-table::
-   :header-rows: 1
+- 103 clock gates, against 34, each written in the RTL (Clock gates), with gates in front
+  of banks down to 4 bits;
+- the pixel stages gated on the valid bit of the stage before, so that stage 2 holds on
+  the registered input valid in blanking (Pixel pipeline);
+- the read registers of the memory wrappers loaded only after a read, and ``A_REN`` high
+  only on a read (Memories);
+- a clock gate in every spare group in front of its two flops (Spare cells);
+- clock gates placed at the centre of their registers, and leaf nets of one branch each
+  (Clock tree).
 
-   * - Spare
-     - Group
-     - Function
-     - Nets
-   * - ``sdfrbpq_1_0``
-     - ``spare_regs``
-     - ``set_mute`` register on ``clk_axi``
-     - D ``eco_mute_next``, RESET_B ``net2822`` (AXI reset), Q ``spare_regs_sdfrbpq_1_0_q``
-   * - ``mux2_2_0``
-     - ``spare_regs``
-     - load on a lane-0 write of ``CONTROL``
-     - A0 ``set_mute``, A1 ``net2962`` (write data bit 1), S ``_30450_`` (the load enable
-       of ``set_grid_enable``), X ``eco_mute_next``
-   * - ``nand2_2_0``
-     - ``spare_regs``
-     - index bit 1 or bit 2 set
-     - A ``_01766_`` (``~word_address[1]``), B ``net7694`` (``~word_address[2]``),
-       Y ``eco_index_high``
-   * - ``nor2_2_0``
-     - ``spare_regs``
-     - index 1 (``CONTROL``)
-     - A ``eco_index_high``, B ``_01703_`` (``~word_address[0]``), Y ``eco_control_index``
-   * - ``a21oi_2_0``
-     - ``spare_regs``
-     - read value bit 1 with ``MUTE``, inverted
-     - A1 ``eco_control_index``, A2 ``set_mute``, B1 ``_01741_``, Y ``eco_read_bit1_n``
-   * - ``inv_2_0``
-     - ``spare_regs``
-     - read value bit 1 with ``MUTE``
-     - A ``eco_read_bit1_n``, Y ``eco_read_bit1``, which replaces ``_01741_`` at
-       ``_32013_``/B1
-   * - ``sdfrbpq_1_0``
-     - ``spare_frame_timing``
-     - ``frame_muted`` register on ``clk``
-     - D ``eco_mute_now``, RESET_B ``net6394`` (core reset), Q
-       ``spare_frame_timing_sdfrbpq_1_0_q``
-   * - ``mux2_2_0``
-     - ``spare_frame_timing``
-     - ``mute_now``
-     - A0 ``frame_muted``, A1 ``set_mute``, S ``_01966_`` (``sof_s1``), X ``eco_mute_now``
-   * - ``a21oi_2_0``
-     - ``spare_frame_timing``
-     - zero tag of a valid muted pixel, inverted
-     - A1 ``side_s1[24]`` (valid), A2 ``eco_mute_now``, B1 ``_30628_``, Y
-       ``eco_zero_mute_n``
-   * - ``inv_2_0``
-     - ``spare_frame_timing``
-     - zero tag of a valid muted pixel
-     - A ``eco_zero_mute_n``, Y ``eco_zero_mute``, which replaces ``_30628_`` at
-       ``_60900_``/B1
-   * - ``inv_2_1``
-     - ``spare_frame_timing``
-     - frame not muted
-     - A ``frame_muted``, Y ``eco_frame_unmuted``
-   * - ``and2_2_0``
-     - ``spare_frame_timing``
-     - grid-valid term
-     - A ``_30486_``, B ``eco_frame_unmuted``, X ``eco_grid_valid_next``, which replaces
-       ``_30486_`` at ``_60758_``/B1
+The scan chains hold 21 more registers than in release 2.2. The metal-only stages of
+release 2.2 stay in the flow for a later change on the release 3.0 layout, which names
+its own patches, change list and sign-off configurations (``make ECO=1``).
 
-The three moved inputs are B1 pins of ``a21o`` gates, (A1 & A2) | B1, whose outputs are
-``register_value[1]`` ahead of the hit, the zero tag's D input, and the grid-valid
-register's D input. Each tapped net keeps at most 7 loads against the Liberty limit of 8,
-and none has a shape on Metal5 or above. The spare flops keep their clock, scan data and
-scan enable, so the chains and their order are those of release 2.1.
+Release 2.2
+~~~~~~~~~~~
 
-Every input of a used spare leaves its tie. The connect stage refuses a list that names a
-cell that is not an unused ``spare_*`` cell, a pin that the cell lacks, a clock or scan pin,
-a tie net, a new net with no spare driving it, or a moved input whose new net no listed
-spare drives. It fails on a net over the fanout limit or wired on Metal5 or above. make
-checks the list against the global-route database of the base build in CI, and against the
-routed database in ``make signoff``, since the routed stages add cells.
+Release 2.2 added ``CONTROL.MUTE``, which blanks whole frames so that a display shows
+neither a frame torn by a table reload nor the pixels of unwritten table words
+(*Etretat-HDR interface*, section Mute). It was a metal-only change on the release 2.1
+layout, which changed only the Metal1 to Metal4 and Via1 to Via3 masks. The RTL and bench
+changes were patches that make applied to a copy of the release 2.1 sources.
 
-Layout stages
-~~~~~~~~~~~~~
+The change list, written at gate level from the release 2.1 final netlist, used 2 spare
+flops (``set_mute`` and ``frame_muted``) and 10 spare gates in the two groups beside the
+register file and the frame timing, and moved 3 inputs of release 2.1 cells. It changed
+34 nets and added, removed, moved or resized no cell. The layout change ran in these
+stages, each of which remains in the flow:
 
-The base is the release 2.1 layout, which make rebuilds in ``build/flow`` from the
-committed RTL and flow. Its final DEF must give the digest that runs 21 and 22 gave
-(``eco/release_2_1_final_def.md5``), or make stops before the change.
-
-#. Connect (``flow/spare_connect.tcl``). On the routed database, dont_touch is cleared on
-   the used spares and on the nets they leave, the ties are disconnected and the list's
-   connections made, and dont_touch is set again. Nothing is inserted, sized or moved. The
-   stage writes the connected DEF and the list of changed nets.
-#. Route (``flow/spare_route.tcl``). A scratch session reads the connected DEF, holds
-   every other net as special wiring with its shapes, and routes the changed nets on
-   Metal1 to Metal4 only. Rerouting on the routed database itself moves neighbouring nets
-   and clock trunks whatever their wire type, and a lower top layer there stops at the old
-   guides.
+#. Connect (``flow/spare_connect.tcl``). The list's connections are made on the routed
+   database, and the stage refuses a cell that is not an unused spare, a clock or scan pin,
+   a tie net, a net over the fanout limit or one wired on Metal5 or above.
+#. Route (``flow/spare_route.tcl``). A scratch session routes the changed nets on Metal1 to
+   Metal4 only, with every other net held as special wiring.
 #. Splice (``scripts/eco/splice_def.py``). The changed nets' wiring replaces theirs in the
-   connected DEF. Every other line is carried over byte for byte, and a changed net with a
-   shape on Metal5 or above is refused.
+   connected DEF, and every other line is carried over byte for byte.
 #. Finish (``flow/spare_finish.tcl``). The spliced DEF is read as the final layout and
-   fails on any router or antenna violation. Decaps and fill stay as they are. Since no
-   cell may be added, the only antenna repair is a spare diode (``antennanp``) named in
-   the change list. The longest new connection of release 2.2 is about 140 um, and none
-   needed one.
-#. Timing (``flow/spare_timing.tcl``, ``scripts/eco/spare_timing_compare.py``). The base
-   and the changed layout are both read from their DEF and timed with the flow's
-   extraction. A new path is one that passes an input pin that the list connects or moves.
-   The stage fails on negative setup at either grade, a new path's hold under +0.08 ns in
-   either mode, or an old endpoint whose hold falls below the lesser of its base value and
-   +0.08 ns.
+   fails on any router or antenna violation. The only antenna repair is a spare diode.
+#. Timing (``flow/spare_timing.tcl``). The base and the changed layout are timed with the
+   flow's extraction. The stage fails on negative setup at either grade, a new path's
+   hold under +0.08 ns in either mode, or an old path whose hold falls below the lesser
+   of its base value and +0.08 ns, since the new wires' coupling moves the hold of old
+   paths by a few picoseconds.
 
-Old paths cannot keep their hold to the picosecond. The tapped nets carry more load, so
-the paths through them see slower slews, and the extraction adds the new wires' coupling
-to their neighbours' capacitance, clock leaves and a ``clk`` branch among them. In run 24
-the change moved the capacitance of 425 nets, and 16,897 of 96,208 endpoint checks
-(both modes, both corners) lost between 0.1 and 5.2 ps of hold, the worst at
-``u_regs.set_width[0]`` (slow corner), which lies downstream of a tapped net. A rule of no
-fall at all would refuse any metal change, so an old path may fall only while it keeps
-the floor of the new paths, and one already under that floor may not fall.
-
-Targets
-~~~~~~~
-
-The change adds, removes, moves and resizes no cell, so those four figures are 0. The
-connect stage changes 34 nets: the 10 new ones, the 12 existing nets that are tapped or
-lose a moved input, the 2 spare flops' outputs, which gain loads, and the 10 tie nets of
-the two groups, which lose loads. Every other net's wiring is carried over byte for byte
-by the splice, so no allowance is needed above 34 rerouted nets. Sign-off hold stays at
-+0.05 ns or more in both modes.
+Release 2.2 is rebuilt and signed off by ``make signoff SIGNOFF_ARGS=--release`` in a
+clean checkout of commit 6c35ae1, which rebuilds release 2.1 to its final DEF digest and
+makes the change (run 26). Its change list, patches, base digest and sign-off
+configurations left main with release 3.0.

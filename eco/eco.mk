@@ -144,12 +144,6 @@ path-classes-grades: $(FLOW_DIR)/7_final.odb
 	@mkdir -p $(FLOW_DIR)/reports
 	@status=0; $(call path_classes_grade,140) $(call path_classes_grade,115) exit $$status
 
-# the floorplan check must refuse a change list that leaves out a used spare
-.PHONY: check-floorplan-change-list-case
-check-floorplan-change-list-case: $(FLOW_DIR)/$(FLOORPLAN_STAGE).odb
-	@mkdir -p $(FLOW_DIR)/cases
-	@$(call expect_refusal,$(FLOW_DIR)/cases/check_floorplan_spare_left_out.log,^FAIL spare spare_frame_timing_inv_2_1 (inv_2 in spare_frame_timing) is in use but not in the change list,env ECO_CHANGE_LIST=tests/cases/change_list_spare_left_out.txt $(call floorplan_check,$(FLOW_DIR)/$(FLOORPLAN_STAGE).def))
-
 # the splice must refuse a changed net routed on Metal5
 .PHONY: splice-case
 splice-case: | $(FLOW_DIR)/logs

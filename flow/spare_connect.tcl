@@ -69,10 +69,41 @@ proc net_reaches {net pins} {
   return 0
 }
 
+# hold buffers on the shift path followed
+proc shift_loads_only {net} {
+  foreach load [$net getITerms] {
+    if {![$load isInputSignal]} {
+      continue
+    }
+    set inst [$load getInst]
+    if {[regexp {_(buf|inv)_\d+$} [[$inst getMaster] getName] -> kind] && ![string match spare_* [$inst getName]]} {
+      set output [$inst findITerm [expr {$kind eq "buf" ? "X" : "Y"}]]
+      if {[$output getNet] ne "NULL" && ![shift_loads_only [$output getNet]]} {
+        return 0
+      }
+    } elseif {[[$load getMTerm] getName] ne "SCD"} {
+      return 0
+    }
+  }
+  return 1
+}
+
 # A spare is unused while its outputs feed nothing but the next register's scan input and its
-# other inputs sit on tie cells.
+# other inputs sit on tie cells. A spare clock gate is unused while its GATE sits on a low tie.
 proc unused_spare {inst} {
-  global fixed_pins
+  global fixed_pins spare_clock_gate spare_tie_low
+  if {[[$inst getMaster] getName] eq $spare_clock_gate} {
+    set net [[$inst findITerm GATE] getNet]
+    if {$net eq "NULL"} {
+      return 0
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getName] eq $spare_tie_low} {
+        return 1
+      }
+    }
+    return 0
+  }
   foreach iterm [$inst getITerms] {
     set mterm [$iterm getMTerm]
     if {[$mterm getSigType] ni {SIGNAL CLOCK}} {
@@ -80,13 +111,8 @@ proc unused_spare {inst} {
     }
     set net [$iterm getNet]
     if {[$iterm isOutputSignal]} {
-      if {$net eq "NULL"} {
-        continue
-      }
-      foreach load [$net getITerms] {
-        if {[$load isInputSignal] && [[$load getMTerm] getName] ne "SCD"} {
-          return 0
-        }
+      if {$net ne "NULL" && ![shift_loads_only $net]} {
+        return 0
       }
     } elseif {[$mterm getName] ni $fixed_pins && ![is_tie_net $net]} {
       return 0
@@ -110,6 +136,35 @@ proc high_layers {net} {
     }
   }
   return $layers
+}
+
+# spare clock gates and high ties by group
+set gate_pattern "^(spare_.+)_[regsub {^sg13g2_} $spare_clock_gate {}]_\\d+\$"
+set high_pattern "^(spare_.+)_[regsub {^sg13g2_} $spare_tie_high {}]_\\d+\$"
+set group_gates {}
+set group_highs {}
+foreach inst [$block getInsts] {
+  set master_name [[$inst getMaster] getName]
+  if {$master_name eq $spare_clock_gate && [regexp $gate_pattern [$inst getName] -> group]} {
+    dict set group_gates $group [$inst getName]
+  } elseif {$master_name eq $spare_tie_high && [regexp $high_pattern [$inst getName] -> group]} {
+    dict set group_highs $group [net_name [[$inst findITerm L_HI] getNet]]
+  }
+}
+
+proc spare_group {name} {
+  set found ""
+  foreach group [dict keys $::group_gates] {
+    if {[string match ${group}_* $name] && [string length $group] > [string length $found]} {
+      set found $group
+    }
+  }
+  return $found
+}
+
+proc is_spare_gate {name} {
+  return [expr {[dict exists $::group_gates [spare_group $name]] &&
+    [dict get $::group_gates [spare_group $name]] eq $name}]
 }
 
 # change list
@@ -165,6 +220,10 @@ foreach connection $connections {
   }
   dict set named_pins $name/$pin 1
   set inst [$block findInst $name]
+  if {[is_spare_gate $name] && $pin in {CLK SCE GCLK}} {
+    fail "pin $name/$pin: the clock pins and the scan enable of a spare clock gate stay connected"
+    continue
+  }
   if {$name ni $spares} {
     fail "pin $name/$pin: $name is not a listed spare"
     continue
@@ -195,6 +254,12 @@ foreach connection $connections {
     } elseif {$net_name ne $current} {
       fail "pin $name/$pin: an output can drive only a new eco_* net or keep its own net"
     }
+  } elseif {[is_spare_gate $name]} {
+    set group [spare_group $name]
+    set high [expr {[dict exists $group_highs $group] ? [dict get $group_highs $group] : "-"}]
+    if {$net_name ne $high} {
+      fail "pin $name/$pin: a spare clock gate opens only on the high tie of its group ($high)"
+    }
   } else {
     if {![string match eco_* $net_name]} {
       set net [$block findNet $net_name]
@@ -219,7 +284,7 @@ foreach net_name $new_nets {
   }
 }
 
-# moved inputs of release 2.1 cells
+# moved inputs of base cells
 foreach move $moves {
   lassign $move name pin net_name
   set inst [$block findInst $name]
@@ -265,6 +330,26 @@ foreach name $spares {
   }
 }
 
+# A used spare flop needs its group's clock gate open, so the gate's GATE moves from the low tie to
+# the group's high tie. This is a metal-only move, and the clock tree stays as built.
+set gate_moves {}
+foreach name $spares {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || ![string match spare_* $name] || ![[$inst getMaster] isSequential] || [is_spare_gate $name]} {
+    continue
+  }
+  set group [spare_group $name]
+  if {$group eq "" || ![dict exists $group_highs $group]} {
+    fail "spare $name: no spare clock gate and high tie in its group"
+    continue
+  }
+  set gate [dict get $group_gates $group]
+  if {[dict exists $named_pins $gate/GATE] || [lsearch -exact -index 0 $gate_moves $gate] >= 0} {
+    continue
+  }
+  lappend gate_moves [list $gate [dict get $group_highs $group] $name]
+}
+
 if {$failures} {
   puts "spare_connect: $failures failures in $change_list"
   exit 1
@@ -275,7 +360,7 @@ if {$failures} {
 # cleared for the change and set again after it.
 set changed {}
 set held {}
-foreach name $spares {
+foreach name [concat $spares [lmap move $gate_moves {lindex $move 0}]] {
   set inst [$block findInst $name]
   if {[$inst isDoNotTouch]} {
     lappend held $inst
@@ -314,6 +399,11 @@ foreach move $moves {
   lassign $move name pin net_name
   connect_pin [[$block findInst $name] findITerm $pin] $net_name
 }
+foreach move $gate_moves {
+  lassign $move gate net_name flop
+  connect_pin [[$block findInst $gate] findITerm GATE] $net_name
+  puts "spare_connect: $gate/GATE moved to $net_name for $flop"
+}
 foreach object $held {
   $object setDoNotTouch 1
 }
@@ -336,7 +426,7 @@ foreach net_name $changed {
   puts [format "changed net %-40s loads %d" $net_name $loads]
 }
 puts "spare_connect: [llength $spares] spares, [llength $connections] pins, [llength $moves] moved inputs,\
-  [llength $changed] changed nets, [llength $new_nets] new"
+  [llength $gate_moves] spare clock gates opened, [llength $changed] changed nets, [llength $new_nets] new"
 if {$failures} {
   puts "spare_connect: $failures failures after the change"
   exit 1

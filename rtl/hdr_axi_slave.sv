@@ -61,13 +61,13 @@ module hdr_axi_slave (
     end
   end
 
-  // The accept registers stay on the free clock to see a new valid. The rest is clocked in reset and
-  // while a transfer is open, up to the edge that takes its response, so bvalid and rvalid are in the
-  // enable.
-  assign active = ~rst_n | write_accept | read_accept | access_valid | axi_bvalid | axi_rvalid;
+  // The accept registers stay on the free clock to see a new valid. The rest is clocked while a transfer
+  // is open, up to the edge that takes its response, so bvalid and rvalid are in the enable.
+  assign active = write_accept | read_accept | access_valid | axi_bvalid | axi_rvalid;
 
   hdr_clock_gate u_transfer_gate (
     .clk         (clk),
+    .rst_n       (rst_n),
     .enable      (active),
     .test_enable (scan_en),
     .gated_clk   (transfer_clk)

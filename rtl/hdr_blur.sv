@@ -223,6 +223,7 @@ module hdr_blur
   // and every reader of the bank waits for step_valid.
   hdr_clock_gate u_step_gate (
     .clk         (clk),
+    .rst_n       (rst_n),
     .enable      ((phase == 2'd0) && (flush_valid || draining)),
     .test_enable (scan_en),
     .gated_clk   (step_clk)
@@ -255,7 +256,8 @@ module hdr_blur
   // band-end datapath gate
   // A window step loads the datapath from 3 to 27 cycles after it starts and empties the grid context
   // at 28, so the gate stays open while the step register or any context holds one. A stalled grid
-  // port only delays later starts. frame_start opens it too, for the clear of the contexts.
+  // port only delays later starts. frame_start opens it too, so the contexts' clear never rests on the
+  // busy flag, although every context is already empty whenever the flag is low.
   context_t window_context;
   context_t slot_context;
   context_t mean_context;
@@ -276,6 +278,7 @@ module hdr_blur
 
   hdr_clock_gate u_datapath_gate (
     .clk         (clk),
+    .rst_n       (rst_n),
     .enable      (datapath_busy || frame_start),
     .test_enable (scan_en),
     .gated_clk   (datapath_clk)
@@ -310,6 +313,7 @@ module hdr_blur
 
   hdr_clock_gate u_window_gate (
     .clk         (clk),
+    .rst_n       (rst_n),
     .enable      (window_step),
     .test_enable (scan_en),
     .gated_clk   (window_clk)
@@ -375,6 +379,7 @@ module hdr_blur
 
   hdr_clock_gate u_x_gate (
     .clk         (clk),
+    .rst_n       (rst_n),
     .enable      ((phase == 2'd1) && window_context.window),
     .test_enable (scan_en),
     .gated_clk   (x_clk)
@@ -421,6 +426,7 @@ module hdr_blur
 
   hdr_clock_gate u_slot_gate (
     .clk         (clk),
+    .rst_n       (rst_n),
     .enable      ((phase == 2'd0) && slot_context.valid),
     .test_enable (scan_en),
     .gated_clk   (slot_clk)
@@ -633,6 +639,7 @@ module hdr_blur
 
   hdr_clock_gate u_band_port_gate (
     .clk         (clk),
+    .rst_n       (rst_n),
     .enable      (band_access),
     .test_enable (scan_en),
     .gated_clk   (band_port_clk)
@@ -743,6 +750,7 @@ module hdr_blur
 
     hdr_clock_gate u_gate (
       .clk         (clk),
+      .rst_n       (rst_n),
       .enable      (grid_push && (fifo_write == entry)),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)

@@ -14,6 +14,8 @@ module hdr_clock_divider (
 
   hdr_clock_gate u_gate (
     .clk         (clk),
+    // no reset may re-phase clk_axi, so this gate stays on its enable in reset
+    .rst_n       (1'b1),
     .enable      (enable_q),
     .test_enable (test_mode),
     .gated_clk   (divided_clk)

@@ -55,6 +55,7 @@ module hdr_compress
   for (genvar stage = 16; stage <= 23; stage++) begin : g_stage
     hdr_clock_gate u_stage_gate (
       .clk         (clk),
+      .rst_n       (rst_n),
       .enable      (stage_valid[stage - 1]),
       .test_enable (scan_en),
       .gated_clk   (stage_clk[stage])

@@ -175,6 +175,7 @@ module hdr_frame_timing
 
   hdr_clock_gate u_settings_gate (
     .clk         (clk),
+    .rst_n       (rst_n),
     .enable      (sof_s1),
     .test_enable (scan_en),
     .gated_clk   (settings_clk)
@@ -295,6 +296,7 @@ module hdr_frame_timing
   // the line buffer words that this line wrote in full, for the line after it
   hdr_clock_gate u_line_words_gate (
     .clk         (clk),
+    .rst_n       (rst_n),
     .enable      (side_s1.valid & side_s1.eol),
     .test_enable (scan_en),
     .gated_clk   (line_words_clk)
@@ -336,6 +338,7 @@ module hdr_frame_timing
   // frame state and blanking count
   hdr_clock_gate u_idle_gate (
     .clk         (clk),
+    .rst_n       (rst_n),
     .enable      (side_s1.valid | (idle_count != 11'(MIN_VBLANK))),
     .test_enable (scan_en),
     .gated_clk   (idle_clk)
@@ -444,6 +447,7 @@ module hdr_frame_timing
   // settings follow the frame's first pixel down the pipeline
   hdr_clock_gate u_cfg_s8_gate (
     .clk         (clk),
+    .rst_n       (rst_n),
     .enable      (side_line[7].valid & side_line[7].sof),
     .test_enable (scan_en),
     .gated_clk   (cfg_s8_clk)
@@ -459,6 +463,7 @@ module hdr_frame_timing
 
   hdr_clock_gate u_cfg_s9_gate (
     .clk         (clk),
+    .rst_n       (rst_n),
     .enable      (side_line[8].valid & side_line[8].sof),
     .test_enable (scan_en),
     .gated_clk   (cfg_s9_clk)
@@ -474,6 +479,7 @@ module hdr_frame_timing
 
   hdr_clock_gate u_cfg_s16_gate (
     .clk         (clk),
+    .rst_n       (rst_n),
     .enable      (marker_line[15].valid & marker_line[15].sof),
     .test_enable (scan_en),
     .gated_clk   (cfg_s16_clk)

@@ -21,6 +21,7 @@ module hdr_linearize (
   // stage clocks, open for a pixel
   hdr_clock_gate u_stage2_gate (
     .clk         (clk),
+    .rst_n       (rst_n),
     .enable      (stage_valid[1]),
     .test_enable (scan_en),
     .gated_clk   (stage2_clk)
@@ -28,6 +29,7 @@ module hdr_linearize (
 
   hdr_clock_gate u_stage3_gate (
     .clk         (clk),
+    .rst_n       (rst_n),
     .enable      (stage_valid[2]),
     .test_enable (scan_en),
     .gated_clk   (stage3_clk)
@@ -35,6 +37,7 @@ module hdr_linearize (
 
   hdr_clock_gate u_stage4_gate (
     .clk         (clk),
+    .rst_n       (rst_n),
     .enable      (stage_valid[3]),
     .test_enable (scan_en),
     .gated_clk   (stage4_clk)

@@ -62,14 +62,13 @@ module hdr_regs
   assign table_hit = access_address[13:12] == LIN0_BASE[13:12];
   assign register_index = access_address[4:2];
 
-  // Clock only in reset and while an access or table request is open. Done falls on the edge after it
-  // rises, while the slave still holds the access valid, and the request waits here for the table ack.
-  // The reset term lets a simulator that sees no falling reset edge at power-up still load the reset
-  // values.
-  assign active = ~rst_n | access_valid | access_done | table_request;
+  // Clock only while an access or table request is open. Done falls on the edge after it rises, while the
+  // slave still holds the access valid, and the request waits here for the table ack.
+  assign active = access_valid | access_done | table_request;
 
   hdr_clock_gate u_access_gate (
     .clk         (clk),
+    .rst_n       (rst_n),
     .enable      (active),
     .test_enable (scan_en),
     .gated_clk   (access_clk)

@@ -229,6 +229,7 @@ module hdr_slice
 
   hdr_clock_gate u_stage10_gate (
     .clk         (clk),
+    .rst_n       (rst_n),
     .enable      (side_s9.valid),
     .test_enable (scan_en),
     .gated_clk   (stage10_clk)
@@ -324,6 +325,7 @@ module hdr_slice
 
   hdr_clock_gate u_fetch_gate (
     .clk         (clk),
+    .rst_n       (rst_n),
     .enable      (fetch_busy | line_start | refill_start | (grid_pending & frame_over)),
     .test_enable (scan_en),
     .gated_clk   (fetch_clk)
@@ -412,6 +414,7 @@ module hdr_slice
 
   hdr_clock_gate u_request_gate (
     .clk         (clk),
+    .rst_n       (rst_n),
     .enable      (fetch_busy | grid_write_valid | (|memory_enable)
                   | request_tag.valid | access_tag.valid | fill_tag.valid),
     .test_enable (scan_en),
@@ -438,6 +441,7 @@ module hdr_slice
 
   hdr_clock_gate u_write_data_gate (
     .clk         (clk),
+    .rst_n       (rst_n),
     .enable      (write_take),
     .test_enable (scan_en),
     .gated_clk   (write_data_clk)
@@ -493,6 +497,7 @@ module hdr_slice
 
       hdr_clock_gate u_gate (
         .clk         (clk),
+        .rst_n       (rst_n),
         .enable      (fill_enable),
         .test_enable (scan_en),
         .gated_clk   (fill_clk)
@@ -550,6 +555,7 @@ module hdr_slice
 
   hdr_clock_gate u_stage11_gate (
     .clk         (clk),
+    .rst_n       (rst_n),
     .enable      (valid_s10),
     .test_enable (scan_en),
     .gated_clk   (stage11_clk)
@@ -557,6 +563,7 @@ module hdr_slice
 
   hdr_clock_gate u_interpolation11_gate (
     .clk         (clk),
+    .rst_n       (rst_n),
     .enable      (valid_s10 & grid_valid_s10),
     .test_enable (scan_en),
     .gated_clk   (interpolation11_clk)
@@ -564,6 +571,7 @@ module hdr_slice
 
   hdr_clock_gate u_luma11_gate (
     .clk         (clk),
+    .rst_n       (rst_n),
     .enable      (valid_s10 & ~grid_valid_s10),
     .test_enable (scan_en),
     .gated_clk   (luma11_clk)
@@ -636,6 +644,7 @@ module hdr_slice
 
   hdr_clock_gate u_stage12_gate (
     .clk         (clk),
+    .rst_n       (rst_n),
     .enable      (valid_s11),
     .test_enable (scan_en),
     .gated_clk   (stage12_clk)
@@ -643,6 +652,7 @@ module hdr_slice
 
   hdr_clock_gate u_interpolation12_gate (
     .clk         (clk),
+    .rst_n       (rst_n),
     .enable      (valid_s11 & grid_valid_s11),
     .test_enable (scan_en),
     .gated_clk   (interpolation12_clk)
@@ -650,6 +660,7 @@ module hdr_slice
 
   hdr_clock_gate u_luma12_gate (
     .clk         (clk),
+    .rst_n       (rst_n),
     .enable      (valid_s11 & ~grid_valid_s11),
     .test_enable (scan_en),
     .gated_clk   (luma12_clk)
@@ -726,6 +737,7 @@ module hdr_slice
 
   hdr_clock_gate u_stage13_gate (
     .clk         (clk),
+    .rst_n       (rst_n),
     .enable      (valid_s12),
     .test_enable (scan_en),
     .gated_clk   (stage13_clk)
@@ -733,6 +745,7 @@ module hdr_slice
 
   hdr_clock_gate u_interpolation13_gate (
     .clk         (clk),
+    .rst_n       (rst_n),
     .enable      (valid_s12 & grid_valid_s12),
     .test_enable (scan_en),
     .gated_clk   (interpolation13_clk)
@@ -740,6 +753,7 @@ module hdr_slice
 
   hdr_clock_gate u_luma13_gate (
     .clk         (clk),
+    .rst_n       (rst_n),
     .enable      (valid_s12 & ~grid_valid_s12),
     .test_enable (scan_en),
     .gated_clk   (luma13_clk)
@@ -811,6 +825,7 @@ module hdr_slice
 
   hdr_clock_gate u_stage14_gate (
     .clk         (clk),
+    .rst_n       (rst_n),
     .enable      (valid_s13),
     .test_enable (scan_en),
     .gated_clk   (stage14_clk)
@@ -818,6 +833,7 @@ module hdr_slice
 
   hdr_clock_gate u_interpolation14_gate (
     .clk         (clk),
+    .rst_n       (rst_n),
     .enable      (valid_s13 & grid_valid_s13),
     .test_enable (scan_en),
     .gated_clk   (interpolation14_clk)
@@ -825,6 +841,7 @@ module hdr_slice
 
   hdr_clock_gate u_luma14_gate (
     .clk         (clk),
+    .rst_n       (rst_n),
     .enable      (valid_s13 & ~grid_valid_s13),
     .test_enable (scan_en),
     .gated_clk   (luma14_clk)
@@ -881,6 +898,7 @@ module hdr_slice
 
   hdr_clock_gate u_stage15_gate (
     .clk         (clk),
+    .rst_n       (rst_n),
     .enable      (valid_s14),
     .test_enable (scan_en),
     .gated_clk   (stage15_clk)

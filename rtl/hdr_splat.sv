@@ -82,6 +82,7 @@ module hdr_splat
 
   hdr_clock_gate u_address_gate (
     .clk         (clk),
+    .rst_n       (rst_n),
     .enable      (pixel || prefetch_pending),
     .test_enable (scan_en),
     .gated_clk   (address_clk)
@@ -105,6 +106,7 @@ module hdr_splat
 
     hdr_clock_gate u_gate (
       .clk         (clk),
+      .rst_n       (rst_n),
       .enable      (pixel && (lane == index)),
       .test_enable (scan_en),
       .gated_clk   (lane_clk)
@@ -139,6 +141,7 @@ module hdr_splat
 
   hdr_clock_gate u_next_gate (
     .clk         (clk),
+    .rst_n       (rst_n),
     .enable      (read_delay2),
     .test_enable (scan_en),
     .gated_clk   (next_clk)
@@ -154,6 +157,7 @@ module hdr_splat
 
   hdr_clock_gate u_current_gate (
     .clk         (clk),
+    .rst_n       (rst_n),
     .enable      (pixel && (lane == 2'd0)),
     .test_enable (scan_en),
     .gated_clk   (current_clk)
@@ -216,6 +220,7 @@ module hdr_splat
 
   hdr_clock_gate u_stage_a_gate (
     .clk         (clk),
+    .rst_n       (rst_n),
     .enable      (pixel),
     .test_enable (scan_en),
     .gated_clk   (stage_a_clk)
@@ -276,6 +281,7 @@ module hdr_splat
 
   hdr_clock_gate u_stage_b_gate (
     .clk         (clk),
+    .rst_n       (rst_n),
     .enable      (a_valid),
     .test_enable (scan_en),
     .gated_clk   (stage_b_clk)
@@ -333,6 +339,7 @@ module hdr_splat
 
     hdr_clock_gate u_gate (
       .clk         (clk),
+      .rst_n       (rst_n),
       .enable      (hit || clear),
       .test_enable (scan_en),
       .gated_clk   (bin_clk)
@@ -375,6 +382,7 @@ module hdr_splat
 
   hdr_clock_gate u_segment_gate (
     .clk         (clk),
+    .rst_n       (rst_n),
     .enable      (b_valid),
     .test_enable (scan_en),
     .gated_clk   (segment_clk)
@@ -414,6 +422,7 @@ module hdr_splat
 
     hdr_clock_gate u_gate (
       .clk         (clk),
+      .rst_n       (rst_n),
       .enable      (load && (queue_tail == slot)),
       .test_enable (scan_en),
       .gated_clk   (queue_clk)

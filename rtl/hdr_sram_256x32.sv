@@ -50,6 +50,7 @@ module hdr_sram_256x32 (
 
   hdr_clock_gate u_read_gate (
     .clk         (clk),
+    .rst_n       (rst_n),
     .enable      (read_strobe),
     .test_enable (scan_en),
     .gated_clk   (read_clk)

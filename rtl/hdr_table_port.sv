@@ -49,13 +49,13 @@ module hdr_table_port (
   assign busy = pending | read_wait[0] | read_wait[1];
   assign take = request & ~ack & ~busy;
 
-  // The clock runs in reset and while any part of the handshake is open. The ack falls on the edge
-  // after the request falls, and a posted write can wait a line for a free cycle, so both stay in the
-  // enable.
-  assign active = ~rst_n | request | ack | busy;
+  // The clock runs while any part of the handshake is open. The ack falls on the edge after the request
+  // falls, and a posted write can wait a line for a free cycle, so both stay in the enable.
+  assign active = request | ack | busy;
 
   hdr_clock_gate u_port_gate (
     .clk         (clk),
+    .rst_n       (rst_n),
     .enable      (active),
     .test_enable (scan_en),
     .gated_clk   (port_clk)
