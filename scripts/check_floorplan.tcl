@@ -506,10 +506,21 @@ if {$change_list ne ""} {
     verdict [expr {[llength $uses] > 0}] "used spare $name ([short_type $master_name] in [dict get $spare_groups $name]):\
  $function[expr {[llength $uses] ? "" : ", but it is still tied and open in the layout"}]"
   }
+  # a used spare flop opens its group's clock gate, which the connection stage does unasked
+  set opened_groups {}
+  dict for {name function} $used_spares {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL" && [dict exists $spare_groups $name] && [[$inst getMaster] findMTerm SCD] ne "NULL"} {
+      dict set opened_groups [dict get $spare_groups $name] 1
+    }
+  }
   foreach name [lsort -dictionary [dict keys $spare_groups]] {
     set inst [$block findInst $name]
     set master_name [[$inst getMaster] getName]
     if {[dict exists $used_spares $name] || $master_name in [list $spare_tie_low $spare_tie_high]} {
+      continue
+    }
+    if {$master_name eq $spare_clock_gate && [dict exists $opened_groups [dict get $spare_groups $name]]} {
       continue
     }
     set uses [spare_use $inst]
