@@ -48,6 +48,20 @@ def read_netlist(path):
     return cells
 
 
+def enclosing_blocks(text, position):
+    """labels of the named blocks around a place in the text, outermost first"""
+    labels = []
+    depth = 0
+    for token in reversed(list(re.finditer(r"\bbegin\b(?:\s*:\s*(\w+))?|\bend\b", text[:position]))):
+        if token.group(0) == "end":
+            depth += 1
+        elif depth > 0:
+            depth -= 1
+        elif token.group(1):
+            labels.insert(0, token.group(1))
+    return labels
+
+
 def rtl_enables(rtl_dir):
     """enable text of each hdr_clock_gate instance, by module and instance name"""
     enables = {}
@@ -60,7 +74,8 @@ def rtl_enables(rtl_dir):
         for match in GATE_INSTANCE.finditer(text):
             ports = dict(re.findall(r"\.(\w+)\s*\((.*?)\)\s*(?:,|$)", match.group(2), re.S))
             enable = " ".join(ports.get("enable", "").split())
-            enables[(module.group(1), match.group(1))] = enable
+            scope = ".".join(enclosing_blocks(text, match.start()) + [match.group(1)])
+            enables[(module.group(1), scope)] = enable
         if module.group(1) == "etretat_hdr":
             modules = {instance: kind for kind, instance in UNIT_INSTANCE.findall(text)}
     return enables, modules
@@ -120,7 +135,8 @@ def main():
             if part in units:
                 kind = units[part]
                 unit = ".".join(parts[:index + 1])
-        instance = parts[-2] if len(parts) > 1 else gate
+        inside = parts[len(unit.split(".")):-1] if kind != "etretat_hdr" else parts[:-1]
+        instance = ".".join(re.sub(r"\[\d+\]$", "", part) for part in inside)
         enable = enables.get((kind, instance))
         if enable is None:
             failures.append(f"FAIL {gate}: no hdr_clock_gate {instance} in module {kind}")
