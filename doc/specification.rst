@@ -520,7 +520,7 @@ it one).
        word, band port and grid queue entries; slice cache words and write data
    * - busy set
      - 5
-     - the unit's open work, with ``~rst_n`` in the last three
+     - the unit's open work
      - slice fetch and requests; table port; register file; AXI slave
    * - read strobe
      - 9
@@ -540,9 +540,11 @@ transport of the log radiance open on the stage valid. The interpolation opens o
 a pixel whose frame slices a valid grid (the pixel's own grid-valid bit), and the copies
 of the luminance Y only for a pixel whose frame does not, since Y is then the base.
 
-The busy-set gates of the table port, the register file and the AXI slave include
-``~rst_n``. A simulator that starts with the reset pin low sees no falling reset edge, and
-the registers then take their reset values only from clock edges during reset.
+Every gate but the AXI clock gate is also open while its unit's reset is low
+(``hdr_clock_gate`` takes the reset and opens on it). A simulator that starts with the
+reset pin low sees no falling reset edge, and the registers then take their reset values
+only from clock edges during reset. The AXI clock gate keeps to its enable, since no
+reset may re-phase ``clk_axi``.
 
 Hazards
 ^^^^^^^
