@@ -17,5 +17,5 @@ include tools/scan_sim.mk
 include tools/hand_mutants.mk
 
 # the project's own checks that run on these tools, for make signoff
-TOOL_CHECKS = audit equiv-synth equiv-flow reset-sim script-cases unit-breakdown-cases scan-sim scan-sim-case \
+TOOL_CHECKS = audit equiv-synth equiv-flow reset-sim script-cases unit-breakdown-cases scan-sim scan-sim-case gating-cases \
   hand-mutants
