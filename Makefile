@@ -297,7 +297,7 @@ power-sources: $(FLOW_DIR)/7_final.odb
 ci-function:
 	$(SIGNOFF) run signoff/etretat_hdr_140.toml --only lock,design,bench,coverage,mutants --out build/signoff_ci
 
-ci-checks: ci-flow scan-sim scan-sim-case equiv-flow script-cases
+ci-checks: ci-flow scan-sim scan-sim-case equiv-flow script-cases gating-cases
 	$(MAKE) change-list-check change-list-cases CHANGE_LIST_STAGE=5_1_groute ECO_CHANGE_LIST=tests/cases/change_list_base.txt
 
 # each grade's constraints on the placed layout
