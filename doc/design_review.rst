@@ -706,3 +706,123 @@ stage and the release 2.1 netlist and DEF (V rows).
      - low
      - The sequence keeps ``GRID_ENABLE`` (0x3, then 0x1).
      - *Etretat-HDR interface*, section Mute; the bench's reload test
+
+Release 3.0 recovers power on a new mask set: release 2.2 merged into the RTL, the
+registers that load rarely or not at all behind clock gates, and a fresh layout. Its plan
+was reviewed by reviewers outside the work before any change was made (rows P1 to P6).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - The listed changes did not reach the target: 4,020 of 7,844 registers were gated
+       already, the splat's bins and queue were among them, and the memories' 17.5 mW are
+       nearly all needed, so the list saved 3.8 to 7.4 mW against the 6.8 mW needed.
+     - serious
+     - A breakdown comes first and gives each change its estimate. Pixel-path registers
+       are gated on their stage's valid, stage 2 holds on the registered input valid in
+       blanking, the read registers load only after a read, ``A_REN`` is high only on a
+       read, and the spare flops sit behind a closed spare gate.
+     - *Run 27: power breakdown of release 2.2*; the sign-off power check at both grades
+       (run 28 and the sign-off runs of the README)
+   * - P2
+     - A blur datapath gate open only on the band's last line and its drain closes while
+       the tail step is in flight, so words 1 and 2 of the last cell are written with
+       frozen data and the next frame slices them for x >= 64.
+     - serious
+     - The gate is open while a registered busy flag sees the step window or any of the
+       six contexts (edges S + 2 to S + 29 of a step that starts at S, the last grid word
+       at S + 27), and on ``frame_start`` (specification, Clock gates).
+     - The testbench's workload and grid runs on the RTL (both simulators) and on the
+       synthesized and final netlists (sign-off ``gatesim``); ``make gating-cases``: the
+       gate without its hold fails the workload from pixel 0 of frame 1
+   * - P3
+     - The table port and AXI slave gated on their access enables lose the closing edges
+       of their handshakes: ``ack`` cannot fall after the request drops, and ``bvalid``
+       cannot fall after the access ends.
+     - serious
+     - Each gate's enable is its unit's busy set: request, ack, the posted and waiting
+       access for the table port; the accepted and held access, ``axi_bvalid`` and
+       ``axi_rvalid`` for the slave.
+     - The testbench's table and AXI runs on the RTL and at gate level; ``make
+       gating-cases``: the table port on the request alone and the slave without
+       ``axi_bvalid`` each fail the AXI run
+   * - P4
+     - Grid reads gated on grid-valid would drop the frame-start fetch, which runs before
+       the next frame's grid-valid decision, so frame 1's first line slices an empty cache.
+     - minor
+     - The fetch and request gates open on their busy sets only, and ``A_REN`` follows the
+       read alone.
+     - ``make gating-cases``: the fetch held on grid-valid fails the workload at pixel 0 of
+       frame 1
+   * - P5
+     - "Every goal of release 2.2" would take in the change configurations' frozen table
+       and zero-cell goals, which a new mask set fails.
+     - minor
+     - Release 3.0 is signed off by the two grade configurations; the change
+       configurations, change list and patches stay with release 2.2 (commit 6c35ae1).
+     - ``make signoff`` runs the two grade configurations
+   * - P6
+     - The gating enable budget left out OCV and the gate's own delay.
+     - minor
+     - 5.2 to 5.9 ns at 140 MHz with both (run 28's insertion delays), and every enable
+       comes from registers or a few levels of logic.
+     - ``make path-classes``: the gate enables as a class at both grades; sign-off
+       ``slack``
+
+The gated RTL was then reviewed, before the closing run, by a reviewer who wrote none of
+it, working from commit 44054a5 (rows G1 to G4).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The core's gates had no reset term. A simulator that starts with ``core_rst_n``
+       already low sees no reset edge, so registers behind a gate closed in reset kept
+       their power-up values: with random power-up values the workload read ``FRAMES`` as
+       0x4F17 for 1 (5 of 40 seeds).
+     - minor
+     - ``hdr_clock_gate`` takes its unit's reset and is open while it is low, for every
+       gate but the AXI clock gate; the units' own reset terms go.
+     - The bench binary of the sign-off command run with random power-up values at seeds
+       1 to 40: the 5 seeds now pass. Seeds 1, 3 and 11 fail at cycle 3 on an AXI ready
+       or valid high in reset, as on release 2.2 (README, weaknesses)
+   * - G2
+     - A metal-only change could not use a spare flop: the connect stage counted the
+       spare gate as used and refused moving its ``GATE`` onto a tie, and a list naming
+       only the flop left it behind a gate tied low, which the timing does not show
+       because the constraints hold the gate open.
+     - serious
+     - The connect stage moves the gate's ``GATE`` to its group's tie-high for a used flop
+       and refuses any other connection of a spare gate; the floorplan check accepts the
+       opened gate.
+     - ``make change-list-cases`` (a base list that opens a gate, and a spare gate's clock
+       or enable moved elsewhere, both refused); ``make check-floorplan-change-list-case``
+   * - G3
+     - Some enable terms cannot change an output (``access_done`` and ``table_request`` in
+       the register file, ``frame_start`` in the blur datapath gate, the reset terms of
+       the AXI units), so their mutants can only be argued.
+     - minor
+     - The reset terms are one in ``hdr_clock_gate``. The others stay as guards, and the
+       blur's comment says that the contexts are already empty when the flag is low.
+     - Sign-off ``mutants`` at the closing run; a survivor is listed in the README
+   * - G4
+     - The specification still said that gates front banks of 64 bits or more, that a
+       spare group has 24 cells on the ``clk`` tree, and counted 34 clock gates; the README
+       described release 2.2.
+     - minor
+     - The specification's Clocks and resets, Clock gates, Spare cells and Size sections
+       and the README were rewritten for release 3.0.
+     - Reading
