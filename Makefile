@@ -525,7 +525,7 @@ check-decap: $(DECAP_CHECK_DEF) $(DECAP_CHECK_BEFORE) | $(FLOW_DIR)/logs
 	  status=$$?; grep -E '^(pass|FAIL|not run|not checked|check_decap)' $(DECAP_CHECK_LOG); exit $$status
 
 # the decap check must refuse a row piece whose free run a decap_4 fills, and a final decap moved by a site
-check-decap-cases: decap-reserve-case decap-shifted-case
+check-decap-cases: decap-reserve-case decap-shifted-case decap-removed-case
 
 decap-reserve-case: $(FLOW_DIR)/$(DECAP_STAGE).def
 	@mkdir -p $(FLOW_DIR)/cases
@@ -553,6 +553,20 @@ decap-shifted-case: $(FLOW_DIR)/7_final.def $(FLOW_DIR)/$(DECAP_STAGE).def
 	  echo "refused as it should: $$(grep "^FAIL decap $$decap moved:" $(FLOW_DIR)/cases/decap_shifted.log)"; \
 	else \
 	  echo "FAIL: the decap check failed, but not on the shifted decap ($$decap)"; exit 1; \
+	fi
+
+# and a final decap removed where no cell came
+.PHONY: decap-removed-case
+decap-removed-case: $(FLOW_DIR)/7_final.def $(FLOW_DIR)/$(DECAP_STAGE).def
+	@mkdir -p $(FLOW_DIR)/cases
+	@decap=$$($(PYTHON) tests/cases/def_decap_removed.py $(FLOW_DIR)/7_final.def $(FLOW_DIR)/cases/decap_removed.def | sed -n 's/^removed //p'); \
+	if DECAP_DEF=$(FLOW_DIR)/cases/decap_removed.def DECAP_BEFORE_DEF=$(FLOW_DIR)/$(DECAP_STAGE).def \
+	    $(PNR) scripts/check_decap.tcl > $(FLOW_DIR)/cases/decap_removed.log 2>&1; then \
+	  echo "FAIL: the decap check accepted a removed decap"; exit 1; \
+	elif test -n "$$decap" && grep -q "^FAIL decap $$decap gone from .* where no cell was added" $(FLOW_DIR)/cases/decap_removed.log; then \
+	  echo "refused as it should: $$(grep "^FAIL decap $$decap gone from" $(FLOW_DIR)/cases/decap_removed.log)"; \
+	else \
+	  echo "FAIL: the decap check failed, but not on the removed decap ($$decap)"; exit 1; \
 	fi
 
 # the final layout's decaps against those before detailed routing

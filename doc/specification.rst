@@ -1495,8 +1495,9 @@ takes decaps keeps a free run of five sites, for the cells that routing and the 
 stages still add (SRAM clock trims and hold buffers of four or five sites, diodes of
 three), and a piece without such a run takes none. No decap lies within 30 um of an SRAM
 clock pin or 10 um of a port buffer or port register. A cell added after the decaps
-takes the place of the decaps under it, which are removed one by one, and plain filler
-takes what is left at the finish. Decaps placed after detailed routing would break the
+takes the place of the decaps under it, which are removed one by one, a cell added on a
+port's net (a hold buffer at a scan chain's head) also clears the decaps within 10 um of
+it, and plain filler takes what is left at the finish. Decaps placed after detailed routing would break the
 kit's Metal1 spacing, so none is added then.
 
 Run 21 has 74,411 decaps (62,183 ``decap_8`` and 12,228 ``decap_4``) of 878,520 um2, in

@@ -77,6 +77,7 @@ for {set round 0} {$round < $antenna_rounds} {incr round} {
 }
 extract_parasitics -for_timing -ext_model_file $rcx_rules
 report_hold_by_corner "routed, shift"
+puts "port keep-outs: [clear_decaps_round_port_cells] decaps removed round cells that the routed stages added"
 check_placement -verbose
 puts "decaps: $decaps_routed after routing, [decap_count] after the routed stage"
 save_stage 6_eco

@@ -364,6 +364,40 @@ proc clear_decaps_under_cells {} {
   return $removed
 }
 
+# A cell that the routed stages add on a port's net, such as a hold buffer at a chain's head, gets the
+# keep-out that the port cells had when the decaps went in.
+proc clear_decaps_round_port_cells {} {
+  set block [ord::get_db_block]
+  set reach [expr {round($::decap_port_clearance * [$block getDbUnitsPerMicron])}]
+  set boxes {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getNet] eq "NULL" || [$bterm getName] in $::decap_port_skip || [$bterm getSigType] ne "SIGNAL"} {
+      continue
+    }
+    foreach iterm [[$bterm getNet] getITerms] {
+      set box [[$iterm getInst] getBBox]
+      lappend boxes [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
+        [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+    }
+  }
+  set removed 0
+  foreach inst [$block getInsts] {
+    if {![is_decap $inst]} {
+      continue
+    }
+    set box [$inst getBBox]
+    foreach keepout $boxes {
+      lassign $keepout x0 y0 x1 y1
+      if {[$box xMin] < $x1 && $x0 < [$box xMax] && [$box yMin] < $y1 && $y0 < [$box yMax]} {
+        odb::dbInst_destroy $inst
+        incr removed
+        break
+      }
+    }
+  }
+  return $removed
+}
+
 # the routed repair can leave filler of its own, decaps among it, which must not stay on a routed layout
 proc remove_stray_fill {} {
   set removed 0

@@ -317,7 +317,7 @@ verdict [expr {[llength $port_faults] == 0 && [llength $port_boxes] > 0}] \
     [expr {[llength $port_boxes] / 2}] $ports_seen [join $decap_port_skip ,] [llength $port_faults] [fault_list $port_faults]]
 
 # against the layout before detailed routing: decaps stay where they stood, none is added, and one
-# goes only under a cell added since
+# goes only under a cell added since, or within the port keep-out of a cell added on a port's net
 if {$before_def ne ""} {
   set channel [open $before_def]
   set before {}
@@ -356,18 +356,24 @@ if {$before_def ne ""} {
 
   set added_rows {}
   set added 0
+  set added_port_boxes {}
   foreach inst [$block getInsts] {
     set master_name [[$inst getMaster] getName]
     if {![dict exists $before [$inst getName]] && ![is_decap_master $master_name] && ![string match sg13g2_fill_* $master_name]} {
       lassign [box_of $inst] x0 y0 x1 y1
       dict lappend added_rows $y0 [list $x0 $y0 $x1 $y1 [$inst getName]]
       incr added
+      if {[dict exists $port_cells [$inst getName]]} {
+        lappend added_port_boxes [list [expr {$x0 - $port_reach}] [expr {$y0 - $port_reach}] \
+          [expr {$x1 + $port_reach}] [expr {$y1 + $port_reach}] [$inst getName]]
+      }
     }
   }
   set before_count 0
   set moved {}
   set gone {}
   set replaced 0
+  set cleared 0
   dict for {name entry} $before {
     lassign $entry master status x y orient
     if {![is_decap_master $master]} {
@@ -395,11 +401,19 @@ if {$before_def ne ""} {
         }
       }
     }
-    if {$under eq ""} {
+    set near ""
+    foreach keepout $added_port_boxes {
+      if {[overlaps $box [lrange $keepout 0 3]]} {
+        set near [lindex $keepout 4]
+      }
+    }
+    if {$under ne ""} {
+      incr replaced
+    } elseif {$near ne ""} {
+      incr cleared
+    } else {
       verdict 0 [format "decap %s gone from %.2f %.2f um, where no cell was added" $name [um $x] [um $y]]
       lappend gone $name
-    } else {
-      incr replaced
     }
   }
   set new {}
@@ -411,7 +425,7 @@ if {$before_def ne ""} {
     }
   }
   verdict [expr {[llength $moved] + [llength $gone] + [llength $new] == 0 && $before_count > 0}] \
-    "decaps $before_count in [file tail $before_def], [dict size $decaps] in [file tail $checked_def], which adds $added cells: $replaced removed under them, [llength $gone] removed otherwise, [llength $moved] moved, [llength $new] new"
+    "decaps $before_count in [file tail $before_def], [dict size $decaps] in [file tail $checked_def], which adds $added cells: $replaced removed under them, $cleared round those on a port's net, [llength $gone] removed otherwise, [llength $moved] moved, [llength $new] new"
 } else {
   puts "not run: comparison with the layout before detailed routing (no DECAP_BEFORE_DEF)"
 }
