@@ -15,7 +15,7 @@ STRUCTURES = [
         ("y interpolation (stage 14)", r"u_slice\.row_s14"),
         ("x interpolation (stage 15)", r"u_slice\.base_s15"),
         ("position, fraction and log transport",
-         r"u_slice\.(log_s\d+|luma_s\d+|row_fraction_s\d+|column_fraction_s\d+|grid_valid_s\d+|valid_s10|eol_s10"
+         r"u_slice\.(log_s\d+|luma_s\d+|row_fraction_s\d+|column_fraction_s\d+|grid_valid_s\d+|valid_s1[0-4]|eol_s10"
          r"|last_line_s10|advance_s10|next_row[01]_s10|refill_(column|slot)_s10)"),
         ("fetch control and grid port",
          r"u_slice\.(grid_pending|frame_over|fetch_\w+|line_(macro|group)[01]|line_half"
@@ -33,7 +33,7 @@ STRUCTURES = [
          r"|grid_done)"),
         ("step sum and count", r"u_blur\.step_(sum|count)"),
         ("step control",
-         r"u_blur\.(phase|band|draining|drain_(bin|tail)|step_(valid|window|read|cell|bin|context)"
+         r"u_blur\.(phase|band|draining|datapath_busy|drain_(bin|tail)|step_(valid|window|read|cell|bin|context)"
          r"|(window|slot|mean|row|queue|grid)_context)"),
     ]),
     ("merge", [
@@ -80,8 +80,8 @@ STRUCTURES = [
         ("table port", r"u_table_port\.\w+"),
     ]),
     ("memory wrappers", [
-        ("table read registers", r"u_(lin[0-2]|ocurve)\.read_data"),
-        ("line, band and grid read registers", r"u_(linebuf|band|grid[0-2])\.read_data"),
+        ("table read registers", r"u_(lin[0-2]|ocurve)\.read_(data|strobe)"),
+        ("line, band and grid read registers", r"u_(linebuf|band|grid[0-2])\.read_(data|strobe)"),
     ]),
     ("clocks, resets and ports", [
         ("clock divider", r"u_clock_divider\.enable_q"),

@@ -11,6 +11,18 @@ import tomllib
 
 from grade_clocks import grade_clocks
 
+# The constraints hold each spare clock gate's enable at 1, against its tie-low, so that the spare flops
+# are timed as a metal-only change leaves them; the timer warns once a gate, as expected.
+SPARE_GATE_HELD = re.compile(r"^Warning 1521: propagated logic value 0 differs from constraint value of 1 on pin "
+                             r"spare_\w+_slgcp_1_\d+/GATE\.$")
+
+
+def problems_of(text):
+    """error and warning lines of a tool run, less the spare gates' expected warnings"""
+    return [line for line in text.splitlines()
+            if re.match(r"^(Error|Warning)", line) and not SPARE_GATE_HELD.match(line)]
+
+
 # each port belongs to one group; the clocks have no arc of their own to compare
 PORT_GROUPS = [
     ("input stream (in_*)", "input", r"in_.*"),
@@ -437,7 +449,7 @@ def main():
             for mode in MODES:
                 status, text = results[f"sdc {grade} {mode} {corner}"]
                 summary = [line for line in text.splitlines() if line.startswith("sdc: ")]
-                problems = [line for line in text.splitlines() if re.match(r"^(Error|Warning)", line)]
+                problems = problems_of(text)
                 if status != 0 or not summary or problems:
                     checks.record(f"{corner} sdc {grade} {mode}", False,
                                   f"exit {status}: {'; '.join(problems[:3]) or last_line(text)}")
@@ -496,7 +508,7 @@ def main():
     for corner in options.corners:
         block_status, block_text = results[f"block {corner}"]
         model_status, model_text = results[f"model {corner}"]
-        problems = [line for line in (block_text + model_text).splitlines() if re.match(r"^(Error|Warning)", line)]
+        problems = problems_of(block_text + model_text)
         if block_status != 0 or model_status != 0 or problems:
             checks.record(f"{corner} timing", False,
                           f"block run exit {block_status}, model run exit {model_status}: {'; '.join(problems[:3])}")
