@@ -275,3 +275,33 @@ overflow before detailed routing, and DRC counts router and deck markers.
      - 0
      - 1,010,532
      - *Run 26: release 2.2*
+   * - 27
+     - 6c35ae1
+     - power breakdown of release 2.2: run 26's power checks summed by unit, register class and tree level, and the power check alone in three windows of the workload at 140 MHz
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - *Run 27: power breakdown of release 2.2*
+   * - 28
+     - 44054a5
+     - first release 3.0 layout: 103 clock gates, 43.03 mW at 140 MHz and 35.36 mW at 115 MHz; sign-off at 140 MHz without the decks, all 25 checks passing
+     - +0.338 (140 MHz)
+     - 0
+     - +0.102
+     - 0
+     - 0
+     - 1,026,461
+     - *Run 28: first release 3.0 layout*
+   * - 29
+     - c51055b
+     - gates open in reset: sign-off at 140 MHz without the decks (25 checks passing), power and slack at 115 MHz, project checks (three mended before the closing run)
+     - +0.289 (140 MHz), +1.842 (115 MHz)
+     - 0
+     - +0.069
+     - 0
+     - 0
+     - 1,019,568
+     - *Run 29: gates open in reset, trial of the closing layout*
