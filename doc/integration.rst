@@ -279,8 +279,8 @@ it.
 The block is delivered without metal fill. The chip's fill covers it, so metal density
 is checked at the chip, not in the block's sign-off.
 
-On the testbench's workload at the typical corner the block draws 43.04 mW at 140 MHz and
-35.36 mW at 115 MHz on the first release 3.0 layout (run 28), against goals of at most
+On the testbench's workload at the typical corner the block draws 43.76 mW at 140 MHz and
+35.95 mW at 115 MHz on the signed-off layout (run 30), against goals of at most
 61.5 mW and 50.5 mW. Release 2.2 drew 68.3 mW and 56.1 mW. The workload, the way the
 figure is measured and its split by group are in *Etretat-HDR specification*, section
 Power.

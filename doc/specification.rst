@@ -600,9 +600,13 @@ Enable budget
    to 6.3 ns at 140 MHz from the launching register's clock pin, or 5.2 to 5.9 ns for
    the logic after its clock-to-output delay (0.39 ns). Enables therefore come from
    registers or a few levels of logic. ``make path-classes`` reports the gate enables as
-   a class of their own at both grades. On the final layout of run 28 the worst is the
+   a class of their own at both grades. On the final layout of run 28 the worst was the
    grid queue entry's push in the blur (``u_blur.g_fifo[1].u_gate``), at +1.807 ns at
-   140 MHz and +3.360 ns at 115 MHz, and the worst hold is +0.304 ns at the fast corner.
+   140 MHz. Since every gate but the AXI clock gate opens in reset, the core reset
+   synchronizer's output reaches the gates over the reset tree, and on the final layout of
+   run 30 that path is the worst (``u_core_reset.stage2_n`` to ``u_linebuf.u_read_gate``),
+   at +1.015 ns at 140 MHz and +2.568 ns at 115 MHz; the worst hold is +0.338 ns at the
+   fast corner.
 
 Gate table
 ^^^^^^^^^^
@@ -679,8 +683,9 @@ made at 8.695 ns. Synthesis of the RTL of releases 2.0 and 2.1 at the 140 MHz pe
 (7.142 ns) gave 38,164 cells and 770,396 um2 of standard cells (run 16), 0.4% over the
 corrected plan and 19% over the estimate. Against release 1.1's synthesis at 8.695 ns
 (37,917 cells, 766,062 um2) it added 247 cells and 4,300 um2, since synthesis maps the
-arithmetic for speed at the shorter period. The release 3.0 RTL gives 37,830 cells,
-7,865 registers and 766,629 um2 at 7.142 ns (run 28). Its 103 clock gates take the place
+arithmetic for speed at the shorter period. The release 3.0 RTL gives 37,877 cells and
+7,865 registers at 7.142 ns (run 30; 37,830 cells in run 28, before the gates opened in
+reset). Its 103 clock gates take the place
 of the hold multiplexers of the registers behind them, which saves more cells than the
 gates and 21 more registers add.
 
@@ -1564,48 +1569,50 @@ tree level, and compares the sums with those of release 2.2.
 
 The baseline is release 2.2, whose layout of run 26 is taken apart in *Run 27: power
 breakdown of release 2.2*. Each group below includes its own leakage, which is 0.07 mW in
-all at both grades. The release 3.0 figures are those of the first layout (run 28), from
-the sign-off power check run alone at each grade.
+all at both grades. The release 3.0 figures are those of the sign-off run, run 30; the
+first layout, run 28, drew 43.03 mW and 35.36 mW before the gates opened in reset.
 
 .. list-table:: Power by group, typical corner (mW)
    :header-rows: 1
 
    * - Group
      - 140 MHz, release 2.2
-     - 140 MHz, run 28
+     - 140 MHz, run 30
      - 115 MHz, release 2.2
-     - 115 MHz, run 28
+     - 115 MHz, run 30
    * - clock (tree and clock pins' nets)
      - 13.48
-     - 10.14
+     - 10.87
      - 11.07
-     - 8.33
+     - 8.93
    * - sequential
      - 26.88
-     - 12.89
+     - 12.95
      - 22.08
-     - 10.59
+     - 10.63
    * - combinational
      - 11.19
-     - 8.81
+     - 8.74
      - 9.20
-     - 7.25
+     - 7.19
    * - macro (nine SRAMs)
      - 16.72
-     - 11.20
+     - 11.21
      - 13.73
      - 9.20
    * - total
      - 68.28
-     - 43.04
+     - 43.76
      - 56.09
-     - 35.36
+     - 35.95
 
-Run 28 is 18.5 mW under the goal at 140 MHz and 15.1 mW under it at 115 MHz. Most of the
+Run 30 is 17.7 mW under the goal at 140 MHz and 14.6 mW under it at 115 MHz. Most of the
 saving is in the registers. At 140 MHz the registers clocked on every edge fall from
-2,697 (18.87 mW) to 410 (2.61 mW), and those with a hold multiplexer from 983 (5.82 mW)
-to 53 (0.31 mW), while the 7,400 registers behind gates draw 9.95 mW. The root tree falls
-from 12.87 mW to 5.37 mW, and the branches behind the gates grow from 0.52 mW to 4.23 mW.
+2,697 (18.87 mW) to 410 (2.62 mW), and those with a hold multiplexer from 983 (5.82 mW)
+to 53 (0.31 mW), while the 7,400 registers behind gates draw 9.98 mW. The root tree falls
+from 1,113 buffers and 12.87 mW to 358 buffers and 5.46 mW, and the branches behind the
+gates grow from 0.52 mW to 4.88 mW. The memories fall by 5.5 mW, since ``A_REN`` rises only
+on a read and the rarely read grid, band and line buffer macros draw their idle figure.
 In the table below combinational cells count with the register or memory that they feed.
 
 .. list-table:: Power by unit at 140 MHz (mW)
@@ -1613,25 +1620,25 @@ In the table below combinational cells count with the register or memory that th
 
    * - Unit
      - Release 2.2
-     - Run 28
+     - Run 30
    * - clock tree
      - 13.39
-     - 9.61
+     - 10.34
    * - blur
      - 8.10
      - 1.40
    * - slice
      - 8.08
-     - 5.28
+     - 5.31
    * - merge
      - 6.47
-     - 5.39
+     - 5.30
    * - output curve and linearization memories with their wrappers
      - 12.30
-     - 9.60
+     - 9.59
    * - line buffer memory with its wrapper
      - 3.89
-     - 1.72
+     - 1.73
    * - band and grid memories with their wrappers
      - 3.43
      - 1.07
@@ -1640,13 +1647,13 @@ In the table below combinational cells count with the register or memory that th
      - 2.60
    * - compress, splat and linearize
      - 6.83
-     - 5.85
+     - 5.88
    * - spares
      - 0.94
      - 0.18
    * - table port, register file, AXI slave and the rest
      - 1.03
-     - 0.35
+     - 0.38
 
 Budgets
 -------
@@ -1689,13 +1696,12 @@ Margins for a metal-only change
 
 A metal-only change keeps every cell in place, so it may spend only the slack of each path
 class, the SRAM clock lead's distance from its ends, and the spares. The figures below are
-release 2.1's: setup at the slow corner and hold at the fast corner, both from ``make
-path-classes`` on the final layout of run 21, which times each grade at its own period
+release 3.0's: setup at the slow corner and hold at the fast corner, both from ``make
+path-classes`` on the final layout of run 30, which times each grade at its own period
 with extracted parasitics. Hold does not depend on the period and is the same at both
-grades. They are renewed from the release 3.0 sign-off run, whose path classes also give
-the clock gate enables (Clock gates).
+grades. Release 2.1's figures are in *Run 21* and the release history.
 
-.. list-table:: Margins of release 2.1 (run 21)
+.. list-table:: Margins of release 3.0 (run 30)
    :header-rows: 1
 
    * - Path class
@@ -1703,96 +1709,102 @@ the clock gate enables (Clock gates).
      - Setup, 115 MHz
      - Hold, functional
      - Hold, shift
-   * - splat single-cycle accumulate
-     - +0.846
-     - +2.399
-     - +0.333
-     - +0.333
-   * - slice bin selects (stage 11)
-     - +1.496
-     - +3.049
-     - +0.354
-     - +0.354
+   * - splat single-cycle accumulate (bin sums and counts)
+     - +1.025
+     - +2.578
+     - +0.273
+     - +0.273
+   * - slice bin selects and their fanout (stage 11 grid words)
+     - +1.749
+     - +3.302
+     - +0.198
+     - +0.198
    * - slice intensity interpolation (stage 13)
-     - +0.584
-     - +2.137
-     - +0.445
-     - +0.445
+     - +0.567
+     - +2.120
+     - +0.429
+     - +0.429
    * - slice y interpolation (stage 14)
-     - +0.812
-     - +2.365
-     - +0.437
-     - +0.437
+     - +0.530
+     - +2.083
+     - +0.439
+     - +0.439
    * - slice x interpolation (stage 15)
-     - +0.605
-     - +2.158
-     - +0.245
-     - +0.245
+     - +0.849
+     - +2.402
+     - +0.193
+     - +0.194
    * - merge weight products (stage 5)
-     - +0.716
-     - +2.269
-     - +0.256
-     - +0.256
+     - +0.473
+     - +2.026
+     - +0.278
+     - +0.278
    * - merge reciprocal product (stage 7)
-     - +0.655
-     - +2.208
-     - +0.338
-     - +0.338
+     - +0.739
+     - +2.292
+     - +0.347
+     - +0.347
    * - merge reciprocal table (stages 4 to 6)
-     - +1.229
-     - +2.782
-     - +0.154
-     - +0.154
+     - +1.072
+     - +2.625
+     - +0.126
+     - +0.126
    * - compress exp2 mantissa and shift (stage 19)
-     - +0.571
-     - +2.124
-     - +0.182
-     - +0.182
+     - +0.578
+     - +2.131
+     - +0.153
+     - +0.153
    * - compress exp2 to linear (stage 20)
-     - +3.856
-     - +5.409
-     - +0.298
-     - +0.298
+     - +4.341
+     - +5.894
+     - +0.268
+     - +0.268
    * - output curve interpolation (stages 21 to 23)
-     - +0.699
-     - +2.252
-     - +0.130
-     - +0.130
+     - +0.543
+     - +2.096
+     - +0.150
+     - +0.150
    * - blur divider
-     - +0.497
-     - +2.050
-     - +0.136
-     - +0.136
+     - +0.660
+     - +2.213
+     - +0.141
+     - +0.141
    * - SRAM inputs
-     - +2.473
-     - +4.026
+     - +2.794
+     - +4.347
      - +0.125
      - not timed (the enable is held low)
-   * - SRAM reads into their registers
-     - +0.340
-     - +1.893
-     - +1.337
-     - +1.337
-   * - AXI4-Lite on ``clk_axi``
-     - +2.445
-     - +3.998
-     - +0.099
+   * - SRAM reads (A_DOUT to the registers)
+     - +0.400
+     - +1.953
+     - +1.327
+     - +1.326
+   * - AXI4-Lite through the gated clock (clk_axi endpoints)
+     - +2.698
+     - +4.251
+     - +0.103
      - +0.098
+   * - clock gate enables (GATE pins)
+     - +1.015
+     - +2.568
+     - +0.338
+     - +0.338
 
-Slack is in ns. The blur divider and the SRAM reads are the setup classes nearest their
-limit at 140 MHz, and the AXI endpoints, whose inputs refer to a register ahead of the
-gated branch, are the nearest for hold. Sign-off's worst hold on
-the same layout is +0.085 ns at the fast corner in both modes, on a scan step into the
-slice (``u_slice.grid_s11[16]`` to a scan data pin), and +0.275 ns (functional) and
-+0.267 ns (shift) at the slow corner (run 21, 140 MHz).
+Slack is in ns. The SRAM reads, the slice's y and intensity interpolation and the merge
+weight products are the setup classes nearest their limit at 140 MHz, and the AXI
+endpoints and the SRAM inputs the nearest for hold. The gate enables' worst setup path
+runs from the core reset synchronizer to a read-strobe gate, since every gate but the AXI
+clock gate opens in reset. Sign-off's worst hold on the same layout is +0.069 ns at the
+fast corner in both modes (run 30, 140 MHz).
 
-The SRAM clock leads of release 2.1 (run 21) lie between 0.882 ns (``u_grid0``) and 0.950 ns
-(``u_lin0``) at the slow corner, 32 ps above the lower end of 0.85 ns and 50 ps below the
-upper end of 1.0 ns. A change on an SRAM's clock or its read path must keep the lead
-inside those ends, which only a spare buffer or a rerouted clock wire can move.
+The SRAM clock leads of release 3.0 (run 30) lie between 0.867 ns (``u_grid0``) and
+0.954 ns (``u_ocurve``) at the slow corner, 17 ps above the lower end of 0.85 ns and 46 ps
+below the upper end of 1.0 ns. A change on an SRAM's clock or its read path must keep the
+lead inside those ends, which only a spare buffer or a rerouted clock wire can move.
 
 The spares are described in Spare cells. Their positions are in the hand-off folder's
-spare list, generated from the final layout.
+spare list, generated from the final layout. A change that uses a spare flop opens its
+group's spare gate by moving the gate's enable to the group's tie-high.
 
 Release history
 ---------------

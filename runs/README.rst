@@ -305,3 +305,13 @@ overflow before detailed routing, and DRC counts router and deck markers.
      - 0
      - 1,019,568
      - *Run 29: gates open in reset, trial of the closing layout*
+   * - 30
+     - 66dba06
+     - whole sign-off with ``--record`` of release 3.0: SIGNOFF PASS at 140 MHz and at 115 MHz on one layout, power goals included (43.76 and 35.95 mW), every project check passing
+     - +0.289 (140 MHz), +1.842 (115 MHz)
+     - 0
+     - +0.069
+     - 0
+     - 0
+     - 1,019,568
+     - *Run 30: whole sign-off of release 3.0*

@@ -2,33 +2,33 @@ name,figure,value
 etretat_hdr,bench_cycles,128216
 etretat_hdr,bench_latency_cycles,24
 etretat_hdr,bench_pixels_per_clock_pct,100
-etretat_hdr,cell_area_um2,1.01053e+06
+etretat_hdr,cell_area_um2,1.01957e+06
 etretat_hdr,core_area_um2,3.52719e+06
 etretat_hdr,die_area_um2,3.72704e+06
 etretat_hdr,excepted_endpoints,8
-etretat_hdr,exceptions,5
-etretat_hdr,hold_slack_ns,0.08457
+etretat_hdr,exceptions,7
+etretat_hdr,hold_slack_ns,0.069145
 etretat_hdr,period_ns,8.695
-etretat_hdr,power_mw,56.0894
-etretat_hdr,setup_slack_ns,1.92244
-etretat_hdr,synth_cells,38164
-etretat_hdr,timed_endpoints,48104
-etretat_hdr,wire_length_um,2.97054e+06
+etretat_hdr,power_mw,35.9544
+etretat_hdr,setup_slack_ns,1.84218
+etretat_hdr,synth_cells,37877
+etretat_hdr,timed_endpoints,48359
+etretat_hdr,wire_length_um,3.04023e+06
 etretat_hdr_140,bench_cycles,128216
 etretat_hdr_140,bench_latency_cycles,24
 etretat_hdr_140,bench_pixels_per_clock_pct,100
-etretat_hdr_140,cell_area_um2,1.01053e+06
+etretat_hdr_140,cell_area_um2,1.01957e+06
 etretat_hdr_140,core_area_um2,3.52719e+06
 etretat_hdr_140,die_area_um2,3.72704e+06
 etretat_hdr_140,excepted_endpoints,8
-etretat_hdr_140,exceptions,5
-etretat_hdr_140,hold_slack_ns,0.08457
+etretat_hdr_140,exceptions,7
+etretat_hdr_140,hold_slack_ns,0.069145
 etretat_hdr_140,period_ns,7.142
-etretat_hdr_140,power_mw,68.2784
-etretat_hdr_140,setup_slack_ns,0.369446
-etretat_hdr_140,synth_cells,38164
-etretat_hdr_140,timed_endpoints,48104
-etretat_hdr_140,wire_length_um,2.97054e+06
+etretat_hdr_140,power_mw,43.7622
+etretat_hdr_140,setup_slack_ns,0.289177
+etretat_hdr_140,synth_cells,37877
+etretat_hdr_140,timed_endpoints,48359
+etretat_hdr_140,wire_length_um,3.04023e+06
 etretat_hdr_140_eco,bench_cycles,128216
 etretat_hdr_140_eco,bench_latency_cycles,24
 etretat_hdr_140_eco,bench_pixels_per_clock_pct,100

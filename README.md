@@ -9,148 +9,136 @@ SG13G2, built from the yield-approved cell list, with nine SRAM macros and an AX
 register port. One layout is signed off at two speed grades, 140 MHz and 115 MHz, at the
 slow corner.
 
-The layout carries spare-cell groups for metal-only changes, hold repaired in both
-modes, and decap fill (release 2.1). Release 2.2 adds a per-frame mute,
-`CONTROL.MUTE`, as a metal-only change on the release 2.1 layout: 12 spare cells take
-the new logic, and only the Metal1 to Metal4 and Via1 to Via3 masks change.
+Release 3.0 is a power-recovery revision on a new mask set. It builds release 2.2's
+per-frame mute (`CONTROL.MUTE`) from the RTL, puts the registers that load rarely or not
+at all behind 103 clock gates (7,402 of 7,865 registers, against 4,022 before), holds the
+pixel path in blanking, reads the memories only when a read is used, and stops the spare
+flops behind spare clock gates. On the workload it draws 43.8 mW at 140 MHz and 36.0 mW
+at 115 MHz, against 68.3 and 56.1 mW for release 2.2.
 
 ![Layout of the block](doc/layout.png)
 
-The picture is the release 2.2 layout of run 25, drawn by `make ECO=1 readme-picture`
-from the merged GDS. The magenta marks are the 77 spare-cell groups, the yellow marks
-the 12 spares that release 2.2 uses (in the two groups left of the centre), and the blue
-blocks the nine SRAMs.
+The picture is the release 3.0 layout of run 30, drawn by `make readme-picture` from the
+merged GDS. The magenta marks are the 77 spare-cell groups and the blue blocks the nine
+SRAMs.
 
 ## Targets and results
 
-Each column comes from one whole sign-off run: release 2.1 from run 21 (`make signoff
-SIGNOFF_ARGS=--record` from a clean checkout of 8acff4a) and release 2.2 from run 25
-(the same command from a clean checkout of 9c7e786, which rebuilt release 2.1, checked
-its digest and made the change on it). Each run judged one layout at 140 MHz and then at
-115 MHz. The figures of releases 1.0 to 2.0 are in their run records (runs 6, 10 and
-16).
+Each column comes from one whole sign-off run: release 2.2 from run 25 (`make signoff
+SIGNOFF_ARGS=--record` from a clean checkout of 9c7e786, the metal-only change on the
+release 2.1 layout) and release 3.0 from run 30 (the same command from a clean checkout of
+66dba06). Each run judged one layout at 140 MHz and then at 115 MHz. The figures of releases
+1.0 to 2.1 are in their run records (runs 6, 10, 16 and 21).
 
-| Target | Limit | 2.1 at 140 MHz (run 21) | 2.1 at 115 MHz (run 21) | 2.2 at 140 MHz (run 25) | 2.2 at 115 MHz (run 25) |
+| Target | Limit | 2.2 at 140 MHz (run 25) | 2.2 at 115 MHz (run 25) | 3.0 at 140 MHz (run 30) | 3.0 at 115 MHz (run 30) |
 |---|---|---|---|---|---|
-| Core clock, slow corner (1.08 V, 125 C), 5% OCV | 8.695 ns (115 MHz), 7.142 ns (140 MHz); setup uncertainty 0.26 ns | setup slack +0.369 ns | +1.922 ns | +0.369 ns | +1.922 ns |
-| Hold, slow and fast corners | uncertainty 0.05 ns, no negative slack; at least +0.05 ns in both modes (goal) | +0.085 ns in both modes (fast) | same layout: +0.085 ns | +0.085 ns in both modes (fast) | same layout: +0.085 ns |
-| AXI4-Lite clock | `clk` / 2 through the divider's clock gate, synchronous | 14.284 ns, met at every corner | 17.39 ns, met at every corner | 14.284 ns, met at every corner | 17.39 ns, met at every corner |
-| Scan shift clock | 25 MHz from a pad | 8 chains of 999 or 1,000, spare flops included | same | the chains of release 2.1, in the same order (`make scan-order`) | same |
+| Power on the workload, typical corner | at most 61.5 mW (140 MHz) and 50.5 mW (115 MHz) from release 3.0 | 68.3 mW | 56.1 mW | 43.8 mW | 36.0 mW |
+| Core clock, slow corner (1.08 V, 125 C), 5% OCV | 8.695 ns (115 MHz), 7.142 ns (140 MHz); setup uncertainty 0.26 ns | setup slack +0.369 ns | +1.922 ns | +0.289 ns | +1.842 ns |
+| Hold, slow and fast corners | uncertainty 0.05 ns, no negative slack; at least +0.05 ns in both modes (goal) | +0.085 ns in both modes (fast) | same layout | +0.069 ns in both modes (fast) | same layout |
+| AXI4-Lite clock | `clk` / 2 through the divider's clock gate, synchronous | 14.284 ns, met at every corner | 17.39 ns, met | 14.284 ns, met at every corner | 17.39 ns, met |
+| Scan shift clock | 25 MHz from a pad | 8 chains of 999 or 1,000 | same | 8 chains of 1,002 or 1,003, spare flops included; every gate open on `scan_en` | same |
 | Port budgets | brackets 3.5 ns in, output stream 3.9 ns out, AXI 8.7 ns each way | `sdc` and `slack` pass | pass | pass | pass |
-| Modes | functional and scan shift, full scan, clock gating | 7,998 scan registers (154 of them spares) | same | 7,998 scan registers, two spares now `set_mute` and `frame_muted` | same |
-| Latency | at most 28 cycles | 24 cycles in every bench run | 24 | 24, muted frames too | 24 |
+| Modes | functional and scan shift, full scan, clock gating | 7,998 scan registers, 34 clock gates | same | 8,019 scan registers (154 spares), 103 clock gates and 77 spare gates | same |
+| Latency | at most 28 cycles | 24 cycles | 24 | 24 cycles in every bench run | 24 |
 | Throughput | one pixel per clock | 100% | 100% | 100% | 100% |
-| Outline | 3:2 at 52% +- 1% starting utilization, frozen; die area 3,726,000 to 3,728,100 um2 | die 2364.48 x 1576.26 um, start 52.4% with the spares, final 55.5% | same layout | release 2.1's outline and cells (`frozen`) | same layout |
-| Layers | Metal1 to TopMetal1; grid on Metal5 and TopMetal1 | no shape on TopMetal2 | same | changed wires on Metal1 to Metal4 only; Via4 to TopMetal2 frozen | same |
-| Static IR drop | 2% per rail | 0.140% VDD, 0.085% VSS | 0.115% VDD, 0.070% VSS | 0.140% VDD, 0.085% VSS | 0.115% VDD, 0.070% VSS |
-| Approved-list audit | no instance off the list at any stage | 0, spares and decaps included | same layout | 0 in every netlist and DEF of the change | same layout |
-| SRAM clock lead | 0.85 to 1.0 ns, slow corner | 0.882 to 0.950 ns | same layout | 0.882 to 0.950 ns | same layout |
-| DRC, LVS, antennas | clean | 0 markers, LVS passes, 0 antenna violations | same layout | 0 markers of 862 rules (density not checked), LVS passes, 0 antenna violations | same layout |
-| Size | 38,000 cells planned (the requirements estimate about 32,000), nine SRAMs | 38,164 after synthesis, and 1,848 spare cells | same netlist | 38,155 after synthesis of the 2.2 RTL; the layout keeps release 2.1's cells | same |
-| Metal-only change | from release 2.2: no cell added, removed, moved or resized; rerouted nets within the change list's 34; hold of new paths at least +0.08 ns in the flow | none | none | 0 cells added, removed, moved or resized; 34 nets rerouted | same layout |
-| Spares used | reported | none | none | 2 `sdfrbpq_1`, 2 `mux2_2`, 3 `inv_2`, 2 `a21oi_2`, `nand2_2`, `nor2_2`, `and2_2`; every input off its tie | same layout |
-| New paths | reported | none | none | setup +3.074 ns, hold +0.331 ns (flow, fast corner) | setup +4.627 ns (flow) |
-| Layers changed (GDS XOR against release 2.1) | no base layer | none | none | Metal1, Via1, Metal2, Via2, Metal3, Via3, Metal4 | same layout |
-| Power | reported | 68.3 mW on the workload at typical | 56.1 mW | 68.3 mW | 56.1 mW |
-| Bench, coverage, mutants | sign-off bars | 12 runs pass; 100% lines, 99.8% branches; 28 of 30 and 18 of 20 | same RTL | 12 runs pass, five new tests joined to them; 100% lines, 99.8% branches; 28 of 30 and 18 of 20 | same RTL |
-| Hand-off views | LEF, Liberty, netlist, SPEF, SDC, GDS of the signed-off run | 48 checks pass; spare list added | same views | 48 checks pass; the spare list marks the used spares | same views |
+| Outline | 3:2 at 52% +- 1% starting utilization, frozen; die area 3,726,000 to 3,728,100 um2 | release 2.1's, start 52.4% | same layout | die 2364.48 x 1576.26 um (goal), start 52.4% with the spares, final 55.8% | same layout |
+| Layers | Metal1 to TopMetal1; grid on Metal5 and TopMetal1 | no shape on TopMetal2 | same | no shape on TopMetal2; every mask new | same |
+| Static IR drop | 2% per rail | 0.140% | 0.115% | 0.190% | 0.156% |
+| Approved-list audit | no instance off the list at any stage | 0 | same layout | 0, spares, spare gates and decaps included | same layout |
+| SRAM clock lead | 0.85 to 1.0 ns, slow corner | 0.882 to 0.950 ns | same layout | 0.867 to 0.954 ns | same layout |
+| DRC, LVS, antennas | clean | 0, LVS passes, 0 | same layout | 0 markers (density not checked), LVS passes, 0 antenna violations | same layout |
+| Size | 38,000 cells planned (the requirements estimate about 32,000), nine SRAMs | 38,155 after synthesis | same | 37,877 after synthesis, and 1,925 spare cells | same |
+| Bench, coverage, mutants | sign-off bars; the bench is locked for this release | 12 runs pass; 100% lines, 99.8% branches; 28 of 30 and 18 of 20 | same RTL | 12 runs pass on the RTL and both netlists; 100% lines, 99.6% branches; 27 of 30 and 16 of 20 | same RTL |
+| Hand-off views | LEF, Liberty, netlist, SPEF, SDC, GDS of the signed-off run | 48 checks pass | same views | 48 checks pass | same views |
 
-The worst hold of both releases is +0.085 ns at the fast corner (1.32 V, -40 C) in both
-modes, on a scan chain step in the slice from `u_slice.grid_s11[16]` to the scan data
-pin of `u_slice.g_slot[1].g_word[0].entries[46]`. The worst hold through the functional
-data pins is +0.099 ns in functional mode and +0.098 ns in shift mode, both into the AXI
-slave (`make path-classes`, AXI class). The change's own paths hold at +0.331 ns or more
-in the flow's extraction, and its worst setup path, into the zero tag at stage 2, has
-3.074 ns to spare at 140 MHz (specification, Release 2.2 change).
+Power by group, from the sign-off power check of each run (mW):
 
-The size is set by the number of intensity bins, which the requirements allow from 12
-to 16. Synthesis at each value gave 37,655 to 39,847 cells at 8.695 ns (run 5), so the
-block uses 12 bins, and the planned size was corrected to 38,000 cells. Synthesis at the
-140 MHz period gives 38,164 cells for the release 2.1 RTL, 0.4% over the corrected plan
-and 19% over the estimate, and 38,155 for the release 2.2 RTL, which the sign-off
-command's equivalence check compares with the changed layout. The 1,848 spare cells come
-on top, in the layout only. The specification's Size section gives the cells by unit and
-by main structure: 61% of them are the pixel and grid arithmetic.
+| Group | 2.2 at 140 MHz | 3.0 at 140 MHz | 2.2 at 115 MHz | 3.0 at 115 MHz |
+|---|---|---|---|---|
+| Clock | 13.48 | 10.87 | 11.07 | 8.93 |
+| Sequential | 26.88 | 12.95 | 22.08 | 10.63 |
+| Combinational | 11.19 | 8.74 | 9.20 | 7.19 |
+| Macro (nine SRAMs) | 16.72 | 11.21 | 13.73 | 9.20 |
+| Leakage | 0.07 | 0.07 | 0.07 | 0.07 |
+| Total | 68.28 | 43.76 | 56.09 | 35.95 |
+
+The breakdown of run 27 (*Run 27: power breakdown of release 2.2*) found that an idle
+register on the free clock costs 6.0 uW at 140 MHz and about 2.1 uW more of clock tree,
+and that blanking burned nearly as much as a frame, because the bench's random codes on
+`in_raw` rippled through the datapath. Against release 2.2, the registers on the free clock
+fell from 3,822 to 465, the root clock tree from 1,113 buffers and 12.87 mW to 358 buffers and 5.46 mW, and the memories by
+5.5 mW, since `A_REN` now rises only on a read. `make power-report` writes the power by
+unit, register class and clock-tree level against release 2.2 at both grades from the
+sign-off run's power checks; the specification's Power section gives the tables.
 
 ## Status
 
-Release 2.2 is closed at both grades and released as commit 6c35ae1: `make signoff
-SIGNOFF_ARGS=--release` in a clean checkout of it (run 26) rebuilt release 2.1, found its
-final DEF equal to the released one by digest, made the change, passed every project
-check on the changed layout and gave **SIGNOFF PASS** for
-`signoff/etretat_hdr_140_eco.toml` and for `signoff/etretat_hdr_eco.toml` on that one
-layout, 31 checks each with `lock`, `frozen`, `goals` and `record`. Run 25, `make signoff
-SIGNOFF_ARGS=--record` in a clean checkout of 9c7e786, gave the same verdicts and wrote
-`runs/signoff.csv`, which run 26 repeated. The figures above come from run 25. Later
-commits add only records and documents to 6c35ae1. Nothing is open against the limits:
-`signoff/pending` is empty and the lock holds only the limits. Release 2.1 stays
-rebuildable from its own commit, 84bdbb5.
+Release 3.0 is closed at both grades on the layout of run 30: `make signoff
+SIGNOFF_ARGS=--record` in a clean checkout of 66dba06 passed every project check (own-check
+status 0) and gave **SIGNOFF PASS** for `signoff/etretat_hdr_140.toml` and
+`signoff/etretat_hdr.toml`, power goals included, and wrote `runs/signoff.csv`. This commit
+adds the records and documents of that run and the digest of its final DEF
+(`eco/release_3_0_final_def.md5`) and is the release 3.0 candidate; its `--release` run is
+run 31. The lock equals the project's copies, and `tb/pending` is the locked list, under
+which nothing fails.
 
 Open points and weaknesses:
 
-- The block has 38,164 cells after synthesis of the release 2.1 RTL, 0.4% over the
-  corrected plan of 38,000 and 19% over the requirements' estimate of about 32,000, and
-  1,848 spare cells besides, of which 12 are now used.
+- The block has 37,877 cells after synthesis of the release 3.0 RTL, 19% over the
+  requirements' estimate of about 32,000 and under the corrected plan of 38,000, and 1,925
+  spare cells besides.
 - Metal density is not checked: the block is delivered without metal fill, and the chip's
   fill and density check cover it.
-- The change's timing step lets an old path lose hold while it keeps +0.08 ns, rather
-  than refusing any fall. The new wires' load and coupling took 16,897 of 96,208 endpoint
-  checks down by 0.1 to 5.2 ps (run 24), so a rule of no fall at all would refuse any
-  metal change. No endpoint under +0.08 ns fell.
-- The change list uses 10 gates, not the 13 that the plan estimated: the read-back joins
-  the read value ahead of the hit and response logic, which the release 2.1 netlist
-  already decodes, so no hit decode is needed.
-- The groups beside the frame timing and the register file are now short of inverters,
-  `a21oi_2`, `and2_2`, `nand2_2` and `nor2_2`; a later change there takes them from the
-  neighbouring lattice groups (the spare list gives what is left by type).
-- The path-class report's class of the change includes the spare flops' old scan steps,
-  so its worst hold (+0.177 ns, `spare_frame_timing_sdfrbpq_1_0` to the scan data pin of
-  `u_frame_timing.zero_line[5]`) is not a new path; the change's timing step gives the new
-  paths alone (+0.331 ns).
-- A core reset clears the frame's copy of `MUTE`, which no test can observe: pixels are
-  dropped after a core reset until the next `in_sof`, which loads the copy again. The
-  mutant that keeps the copy through a core reset survives in the bench for that reason.
-- A `MUTE` write within a few cycles of an `in_sof` is not tested at the edge, since the
-  interface does not give the cycle at which a register write takes effect; the reload
-  sequence waits for `FRAMES` to change instead. Both resets together in a muted frame and
-  test mode with `MUTE` set are not tested.
-- Nine of the ten hand-made mutants that the bench missed still survive, each with the
-  reason in its patch under `tests/mutants` (`make hand-mutants` lists them), and four
-  mutants of the sign-off draw survive, each judged equivalent or unobservable by
-  reasoning and simulation, not by proof (table below). The draw of release 2.2 is
-  release 2.1's, and none of its mutants lands in the `MUTE` logic.
-- The bench's twelve runs take 9.46 million cycles, 5.6% more than release 2.1's, and
-  86 s in the sign-off command's simulator in run 25, which shared the machine with a CI
-  run (about 59 s estimated on an idle machine), over its guide of 40 s. This slows
-  `gatesim` and `mutants` but fails nothing.
-- The sign-off `rtl` check proves the next states of all but 420 of 25,630 compare points
-  and rests those on random simulation (run 25); none of them is in the change.
+- The bench is locked for this release, so the mutants that survive the sign-off draw are
+  listed with their reasons (table below) rather than given new tests. Three of them come
+  with the clock gates; the others are release 2.2's. Nine of the ten hand-made mutants
+  that the bench missed still survive (`make hand-mutants`).
+- With random power-up values in the registers (not the sign-off command's zero start),
+  3 of 40 seeds of the workload fail at cycle 3 on an AXI ready or valid high while the
+  AXI domain is in reset. The reset synchronizers' own registers have no reset, and the
+  interface states that a domain is cleared just after the second `clk` edge that samples
+  its reset pin low, so the AXI outputs are undefined before that. Release 2.2 behaves the
+  same.
+- The timer reads a clock gate whose enable is a constant 0 as stopped, whatever its test
+  input, so the constraints hold the 77 spare gates' enables at 1 in both modes, the state
+  a metal-only change that uses a spare flop leaves them in; the timer warns once for each,
+  and the hand-off check takes exactly those warnings. Shifting through the spare flops is
+  also shown by the scan shift simulation.
+- The spare flops' clocks now pass their group's gate: in release 2.1 and 2.2 they were
+  ordinary sinks of the tree. A change that uses a spare flop must open its group's gate,
+  which the connect stage does (design review, G2).
+- Enables that cannot change an output stay in three gates as guards (design review, G3):
+  `access_done` and `table_request` in the register file's gate and `frame_start` in the
+  blur's datapath gate.
+- The bench's twelve runs take 9.46 million cycles and 105 s in the sign-off command's
+  simulator, over its guide of 40 s. This slows `gatesim` and `mutants` but fails nothing.
+- The sign-off `rtl` check rests 404 of 25,687 compare points on random simulation.
+- Power comes from a run without cell delays, so glitch power is left out, and the bench
+  drives random codes on `in_raw` in blanking, which the pixel path now holds at stage 1.
 - Nine of the 77 spare groups stand within 40 um of a macro, since their tiles have no
   other room.
-- The flow times shift mode by replacing the functional constraints in its session: with
-  both modes loaded at once, the router's timer referred the shift-mode ports to another
-  register.
+- The flow times shift mode by replacing the functional constraints in its session.
 - A word of LIN0 to LIN2 or OCURVE that was never written holds an unknown value, and a
-  pixel that reads it can leave unknown unless its frame is muted; the interface states
-  the condition and the power-up sequence.
-- The broken-blanking window (x < 16) rests on reasoning and on sampled gap patterns
-  (worst spoiled pixel x = 5 at 16 bins), not on proof.
-- Power comes from a run without cell delays, so glitch power is left out. The 115 MHz
-  figure is the same workload at the longer period.
-- Tests that share a bench run start from a clean bench and model state but not from
-  clean SRAMs; no test reads a word that it has not written.
+  pixel that reads it can leave unknown unless its frame is muted (interface, Mute).
+- A core reset clears the frame's copy of `MUTE`, which no test can observe, and a `MUTE`
+  write within a few cycles of an `in_sof` and test mode with `MUTE` set are not tested.
+- The broken-blanking window (x < 16) rests on reasoning and on sampled gap patterns.
 - The cells by main structure are sorted by fan-out, an attribution rule rather than a
   boundary that synthesis kept.
 - `design.json` gives `clk` a period of 7.142 ns, the grade the layout is built for, and
-  a target of 8.695 ns, the 115 MHz grade's period, which the sign-off command's `sdc`
-  check compares with that grade's constraints.
+  a target of 8.695 ns, the 115 MHz grade's period.
 
 | Mutant | Reason it survives | Test that tried it |
 |---|---|---|
-| `rtl/hdr_blur.sv:216`, `step_count[5]` stuck at 0 when `frame_start` loads it | equivalent: `frame_start` also clears `step_valid` and `step_window`, and the next step reloads `step_count` before either can be set | `test=restart` (eight frame starts in every phase of the blur; the mutant fires twice and the run passes) |
-| `rtl/hdr_splat.sv:52`, bit 7 of `HEIGHT` stuck at 1 in the in-frame test | unobservable: it only accumulates lines at or past `HEIGHT`, which come after a complete frame, raise `GEOMETRY_ERROR` and leave the next frame without a grid; the rows written are rewritten before any frame slices them | `test=stray_lines` (HEIGHT 256, 300 and 512 with lines past it) |
-| `rtl/hdr_blur.sv:625`, lane compare stuck at 1 for lane 2 of the last grid word | equivalent: lane 2 is read only at the lane-3 write, when it always holds bin 4w + 2; at 13 to 15 bins a partly used word takes it from the result or writes zero | `test=bin_edges` (one lane of each grid word filled; the same fault on lane 0 fails it) |
-| `rtl/hdr_slice.sv:297`, end-of-frame condition inverted | unobservable: it lets the next frame's fetch start early only while pixels past `WIDTH` of the last line pass, which leave as zero | `test=last_line_gap` (1200-cycle gaps inside the last line) and `test=grid_timing` |
+| `rtl/hdr_sram_512x64.sv:47`, `write` stuck at 0 in the read strobe of `u_grid0` | equivalent: the read register then also loads after a write, but the macro's output holds its last read through a write (no write-through) and an idle cycle, so it loads the value it holds | the workload and `test=grid_timing` (every grid fill writes and reads `u_grid0`) |
+| `rtl/hdr_frame_timing.sv:456`, `cfg_s8` never reset | unobservable: the copy loads at each frame's `in_sof` as it reaches stage 8, before any pixel of the frame reads it, and nothing reads it outside a frame | every bench run; `test=reset_core` and `test=reset_sweep` reset the core in every phase |
+| `rtl/hdr_blur.sv:355`, `slot_context` or `grid_context` never reset (two mutants) | unobservable from a reset start: `frame_start` clears the contexts before the first band-end step, and a step loads each context before it is read | `test=reset_sweep,restart_short_frame` and `test=restart` (frame starts in every phase of the blur) |
+| `rtl/hdr_splat.sv:52`, bit 7 of `HEIGHT` stuck at 1 in the in-frame test | unobservable: it only accumulates lines at or past `HEIGHT`, which come after a complete frame, raise `GEOMETRY_ERROR` and leave the next frame without a grid | `test=stray_lines` (HEIGHT 256, 300 and 512 with lines past it) |
+| `rtl/hdr_blur.sv:705`, lane compare stuck at 1 for lane 2 of the last grid word | equivalent: lane 2 is read only at the lane-3 write, when it always holds bin 4w + 2 | `test=bin_edges` (one lane of each grid word filled; the same fault on lane 0 fails it) |
+| `rtl/hdr_slice.sv:314`, end-of-frame condition inverted | unobservable: it lets the next frame's fetch start early only while pixels past `WIDTH` of the last line pass, which leave as zero | `test=last_line_gap` and `test=grid_timing` |
+
+The last three are release 2.2's survivors; the sign-off command did not prove any of the
+seven equivalent within its time, and the reasons above are by reading and simulation.
 
 ## Layout of the repository
 
@@ -160,59 +148,61 @@ Open points and weaknesses:
 | `tb/` | self-checking testbench and reference model |
 | `constraints/` | timing constraints by mode (`func`, `scan_shift`); the functional period follows the grade |
 | `flow/` | layout stages in Tcl, from floorplan to GDS and views, and their settings |
-| `scripts/` | pin order, don't-use list, cell audit, floorplan and spare check, decap check, SRAM clock offset, path classes, timing of both modes around the shift repair, scan and reset simulations, IR feed points, cells by unit and by structure, hand-off checks and spare list, and for release 2.2 the DEF splice, the GDS layer XOR, the change's timing judge and the base digest check (`scripts/eco`, `scripts/gds_xor.py`) |
+| `scripts/` | pin order, don't-use list, cell audit, floorplan and spare check, decap check, SRAM clock offset, path classes, timing of both modes around the shift repair, scan and reset simulations, IR feed points, cells by unit and by structure, power by unit, register class and clock tree, the clock-gate table, the clock tree report, hand-off checks and spare list, and for a metal-only change the DEF splice, the GDS layer XOR, the change's timing judge and the base digest check (`scripts/eco`, `scripts/gds_xor.py`) |
 | `tools/` | everything tied to the team's synthesis, layout, simulation and equivalence tools, with their notes (*Tools*) |
-| `signoff/` | sign-off configuration of each grade, locked limits and open items |
+| `signoff/` | sign-off configuration of each grade and the locked limits; the open items are in `tb/pending`, locked with the bench |
 | `doc/` | specification, interface, integration notes, design review |
-| `runs/` | table of layout runs and records of the runs that decided something |
+| `runs/` | table of layout runs, records of the runs that decided something, and release 2.2's power sums (`power_release22_*.json`, written by `scripts/power_breakdown.py` from run 26) |
 | `tests/cases/` | bad inputs that each of the project's own checks must refuse |
-| `eco/` | release 2.2: the RTL, model and bench patches, the change list, the make include of the change's stages and the digest of release 2.1's final DEF |
+| `eco/` | the make include of the metal-only change stages and the digest of release 3.0's final DEF, for a later change on the 3.0 masks |
 | `tests/mutants/` | hand-made mutants of the RTL, each with the test that catches it or the reason none can |
 
 ## Building and testing
 
 The build needs the IHP SG13G2 kit in `$PDK_ROOT`, the tools named in the tools notes
 (*Tools*, in `tools/`), and the `signoff` command, which is the project's sign-off. Results
-go to `build/`: release 2.1's layout to `build/flow`, the release 2.2 change to
-`build/eco`.
+go to `build/`, the layout to `build/flow`.
 
-    make              # release 2.1 rebuilt, its digest checked, and the release 2.2
-                      # change made on it, with the views
-    make signoff      # clean rebuild of both, every project check on the changed layout,
-                      # then the sign-off command at 140 MHz and at 115 MHz, and the
-                      # hand-off folder
-    bash .ci/run      # the test command: sign-off's function checks on the patched
-                      # design, the release 2.1 flow through global route with the
-                      # project's checks and the change list checked against it, and
-                      # sign-off's early checks at both grades
+    make              # synthesis, layout to GDS and the views
+    make signoff      # clean rebuild, every project check on the final layout, then the
+                      # sign-off command at 140 MHz and at 115 MHz, the hand-off folder
+                      # and the power report against release 2.2
+    bash .ci/run      # the test command: sign-off's function checks, the flow through
+                      # global route with the project's checks (the gating cases and the
+                      # change-list cases among them), and sign-off's early checks at
+                      # both grades
 
-    make ECO=1 own-checks      # every project check on the changed layout
-    make ECO=1 gds-xor         # the layers that the change touches, by GDS XOR
-    make change-list-check     # the change list against the routed release 2.1 database
-                               # (CHANGE_LIST_STAGE=5_1_groute: at global route)
-    make ECO=1 path-classes-grades   # worst setup and hold by path class at each grade,
-                                     # the change's paths a class of their own
-    make ECO=1 hold-modes      # functional setup, port budgets and hold of both modes,
-                               # release 2.1 against the change
-    make handoff      # the hand-off views of the last run, with chain order and manifest
-    make synth-bins   # synthesis at each bin count from 12 to 16, with the cell counts
-    make synth-units  # synthesis with the units kept as modules, and the cells by unit
-    make hand-mutants # each hand-made mutant in the bench run of its test
+    make own-checks       # every project check on the final layout
+    make power-report     # power by group, unit, register class and clock tree against
+                          # release 2.2, from the last sign-off run's power checks
+    make gating-cases     # RTL copies whose clock gates close too early must fail the bench
+    make clock-gate-table # the specification's table of clock gates, from the netlist
+    make path-classes     # worst setup and hold by path class at both grades, the clock
+                          # gate enables among them
+    make hold-modes       # functional setup, port budgets and hold of both modes around
+                          # each stage's shift-mode repair
+    make handoff          # the hand-off views of the last run, with chain order and manifest
+    make synth-bins       # synthesis at each bin count from 12 to 16, with the cell counts
+    make synth-units      # synthesis with the units kept as modules, and the cells by unit
+    make hand-mutants     # each hand-made mutant in the bench run of its test
 
-Without `ECO=1` the targets work on release 2.1 in `build/flow`, as they did for its
-sign-off; `make own-checks` there runs release 2.1's checks.
+A later metal-only change on the release 3.0 masks runs `make ECO=1` with its own RTL and
+bench patches (`ECO_PATCHES`), its change list against the 3.0 final netlist
+(`ECO_CHANGE_LIST`) and its two sign-off configurations (`ECO_CONFIGS`). The base layout is
+rebuilt in `build/flow` and must give the digest in `eco/release_3_0_final_def.md5` before
+the change is made (specification, Release history).
 
 The hand-off views (LEF, Liberty for three corners, netlist, SPEF, SDC of both grades in
 both modes, GDS, the pin-order and don't-use scripts, the scan chain order and the spare
 list) are gathered into `build/handoff` and described in the integration notes, Hand-off
 views; `make handoff-check` reads them back in the router and in static timing.
 
-CI (`bash .ci/run`) passed in 9 minutes on fresh clones of commit 9c7e786 (560 s) and of
-the release commit 6c35ae1 (520 s) with an empty home folder ("3 passed, 0 failed"): the function checks of the patched design with
-mutants and coverage, the release 2.1 flow through global route with the project's checks
-(the spare and decap checks, the path classes at placement and the timing of both modes
-around the shift repairs among them), the change list and its eight bad inputs against
-the global-route database, equivalence, and the early checks at both grades. The block is one flat level, so sign-off's timing of the whole layout is already flat
+CI (`bash .ci/run`) passed in 14 minutes on a fresh clone of commit 66dba06 (854 s, on a
+machine busy with run 30) with an empty home folder ("3 passed, 0 failed"): the function
+checks with mutants and coverage, the flow through global route with the project's checks
+(the spare, gate and decap checks, the gating cases, the change-list cases, the path classes
+at placement and the timing of both modes around the shift repairs among them),
+equivalence, and the early checks at both grades. The block is one flat level, so sign-off's timing of the whole layout is already flat
 and no separate flat-timing script is needed.
 
 ## RTL freeze
@@ -228,9 +218,9 @@ for a reason from a report or a review:
 | d102aca | slice at the 2x2 log luminance instead of the pixel's radiance | second review case S1 (design review) |
 | 29760ab | bin count a parameter from 12 to 16, set to 12; unknown index and constants removed | the size requirement; the equivalence reference's unknowns |
 | 5723947 | release 1.1's zero tags of `hdr_frame_timing` folded into `rtl/` | release 1.1 made every output pixel defined, as an ECO patch; release 2.0 builds it from the RTL |
-
-Release 2.2's `MUTE` is a patch in `eco/` (`release_2_2_rtl.patch`), so `rtl/` stays that
-of release 2.1 and make can rebuild its layout.
+| 1958c8e | release 2.2's `MUTE` folded into `rtl/` and `tb/`; every unit takes `scan_en` | release 3.0 builds the mute from the RTL on new masks |
+| 4a9506f to 44054a5 | clock gates on the pixel stages, slice, splat, blur datapath, memory read registers and control units; `A_REN` only on a read | the power target of release 3.0 (*Run 27: power breakdown of release 2.2*) |
+| c51055b | every clock gate but the AXI clock gate open in reset | outside review case G1 (design review) |
 
 The 140 MHz grade needed no RTL change: run 12 met 7.142 ns with the release 1.1 RTL.
 
@@ -243,6 +233,7 @@ The 140 MHz grade needed no RTL change: run 12 met 7.142 ns with the release 1.1
 | 2.0 | 514f01f | one layout at 140 MHz and 115 MHz, built from the 1.1 RTL | SIGNOFF PASS with `--release` at both grades (run 17) |
 | 2.1 | 84bdbb5 | the 2.0 design with spare cells, hold repaired in both modes and decap fill | SIGNOFF PASS with `--release` at both grades (run 22) |
 | 2.2 | 6c35ae1 | metal-only change on the 2.1 layout: `CONTROL.MUTE` on 12 spare cells | SIGNOFF PASS with `--release` for both change configurations (run 26) |
+| 3.0 | this commit | new masks: release 2.2 merged into the RTL, 103 clock gates, spare gates | SIGNOFF PASS with `--record` at both grades (run 30); `--release` is run 31 |
 
 A release is rebuilt and signed off from a clean checkout of its own commit, beside this
 one so that the sign-off command finds the same locked files:
@@ -253,15 +244,32 @@ one so that the sign-off command finds the same locked files:
 Release 2.2 is built on release 2.1's layout, which its own `make signoff` rebuilds from
 the same `rtl/` and flow and checks against release 2.1's digest before the change.
 
-The lock now holds only the limits of both grades. `signoff lock` ran in clean checkouts
-of the three earlier release commits against it, and release 2.0 was also rebuilt. At
-514f01f the lock passes, since the bench is no longer locked and the limits are unchanged,
-and a whole `make signoff SIGNOFF_ARGS=--release` there (run 23) gave SIGNOFF PASS at both
-grades with every figure of run 16. At 17eb036 the lock fails, with both limits files
-changed or missing (release 1.0 had no 140 MHz grade and older limits), and at 8a23e41 it
-fails on the missing 140 MHz limits, so `--release` rebuilds of 1.0 and 1.1 fail `lock`;
-they were not rebuilt in release 2.1, and their other checks passed in runs 7 and 11. The
-ECO stages of release 1.1 stay in the history at its commit.
+The lock now holds the limits of both grades, with the power goals of release 3.0, and
+the release 2.2 bench (`tb/`, with `tb/pending`). `signoff lock` in a clean checkout of
+6c35ae1 fails: both limits files differ by the power goal, and that commit's `tb/` is
+release 2.1's bench, which its make patches into a copy. A `--release` rebuild of release
+2.2 was not run again; on the same inputs as run 26 it would fail `lock`, and `goals` on
+`power_mw` (68.3 mW against 61.5, 56.1 mW against 50.5), and every other check passed in
+run 26. The earlier releases fail `lock` for the same reasons and older ones (runs 7, 11,
+17, 22 and 23 give their own verdicts).
+
+### Release note 3.0
+
+- Every mask is new. The function, pins, pin order, outline, macros and both grades'
+  limits are those of release 2.2; the limits add a power goal at each grade.
+- `CONTROL.MUTE` is part of the RTL and bench (interface, section Mute), and the spare
+  cells that release 2.2 used are free again.
+- Power on the workload: 43.8 mW at 140 MHz and 36.0 mW at 115 MHz (release 2.2: 68.3
+  and 56.1 mW). 103 clock gates hold 7,402 of 7,865 registers: the pixel stages on their
+  valid bits, the slice, splat and blur datapaths, the memory read registers after a read,
+  and the register file, table port and AXI slave on their busy sets. Every gate opens on
+  `scan_en` (the AXI clock gate on `test_mode`) and in its unit's reset.
+- `A_REN` rises only on a read, and stage 2 holds in blanking, so the random codes on
+  `in_raw` stop at stage 1.
+- Each spare group's two flops sit behind a spare clock gate with its enable on the
+  group's tie-low: they shift in test and stop in function. A metal-only change that uses
+  a spare flop moves that enable to the group's tie-high (integration notes, Spare cells).
+- Setup is +0.289 ns at 140 MHz and +1.842 ns at 115 MHz, hold +0.069 ns in both modes.
 
 ### Release note 2.2
 
