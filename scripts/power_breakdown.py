@@ -223,6 +223,8 @@ def main():
         "clock tree by branch, level and cell (mW, buffers)":
             {f"{k[0]} level {k[1]} {k[2]}": n for k, n in counts["tree"].items()},
     }
+    if not group_rows:
+        del sections["power check groups (mW)"]
     branches = []
     for branch in ("root", "behind gates"):
         keys = [k for k in groups["tree"] if k[0] == branch]
