@@ -1829,8 +1829,14 @@ latency and the register map are those of release 2.2. The changes are:
   (Clock tree).
 
 The scan chains hold 21 more registers than in release 2.2. The metal-only stages of
-release 2.2 stay in the flow for a later change on the release 3.0 layout, which names
-its own patches, change list and sign-off configurations (``make ECO=1``).
+release 2.2 stay in the flow for a later change on the release 3.0 layout. Such a change
+runs ``make ECO=1`` with its own RTL and bench patches (``ECO_PATCHES``), its change list
+written against the release 3.0 final netlist (``ECO_CHANGE_LIST``) and its two sign-off
+configurations with a ``[frozen]`` table and the grade limits (``ECO_CONFIGS``). The
+rebuilt base must give the digest of run 30's final DEF (``eco/release_3_0_final_def.md5``)
+before the change is made. The connect stage moves a used spare flop's group gate to its
+tie-high by itself, and ``make change-list-cases`` shows its refusals on the 3.0 layout with
+a small base list (``tests/cases/change_list_base.txt``).
 
 Release 2.2
 ~~~~~~~~~~~
