@@ -100,6 +100,50 @@ from 2,697 to 410 (18.87 to 2.62 mW) and those with a hold multiplexer from 983 
 0.52 to 4.88 mW, and the memories fell from 16.72 to 11.21 mW. The blur fell from 8.10 to
 1.40 mW.
 
+Clock tree
+----------
+
+``make clock-tree-report`` ran afterwards on the same layout (the main checkout's build,
+whose final DEF has run 30's digest) with run 30's power check at 140 MHz, against the
+release 2.2 layout of run 26 and its power check. Insertion delays are at the slow corner
+with extracted parasitics.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 2.2 (run 26)
+     - Release 3.0 (run 30)
+   * - Register tree buffers (buf_4, buf_8, buf_16)
+     - 2,553 (2,017, 497, 39)
+     - 2,957 (2,257, 648, 52)
+   * - SRAM trunk cells
+     - 97
+     - 99
+   * - Leaf nets, of them mixing branches
+     - 2,065, 0
+     - 2,393, 0
+   * - Registers on the root branch, mean and largest insertion
+     - 3,830, 2.553 and 2.674 ns
+     - 463, 2.529 and 2.634 ns
+   * - Branches (root and gates), mean insertion
+     - 35, 2.553 to 2.691 ns
+     - 104, 2.518 to 2.663 ns
+   * - Register tree power at 140 MHz
+     - 11.98 mW
+     - 8.90 mW
+   * - SRAM trunk power
+     - 1.41 mW
+     - 1.43 mW
+   * - Clock gates' own power, design and spare
+     - 0.09 mW
+     - 0.37 and 0.16 mW
+
+The tree has more buffers than release 2.2's, since each gate's registers form leaf
+clusters of their own, but most of them sit behind gates that are closed most of the time.
+The report's reference files come from run 26's build folder, which a clean checkout does
+not have, so ``make clock-tree-report`` needs the reference named on its command line.
+
 Not run
 -------
 
