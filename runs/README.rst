@@ -315,3 +315,13 @@ overflow before detailed routing, and DRC counts router and deck markers.
      - 0
      - 1,019,568
      - *Run 30: whole sign-off of release 3.0*
+   * - 31
+     - e256f3e
+     - release 3.0: whole sign-off with ``--release`` at both grades, SIGNOFF PASS (30 checks each, lock, goals and record included), every figure of run 30 repeated
+     - +0.289 (140 MHz), +1.842 (115 MHz)
+     - 0
+     - +0.069
+     - 0
+     - 0
+     - 1,019,568
+     - *Run 31: release 3.0*

@@ -73,14 +73,17 @@ sign-off run's power checks; the specification's Power section gives the tables.
 
 ## Status
 
-Release 3.0 is closed at both grades on the layout of run 30: `make signoff
-SIGNOFF_ARGS=--record` in a clean checkout of 66dba06 passed every project check (own-check
-status 0) and gave **SIGNOFF PASS** for `signoff/etretat_hdr_140.toml` and
-`signoff/etretat_hdr.toml`, power goals included, and wrote `runs/signoff.csv`. This commit
-adds the records and documents of that run and the digest of its final DEF
-(`eco/release_3_0_final_def.md5`) and is the release 3.0 candidate; its `--release` run is
-run 31. The lock equals the project's copies, and `tb/pending` is the locked list, under
-which nothing fails.
+Release 3.0 is closed at both grades and released as commit e256f3e. `make signoff
+SIGNOFF_ARGS=--release` in a clean checkout of it (run 31) rebuilt the layout to run 30's
+final DEF digest, passed every project check and gave **SIGNOFF PASS** for
+`signoff/etretat_hdr_140.toml` and `signoff/etretat_hdr.toml` on that one layout, 30 checks
+each with `lock`, `goals` (the power goals among them) and `record`. Run 30, `make signoff
+SIGNOFF_ARGS=--record` in a clean checkout of 66dba06, gave the same verdicts and wrote
+`runs/signoff.csv`, and run 31 repeated every figure but the bench's simulation time. The
+figures above come from run 30. Later commits add only records and documents to e256f3e.
+Nothing is open: the lock equals the project's copies, and `tb/pending` is the locked list,
+under which nothing fails. Release 2.2 stays rebuildable from its own commit, 6c35ae1
+(Releases).
 
 Open points and weaknesses:
 
@@ -197,8 +200,9 @@ both modes, GDS, the pin-order and don't-use scripts, the scan chain order and t
 list) are gathered into `build/handoff` and described in the integration notes, Hand-off
 views; `make handoff-check` reads them back in the router and in static timing.
 
-CI (`bash .ci/run`) passed in 14 minutes on a fresh clone of commit 66dba06 (854 s, on a
-machine busy with run 30) with an empty home folder ("3 passed, 0 failed"): the function
+CI (`bash .ci/run`) passed in about 14 minutes on fresh clones of commit 66dba06 (854 s)
+and of the release commit e256f3e (869 s), each on a machine busy with a sign-off run, with
+an empty home folder ("3 passed, 0 failed"): the function
 checks with mutants and coverage, the flow through global route with the project's checks
 (the spare, gate and decap checks, the gating cases, the change-list cases, the path classes
 at placement and the timing of both modes around the shift repairs among them),
@@ -233,7 +237,7 @@ The 140 MHz grade needed no RTL change: run 12 met 7.142 ns with the release 1.1
 | 2.0 | 514f01f | one layout at 140 MHz and 115 MHz, built from the 1.1 RTL | SIGNOFF PASS with `--release` at both grades (run 17) |
 | 2.1 | 84bdbb5 | the 2.0 design with spare cells, hold repaired in both modes and decap fill | SIGNOFF PASS with `--release` at both grades (run 22) |
 | 2.2 | 6c35ae1 | metal-only change on the 2.1 layout: `CONTROL.MUTE` on 12 spare cells | SIGNOFF PASS with `--release` for both change configurations (run 26) |
-| 3.0 | this commit | new masks: release 2.2 merged into the RTL, 103 clock gates, spare gates | SIGNOFF PASS with `--record` at both grades (run 30); `--release` is run 31 |
+| 3.0 | e256f3e | new masks: release 2.2 merged into the RTL, 103 clock gates, spare gates | SIGNOFF PASS with `--release` at both grades (run 31) |
 
 A release is rebuilt and signed off from a clean checkout of its own commit, beside this
 one so that the sign-off command finds the same locked files:
