@@ -19,7 +19,7 @@ HAND_MUTANT_SURVIVORS = splat_restart_load splat_restart_queue_used blur_restart
   blur_restart_step_valid blur_restart_final_pending blur_restart_fifo_used blur_frame_done_queue \
   splat_in_frame_height slice_frame_end
 
-HAND_MUTANT_SIM = $(POPPY) sim -nospecify --top etretat_hdr_tb --seed 1 $(RESET_SIM_MODELS)
+HAND_MUTANT_SIM = $(POPPY) sim -nospecify --top etretat_hdr_tb --seed 1 $(SIM_DEFINES) $(RESET_SIM_MODELS)
 
 .PHONY: hand-mutants
 hand-mutants: | $(FLOW_DIR)/logs

@@ -2,11 +2,11 @@
 
 NETLIST ?= $(FLOW_DIR)/3_place.v
 SCAN_CHAIN_REPORT ?= $(FLOW_DIR)/logs/3_place.log
-SCAN_SIM_ROOT ?= build/scan_sim
+SCAN_SIM_ROOT ?= $(PART_DIR)/scan_sim
 SCAN_SIM_DIR = $(SCAN_SIM_ROOT)/$(basename $(notdir $(NETLIST)))
 SCAN_SIM_THREADS = 4
 SCAN_SIM_MODELS = $(RESET_SIM_MODELS)
-SCAN_SIM = $(POPPY) sim -nospecify --top scan_tb --seed 1 --threads $(SCAN_SIM_THREADS) \
+SCAN_SIM = $(POPPY) sim -nospecify --top scan_tb --seed 1 --threads $(SCAN_SIM_THREADS) $(SIM_DEFINES) \
   scripts/scan_sim/scan_tb.sv $(SCAN_SIM_MODELS)
 
 # scan_sim_run NETLIST,DIR: trace the chains, then shift through them whatever the trace found; both must pass

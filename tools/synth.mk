@@ -8,13 +8,19 @@ PYTHON ?= python3
 
 KIT_REF = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 SLOW_CELL_LIB = $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+# the part's wide macro: 512x64 in the product, 256x64 in the derivative (PART=xga)
+WIDE_MACRO = $(if $(filter xga,$(PART)),RM_IHPSG13_1P_256x64_c2_bm_bist,RM_IHPSG13_1P_512x64_c2_bm_bist)
+OTHER_WRAPPER = $(if $(filter xga,$(PART)),rtl/hdr_sram_512x64.sv,rtl/hdr_sram_256x64.sv)
 SLOW_MACRO_LIBS = $(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib \
-  $(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
+  $(KIT_REF)/sg13g2_sram/lib/$(WIDE_MACRO)_slow_1p08V_125C.lib
+# the simulator's and the reference's defines
+SIM_DEFINES = $(addprefix +define+,$(RTL_DEFINES))
+REF_DEFINES = $(addprefix -D ,$(RTL_DEFINES))
 # the committed RTL, or an ECO's patched copy (RTL_DIR), file for file
 RTL_DIR ?= rtl
 TB_DIR ?= tb
 DESIGN_JSON ?= design.json
-RTL_SOURCES = $(patsubst rtl/%,$(RTL_DIR)/%,rtl/hdr_pkg.sv $(filter-out rtl/hdr_pkg.sv,$(sort $(wildcard rtl/*.sv))))
+RTL_SOURCES = $(patsubst rtl/%,$(RTL_DIR)/%,rtl/hdr_pkg.sv $(filter-out rtl/hdr_pkg.sv $(OTHER_WRAPPER),$(sort $(wildcard rtl/*.sv))))
 # stand-ins for units that have not landed; for runs in a scratch FLOW_DIR only
 SYNTH_EXTRA ?=
 
@@ -45,7 +51,7 @@ $(FLOW_DIR)/1_synth.md5: $(SYNTH_INPUTS) FORCE | $(FLOW_DIR)/logs
 	@$(call synth_stamp,$(SYNTH_INPUTS))
 
 $(SYNTH_NETLIST): $(FLOW_DIR)/1_synth.md5 $(DONT_USE_FILE)
-	SYNTH_RTL_DIR=$(RTL_DIR) $(GATESYN) tools/synth.tcl $(FLOW_DIR) $(SYNTH_EXTRA) > $(SYNTH_LOG) 2>&1 || { tail -20 $(SYNTH_LOG); exit 1; }
+	SYNTH_PART=$(PART) SYNTH_RTL_DIR=$(RTL_DIR) $(GATESYN) tools/synth.tcl $(FLOW_DIR) $(SYNTH_EXTRA) > $(SYNTH_LOG) 2>&1 || { tail -20 $(SYNTH_LOG); exit 1; }
 	@grep -E 'FLOW-04[012]' $(SYNTH_LOG) || true
 	@cat $(FLOW_DIR)/reports/synth_summary.txt
 	$(call audit_cells,$@,$(FLOW_DIR)/logs/1_synth_audit.txt)
@@ -54,14 +60,14 @@ $(SYNTH_NETLIST): $(FLOW_DIR)/1_synth.md5 $(DONT_USE_FILE)
 # eqcheck refuses paths through a link and inputs in its own folder, so each job runs in the real folder
 # of build/ with its inputs in in/.
 EQ_DIR = $(FLOW_DIR)/eqcheck
-EQ_REF = $(GATESYN) ref --top $(DESIGN) --lib $(SLOW_CELL_LIB) $(addprefix --lib ,$(SLOW_MACRO_LIBS))
+EQ_REF = $(GATESYN) ref --top $(DESIGN) $(REF_DEFINES) --lib $(SLOW_CELL_LIB) $(addprefix --lib ,$(SLOW_MACRO_LIBS))
 
 # eq_run JOB: write the job and run it; only exit 0 passes
 # The reference's unknowns are never taken as don't-care: a finding of x, an undriven net or a case
 # pragma fails the job before it runs.
 eq_run = if grep -E '^(x|undriven|full_case|parallel_case)[[:space:]]' $(EQ_DIR)/$(1)/in/ref.findings; then \
     echo "eqcheck $(1): the reference holds unknowns, see $(EQ_DIR)/$(1)/in/ref.findings"; exit 1; fi; \
-  sed -e 's|@KIT_REF@|$(KIT_REF)|g' tools/eqcheck/job.yaml > $(EQ_DIR)/$(1)/job.yaml && \
+  sed -e 's|@KIT_REF@|$(KIT_REF)|g; s|@TOP@|$(DESIGN)|g; s|@WIDE_MACRO@|$(WIDE_MACRO)|g' tools/eqcheck/job.yaml > $(EQ_DIR)/$(1)/job.yaml && \
   ( cd $$(realpath $(EQ_DIR)/$(1)) && $(EQCHECK) --config job.yaml > eqcheck.out 2>&1; status=$$?; \
   grep Verdict eqcheck.out || tail -20 eqcheck.out; echo "eqcheck $(1): exit $$status"; test $$status -eq 0 )
 
@@ -103,9 +109,9 @@ equiv-flow: $(FLOW_NETLIST)
 RESET_SIM_MODELS = $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v \
   $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
   $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
-  $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
+  $(KIT_REF)/sg13g2_sram/verilog/$(WIDE_MACRO).v \
   $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
-RESET_SIM = $(POPPY) sim -nospecify --top reset_tb --seed 1 scripts/reset_sim/reset_tb.sv $(RESET_SIM_MODELS)
+RESET_SIM = $(POPPY) sim -nospecify --top reset_tb --seed 1 $(SIM_DEFINES) scripts/reset_sim/reset_tb.sv $(RESET_SIM_MODELS)
 
 reset-sim: $(SYNTH_NETLIST) | $(FLOW_DIR)/logs
 	$(RESET_SIM) $(SYNTH_NETLIST) > $(FLOW_DIR)/logs/reset_sim.log 2>&1; \
@@ -147,14 +153,14 @@ synth-bins: $(DONT_USE_FILE)
 # cell count by unit
 # The units are kept as modules, so the count differs a little from the flat netlist. The run goes beside the
 # flow, on half its threads.
-UNITS_DIR = build/units
+UNITS_DIR = $(PART_DIR)/units
 UNITS_THREADS = 4
 UNITS_BREAKDOWN = $(PYTHON) scripts/unit_breakdown.py
 
 .PHONY: synth-units unit-breakdown-cases
 synth-units:
 	@mkdir -p $(UNITS_DIR)/logs
-	SYNTH_KEEP_UNITS=1 SYNTH_THREADS=$(UNITS_THREADS) $(GATESYN) tools/synth.tcl $(UNITS_DIR) $(SYNTH_EXTRA) \
+	SYNTH_PART=$(PART) SYNTH_KEEP_UNITS=1 SYNTH_THREADS=$(UNITS_THREADS) $(GATESYN) tools/synth.tcl $(UNITS_DIR) $(SYNTH_EXTRA) \
 	  > $(UNITS_DIR)/logs/1_synth.log 2>&1 || { tail -20 $(UNITS_DIR)/logs/1_synth.log; exit 1; }
 	@grep -E 'FLOW-04[012]' $(UNITS_DIR)/logs/1_synth.log || true
 	@cat $(UNITS_DIR)/reports/synth_summary.txt
@@ -198,7 +204,7 @@ bench-four-state: | $(FLOW_DIR)/logs
 	@status=0; run=0; while read -r plusargs; do \
 	  run=$$((run + 1)); \
 	  log=$(FOUR_STATE_DIR)/run_$$run.log; \
-	  $(POPPY) sim -nospecify --top etretat_hdr_tb --seed 1 $(RESET_SIM_MODELS) $(BENCH_SOURCES) $$plusargs > $$log 2>&1; \
+	  $(POPPY) sim -nospecify --top etretat_hdr_tb --seed 1 $(SIM_DEFINES) $(RESET_SIM_MODELS) $(BENCH_SOURCES) $$plusargs > $$log 2>&1; \
 	  verdict=$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -1); \
 	  if [ "$$verdict" != "BENCH PASS" ]; then result="FAIL ($${verdict:-no verdict})"; status=1; else result=pass; fi; \
 	  echo "four-state $$plusargs: $$result, $$(grep -c 'unknown' $$log) lines naming unknowns"; \
@@ -223,7 +229,7 @@ bench-four-state-case: | $(FLOW_DIR)/logs
 	  test "$$(wc -l < $(FOUR_STATE_CASE_DIR)/run.txt)" -eq 1 || \
 	  { echo "FAIL: design.json holds no single bench run of $(FOUR_STATE_CASE_TEST)"; exit 1; }
 	@plusargs=$$(cat $(FOUR_STATE_CASE_DIR)/run.txt); log=$(FOUR_STATE_CASE_DIR)/run.log; \
-	  $(POPPY) sim -nospecify --top etretat_hdr_tb --seed 1 $(RESET_SIM_MODELS) $(FOUR_STATE_CASE_SOURCES) $$plusargs > $$log 2>&1; \
+	  $(POPPY) sim -nospecify --top etretat_hdr_tb --seed 1 $(SIM_DEFINES) $(RESET_SIM_MODELS) $(FOUR_STATE_CASE_SOURCES) $$plusargs > $$log 2>&1; \
 	  verdict=$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -1); \
 	  zeroed=$$(grep -cE '$(ZEROED_MISMATCH)' $$log); \
 	  unknown=$$(grep -cE '$(UNKNOWN_PIXEL)' $$log); \
@@ -245,7 +251,7 @@ gating_case = rm -rf $(GATING_CASE_DIR)/$(1); mkdir -p $(GATING_CASE_DIR)/$(1)/r
   plusargs=$$($(BENCH_RUNS) | grep -E '^\+test=([a-z_]+,)*$(2)(,| |$$)' | head -1); \
   test -n "$$plusargs" || { echo "FAIL $(1): design.json holds no bench run of $(2)"; exit 1; }; \
   log=$(GATING_CASE_DIR)/$(1)/run.log; \
-  $(POPPY) sim -nospecify --top etretat_hdr_tb --seed 1 $(RESET_SIM_MODELS) \
+  $(POPPY) sim -nospecify --top etretat_hdr_tb --seed 1 $(SIM_DEFINES) $(RESET_SIM_MODELS) \
     $(addprefix $(GATING_CASE_DIR)/$(1)/rtl/,$(notdir $(RTL_SOURCES))) $(TB_DIR)/hdr_model_pkg.sv $(TB_DIR)/etretat_hdr_tb.sv \
     $$plusargs > $$log 2>&1; \
   if grep -q '^BENCH PASS' $$log; then echo "FAIL $(1): the bench passed $$plusargs"; exit 1; \

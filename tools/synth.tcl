@@ -16,10 +16,27 @@ if {[info exists ::env(SYNTH_THREADS)] && $::env(SYNTH_THREADS) ne ""} {
 }
 set_thread_count $threads
 
+# part: the product, or with SYNTH_PART=xga the derivative, whose define names its top and swaps the
+# 512x64 strips for 256x64 macros
+set part [expr {[info exists ::env(SYNTH_PART)] ? $::env(SYNTH_PART) : ""}]
+if {$part eq "xga"} {
+    set top etretat_hdr_xga
+    set wide_macro RM_IHPSG13_1P_256x64_c2_bm_bist
+    set wide_wrapper hdr_sram_256x64
+    set other_wrapper hdr_sram_512x64.sv
+} elseif {$part eq ""} {
+    set top etretat_hdr
+    set wide_macro RM_IHPSG13_1P_512x64_c2_bm_bist
+    set wide_wrapper hdr_sram_512x64
+    set other_wrapper hdr_sram_256x64.sv
+} else {
+    error "synth.tcl: unknown part $part"
+}
+
 # libraries: standard cells first, since the first sets the units, then the macros
 read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib
-read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
+read_liberty $kit/sg13g2_sram/lib/${wide_macro}_slow_1p08V_125C.lib
 read_lef -tech $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
 read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 
@@ -37,11 +54,14 @@ set_keep_registers
 # The clock divider stays flat because the constraints name its gate by the flat path.
 if {[info exists ::env(SYNTH_KEEP_UNITS)] && $::env(SYNTH_KEEP_UNITS) eq "1"} {
     set_keep_hierarchy hdr_frame_timing hdr_linearize hdr_merge hdr_splat hdr_blur hdr_slice hdr_compress \
-        hdr_regs hdr_axi_slave hdr_table_port hdr_sram_256x32 hdr_sram_512x64 hdr_clock_mux hdr_reset_sync
+        hdr_regs hdr_axi_slave hdr_table_port hdr_sram_256x32 $wide_wrapper hdr_clock_mux hdr_reset_sync
 }
 
 # bin count of the size survey (make synth-bins); the package's own value otherwise
 set rtl_defines {}
+if {$part eq "xga"} {
+    lappend rtl_defines -define HDR_XGA
+}
 if {[info exists ::env(SYNTH_BINS)] && $::env(SYNTH_BINS) ne ""} {
     lappend rtl_defines -define HDR_BINS=$::env(SYNTH_BINS)
 }
@@ -52,7 +72,8 @@ if {[info exists ::env(SYNTH_RTL_DIR)] && $::env(SYNTH_RTL_DIR) ne ""} {
     set rtl_dir [file normalize $::env(SYNTH_RTL_DIR)]
 }
 set sources [lsearch -all -inline -not [lsort [glob $rtl_dir/*.sv]] */hdr_pkg.sv]
-read_rtl -top etretat_hdr {*}$rtl_defines $rtl_dir/hdr_pkg.sv {*}$sources {*}$extra_sources
+set sources [lsearch -all -inline -not $sources */$other_wrapper]
+read_rtl -top $top {*}$rtl_defines $rtl_dir/hdr_pkg.sv {*}$sources {*}$extra_sources
 read_sdc -read_dir /opt/signoff $root/constraints/etretat_hdr_func.sdc
 
 # instantiated clock gates stay as placed
