@@ -1,6 +1,23 @@
+# PART=xga builds the derivative etretat_hdr_xga (frames up to 1024 x 768, 256x64 macros) from the same
+# RTL and flow, in build/xga; without it the product
+PART ?=
+ifeq ($(PART),xga)
+DESIGN := etretat_hdr_xga
+RTL_DEFINES := HDR_XGA
+PART_DIR := build/xga
+DESIGN_JSON ?= design_xga.json
+# one grade, 115 MHz, which the layout is built for
+export CLOCK_PERIOD_NS := 8.695
+else ifeq ($(PART),)
 DESIGN := etretat_hdr
-BASE_FLOW_DIR ?= build/flow
-ECO_FLOW_DIR ?= build/eco
+RTL_DEFINES :=
+PART_DIR := build
+else
+$(error PART must be xga or empty, not $(PART))
+endif
+export PART DESIGN
+BASE_FLOW_DIR ?= $(PART_DIR)/flow
+ECO_FLOW_DIR ?= $(PART_DIR)/eco
 
 # One layout serves both speed grades. It is built for 140 MHz and signed off at each grade.
 # With ECO=1 every target below works on a metal-only change of the routed layout in BASE_FLOW_DIR:
@@ -9,8 +26,13 @@ ECO_FLOW_DIR ?= build/eco
 ECO ?=
 ifeq ($(ECO),)
 FLOW_DIR ?= $(BASE_FLOW_DIR)
+ifeq ($(PART),xga)
+GRADE_CONFIGS = signoff/etretat_hdr_xga.toml
+RELEASE = 4.0
+else
 GRADE_CONFIGS = signoff/etretat_hdr_140.toml signoff/etretat_hdr.toml
 RELEASE = 3.0
+endif
 unexport ECO_CHANGE_LIST
 else
 # set here whatever a calling make exported, so that the change never writes into the base folder
@@ -291,6 +313,26 @@ scan-sim-final: $(FLOW_DIR)/7_final.odb
 # supply feed points of the IR-drop analysis, from the final layout's TopMetal1 straps
 power-sources: $(FLOW_DIR)/7_final.odb
 	python3 scripts/power_sources.py $(FLOW_DIR)/7_final.def signoff/etretat_hdr.power.toml
+
+# The product built without the derivative's define must give release 3.0's synthesized netlist and
+# final DEF, so that release 3.0's sign-off stands for it. A bad digest must be refused.
+PRODUCT_SYNTH_DIGEST = eco/release_3_0_synth.md5
+PRODUCT_DEF_DIGEST = eco/release_3_0_final_def.md5
+CHECK_PRODUCT_DIGEST = $(PYTHON) scripts/eco/check_digest.py
+.PHONY: product-synth-digest product-def-digest product-digest-case
+product-synth-digest:
+	@test -z "$(PART)" || { echo "FAIL: the product's digest is checked without PART"; exit 1; }
+	@$(MAKE) --no-print-directory synth > $(FLOW_DIR)/logs/product_synth.log 2>&1 || { tail -5 $(FLOW_DIR)/logs/product_synth.log; exit 1; }
+	@$(CHECK_PRODUCT_DIGEST) $(PRODUCT_SYNTH_DIGEST) $(SYNTH_NETLIST)
+
+product-def-digest: $(FLOW_DIR)/7_final.def
+	@test -z "$(PART)" || { echo "FAIL: the product's digest is checked without PART"; exit 1; }
+	@$(CHECK_PRODUCT_DIGEST) $(PRODUCT_DEF_DIGEST) $(FLOW_DIR)/7_final.def
+
+product-digest-case: | $(FLOW_DIR)/logs
+	@mkdir -p $(FLOW_DIR)/cases
+	@printf '# bad digest\n00000000000000000000000000000000  1_synth.v\n' > $(FLOW_DIR)/cases/bad_synth.md5
+	@$(call expect_refusal,$(FLOW_DIR)/cases/product_digest_bad.log,^FAIL base digest: $(SYNTH_NETLIST) gives,$(CHECK_PRODUCT_DIGEST) $(FLOW_DIR)/cases/bad_synth.md5 $(SYNTH_NETLIST))
 
 # continuous integration: sign-off's function checks, the flow through global route with the project's
 # checks on it, and sign-off's early checks of the placed layout

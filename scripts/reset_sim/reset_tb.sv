@@ -29,7 +29,11 @@ module reset_tb;
 
   always #(CLK_PERIOD / 2.0) clk = ~clk;
 
+`ifdef HDR_XGA
+  etretat_hdr_xga dut (
+`else
   etretat_hdr dut (
+`endif
     .clk         (clk),
     .rst_n       (rst_n),
     .in_valid    (1'b0),

@@ -24,7 +24,11 @@ module scan_tb;
   logic [1:0]  axi_rresp;
   logic        axi_rvalid;
 
+`ifdef HDR_XGA
+  etretat_hdr_xga dut (
+`else
   etretat_hdr dut (
+`endif
     .clk         (1'b0),
     .rst_n       (1'b1),
     .in_valid    (1'b0),
