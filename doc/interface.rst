@@ -6,6 +6,44 @@ log2 radiance and compresses the range with a bilateral grid built from the prev
 This document gives everything that is seen at the ports and registers. Numbers are
 integers, and ``>>`` on a signed value rounds towards minus infinity.
 
+Parts
+-----
+
+The block comes in two parts, built from the same RTL. ``etretat_hdr`` takes frames up to
+2048 x 1536 and ``etretat_hdr_xga`` frames up to 1024 x 768. Ports, pin order, clocks,
+resets, registers, latency, tables and every formula of this document are the same for
+both. Only the figures of this table differ.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``etretat_hdr``
+     - ``etretat_hdr_xga``
+   * - ``WIDTH``, multiple of 4
+     - 256 to 2048
+     - 256 to 1024
+   * - ``HEIGHT``, even
+     - 128 to 1536
+     - 128 to 768
+   * - ``WIDTH`` and ``HEIGHT`` after reset
+     - 0x800 and 0x600
+     - 0x400 and 0x300
+   * - ``ID``
+     - 0x48445201
+     - 0x48445801
+   * - grid cells, at most
+     - 16 x 12
+     - 8 x 6
+   * - speed grades
+     - 140 MHz and 115 MHz
+     - 115 MHz
+
+The x and y counters, the register fields and the rules for broken streams are those of
+the larger part in both, so a driver written for one serves the other. A value of
+``WIDTH`` or ``HEIGHT`` outside the part's range is a geometry error, as the section
+Broken streams states.
+
 Ports
 -----
 
@@ -25,7 +63,7 @@ All signal pins lie on the south edge in the order of this table, west to east.
      - in
      - 1
      -
-     - Core clock, 140 MHz or 115 MHz by speed grade
+     - Core clock, 140 MHz or 115 MHz by speed grade and part
    * -
      - ``rst_n``
      - in
@@ -169,7 +207,8 @@ The stream has no backpressure. ``in_sof`` marks the first pixel of a frame and 
 the last pixel of each line. Pixels of a line may have gaps with ``in_valid`` low.
 
 Frame geometry is set by ``WIDTH`` and ``HEIGHT``, which are read at each ``in_sof``. The
-width is a multiple of 4 from 256 to 2048 and the height even from 128 to 1536. Between
+width is a multiple of 4 and the height even, each within the part's range (section
+Parts). Between
 the ``in_eol`` pixel of a line and the next valid pixel there must be at least 32 cycles
 with ``in_valid`` low (horizontal blanking). Between the last pixel of a frame and the
 next ``in_sof`` there must be at least 1024 such cycles (vertical blanking).
@@ -485,7 +524,8 @@ Registers
 
 Addresses are byte addresses on the 14-bit AXI address. Bits 1:0 of an address are
 ignored. Every access to an address not listed answers SLVERR, and a read of one
-returns 0.
+returns 0. Where the reset column gives two values, the first is that of ``etretat_hdr``
+and the second that of ``etretat_hdr_xga``.
 
 .. list-table::
    :header-rows: 1
@@ -498,8 +538,8 @@ returns 0.
    * - 0x0000
      - ``ID``
      - RO
-     - 0x48445201
-     - block identifier
+     - 0x48445201, 0x48445801
+     - block identifier of the part
    * - 0x0004
      - ``CONTROL``
      - RW
@@ -508,12 +548,12 @@ returns 0.
    * - 0x0008
      - ``WIDTH``
      - RW
-     - 0x00000800
+     - 0x00000800, 0x00000400
      - bits 11:0 frame width in pixels
    * - 0x000C
      - ``HEIGHT``
      - RW
-     - 0x00000600
+     - 0x00000600, 0x00000300
      - bits 10:0 frame height in lines
    * - 0x0010
      - ``FACTOR``

@@ -464,6 +464,46 @@ the write). The strobe resets to 1, so the first edge after a reset loads ``A_DO
 ungated register would. The grid, band and line buffer read registers then stop between
 their reads, and ``read_data`` holds its word until the next read.
 
+Word maps
+~~~~~~~~~
+
+The derivative ``etretat_hdr_xga`` (section Derivative) has 256-word macros in place of the
+512x64 strips. Each address is formed at the width of the macro that it drives. In the
+table, x is the pixel's position in its line, c the cell column, k the bin, r the grid row
+and h the half that the next frame reads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Access
+     - ``etretat_hdr``, 512 words
+     - ``etretat_hdr_xga``, 256 words
+   * - ``u_linebuf``
+     - previous line, pixel x in bits 16 (x mod 4) + 15 to 16 (x mod 4)
+     - ``x div 4`` for every x up to 2047
+     - ``x div 4`` for x < 1024, none at x >= 1024
+   * - ``u_band``
+     - running sum and count of cell c, bin k
+     - ``16 c + k``, c < 16
+     - ``16 c + k``, c < 8
+   * - ``u_band``
+     - normalized slots of cell c, bin k
+     - ``256 + 16 c + k``
+     - ``128 + 16 c + k``
+   * - ``u_grid0`` to ``u_grid2``
+     - grid row r in macro r mod 3, bins 4 (k div 4) to 4 (k div 4) + 3
+     - ``256 h + 64 (r div 3) + 4 c + (k div 4)``, r < 12
+     - ``128 h + 64 (r div 3) + 4 c + (k div 4)``, r < 6
+
+The derivative's grid takes 128 of its 256 words (two halves, two row groups, eight
+columns, a stride of 4 words), so address bit 5 is always 0. An access whose index lies
+past the derivative's map is not made, and ``A_MEN`` stays low for it. The product writes
+the line buffer for every pixel up to x = 2047, inside ``WIDTH`` or not. In the derivative
+a pixel at x = 1024 or beyond neither reads nor writes, since its word x div 4 - 256 would
+land on the line in use (review finding X1). Its output is 0 in any case, because
+``WIDTH`` is at most 1024.
+
 Clocks and resets
 -----------------
 
