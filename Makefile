@@ -62,6 +62,8 @@ FLOORPLAN_NETLIST ?= $(SYNTH_NETLIST)
 SIGNOFF_CONFIG ?= $(firstword $(GRADE_CONFIGS))
 SYNTH_NETLIST ?= $(FLOW_DIR)/1_synth.v
 FUNC_SDC ?= constraints/etretat_hdr_func.sdc
+# both parts share the shift constraints
+SHIFT_SDC ?= constraints/etretat_hdr_scan_shift.sdc
 DONT_USE_FILE ?= build/dont_use.txt
 export FLOW_DIR SYNTH_NETLIST FUNC_SDC DONT_USE_FILE BASE_FLOW_DIR
 
@@ -82,7 +84,7 @@ content_stamp = $(MD5) $(1) > $@.new; echo "tool $$($(PNR_VERSION))" >> $@.new; 
 
 include tools/tools.mk
 
-COMMON = flow/settings.tcl flow/open.tcl $(FUNC_SDC) constraints/$(DESIGN)_scan_shift.sdc $(DONT_USE_FILE)
+COMMON = flow/settings.tcl flow/open.tcl $(FUNC_SDC) $(SHIFT_SDC) $(DONT_USE_FILE)
 FLOORPLAN_IN = $(SYNTH_NETLIST) $(COMMON) flow/floorplan.tcl flow/scan.tcl flow/pins.tcl flow/pdn.tcl \
   scripts/pin_order.tcl
 PLACE_IN = $(FLOW_DIR)/2_floorplan.odb $(COMMON) flow/place.tcl flow/spares.tcl flow/scan.tcl
@@ -312,7 +314,19 @@ scan-sim-final: $(FLOW_DIR)/7_final.odb
 
 # supply feed points of the IR-drop analysis, from the final layout's TopMetal1 straps
 power-sources: $(FLOW_DIR)/7_final.odb
-	python3 scripts/power_sources.py $(FLOW_DIR)/7_final.def signoff/etretat_hdr.power.toml
+	python3 scripts/power_sources.py $(FLOW_DIR)/7_final.def signoff/$(DESIGN).power.toml
+
+# outline of the part from its synthesized netlist, by the specification's rule; a netlist with a cell
+# that no view holds must be refused
+.PHONY: outline outline-case
+outline: $(SYNTH_NETLIST) | $(FLOW_DIR)/logs
+	@$(PNR) scripts/outline.tcl > $(FLOW_DIR)/logs/outline.log 2>&1; \
+	  status=$$?; grep -vE '^(read |\[|generated-by)' $(FLOW_DIR)/logs/outline.log; exit $$status
+
+outline-case: $(SYNTH_NETLIST) | $(FLOW_DIR)/logs
+	@mkdir -p $(FLOW_DIR)/cases
+	@sed '0,/^  sg13g2_buf_2 /s//  sg13g2_buf_3 /' $(SYNTH_NETLIST) > $(FLOW_DIR)/cases/outline_unknown_cell.v
+	@$(call expect_refusal,$(FLOW_DIR)/cases/outline_unknown_cell.log,outline: a cell without a view in,env OUTLINE_NETLIST=$(FLOW_DIR)/cases/outline_unknown_cell.v $(PNR) scripts/outline.tcl)
 
 # The product built without the derivative's define must give release 3.0's synthesized netlist and
 # final DEF, so that release 3.0's sign-off stands for it. A bad digest must be refused.
@@ -337,7 +351,13 @@ product-digest-case: | $(FLOW_DIR)/logs
 # continuous integration: sign-off's function checks, the flow through global route with the project's
 # checks on it, and sign-off's early checks of the placed layout
 ci-function:
-	$(SIGNOFF) run signoff/etretat_hdr_140.toml --only lock,design,bench,coverage,mutants --out build/signoff_ci
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(PART_DIR)/signoff_ci
+
+# the product's bench runs, which hold its function in CI beside its netlist digest
+.PHONY: ci-product-bench
+ci-product-bench:
+	@test -z "$(PART)" || { echo "FAIL: the product's bench runs without PART"; exit 1; }
+	$(SIGNOFF) run signoff/etretat_hdr_140.toml --only lock,design,bench --out build/signoff_ci_product
 
 ci-checks: ci-flow scan-sim scan-sim-case equiv-flow script-cases gating-cases
 	$(MAKE) change-list-check change-list-cases CHANGE_LIST_STAGE=5_1_groute ECO_CHANGE_LIST=tests/cases/change_list_base.txt
@@ -408,7 +428,7 @@ views: $(MODE_SDC)
 
 view_grade = $(firstword $(subst _, ,$(1)))
 .SECONDEXPANSION:
-$(MODE_SDC): $(FLOW_DIR)/views/$(DESIGN)_%.sdc: $(FLOW_DIR)/8_views.md5 constraints/$(DESIGN)_scan_shift.sdc \
+$(MODE_SDC): $(FLOW_DIR)/views/$(DESIGN)_%.sdc: $(FLOW_DIR)/8_views.md5 $(SHIFT_SDC) \
     $$(GRADE_LIMITS_$$(call view_grade,$$*)) scripts/handoff/grade_clocks.py
 	period=$$($(PYTHON) scripts/handoff/grade_clocks.py $(GRADE_LIMITS_$(call view_grade,$*)) func clk) || exit 1; \
 	VIEW_GRADE=$(call view_grade,$*) VIEW_MODE=$(patsubst $(call view_grade,$*)_%,%,$*) CLOCK_PERIOD_NS=$$period \

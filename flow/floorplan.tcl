@@ -57,7 +57,10 @@ proc macro_size {wrapper} {
 }
 
 proc put_macro {wrapper x y orient {direction up}} {
-  global site_width core_x0 core_y0
+  global site_width core_x0 core_y0 macro_orients
+  if {[dict exists $macro_orients $wrapper]} {
+    set orient [dict get $macro_orients $wrapper]
+  }
   set inst [find_macro $wrapper]
   set x [expr {$core_x0 + [snap [expr {$x - $core_x0}] $site_width $direction]}]
   set y [expr {$core_y0 + [snap [expr {$y - $core_y0}] 0.01 down]}]
@@ -71,6 +74,7 @@ proc put_macro {wrapper x y orient {direction up}} {
 
 lassign [macro_size u_grid0] grid_width grid_height
 lassign [macro_size u_lin0] table_width table_height
+lassign [macro_size [lindex [dict get $macro_rows corner] 0]] linebuf_width linebuf_height
 
 set north_span [expr {2 * $grid_width + $grid_row_gap}]
 set grid_x0 [expr {$core_x0 + ($core_width - $north_span) / 2.0}]
@@ -78,19 +82,19 @@ set grid_x1 [expr {$grid_x0 + $grid_width + $grid_row_gap}]
 set north_y [expr {$core_y1 - $grid_height}]
 set second_y [expr {$north_y - $grid_channel - $grid_height}]
 lassign [dict get $macro_rows north] west east
-set grid_x0 [put_macro $west $grid_x0 $north_y R0]
-set grid_x1 [put_macro $east [expr {$grid_x0 + $grid_width + $grid_row_gap}] $north_y R0]
+set grid_x0 [put_macro $west $grid_x0 $north_y [dict get $row_orients north]]
+set grid_x1 [put_macro $east [expr {$grid_x0 + $grid_width + $grid_row_gap}] $north_y [dict get $row_orients north]]
 lassign [dict get $macro_rows second] west east
-put_macro $west $grid_x0 $second_y MX
-put_macro $east $grid_x1 $second_y MX
+put_macro $west $grid_x0 $second_y [dict get $row_orients second]
+put_macro $east $grid_x1 $second_y [dict get $row_orients second]
 
-set linebuf_x [expr {$core_x1 - $grid_width}]
-set linebuf_x [put_macro [lindex [dict get $macro_rows corner] 0] $linebuf_x $core_y0 MX down]
+set linebuf_x [expr {$core_x1 - $linebuf_width}]
+set linebuf_x [put_macro [lindex [dict get $macro_rows corner] 0] $linebuf_x $core_y0 [dict get $row_orients corner] down]
 
-set table_y [expr {$core_y0 + $grid_height + $table_lift}]
+set table_y [expr {$core_y0 + $linebuf_height + $table_lift}]
 set table_x [expr {$core_x0 + $table_west_offset}]
 foreach wrapper [dict get $macro_rows table] {
-  set table_x [put_macro $wrapper $table_x $table_y R0]
+  set table_x [put_macro $wrapper $table_x $table_y [dict get $row_orients table]]
   set table_x [expr {$table_x + $table_width + $table_gap}]
 }
 
@@ -122,7 +126,7 @@ if {$clashes} {
   error "$clashes macro clashes with a core of $core_width x $core_height um"
 }
 puts [format "middle band %.2f um, south channel %.2f um" \
-  [expr {$second_y - $table_y - $table_height}] [expr {$table_y - $core_y0 - $grid_height}]]
+  [expr {$second_y - $table_y - $table_height}] [expr {$table_y - $core_y0 - $linebuf_height}]]
 
 # halos and rows
 foreach inst [macro_instances] {
@@ -155,7 +159,7 @@ set channel_y1 [expr {$north_y - $macro_halo}]
 set row_x1 [expr {$grid_x1 + $grid_width}]
 soft_blockage [expr {$grid_x0 - $mouth}] $channel_y0 [expr {$grid_x0 + $mouth}] $channel_y1
 soft_blockage [expr {$row_x1 - $mouth}] $channel_y0 [expr {$row_x1 + $mouth}] $channel_y1
-set south_y0 [expr {$core_y0 + $grid_height + $macro_halo}]
+set south_y0 [expr {$core_y0 + $linebuf_height + $macro_halo}]
 set south_y1 [expr {$table_y - $macro_halo}]
 soft_blockage [expr {$linebuf_x - $mouth}] $south_y0 [expr {$linebuf_x + $mouth}] $south_y1
 

@@ -1,11 +1,24 @@
 import os
+import re
 import sys
 
 import pya
 
 platform_dir = os.path.expandvars("$FLOW_HOME/platforms/ihp-sg13g2")
 sram_dir = os.path.expandvars("$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram")
-macros = ["RM_IHPSG13_1P_256x32_c2_bm_bist", "RM_IHPSG13_1P_512x64_c2_bm_bist"]
+
+# the SRAM masters that the layout places
+macros = set()
+with open(def_file) as lines:
+    for line in lines:
+        component = re.match(r"\s*-\s+\S+\s+(RM_IHPSG13_\w+)\s", line)
+        if component:
+            macros.add(component.group(1))
+        elif line.startswith("END COMPONENTS"):
+            break
+if not macros:
+    sys.exit(f"no SRAM macro in {def_file}")
+macros = sorted(macros)
 
 options = pya.LoadLayoutOptions()
 lefdef = options.lefdef_config

@@ -16,6 +16,91 @@ source flow/scan.tcl
 # ports and placement
 buffer_ports -inputs -outputs
 global_placement -timing_driven -density $place_density -pad_left $place_pad -pad_right $place_pad
+
+# SRAM read registers at the pin edge
+# Where the read leaves much slack, timing no longer holds its register at the macro, and global
+# placement draws it towards the logic that reads it, with buffers of its own between. A register
+# farther than the reach from its A_DOUT pin is put back beside the pin, just beyond the halo, and the
+# buffers between are taken out, so that the long wire is driven by the register and not by the macro.
+# A pin whose path is not a plain buffer chain to one register is reported and left alone.
+proc read_register {net} {
+  set buffers {}
+  while {1} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] != 1} {
+      return {}
+    }
+    set load [lindex $loads 0]
+    set inst [$load getInst]
+    if {[[$inst getMaster] isSequential]} {
+      return [list $load $buffers]
+    }
+    if {![regexp {^sg13g2_buf_\d+$} [[$inst getMaster] getName]]} {
+      return {}
+    }
+    lappend buffers $inst
+    set net [[$inst findITerm X] getNet]
+  }
+}
+
+if {$sram_read_reach ne ""} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set halo [expr {round($macro_halo * $dbu)}]
+  set read_registers 0
+  set read_moves 0
+  set read_buffers 0
+  set read_farthest 0.0
+  set read_untraced {}
+  foreach inst [macro_instances] {
+    set macro_box [$inst getBBox]
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set chain [read_register [$iterm getNet]]
+      if {[llength $chain] == 0} {
+        lappend read_untraced "[$inst getName]/[[$iterm getMTerm] getName]"
+        continue
+      }
+      lassign $chain load buffers
+      set register [$load getInst]
+      incr read_registers
+      lassign [lrange [$iterm getAvgXY] 1 2] pin_x pin_y
+      set box [$register getBBox]
+      set distance [expr {(abs(([$box xMin] + [$box xMax]) / 2.0 - $pin_x) + abs(([$box yMin] + [$box yMax]) / 2.0 - $pin_y)) / $dbu}]
+      set read_farthest [expr {max($read_farthest, $distance)}]
+      if {$distance <= $sram_read_reach} {
+        continue
+      }
+      if {[llength $buffers]} {
+        $load disconnect
+        $load connect [$iterm getNet]
+        foreach buffer $buffers {
+          set output [[$buffer findITerm X] getNet]
+          odb::dbInst_destroy $buffer
+          odb::dbNet_destroy $output
+          incr read_buffers
+        }
+      }
+      set north [expr {abs($pin_y - [$macro_box yMax]) < abs($pin_y - [$macro_box yMin])}]
+      set y [expr {$north ? [$macro_box yMax] + $halo : [$macro_box yMin] - $halo - [$box dy]}]
+      $register setLocation [expr {round($pin_x - [$box dx] / 2.0)}] $y
+      incr read_moves
+    }
+  }
+  puts [format "sram read registers: %d of %d moved to their pins, %d buffers between taken out, farthest %.1f um before, reach %.1f um" \
+    $read_moves $read_registers $read_buffers $read_farthest $sram_read_reach]
+  if {[llength $read_untraced]} {
+    puts "sram read registers: [llength $read_untraced] A_DOUT pins reach other logic than buffers and one register, left as placed: [lrange $read_untraced 0 4]"
+  }
+}
+
 estimate_parasitics -placement
 repair_design
 

@@ -1,4 +1,4 @@
-set design etretat_hdr
+set design [expr {[info exists ::env(DESIGN)] ? $::env(DESIGN) : "etretat_hdr"}]
 set flow_dir [expr {[info exists ::env(FLOW_DIR)] ? $::env(FLOW_DIR) : "build/flow"}]
 # the count given to the router on its command line (-threads) stands
 set thread_count [expr {[llength [info commands thread_count]] ? [thread_count] : 8}]
@@ -9,6 +9,34 @@ set func_sdc [expr {[info exists ::env(FUNC_SDC)] ? $::env(FUNC_SDC) : "constrai
 set shift_sdc constraints/etretat_hdr_scan_shift.sdc
 set dont_use_file [expr {[info exists ::env(DONT_USE_FILE)] ? $::env(DONT_USE_FILE) : "build/dont_use.txt"}]
 
+# parts
+# The product and the derivative share every setting below but these. The core height is the one
+# outline figure, frozen at each part's RTL freeze from its synthesized cell area (make outline). A
+# macro named under orients takes that orientation instead of its row's. The SRAM clock window is min,
+# max and aim of the lead at the slow corner, in ns. The read reach holds each SRAM read register
+# within that many um of its A_DOUT pin after global placement; the product, whose layout is frozen,
+# leaves them where timing-driven placement puts them.
+set parts {
+  etretat_hdr {
+    core_height 1530.9
+    wide_macro RM_IHPSG13_1P_512x64_c2_bm_bist
+    orients {}
+    sram_clock_advance {0.85 1.0 0.925}
+    sram_read_reach {}
+  }
+  etretat_hdr_xga {
+    core_height 1406.16
+    wide_macro RM_IHPSG13_1P_256x64_c2_bm_bist
+    orients {u_band R0}
+    sram_clock_advance {0.85 1.2 1.025}
+    sram_read_reach 50.0
+  }
+}
+if {![dict exists $parts $design]} {
+  error "no settings for part $design"
+}
+set part [dict get $parts $design]
+
 # kit views
 set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
@@ -17,7 +45,7 @@ set cell_lef $platform_dir/lef/sg13g2_stdcell.lef
 set rc_script $platform_dir/setRC.tcl
 set rcx_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 # the kit's own SRAM Liberty is read: the flow platform's 512x64 copy gives A_DOUT a limit of 6.4e-14 pF
-set macro_masters {RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist}
+set macro_masters [list RM_IHPSG13_1P_256x32_c2_bm_bist [dict get $part wide_macro]]
 set corner_tags {
   slow {slow_1p08V_125C slow_1p08V_125C}
   fast {fast_1p32V_m40C fast_1p32V_m55C}
@@ -26,8 +54,7 @@ set corner_tags {
 set timing_corners {slow fast}
 
 # floorplan
-# the core height is the one outline figure, frozen at RTL freeze from the synthesized cell area
-set core_height 1530.9
+set core_height [dict get $part core_height]
 set die_aspect 1.5
 set core_inset_x 30.0
 set core_inset_y 20.0
@@ -49,6 +76,8 @@ set macro_rows {
   table  {u_lin0 u_lin1 u_lin2 u_ocurve}
   corner {u_linebuf}
 }
+set row_orients {north R0 second MX table R0 corner MX}
+set macro_orients [dict get $part orients]
 set allowed_orients {R0 MX MY R180}
 
 # pins
@@ -137,15 +166,14 @@ set spare_axi_units {u_axi_slave u_regs}
 # placement
 set place_density 0.60
 set place_pad 1
+set sram_read_reach [dict get $part sram_read_reach]
 
 # clock tree
 set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_cluster_size 8
 set cts_cluster_diameter 60
 set cts_max_skew 0.15
-set sram_clock_advance_min 0.85
-set sram_clock_advance_max 1.0
-set sram_clock_advance_aim 0.925
+lassign [dict get $part sram_clock_advance] sram_clock_advance_min sram_clock_advance_max sram_clock_advance_aim
 set sram_clock_advance_margin 0.03
 set sram_trim_buffer sg13g2_buf_1
 set sram_tap_buffer sg13g2_buf_8

@@ -43,7 +43,7 @@ if {[info exists ::env(VIEW_MODE)]} {
     error "views: a mode's constraints need VIEW_GRADE and CLOCK_PERIOD_NS"
   }
   set view_grade $::env(VIEW_GRADE)
-  set mode_sdc [dict get [list func $func_sdc scan_shift constraints/${design}_scan_shift.sdc] $view_mode]
+  set mode_sdc [dict get [list func $func_sdc scan_shift $shift_sdc] $view_mode]
 
   # the budgets refer to the register nearest the mean clock arrival, chosen here at all three corners
   set timing_corners {slow typ fast}

@@ -1,4 +1,4 @@
-include = ["signoff/etretat_hdr_xga.limits.toml"]
+include = ["signoff/etretat_hdr_xga.limits.toml", "signoff/etretat_hdr_xga.power.toml"]
 design = "design_xga.json"
 
 [files]
