@@ -1,4 +1,8 @@
+`ifdef HDR_XGA
+module etretat_hdr_xga
+`else
 module etretat_hdr
+`endif
   import hdr_pkg::*;
 (
   // input stream
@@ -343,7 +347,7 @@ module etretat_hdr
   logic [15:0] luma_s9;
   logic        linebuf_enable;
   logic        linebuf_write;
-  logic [8:0]  linebuf_address;
+  logic [LINEBUF_ADDRESS_BITS-1:0] linebuf_address;
   logic [63:0] linebuf_write_data;
   logic [63:0] linebuf_read_data;
 
@@ -383,7 +387,11 @@ module etretat_hdr
     .frame_start        (grid_frame_start)
   );
 
+`ifdef HDR_XGA
+  hdr_sram_256x64 u_linebuf (
+`else
   hdr_sram_512x64 u_linebuf (
+`endif
     .clk        (clk_core),
     .rst_n      (core_rst_n),
     .scan_en    (scan_en),
@@ -397,14 +405,14 @@ module etretat_hdr
 
   logic        band_enable;
   logic        band_write;
-  logic [8:0]  band_address;
+  logic [BAND_ADDRESS_BITS-1:0] band_address;
   logic [63:0] band_write_data;
   logic [63:0] band_read_data;
 
   logic        grid_write_valid;
   logic        grid_write_ready;
   logic [1:0]  grid_write_macro;
-  logic [8:0]  grid_write_address;
+  logic [GRID_ADDRESS_BITS-1:0] grid_write_address;
   logic [63:0] grid_write_data;
   logic        grid_done;
 
@@ -436,7 +444,11 @@ module etretat_hdr
     .grid_done          (grid_done)
   );
 
+`ifdef HDR_XGA
+  hdr_sram_256x64 u_band (
+`else
   hdr_sram_512x64 u_band (
+`endif
     .clk        (clk_core),
     .rst_n      (core_rst_n),
     .scan_en    (scan_en),
@@ -451,7 +463,7 @@ module etretat_hdr
   // slice
   logic [2:0]       grid_enable;
   logic [2:0]       grid_write;
-  logic [2:0][8:0]  grid_address;
+  logic [2:0][GRID_ADDRESS_BITS-1:0] grid_address;
   logic [2:0][63:0] grid_memory_write_data;
   logic [2:0][63:0] grid_read_data;
   logic [15:0]      base_s15;
@@ -480,7 +492,11 @@ module etretat_hdr
     .log_s15            (log_s15)
   );
 
+`ifdef HDR_XGA
+  hdr_sram_256x64 u_grid0 (
+`else
   hdr_sram_512x64 u_grid0 (
+`endif
     .clk        (clk_core),
     .rst_n      (core_rst_n),
     .scan_en    (scan_en),
@@ -492,7 +508,11 @@ module etretat_hdr
     .read_data  (grid_read_data[0])
   );
 
+`ifdef HDR_XGA
+  hdr_sram_256x64 u_grid1 (
+`else
   hdr_sram_512x64 u_grid1 (
+`endif
     .clk        (clk_core),
     .rst_n      (core_rst_n),
     .scan_en    (scan_en),
@@ -504,7 +524,11 @@ module etretat_hdr
     .read_data  (grid_read_data[1])
   );
 
+`ifdef HDR_XGA
+  hdr_sram_256x64 u_grid2 (
+`else
   hdr_sram_512x64 u_grid2 (
+`endif
     .clk        (clk_core),
     .rst_n      (core_rst_n),
     .scan_en    (scan_en),

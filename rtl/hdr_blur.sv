@@ -17,19 +17,20 @@ module hdr_blur
   input  logic [3:0]          flush_band,
   output logic                band_enable,
   output logic                band_write,
-  output logic [8:0]          band_address,
+  output logic [BAND_ADDRESS_BITS-1:0] band_address,
   output logic [63:0]         band_write_data,
   input  logic [63:0]         band_read_data,
   output logic                grid_write_valid,
   input  logic                grid_write_ready,
   output logic [1:0]          grid_write_macro,
-  output logic [8:0]          grid_write_address,
+  output logic [GRID_ADDRESS_BITS-1:0] grid_write_address,
   output logic [63:0]         grid_write_data,
   output logic                grid_done
 );
 
   localparam int FIFO_DEPTH = 4;
   localparam int DIVIDER_STAGES = 8;
+  localparam int CELL_BITS = $clog2(MAX_CELLS_X);
 
   typedef struct packed {
     logic [29:0] sum;
@@ -54,9 +55,9 @@ module hdr_blur
   } context_t;
 
   typedef struct packed {
-    logic [1:0]  macro;
-    logic [8:0]  address;
-    logic [63:0] data;
+    logic [1:0]                   macro;
+    logic [GRID_ADDRESS_BITS-1:0] address;
+    logic [63:0]                  data;
   } grid_word_t;
 
   // Every step takes four cycles and each band port access has its own phase: 0 write back,
@@ -603,6 +604,21 @@ module hdr_blur
   assign slot_update = band[0] ? {divisor[DIVIDER_STAGES][17:2], result, slot_word[31:0]} :
                                  {slot_word[63:32], divisor[DIVIDER_STAGES][17:2], result};
 
+`ifdef HDR_XGA
+  // Cells from 8 on lie past the band memory, so their accesses are not made. Only a WIDTH above
+  // 1024, which is out of range, reaches them.
+  logic [3:0] band_cell;
+
+  always_comb begin
+    case (phase)
+      2'd0: band_cell = flush_cell;
+      2'd1: band_cell = slot_context.column;
+      2'd2: band_cell = mean_context.column;
+      default: band_cell = step_cell[3:0];
+    endcase
+  end
+
+`endif
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       band_enable <= 1'b0;
@@ -626,6 +642,11 @@ module hdr_blur
           band_write <= 1'b1;
         end
       endcase
+`ifdef HDR_XGA
+      if (band_cell >= 4'(MAX_CELLS_X)) begin
+        band_enable <= 1'b0;
+      end
+`endif
     end
   end
 
@@ -652,17 +673,17 @@ module hdr_blur
     end else begin
       case (phase)
         2'd0: begin
-          band_address <= {1'b0, flush_cell, 4'(flush_bin)};
+          band_address <= {1'b0, flush_cell[CELL_BITS-1:0], 4'(flush_bin)};
         end
         2'd1: begin
-          band_address <= {1'b1, slot_context.column, 4'(slot_context.bin)};
+          band_address <= {1'b1, slot_context.column[CELL_BITS-1:0], 4'(slot_context.bin)};
         end
         2'd2: begin
-          band_address <= {1'b1, mean_context.column, 4'(mean_context.bin)};
+          band_address <= {1'b1, mean_context.column[CELL_BITS-1:0], 4'(mean_context.bin)};
           band_write_data <= slot_update;
         end
         default: begin
-          band_address <= {1'b0, step_cell[3:0], 4'(step_bin)};
+          band_address <= {1'b0, step_cell[CELL_BITS-1:0], 4'(step_bin)};
           band_write_data <= {17'd0, entry_total.count, 2'd0, entry_total.sum};
         end
       endcase
@@ -724,8 +745,18 @@ module hdr_blur
     end
   end
 
+`ifdef HDR_XGA
+  // A word past the grid (row 6 or more, or column 8 or more) takes macro code 3, which no grid macro
+  // answers, so the slice drains it from the queue without a write. Only a WIDTH or HEIGHT out of
+  // range reaches it.
+  assign grid_word.macro = ((grid_row < 4'(MAX_CELLS_Y)) && (grid_context.column < 4'(MAX_CELLS_X))) ?
+                           2'(grid_row % 4'd3) : 2'd3;
+  assign grid_word.address = {!cfg_s8.read_half, 1'(grid_row / 4'd3), 1'b0, grid_context.column[2:0],
+                              2'(grid_context.bin >> 2)};
+`else
   assign grid_word.macro = 2'(grid_row % 4'd3);
   assign grid_word.address = {!cfg_s8.read_half, 2'(grid_row / 4'd3), grid_context.column, 2'(grid_context.bin >> 2)};
+`endif
   assign grid_word.data = grid_data;
 
   // grid queue

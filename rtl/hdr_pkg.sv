@@ -8,16 +8,31 @@ package hdr_pkg;
 `endif
   localparam int BIN_BITS = $clog2(BINS);
   localparam int CELL_SHIFT = 7;
+`ifdef HDR_XGA
+  localparam int MAX_CELLS_X = 8;
+  localparam int MAX_CELLS_Y = 6;
+`else
   localparam int MAX_CELLS_X = 16;
   localparam int MAX_CELLS_Y = 12;
+`endif
 
   // frame geometry
   localparam int MIN_WIDTH = 256;
-  localparam int MAX_WIDTH = 2048;
   localparam int MIN_HEIGHT = 128;
+`ifdef HDR_XGA
+  localparam int MAX_WIDTH = 1024;
+  localparam int MAX_HEIGHT = 768;
+`else
+  localparam int MAX_WIDTH = 2048;
   localparam int MAX_HEIGHT = 1536;
+`endif
   localparam int MIN_HBLANK = 32;
   localparam int MIN_VBLANK = 1024;
+
+  // address widths of the 64-bit memories
+  localparam int LINEBUF_ADDRESS_BITS = $clog2(MAX_WIDTH / 4);
+  localparam int BAND_ADDRESS_BITS = $clog2(2 * 16 * MAX_CELLS_X);
+  localparam int GRID_ADDRESS_BITS = $clog2(2 * 64 * MAX_CELLS_Y / 3);
 
   // pixel path stages, counted from the input register (stage 1)
   localparam int STAGE_INPUT = 1;
@@ -45,7 +60,11 @@ package hdr_pkg;
   localparam logic [11:0] REG_STATUS = 12'h018;
   localparam logic [11:0] REG_FRAMES = 12'h01C;
 
+`ifdef HDR_XGA
+  localparam logic [31:0] ID_VALUE = 32'h4844_5801;
+`else
   localparam logic [31:0] ID_VALUE = 32'h4844_5201;
+`endif
 
   localparam logic [1:0] RESP_OKAY = 2'b00;
   localparam logic [1:0] RESP_SLVERR = 2'b10;

@@ -86,8 +86,8 @@ module hdr_regs
     if (!rst_n) begin
       set_grid_enable <= 1'b1;
       set_mute <= 1'b0;
-      set_width <= 12'd2048;
-      set_height <= 11'd1536;
+      set_width <= 12'(MAX_WIDTH);
+      set_height <= 11'(MAX_HEIGHT);
       set_factor <= 9'h100;
       set_offset <= '0;
     end else if (register_write) begin

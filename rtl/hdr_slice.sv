@@ -12,11 +12,11 @@ module hdr_slice
   input  logic             grid_write_valid,
   output logic             grid_write_ready,
   input  logic [1:0]       grid_write_macro,
-  input  logic [8:0]       grid_write_address,
+  input  logic [GRID_ADDRESS_BITS-1:0] grid_write_address,
   input  logic [63:0]      grid_write_data,
   output logic [2:0]       memory_enable,
   output logic [2:0]       memory_write,
-  output logic [2:0][8:0]  memory_address,
+  output logic [2:0][GRID_ADDRESS_BITS-1:0] memory_address,
   output logic [2:0][63:0] memory_write_data,
   input  logic [2:0][63:0] memory_read_data,
   output logic [15:0]      base_s15,
@@ -387,10 +387,31 @@ module hdr_slice
   end
 
   // grid macro requests, own reads first
-  logic [2:0]      read_macro;
-  logic [2:0][8:0] read_address;
-  logic            write_take;
+  logic [2:0]                        read_macro;
+  logic [2:0][GRID_ADDRESS_BITS-1:0] read_address;
+  logic                              write_take;
 
+`ifdef HDR_XGA
+  // Rows from 6 on (group 2 and up) and columns from 8 on lie past the grid, so their reads are not
+  // made. Only a WIDTH or HEIGHT out of range reaches them, and such a frame slices no grid.
+  logic       column_inside;
+  logic [2:0] row_inside;
+
+  assign column_inside = (fetch_column < 4'(MAX_CELLS_X));
+
+  always_comb begin
+    for (int macro = 0; macro < 3; macro++) begin
+      row_inside[macro] = ((line_macro0 == 2'(macro)) & (line_group0 < 2'(MAX_CELLS_Y / 3)))
+                        | ((line_macro1 == 2'(macro)) & (line_group1 < 2'(MAX_CELLS_Y / 3)));
+      read_macro[macro] = fetch_busy & column_inside & row_inside[macro];
+      read_address[macro] = {line_half,
+                             1'((line_macro0 == 2'(macro)) ? line_group0 : line_group1),
+                             1'b0,
+                             fetch_column[2:0],
+                             fetch_word};
+    end
+  end
+`else
   always_comb begin
     for (int macro = 0; macro < 3; macro++) begin
       read_macro[macro] = fetch_busy & ((line_macro0 == 2'(macro)) | (line_macro1 == 2'(macro)));
@@ -400,7 +421,9 @@ module hdr_slice
                              fetch_word};
     end
   end
+`endif
 
+  // a word with macro code 3 matches no macro, so it is taken and dropped
   assign grid_write_ready = ~(fetch_busy & ((line_macro0 == grid_write_macro)
                                           | (line_macro1 == grid_write_macro)));
   assign write_take = grid_write_valid & grid_write_ready;

@@ -10,7 +10,7 @@ module hdr_splat
   output logic [15:0]         luma_s9,
   output logic                linebuf_enable,
   output logic                linebuf_write,
-  output logic [8:0]          linebuf_address,
+  output logic [LINEBUF_ADDRESS_BITS-1:0] linebuf_address,
   output logic [63:0]         linebuf_write_data,
   input  logic [63:0]         linebuf_read_data,
   output logic                flush_valid,
@@ -36,7 +36,7 @@ module hdr_splat
   logic        pixel;
   logic [1:0]  lane;
   logic [1:0]  lane_left;
-  logic [8:0]  word;
+  logic [LINEBUF_ADDRESS_BITS-1:0] word;
   logic        first_row;
   logic        line_start;
   logic        in_frame;
@@ -46,7 +46,7 @@ module hdr_splat
   assign pixel = side_s8.valid;
   assign lane = side_s8.x[1:0];
   assign lane_left = lane - 2'd1;
-  assign word = side_s8.x[10:2];
+  assign word = side_s8.x[LINEBUF_ADDRESS_BITS+1:2];
   assign first_row = (side_s8.y == 11'd0);
   assign line_start = (side_s8.x == 11'd0);
   assign in_frame = pixel && ({1'b0, side_s8.x} < cfg_s8.width) && (side_s8.y < cfg_s8.height);
@@ -63,8 +63,15 @@ module hdr_splat
   logic pixel_read;
   logic prefetch_pending;
 
+`ifdef HDR_XGA
+  // A pixel at x >= 1024 lies past the line buffer and makes no access, or its word would wrap onto
+  // the line in use. The read ahead at x = 1020 is for such a group, so it is dropped too.
+  assign pixel_write = pixel && (lane == 2'd3) && (side_s8.x < 11'(MAX_WIDTH));
+  assign pixel_read = pixel && (lane == 2'd0) && !first_row && (side_s8.x < 11'(MAX_WIDTH - 4));
+`else
   assign pixel_write = pixel && (lane == 2'd3);
   assign pixel_read = pixel && (lane == 2'd0) && !first_row;
+`endif
 
   logic address_clk;
 
@@ -94,7 +101,7 @@ module hdr_splat
     end else if (pixel_write) begin
       linebuf_address <= word;
     end else if (pixel_read) begin
-      linebuf_address <= word + 9'd1;
+      linebuf_address <= word + LINEBUF_ADDRESS_BITS'(1);
     end else if (prefetch_pending) begin
       linebuf_address <= '0;
     end
