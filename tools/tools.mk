@@ -15,6 +15,7 @@ gds_merge = $(KLAYOUT) -r flow/gds.py -rd def_file=$(1) -rd gds_file=$(2) > $(3)
 include tools/synth.mk
 include tools/scan_sim.mk
 include tools/hand_mutants.mk
+include tools/word_map_sim.mk
 
 # the project's own checks that run on these tools, for make signoff
 TOOL_CHECKS = audit equiv-synth equiv-flow reset-sim script-cases unit-breakdown-cases scan-sim scan-sim-case gating-cases \

@@ -1,0 +1,95 @@
+# word-map simulation: the bench's runs with a monitor on every macro's A_MEN, A_WEN and A_ADDR, in the part
+# that PART selects
+
+WORD_MAP_DIR ?= $(or $(PART_DIR),build)/word_map_sim
+WORD_MAP_JOBS = 4
+WORD_MAP_SIM = $(POPPY) sim -nospecify --top word_map_top --seed 1 --threads 1 $(SIM_DEFINES) $(RESET_SIM_MODELS)
+WORD_MAP_BENCH = $(TB_DIR)/hdr_model_pkg.sv $(TB_DIR)/etretat_hdr_tb.sv scripts/word_map_sim/word_map_monitor.sv \
+  scripts/word_map_sim/word_map_top.sv
+
+# tests to run alone instead of every run of the design description, e.g. WORD_MAP_TESTS="wide stray_lines"
+WORD_MAP_TESTS ?=
+
+# word_map_run_list TESTS,FILE: the runs of the design description, or each of TESTS alone with the other
+# plusargs of its run
+word_map_run_list = $(PYTHON) -c 'import json, sys; tests = sys.argv[2].split(); \
+  runs = json.load(open(sys.argv[1]))["bench"]["plusargs"]; \
+  split = [(run.split()[0][len("+test="):].split(","), run.split()[1:]) for run in runs]; \
+  chosen = runs if not tests else [" ".join(["+test=" + name] + rest) for names, rest in split for name in names if name in tests]; \
+  missing = [name for name in tests if not any(name in names for names, rest in split)]; \
+  sys.exit("no bench run of " + " ".join(missing)) if missing else print("\n".join(chosen))' $(DESIGN_JSON) '$(1)' > $(2)
+
+# word_map_runs SOURCES,DIR: each line of DIR/runs.txt as one run, WORD_MAP_JOBS side by side, with its log in
+# DIR/run_N.log and its exit code and seconds in DIR/run_N.status
+word_map_runs = nl -b a -w 1 -s ' ' $(2)/runs.txt | xargs -P $(WORD_MAP_JOBS) -L 1 sh -c \
+  'run=$$1; shift; start=$$(date +%s); \
+   $(WORD_MAP_SIM) $(1) $(WORD_MAP_BENCH) "$$@" > $(2)/run_$$run.log 2>&1; \
+   echo "$$? $$(( $$(date +%s) - start ))" > $(2)/run_$$run.status' sh
+
+# word_map_totals DIR: faults and accesses of each macro over the runs
+word_map_totals = awk '/^WORD_MAP (PASS|FAIL) / { \
+    for (i = 4; i < NF; i += 2) { split($$(i + 1), count, "/"); \
+      if (!($$i in accesses)) order[++macros] = $$i; faults[$$i] += count[1]; accesses[$$i] += count[2] } } \
+  END { for (m = 1; m <= macros; m++) printf "%s %d %d\n", order[m], faults[order[m]], accesses[order[m]] }' \
+  $(1)/run_*.log
+
+.PHONY: word-map-sim word-map-sim-case
+
+# Every run must exit 0 with BENCH PASS and WORD_MAP PASS, and each of the nine macros must be reached.
+word-map-sim:
+	@rm -rf $(WORD_MAP_DIR); mkdir -p $(WORD_MAP_DIR)
+	@$(call word_map_run_list,$(WORD_MAP_TESTS),$(WORD_MAP_DIR)/runs.txt)
+	@start=$$(date +%s); status=0; \
+	$(call word_map_runs,$(RTL_SOURCES),$(WORD_MAP_DIR)); \
+	seconds=$$(( $$(date +%s) - start )); \
+	run=0; while read -r plusargs; do \
+	  run=$$((run + 1)); log=$(WORD_MAP_DIR)/run_$$run.log; \
+	  exit_code=$$(cut -d ' ' -f 1 $(WORD_MAP_DIR)/run_$$run.status 2>/dev/null); \
+	  run_seconds=$$(cut -d ' ' -f 2 $(WORD_MAP_DIR)/run_$$run.status 2>/dev/null); \
+	  bench=$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -1); \
+	  verdict=$$(grep -E '^WORD_MAP (PASS|FAIL)' $$log | cut -d ' ' -f 1-2); \
+	  echo "word-map-sim run $$run, $$plusargs: exit $${exit_code:-none}, $${run_seconds:-?} s, $${bench:-no bench verdict}, $${verdict:-no word map verdict}"; \
+	  grep -E '^WORD_MAP (u_|(allowed|past the map): ([1-9]|[^(]*, [1-9]|[^(]* and [1-9]))' $$log | sed 's/^/  /'; \
+	  if [ "$$exit_code" != 0 ] || [ "$$bench" != "BENCH PASS" ] || [ "$$verdict" != "WORD_MAP PASS" ]; then \
+	    status=1; tail -3 $$log | sed 's/^/  /'; fi; \
+	done < $(WORD_MAP_DIR)/runs.txt; \
+	$(call word_map_totals,$(WORD_MAP_DIR)) > $(WORD_MAP_DIR)/totals.txt; \
+	while read -r macro faults accesses; do \
+	  echo "word-map-sim $$macro: $$faults faults in $$accesses accesses"; \
+	  if [ "$$accesses" -eq 0 ]; then echo "FAIL: no run reached $$macro"; status=1; fi; \
+	done < $(WORD_MAP_DIR)/totals.txt; \
+	macros=$$(wc -l < $(WORD_MAP_DIR)/totals.txt); \
+	if [ "$$macros" -ne 9 ]; then echo "FAIL: the verdicts name $$macros macros, not 9"; status=1; fi; \
+	echo "word-map-sim: $(DESIGN), $$run runs of $(DESIGN_JSON) in $$seconds s, $(WORD_MAP_JOBS) side by side, exit $$status"; \
+	test $$status -eq 0
+
+# A copy of the RTL whose derivative line-buffer address wraps must fail the derivative's run of the over-long
+# lines, with faults on the line buffer and on no other macro.
+WORD_MAP_CASE_DIR = $(or $(PART_DIR),build)/word_map_case
+WORD_MAP_CASE_PATCH = tests/cases/linebuf_wrap.patch
+WORD_MAP_CASE_TESTS ?= long_lines
+
+ifeq ($(PART),xga)
+word-map-sim-case:
+	@rm -rf $(WORD_MAP_CASE_DIR); mkdir -p $(WORD_MAP_CASE_DIR)/rtl
+	@cp $(RTL_SOURCES) $(WORD_MAP_CASE_DIR)/rtl/
+	@patch -s -d $(WORD_MAP_CASE_DIR) -p1 < $(WORD_MAP_CASE_PATCH) || { echo "FAIL: $(WORD_MAP_CASE_PATCH) does not apply"; exit 1; }
+	@$(call word_map_run_list,$(WORD_MAP_CASE_TESTS),$(WORD_MAP_CASE_DIR)/runs.txt)
+	@$(call word_map_runs,$(addprefix $(WORD_MAP_CASE_DIR)/rtl/,$(notdir $(RTL_SOURCES))),$(WORD_MAP_CASE_DIR))
+	@status=0; run=0; while read -r plusargs; do \
+	  run=$$((run + 1)); log=$(WORD_MAP_CASE_DIR)/run_$$run.log; \
+	  verdict=$$(grep -E '^WORD_MAP (PASS|FAIL)' $$log); \
+	  counts=$$(echo "$$verdict" | tr ' ' '\n' | grep -A 1 -E '^u_' | paste - -); \
+	  others=$$(echo "$$counts" | grep -v '^u_linebuf' | grep -cv '[[:space:]]0/'); \
+	  linebuf=$$(echo "$$counts" | grep '^u_linebuf' | cut -f 2 | cut -d / -f 1); \
+	  if [ -z "$$verdict" ]; then tail -3 $$log; echo "FAIL: $$plusargs gave no word map verdict, see $$log"; status=1; \
+	  elif echo "$$verdict" | grep -q '^WORD_MAP PASS'; then echo "FAIL: $$plusargs passed the wrapped line buffer, see $$log"; status=1; \
+	  elif [ "$$others" -ne 0 ] || [ "$${linebuf:-0}" -eq 0 ]; then \
+	    echo "$$verdict"; echo "FAIL: $$plusargs failed, but not on the line buffer alone, see $$log"; status=1; \
+	  else echo "refused as it should: $$plusargs, $$linebuf line buffer faults, first: $$(grep -m 1 '^WORD_MAP u_linebuf' $$log)"; fi; \
+	done < $(WORD_MAP_CASE_DIR)/runs.txt; \
+	test $$status -eq 0
+else
+word-map-sim-case:
+	@$(MAKE) --no-print-directory PART=xga word-map-sim-case
+endif
