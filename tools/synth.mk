@@ -186,7 +186,7 @@ BENCH_SOURCES = $(RTL_SOURCES) $(TB_DIR)/hdr_model_pkg.sv $(TB_DIR)/etretat_hdr_
 bench-bins: | $(FLOW_DIR)/logs
 	@status=0; for test in $(BENCH_BINS_TESTS); do \
 	  log=$(FLOW_DIR)/logs/bench_bins$(BENCH_BINS)_$$test.log; \
-	  $(POPPY) sim -nospecify --top etretat_hdr_tb --seed 1 +define+HDR_BINS=$(BENCH_BINS) $(RESET_SIM_MODELS) \
+	  $(POPPY) sim -nospecify --top etretat_hdr_tb --seed 1 +define+HDR_BINS=$(BENCH_BINS) $(SIM_DEFINES) $(RESET_SIM_MODELS) \
 	    $(BENCH_SOURCES) +test=$$test > $$log 2>&1 || status=1; \
 	  echo "bins $(BENCH_BINS), test $$test: $$(grep -E 'BENCH (PASS|FAIL)' $$log || echo 'no verdict')"; \
 	  grep -q 'BENCH PASS' $$log || status=1; \
