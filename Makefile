@@ -164,7 +164,11 @@ check-floorplan: $(FLOW_DIR)/$(FLOORPLAN_STAGE).odb
 	  $(PNR) scripts/check_floorplan.tcl > $(FLOW_DIR)/logs/check_floorplan.log 2>&1; \
 	  status=$$?; grep -E '^(FAIL|check_floorplan)' $(FLOW_DIR)/logs/check_floorplan.log; exit $$status
 
-# the floorplan check must refuse a macro turned a quarter
+# the floorplan check must refuse a macro turned a quarter, and a table macro given the other part's wide
+# master (256x64 in the product, 512x64 in the derivative), whose pins cover the table macro's
+FLOORPLAN_CASE_MASTER = $(if $(filter xga,$(PART)),RM_IHPSG13_1P_512x64_c2_bm_bist,RM_IHPSG13_1P_256x64_c2_bm_bist)
+comma := ,
+
 check-floorplan-case: $(FLOW_DIR)/$(FLOORPLAN_STAGE).odb
 	@mkdir -p $(FLOW_DIR)/cases
 	tests/cases/macro_turned_r90.sh $(FLOW_DIR)/$(FLOORPLAN_STAGE).def $(FLOW_DIR)/cases/macro_turned_r90.def
@@ -176,6 +180,9 @@ check-floorplan-case: $(FLOW_DIR)/$(FLOORPLAN_STAGE).odb
 	else \
 	  echo "FAIL: the check failed, but not on the turned macro"; exit 1; \
 	fi
+	tests/cases/macro_master_swapped.sh $(FLOW_DIR)/$(FLOORPLAN_STAGE).def $(FLOW_DIR)/cases/macro_master_swapped.def \
+	  u_lin0 $(FLOORPLAN_CASE_MASTER)
+	@$(call expect_refusal,$(FLOW_DIR)/cases/check_floorplan_master.log,^FAIL macro masters of the part .*; u_lin0 is a $(FLOORPLAN_CASE_MASTER)$(comma) not a macro of this part,$(call floorplan_check,$(FLOW_DIR)/cases/macro_master_swapped.def))
 
 ci-flow: place check-floorplan check-floorplan-case check-floorplan-spare-cases check-floorplan-gate-case \
   sram-clock-offset-case path-classes-case path-classes-gate-case hold-modes-case check-decap decap-reserve-case
@@ -199,18 +206,22 @@ sram-clock-offset-case: $(FLOW_DIR)/3_place.odb
 	  echo "FAIL: the offset check failed, but not on the nine macros"; exit 1; \
 	fi
 
-# and a final layout whose u_lin0 leads its registers by 0.825 ns, which release 1.1's window of 0.8 to
-# 1.0 ns took and this grade's 0.85 ns must not
+# and a final layout whose u_lin0 leads its registers by 0.025 ns less than the low end of the part's
+# window. In the product that is 0.825 ns, which release 1.1's window of 0.8 to 1.0 ns took and this
+# grade's 0.85 ns must not.
 .PHONY: sram-clock-offset-lead-case
 sram-clock-offset-lead-case: $(FLOW_DIR)/7_final.odb
 	@mkdir -p $(FLOW_DIR)/cases
-	@if OFFSET_CASE_SLOW=u_lin0 $(PNR) scripts/sram_clock_offset.tcl > $(FLOW_DIR)/cases/sram_clock_offset_short.log 2>&1; then \
-	  echo "FAIL: the offset check accepted a lead of 0.825 ns"; exit 1; \
-	elif grep -qE '^u_lin0.u_macro +[0-9]+ +[0-9.]+ +[0-9.]+ +0\.825 FAIL$$' $(FLOW_DIR)/cases/sram_clock_offset_short.log && \
-	    grep -q ' 1 failed$$' $(FLOW_DIR)/cases/sram_clock_offset_short.log; then \
-	  echo "refused as it should: $$(grep '^u_lin0.u_macro' $(FLOW_DIR)/cases/sram_clock_offset_short.log)"; \
+	@log=$(FLOW_DIR)/cases/sram_clock_offset_short.log; \
+	if OFFSET_CASE_SLOW=u_lin0 $(PNR) scripts/sram_clock_offset.tcl > $$log 2>&1; then \
+	  echo "FAIL: the offset check accepted a lead of $$(sed -n 's/^case: .* lead now \([0-9.]*\) ns.*/\1/p' $$log) ns"; exit 1; \
+	fi; \
+	lead=$$(sed -n 's/^case: .* lead now \([0-9.]*\) ns, aimed at \1 ns$$/\1/p' $$log); \
+	if test -n "$$lead" && grep -qE "^u_lin0.u_macro +[0-9]+ +[0-9.]+ +[0-9.]+ +$$lead FAIL$$" $$log && \
+	    grep -q ' 1 failed$$' $$log; then \
+	  echo "refused as it should: $$(grep '^u_lin0.u_macro' $$log)"; \
 	else \
-	  echo "FAIL: the offset check failed, but not on u_lin0 alone"; exit 1; \
+	  grep '^case:' $$log; echo "FAIL: the offset check failed, but not on u_lin0 alone at the lead aimed at"; exit 1; \
 	fi
 
 # cells, registers and area of the synthesized netlist by unit and main structure, for the
@@ -234,17 +245,20 @@ structure-breakdown-cases: | $(FLOW_DIR)/logs
 	@$(call expect_refusal,$(FLOW_DIR)/cases/structure_garbled.log,character not understood,$(STRUCTURE_BREAKDOWN) tests/cases/structure_breakdown_garbled.v $(SLOW_CELL_LIB))
 	@$(call expect_refusal,$(FLOW_DIR)/cases/structure_no_area.log,has no area in the Liberty file,$(STRUCTURE_BREAKDOWN) tests/cases/structure_breakdown_unmatched.v tests/cases/structure_breakdown_no_area.txt)
 
-# worst setup path of each class that the 140 MHz budget names, at placement or on the final layout, and
-# again at the 115 MHz grade's period
+# worst setup path of each class that the 140 MHz budget names, at placement or on the final layout, at
+# the period that the layout is built for and again at each further grade's period (115 MHz in the
+# product, none in the derivative, whose one grade the layout is built for)
 PATH_STAGE ?= 7_final
+PATH_GRADES = $(wordlist 2,$(words $(VIEW_GRADES)),$(VIEW_GRADES))
+path_classes_at_grade = period=$$($(PYTHON) scripts/handoff/grade_clocks.py $(GRADE_LIMITS_$(1)) func clk) || exit 1; \
+  CLOCK_PERIOD_NS=$$period PATH_STAGE=$(PATH_STAGE) PATH_REPORT=$(FLOW_DIR)/reports/path_classes_$(PATH_STAGE)_$(1).txt \
+    $(PNR) scripts/path_classes.tcl > $(FLOW_DIR)/logs/path_classes_$(PATH_STAGE)_$(1).log 2>&1 || status=1; \
+  grep -E '^(path classes|FAIL|[a-zA-Z].* ns  )' $(FLOW_DIR)/logs/path_classes_$(PATH_STAGE)_$(1).log;
 .PHONY: path-classes path-classes-case path-classes-gate-case
 path-classes: $(FLOW_DIR)/$(PATH_STAGE).odb
 	@PATH_STAGE=$(PATH_STAGE) $(PNR) scripts/path_classes.tcl > $(FLOW_DIR)/logs/path_classes_$(PATH_STAGE).log 2>&1; \
 	  status=$$?; grep -E '^(path classes|FAIL|[a-zA-Z].* ns  )' $(FLOW_DIR)/logs/path_classes_$(PATH_STAGE).log; \
-	period=$$($(PYTHON) scripts/handoff/grade_clocks.py $(GRADE_LIMITS_115) func clk) || exit 1; \
-	CLOCK_PERIOD_NS=$$period PATH_STAGE=$(PATH_STAGE) PATH_REPORT=$(FLOW_DIR)/reports/path_classes_$(PATH_STAGE)_115.txt \
-	  $(PNR) scripts/path_classes.tcl > $(FLOW_DIR)/logs/path_classes_$(PATH_STAGE)_115.log 2>&1 || status=1; \
-	grep -E '^(path classes|FAIL|[a-zA-Z].* ns  )' $(FLOW_DIR)/logs/path_classes_$(PATH_STAGE)_115.log; exit $$status
+	$(foreach grade,$(PATH_GRADES),$(call path_classes_at_grade,$(grade))) exit $$status
 
 # the report must fail on a class whose registers are not in the layout
 path-classes-case: $(FLOW_DIR)/3_place.odb
@@ -302,12 +316,16 @@ path-classes-hold-case: $(FLOW_DIR)/7_final.odb
 	@mkdir -p $(FLOW_DIR)/cases
 	@$(call expect_refusal,$(FLOW_DIR)/cases/path_classes_spares.log,FAIL spare registers: no timed hold path,env PATH_STAGE=7_final PATH_REPORT=$(FLOW_DIR)/cases/path_classes_spares.txt PATH_CLASS_EXTRA='spare registers=^spare_' $(PNR) scripts/path_classes.tcl)
 
-# the project's own checks beside the sign-off command; every one runs, and any failure fails the target
-SIGNOFF_SCRIPTS = $(TOOL_CHECKS) scan-sim-final check-floorplan check-floorplan-case sram-clock-offset \
-  sram-clock-offset-case sram-clock-offset-lead-case path-classes path-classes-case structure-breakdown \
-  structure-breakdown-cases handoff-check handoff-case hold-modes hold-modes-case path-classes-hold-case \
-  check-floorplan-spare-cases check-floorplan-gate-case path-classes-gate-case check-decap check-decap-final \
-  check-decap-cases clock-gate-table-check clock-gate-table-case
+# the project's own checks beside the sign-off command; every one runs, and any failure fails the target.
+# The derivative leaves out the hand mutants, which are patches of the product's release 1.x RTL, each
+# with the product's bench run that catches it or the reason why it survives; its mutants are the
+# sign-off command's.
+PRODUCT_ONLY_CHECKS = hand-mutants
+SIGNOFF_SCRIPTS = $(filter-out $(if $(filter xga,$(PART)),$(PRODUCT_ONLY_CHECKS)),$(TOOL_CHECKS) scan-sim-final \
+  check-floorplan check-floorplan-case sram-clock-offset sram-clock-offset-case sram-clock-offset-lead-case \
+  path-classes path-classes-case structure-breakdown structure-breakdown-cases handoff-check handoff-case hold-modes \
+  hold-modes-case path-classes-hold-case check-floorplan-spare-cases check-floorplan-gate-case path-classes-gate-case \
+  check-decap check-decap-final check-decap-cases clock-gate-table-check clock-gate-table-case)
 
 scan-sim-final: $(FLOW_DIR)/7_final.odb
 	$(MAKE) scan-sim NETLIST=$(FLOW_DIR)/7_final.v
@@ -413,9 +431,14 @@ SIGNOFF_REPORTS = $(foreach config,$(GRADE_CONFIGS),build/signoff/$(basename $(n
 VIEW_MODES = func scan_shift
 # the constraints are written for each grade at the clk period of its limits, which the functional
 # constraints read; the timing models are written at the first grade, the one the layout is built for
+ifeq ($(PART),xga)
+VIEW_GRADES = 115
+GRADE_LIMITS_115 = signoff/etretat_hdr_xga.limits.toml
+else
 VIEW_GRADES = 140 115
 GRADE_LIMITS_140 = signoff/etretat_hdr_140.limits.toml
 GRADE_LIMITS_115 = signoff/etretat_hdr.limits.toml
+endif
 MODE_SDC = $(foreach grade,$(VIEW_GRADES),$(foreach mode,$(VIEW_MODES),$(FLOW_DIR)/views/$(DESIGN)_$(grade)_$(mode).sdc))
 HANDOFF_COPIES = $(FLOW_DIR)/views/$(DESIGN).lef $(FLOW_DIR)/views/$(DESIGN).v $(MODE_SDC) \
   $(foreach corner,$(VIEW_CORNERS),$(FLOW_DIR)/views/$(DESIGN)_$(corner).lib $(FLOW_DIR)/views/$(DESIGN)_$(corner).spef) \
@@ -471,15 +494,19 @@ handoff-case: handoff
 	else \
 	  grep '^FAIL' $(HANDOFF_CASE_DIR)/check.log; echo "FAIL: the check failed, but not on the scaled setup alone"; exit 1; \
 	fi
-# and constraints of the 115 MHz grade that carry the 140 MHz period, on that alone (one line a corner)
+# and constraints of the 115 MHz grade that carry the 140 MHz period, on that alone (one line a corner).
+# The product's 140 MHz constraints take their place, and the derivative, which has no such grade, keeps
+# its own with the product's 140 MHz clk period.
 HANDOFF_GRADE_CASE_DIR = $(FLOW_DIR)/cases/handoff_sdc_swapped
+HANDOFF_GRADE_CASE_SOURCE = $(if $(filter xga,$(PART)),--period \
+  $$($(PYTHON) scripts/handoff/grade_clocks.py signoff/etretat_hdr_140.limits.toml func clk),$(DESIGN)_140_func.sdc)
 
 handoff-case: handoff-grade-case
 .PHONY: handoff-grade-case
 handoff-grade-case: handoff
 	@rm -rf $(HANDOFF_GRADE_CASE_DIR)
 	$(PYTHON) tests/cases/handoff_sdc_swapped.py $(HANDOFF_DIR) $(HANDOFF_GRADE_CASE_DIR)/views \
-	  $(DESIGN)_115_func.sdc $(DESIGN)_140_func.sdc
+	  $(DESIGN)_115_func.sdc $(HANDOFF_GRADE_CASE_SOURCE)
 	@if $(call handoff_check,$(HANDOFF_GRADE_CASE_DIR)/views,$(HANDOFF_GRADE_CASE_DIR)/work) \
 	    > $(HANDOFF_GRADE_CASE_DIR)/check.log 2>&1; then \
 	  echo "FAIL: the hand-off check accepted the 140 MHz period in the 115 MHz constraints"; exit 1; \
@@ -544,16 +571,18 @@ check-floorplan-change-list-case: $(BASE_FLOW_DIR)/$(FLOORPLAN_STAGE).odb
   check-decap-cases decap-reserve-case decap-shifted-case spare-list
 
 # the floorplan check must refuse a layout without one lattice group, without the AXI slave's group,
-# or with a spare flop clocked behind another group's gate
+# or with a spare flop of one lattice group clocked behind the gate of another
 check-floorplan-spare-cases: spare-lattice-case spare-unit-case spare-clock-case
+SPARE_CASE_GROUP = spare_t3_2
+SPARE_CASE_OTHER_GROUP = spare_t4_2
 
 floorplan_check = CHECK_DEF=$(1) CHECK_PIN_ORDER=$(PIN_ORDER_FILE) SYNTH_NETLIST=$(FLOORPLAN_NETLIST) $(PNR) scripts/check_floorplan.tcl
 
 spare-lattice-case: $(FLOW_DIR)/$(FLOORPLAN_STAGE).odb
 	@mkdir -p $(FLOW_DIR)/cases
-	@CASE_DEF=$(FLOW_DIR)/$(FLOORPLAN_STAGE).def CASE_BAD_DEF=$(FLOW_DIR)/cases/spare_lattice_removed.def CASE_GROUP=spare_t3_2 \
+	@CASE_DEF=$(FLOW_DIR)/$(FLOORPLAN_STAGE).def CASE_BAD_DEF=$(FLOW_DIR)/cases/spare_lattice_removed.def CASE_GROUP=$(SPARE_CASE_GROUP) \
 	  $(call pnr_stage,tests/cases/spare_group_removed.tcl,$(FLOW_DIR)/cases/spare_lattice_removed_make.log)
-	@$(call expect_refusal,$(FLOW_DIR)/cases/spare_lattice_removed.log,^FAIL lattice group spare_t3_2 missing,$(call floorplan_check,$(FLOW_DIR)/cases/spare_lattice_removed.def))
+	@$(call expect_refusal,$(FLOW_DIR)/cases/spare_lattice_removed.log,^FAIL lattice group $(SPARE_CASE_GROUP) missing,$(call floorplan_check,$(FLOW_DIR)/cases/spare_lattice_removed.def))
 
 spare-unit-case: $(FLOW_DIR)/$(FLOORPLAN_STAGE).odb
 	@mkdir -p $(FLOW_DIR)/cases
@@ -563,9 +592,9 @@ spare-unit-case: $(FLOW_DIR)/$(FLOORPLAN_STAGE).odb
 
 spare-clock-case: $(FLOW_DIR)/$(FLOORPLAN_STAGE).odb
 	@mkdir -p $(FLOW_DIR)/cases
-	@CASE_DEF=$(FLOW_DIR)/$(FLOORPLAN_STAGE).def CASE_BAD_DEF=$(FLOW_DIR)/cases/spare_clock_gated.def CASE_FLOP=spare_t3_2_sdfrbpq_1_0 \
-	  CASE_GATE=spare_t4_2_slgcp_1_0 $(call pnr_stage,tests/cases/spare_clock_gated.tcl,$(FLOW_DIR)/cases/spare_clock_gated_make.log)
-	@$(call expect_refusal,$(FLOW_DIR)/cases/spare_clock_gated.log,^FAIL spare flop clocks: .*spare_t3_2_sdfrbpq_1_0/CLK traced to spare_t4_2_slgcp_1_0/GCLK .* not its group.s gate spare_t3_2_slgcp_1_0/GCLK,$(call floorplan_check,$(FLOW_DIR)/cases/spare_clock_gated.def))
+	@CASE_DEF=$(FLOW_DIR)/$(FLOORPLAN_STAGE).def CASE_BAD_DEF=$(FLOW_DIR)/cases/spare_clock_gated.def CASE_FLOP=$(SPARE_CASE_GROUP)_sdfrbpq_1_0 \
+	  CASE_GATE=$(SPARE_CASE_OTHER_GROUP)_slgcp_1_0 $(call pnr_stage,tests/cases/spare_clock_gated.tcl,$(FLOW_DIR)/cases/spare_clock_gated_make.log)
+	@$(call expect_refusal,$(FLOW_DIR)/cases/spare_clock_gated.log,^FAIL spare flop clocks: .*$(SPARE_CASE_GROUP)_sdfrbpq_1_0/CLK traced to $(SPARE_CASE_OTHER_GROUP)_slgcp_1_0/GCLK .* not its group.s gate $(SPARE_CASE_GROUP)_slgcp_1_0/GCLK,$(call floorplan_check,$(FLOW_DIR)/cases/spare_clock_gated.def))
 
 # the floorplan check must refuse a clock gate whose test input is not scan_en
 .PHONY: check-floorplan-gate-case
@@ -654,21 +683,23 @@ clock-tree-report: $(FLOW_DIR)/7_final.odb | $(FLOW_DIR)/logs
 	  $(PNR) scripts/clock_tree_report.tcl > $(FLOW_DIR)/logs/clock_tree.log 2>&1; \
 	  status=$$?; grep -vE '^(read |\[|generated-by)' $(FLOW_DIR)/logs/clock_tree.log; exit $$status
 
-# the specification's table of clock gates, written from the RTL and the synthesized netlist; the check
-# fails when the committed table differs or a gate's test input is not scan_en (test_mode for the AXI
-# clock gate), and the case gives one gate test_mode
-CLOCK_GATE_TABLE = $(PYTHON) scripts/clock_gate_table.py --rtl $(RTL_DIR)
+# the specification's table of clock gates, written from the RTL with the part's defines and the part's
+# synthesized netlist, one table for each part; the check fails when the committed table differs or a
+# gate's test input is not scan_en (test_mode for the AXI clock gate), and the case gives one gate test_mode
+CLOCK_GATE_DOC = $(if $(filter xga,$(PART)),doc/clock_gates_xga.rst,doc/clock_gates.rst)
+CLOCK_GATE_TABLE = $(PYTHON) scripts/clock_gate_table.py --rtl $(RTL_DIR) --top $(DESIGN) $(addprefix --define ,$(RTL_DEFINES)) \
+  $(if $(filter xga,$(PART)),--title 'Clock gates of $(DESIGN)')
 .PHONY: clock-gate-table clock-gate-table-check clock-gate-table-case
 clock-gate-table: $(SYNTH_NETLIST)
-	$(CLOCK_GATE_TABLE) $(SYNTH_NETLIST) doc/clock_gates.rst
+	$(CLOCK_GATE_TABLE) $(SYNTH_NETLIST) $(CLOCK_GATE_DOC)
 
 clock-gate-table-check: $(SYNTH_NETLIST) | $(FLOW_DIR)/logs
 	@mkdir -p $(FLOW_DIR)/reports
 	@$(CLOCK_GATE_TABLE) $(SYNTH_NETLIST) $(FLOW_DIR)/reports/clock_gates.rst && \
-	  if cmp -s $(FLOW_DIR)/reports/clock_gates.rst doc/clock_gates.rst; then \
-	    echo "clock gate table: doc/clock_gates.rst is this netlist's"; \
-	  else diff doc/clock_gates.rst $(FLOW_DIR)/reports/clock_gates.rst | head -10; \
-	    echo "FAIL clock gate table: doc/clock_gates.rst differs from this netlist's (make clock-gate-table)"; exit 1; fi
+	  if cmp -s $(FLOW_DIR)/reports/clock_gates.rst $(CLOCK_GATE_DOC); then \
+	    echo "clock gate table: $(CLOCK_GATE_DOC) is this netlist's"; \
+	  else diff $(CLOCK_GATE_DOC) $(FLOW_DIR)/reports/clock_gates.rst | head -10; \
+	    echo "FAIL clock gate table: $(CLOCK_GATE_DOC) differs from this netlist's (make clock-gate-table)"; exit 1; fi
 
 clock-gate-table-case: $(SYNTH_NETLIST) | $(FLOW_DIR)/logs
 	@mkdir -p $(FLOW_DIR)/cases
@@ -677,15 +708,21 @@ clock-gate-table-case: $(SYNTH_NETLIST) | $(FLOW_DIR)/logs
 	@$(call expect_refusal,$(FLOW_DIR)/cases/clock_gate_table_test_mode.log,^FAIL u_blur.u_datapath_gate.u_cell: test input test_mode. wants scan_en,$(CLOCK_GATE_TABLE) $(FLOW_DIR)/cases/clock_gate_test_mode.v $(FLOW_DIR)/cases/clock_gates.rst)
 
 # power of the signed-off layout by group, unit, register class and clock tree, from each grade's
-# sign-off power check, against release 2.2 (run 26)
+# sign-off power check, against release 2.2 (run 26); the derivative has no earlier release to compare
+ifeq ($(PART),xga)
+POWER_GRADES = 115:etretat_hdr_xga
+POWER_REFERENCE =
+else
 POWER_GRADES = 140:etretat_hdr_140 115:etretat_hdr
+POWER_REFERENCE = --reference runs/power_release22_$$mhz.json
+endif
 .PHONY: power-report
 power-report: $(FLOW_DIR)/7_final.v
 	@mkdir -p $(FLOW_DIR)/reports
 	@status=0; for grade in $(POWER_GRADES); do \
 	  mhz=$${grade%%:*}; run=build/signoff/$${grade#*:}; \
 	  $(PYTHON) scripts/power_breakdown.py $$run/power/instances.tsv $(FLOW_DIR)/7_final.v --report $$run/report.json \
-	    --label "release $(RELEASE) at $$mhz MHz" --reference runs/power_release22_$$mhz.json \
+	    --label "release $(RELEASE) at $$mhz MHz" $(POWER_REFERENCE) \
 	    > $(FLOW_DIR)/reports/power_$$mhz.txt || status=1; \
 	  head -12 $(FLOW_DIR)/reports/power_$$mhz.txt; \
 	done; exit $$status

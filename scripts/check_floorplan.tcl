@@ -14,10 +14,18 @@ foreach file $inputs {
   }
 }
 
+# the kit's SRAMs that the layout names are read beside the part's, so that a macro of the other part is
+# judged below rather than stopping the read
+set layout_masters {}
+if {![catch {exec grep -oE {^ *- [^ ]+ RM_IHPSG13_[A-Za-z0-9_]+} $placed_def} lines]} {
+  set layout_masters [lsort -unique [lmap line [split $lines "\n"] {lindex $line end}]]
+}
 read_lef $tech_lef
 read_lef $cell_lef
-foreach master $macro_masters {
-  read_lef $sram_dir/lef/$master.lef
+foreach master [lsort -unique [concat $macro_masters $layout_masters]] {
+  if {[file exists $sram_dir/lef/$master.lef]} {
+    read_lef $sram_dir/lef/$master.lef
+  }
 }
 read_def $placed_def
 set block [ord::get_db_block]
@@ -47,9 +55,9 @@ set die [$block getDieArea]
 set core [$block getCoreArea]
 set die_ratio [expr {double([$die dx]) / [$die dy]}]
 set core_ratio [expr {double([$core dx]) / [$core dy]}]
-verdict [expr {abs($die_ratio - 1.5) < 0.002}] [format "die %.2f x %.2f um, ratio %.4f" [um [$die dx]] [um [$die dy]] $die_ratio]
+verdict [expr {abs($die_ratio - $die_aspect) < 0.002}] [format "die %.2f x %.2f um, ratio %.4f" [um [$die dx]] [um [$die dy]] $die_ratio]
 # the insets are the settings' rounded up to the site and row grid, so the core is 3:2 within 1%
-verdict [expr {abs($core_ratio - 1.5) < 0.015}] [format "core %.2f x %.2f um, ratio %.4f" [um [$core dx]] [um [$core dy]] $core_ratio]
+verdict [expr {abs($core_ratio - $die_aspect) < 0.015}] [format "core %.2f x %.2f um, ratio %.4f" [um [$core dx]] [um [$core dy]] $core_ratio]
 verdict [expr {[$die xMin] == 0 && [$die yMin] == 0}] "die origin [um [$die xMin]] [um [$die yMin]] um"
 set insets [list [um [expr {[$core xMin] - [$die xMin]}]] [um [expr {[$die xMax] - [$core xMax]}]] \
   [um [expr {[$core yMin] - [$die yMin]}]] [um [expr {[$die yMax] - [$core yMax]}]]]
@@ -68,10 +76,14 @@ verdict $inset_fit [format "core insets west, east, south, north: %s um, expecte
 
 # utilization at the start: the synthesized cells, as swapped for scan, the spare groups and the macros
 set synthesized {}
+set synthesized_macros {}
 set channel [open $synth_netlist]
 while {[gets $channel line] >= 0} {
   if {[regexp {^\s*(sg13g2_\w+|RM_\w+)\s+(\\\S+|\S+)\s*\(} $line -> master name]} {
     dict set synthesized [plain $name] 1
+    if {[string match RM_* $master]} {
+      dict set synthesized_macros [plain $name] $master
+    }
   }
 }
 close $channel
@@ -94,12 +106,37 @@ set utilization [expr {100.0 * ($start_area + $spare_area + $macro_area) / $core
 verdict [expr {abs($utilization - $target_utilization) <= $utilization_tolerance}] \
   [format "start utilization %.1f%% (cells %.0f um2, spares %.0f um2 or %.2f%%, macros %.0f um2), target %.1f%%" \
     $utilization $start_area $spare_area [expr {100.0 * $spare_area / $core_area}] $macro_area $target_utilization]
+set bare_utilization [expr {100.0 * ($start_area + $macro_area) / $core_area}]
+verdict [expr {abs($bare_utilization - $target_utilization) <= $utilization_tolerance}] \
+  [format "start utilization without the spares %.1f%%, target %.1f%% within %.1f" $bare_utilization \
+    $target_utilization $utilization_tolerance]
 
 # macros
-set pin_faces {north south second north table south corner north}
 set faces_south {R0 MY}
 set faces_north {MX R180}
+proc face_of {orient} {
+  return [expr {$orient in $::faces_south ? "south" : ($orient in $::faces_north ? "north" : "sideways")}]
+}
+
+# the face of each macro's pins: its row's, or its own where the part's settings turn it; settings
+# without row orientations hold the product's rows
+if {[info exists row_orients]} {
+  set row_faces [dict map {row orient} $row_orients {face_of $orient}]
+} else {
+  set row_faces {north south second north table south corner north}
+}
+set pin_faces {}
+foreach {row wrappers} $macro_rows {
+  foreach wrapper $wrappers {
+    if {[info exists macro_orients] && [dict exists $macro_orients $wrapper]} {
+      dict set pin_faces $wrapper [face_of [dict get $macro_orients $wrapper]]
+    } elseif {[dict exists $row_faces $row]} {
+      dict set pin_faces $wrapper [dict get $row_faces $row]
+    }
+  }
+}
 set macro_boxes {}
+set macro_found {}
 foreach {row wrappers} $macro_rows {
   foreach wrapper $wrappers {
     set found ""
@@ -112,10 +149,15 @@ foreach {row wrappers} $macro_rows {
       verdict 0 "macro of $wrapper is present"
       continue
     }
+    lappend macro_found $wrapper $found
+    if {![dict exists $pin_faces $wrapper]} {
+      verdict 0 "macro $wrapper in row $row, which has no pin face"
+      continue
+    }
     set orient [$found getOrient]
-    set face [expr {$orient in $faces_south ? "south" : ($orient in $faces_north ? "north" : "sideways")}]
-    verdict [expr {$orient in $allowed_orients && $face eq [dict get $pin_faces $row]}] \
-      "macro $wrapper orientation $orient, pins face $face, [dict get $pin_faces $row] wanted"
+    set face [face_of $orient]
+    verdict [expr {$orient in $allowed_orients && $face eq [dict get $pin_faces $wrapper]}] \
+      "macro $wrapper orientation $orient, pins face $face, [dict get $pin_faces $wrapper] wanted"
     set box [$found getBBox]
     verdict [expr {[$box xMin] >= [$core xMin] && [$box yMin] >= [$core yMin] && [$box xMax] <= [$core xMax]
       && [$box yMax] <= [$core yMax]}] "macro $wrapper inside the core"
@@ -124,6 +166,29 @@ foreach {row wrappers} $macro_rows {
   }
 }
 verdict [expr {[llength $macro_boxes] / 2 == 9}] "nine macros placed"
+
+# masters: the part's, each as synthesized
+set master_faults {}
+set master_counts {}
+foreach {wrapper inst} $macro_found {
+  set master [[$inst getMaster] getName]
+  set name [string map {/ .} [plain [$inst getName]]]
+  dict incr master_counts $master
+  if {$master ni $macro_masters} {
+    lappend master_faults "$wrapper is a $master, not a macro of this part"
+  } elseif {![dict exists $synthesized_macros $name]} {
+    lappend master_faults "$wrapper ($name) is not in the synthesized netlist"
+  } elseif {[dict get $synthesized_macros $name] ne $master} {
+    lappend master_faults "$wrapper is a $master, synthesized as [dict get $synthesized_macros $name]"
+  }
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [lsearch -exact [dict values $macro_found] $inst] < 0} {
+    lappend master_faults "[plain [$inst getName]] ([[$inst getMaster] getName]) is in no macro row"
+  }
+}
+verdict [expr {[llength $master_faults] == 0 && [dict size $macro_found] > 0}] \
+  "macro masters of the part ([join [lmap {master count} $master_counts {string cat $count " " $master}] {, }]), each as synthesized[expr {[llength $master_faults] ? "; [join $master_faults {; }]" : ""}]"
 
 # keep-outs: macro to macro, and no standard cell inside a halo
 set halo [expr {round($macro_halo * $dbu)}]

@@ -22,19 +22,20 @@ if {[file exists $flow_dir/$stage.spef]} {
   exit 1
 }
 
-# bad-input case: one macro's clock wire annotated slower, so that its lead falls to 0.825 ns, inside
-# the 0.8 to 1.0 ns window of release 1.1 and under this grade's 0.85 ns
+# bad-input case: one macro's clock wire annotated slower, so that its lead falls 0.025 ns under the
+# window's low end (0.825 ns in the product, inside the 0.8 to 1.0 ns window of release 1.1)
 if {[info exists ::env(OFFSET_CASE_SLOW)]} {
+  set case_lead [expr {$sram_clock_advance_min - 0.025}]
   set case_inst [find_macro $::env(OFFSET_CASE_SLOW)]
   set case_pin [cell_pin [get_cells [$case_inst getName]] $sram_clock_pin]
   set case_driver [get_pins -of_objects [get_nets -of_objects $case_pin] -filter "direction == output"]
   set case_wire [expr {[pin_arrival $case_pin] - [pin_arrival $case_driver]}]
   for {set round 0} {$round < 3} {incr round} {
-    set case_wire [expr {$case_wire + [sram_advance $case_inst] - 0.825}]
+    set case_wire [expr {$case_wire + [sram_advance $case_inst] - $case_lead}]
     set_assigned_delay -net -from $case_driver -to $case_pin $case_wire
   }
-  puts [format "case: clock wire of %s annotated at %.3f ns, lead now %.3f ns" [$case_inst getName] $case_wire \
-    [sram_advance $case_inst]]
+  puts [format "case: clock wire of %s annotated at %.3f ns, lead now %.3f ns, aimed at %.3f ns" [$case_inst getName] \
+    $case_wire [sram_advance $case_inst] $case_lead]
 }
 
 set failures 0

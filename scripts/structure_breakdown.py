@@ -89,11 +89,12 @@ STRUCTURES = [
     ]),
 ]
 
-# macro input pins are endpoints of their own structures, by macro kind
+# macro input pins are endpoints of their own structures, by macro kind; the line, band and grid macros
+# are 512x64 in the product and 256x64 in the derivative
 MACRO = re.compile(r"^RM_IHPSG13_")
 MACRO_INPUTS = [
     ("memory wrappers", "table SRAM inputs", r"RM_IHPSG13_1P_256x32_\w+"),
-    ("memory wrappers", "line, band and grid SRAM inputs", r"RM_IHPSG13_1P_512x64_\w+"),
+    ("memory wrappers", "line, band and grid SRAM inputs", r"RM_IHPSG13_1P_(512|256)x64_\w+"),
 ]
 
 TOP = "clocks, resets and ports"

@@ -12,6 +12,7 @@ VARIANT = re.compile(r"(\$v?\d+|__[0-9a-f]+)$")
 WRAPPERS = {
     "hdr_sram_256x32": "table memory wrappers",
     "hdr_sram_512x64": "line, band and grid memory wrappers",
+    "hdr_sram_256x64": "line, band and grid memory wrappers",
     "hdr_clock_mux": "clock and reset wrappers",
     "hdr_reset_sync": "clock and reset wrappers",
 }

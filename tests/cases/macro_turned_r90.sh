@@ -5,7 +5,7 @@ if [ $# -ne 2 ]; then
   echo "usage: $0 PLACED.def BAD.def" >&2
   exit 2
 fi
-sed -E 's/^( *- u_linebuf[./]u_macro RM_IHPSG13_1P_512x64_c2_bm_bist .*\)) (N|S|FN|FS) ;/\1 W ;/' "$1" > "$2"
+sed -E 's/^( *- u_linebuf[./]u_macro RM_IHPSG13_[A-Za-z0-9_]+ .*\)) (N|S|FN|FS) ;/\1 W ;/' "$1" > "$2"
 if cmp -s "$1" "$2"; then
   echo "$0: no line-buffer macro found in $1" >&2
   exit 1

@@ -1,9 +1,14 @@
 // out_valid comes from a flop that no reset reaches, so it stays unknown after reset
-module etretat_hdr (clk, rst_n, in_valid, in_sof, in_eol, in_raw0, in_raw1, in_raw2, out_valid, out_sof,
-    out_eol, out_pixel, rst_axi_n, clk_axi_en, axi_awaddr, axi_awprot, axi_awvalid, axi_awready, axi_wdata,
-    axi_wstrb, axi_wvalid, axi_wready, axi_bresp, axi_bvalid, axi_bready, axi_araddr, axi_arprot,
-    axi_arvalid, axi_arready, axi_rdata, axi_rresp, axi_rvalid, axi_rready, scan_clk, test_mode, scan_en,
-    scan_in, scan_out);
+`ifdef HDR_XGA
+module etretat_hdr_xga (
+`else
+module etretat_hdr (
+`endif
+    clk, rst_n, in_valid, in_sof, in_eol, in_raw0, in_raw1, in_raw2, out_valid, out_sof, out_eol, out_pixel,
+    rst_axi_n, clk_axi_en, axi_awaddr, axi_awprot, axi_awvalid, axi_awready, axi_wdata, axi_wstrb,
+    axi_wvalid, axi_wready, axi_bresp, axi_bvalid, axi_bready, axi_araddr, axi_arprot, axi_arvalid,
+    axi_arready, axi_rdata, axi_rresp, axi_rvalid, axi_rready, scan_clk, test_mode, scan_en, scan_in,
+    scan_out);
   input clk;
   input rst_n;
   input in_valid;
