@@ -377,8 +377,10 @@ ci-product-bench:
 	@test -z "$(PART)" || { echo "FAIL: the product's bench runs without PART"; exit 1; }
 	$(SIGNOFF) run signoff/etretat_hdr_140.toml --only lock,design,bench --out build/signoff_ci_product
 
-ci-checks: ci-flow scan-sim scan-sim-case equiv-flow script-cases gating-cases
-	$(MAKE) change-list-check change-list-cases CHANGE_LIST_STAGE=5_1_groute ECO_CHANGE_LIST=tests/cases/change_list_base.txt
+# the change lists are written for the product's release 3.0 layout
+ci-checks: ci-flow scan-sim scan-sim-case equiv-flow script-cases gating-cases $(if $(filter xga,$(PART)),outline outline-case)
+	$(if $(filter xga,$(PART)),,$(MAKE) change-list-check change-list-cases CHANGE_LIST_STAGE=5_1_groute \
+	  ECO_CHANGE_LIST=tests/cases/change_list_base.txt)
 
 # each grade's constraints on the placed layout
 ci-early: $(FLOW_DIR)/3_place.odb
@@ -410,10 +412,13 @@ signoff:
 endif
 
 # every project check on the final layout; each runs, and any failure fails the target
+# The product's layout must be release 3.0's; the derivative's outline is derived again from its netlist.
+PART_CHECKS = $(if $(filter xga,$(PART)),outline outline-case,product-synth-digest product-def-digest product-digest-case)
 .PHONY: own-checks
 ifeq ($(ECO),)
 own-checks:
-	$(MAKE) -k FLOORPLAN_STAGE=7_final $(SIGNOFF_SCRIPTS) bench-four-state bench-four-state-case
+	$(MAKE) -k FLOORPLAN_STAGE=7_final $(SIGNOFF_SCRIPTS) bench-four-state bench-four-state-case word-map-sim \
+	  word-map-sim-case $(PART_CHECKS)
 else
 own-checks:
 	$(MAKE) -k FLOORPLAN_STAGE=7_final $(ECO_SIGNOFF_SCRIPTS)
