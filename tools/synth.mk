@@ -164,8 +164,9 @@ synth-units:
 	  > $(UNITS_DIR)/logs/1_synth.log 2>&1 || { tail -20 $(UNITS_DIR)/logs/1_synth.log; exit 1; }
 	@grep -E 'FLOW-04[012]' $(UNITS_DIR)/logs/1_synth.log || true
 	@cat $(UNITS_DIR)/reports/synth_summary.txt
-	$(UNITS_BREAKDOWN) --rst $(UNITS_DIR)/reports/synth_cells.txt $(UNITS_DIR)/1_synth.v > $(UNITS_DIR)/unit_breakdown.rst
-	$(UNITS_BREAKDOWN) $(UNITS_DIR)/reports/synth_cells.txt $(UNITS_DIR)/1_synth.v
+	$(UNITS_BREAKDOWN) --liberty $(SLOW_CELL_LIB) --rst $(UNITS_DIR)/reports/synth_cells.txt $(UNITS_DIR)/1_synth.v \
+	  > $(UNITS_DIR)/unit_breakdown.rst
+	$(UNITS_BREAKDOWN) --liberty $(SLOW_CELL_LIB) $(UNITS_DIR)/reports/synth_cells.txt $(UNITS_DIR)/1_synth.v
 
 UNIT_TOTAL_REASON = tests/cases/unit_breakdown_total.txt: the parts do not add up to the design
 UNIT_GARBLED_REASON = tests/cases/unit_breakdown_garbled.txt:7: line not understood
@@ -176,6 +177,8 @@ unit-breakdown-cases:
 	  tests/cases/unit_breakdown_total.txt tests/cases/unit_breakdown_top.v,$(UNIT_TOTAL_REASON))
 	@$(call expect_fail,$(UNITS_DIR)/cases/unit_breakdown_garbled.log,$(UNITS_BREAKDOWN) \
 	  tests/cases/unit_breakdown_garbled.txt tests/cases/unit_breakdown_top.v,$(UNIT_GARBLED_REASON))
+	@$(call expect_fail,$(UNITS_DIR)/cases/unit_breakdown_no_twin.log,$(UNITS_BREAKDOWN) --liberty \
+	  tests/cases/dont_use_no_cells.lib tests/cases/unit_breakdown_total.txt tests/cases/unit_breakdown_top.v,no area for sg13g2_dfrbp_1)
 
 # a short bench run at another bin count, so that the parameter stays buildable: make bench-bins BENCH_BINS=16
 BENCH_BINS ?= 16
