@@ -17,6 +17,16 @@ WRAPPERS = {
     "hdr_reset_sync": "clock and reset wrappers",
 }
 
+# each register's scan twin, as the flow's scan swap makes it
+SCAN_TWINS = {
+    "sg13g2_dfrbpq_1": "sg13g2_sdfrbpq_1",
+    "sg13g2_dfrbpq_2": "sg13g2_sdfrbpq_2",
+    "sg13g2_dfrbp_1": "sg13g2_sdfrbpq_1",
+    "sg13g2_dfrbp_2": "sg13g2_sdfrbpq_2",
+}
+LIBERTY_CELL = re.compile(r'^\s*cell\s*\(\s*"?([\w]+)"?\s*\)')
+LIBERTY_AREA = re.compile(r"^\s*area\s*:\s*([\d.]+)\s*;")
+
 SECTION = re.compile(r"^=== (.+) ===$")
 PORTS = re.compile(r"^\s*\d+\s+-\s+(ports|port bits)$")
 CELLS = re.compile(r"^\s*(\d+)\s+([\d.]+)\s+cells$")
@@ -121,6 +131,25 @@ def check_section(path, section):
                          f"the module lists {section.submodule_count or 0}")
 
 
+def twin_areas(path):
+    try:
+        with open(path) as handle:
+            lines = handle.read().splitlines()
+    except OSError as error:
+        raise InputError(f"{path}: {error.strerror}")
+    areas = {}
+    cell = None
+    for line in lines:
+        if match := LIBERTY_CELL.match(line):
+            cell = match.group(1)
+        elif cell and (match := LIBERTY_AREA.match(line)):
+            areas.setdefault(cell, float(match.group(1)))
+    missing = sorted(name for name in set(SCAN_TWINS) | set(SCAN_TWINS.values()) if name not in areas)
+    if missing:
+        raise InputError(f"{path}: no area for {', '.join(missing)}")
+    return {cell: areas[twin] - areas[cell] for cell, twin in SCAN_TWINS.items()}
+
+
 def top_instances(path, top, modules):
     try:
         with open(path) as handle:
@@ -166,9 +195,11 @@ def main():
     parser.add_argument("report", help="cell usage by module")
     parser.add_argument("netlist", help="synthesized netlist, for the instance names of the top")
     parser.add_argument("--rst", action="store_true", help="print a list-table")
+    parser.add_argument("--liberty", help="Liberty file whose areas give a column with every register as its scan twin")
     args = parser.parse_args()
 
     try:
+        growth = twin_areas(args.liberty) if args.liberty else None
         sections = read_report(args.report)
         whole = sections[HIERARCHY]
         top = whole.top
@@ -208,7 +239,8 @@ def main():
     for part in parts:
         base = VARIANT.sub("", part.module)
         label = WRAPPERS.get(base, part.name)
-        row = rows.setdefault(label, {"modules": [], "instances": [], "cells": 0, "registers": 0, "area": 0.0})
+        row = rows.setdefault(label, {"modules": [], "instances": [], "cells": 0, "registers": 0, "area": 0.0,
+                                      "scan_area": 0.0})
         row["instances"].append(part.name)
         if base not in row["modules"]:
             row["modules"].append(base)
@@ -217,12 +249,14 @@ def main():
                 continue
             row["cells"] += count
             row["area"] += part.area[cell]
+            row["scan_area"] += part.area[cell] + (count * growth.get(cell, 0.0) if growth else 0.0)
             if REGISTER_CELL.match(cell):
                 row["registers"] += count
 
     total_cells = sum(row["cells"] for row in rows.values())
     total_registers = sum(row["registers"] for row in rows.values())
     total_area = sum(row["area"] for row in rows.values())
+    total_scan_area = sum(row["scan_area"] for row in rows.values())
     units = sorted((label for label in rows if label not in WRAPPERS.values() and label != "top glue"),
                    key=lambda label: -rows[label]["cells"])
     wrappers = sorted({label for label in WRAPPERS.values() if label in rows}, key=lambda label: -rows[label]["cells"])
@@ -236,9 +270,12 @@ def main():
             label = code(label)
         table.append((label, ", ".join(code(module) for module in row["modules"]), f"{row['cells']:,}",
                       f"{row['registers']:,}", f"{row['area']:,.0f}",
-                      f"{100 * row['cells'] / total_cells:.1f}", f"{100 * row['area'] / total_area:.1f}"))
-    table.append(("total", "", f"{total_cells:,}", f"{total_registers:,}", f"{total_area:,.0f}", "100.0", "100.0"))
-    heading = ("Part", "Module", "Cells", "Registers", "Area (um2)", "Cells (%)", "Area (%)")
+                      f"{100 * row['cells'] / total_cells:.1f}", f"{100 * row['area'] / total_area:.1f}")
+                     + ((f"{row['scan_area']:,.0f}",) if growth else ()))
+    table.append(("total", "", f"{total_cells:,}", f"{total_registers:,}", f"{total_area:,.0f}", "100.0", "100.0")
+                 + ((f"{total_scan_area:,.0f}",) if growth else ()))
+    heading = ("Part", "Module", "Cells", "Registers", "Area (um2)", "Cells (%)", "Area (%)") \
+        + (("Scan area (um2)",) if growth else ())
 
     if args.rst:
         print(".. list-table::")
