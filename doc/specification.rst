@@ -504,6 +504,24 @@ a pixel at x = 1024 or beyond neither reads nor writes, since its word x div 4 -
 land on the line in use (review finding X1). Its output is 0 in any case, because
 ``WIDTH`` is at most 1024.
 
+The line buffer is written at the last pixel of each group of four (word x div 4) and
+read one group ahead, at the group's first pixel (word x div 4 + 1), after a read of
+word 0 that follows each end of line. In the product the read ahead at x = 2044 wraps to
+word 0, and the read of word 0 after the end of line replaces its data before any pixel
+uses it. The derivative makes no read ahead at x = 1020.
+
+The blur takes a new frame's settings when that frame's ``in_sof`` reaches stage 8 and
+restarts two cycles later. A grid word of the old frame sent in between goes into the
+other half. This needs a vertical blanking far below the minimum, and no frame slices
+that word before a good frame has written it again.
+
+``make word-map-sim`` runs every bench run of the part's design description with a
+monitor on each macro's ``A_MEN``, ``A_WEN`` and ``A_ADDR``, and fails on an access to a
+word that this map does not give to that access (review finding X2). It reads x and y
+from the input stream and names the two cases above apart from the faults. It checks
+missing accesses only for the line buffer and the tables, and grid reads against the rows
+and half being fetched, not against the order of the columns in a fetch.
+
 Clocks and resets
 -----------------
 
@@ -1845,6 +1863,191 @@ lead inside those ends, which only a spare buffer or a rerouted clock wire can m
 The spares are described in Spare cells. Their positions are in the hand-off folder's
 spare list, generated from the final layout. A change that uses a spare flop opens its
 group's spare gate by moving the gate's enable to the group's tie-high.
+
+Derivative
+----------
+
+``etretat_hdr_xga`` is the block for sensors up to 1024 x 768. It is built from the same
+RTL with the define ``HDR_XGA``, which names the top module, narrows the memory
+addresses and puts RM_IHPSG13_1P_256x64_c2_bm_bist in place of the five 512x64 strips
+(section Word maps). No level of hierarchy is added, so every instance keeps the
+product's name and the constraints, flow scripts and checks that find objects by name
+serve both parts. The interface gives the figures that differ (section Parts). The x, y
+and idle counters keep 11 bits, so over-long lines and frames, the blanking checks and
+the zeroed pixel at x = 2047 behave as in the product. The frame timing keeps the
+product's cell-count fields, so a frame whose settings are out of range runs through the
+units as it does in the product, and the address guards drop the accesses past the map.
+
+``BINS`` stays 12, and ``MUTE``, the tables, the latency of 24 cycles and every clock gate
+are the product's. The derivative has one speed grade, 115 MHz, and its layout is built
+for 8.695 ns.
+
+Built without the define, the RTL, constraints and flow give release 3.0's synthesized
+netlist (md5 0eddef8e9f81415f1c8c7dfa04695586) and final DEF (md5
+80e09f907a4f0ca811616811f1660d68). ``make product-synth-digest`` compares the first in CI
+and ``make signoff`` compares the second, so release 3.0's sign-off stands for the
+product.
+
+Size
+~~~~
+
+Synthesis at 8.695 ns gives 37,549 standard cells as the sign-off size check counts them
+(763,621 um2, limit 38,000) with 7,856 registers, against 37,877 cells (768,048 um2) and
+7,865 registers in the product. The nine
+registers less are address bits. The worst path is the slice's y interpolation, as in the
+product, with +0.250 ns at synthesis.
+
+By unit the derivative's blur and slice are smaller by their narrower addresses, and the
+other units differ by a few cells because each part is synthesized at its own period. The
+table comes from ``make synth-units`` of each part,
+a synthesis that keeps the units as modules (the product at 7.142 ns, the derivative at
+8.695 ns), so its totals differ a little from the flat netlists. The scan area counts
+every register as its scan twin.
+
+.. list-table:: Cells and scan standard-cell area by unit
+   :header-rows: 1
+
+   * - Unit
+     - Product cells
+     - Product scan area (um2)
+     - Derivative cells
+     - Derivative scan area (um2)
+   * - ``u_slice``
+     - 10,921
+     - 240,707
+     - 10,840
+     - 239,292
+   * - ``u_blur``
+     - 10,167
+     - 264,946
+     - 9,933
+     - 261,368
+   * - ``u_merge``
+     - 6,097
+     - 92,496
+     - 6,103
+     - 92,562
+   * - ``u_splat``
+     - 4,449
+     - 129,116
+     - 4,459
+     - 129,096
+   * - ``u_compress``
+     - 2,422
+     - 38,574
+     - 2,393
+     - 38,139
+   * - ``u_frame_timing``
+     - 1,132
+     - 45,414
+     - 1,133
+     - 45,420
+   * - ``g_linearize[2].u_linearize``
+     - 410
+     - 6,447
+     - 414
+     - 6,481
+   * - ``g_linearize[0].u_linearize``
+     - 409
+     - 6,437
+     - 421
+     - 6,532
+   * - ``g_linearize[1].u_linearize``
+     - 406
+     - 6,439
+     - 415
+     - 6,494
+   * - ``u_regs``
+     - 387
+     - 9,805
+     - 403
+     - 9,968
+   * - ``u_table_port``
+     - 385
+     - 7,454
+     - 386
+     - 7,450
+   * - ``u_axi_slave``
+     - 156
+     - 4,961
+     - 154
+     - 4,946
+   * - line, band and grid memory wrappers (5)
+     - 505
+     - 22,172
+     - 505
+     - 22,172
+   * - table memory wrappers (4)
+     - 224
+     - 9,237
+     - 224
+     - 9,232
+   * - clock and reset wrappers (3)
+     - 7
+     - 314
+     - 7
+     - 314
+   * - top glue
+     - 93
+     - 809
+     - 96
+     - 924
+   * - total
+     - 38,170
+     - 885,329
+     - 37,886
+     - 880,389
+
+Outline
+~~~~~~~
+
+The outline follows the product's rule: the synthesized standard-cell area with every
+register swapped to its scan twin, and the nine macros, at 52% of the core, on a 3:2 die
+with the product's core insets. ``make PART=xga outline`` prints the derivation::
+
+    scan standard cells = 763,621 + 114,031 (7,856 scan twins)   = 877,652 um2
+    core area   = (877,652 + 663,857) / 0.52                     = 2.964 mm2
+    core height = sqrt(2.964 mm2 / 1.5) = 1405.81 um, 372 rows  = 1406.16 um
+    die height  = 1406.16 + 2 x 22.68                            = 1451.52 um
+    die width   = 1.5 x 1451.52                                  = 2177.28 um (core 2116.80 um, 4410 sites)
+    die area    = 3,160,365 um2
+
+The die is 15% smaller than the product's 3,727,035 um2. Spares come on top, so the
+placed layout starts at 52.2% with them and 51.4% without.
+
+SRAM clock lead
+~~~~~~~~~~~~~~~
+
+The 256-word macros read in 5.15 ns at the slow corner (5.13 ns for the 256x32), against
+6.42 ns for the 512x64, so the read path no longer sets the lead. At 8.695 ns a read
+keeps 8.695 - 0.26 - 1.05 x 5.15 - 0.35 = 2.7 ns before any lead. The input hold is
+0.85 ns on ``A_ADDR`` of both macros, 1.05 ns on ``A_DIN`` of the 256x64 and 0.91 ns on
+``A_DIN`` of the 256x32. The low end of the window stays at 0.85 ns, which pays the
+address hold. The data pins need 0.20 ns and 0.06 ns more, which the launching
+register's clock-to-output and hold buffers on the data pins give. The high end moves to
+1.2 ns, the largest input hold (1.05 ns) with the hold uncertainty (0.05 ns) and the
+flow's SRAM hold margin (0.10 ns), beyond which more lead only adds delay buffers at the
+register tree's root. The inputs of the macros then keep 8.695 - 0.26 - 1.2 = 7.2 ns. The
+flow aims at 1.025 ns.
+
+Floorplan
+~~~~~~~~~
+
+The arrangement is the product's (section Floorplan), placed by query from the core
+edges and the macro sizes. The 256x64 is as wide as the 512x64 (784.48 um), so the north
+row of two grid macros takes 1,609 um of the 2,117 um core width and the table row
+1,787 um. The table row ends 290 um short of the core's east edge, so the line buffer
+cannot share its height and stays in the south-east corner below it. The middle band is
+611 um high (518 um in the product).
+
+Two choices differ from the product. The band macro faces south (R0), because in the
+derivative's placement its readers, its input registers and their sources all lie in the
+middle band. Facing north, every band net had to go round the macro, and facing south
+the mean ``A_ADDR`` net fell from 214 to 96 um and ``A_DIN`` from 97 to 72 um. The read
+register of every SRAM is held within 50 um of its ``A_DOUT`` pin after global placement,
+with the placer's buffers between taken out. At 115 MHz a read leaves so much slack that
+timing no longer keeps the register at the macro, and an ``A_DOUT`` pin then drove a long
+wire beyond its 64 fF limit.
 
 Release history
 ---------------
