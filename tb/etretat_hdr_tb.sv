@@ -50,7 +50,11 @@ module etretat_hdr_tb;
   logic [7:0] scan_in = 0;
   logic [7:0] scan_out;
 
+`ifdef HDR_XGA
+  etretat_hdr_xga dut (
+`else
   etretat_hdr dut (
+`endif
     .clk         (clk),
     .rst_n       (rst_n),
     .in_valid    (in_valid),
@@ -138,15 +142,15 @@ module etretat_hdr_tb;
 
   // register shadow, as the bench last wrote it
   logic [31:0] reg_control = 32'h1;
-  logic [31:0] reg_width = 32'h800;
-  logic [31:0] reg_height = 32'h600;
+  logic [31:0] reg_width = MAX_WIDTH;
+  logic [31:0] reg_height = MAX_HEIGHT;
   logic [31:0] reg_factor = 32'h100;
   logic [31:0] reg_offset = 32'h0;
 
   function automatic void registers_to_defaults();
     reg_control = 32'h1;
-    reg_width = 32'h800;
-    reg_height = 32'h600;
+    reg_width = MAX_WIDTH;
+    reg_height = MAX_HEIGHT;
     reg_factor = 32'h100;
     reg_offset = 32'h0;
   endfunction
@@ -1251,12 +1255,12 @@ module etretat_hdr_tb;
   task automatic test_wide();
     start_block();
     load_tables();
-    configure(2044, 128, 'h90, 'h6000, 1);
+    configure(MAX_WIDTH - 4, 128, 'h90, 'h6000, 1);
     drive_idle(200);
-    drive_frame(0, 2044, 128);
+    drive_frame(0, MAX_WIDTH - 4, 128);
     drive_idle(MIN_VBLANK);
     fork
-      drive_lines(1, 2044, 0, 5, MIN_HBLANK);
+      drive_lines(1, MAX_WIDTH - 4, 0, 5, MIN_HBLANK);
       begin
         wait_line(2);
         check_status({22'd0, 1'b0, 1'b1, 8'd0}, 32'h0000_0307);
@@ -1674,7 +1678,7 @@ module etretat_hdr_tb;
     bit dropped;
     logic [13:0] reserved[8] = '{14'h0020, 14'h0024, 14'h0100, 14'h0800, 14'h0FFC, 14'h2000, 14'h2FFC, 14'h3FFC};
     logic [13:0] writable[5] = '{ADDR_CONTROL, ADDR_WIDTH, ADDR_HEIGHT, ADDR_FACTOR, ADDR_OFFSET};
-    logic [31:0] defaults[8] = '{ID_VALUE, 32'h1, 32'h800, 32'h600, 32'h100, 32'h0, 32'h200, 32'h0};
+    logic [31:0] defaults[8] = '{ID_VALUE, 32'h1, MAX_WIDTH, MAX_HEIGHT, 32'h100, 32'h0, 32'h200, 32'h0};
 
     start_block();
 
@@ -2051,7 +2055,7 @@ module etretat_hdr_tb;
     logic [31:0] data;
     logic [1:0] response;
     bit dropped;
-    logic [31:0] defaults[8] = '{ID_VALUE, 32'h1, 32'h800, 32'h600, 32'h100, 32'h0, 32'h200, 32'h0};
+    logic [31:0] defaults[8] = '{ID_VALUE, 32'h1, MAX_WIDTH, MAX_HEIGHT, 32'h100, 32'h0, 32'h200, 32'h0};
 
     start_block();
     load_tables();
@@ -2528,10 +2532,16 @@ module etretat_hdr_tb;
   endtask
 
   task automatic test_stray_lines();
+`ifdef HDR_XGA
+    // the stray lines of the largest HEIGHT pass the last grid row of the derivative
+    int heights[3] = '{256, 300, 768};
+`else
     int heights[3] = '{256, 300, 512};
+`endif
     int frame;
     int stray_end;
 
+    watchdog_cycles = 3000000;
     start_block();
     load_tables();
     configure(256, 256, 'hA0, 'h5FFF, 1);
@@ -2585,9 +2595,10 @@ module etretat_hdr_tb;
     drive_frame(0, 256, 128);
     drive_idle(MIN_VBLANK);
 
-    // one pixel past WIDTH, longer lines, one past the 4096th pixel, and a long last line
+    // one pixel past WIDTH, longer lines, one past the derivative's line buffer, one past the 4096th
+    // pixel, and a long last line
     since = zeroed_pixels;
-    length = '{5: 257, 9: 300, 20: 512, 40: 4200, 127: 300};
+    length = '{5: 257, 9: 300, 20: 512, 30: 1100, 40: 4200, 127: 300};
     fork
       drive_shaped_frame(1, 256, 128, length, blank);
       begin
@@ -2601,18 +2612,25 @@ module etretat_hdr_tb;
         wait_cycles(40);
         expect_status_flags(3'b001);
         clear_flags(3'b001);
-        write_register(ADDR_WIDTH, 2048);
+        write_register(ADDR_WIDTH, MAX_WIDTH);
       end
     join
-    expect_zeroed(since, 1 + 44 + 256 + 3944 + 44);
+    expect_zeroed(since, 1 + 44 + 256 + 844 + 3944 + 44);
 
-    // full width: x stops at 2047, so a longer line also zeroes x = 2047 of the next one
+    // full width
     since = zeroed_pixels;
     length.delete();
+`ifdef HDR_XGA
+    // lines past the last word of the line buffer, each followed by a checked line, and x = 2047
+    // after a line that ran past it
+    length = '{0: 1024, 1: 1025, 2: 1024, 3: 1030, 4: 1024, 5: 2100, 6: 2048, 7: 1024};
+`else
+    // x stops at 2047, so a longer line also zeroes x = 2047 of the next one
     length = '{0: 2048, 1: 2049, 2: 2048, 3: 2100, 4: 2048, 5: 2048};
-    for (int y = 6; y < 128; y++) length[y] = 8;
+`endif
+    for (int y = length.size(); y < 128; y++) length[y] = 8;
     fork
-      drive_shaped_frame(2, 2048, 128, length, blank);
+      drive_shaped_frame(2, MAX_WIDTH, 128, length, blank);
       begin
         wait_line(2);
         check_status({22'd0, 1'b0, 1'b0, 8'd0}, 32'h0000_0300);
@@ -2627,7 +2645,11 @@ module etretat_hdr_tb;
         write_register(ADDR_WIDTH, 256);
       end
     join
+`ifdef HDR_XGA
+    expect_zeroed(since, 1 + 6 + 1076 + 1024);
+`else
     expect_zeroed(since, 1 + 1 + 52 + 1);
+`endif
 
     // a good frame without a grid, then one that slices its grid
     fork
@@ -2858,9 +2880,20 @@ module etretat_hdr_tb;
   endtask
 
   task automatic test_bad_geometry();
+`ifdef HDR_XGA
+    // the derivative's range, then the product's largest width
+    int widths[12] = '{258, 252, 254, 1028, 1024, 0, 256, 256, 256, 256, 256, 2048};
+    int heights[12] = '{128, 128, 128, 128, 768, 128, 127, 129, 126, 770, 0, 128};
+    int lengths[12] = '{258, 252, 254, 1028, 1024, 8, 256, 256, 256, 256, 256, 2048};
+    bit legal[12] = '{0, 0, 0, 0, 1, 0, 0, 0, 0, 0, 0, 0};
+`else
     int widths[11] = '{258, 252, 254, 2052, 2048, 0, 256, 256, 256, 256, 256};
     int heights[11] = '{128, 128, 128, 128, 1536, 128, 127, 129, 126, 1538, 0};
     int lengths[11] = '{258, 252, 254, 2052, 2048, 8, 256, 256, 256, 256, 256};
+    bit legal[11] = '{0, 0, 0, 0, 1, 0, 0, 0, 0, 0, 0};
+`endif
+    int short_line[int];
+    int blank[int];
     int frame;
     longint since;
     longint count;
@@ -2872,12 +2905,12 @@ module etretat_hdr_tb;
     frame = 0;
 
     // a few lines of each frame out of range, and of the largest legal one, each cut by a few good lines
-    for (int i = 0; i < 11; i++) begin
+    foreach (widths[i]) begin
       write_register(ADDR_WIDTH, widths[i]);
       write_register(ADDR_HEIGHT, heights[i]);
       since = zeroed_pixels;
       drive_lines(frame, lengths[i], 0, (lengths[i] > 1024) ? 1 : 2, MIN_HBLANK, 0);
-      count = (widths[i] == 2048) ? 0 : ((lengths[i] > 1024) ? 2 : 3) * lengths[i];
+      count = legal[i] ? 0 : ((lengths[i] > 1024) ? 2 : 3) * lengths[i];
       frame++;
       write_register(ADDR_WIDTH, 256);
       write_register(ADDR_HEIGHT, 128);
@@ -2914,6 +2947,42 @@ module etretat_hdr_tb;
     expect_zeroed(since, 258 * 128 + 1);
 
     // a good frame without a grid, then one that slices its grid
+    fork
+      drive_frame(frame, 256, 128);
+      begin
+        wait_line(10);
+        check_status({22'd0, 1'b0, 1'b0, 8'd0}, 32'h0000_0307);
+      end
+    join
+    frame++;
+    drive_idle(MIN_VBLANK);
+    fork
+      drive_lines(frame, 256, 0, 9, MIN_HBLANK);
+      begin
+        wait_line(3);
+        check_status({22'd0, 1'b0, 1'b1, 8'd0}, 32'h0000_0307);
+      end
+    join
+    wait_drain();
+    expect_status_flags(3'b000);
+
+    // 1536 lines of four pixels, the product's largest HEIGHT, still make a complete frame, so the
+    // frame after it is good and the one after that slices its grid
+    frame++;
+    for (int y = 0; y < 1536; y++) short_line[y] = 4;
+    write_register(ADDR_HEIGHT, 1536);
+    drive_idle(MIN_VBLANK);
+    drive_shaped_frame(frame, 256, 1536, short_line, blank);
+    frame++;
+    fork
+      drive_idle(MIN_VBLANK);
+      begin
+        wait_cycles(40);
+        expect_status_flags(3'b001);
+        clear_flags(3'b001);
+        write_register(ADDR_HEIGHT, 128);
+      end
+    join
     fork
       drive_frame(frame, 256, 128);
       begin
@@ -3435,7 +3504,7 @@ module etretat_hdr_tb;
           while (cycle < axi_assert + 7) @(negedge clk);
           reset_end(0, 1);
         end
-        drive_lines(frame, 2048, 0, 1, MIN_HBLANK, 0);
+        drive_lines(frame, MAX_WIDTH, 0, 1, MIN_HBLANK, 0);
         begin
           wait (!axi_down);
           wait_out_of_reset();
@@ -3680,7 +3749,7 @@ module etretat_hdr_tb;
   endtask
 
   task automatic test_scan();
-    logic [31:0] defaults[8] = '{ID_VALUE, 32'h1, 32'h800, 32'h600, 32'h100, 32'h0, 32'h200, 32'h0};
+    logic [31:0] defaults[8] = '{ID_VALUE, 32'h1, MAX_WIDTH, MAX_HEIGHT, 32'h100, 32'h0, 32'h200, 32'h0};
 
     start_block();
     load_tables();
@@ -3721,9 +3790,9 @@ module etretat_hdr_tb;
 
     // two lines of the reset geometry, the second with gaps
     for (int line = 0; line < 2; line++) begin
-      for (int x = 0; x < 2048; x++) begin
+      for (int x = 0; x < MAX_WIDTH; x++) begin
         if (line == 1 && x > 0 && $urandom_range(0, 99) < 5) scan_idle($urandom_range(1, 3));
-        scan_pixel(line == 0 && x == 0, x == 2047, 1);
+        scan_pixel(line == 0 && x == 0, x == MAX_WIDTH - 1, 1);
       end
       scan_idle(MIN_HBLANK);
     end
@@ -3738,7 +3807,7 @@ module etretat_hdr_tb;
     scan_idle(LATENCY + 4);
     if (scan_expected.size() != 0) fail("test mode: pixels left without output");
     $display("test mode: %0d pixels out on scan_clk", scan_outputs);
-    if (scan_outputs < 4000) fail("test mode: too few output pixels");
+    if (scan_outputs < 2 * MAX_WIDTH) fail("test mode: too few output pixels");
 
     // back to functional mode; the tables kept their words
     scan_checking = 0;

@@ -3,8 +3,22 @@ package hdr_model_pkg;
   localparam int LATENCY = 24;
   localparam int BINS = hdr_pkg::BINS;
   localparam int CELL = 128;
-  localparam int MAX_COLUMNS = 16;
-  localparam int MAX_ROWS = 12;
+
+  // frame range of the part, whose maxima are also the reset values of WIDTH and HEIGHT
+`ifdef HDR_XGA
+  localparam int MAX_WIDTH = 1024;
+  localparam int MAX_HEIGHT = 768;
+  localparam logic [31:0] ID_VALUE = 32'h4844_5801;
+`else
+  localparam int MAX_WIDTH = 2048;
+  localparam int MAX_HEIGHT = 1536;
+  localparam logic [31:0] ID_VALUE = 32'h4844_5201;
+`endif
+  localparam int MIN_WIDTH = 256;
+  localparam int MIN_HEIGHT = 128;
+  localparam int MAX_COLUMNS = MAX_WIDTH / CELL;
+  localparam int MAX_ROWS = MAX_HEIGHT / CELL;
+
   localparam int MIN_HBLANK = 32;
   localparam int MIN_VBLANK = 1024;
   localparam int LAST_POSITION = 2047;
@@ -25,7 +39,6 @@ package hdr_model_pkg;
   localparam logic [13:0] ADDR_LIN2 = 14'h1800;
   localparam logic [13:0] ADDR_OCURVE = 14'h1C00;
 
-  localparam logic [31:0] ID_VALUE = 32'h4844_5201;
   localparam logic [1:0] OKAY = 2'b00;
   localparam logic [1:0] SLVERR = 2'b10;
 
@@ -322,8 +335,8 @@ package hdr_model_pkg;
     endfunction
 
     function bit geometry_legal();
-      return settings.width >= 256 && settings.width <= 2048 && settings.width % 4 == 0 &&
-             settings.height >= 128 && settings.height <= 1536 && settings.height % 2 == 0;
+      return settings.width >= MIN_WIDTH && settings.width <= MAX_WIDTH && settings.width % 4 == 0 &&
+             settings.height >= MIN_HEIGHT && settings.height <= MAX_HEIGHT && settings.height % 2 == 0;
     endfunction
 
     function void store(int x, int y, int value);
