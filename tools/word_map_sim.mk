@@ -63,31 +63,40 @@ word-map-sim:
 	echo "word-map-sim: $(DESIGN), $$run runs of $(DESIGN_JSON) in $$seconds s, $(WORD_MAP_JOBS) side by side, exit $$status"; \
 	test $$status -eq 0
 
-# A copy of the RTL whose derivative line-buffer address wraps must fail the derivative's run of the over-long
-# lines, with faults on the line buffer and on no other macro.
+# Each bad input is a copy of the derivative's RTL that must fail the word map in the bench run of its test,
+# with faults on its own macros and on no other. The row-guard copy is reached only by the 1,536-line frame
+# of the geometry errors, whose output is zero, so the bench passes it.
 WORD_MAP_CASE_DIR = $(or $(PART_DIR),build)/word_map_case
-WORD_MAP_CASE_PATCH = tests/cases/linebuf_wrap.patch
-WORD_MAP_CASE_TESTS ?= long_lines
+
+# word_map_case NAME,TESTS,MACROS,WHAT: tests/cases/NAME.patch on a copy of the RTL, run in each of TESTS, must
+# give faults on the macros that the pattern MACROS matches (WHAT) and none elsewhere
+word_map_case = ( \
+  case_dir=$(WORD_MAP_CASE_DIR)/$(1); rm -rf $$case_dir; mkdir -p $$case_dir/rtl; \
+  cp $(RTL_SOURCES) $$case_dir/rtl/; \
+  patch -s -d $$case_dir -p1 < tests/cases/$(1).patch || { echo "FAIL: tests/cases/$(1).patch does not apply"; exit 1; }; \
+  $(call word_map_run_list,$(2),$(WORD_MAP_CASE_DIR)/$(1)/runs.txt) || exit 1; \
+  $(call word_map_runs,$(addprefix $(WORD_MAP_CASE_DIR)/$(1)/rtl/,$(notdir $(RTL_SOURCES))),$(WORD_MAP_CASE_DIR)/$(1)); \
+  status=0; run=0; while read -r plusargs; do \
+    run=$$((run + 1)); log=$$case_dir/run_$$run.log; \
+    verdict=$$(grep -E '^WORD_MAP (PASS|FAIL)' $$log 2>/dev/null); \
+    counts=$$(echo "$$verdict" | tr ' ' '\n' | grep -A 1 -E '^u_' | paste - -); \
+    macros=$$(echo "$$counts" | grep -c '^u_'); \
+    others=$$(echo "$$counts" | grep -vE '^($(3))[[:space:]]' | grep -cv '[[:space:]]0/'); \
+    own=$$(echo "$$counts" | grep -E '^($(3))[[:space:]]' | cut -f 2 | cut -d / -f 1 | awk '{ sum += $$1 } END { print sum + 0 }'); \
+    if [ -z "$$verdict" ]; then tail -3 $$log; echo "FAIL: $(1), $$plusargs gave no word map verdict, see $$log"; status=1; \
+    elif [ "$$macros" -ne 9 ]; then echo "$$verdict"; echo "FAIL: $(1), $$plusargs: the verdict names $$macros macros, not 9"; status=1; \
+    elif echo "$$verdict" | grep -q '^WORD_MAP PASS'; then echo "FAIL: $(1), $$plusargs passed the word map, see $$log"; status=1; \
+    elif [ "$$others" -ne 0 ] || [ "$$own" -eq 0 ]; then \
+      echo "$$verdict"; echo "FAIL: $(1), $$plusargs failed, but not on the $(4) alone, see $$log"; status=1; \
+    else echo "refused as it should: $(1), $$plusargs, $$own faults on the $(4), first: $$(grep -m 1 -E '^WORD_MAP ($(3)) ' $$log)"; fi; \
+  done < $$case_dir/runs.txt; \
+  exit $$status )
 
 ifeq ($(PART),xga)
 word-map-sim-case:
-	@rm -rf $(WORD_MAP_CASE_DIR); mkdir -p $(WORD_MAP_CASE_DIR)/rtl
-	@cp $(RTL_SOURCES) $(WORD_MAP_CASE_DIR)/rtl/
-	@patch -s -d $(WORD_MAP_CASE_DIR) -p1 < $(WORD_MAP_CASE_PATCH) || { echo "FAIL: $(WORD_MAP_CASE_PATCH) does not apply"; exit 1; }
-	@$(call word_map_run_list,$(WORD_MAP_CASE_TESTS),$(WORD_MAP_CASE_DIR)/runs.txt)
-	@$(call word_map_runs,$(addprefix $(WORD_MAP_CASE_DIR)/rtl/,$(notdir $(RTL_SOURCES))),$(WORD_MAP_CASE_DIR))
-	@status=0; run=0; while read -r plusargs; do \
-	  run=$$((run + 1)); log=$(WORD_MAP_CASE_DIR)/run_$$run.log; \
-	  verdict=$$(grep -E '^WORD_MAP (PASS|FAIL)' $$log); \
-	  counts=$$(echo "$$verdict" | tr ' ' '\n' | grep -A 1 -E '^u_' | paste - -); \
-	  others=$$(echo "$$counts" | grep -v '^u_linebuf' | grep -cv '[[:space:]]0/'); \
-	  linebuf=$$(echo "$$counts" | grep '^u_linebuf' | cut -f 2 | cut -d / -f 1); \
-	  if [ -z "$$verdict" ]; then tail -3 $$log; echo "FAIL: $$plusargs gave no word map verdict, see $$log"; status=1; \
-	  elif echo "$$verdict" | grep -q '^WORD_MAP PASS'; then echo "FAIL: $$plusargs passed the wrapped line buffer, see $$log"; status=1; \
-	  elif [ "$$others" -ne 0 ] || [ "$${linebuf:-0}" -eq 0 ]; then \
-	    echo "$$verdict"; echo "FAIL: $$plusargs failed, but not on the line buffer alone, see $$log"; status=1; \
-	  else echo "refused as it should: $$plusargs, $$linebuf line buffer faults, first: $$(grep -m 1 '^WORD_MAP u_linebuf' $$log)"; fi; \
-	done < $(WORD_MAP_CASE_DIR)/runs.txt; \
+	@rm -rf $(WORD_MAP_CASE_DIR); status=0; \
+	$(call word_map_case,linebuf_wrap,long_lines,u_linebuf,line buffer) || status=1; \
+	$(call word_map_case,slice_row_guard,bad_geometry,u_grid[0-2],grid macros) || status=1; \
 	test $$status -eq 0
 else
 word-map-sim-case:
