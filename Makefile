@@ -352,7 +352,7 @@ PRODUCT_SYNTH_DIGEST = eco/release_3_0_synth.md5
 PRODUCT_DEF_DIGEST = eco/release_3_0_final_def.md5
 CHECK_PRODUCT_DIGEST = $(PYTHON) scripts/eco/check_digest.py
 .PHONY: product-synth-digest product-def-digest product-digest-case
-product-synth-digest:
+product-synth-digest: | $(FLOW_DIR)/logs
 	@test -z "$(PART)" || { echo "FAIL: the product's digest is checked without PART"; exit 1; }
 	@$(MAKE) --no-print-directory synth > $(FLOW_DIR)/logs/product_synth.log 2>&1 || { tail -5 $(FLOW_DIR)/logs/product_synth.log; exit 1; }
 	@$(CHECK_PRODUCT_DIGEST) $(PRODUCT_SYNTH_DIGEST) $(SYNTH_NETLIST)

@@ -826,3 +826,72 @@ it, working from commit 44054a5 (rows G1 to G4).
      - The specification's Clocks and resets, Clock gates, Spare cells and Size sections
        and the README were rewritten for release 3.0.
      - Reading
+
+The plan of release 4.0, the derivative ``etretat_hdr_xga`` with 256x64 macros and an
+outline of its own, was reviewed before design work from the requirements, the plan, the
+product's specification, interface, RTL, README and bench, the sign-off command's bench
+rules and the kit's SRAM Liberty and LEF (rows X1 to X5). No flow or simulation was run
+for the review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - X1
+     - The splat writes the line buffer for every valid pixel up to x = 2047, inside
+       ``WIDTH`` or not. With an 8-bit address ``x[9:2]`` and ``WIDTH`` 256, a 4,200-pixel
+       line lands pixels 1024 to 2047 on words 0 to 255, so every pixel of the next line
+       reads a wrong 2 x 2 luminance. Narrower counters break other cases: a 10-bit x lets
+       stray pixels rewrite word 255, a narrower y stops a 1,536-line frame from
+       completing, and a narrower idle counter raises ``VBLANK_ERROR`` at every
+       ``in_sof``.
+     - serious
+     - The x, y and idle counters keep 11 bits and only memory addresses narrow. An access
+       past the derivative's map is not made (``A_MEN`` low): no line-buffer access at
+       x >= 1024, no band access for a cell of 8 or more, no grid access for a row of 6 or
+       a column of 8 or more (specification, Word maps).
+     - @X1@
+   * - X2
+     - The sign-off bench may not reach inside the block, and no port or register shows
+       the grid, band or line-buffer words, so a bench run cannot check the word maps.
+     - serious
+     - A simulation of the project's own, beside the scan and reset simulations, watches
+       every macro's ``A_MEN``, ``A_WEN`` and ``A_ADDR`` against the specification's map of
+       each part through the bench's frames.
+     - @X2@
+   * - X3
+     - A thin top module would put every instance under a new name (``u_core/...``), so
+       the floorplan's macro queries and the constraints' clock-divider pins match
+       nothing, and a top parameter cannot be set by the bench or the design
+       description.
+     - minor
+     - One define, ``HDR_XGA``, chooses the part and names the top module, with no
+       hierarchy added.
+     - @X3@
+   * - X4
+     - The whole CI for both parts takes about 28 minutes against 20.
+     - minor
+     - The derivative gets the whole CI. The product is held by the digest of its
+       synthesized netlist against release 3.0's and by its bench runs, and ``make
+       signoff`` compares its final DEF with release 3.0's digest.
+     - @X4@
+   * - X5
+     - The plan gave 0.85 ns as the hold of address and data. Only ``A_ADDR`` is 0.85 ns;
+       ``A_DIN`` is 1.05 ns on the 256x64 and 0.91 ns on the 256x32 in the slow Liberty.
+     - minor
+     - The SRAM clock window is derived again from these figures (specification,
+       Derivative, SRAM clock lead): 0.85 to 1.2 ns, with hold buffers on the data pins.
+     - @X5@
+
+The review checked without fault the grid map (128 of 256 words), the band map (128 sum
+and 128 slot words), that geometry-error frames stay inside the grid map, the macro
+areas, the core and die estimates, the north and table row widths, the pin span west of
+the line buffer and the power saving on the workload. It did not check the clock tree
+and its power on the new floorplan, the spare count, or whether the product's netlist
+stays the same once the variant code is in. The last is now covered by ``make
+product-synth-digest``.
