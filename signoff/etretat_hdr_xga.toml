@@ -59,3 +59,15 @@ reason = "scan chains are stitched after the first global placement"
 [[goal]]
 figure = "hold_slack_ns"
 min = 0.05
+
+# outline derived from the derivative's synthesis (make outline): 3:2 die of 2177.28 x 1451.52 um, core
+# inset 30.24 and 22.68 um
+[[goal]]
+figure = "die_width_um"
+min = 2177.0
+max = 2178.0
+
+[[goal]]
+figure = "die_height_um"
+min = 1451.0
+max = 1452.0
