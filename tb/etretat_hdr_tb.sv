@@ -1255,8 +1255,32 @@ module etretat_hdr_tb;
   task automatic test_wide();
     start_block();
     load_tables();
+`ifdef HDR_XGA
+    // the largest frame builds every cell of the grid, the far corner included, and the next one
+    // slices them all
+    watchdog_cycles = 3000000;
+    configure(MAX_WIDTH, MAX_HEIGHT, 'h90, 'h6000, 1);
+    drive_idle(200);
+    drive_frame(2, MAX_WIDTH, MAX_HEIGHT);
+    drive_idle(MIN_VBLANK);
+    fork
+      drive_frame(3, MAX_WIDTH, MAX_HEIGHT);
+      begin
+        wait_line(2);
+        check_status({22'd0, 1'b0, 1'b1, 8'd0}, 32'h0000_0307);
+      end
+    join
+    fork
+      drive_idle(MIN_VBLANK);
+      begin
+        write_register(ADDR_WIDTH, MAX_WIDTH - 4);
+        write_register(ADDR_HEIGHT, 128);
+      end
+    join
+`else
     configure(MAX_WIDTH - 4, 128, 'h90, 'h6000, 1);
     drive_idle(200);
+`endif
     drive_frame(0, MAX_WIDTH - 4, 128);
     drive_idle(MIN_VBLANK);
     fork
@@ -2970,6 +2994,13 @@ module etretat_hdr_tb;
     // frame after it is good and the one after that slices its grid
     frame++;
     for (int y = 0; y < 1536; y++) short_line[y] = 4;
+`ifdef HDR_XGA
+    // full lines of WIDTH 1028 end bands 1 and 7, so the blur makes grid words in column 8 and in
+    // row 6, which lie past the grid and must not be written
+    short_line[255] = 1028;
+    short_line[1023] = 1028;
+    write_register(ADDR_WIDTH, 1028);
+`endif
     write_register(ADDR_HEIGHT, 1536);
     drive_idle(MIN_VBLANK);
     drive_shaped_frame(frame, 256, 1536, short_line, blank);
@@ -2981,6 +3012,9 @@ module etretat_hdr_tb;
         expect_status_flags(3'b001);
         clear_flags(3'b001);
         write_register(ADDR_HEIGHT, 128);
+`ifdef HDR_XGA
+        write_register(ADDR_WIDTH, 256);
+`endif
       end
     join
     fork
