@@ -150,10 +150,11 @@ picture: $(FLOW_DIR)/7_final.gds $(FLOW_DIR)/7_final.def flow/picture.py
 	  -rd change_list=$(ECO_CHANGE_LIST) -rd picture=$(FLOW_DIR)/7_final.png -rd resolution=2.0 > $(FLOW_DIR)/logs/picture.log 2>&1 \
 	  || { tail -20 $(FLOW_DIR)/logs/picture.log; exit 1; }
 
-# the small picture that the README shows, 4 um a pixel
+# the small picture that the README shows, 4 um a pixel, one for each part
+README_PICTURE = doc/layout$(if $(PART),_$(PART)).png
 readme-picture: $(FLOW_DIR)/7_final.gds $(FLOW_DIR)/7_final.def flow/picture.py
 	$(KLAYOUT) -r flow/picture.py -rd gds_file=$(FLOW_DIR)/7_final.gds -rd def_file=$(FLOW_DIR)/7_final.def \
-	  -rd change_list=$(ECO_CHANGE_LIST) -rd picture=doc/layout.png -rd resolution=4.0 > $(FLOW_DIR)/logs/readme_picture.log 2>&1 \
+	  -rd change_list=$(ECO_CHANGE_LIST) -rd picture=$(README_PICTURE) -rd resolution=4.0 > $(FLOW_DIR)/logs/readme_picture.log 2>&1 \
 	  || { tail -20 $(FLOW_DIR)/logs/readme_picture.log; exit 1; }
 
 # placement in CI; the final layout in make signoff

@@ -325,3 +325,13 @@ overflow before detailed routing, and DRC counts router and deck markers.
      - 0
      - 1,019,568
      - *Run 31: release 3.0*
+   * - 32
+     - 2ba6095
+     - derivative ``etretat_hdr_xga``, first full pass: ``make PART=xga signoff``, every project check passing, SIGNOFF FAIL on ``record`` alone (no row yet), 29 checks passed
+     - +1.006 (115 MHz)
+     - 0
+     - +0.072
+     - 5 edges before detailed routing, 0 after
+     - 0
+     - 1,001,032
+     - *Run 32: first full pass of the derivative*
