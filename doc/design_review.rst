@@ -855,7 +855,12 @@ for the review.
        past the derivative's map is not made (``A_MEN`` low): no line-buffer access at
        x >= 1024, no band access for a cell of 8 or more, no grid access for a row of 6 or
        a column of 8 or more (specification, Word maps).
-     - @X1@
+     - Bench runs in both parts: ``test=mute_reload,wide,long_lines`` (``WIDTH`` 256 with a
+       1,100-pixel line, and in the derivative ``WIDTH`` 1024 with a 1,030-pixel line, each
+       followed by a checked line) and ``test=reset_axi,bad_geometry,mute_resets`` (a
+       1,536-line frame followed by good frames). The wrap copy
+       (``tests/cases/linebuf_wrap.patch``) fails ``long_lines`` in the simulator (2,386
+       errors) and the word-map simulation
    * - X2
      - The sign-off bench may not reach inside the block, and no port or register shows
        the grid, band or line-buffer words, so a bench run cannot check the word maps.
@@ -863,7 +868,10 @@ for the review.
      - A simulation of the project's own, beside the scan and reset simulations, watches
        every macro's ``A_MEN``, ``A_WEN`` and ``A_ADDR`` against the specification's map of
        each part through the bench's frames.
-     - @X2@
+     - ``make word-map-sim`` in both parts and ``make word-map-sim-case`` (the wrap copy
+       refused on the line buffer alone, and the slice's row-guard copy, the derivative's
+       surviving sign-off mutant, on the grid macros alone), in CI and in ``make
+       signoff`` (run 32)
    * - X3
      - A thin top module would put every instance under a new name (``u_core/...``), so
        the floorplan's macro queries and the constraints' clock-divider pins match
@@ -872,21 +880,25 @@ for the review.
      - minor
      - One define, ``HDR_XGA``, chooses the part and names the top module, with no
        hierarchy added.
-     - @X3@
+     - Run 32: the derivative's floorplan placed every macro by the product's instance
+       names, and sign-off ``sdc``, ``constrained`` and ``clocks`` passed with the
+       product's constraints
    * - X4
      - The whole CI for both parts takes about 28 minutes against 20.
      - minor
      - The derivative gets the whole CI. The product is held by the digest of its
        synthesized netlist against release 3.0's and by its bench runs, and ``make
        signoff`` compares its final DEF with release 3.0's digest.
-     - @X4@
+     - CI: three lanes side by side, 14 minutes on a fresh clone of 2ba6095 beside a
+       sign-off run
    * - X5
      - The plan gave 0.85 ns as the hold of address and data. Only ``A_ADDR`` is 0.85 ns;
        ``A_DIN`` is 1.05 ns on the 256x64 and 0.91 ns on the 256x32 in the slow Liberty.
      - minor
      - The SRAM clock window is derived again from these figures (specification,
        Derivative, SRAM clock lead): 0.85 to 1.2 ns, with hold buffers on the data pins.
-     - @X5@
+     - ``make PART=xga sram-clock-offset`` (run 32: leads of 1.018 to 1.138 ns) and
+       sign-off ``slack`` hold at the fast corner (+0.072 ns)
 
 The review checked without fault the grid map (128 of 256 words), the band map (128 sum
 and 128 slot words), that geometry-error frames stay inside the grid map, the macro

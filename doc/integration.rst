@@ -312,3 +312,42 @@ chains like any other register. A metal-only change that uses a spare flop moves
 every edge of its clock, and leaves the clock tree as it is. The delivered constraints
 hold the ``GATE`` pins of all 77 spare gates at 1 in both modes, so a chip-level timer
 already times every spare flop as such a change leaves it.
+
+Derivative
+----------
+
+``etretat_hdr_xga`` takes frames up to 1024 x 768 (*Etretat-HDR interface*, section
+Parts). It is built from the same RTL and flow as ``etretat_hdr`` and keeps its ports, pin
+order, pin layer and spacing, clocks, resets, port budgets, test interface and spare-cell
+rules. Its first full layout (run 32) is not yet a release, and the hand-off folder that
+``make PART=xga signoff`` gathers in ``build/xga/handoff`` carries its views for the
+integration of a trial floorplan only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``etretat_hdr``
+     - ``etretat_hdr_xga``
+   * - die
+     - 2364.48 x 1576.26 um (3,727,035 um2)
+     - 2177.28 x 1451.52 um (3,160,365 um2)
+   * - core insets
+     - 30.24 um west and east, 22.68 um north and south
+     - the same
+   * - signal pins
+     - x = 50.40 to 1145.76 um on the south edge
+     - the same
+   * - speed grades
+     - 140 MHz and 115 MHz
+     - 115 MHz
+   * - SRAM clock lead, slow corner
+     - 0.85 to 1.0 ns
+     - 0.85 to 1.2 ns
+   * - IR feed points
+     - ``signoff/etretat_hdr.power.toml``
+     - ``signoff/etretat_hdr_xga.power.toml``
+
+The chip's TopMetal2 straps are assumed at the same pitch and offsets as for the product,
+landing on every TopMetal1 strap of their own net. ``ID`` reads 0x48445801, against
+0x48445201 for the product, so software can tell the parts apart.

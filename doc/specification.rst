@@ -2049,8 +2049,121 @@ with the placer's buffers between taken out. At 115 MHz a read leaves so much sl
 timing no longer keeps the register at the macro, and an ``A_DOUT`` pin then drove a long
 wire beyond its 64 fF limit.
 
+Testbench
+~~~~~~~~~
+
+One testbench serves both parts. Compiled with ``HDR_XGA`` it drives ``etretat_hdr_xga``,
+and its model takes the derivative's range, reset values, identifier and grid. Each part
+has twelve runs, the same plusargs in ``design.json`` and ``design_xga.json``, and the
+workload is the product's, so that power compares across parts. The product's runs keep
+what they checked in release 3.0. The bench was locked with release 3.0 and is the
+project's own again, so every change is listed here with its reason.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Reason
+   * - every run
+     - Compiled with ``HDR_XGA``, the testbench instantiates ``etretat_hdr_xga``, and its model
+       takes the derivative's figures: ``WIDTH`` 256 to 1024, ``HEIGHT`` 128 to 768, reset
+       values 0x400 and 0x300, ``ID`` 0x48445801 and at most 8 x 6 grid cells. Without the
+       define every figure is the product's.
+     - One testbench serves both parts.
+   * - ``test=mute_reload,wide,long_lines``
+     - ``wide`` runs its frames at the part's largest width less 4 pixels: 2044 in the product
+       as before, 1020 in the derivative.
+     - The frame that fills every grid column and ends on a short cell is the part's widest.
+   * - ``test=mute_reload,wide,long_lines``
+     - ``long_lines`` adds a line of 1,100 pixels as line 30 of its frame at ``WIDTH`` 256, in
+       both parts. Line 31 is checked, and the 844 pixels past ``WIDTH`` count as zeroed.
+     - Review finding X1. In the derivative a pixel at x >= 1024 must not write the line
+       buffer, or line 31 reads wrapped words. The product takes the same line because it
+       costs 844 cycles more.
+   * - ``test=mute_reload,wide,long_lines``
+     - In the derivative the full-width frame of ``long_lines`` has ``WIDTH`` 1024 and lines of
+       1024, 1025, 1024, 1030, 1024, 2100, 2048 and 1024 pixels. The product keeps ``WIDTH``
+       2048 with its lines of 2049 and 2100 pixels.
+     - Review finding X1. A 1,030-pixel line would write word 256 over word 0, which line 4
+       reads. The 2,048-pixel line reaches x = 2047 after a line that ran past it, as the
+       product's frame does.
+   * - ``test=geometry,stray_lines +phase=1``
+     - In the derivative ``stray_lines`` takes ``HEIGHT`` 768 in place of 512, and its stray
+       lines run from line 768 to line 928, past the derivative's last grid row. The product
+       keeps 256, 300 and 512. The watchdog of the test is 3,000,000 cycles in both parts, up
+       from 2,000,000.
+     - The derivative's test takes 2,075,539 cycles. The product's still takes 1,706,899.
+   * - ``test=reset_axi,bad_geometry,mute_resets +phase=1``
+     - In the derivative the frames of ``bad_geometry`` out of range include ``WIDTH`` 1028,
+       ``HEIGHT`` 770 and ``WIDTH`` 2048, and the largest legal frame is 1024 x 768. The
+       product's list is unchanged.
+     - Geometry errors just past the part's maxima, and in the derivative at the product's
+       largest width.
+   * - ``test=reset_axi,bad_geometry,mute_resets +phase=1``
+     - ``bad_geometry`` ends with a frame of 1,536 lines of four pixels at ``HEIGHT`` 1536,
+       followed by a good frame and one that slices its grid, in both parts. This adds 98,072
+       cycles to the product's run.
+     - Review finding X1. The y counter keeps 11 bits, so the frame completes and the frame
+       after it is good, also in the derivative, where 1536 is out of range.
+   * - ``test=axi,early_sof,sof_eol,mute_registers``,
+       ``test=reset_axi,bad_geometry,mute_resets +phase=1``, ``test=scan,restart``
+     - The reset values of ``WIDTH`` and ``HEIGHT`` and the ``ID`` that the tests read are the
+       part's.
+     - Each part has its own reset values and identifier.
+   * - ``test=scan,restart``
+     - ``scan`` drives its two lines at the part's reset ``WIDTH`` and requires at least twice
+       that number of output pixels, in place of 4,000. The product's bound becomes 4,096, and
+       the run gives 4,473.
+     - In the derivative the two lines are 1024 pixels long and the run gives 2,425 output
+       pixels.
+   * - ``test=reset_core,reset_broken,mute_cut``
+     - In ``mute_cut`` the frame after the AXI reset has lines of the reset ``WIDTH``: 2048 in
+       the product as before, 1024 in the derivative.
+     - That frame takes the reset geometry.
+   * - ``test=mute_reload,wide,long_lines``
+     - In the derivative ``wide`` begins with a whole frame of 1024 x 768 at the minimum blanking,
+       followed by a whole frame of the same geometry that slices its grid. Every output pixel of
+       both frames is checked. The watchdog of the test is 3,000,000 cycles in the derivative. The
+       product's test is unchanged.
+     - The first frame builds every cell of the 8 x 6 grid, the far corner included, and the second
+       slices them all. The two frames add 1,624,000 cycles to the derivative's run, which takes
+       2,104,706.
+   * - ``test=reset_axi,bad_geometry,mute_resets +phase=1``
+     - In the derivative the frame of 1,536 lines takes ``WIDTH`` 1028, and its lines 255 and 1023
+       are 1,028 pixels long. The frame after it is good and checked, and the one after that slices
+       its grid, as in the product.
+     - These lines end segments on the last lines of bands 1 and 7, so the blur makes grid words in
+       column 8 and in row 6, past the derivative's grid, where it must write nothing. The bench
+       would not see such a write, because a bad frame leaves no grid to slice and every cell that
+       a later frame slices is first written by the good frame before it. This adds 2,060 cycles.
+
+In the sign-off command's simulator the derivative's twelve runs take about 112 s and the
+product's about 90 s, against its guide of 40 s.
+
+RTL freeze
+~~~~~~~~~~
+
+The derivative's RTL is frozen with its outline: a die of 2177.28 x 1451.52 um
+(3,160,365 um2), the core inset 30.24 um at the west and east and 22.68 um at the north
+and south (section Outline). The first full pass of this RTL and outline is *Run 32:
+first full pass of the derivative*. A later change of the derivative's RTL needs a reason
+from a report, a review or a failing test, and the die-area goal joins the derivative's
+limits at its closure.
+
 Release history
 ---------------
+
+Release 4.0, part 1
+~~~~~~~~~~~~~~~~~~~
+
+The derivative ``etretat_hdr_xga`` (section Derivative) is built from the same RTL with
+the define ``HDR_XGA``, and its RTL and outline are frozen. The product is release 3.0,
+unchanged: without the define the RTL, constraints and flow give release 3.0's
+synthesized netlist (md5 0eddef8e9f81415f1c8c7dfa04695586, ``eco/release_3_0_synth.md5``)
+and final DEF (md5 80e09f907a4f0ca811616811f1660d68, ``eco/release_3_0_final_def.md5``).
+The bench changed for both parts (section Derivative, Testbench), so the product's bench
+runs are no longer release 3.0's, though each keeps what it checked.
 
 Release 3.0
 ~~~~~~~~~~~

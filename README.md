@@ -16,6 +16,14 @@ pixel path in blanking, reads the memories only when a read is used, and stops t
 flops behind spare clock gates. On the workload it draws 43.8 mW at 140 MHz and 36.0 mW
 at 115 MHz, against 68.3 and 56.1 mW for release 2.2.
 
+Release 4.0 adds a derivative for sensors up to 1024 x 768, `etretat_hdr_xga`, built
+from the same RTL with the define `HDR_XGA`: five 256x64 macros take the place of the
+512x64 strips, and its outline is derived from its own synthesis (3.160 mm2 against
+3.727 mm2). Its RTL and outline are frozen and its first full pass is done (run 32).
+Its closure comes next. The product in this repository is release 3.0, unchanged: built
+without the define, it gives release 3.0's synthesized netlist and final DEF, which CI and
+`make signoff` compare with their committed digests.
+
 ![Layout of the block](doc/layout.png)
 
 The picture is the release 3.0 layout of run 30, drawn by `make readme-picture` from the
@@ -27,29 +35,32 @@ SRAMs.
 Each column comes from one whole sign-off run: release 2.2 from run 25 (`make signoff
 SIGNOFF_ARGS=--record` from a clean checkout of 9c7e786, the metal-only change on the
 release 2.1 layout) and release 3.0 from run 30 (the same command from a clean checkout of
-66dba06). Each run judged one layout at 140 MHz and then at 115 MHz. The figures of releases
+66dba06). Each of these judged one layout at 140 MHz and then at 115 MHz. The derivative's
+column is its first full pass, run 32 (`make PART=xga signoff` from a clean checkout of
+2ba6095), judged against its own limits, and stays open until its closure. Its die goal
+is the derivation's, and joins its locked limits at closure. The figures of releases
 1.0 to 2.1 are in their run records (runs 6, 10, 16 and 21).
 
-| Target | Limit | 2.2 at 140 MHz (run 25) | 2.2 at 115 MHz (run 25) | 3.0 at 140 MHz (run 30) | 3.0 at 115 MHz (run 30) |
-|---|---|---|---|---|---|
-| Power on the workload, typical corner | at most 61.5 mW (140 MHz) and 50.5 mW (115 MHz) from release 3.0 | 68.3 mW | 56.1 mW | 43.8 mW | 36.0 mW |
-| Core clock, slow corner (1.08 V, 125 C), 5% OCV | 8.695 ns (115 MHz), 7.142 ns (140 MHz); setup uncertainty 0.26 ns | setup slack +0.369 ns | +1.922 ns | +0.289 ns | +1.842 ns |
-| Hold, slow and fast corners | uncertainty 0.05 ns, no negative slack; at least +0.05 ns in both modes (goal) | +0.085 ns in both modes (fast) | same layout | +0.069 ns in both modes (fast) | same layout |
-| AXI4-Lite clock | `clk` / 2 through the divider's clock gate, synchronous | 14.284 ns, met at every corner | 17.39 ns, met | 14.284 ns, met at every corner | 17.39 ns, met |
-| Scan shift clock | 25 MHz from a pad | 8 chains of 999 or 1,000 | same | 8 chains of 1,002 or 1,003, spare flops included; every gate open on `scan_en` | same |
-| Port budgets | brackets 3.5 ns in, output stream 3.9 ns out, AXI 8.7 ns each way | `sdc` and `slack` pass | pass | pass | pass |
-| Modes | functional and scan shift, full scan, clock gating | 7,998 scan registers, 34 clock gates | same | 8,019 scan registers (154 spares), 103 clock gates and 77 spare gates | same |
-| Latency | at most 28 cycles | 24 cycles | 24 | 24 cycles in every bench run | 24 |
-| Throughput | one pixel per clock | 100% | 100% | 100% | 100% |
-| Outline | 3:2 at 52% +- 1% starting utilization, frozen; die area 3,726,000 to 3,728,100 um2 | release 2.1's, start 52.4% | same layout | die 2364.48 x 1576.26 um (goal), start 52.4% with the spares, final 55.8% | same layout |
-| Layers | Metal1 to TopMetal1; grid on Metal5 and TopMetal1 | no shape on TopMetal2 | same | no shape on TopMetal2; every mask new | same |
-| Static IR drop | 2% per rail | 0.140% | 0.115% | 0.190% | 0.156% |
-| Approved-list audit | no instance off the list at any stage | 0 | same layout | 0, spares, spare gates and decaps included | same layout |
-| SRAM clock lead | 0.85 to 1.0 ns, slow corner | 0.882 to 0.950 ns | same layout | 0.867 to 0.954 ns | same layout |
-| DRC, LVS, antennas | clean | 0, LVS passes, 0 | same layout | 0 markers (density not checked), LVS passes, 0 antenna violations | same layout |
-| Size | 38,000 cells planned (the requirements estimate about 32,000), nine SRAMs | 38,155 after synthesis | same | 37,877 after synthesis, and 1,925 spare cells | same |
-| Bench, coverage, mutants | sign-off bars; the bench is locked for this release | 12 runs pass; 100% lines, 99.8% branches; 28 of 30 and 18 of 20 | same RTL | 12 runs pass on the RTL and both netlists; 100% lines, 99.6% branches; 27 of 30 and 16 of 20 | same RTL |
-| Hand-off views | LEF, Liberty, netlist, SPEF, SDC, GDS of the signed-off run | 48 checks pass | same views | 48 checks pass | same views |
+| Target | Limit | 2.2 at 140 MHz (run 25) | 2.2 at 115 MHz (run 25) | 3.0 at 140 MHz (run 30) | 3.0 at 115 MHz (run 30) | XGA derivative at 115 MHz, first full pass (run 32), open |
+|---|---|---|---|---|---|---|
+| Power on the workload, typical corner | at most 61.5 mW (140 MHz) and 50.5 mW (115 MHz) from release 3.0; 36.0 mW for the derivative | 68.3 mW | 56.1 mW | 43.8 mW | 36.0 mW | 35.2 mW (limit 36.0 mW) |
+| Core clock, slow corner (1.08 V, 125 C), 5% OCV | 8.695 ns (115 MHz), 7.142 ns (140 MHz); setup uncertainty 0.26 ns | setup slack +0.369 ns | +1.922 ns | +0.289 ns | +1.842 ns | +1.006 ns at 8.695 ns |
+| Hold, slow and fast corners | uncertainty 0.05 ns, no negative slack; at least +0.05 ns in both modes (goal) | +0.085 ns in both modes (fast) | same layout | +0.069 ns in both modes (fast) | same layout | +0.072 ns shift, +0.088 ns functional (fast) |
+| AXI4-Lite clock | `clk` / 2 through the divider's clock gate, synchronous | 14.284 ns, met at every corner | 17.39 ns, met | 14.284 ns, met at every corner | 17.39 ns, met | 17.39 ns, met |
+| Scan shift clock | 25 MHz from a pad | 8 chains of 999 or 1,000 | same | 8 chains of 1,002 or 1,003, spare flops included; every gate open on `scan_en` | same | 8 chains of 997 or 998, spare flops included |
+| Port budgets | brackets 3.5 ns in, output stream 3.9 ns out, AXI 8.7 ns each way | `sdc` and `slack` pass | pass | pass | pass | pass |
+| Modes | functional and scan shift, full scan, clock gating | 7,998 scan registers, 34 clock gates | same | 8,019 scan registers (154 spares), 103 clock gates and 77 spare gates | same | 7,978 scan registers (122 spares), 103 clock gates and 61 spare gates |
+| Latency | at most 28 cycles | 24 cycles | 24 | 24 cycles in every bench run | 24 | 24 cycles in every bench run |
+| Throughput | one pixel per clock | 100% | 100% | 100% | 100% | 100% |
+| Outline | 3:2 at 52% +- 1% starting utilization, frozen; die area 3,726,000 to 3,728,100 um2 | release 2.1's, start 52.4% | same layout | die 2364.48 x 1576.26 um (goal), start 52.4% with the spares, final 55.8% | same layout | die 2177.28 x 1451.52 um derived from its synthesis (goal), start 52.0% with the spares and 51.2% without, final 55.9% |
+| Layers | Metal1 to TopMetal1; grid on Metal5 and TopMetal1 | no shape on TopMetal2 | same | no shape on TopMetal2; every mask new | same | no shape on TopMetal2 |
+| Static IR drop | 2% per rail | 0.140% | 0.115% | 0.190% | 0.156% | 0.129% |
+| Approved-list audit | no instance off the list at any stage | 0 | same layout | 0, spares, spare gates and decaps included | same layout | 0 |
+| SRAM clock lead | 0.85 to 1.0 ns, slow corner | 0.882 to 0.950 ns | same layout | 0.867 to 0.954 ns | same layout | 1.018 to 1.138 ns in the derivative's window of 0.85 to 1.2 ns |
+| DRC, LVS, antennas | clean | 0, LVS passes, 0 | same layout | 0 markers (density not checked), LVS passes, 0 antenna violations | same layout | 0 markers (density not checked), LVS passes, 0 |
+| Size | 38,000 cells planned (the requirements estimate about 32,000), nine SRAMs | 38,155 after synthesis | same | 37,877 after synthesis, and 1,925 spare cells | same | 37,549 after synthesis (limit 38,000), and 1,525 spare cells |
+| Bench, coverage, mutants | sign-off bars; the bench was locked for release 3.0 and is the project's own again | 12 runs pass; 100% lines, 99.8% branches; 28 of 30 and 18 of 20 | same RTL | 12 runs pass on the RTL and both netlists; 100% lines, 99.6% branches; 27 of 30 and 16 of 20 | same RTL | 12 runs pass on the RTL and both netlists; 100% lines, 99.6% branches; 27 of 30 and 16 of 20 |
+| Hand-off views | LEF, Liberty, netlist, SPEF, SDC, GDS of the signed-off run | 48 checks pass | same views | 48 checks pass | same views | 42 checks pass (one grade) |
 
 Power by group, from the sign-off power check of each run (mW):
 
@@ -73,6 +84,19 @@ sign-off run's power checks; the specification's Power section gives the tables.
 
 ## Status
 
+The product is release 3.0, unchanged. Built without the derivative's define, this
+commit's RTL, constraints and flow give release 3.0's synthesized netlist (CI, `make
+product-synth-digest`) and final DEF (`make product-def-digest`, run in `make signoff`),
+so release 3.0's sign-off stands for it. Its bench changed for the derivative: each of its
+twelve runs keeps what it checked, and they pass in CI.
+
+The derivative `etretat_hdr_xga` is open. Its RTL and outline are frozen (specification,
+Derivative). Its first full pass, run 32 (`make PART=xga signoff` in a clean checkout of
+2ba6095), passed every project check and 29 sign-off checks, and failed `record` alone,
+since `runs/signoff.csv` had no row for it (`tb/pending` listed that item at d58f085). The
+freeze commit's whole run, with `--record`, writes that row, so `tb/pending` is empty.
+Closure, the die-area goal in its locked limits and release 4.0 come next.
+
 Release 3.0 is closed at both grades and released as commit e256f3e. `make signoff
 SIGNOFF_ARGS=--release` in a clean checkout of it (run 31) rebuilt the layout to run 30's
 final DEF digest, passed every project check and gave **SIGNOFF PASS** for
@@ -80,10 +104,9 @@ final DEF digest, passed every project check and gave **SIGNOFF PASS** for
 each with `lock`, `goals` (the power goals among them) and `record`. Run 30, `make signoff
 SIGNOFF_ARGS=--record` in a clean checkout of 66dba06, gave the same verdicts and wrote
 `runs/signoff.csv`, and run 31 repeated every figure but the bench's simulation time. The
-figures above come from run 30. Later commits add only records and documents to e256f3e.
-Nothing is open: the lock equals the project's copies, and `tb/pending` is the locked list,
-under which nothing fails. Release 2.2 stays rebuildable from its own commit, 6c35ae1
-(Releases).
+product's figures above come from run 30. The lock now holds only the limits, the
+derivative's among them, and equals the project's copies. Release 2.2 stays rebuildable
+from its own commit, 6c35ae1 (Releases).
 
 Open points and weaknesses:
 
@@ -92,10 +115,27 @@ Open points and weaknesses:
   spare cells besides.
 - Metal density is not checked: the block is delivered without metal fill, and the chip's
   fill and density check cover it.
-- The bench is locked for this release, so the mutants that survive the sign-off draw are
-  listed with their reasons (table below) rather than given new tests. Three of them come
-  with the clock gates; the others are release 2.2's. Nine of the ten hand-made mutants
-  that the bench missed still survive (`make hand-mutants`).
+- The mutants that survive the sign-off draw are listed with their reasons (table below).
+  They were answered while the bench was locked for release 3.0, and the same seven
+  survive in the product. The derivative's draw has seven survivors: six of them the
+  product's in their derivative form, and the slice's row guard (mutant 25), which only a
+  frame with `HEIGHT` out of range reaches and whose reads no output uses, so no bench run
+  can see it. The word-map simulation is its test and refuses a copy of it (`make
+  word-map-sim-case`). Nine of the ten hand-made mutants of release 1.x that the bench
+  missed still survive (`make hand-mutants`, product only).
+- The blur's guard on grid writes past row 5 or column 7 is reached by the derivative's
+  `bad_geometry` run and watched by the word-map simulation, but no bad copy of that
+  guard has been run.
+- The word-map simulation checks missing accesses only for the line buffer and the
+  tables, and grid reads against the rows and half being fetched, not against the order
+  of the columns. It names two harmless cases apart from its faults (specification, Word
+  maps).
+- The derivative draws 35.2 mW on the workload, 0.73 mW less than the product at 115 MHz,
+  not the 1 to 2 mW of the plan: the grid, band and line buffer are read rarely, so their
+  idle power dominates (*Run 32: first full pass of the derivative*).
+- The bench's runs changed for the derivative, so the product's runs are no longer
+  release 3.0's bench, though each keeps what it checked. Release 3.0's sign-off stands for
+  the product through its netlist and final DEF digests, not through a new run.
 - With random power-up values in the registers (not the sign-off command's zero start),
   3 of 40 seeds of the workload fail at cycle 3 on an AXI ready or valid high while the
   AXI domain is in reset. The reset synchronizers' own registers have no reset, and the
@@ -113,8 +153,9 @@ Open points and weaknesses:
 - Enables that cannot change an output stay in three gates as guards (design review, G3):
   `access_done` and `table_request` in the register file's gate and `frame_start` in the
   blur's datapath gate.
-- The bench's twelve runs take 9.46 million cycles and 105 s in the sign-off command's
-  simulator, over its guide of 40 s. This slows `gatesim` and `mutants` but fails nothing.
+- The bench's twelve runs take about 90 s for the product and 112 s for the derivative
+  in the sign-off command's simulator, over its guide of 40 s. This slows `gatesim` and
+  `mutants` but fails nothing.
 - The sign-off `rtl` check rests 404 of 25,687 compare points on random simulation.
 - Power comes from a run without cell delays, so glitch power is left out, and the bench
   drives random codes on `in_raw` in blanking, which the pixel path now holds at stage 1.
@@ -138,42 +179,54 @@ Open points and weaknesses:
 | `rtl/hdr_blur.sv:355`, `slot_context` or `grid_context` never reset (two mutants) | unobservable from a reset start: `frame_start` clears the contexts before the first band-end step, and a step loads each context before it is read | `test=reset_sweep,restart_short_frame` and `test=restart` (frame starts in every phase of the blur) |
 | `rtl/hdr_splat.sv:52`, bit 7 of `HEIGHT` stuck at 1 in the in-frame test | unobservable: it only accumulates lines at or past `HEIGHT`, which come after a complete frame, raise `GEOMETRY_ERROR` and leave the next frame without a grid | `test=stray_lines` (HEIGHT 256, 300 and 512 with lines past it) |
 | `rtl/hdr_blur.sv:705`, lane compare stuck at 1 for lane 2 of the last grid word | equivalent: lane 2 is read only at the lane-3 write, when it always holds bin 4w + 2 | `test=bin_edges` (one lane of each grid word filled; the same fault on lane 0 fails it) |
+| `rtl/hdr_slice.sv:404` (derivative), row guard limit 2 made 3 | unobservable at the ports: it lets the slice read grid row group 2, which only a frame with `HEIGHT` out of range asks for, and that frame's output is zero | `test=bad_geometry`; the word-map simulation refuses it (`tests/cases/slice_row_guard.patch`) |
 | `rtl/hdr_slice.sv:314`, end-of-frame condition inverted | unobservable: it lets the next frame's fetch start early only while pixels past `WIDTH` of the last line pass, which leave as zero | `test=last_line_gap` and `test=grid_timing` |
 
-The last three are release 2.2's survivors; the sign-off command did not prove any of the
-seven equivalent within its time, and the reasons above are by reading and simulation.
+The splat's height bit, the lane compare and the end-of-frame condition are release 2.2's
+survivors, and the row guard is the derivative's own. In the derivative the read
+strobe survivor sits in `rtl/hdr_sram_256x64.sv:47` and the lane compare at
+`rtl/hdr_blur.sv:726`. The sign-off command did not prove any of them equivalent within its
+time, and the reasons above are by reading and simulation.
 
 ## Layout of the repository
 
 | Folder | Contents |
 |---|---|
-| `rtl/` | SystemVerilog RTL, one module per file; `etretat_hdr.sv` is the top |
-| `tb/` | self-checking testbench and reference model |
+| `rtl/` | SystemVerilog RTL, one module per file; `etretat_hdr.sv` is the top, named `etretat_hdr_xga` under the define `HDR_XGA` |
+| `tb/` | self-checking testbench and reference model of both parts, and `tb/pending`, the project's list of open sign-off items |
 | `constraints/` | timing constraints by mode (`func`, `scan_shift`); the functional period follows the grade |
 | `flow/` | layout stages in Tcl, from floorplan to GDS and views, and their settings |
 | `scripts/` | pin order, don't-use list, cell audit, floorplan and spare check, decap check, SRAM clock offset, path classes, timing of both modes around the shift repair, scan and reset simulations, IR feed points, cells by unit and by structure, power by unit, register class and clock tree, the clock-gate table, the clock tree report, hand-off checks and spare list, and for a metal-only change the DEF splice, the GDS layer XOR, the change's timing judge and the base digest check (`scripts/eco`, `scripts/gds_xor.py`) |
 | `tools/` | everything tied to the team's synthesis, layout, simulation and equivalence tools, with their notes (*Tools*) |
-| `signoff/` | sign-off configuration of each grade and the locked limits; the open items are in `tb/pending`, locked with the bench |
+| `signoff/` | sign-off configuration of each grade of the product and of the derivative, with the locked limits and the IR feed points |
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | table of layout runs, records of the runs that decided something, and release 2.2's power sums (`power_release22_*.json`, written by `scripts/power_breakdown.py` from run 26) |
 | `tests/cases/` | bad inputs that each of the project's own checks must refuse |
-| `eco/` | the make include of the metal-only change stages and the digest of release 3.0's final DEF, for a later change on the 3.0 masks |
+| `eco/` | the make include of the metal-only change stages, and the digests of release 3.0's synthesized netlist and final DEF, which the product must still give |
 | `tests/mutants/` | hand-made mutants of the RTL, each with the test that catches it or the reason none can |
 
 ## Building and testing
 
 The build needs the IHP SG13G2 kit in `$PDK_ROOT`, the tools named in the tools notes
 (*Tools*, in `tools/`), and the `signoff` command, which is the project's sign-off. Results
-go to `build/`, the layout to `build/flow`.
+go to `build/`, the product's layout to `build/flow`. Every target takes `PART=xga` for the
+derivative, whose results go to `build/xga` (its layout to `build/xga/flow`).
 
     make              # synthesis, layout to GDS and the views
     make signoff      # clean rebuild, every project check on the final layout, then the
                       # sign-off command at 140 MHz and at 115 MHz, the hand-off folder
                       # and the power report against release 2.2
-    bash .ci/run      # the test command: sign-off's function checks, the flow through
-                      # global route with the project's checks (the gating cases and the
-                      # change-list cases among them), and sign-off's early checks at
-                      # both grades
+    make PART=xga signoff   # the derivative: clean rebuild, every project check, the
+                            # sign-off command at 115 MHz and its hand-off folder
+    bash .ci/run      # the test command, in three lanes side by side: the derivative's
+                      # function checks with coverage and mutants; its flow through
+                      # global route with the project's checks and the early checks; and
+                      # the product's netlist digest and bench runs, with the word-map
+                      # simulation of both parts
+
+    make word-map-sim     # every bench run with a monitor on each macro's word map
+    make outline          # the outline derivation from the synthesized netlist
+    make product-synth-digest  # the product's netlist against release 3.0's
 
     make own-checks       # every project check on the final layout
     make power-report     # power by group, unit, register class and clock tree against
@@ -200,14 +253,17 @@ both modes, GDS, the pin-order and don't-use scripts, the scan chain order and t
 list) are gathered into `build/handoff` and described in the integration notes, Hand-off
 views; `make handoff-check` reads them back in the router and in static timing.
 
-CI (`bash .ci/run`) passed in about 14 minutes on fresh clones of commit 66dba06 (854 s)
-and of the release commit e256f3e (869 s), each on a machine busy with a sign-off run, with
-an empty home folder ("3 passed, 0 failed"): the function
-checks with mutants and coverage, the flow through global route with the project's checks
-(the spare, gate and decap checks, the gating cases, the change-list cases, the path classes
-at placement and the timing of both modes around the shift repairs among them),
-equivalence, and the early checks at both grades. The block is one flat level, so sign-off's timing of the whole layout is already flat
-and no separate flat-timing script is needed.
+CI (`bash .ci/run`) runs three lanes side by side, each step printing pass or FAIL with its
+time: the derivative's function checks with mutants and coverage; its flow through global
+route with the project's checks (the spare, gate and decap checks, the gating cases, the
+outline and its case, the path classes at placement and the timing of both modes around
+the shift repairs among them), equivalence and the early checks; and the product's netlist
+digest against release 3.0's with a bad digest refused, its twelve bench runs, and the
+word-map simulation of both parts with its two bad copies. On a fresh clone of 2ba6095 with
+an empty home folder, beside a sign-off run, it took 14 minutes and every step passed but
+the product's digest, whose log folder a clean checkout lacked (mended in 1a1c36d). The
+block is one flat level, so sign-off's timing of the whole layout is already flat and no
+separate flat-timing script is needed.
 
 ## RTL freeze
 
@@ -227,6 +283,10 @@ for a reason from a report or a review:
 | c51055b | every clock gate but the AXI clock gate open in reset | outside review case G1 (design review) |
 
 The 140 MHz grade needed no RTL change: run 12 met 7.142 ns with the release 1.1 RTL.
+
+The derivative's RTL (the define `HDR_XGA`, commit c1f09fe) is frozen with its outline of
+2177.28 x 1451.52 um, derived from its synthesis (specification, Derivative). A later change
+of it needs a reason from a report, a review or a failing test.
 
 ## Releases
 
