@@ -889,8 +889,8 @@ for the review.
      - The derivative gets the whole CI. The product is held by the digest of its
        synthesized netlist against release 3.0's and by its bench runs, and ``make
        signoff`` compares its final DEF with release 3.0's digest.
-     - CI: three lanes side by side, 14 minutes on a fresh clone of 2ba6095 beside a
-       sign-off run
+     - CI: three lanes side by side, 13 minutes 24 seconds on a fresh clone of 7830147
+       beside a sign-off run, every step passing
    * - X5
      - The plan gave 0.85 ns as the hold of address and data. Only ``A_ADDR`` is 0.85 ns;
        ``A_DIN`` is 1.05 ns on the 256x64 and 0.91 ns on the 256x32 in the slow Liberty.

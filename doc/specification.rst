@@ -2028,7 +2028,9 @@ register's clock-to-output and hold buffers on the data pins give. The high end 
 1.2 ns, the largest input hold (1.05 ns) with the hold uncertainty (0.05 ns) and the
 flow's SRAM hold margin (0.10 ns), beyond which more lead only adds delay buffers at the
 register tree's root. The inputs of the macros then keep 8.695 - 0.26 - 1.2 = 7.2 ns. The
-flow aims at 1.025 ns.
+flow aims at 1.025 ns. In run 32 the leads are 1.018 to 1.138 ns, and the flow's hold
+repair put a buffer on 142 of the 448 ``A_DIN`` pins (139 in the product) and on none of
+the 72 ``A_ADDR`` pins.
 
 Floorplan
 ~~~~~~~~~
@@ -2048,6 +2050,19 @@ register of every SRAM is held within 50 um of its ``A_DOUT`` pin after global p
 with the placer's buffers between taken out. At 115 MHz a read leaves so much slack that
 timing no longer keeps the register at the macro, and an ``A_DOUT`` pin then drove a long
 wire beyond its 64 fF limit.
+
+Budgets and power
+~~~~~~~~~~~~~~~~~
+
+The derivative's budgets are the product's at 115 MHz (section Budgets): setup at
+8.695 ns with 0.26 ns of uncertainty and 5% OCV, hold of at least +0.05 ns in both modes
+as a goal, the same port budgets and scan shift, latency 24 of 28 cycles, 2% static IR
+drop per rail, the approved cell list and Metal1 to TopMetal1. Its power goal is at most
+36.0 mW on the workload at 115 MHz, release 3.0's figure. In run 32 it draws 35.22 mW:
+clock 8.63, sequential 10.74, combinational 7.10, macros 8.75 and leakage 0.06 mW,
+against 8.93, 10.63, 7.19, 9.20 and 0.07 mW for the product. The 256-word macros read for
+less energy, but the grid, band and line buffer are read rarely, so their idle power
+dominates and the saving is 0.73 mW.
 
 Testbench
 ~~~~~~~~~
@@ -2146,8 +2161,9 @@ RTL freeze
 
 The derivative's RTL is frozen with its outline: a die of 2177.28 x 1451.52 um
 (3,160,365 um2), the core inset 30.24 um at the west and east and 22.68 um at the north
-and south (section Outline). The first full pass of this RTL and outline is *Run 32:
-first full pass of the derivative*. A later change of the derivative's RTL needs a reason
+and south (section Outline), at commit 7830147. The first full pass of this RTL and
+outline is *Run 32: first full pass of the derivative*, and *Run 33: the derivative's RTL
+freeze, recorded* repeated it at the freeze commit. A later change of the derivative's RTL needs a reason
 from a report, a review or a failing test, and the die-area goal joins the derivative's
 limits at its closure.
 

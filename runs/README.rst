@@ -335,3 +335,13 @@ overflow before detailed routing, and DRC counts router and deck markers.
      - 0
      - 1,001,032
      - *Run 32: first full pass of the derivative*
+   * - 33
+     - 7830147
+     - derivative's RTL freeze: ``make PART=xga signoff SIGNOFF_ARGS=--record``, run 32's final DEF rebuilt, every project check passing, SIGNOFF PASS (29 checks, goals 8 of 8, record written); the product's netlist and final DEF equal release 3.0's
+     - +1.006 (115 MHz)
+     - 0
+     - +0.072
+     - 5 edges before detailed routing, 0 after
+     - 0
+     - 1,001,032
+     - *Run 33: the derivative's RTL freeze, recorded*

@@ -68,6 +68,54 @@ Power falls by 0.73 mW, not the 1 to 2 mW of the plan. The macros draw 8.75 mW a
 dominates, and the clock falls from 8.93 to 8.63 mW. The registers and logic draw as the
 product's (10.74 and 7.10 mW against 10.63 and 7.19 mW).
 
+Floorplan trials
+----------------
+
+Before run 32 the floorplan was judged on five layouts of the same netlist, each read at
+placement and global route (slow-corner timing with scan, gates, OCV and uncertainty, the
+congestion report and the picture) before it was routed. Figures are the sign-off
+command's ``slack`` and ``electrical`` checks on each routed layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Change
+     - Setup (ns)
+     - Hold (ns)
+     - Result
+   * - 1
+     - the product's arrangement and rules on the new core
+     - +1.509
+     - +0.060
+     - ``electrical`` failed: ``u_lin1`` ``A_DOUT[16]`` drove 65.02 fF against 64 fF, and
+       ``u_band`` ``A_ADDR[2]`` had a 0.79 ns slew at global route
+   * - 2
+     - read registers that the placer drew away moved back to their pins after repair
+     - +1.506
+     - +0.078
+     - passed, but 168 pins still sat behind placement buffers
+   * - 3
+     - the move before repair
+     - not signed off
+     -
+     - the buffers still hid 168 of 448 pins
+   * - 4
+     - read registers traced through buffers, which are taken out (401 of 448 moved)
+     - +1.304
+     - +0.071
+     - passed
+   * - 5
+     - ``u_band`` turned to face south (R0)
+     - +1.006
+     - +0.072
+     - passed; mean ``A_ADDR`` net 214 to 96 um, total wire 3.051 to 2.966 m
+
+Trial 5 is the layout of run 32. At 115 MHz a 5.15 ns read leaves about 3 ns of slack, so
+timing no longer holds the read registers at their macros. The band's readers, input
+registers and their sources all lie in the middle band south of the macro, so a north
+pin edge sent every band net round it.
+
 Project checks
 --------------
 

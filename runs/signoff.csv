@@ -59,3 +59,18 @@ etretat_hdr_eco,setup_slack_ns,1.92243
 etretat_hdr_eco,synth_cells,38155
 etretat_hdr_eco,timed_endpoints,48112
 etretat_hdr_eco,wire_length_um,2.97183e+06
+etretat_hdr_xga,bench_cycles,128216
+etretat_hdr_xga,bench_latency_cycles,24
+etretat_hdr_xga,bench_pixels_per_clock_pct,100
+etretat_hdr_xga,cell_area_um2,1.00103e+06
+etretat_hdr_xga,core_area_um2,2.97656e+06
+etretat_hdr_xga,die_area_um2,3.16037e+06
+etretat_hdr_xga,excepted_endpoints,8
+etretat_hdr_xga,exceptions,7
+etretat_hdr_xga,hold_slack_ns,0.07248
+etretat_hdr_xga,period_ns,8.695
+etretat_hdr_xga,power_mw,35.2171
+etretat_hdr_xga,setup_slack_ns,1.0055
+etretat_hdr_xga,synth_cells,37549
+etretat_hdr_xga,timed_endpoints,48228
+etretat_hdr_xga,wire_length_um,2.96579e+06

@@ -19,8 +19,9 @@ at 115 MHz, against 68.3 and 56.1 mW for release 2.2.
 Release 4.0 adds a derivative for sensors up to 1024 x 768, `etretat_hdr_xga`, built
 from the same RTL with the define `HDR_XGA`: five 256x64 macros take the place of the
 512x64 strips, and its outline is derived from its own synthesis (3.160 mm2 against
-3.727 mm2). Its RTL and outline are frozen and its first full pass is done (run 32).
-Its closure comes next. The product in this repository is release 3.0, unchanged: built
+3.727 mm2). Its RTL and outline are frozen, its first full pass is done (run 32), and
+the run at the freeze commit gave SIGNOFF PASS on its own configuration and recorded its
+figures (run 33). Its closure, with the die-area goal in its locked limits, comes next. The product in this repository is release 3.0, unchanged: built
 without the define, it gives release 3.0's synthesized netlist and final DEF, which CI and
 `make signoff` compare with their committed digests.
 
@@ -59,7 +60,7 @@ is the derivation's, and joins its locked limits at closure. The figures of rele
 | SRAM clock lead | 0.85 to 1.0 ns, slow corner | 0.882 to 0.950 ns | same layout | 0.867 to 0.954 ns | same layout | 1.018 to 1.138 ns in the derivative's window of 0.85 to 1.2 ns |
 | DRC, LVS, antennas | clean | 0, LVS passes, 0 | same layout | 0 markers (density not checked), LVS passes, 0 antenna violations | same layout | 0 markers (density not checked), LVS passes, 0 |
 | Size | 38,000 cells planned (the requirements estimate about 32,000), nine SRAMs | 38,155 after synthesis | same | 37,877 after synthesis, and 1,925 spare cells | same | 37,549 after synthesis (limit 38,000), and 1,525 spare cells |
-| Bench, coverage, mutants | sign-off bars; the bench was locked for release 3.0 and is the project's own again | 12 runs pass; 100% lines, 99.8% branches; 28 of 30 and 18 of 20 | same RTL | 12 runs pass on the RTL and both netlists; 100% lines, 99.6% branches; 27 of 30 and 16 of 20 | same RTL | 12 runs pass on the RTL and both netlists; 100% lines, 99.6% branches; 27 of 30 and 16 of 20 |
+| Bench, coverage, mutants | sign-off bars; the bench was locked for release 3.0 and is the project's own again | 12 runs pass; 100% lines, 99.8% branches; 28 of 30 and 18 of 20 | same RTL | 12 runs pass on the RTL and both netlists; 100% lines, 99.6% branches; 27 of 30 and 16 of 20 | same RTL | 12 runs pass on the RTL and both netlists; 100% lines, 99.6% branches; 27 of 30 and 16 of 20 (26 of 30 in run 33's draw) |
 | Hand-off views | LEF, Liberty, netlist, SPEF, SDC, GDS of the signed-off run | 48 checks pass | same views | 48 checks pass | same views | 42 checks pass (one grade) |
 
 Power by group, from the sign-off power check of each run (mW):
@@ -93,9 +94,15 @@ twelve runs keeps what it checked, and they pass in CI.
 The derivative `etretat_hdr_xga` is open. Its RTL and outline are frozen (specification,
 Derivative). Its first full pass, run 32 (`make PART=xga signoff` in a clean checkout of
 2ba6095), passed every project check and 29 sign-off checks, and failed `record` alone,
-since `runs/signoff.csv` had no row for it (`tb/pending` listed that item at d58f085). The
-freeze commit's whole run, with `--record`, writes that row, so `tb/pending` is empty.
-Closure, the die-area goal in its locked limits and release 4.0 come next.
+since `runs/signoff.csv` had no row for it (`tb/pending` listed that item at d58f085). At
+the freeze commit 7830147, run 33 (`make PART=xga signoff SIGNOFF_ARGS=--record` in a clean
+checkout) rebuilt run 32's final DEF, passed every project check and gave **SIGNOFF PASS**
+for `signoff/etretat_hdr_xga.toml` (29 checks, goals 8 of 8 with the derived die width and
+height, record written). In the same checkout the product gave release 3.0's netlist and
+final DEF digests. `tb/pending` is empty, and nothing fails under it. Closure, the
+die-area goal in its locked limits and release 4.0 come next; the derivative's column
+stays marked open until then. The figures in this README come from runs 30, 32 and 33,
+and this text from the commits after 7830147, which add only records and documents.
 
 Release 3.0 is closed at both grades and released as commit e256f3e. `make signoff
 SIGNOFF_ARGS=--release` in a clean checkout of it (run 31) rebuilt the layout to run 30's
@@ -117,8 +124,9 @@ Open points and weaknesses:
   fill and density check cover it.
 - The mutants that survive the sign-off draw are listed with their reasons (table below).
   They were answered while the bench was locked for release 3.0, and the same seven
-  survive in the product. The derivative's draw has seven survivors: six of them the
-  product's in their derivative form, and the slice's row guard (mutant 25), which only a
+  survive in the product. The derivative's draw in run 33 has eight survivors (26 of 30 and
+  16 of 20): the product's seven in their derivative form, and the slice's row guard
+  (mutant 25), which only a
   frame with `HEIGHT` out of range reaches and whose reads no output uses, so no bench run
   can see it. The word-map simulation is its test and refuses a copy of it (`make
   word-map-sim-case`). Nine of the ten hand-made mutants of release 1.x that the bench
@@ -259,9 +267,11 @@ route with the project's checks (the spare, gate and decap checks, the gating ca
 outline and its case, the path classes at placement and the timing of both modes around
 the shift repairs among them), equivalence and the early checks; and the product's netlist
 digest against release 3.0's with a bad digest refused, its twelve bench runs, and the
-word-map simulation of both parts with its two bad copies. On a fresh clone of 2ba6095 with
-an empty home folder, beside a sign-off run, it took 14 minutes and every step passed but
-the product's digest, whose log folder a clean checkout lacked (mended in 1a1c36d). The
+word-map simulation of both parts with its two bad copies. On a fresh clone of the
+freeze commit 7830147 with an empty home folder, beside a sign-off run, it took 13 minutes
+24 seconds and every step passed ("7 passed, 0 failed"). The longest lane is the
+product's (digest 7 s, bench runs 142 s, word-map simulations 365 s and 289 s), then the
+derivative's function checks (698 s). The
 block is one flat level, so sign-off's timing of the whole layout is already flat and no
 separate flat-timing script is needed.
 
