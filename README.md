@@ -318,10 +318,11 @@ one so that the sign-off command finds the same locked files:
 Release 2.2 is built on release 2.1's layout, which its own `make signoff` rebuilds from
 the same `rtl/` and flow and checks against release 2.1's digest before the change.
 
-The lock now holds the limits of both grades, with the power goals of release 3.0, and
-the release 2.2 bench (`tb/`, with `tb/pending`). `signoff lock` in a clean checkout of
-6c35ae1 fails: both limits files differ by the power goal, and that commit's `tb/` is
-release 2.1's bench, which its make patches into a copy. A `--release` rebuild of release
+The lock now holds only limits: the product's two grades with the power goals of release
+3.0, and the derivative's. A clean checkout of e256f3e (release 3.0) lacks the
+derivative's limits file, so `signoff lock` fails there; its product limits equal the
+lock's. `signoff lock` in a clean checkout of 6c35ae1 fails too: both limits files differ
+by the power goal, and that commit has no derivative. A `--release` rebuild of release
 2.2 was not run again; on the same inputs as run 26 it would fail `lock`, and `goals` on
 `power_mw` (68.3 mW against 61.5, 56.1 mW against 50.5), and every other check passed in
 run 26. The earlier releases fail `lock` for the same reasons and older ones (runs 7, 11,
