@@ -269,7 +269,8 @@ the shift repairs among them), equivalence and the early checks; and the product
 digest against release 3.0's with a bad digest refused, its twelve bench runs, and the
 word-map simulation of both parts with its two bad copies. On a fresh clone of the
 freeze commit 7830147 with an empty home folder, beside a sign-off run, it took 13 minutes
-24 seconds and every step passed ("7 passed, 0 failed"). The longest lane is the
+24 seconds and every step passed ("7 passed, 0 failed"), and on a fresh clone of the
+record commit 5e72730 in 13 minutes 18 seconds with the same result. The longest lane is the
 product's (digest 7 s, bench runs 142 s, word-map simulations 365 s and 289 s), then the
 derivative's function checks (698 s). The
 block is one flat level, so sign-off's timing of the whole layout is already flat and no
