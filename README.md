@@ -29,7 +29,8 @@ without the define, it gives release 3.0's synthesized netlist and final DEF, wh
 
 The picture is the release 3.0 layout of run 30, drawn by `make readme-picture` from the
 merged GDS. The magenta marks are the 77 spare-cell groups and the blue blocks the nine
-SRAMs.
+SRAMs. The derivative's layout of runs 32 and 33, with its 61 spare groups, is
+[doc/layout_xga.png](doc/layout_xga.png) (`make PART=xga readme-picture`).
 
 ## Targets and results
 
