@@ -72,5 +72,10 @@ figure = "bench_min_pixels_per_clock_pct"
 min = 100
 
 [[goal]]
+figure = "die_area_um2"
+min = 3159300
+max = 3161400
+
+[[goal]]
 figure = "power_mw"
 max = 36.0
