@@ -17,6 +17,9 @@ module word_map_monitor;
   localparam int CELLS_Y = 12;
 `endif
   localparam int HALF_WORDS = MEMORY_WORDS / 2;
+  // WIDTH and HEIGHT reach 16 columns and 12 rows in both parts, past the derivative's map
+  localparam int SETTING_CELLS_X = 16;
+  localparam int SETTING_CELLS_Y = 12;
 
   // The product reads ahead at lane 0 of x = 2044 for a group past the line. The read wraps to word 0, and
   // the end-of-line read of word 0 replaces its word before use, so it is counted apart. The derivative
@@ -48,10 +51,18 @@ module word_map_monitor;
   localparam int LINEBUF_DELAY = 9;
   localparam int SLICE_DELAY = 9;
   localparam int CURVE_DELAY = 20;
-  // a job that the slice replaces may still have reads in flight
-  localparam int JOB_OVERLAP = 16;
   // accesses already issued when the blur restarts still reach the band and grid
   localparam int RESTART_OVERLAP = 2;
+  // edges from a blur step's start to its band accesses, and from a slot read to its write
+  localparam int SUM_READ_LAG = 1;
+  localparam int SUM_WRITE_LAG = 4;
+  localparam int SLOT_READ_LAG = 10;
+  localparam int SLOT_WRITE_LAG = 4;
+  // A grid word waits in the queue while the slice reads its macro. A line fetch holds a macro for
+  // 3 W cycles and a refill for W, and the queue holds four words, so the bound is generous.
+  localparam int GRID_WRITE_DUE = 200;
+  // edges from the start of a fetch job to its first read at the macro pins
+  localparam int FETCH_LAG = 2;
 
   typedef struct packed {
     logic        valid;
@@ -72,19 +83,23 @@ module word_map_monitor;
   } frame_t;
 
   typedef struct {
-    bit valid;
-    bit half;
-    int row0;
-    int row1;
+    bit     valid;
+    bit     half;
+    int     row0;
+    int     row1;
+    longint start;
+    int     columns [3];
+    int     column_count;
   } job_t;
 
+  // an access that the blur owes, in the order it makes them, with its due edge
   typedef struct {
+    int     macro;
     bit     write;
     int     word;
     longint taken;
-  } sum_access_t;
-
-  typedef enum int {SLOT_READ = 1, SLOT_WRITE = 2, GRID_WRITE = 3} expected_kind_t;
+    longint due;
+  } owed_t;
 
   // counts
   longint accesses [MACROS];
@@ -98,6 +113,9 @@ module word_map_monitor;
   longint entries_past_map;
   longint rows_past_map;
   longint fetches_past_map;
+  longint dropped_at_restart;
+  longint grid_write_wait;
+  longint fetch_reads;
 
   function automatic void fault(int macro, string message);
     faults[macro]++;
@@ -131,8 +149,8 @@ module word_map_monitor;
     frame.height = height;
     frame.cells_x = (width + 127) / 128;
     frame.cells_y = (height + 127) / 128;
-    if (frame.cells_x > CELLS_X) frame.cells_x = CELLS_X;
-    if (frame.cells_y > CELLS_Y) frame.cells_y = CELLS_Y;
+    if (frame.cells_x > SETTING_CELLS_X) frame.cells_x = SETTING_CELLS_X;
+    if (frame.cells_y > SETTING_CELLS_Y) frame.cells_y = SETTING_CELLS_Y;
     frame.half = half;
     return frame;
   endfunction
@@ -140,35 +158,60 @@ module word_map_monitor;
   // line buffer
   bit prefetch_pending;
 
-  // band sums
-  sum_access_t sum_queue [$];
+  // owed sum accesses, slot reads, slot writes and grid writes
+  owed_t  sums [$];
+  owed_t  slot_reads [$];
+  owed_t  slot_writes [$];
+  owed_t  grid_writes [$];
 
-  // expected slot and grid accesses
-  int     expected_now [longint];
-  int     expected_old [longint];
-  longint old_until;
-
-  function automatic longint expected_key(expected_kind_t kind, int macro, int word);
-    return longint'(kind) * 1000000 + macro * 10000 + word;
+  function automatic void owe(ref owed_t queue [$], input int macro, input bit write, input int word,
+                              input longint due, input longint taken = edge_count);
+    owed_t access;
+    access.macro = macro;
+    access.write = write;
+    access.word = word;
+    access.taken = taken;
+    access.due = due;
+    queue.push_back(access);
   endfunction
 
-  function automatic void expect_access(expected_kind_t kind, int macro, int word);
-    longint key;
-    key = expected_key(kind, macro, word);
-    if (expected_now.exists(key)) expected_now[key]++;
-    else expected_now[key] = 1;
+  // An access owed by a step that a restart dropped is let go once those already issued have come.
+  // Any other access that is past its due edge, or that a later one overtook, is missing.
+  function automatic bit dropped(owed_t access);
+    return (access.taken < restart_edge) && (access.due >= restart_edge);
   endfunction
 
-  function automatic bit take_expected(expected_kind_t kind, int macro, int word);
-    longint key;
-    key = expected_key(kind, macro, word);
-    if (expected_now.exists(key) && expected_now[key] > 0) begin
-      expected_now[key]--;
-      return 1;
+  function automatic void give_up(owed_t access, string what);
+    if (dropped(access)) begin
+      dropped_at_restart++;
+    end else begin
+      fault(access.macro, $sformatf("no %s %s of word %0d, owed since cycle %0d", what, kind_name(access.write),
+                                    access.word, access.taken));
     end
-    if (edge_count <= old_until && expected_old.exists(key) && expected_old[key] > 0) begin
-      expected_old[key]--;
-      return 1;
+  endfunction
+
+  function automatic void settle(ref owed_t queue [$], input string what);
+    while (queue.size() > 0) begin
+      if (dropped(queue[0]) && (edge_count > restart_edge + RESTART_OVERLAP)) begin
+        dropped_at_restart++;
+        void'(queue.pop_front());
+      end else if (queue[0].due < edge_count) begin
+        give_up(queue[0], what);
+        void'(queue.pop_front());
+      end else begin
+        break;
+      end
+    end
+  endfunction
+
+  // the access must be the next one owed; those it overtook are missing
+  function automatic bit take_owed(ref owed_t queue [$], input bit write, input int word, input string what);
+    for (int index = 0; index < queue.size(); index++) begin
+      if ((queue[index].write == write) && (queue[index].word == word)) begin
+        for (int skipped = 0; skipped < index; skipped++) give_up(queue[skipped], what);
+        repeat (index + 1) void'(queue.pop_front());
+        return 1;
+      end
     end
     return 0;
   endfunction
@@ -180,26 +223,55 @@ module word_map_monitor;
     bit past_map;
     int row0;
     int row1;
+    bit refill;
+    int refill_column;
   } line_end_t;
 
   line_end_t stage10;
   job_t   job_now;
   job_t   job_before;
-  longint job_before_until;
   bit     grid_pending;
   bit     frame_over;
 
-  function automatic void start_job(bit half, int row0, int row1);
+  // a line or frame job reads columns 0 to 2 and a refill one column, W words each, one word a cycle
+  function automatic int job_reads(job_t job);
+    return job.column_count * CELL_WORDS;
+  endfunction
+
+  function automatic void start_job(bit half, int row0, int row1, int column_count, int first_column);
+    int last_column;
     job_before = job_now;
-    job_before_until = edge_count + JOB_OVERLAP;
     job_now.valid = 1;
     job_now.half = half;
     job_now.row0 = row0;
     job_now.row1 = row1;
+    job_now.start = edge_count;
+    job_now.column_count = column_count;
+    // a frame of WIDTH 0 has no last column, so nothing is clamped
+    last_column = (cfg_s9.cells_x > 0) ? cfg_s9.cells_x - 1 : 31;
+    for (int slot = 0; slot < 3; slot++) begin
+      job_now.columns[slot] = (first_column + slot > last_column) ? last_column : first_column + slot;
+    end
   endfunction
 
-  function automatic bit job_reads(job_t job, bit half, int row);
-    return job.valid && (job.half == half) && ((row == job.row0) || (row == job.row1));
+  // the read that a job makes on a grid macro at this edge: a new job cuts the one under way short
+  function automatic bit fetch_read(job_t job, longint limit, int macro_number, output int word,
+                                    output int row, output int column, output int cell_word);
+    longint index;
+    int     rows [2];
+    index = edge_count - job.start - FETCH_LAG;
+    if (!job.valid || (index < 0) || (index >= limit)) return 0;
+    column = job.columns[index / CELL_WORDS];
+    cell_word = int'(index % CELL_WORDS);
+    rows = '{job.row0, job.row1};
+    for (int index_row = 0; index_row < 2; index_row++) begin
+      row = rows[index_row];
+      if ((row % 3 == macro_number) && (row < CELLS_Y) && (column < CELLS_X)) begin
+        word = (job.half ? HALF_WORDS : 0) + 64 * (row / 3) + 4 * column + cell_word;
+        return 1;
+      end
+    end
+    return 0;
   endfunction
 
   // AXI table requests in flight
@@ -220,16 +292,12 @@ module word_map_monitor;
     cfg_s9 = cfg_s1;
     frame_parity = 0;
     prefetch_pending = 0;
-    sum_queue.delete();
-    expected_now.delete();
-    expected_old.delete();
-    old_until = 0;
-    job_now.valid = 1;
-    job_now.half = 0;
-    job_now.row0 = 0;
-    job_now.row1 = 0;
-    job_before.valid = 0;
-    job_before_until = 0;
+    sums.delete();
+    slot_reads.delete();
+    slot_writes.delete();
+    grid_writes.delete();
+    job_now = '{valid: 0, half: 0, row0: 0, row1: 0, start: 0, columns: '{0, 0, 0}, column_count: 0};
+    job_before = job_now;
     grid_pending = 0;
     frame_over = 0;
     stage10.line_end = 0;
@@ -401,34 +469,25 @@ module word_map_monitor;
   // band: sums at 16 c + k for a flush entry, slots at the base plus 16 c + k for a blur output
   function automatic void check_band();
     int word;
-    bit found;
 
     if (!access_known(BAND)) return;
     if (!memory_enable[BAND]) return;
     word = int'(memory_address[BAND]);
 
     if (word < HALF_WORDS) begin
-      // entries ahead of the match were dropped by a restart
-      found = 0;
-      for (int index = 0; index < sum_queue.size(); index++) begin
-        if ((sum_queue[index].write == memory_write[BAND]) && (sum_queue[index].word == word)) begin
-          repeat (index + 1) void'(sum_queue.pop_front());
-          found = 1;
-          break;
-        end
-      end
-      if (!found) begin
+      if (!take_owed(sums, memory_write[BAND], word, "sum")) begin
         fault(BAND, $sformatf("sum %s of word %0d (cell %0d, bin %0d) without a flush entry of that cell and bin",
                               kind_name(memory_write[BAND]), word, word / 16, word % 16));
       end
     end else if (memory_write[BAND]) begin
-      if (!take_expected(SLOT_WRITE, BAND, word)) begin
+      if (!take_owed(slot_writes, 1, word, "slot")) begin
         fault(BAND, $sformatf("slot write of word %0d (cell %0d, bin %0d) without a read of that slot word",
                               word, (word - HALF_WORDS) / 16, (word - HALF_WORDS) % 16));
       end
     end else begin
-      if (take_expected(SLOT_READ, BAND, word)) begin
-        expect_access(SLOT_WRITE, BAND, word);
+      // a restart from the read's own issue on clears the step before its write
+      if (take_owed(slot_reads, 0, word, "slot")) begin
+        owe(slot_writes, BAND, 1, word, edge_count + SLOT_WRITE_LAG, edge_count - 2);
       end else begin
         fault(BAND, $sformatf("slot read of word %0d (cell %0d, bin %0d) that no blur output of the band asks for",
                               word, (word - HALF_WORDS) / 16, (word - HALF_WORDS) % 16));
@@ -437,44 +496,78 @@ module word_map_monitor;
   endfunction
 
   // grid macro r mod 3: half h, row r, column c and word j of the cell at h * HALF_WORDS + 64 (r div 3) + 4 c + j
+  function automatic string grid_word_name(int word, int macro_number);
+    return $sformatf("word %0d (half %0d, row %0d, column %0d, word %0d)", word, word / HALF_WORDS,
+                     3 * ((word % HALF_WORDS) / 64) + macro_number, (word % 64) / 4, word % 4);
+  endfunction
+
+  function automatic void check_grid_write(int macro, int word);
+    if ((grid_writes.size() > 0) && (grid_writes[0].macro == macro) && (grid_writes[0].word == word)) begin
+      if (edge_count - grid_writes[0].taken > grid_write_wait) grid_write_wait = edge_count - grid_writes[0].taken;
+      void'(grid_writes.pop_front());
+      return;
+    end
+    if (RESTART_HALF_SWAPS && (restart_edge > sof_s8_edge) && (edge_count <= restart_edge + RESTART_OVERLAP) &&
+        (grid_writes.size() > 0) && (grid_writes[0].macro == macro) && (grid_writes[0].word == (word ^ HALF_WORDS))) begin
+      restart_half_swaps++;
+      void'(grid_writes.pop_front());
+      return;
+    end
+    for (int index = 1; index < grid_writes.size(); index++) begin
+      if ((grid_writes[index].macro == macro) && (grid_writes[index].word == word)) begin
+        for (int skipped = 0; skipped < index; skipped++) give_up(grid_writes[skipped], "grid");
+        repeat (index + 1) void'(grid_writes.pop_front());
+        return;
+      end
+    end
+    fault(macro, $sformatf("write of %s that no blur output asks for", grid_word_name(word, macro - GRID0)));
+  endfunction
+
   function automatic void check_grid(int macro_number);
-    int macro;
-    int word;
-    int half;
-    int row;
-    int column;
-    int cell_word;
+    int  macro;
+    bit  owed;
+    int  word;
+    int  row;
+    int  column;
+    int  cell_word;
+    int  before_reads;
 
     macro = GRID0 + macro_number;
     if (!access_known(macro)) return;
-    if (!memory_enable[macro]) return;
-    word = int'(memory_address[macro]);
-    half = word / HALF_WORDS;
-    row = 3 * ((word % HALF_WORDS) / 64) + macro_number;
-    column = (word % 64) / 4;
-    cell_word = word % 4;
 
-    if (memory_write[macro]) begin
-      if (take_expected(GRID_WRITE, macro, word)) return;
-      if (RESTART_HALF_SWAPS && (restart_edge > sof_s8_edge) && (edge_count <= restart_edge + RESTART_OVERLAP) &&
-          take_expected(GRID_WRITE, macro, word ^ HALF_WORDS)) begin
-        restart_half_swaps++;
-        return;
+    // the read owed at this edge, by the job under way or by the one it cut short
+    owed = fetch_read(job_now, job_reads(job_now), macro_number, word, row, column, cell_word);
+    if (!owed) begin
+      before_reads = job_reads(job_before);
+      if (job_now.start - job_before.start < before_reads) before_reads = int'(job_now.start - job_before.start);
+      owed = fetch_read(job_before, before_reads, macro_number, word, row, column, cell_word);
+    end
+
+    if (memory_enable[macro] && memory_write[macro]) begin
+      check_grid_write(macro, int'(memory_address[macro]));
+      if (owed) fault(macro, $sformatf("write in the cycle of the fetch's read of %s", grid_word_name(word, macro_number)));
+    end else if (memory_enable[macro]) begin
+      fetch_reads++;
+      if (!owed) begin
+        fault(macro, $sformatf("read of %s that no fetch asks for (rows %0d and %0d, half %0d)",
+                               grid_word_name(int'(memory_address[macro]), macro_number), job_now.row0, job_now.row1,
+                               job_now.half));
+      end else if (int'(memory_address[macro]) != word) begin
+        fault(macro, $sformatf("read of %s, the fetch gives %s", grid_word_name(int'(memory_address[macro]), macro_number),
+                               grid_word_name(word, macro_number)));
       end
-      fault(macro, $sformatf("write of word %0d (half %0d, row %0d, column %0d, word %0d) that no blur output asks for",
-                             word, half, row, column, cell_word));
-    end else if ((row >= CELLS_Y) || (column >= CELLS_X) || (cell_word >= CELL_WORDS)) begin
-      fault(macro, $sformatf("read of word %0d (half %0d, row %0d, column %0d, word %0d) outside the map",
-                             word, half, row, column, cell_word));
-    end else if (!job_reads(job_now, half[0], row) &&
-                 !((edge_count <= job_before_until) && job_reads(job_before, half[0], row))) begin
-      fault(macro, $sformatf("read of word %0d (half %0d, row %0d) while the slice fetches half %0d, rows %0d and %0d",
-                             word, half, row, job_now.half, job_now.row0, job_now.row1));
+    end else if (owed) begin
+      fault(macro, $sformatf("no read of %s in the fetch of rows %0d and %0d", grid_word_name(word, macro_number),
+                             job_now.row0, job_now.row1));
     end
   endfunction
 
   // blur outputs of a window step: entries of cell a give the blur of cell a - 1
-  function automatic void expect_output(int arrival, int bin, int band, frame_t frame);
+  // A flush step starts at its entry's handshake. A drain step waits for the steps before it and for
+  // room in the grid queue, so its accesses are owed by a looser edge.
+  function automatic void expect_output(int arrival, int bin, int band, frame_t frame, int drain_steps);
+    longint slot_due;
+    longint grid_due;
     int column;
     int out_bin;
     int rows [2];
@@ -491,7 +584,13 @@ module word_map_monitor;
     end
     if (column >= CELLS_X) return;
 
-    expect_access(SLOT_READ, BAND, HALF_WORDS + 16 * column + out_bin);
+    slot_due = edge_count + SLOT_READ_LAG;
+    grid_due = edge_count + GRID_WRITE_DUE;
+    if (drain_steps > 0) begin
+      slot_due += 4 * drain_steps + GRID_WRITE_DUE;
+      grid_due += 4 * drain_steps + GRID_WRITE_DUE;
+    end
+    owe(slot_reads, BAND, 0, HALF_WORDS + 16 * column + out_bin, slot_due);
 
     if ((out_bin % 4 != 3) && (out_bin != BINS - 1)) return;
     row_count = 0;
@@ -506,8 +605,8 @@ module word_map_monitor;
     for (int index = 0; index < row_count; index++) begin
       if (rows[index] >= CELLS_Y) rows_past_map++;
       if (rows[index] < CELLS_Y) begin
-        expect_access(GRID_WRITE, GRID0 + rows[index] % 3,
-                      (frame.half ? 0 : HALF_WORDS) + 64 * (rows[index] / 3) + 4 * column + out_bin / 4);
+        owe(grid_writes, GRID0 + rows[index] % 3, 1,
+            (frame.half ? 0 : HALF_WORDS) + 64 * (rows[index] / 3) + 4 * column + out_bin / 4, grid_due);
       end
     end
   endfunction
@@ -518,7 +617,6 @@ module word_map_monitor;
     int  entry_band;
     bit  first_line;
     bit  last_line;
-    sum_access_t sum_access;
 
     entry_cell = int'(`WORD_MAP_DUT.u_blur.flush_cell);
     entry_bin = int'(`WORD_MAP_DUT.u_blur.flush_bin);
@@ -528,46 +626,33 @@ module word_map_monitor;
 
     if (entry_cell >= CELLS_X) entries_past_map++;
     if ((entry_cell < CELLS_X) && (entry_bin < BINS)) begin
-      sum_access.taken = edge_count;
-      sum_access.word = 16 * entry_cell + entry_bin;
-      if (!first_line) begin
-        sum_access.write = 0;
-        sum_queue.push_back(sum_access);
-      end
-      if (!last_line) begin
-        sum_access.write = 1;
-        sum_queue.push_back(sum_access);
-      end
+      if (!first_line) owe(sums, BAND, 0, 16 * entry_cell + entry_bin, edge_count + SUM_READ_LAG);
+      if (!last_line) owe(sums, BAND, 1, 16 * entry_cell + entry_bin, edge_count + SUM_WRITE_LAG);
     end
-    while (sum_queue.size() > 16) void'(sum_queue.pop_front());
 
     if (!last_line || restart) return;
-    expect_output(entry_cell, entry_bin, entry_band, cfg_s8);
+    expect_output(entry_cell, entry_bin, entry_band, cfg_s8, 0);
 
     // the band's last entry starts the drain past the last cell
     if ((entry_cell == cfg_s8.cells_x - 1) && (entry_bin == BINS - 1)) begin
       for (int drain_bin = 0; drain_bin < BINS; drain_bin++) begin
-        expect_output(cfg_s8.cells_x, drain_bin, entry_band, cfg_s8);
+        expect_output(cfg_s8.cells_x, drain_bin, entry_band, cfg_s8, drain_bin + 1);
       end
-      expect_output(cfg_s8.cells_x + 1, 0, entry_band, cfg_s8);
+      expect_output(cfg_s8.cells_x + 1, 0, entry_band, cfg_s8, BINS + 1);
     end
   endfunction
 
   // A restart drops the steps that have not reached their write-back, and the band and grid accesses of the
   // steps in flight, once those already issued have reached the macros.
+  // A step's sum read is issued as it starts and its write-back three edges later, so a restart drops
+  // the write-backs of the last three edges' steps.
   function automatic void restart_blur();
-    sum_access_t kept [$];
-    foreach (sum_queue[index]) begin
-      if (!sum_queue[index].write || (sum_queue[index].taken < edge_count - 2)) kept.push_back(sum_queue[index]);
+    owed_t kept [$];
+    foreach (sums[index]) begin
+      if (!sums[index].write || (sums[index].taken < edge_count - 2)) kept.push_back(sums[index]);
+      else dropped_at_restart++;
     end
-    sum_queue = kept;
-    if (edge_count > old_until) expected_old.delete();
-    foreach (expected_now[key]) begin
-      if (expected_old.exists(key)) expected_old[key] += expected_now[key];
-      else expected_old[key] = expected_now[key];
-    end
-    expected_now.delete();
-    old_until = edge_count + RESTART_OVERLAP;
+    sums = kept;
   endfunction
 
   // slice fetches: the rows of the next line come from the end-of-line pixel at stage 9, and the fetch
@@ -576,12 +661,16 @@ module word_map_monitor;
     pixel_t pixel;
     int     offset;
     int     frame_rows;
+    int     last_column;
 
+    // the frame's first line waits for the job under way
     if (stage10.line_end && !stage10.last_line) begin
       if (stage10.past_map) fetches_past_map++;
-      start_job(cfg_s9.half, stage10.row0, stage10.row1);
-    end else if (grid_pending && frame_over) begin
-      start_job(!cfg_s9.half, 0, (cfg_s9.cells_y >= 2) ? 1 : 0);
+      start_job(cfg_s9.half, stage10.row0, stage10.row1, 3, 0);
+    end else if (stage10.refill) begin
+      start_job(job_now.half, job_now.row0, job_now.row1, 1, stage10.refill_column);
+    end else if (grid_pending && frame_over && (edge_count > job_now.start + job_reads(job_now))) begin
+      start_job(!cfg_s9.half, 0, (cfg_s9.cells_y >= 2) ? 1 : 0, 3, 0);
       grid_pending = 0;
     end
     if (`WORD_MAP_DUT.u_blur.grid_done === 1'b1) grid_pending = 1;
@@ -591,6 +680,13 @@ module word_map_monitor;
     if (pixel.valid && pixel.sof) frame_over = 0;
 
     stage10.line_end = pixel.valid && pixel.eol;
+
+    // the first column steps at x = 128 n + 64, and column n + 2 replaces column n - 1
+    last_column = (cfg_s9.cells_x > 0) ? cfg_s9.cells_x - 1 : 31;
+    stage10.refill = pixel.valid && !pixel.eol && (pixel.x % 128 == 64) && (pixel.x / 128 != 0) &&
+                     (int'(pixel.x / 128) <= last_column);
+    stage10.refill_column = int'(pixel.x / 128) + 2;
+    if (stage10.refill_column > last_column) stage10.refill_column = last_column;
     stage10.last_line = (int'(pixel.y) + 1 >= cfg_s9.height);
     offset = int'(pixel.y) + 1 - 64;
     stage10.row0 = (offset < 0) ? 0 : offset / 128;
@@ -658,6 +754,16 @@ module word_map_monitor;
         restart_blur();
         restart_edge = edge_count;
       end
+      settle(sums, "sum");
+      settle(slot_reads, "slot");
+      settle(slot_writes, "slot");
+      settle(grid_writes, "grid");
+
+      // the blur must not end the frame before its last grid write is taken
+      if ((`WORD_MAP_DUT.u_blur.grid_done === 1'b1) && (grid_writes.size() > 0)) begin
+        fault(grid_writes[0].macro, $sformatf("grid done with %0d grid writes owed, the first of word %0d since cycle %0d",
+                                              grid_writes.size(), grid_writes[0].word, grid_writes[0].taken));
+      end
       follow_slice();
 
       // settings copies move with the frame's first pixel
@@ -722,6 +828,8 @@ module word_map_monitor;
              pixels_past_map, entries_past_map, rows_past_map, fetches_past_map, LINE_PIXELS, CELLS_X, CELLS_Y);
     $display("WORD_MAP allowed: %0d reads ahead past the last line buffer word, %0d grid writes into the other half at a restart, %0d curve reads of unknown words",
              read_ahead_wraps, restart_half_swaps, unknown_curve_words);
+    $display("WORD_MAP owed: %0d band and grid accesses dropped by a restart, grid writes taken within %0d cycles of their step (bound %0d), %0d fetch reads",
+             dropped_at_restart, grid_write_wait, GRID_WRITE_DUE, fetch_reads);
     if (total_faults == 0) $display("WORD_MAP PASS faults/accesses:%s", counts);
     else $display("WORD_MAP FAIL faults/accesses:%s", counts);
   end
