@@ -64,8 +64,9 @@ word-map-sim:
 	test $$status -eq 0
 
 # Each bad input is a copy of the derivative's RTL that must fail the word map in the bench run of its test,
-# with faults on its own macros and on no other. The row-guard copy is reached only by the 1,536-line frame
-# of the geometry errors, whose output is zero, so the bench passes it.
+# with faults on its own macros and on no other. The copies run side by side, each as one run. The guard
+# copies are reached only by the frames past the range in the geometry errors, whose output is zero, so
+# the bench passes them.
 WORD_MAP_CASE_DIR = $(or $(PART_DIR),build)/word_map_case
 
 # word_map_case NAME,TESTS,MACROS,WHAT: tests/cases/NAME.patch on a copy of the RTL, run in each of TESTS, must
@@ -79,6 +80,7 @@ word_map_case = ( \
   status=0; run=0; while read -r plusargs; do \
     run=$$((run + 1)); log=$$case_dir/run_$$run.log; \
     verdict=$$(grep -E '^WORD_MAP (PASS|FAIL)' $$log 2>/dev/null); \
+    bench=$$(grep -E '^BENCH (PASS|FAIL)' $$log 2>/dev/null | tail -1); \
     counts=$$(echo "$$verdict" | tr ' ' '\n' | grep -A 1 -E '^u_' | paste - -); \
     macros=$$(echo "$$counts" | grep -c '^u_'); \
     others=$$(echo "$$counts" | grep -vE '^($(3))[[:space:]]' | grep -cv '[[:space:]]0/'); \
@@ -88,15 +90,33 @@ word_map_case = ( \
     elif echo "$$verdict" | grep -q '^WORD_MAP PASS'; then echo "FAIL: $(1), $$plusargs passed the word map, see $$log"; status=1; \
     elif [ "$$others" -ne 0 ] || [ "$$own" -eq 0 ]; then \
       echo "$$verdict"; echo "FAIL: $(1), $$plusargs failed, but not on the $(4) alone, see $$log"; status=1; \
-    else echo "refused as it should: $(1), $$plusargs, $$own faults on the $(4), first: $$(grep -m 1 -E '^WORD_MAP ($(3)) ' $$log)"; fi; \
+    else echo "refused as it should: $(1), $$plusargs, $$own faults on the $(4), $${bench:-no bench verdict}, first: $$(grep -m 1 -E '^WORD_MAP ($(3)) ' $$log)"; fi; \
   done < $$case_dir/runs.txt; \
   exit $$status )
 
+# word_map_case_job NAME,TESTS,MACROS,WHAT: one case in the background, with its report in NAME.log and its
+# exit code in NAME.status
+word_map_case_job = { $(call word_map_case,$(1),$(2),$(3),$(4)) > $(WORD_MAP_CASE_DIR)/$(1).log 2>&1; \
+  echo $$? > $(WORD_MAP_CASE_DIR)/$(1).status; } &
+WORD_MAP_CASE_NAMES = linebuf_wrap slice_row_guard blur_grid_row_guard blur_grid_column_guard blur_slot_write_skip \
+  slice_grid_write_skip slice_fetch_swap
+
 ifeq ($(PART),xga)
 word-map-sim-case:
-	@rm -rf $(WORD_MAP_CASE_DIR); status=0; \
-	$(call word_map_case,linebuf_wrap,long_lines,u_linebuf,line buffer) || status=1; \
-	$(call word_map_case,slice_row_guard,bad_geometry,u_grid[0-2],grid macros) || status=1; \
+	@rm -rf $(WORD_MAP_CASE_DIR); mkdir -p $(WORD_MAP_CASE_DIR)
+	@$(call word_map_case_job,linebuf_wrap,long_lines,u_linebuf,line buffer) \
+	$(call word_map_case_job,slice_row_guard,bad_geometry,u_grid[0-2],grid macros) \
+	$(call word_map_case_job,blur_grid_row_guard,bad_geometry,u_grid[0-2],grid macros) \
+	$(call word_map_case_job,blur_grid_column_guard,bad_geometry,u_grid[0-2],grid macros) \
+	$(call word_map_case_job,blur_slot_write_skip,grid_timing,u_band,band memory) \
+	$(call word_map_case_job,slice_grid_write_skip,grid_timing,u_grid[0-2],grid macros) \
+	$(call word_map_case_job,slice_fetch_swap,bin_edges,u_grid[0-2],grid macros) \
+	wait; status=0; \
+	for name in $(WORD_MAP_CASE_NAMES); do \
+	  cat $(WORD_MAP_CASE_DIR)/$$name.log; \
+	  test "$$(cat $(WORD_MAP_CASE_DIR)/$$name.status 2>/dev/null)" = 0 || { echo "FAIL: case $$name, see above"; status=1; }; \
+	done; \
+	echo "word-map-sim-case: $(words $(WORD_MAP_CASE_NAMES)) bad copies, exit $$status"; \
 	test $$status -eq 0
 else
 word-map-sim-case:
