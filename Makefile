@@ -367,6 +367,21 @@ product-digest-case: | $(FLOW_DIR)/logs
 	@printf '# bad digest\n00000000000000000000000000000000  1_synth.v\n' > $(FLOW_DIR)/cases/bad_synth.md5
 	@$(call expect_refusal,$(FLOW_DIR)/cases/product_digest_bad.log,^FAIL base digest: $(SYNTH_NETLIST) gives,$(CHECK_PRODUCT_DIGEST) $(FLOW_DIR)/cases/bad_synth.md5 $(SYNTH_NETLIST))
 
+# The derivative's final DEF must be release 4.0's, the base of a later metal-only change on its masks.
+# A wrong digest, and a layout with one cell moved by a site, must be refused.
+XGA_DEF_DIGEST = eco/release_4_0_xga_final_def.md5
+.PHONY: xga-def-digest xga-digest-case
+xga-def-digest: $(FLOW_DIR)/7_final.def
+	@test "$(PART)" = xga || { echo "FAIL: the derivative's digest is checked with PART=xga"; exit 1; }
+	@$(CHECK_PRODUCT_DIGEST) $(XGA_DEF_DIGEST) $(FLOW_DIR)/7_final.def
+
+xga-digest-case: $(FLOW_DIR)/7_final.def | $(FLOW_DIR)/logs
+	@mkdir -p $(FLOW_DIR)/cases
+	@printf '# bad digest\n00000000000000000000000000000000  7_final.def\n' > $(FLOW_DIR)/cases/bad_final_def.md5
+	@$(call expect_refusal,$(FLOW_DIR)/cases/xga_digest_bad.log,^FAIL base digest: $(FLOW_DIR)/7_final.def gives,$(CHECK_PRODUCT_DIGEST) $(FLOW_DIR)/cases/bad_final_def.md5 $(FLOW_DIR)/7_final.def)
+	@$(PYTHON) tests/cases/def_cell_moved.py $(FLOW_DIR)/7_final.def $(FLOW_DIR)/cases/xga_moved.def
+	@$(call expect_refusal,$(FLOW_DIR)/cases/xga_digest_moved.log,^FAIL base digest: $(FLOW_DIR)/cases/xga_moved.def gives,$(CHECK_PRODUCT_DIGEST) $(XGA_DEF_DIGEST) $(FLOW_DIR)/cases/xga_moved.def)
+
 # continuous integration: sign-off's function checks, the flow through global route with the project's
 # checks on it, and sign-off's early checks of the placed layout
 ci-function:
@@ -413,8 +428,10 @@ signoff:
 endif
 
 # every project check on the final layout; each runs, and any failure fails the target
-# The product's layout must be release 3.0's; the derivative's outline is derived again from its netlist.
-PART_CHECKS = $(if $(filter xga,$(PART)),outline outline-case,product-synth-digest product-def-digest product-digest-case)
+# The product's layout must be release 3.0's and the derivative's release 4.0's, whose outline is derived
+# again from its netlist.
+PART_CHECKS = $(if $(filter xga,$(PART)),outline outline-case xga-def-digest xga-digest-case,product-synth-digest \
+  product-def-digest product-digest-case)
 .PHONY: own-checks
 ifeq ($(ECO),)
 own-checks:

@@ -3,7 +3,8 @@
 
 ECO_PATCHES ?=
 ECO_SOURCE_IN = $(ECO_PATCHES) $(sort $(wildcard rtl/*.sv tb/*.sv)) design.json scripts/eco/source_design.py
-BASE_DIGEST ?= eco/release_3_0_final_def.md5
+# the released final DEF of the part
+BASE_DIGEST ?= $(if $(filter xga,$(PART)),$(XGA_DEF_DIGEST),eco/release_3_0_final_def.md5)
 
 # patched copy of the sources
 $(FLOW_DIR)/0_source.md5: $(ECO_SOURCE_IN) FORCE | $(FLOW_DIR)/logs
