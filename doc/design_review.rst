@@ -907,3 +907,58 @@ the line buffer and the power saving on the workload. It did not check the clock
 and its power on the new floorplan, the spare count, or whether the product's netlist
 stays the same once the variant code is in. The last is now covered by ``make
 product-synth-digest``.
+
+After the derivative's RTL freeze, the records of runs 32 and 33, the specification's
+Derivative and Word maps sections and the README were read again (rows D1 to D3).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - The blur's grid-write guard (no write past grid row 5 or column 7) had no bad copy,
+       so nothing was seen to fail on it. A guard one too wide writes a frame past the
+       range into row 0 or column 0 of the grid, and since that frame's output is zero
+       and the next good frame writes the whole grid again, no bench run sees it.
+     - minor
+     - Two bad copies, the row limit and the column limit each raised by one, which the
+       word-map simulation must refuse on the grid macros alone. No fault was found in the
+       frozen RTL.
+     - ``make word-map-sim-case`` (``blur_grid_row_guard`` and ``blur_grid_column_guard``,
+       each refused in ``bad_geometry``, where the bench passes them), in CI and in
+       ``make signoff`` (run 34)
+   * - D2
+     - The word-map simulation checked missing accesses only for the line buffer and the
+       tables, and the slice's grid reads only against the rows and half being fetched. A
+       skipped band-end slot write or grid write, or two columns of a fetch swapped, went
+       unseen by it.
+     - serious
+     - The monitor predicts every band and grid access, with its order and due cycle: the
+       sum read and write-back of each flush entry, the slot read and write of each
+       band-end output, each grid word in the queue's order before ``grid_done``, and each
+       fetch job word by word (specification, Word maps). Where the time cannot be
+       predicted from the input stream, the order is checked and the time bounded. No
+       fault was found in the frozen RTL.
+     - ``make word-map-sim`` in both parts, every bench run passing, and ``make
+       word-map-sim-case`` (``blur_slot_write_skip`` refused on the band memory,
+       ``slice_grid_write_skip`` and ``slice_fetch_swap`` on the grid macros), in CI and
+       in ``make signoff`` (run 34)
+   * - D3
+     - The specification gave the derivative's start utilization as 52.2% with the spares
+       and 51.4% without, and run 32's record and the README as 52.0% and 51.2%. Neither
+       said what it counted, and the outline derivation's scan area (877,652 um2) gives
+       neither figure.
+     - minor
+     - Both pairs are the floorplan check's, on the placed layout (865,286 um2 of
+       synthesized cells) and on the final layout (860,960 um2) of the same runs. The
+       specification (Derivative, Outline) names the layout and runs of each, and traces
+       the differences to the synthesized buffers and inverters that placement removes
+       and the cells that the setup repair after the clock tree removes.
+     - ``make PART=xga check-floorplan`` on the placed layout in CI on 7830147 (52.2% and
+       51.4%), and with ``FLOORPLAN_STAGE=7_final`` in ``make signoff`` (runs 32 and 33:
+       52.0% and 51.2%)

@@ -316,38 +316,204 @@ already times every spare flop as such a change leaves it.
 Derivative
 ----------
 
-``etretat_hdr_xga`` takes frames up to 1024 x 768 (*Etretat-HDR interface*, section
-Parts). It is built from the same RTL and flow as ``etretat_hdr`` and keeps its ports, pin
-order, pin layer and spacing, clocks, resets, port budgets, test interface and spare-cell
-rules. Its first full layout (run 32) is not yet a release, and the hand-off folder that
-``make PART=xga signoff`` gathers in ``build/xga/handoff`` carries its views for the
-integration of a trial floorplan only.
+``etretat_hdr_xga`` is the part for sensors up to 1024 x 768 (*Etretat-HDR interface*,
+section Parts). It is built from the same RTL and flow as ``etretat_hdr`` and keeps its
+ports, pin order and pin positions, routing layers, clocks, resets, port budgets, test
+interface and spare-cell rules, so the sections above hold for it with the figures given
+here. Release 4.0 is its first release. Runs 32 and 33 built one layout from its frozen
+RTL and outline, and the release run rebuilds it from the release commit to the digest in
+``eco/release_4_0_xga_final_def.md5`` (md5 4a0da6fd78dbf3fa2a0b410fbda44e89). The views
+that ``make PART=xga signoff`` gathers in ``build/xga/handoff`` are its hand-off views.
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+The derivative has one speed grade, 115 MHz, and its layout is built for it. Its views have
+the contents of the product's (section Hand-off views) and carry the part's name. The
+timing models are written from the 115 MHz constraints.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``etretat_hdr_xga.lef``
+     - abstract, macro ``etretat_hdr_xga``
+   * - ``etretat_hdr_xga_slow.lib``, ``_typ.lib``, ``_fast.lib``
+     - timing models, one cell ``etretat_hdr_xga`` in libraries ``etretat_hdr_xga_slow``,
+       ``etretat_hdr_xga_typ`` and ``etretat_hdr_xga_fast``
+   * - ``etretat_hdr_xga.v``
+     - routed netlist, module ``etretat_hdr_xga``, with the scan chains stitched
+   * - ``etretat_hdr_xga_slow.spef``, ``_typ.spef``, ``_fast.spef``
+     - extracted parasitics
+   * - ``etretat_hdr_xga_115_func.sdc``
+     - functional constraints: ``clk`` 8.695 ns, ``clk_axi`` 17.39 ns
+   * - ``etretat_hdr_xga_115_scan_shift.sdc``
+     - shift-mode constraints: ``scan_clk`` 40 ns
+   * - ``etretat_hdr_xga.gds``
+     - layout, with the kit's cell and SRAM layouts merged in
+   * - ``etretat_hdr_xga_scan_chains.txt``
+     - scan chain order
+   * - ``etretat_hdr_xga_spares.txt``
+     - spare list
+   * - ``pin_order.tcl``, ``pin_order.txt``, ``dont_use.tcl``, ``dont_use.txt``
+     - pin-order and don't-use scripts with what they gave in the run
+   * - ``etretat_hdr_xga_manifest.sha256``
+     - manifest, with the commit and the sign-off verdict
+
+``make PART=xga handoff-check`` reads the folder back with one grade. In runs 32 and 33
+its 42 checks passed.
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+.. list-table:: Outline of ``etretat_hdr_xga`` (runs 32 and 33)
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - die
+     - 2177.28 x 1451.52 um (3,160,365 um2), 3:2, from the origin
+   * - core
+     - 2116.80 x 1406.16 um, inset 30.24 um at the west and east and 22.68 um at the north
+       and south
+   * - signal pins
+     - 197 on Metal2 at the south edge, 5.28 um apart, from x = 50.40 to 1145.76 um, west
+       of the line buffer (west edge at x = 1362.24 um)
+   * - supply pins
+     - 28 TopMetal1 straps of VDD and 28 of VSS, 3 um wide and alternating, each net
+       every 75.6 um, centred from x = 60.24 um (VSS) and x = 98.04 um (VDD)
+   * - IR feed points
+     - ``signoff/etretat_hdr_xga.power.toml``, 252 for each net, where the chip's
+       TopMetal2 straps, at the product's pitch and offsets, cross the TopMetal1 straps
+       of their own net
+
+The pin order and positions are the product's. In run 33 both parts gave the same
+``pin_order.txt``, and the derivative's DEF places every pin as it gives. Pins are numbered
+west to east from 0, and each bus runs from bit 0.
+
+.. list-table:: Pin groups on the south edge (runs 32 and 33)
+   :header-rows: 1
+
+   * - Group
+     - Pins
+     - Ports, west to east
+     - x (um)
+   * - input stream
+     - 0 to 40
+     - ``clk``, ``rst_n``, ``in_valid``, ``in_sof``, ``in_eol``, ``in_raw0``,
+       ``in_raw1``, ``in_raw2``
+     - 50.40 to 261.60
+   * - output stream
+     - 41 to 59
+     - ``out_valid``, ``out_sof``, ``out_eol``, ``out_pixel``
+     - 287.04 to 382.08
+   * - AXI4-Lite
+     - 60 to 177
+     - ``rst_axi_n``, ``clk_axi_en``, ``axi_awaddr``, ``axi_awprot``, ``axi_awvalid``,
+       ``axi_awready``, ``axi_wdata``, ``axi_wstrb``, ``axi_wvalid``, ``axi_wready``,
+       ``axi_bresp``, ``axi_bvalid``, ``axi_bready``, ``axi_araddr``, ``axi_arprot``,
+       ``axi_arvalid``, ``axi_arready``, ``axi_rdata``, ``axi_rresp``, ``axi_rvalid``,
+       ``axi_rready``
+     - 407.52 to 1025.28
+   * - scan
+     - 178 to 196
+     - ``scan_clk``, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - 1050.72 to 1145.76
+
+Frames and registers
+~~~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - ``etretat_hdr``
      - ``etretat_hdr_xga``
-   * - die
-     - 2364.48 x 1576.26 um (3,727,035 um2)
-     - 2177.28 x 1451.52 um (3,160,365 um2)
-   * - core insets
-     - 30.24 um west and east, 22.68 um north and south
-     - the same
-   * - signal pins
-     - x = 50.40 to 1145.76 um on the south edge
-     - the same
-   * - speed grades
-     - 140 MHz and 115 MHz
-     - 115 MHz
-   * - SRAM clock lead, slow corner
-     - 0.85 to 1.0 ns
-     - 0.85 to 1.2 ns
-   * - IR feed points
-     - ``signoff/etretat_hdr.power.toml``
-     - ``signoff/etretat_hdr_xga.power.toml``
+   * - ``WIDTH``
+     - 256 to 1024, a multiple of 4, 0x400 (1024) after reset
+   * - ``HEIGHT``
+     - 128 to 768, even, 0x300 (768) after reset
+   * - ``ID``
+     - 0x48445801 (0x48445201 in the product)
+   * - grid
+     - at most 8 x 6 cells
 
-The chip's TopMetal2 straps are assumed at the same pitch and offsets as for the product,
-landing on every TopMetal1 strap of their own net. ``ID`` reads 0x48445801, against
-0x48445201 for the product, so software can tell the parts apart.
+A frame whose ``WIDTH`` or ``HEIGHT``, taken at its ``in_sof``, lies outside this range
+(a ``WIDTH`` of 2048, for example) sets ``STATUS.GEOMETRY_ERROR`` (bit 0), which stays
+set until software writes 1 to it. Every pixel of that frame leaves with ``out_pixel`` =
+0, with its markers, ``out_valid`` and latency as usual, and the next frame slices no
+grid. The x and y counters count to 2047 as in the product, so the frame runs to its end,
+and no memory is accessed past the derivative's word map. Lines longer than ``WIDTH`` and
+the other broken streams are handled as in the product (*Etretat-HDR interface*, section
+Broken streams).
+
+Memories
+~~~~~~~~
+
+.. list-table:: Macros of ``etretat_hdr_xga`` (netlist and DEF of runs 32 and 33)
+   :header-rows: 1
+
+   * - Instance
+     - Master
+     - Contents
+   * - ``u_linebuf.u_macro``
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - previous line, 1024 x 16 bits
+   * - ``u_band.u_macro``
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - band sums and counts, two normalized bands
+   * - ``u_grid0.u_macro``, ``u_grid1.u_macro``, ``u_grid2.u_macro``
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - grid rows r mod 3, two halves
+   * - ``u_lin0.u_macro``, ``u_lin1.u_macro``, ``u_lin2.u_macro``
+     - RM_IHPSG13_1P_256x32_c2_bm_bist
+     - linearization table of brackets 0, 1 and 2
+   * - ``u_ocurve.u_macro``
+     - RM_IHPSG13_1P_256x32_c2_bm_bist
+     - output curve
+
+The five 256x64 macros stand in place of the product's 512x64 strips. Each wrapper ties
+the macro's BIST inputs inactive (``A_BIST_EN``, ``A_BIST_CLK``, ``A_BIST_MEN``,
+``A_BIST_WEN`` and ``A_BIST_REN`` low, ``A_BIST_ADDR``, ``A_BIST_DIN`` and ``A_BIST_BM``
+at 0), sets every bit of ``A_BM`` and ``A_DLY`` to 1, and holds ``A_MEN`` low while
+``test_mode`` is 1. In the routed netlist every one of these ties is a tie cell, and no
+port of the block reaches the BIST inputs. The four tables can be written and read back
+over AXI4-Lite (*Etretat-HDR interface*, section Table access), and no port or register
+reaches the line buffer, band or grid words.
+
+Figures
+~~~~~~~
+
+.. list-table:: Figures of the derivative's layout at 115 MHz
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Run
+   * - SRAM clock lead, slow corner
+     - 1.018 to 1.138 ns, in a window of 0.85 to 1.2 ns
+     - 32 and 33
+   * - clock tree arcs of ``clk``, rising edge at zero slew, minimum and maximum
+     - 1.357 and 2.550 ns slow, 0.867 and 1.624 ns typical, 0.599 and 1.094 ns fast
+     - 32 and 33
+   * - power on the workload, typical corner
+     - 35.22 mW, against a goal of at most 36.0 mW
+     - 32 and 33
+   * - power by group
+     - clock 8.63, sequential 10.74, combinational 7.10, macros 8.75, leakage 0.06 mW
+     - 32 and 33
+   * - static IR drop
+     - 0.129% of the supply, against 2%
+     - 32 and 33
+   * - scan chains
+     - eight. Chains 3 and 7 hold 998 registers and the others 997, 7,978 in all with the
+       122 spare flops, so a shift takes 998 cycles.
+     - 32 and 33
+   * - spare cells
+     - 61 groups of 1,525 cells, and the constraints hold the ``GATE`` pins of the 61
+       spare gates at 1 in both modes
+     - 32 and 33
+
+The SRAM clock window is wider than the product's because the 256-word macros read faster
+(*Etretat-HDR specification*, section Derivative). Power is measured as for the product
+(*Etretat-HDR specification*, section Power).

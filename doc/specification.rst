@@ -516,11 +516,98 @@ other half. This needs a vertical blanking far below the minimum, and no frame s
 that word before a good frame has written it again.
 
 ``make word-map-sim`` runs every bench run of the part's design description with a
-monitor on each macro's ``A_MEN``, ``A_WEN`` and ``A_ADDR``, and fails on an access to a
-word that this map does not give to that access (review finding X2). It reads x and y
-from the input stream and names the two cases above apart from the faults. It checks
-missing accesses only for the line buffer and the tables, and grid reads against the rows
-and half being fetched, not against the order of the columns in a fetch.
+monitor on each macro's ``A_MEN``, ``A_WEN`` and ``A_ADDR`` (review findings X2 and D2).
+The monitor predicts each access from the input stream and from the flush entries that
+the blur takes, and fails on an access that the map does not give, on one that comes out
+of order and on one that does not come by its due cycle. It names the two cases above
+apart from the faults.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Accesses predicted
+     - When
+   * - ``u_linebuf``
+     - write at the last pixel of a group, read one group ahead
+     - the cycle fixed by the pixel's arrival
+   * - ``u_lin0`` to ``u_ocurve``
+     - read for each valid pixel at its stage, AXI access at its request
+     - the pixel's cycle, AXI in order of the requests
+   * - ``u_band``, sums
+     - read and write-back of each flush entry's cell and bin
+     - 1 and 4 cycles after the entry is taken
+   * - ``u_band``, slots
+     - read and write of each band-end output's cell and bin
+     - 10 cycles after a flush step, 4 cycles from read to write
+   * - ``u_grid0`` to ``u_grid2``, writes
+     - each word that a band-end output closes, in the order of the queue
+     - in order, within 200 cycles, and before ``grid_done``
+   * - ``u_grid0`` to ``u_grid2``, reads
+     - each fetch job word by word: columns 0, 1 and 2 at a line or frame start, column
+       c0 + 3 for a refill, clamped as the slice clamps them
+     - one word a cycle from 2 cycles after the job's start, until a new job cuts it
+       short
+
+Three kinds of access cannot be predicted to the cycle from the input stream, so the
+monitor checks their order and bounds their time. A grid write waits in the queue while
+the slice reads its macro, so it is due 200 cycles after its step (81 at most in run
+34). A drain step waits for room in the grid queue, so its accesses get 200 cycles more
+than a flush step's. A table access by AXI is matched to its request, not to a pixel. A
+curve read whose word comes from an unknown pixel value is counted apart, since any
+8-bit address lies in the table. Accesses of steps that a restart drops are let go once
+the accesses already issued have come, and are counted.
+
+``make word-map-sim-case`` runs seven bad copies of the derivative's RTL side by side,
+each in one bench run, and requires each to fail the word map on its own macros alone.
+The bench column gives the bench's own verdict on the copy in that run (run 34).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Copy
+     - Fault
+     - Run
+     - Refused on
+     - Bench
+   * - ``linebuf_wrap``
+     - a pixel at x >= 1024 writes the line buffer (X1)
+     - ``long_lines``
+     - ``u_linebuf``
+     - fails
+   * - ``slice_row_guard``
+     - the slice reads grid row 6 at the words of row 0
+     - ``bad_geometry``
+     - grid macros
+     - passes
+   * - ``blur_grid_row_guard``
+     - the blur writes grid row 6 at the words of row 0 (D1)
+     - ``bad_geometry``
+     - grid macros
+     - passes
+   * - ``blur_grid_column_guard``
+     - the blur writes grid column 8 at the words of column 0 (D1)
+     - ``bad_geometry``
+     - grid macros
+     - passes
+   * - ``blur_slot_write_skip``
+     - the band-end slot write of column 0, bin 0 is skipped (D2)
+     - ``grid_timing``
+     - ``u_band``
+     - passes
+   * - ``slice_grid_write_skip``
+     - the grid word of column 0, word 0 is taken from the queue and not written (D2)
+     - ``grid_timing``
+     - grid macros
+     - fails
+   * - ``slice_fetch_swap``
+     - a line fetch reads columns 0, 2 and 1 (D2)
+     - ``bin_edges``
+     - grid macros
+     - fails
+
+The guard copies write or read only for frames past the range, whose output is zero, and
+the next good frame writes its whole grid again, so no bench run can see them.
 
 Clocks and resets
 -----------------
@@ -2012,8 +2099,42 @@ with the product's core insets. ``make PART=xga outline`` prints the derivation:
     die width   = 1.5 x 1451.52                                  = 2177.28 um (core 2116.80 um, 4410 sites)
     die area    = 3,160,365 um2
 
-The die is 15% smaller than the product's 3,727,035 um2. Spares come on top, so the
-placed layout starts at 52.2% with them and 51.4% without.
+The die is 15% smaller than the product's 3,727,035 um2. On the row and site grid the
+core is 2,976,559 um2, and the derivation's cells and macros fill 51.79% of it.
+
+The floorplan check reads the start utilization from a layout. It counts the instances of
+the synthesized netlist as they stand in that layout, the spare cells (23,685 um2, 0.80%
+of the core) and the macros (663,857 um2), and holds the figure with and without the
+spares to 52 +- 1%. CI runs it on the placed layout and ``make signoff`` on the final
+layout. Runs 32 and 33 built the same placed and final layouts, and CI builds the same
+placed layout, so each figure below is that of both runs.
+
+.. list-table:: Start utilization of the derivative
+   :header-rows: 1
+
+   * - Count
+     - Synthesized cells (um2)
+     - With the spares
+     - Without the spares
+   * - outline derivation, every register as its scan twin
+     - 877,652
+     - not counted
+     - 51.79%
+   * - floorplan check, placed layout (CI)
+     - 865,286
+     - 52.2%
+     - 51.4%
+   * - floorplan check, final layout (``make signoff``)
+     - 860,960
+     - 52.0%
+     - 51.2%
+
+Placement removes 1,515 synthesized cells (1,176 buffers and 339 inverters, 12,581 um2 in
+the derivation), and the buffers that it inserts are not synthesized instances, so the
+check leaves them out. Resizing adds 214 um2. The setup repair after the clock tree
+rebuilds logic cones and removes 293 synthesized gates and 108 inverters (4,367 um2),
+and later resizing adds 42 um2, so the final layout reads 0.2 points less than the
+placed one.
 
 SRAM clock lead
 ~~~~~~~~~~~~~~~
@@ -2170,16 +2291,26 @@ limits at its closure.
 Release history
 ---------------
 
-Release 4.0, part 1
-~~~~~~~~~~~~~~~~~~~
+Release 4.0
+~~~~~~~~~~~
 
-The derivative ``etretat_hdr_xga`` (section Derivative) is built from the same RTL with
-the define ``HDR_XGA``, and its RTL and outline are frozen. The product is release 3.0,
-unchanged: without the define the RTL, constraints and flow give release 3.0's
-synthesized netlist (md5 0eddef8e9f81415f1c8c7dfa04695586, ``eco/release_3_0_synth.md5``)
-and final DEF (md5 80e09f907a4f0ca811616811f1660d68, ``eco/release_3_0_final_def.md5``).
-The bench changed for both parts (section Derivative, Testbench), so the product's bench
-runs are no longer release 3.0's, though each keeps what it checked.
+Release 4.0 is the first release of the derivative ``etretat_hdr_xga`` (section
+Derivative), for sensors up to 1024 x 768. It is built from the same RTL with the define
+``HDR_XGA``, on an outline derived from its own synthesis (2177.28 x 1451.52 um, 15%
+smaller than the product's), with five 256x64 macros in place of the 512x64 strips, and
+is signed off at one grade, 115 MHz. Its RTL and outline were frozen at the layout of run
+33, and the release changed neither: the word-map simulation was extended to every band
+and grid access and found no fault (Word maps, design review rows D1 to D3). The released
+final DEF has the digest in ``eco/release_4_0_xga_final_def.md5`` (md5
+4a0da6fd78dbf3fa2a0b410fbda44e89), which ``make PART=xga signoff`` compares, and which a
+later metal-only change of the derivative's masks takes as its base.
+
+The product is release 3.0, unchanged: without the define the RTL, constraints and flow
+give release 3.0's synthesized netlist (md5 0eddef8e9f81415f1c8c7dfa04695586,
+``eco/release_3_0_synth.md5``) and final DEF (md5 80e09f907a4f0ca811616811f1660d68,
+``eco/release_3_0_final_def.md5``). The bench changed for both parts (section Derivative,
+Testbench), so the product's bench runs are no longer release 3.0's, though each keeps
+what it checked.
 
 Release 3.0
 ~~~~~~~~~~~

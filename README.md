@@ -16,12 +16,11 @@ pixel path in blanking, reads the memories only when a read is used, and stops t
 flops behind spare clock gates. On the workload it draws 43.8 mW at 140 MHz and 36.0 mW
 at 115 MHz, against 68.3 and 56.1 mW for release 2.2.
 
-Release 4.0 adds a derivative for sensors up to 1024 x 768, `etretat_hdr_xga`, built
+Release 4.0 is a derivative for sensors up to 1024 x 768, `etretat_hdr_xga`, built
 from the same RTL with the define `HDR_XGA`: five 256x64 macros take the place of the
 512x64 strips, and its outline is derived from its own synthesis (3.160 mm2 against
-3.727 mm2). Its RTL and outline are frozen, its first full pass is done (run 32), and
-the run at the freeze commit gave SIGNOFF PASS on its own configuration and recorded its
-figures (run 33). Its closure, with the die-area goal in its locked limits, comes next. The product in this repository is release 3.0, unchanged: built
+3.727 mm2). It is signed off at one grade, 115 MHz, at its locked die area, and draws
+35.2 mW on the workload. The product in this repository is release 3.0, unchanged: built
 without the define, it gives release 3.0's synthesized netlist and final DEF, which CI and
 `make signoff` compare with their committed digests.
 
@@ -132,13 +131,19 @@ Open points and weaknesses:
   can see it. The word-map simulation is its test and refuses a copy of it (`make
   word-map-sim-case`). Nine of the ten hand-made mutants of release 1.x that the bench
   missed still survive (`make hand-mutants`, product only).
-- The blur's guard on grid writes past row 5 or column 7 is reached by the derivative's
-  `bad_geometry` run and watched by the word-map simulation, but no bad copy of that
-  guard has been run.
-- The word-map simulation checks missing accesses only for the line buffer and the
-  tables, and grid reads against the rows and half being fetched, not against the order
-  of the columns. It names two harmless cases apart from its faults (specification, Word
-  maps).
+- Three bad copies pass the bench in their runs and are refused by the word-map
+  simulation alone: the blur's grid-write guards one too wide (row and column), which only
+  frames past the range reach, and a skipped band-end slot write in `grid_timing`
+  (specification, Word maps).
+- The word-map simulation cannot predict three kinds of access to the cycle from the
+  input stream, so it checks their order and bounds their time: grid writes (200 cycles
+  after their step), drain steps' band and grid accesses (200 cycles more) and AXI table
+  accesses (matched to their requests). It names two harmless cases apart from its faults,
+  and reads the blur's flush handshake, `frame_start` and `grid_done` inside the block
+  (specification, Word maps).
+- Hold in shift mode is +0.072 ns in the derivative (run 33), over the sign-off goal of
+  +0.05 ns but under the flow's own repair target of +0.08 ns; the product's is +0.069 ns
+  (run 30).
 - The derivative draws 35.2 mW on the workload, 0.73 mW less than the product at 115 MHz,
   not the 1 to 2 mW of the plan: the grid, band and line buffer are read rarely, so their
   idle power dominates (*Run 32: first full pass of the derivative*).
@@ -146,11 +151,12 @@ Open points and weaknesses:
   release 3.0's bench, though each keeps what it checked. Release 3.0's sign-off stands for
   the product through its netlist and final DEF digests, not through a new run.
 - With random power-up values in the registers (not the sign-off command's zero start),
-  3 of 40 seeds of the workload fail at cycle 3 on an AXI ready or valid high while the
-  AXI domain is in reset. The reset synchronizers' own registers have no reset, and the
-  interface states that a domain is cleared just after the second `clk` edge that samples
-  its reset pin low, so the AXI outputs are undefined before that. Release 2.2 behaves the
-  same.
+  3 of 40 seeds of the product's workload fail at cycle 3 on an AXI ready or valid high
+  while the AXI domain is in reset. The reset synchronizers' own registers have no reset,
+  and the interface states that a domain is cleared just after the second `clk` edge that
+  samples its reset pin low, so the AXI outputs are undefined before that. The derivative
+  has the same reset logic and was not run from random power-up values. Release 2.2
+  behaves the same.
 - The timer reads a clock gate whose enable is a constant 0 as stopped, whatever its test
   input, so the constraints hold the 77 spare gates' enables at 1 in both modes, the state
   a metal-only change that uses a spare flop leaves them in; the timer warns once for each,
@@ -229,11 +235,12 @@ derivative, whose results go to `build/xga` (its layout to `build/xga/flow`).
                             # sign-off command at 115 MHz and its hand-off folder
     bash .ci/run      # the test command, in three lanes side by side: the derivative's
                       # function checks with coverage and mutants; its flow through
-                      # global route with the project's checks and the early checks; and
-                      # the product's netlist digest and bench runs, with the word-map
-                      # simulation of both parts
+                      # global route with the project's checks, the early checks and its
+                      # word-map simulation; and the product's netlist digest, bench runs
+                      # and word-map simulation with the seven bad copies
 
     make word-map-sim     # every bench run with a monitor on each macro's word map
+    make word-map-sim-case  # seven bad RTL copies that the word map must refuse
     make outline          # the outline derivation from the synthesized netlist
     make product-synth-digest  # the product's netlist against release 3.0's
 
