@@ -320,10 +320,11 @@ Derivative
 section Parts). It is built from the same RTL and flow as ``etretat_hdr`` and keeps its
 ports, pin order and pin positions, routing layers, clocks, resets, port budgets, test
 interface and spare-cell rules, so the sections above hold for it with the figures given
-here. Release 4.0 is its first release. Runs 32 and 33 built one layout from its frozen
-RTL and outline, and the release run rebuilds it from the release commit to the digest in
-``eco/release_4_0_xga_final_def.md5`` (md5 4a0da6fd78dbf3fa2a0b410fbda44e89). The views
-that ``make PART=xga signoff`` gathers in ``build/xga/handoff`` are its hand-off views.
+here. Release 4.0 is its first release, commit 055e2fc. Runs 32 and 33 built one layout
+from its frozen RTL and outline, and the release run (run 34) rebuilt it to the digest in
+``eco/release_4_0_xga_final_def.md5`` (md5 4a0da6fd78dbf3fa2a0b410fbda44e89) and signed it
+off. The views that ``make PART=xga signoff`` gathers in ``build/xga/handoff`` are its
+hand-off views, and the figures below are run 34's, which runs 32 and 33 gave as well.
 
 Hand-off views
 ~~~~~~~~~~~~~~
@@ -361,13 +362,13 @@ timing models are written from the 115 MHz constraints.
    * - ``etretat_hdr_xga_manifest.sha256``
      - manifest, with the commit and the sign-off verdict
 
-``make PART=xga handoff-check`` reads the folder back with one grade. In runs 32 and 33
-its 42 checks passed.
+``make PART=xga handoff-check`` reads the folder back with one grade. In run 34 its 42
+checks passed, and the manifest carries SIGNOFF PASS, release 4.0 and commit 055e2fc.
 
 Outline and pins
 ~~~~~~~~~~~~~~~~
 
-.. list-table:: Outline of ``etretat_hdr_xga`` (runs 32 and 33)
+.. list-table:: Outline of ``etretat_hdr_xga`` (run 34)
    :header-rows: 1
 
    * - Figure
@@ -388,11 +389,11 @@ Outline and pins
        TopMetal2 straps, at the product's pitch and offsets, cross the TopMetal1 straps
        of their own net
 
-The pin order and positions are the product's. In run 33 both parts gave the same
+The pin order and positions are the product's. In run 34 both parts gave the same
 ``pin_order.txt``, and the derivative's DEF places every pin as it gives. Pins are numbered
 west to east from 0, and each bus runs from bit 0.
 
-.. list-table:: Pin groups on the south edge (runs 32 and 33)
+.. list-table:: Pin groups on the south edge (run 34)
    :header-rows: 1
 
    * - Group
@@ -450,7 +451,7 @@ Broken streams).
 Memories
 ~~~~~~~~
 
-.. list-table:: Macros of ``etretat_hdr_xga`` (netlist and DEF of runs 32 and 33)
+.. list-table:: Macros of ``etretat_hdr_xga`` (netlist and DEF of run 34)
    :header-rows: 1
 
    * - Instance
@@ -492,27 +493,27 @@ Figures
      - Run
    * - SRAM clock lead, slow corner
      - 1.018 to 1.138 ns, in a window of 0.85 to 1.2 ns
-     - 32 and 33
+     - 34
    * - clock tree arcs of ``clk``, rising edge at zero slew, minimum and maximum
      - 1.357 and 2.550 ns slow, 0.867 and 1.624 ns typical, 0.599 and 1.094 ns fast
-     - 32 and 33
+     - 34
    * - power on the workload, typical corner
      - 35.22 mW, against a goal of at most 36.0 mW
-     - 32 and 33
+     - 34
    * - power by group
      - clock 8.63, sequential 10.74, combinational 7.10, macros 8.75, leakage 0.06 mW
-     - 32 and 33
+     - 34
    * - static IR drop
      - 0.129% of the supply, against 2%
-     - 32 and 33
+     - 34
    * - scan chains
      - eight. Chains 3 and 7 hold 998 registers and the others 997, 7,978 in all with the
        122 spare flops, so a shift takes 998 cycles.
-     - 32 and 33
+     - 34
    * - spare cells
      - 61 groups of 1,525 cells, and the constraints hold the ``GATE`` pins of the 61
        spare gates at 1 in both modes
-     - 32 and 33
+     - 34
 
 The SRAM clock window is wider than the product's because the 256-word macros read faster
 (*Etretat-HDR specification*, section Derivative). Power is measured as for the product

@@ -2303,7 +2303,9 @@ is signed off at one grade, 115 MHz. Its RTL and outline were frozen at the layo
 and grid access and found no fault (Word maps, design review rows D1 to D3). The released
 final DEF has the digest in ``eco/release_4_0_xga_final_def.md5`` (md5
 4a0da6fd78dbf3fa2a0b410fbda44e89), which ``make PART=xga signoff`` compares, and which a
-later metal-only change of the derivative's masks takes as its base.
+later metal-only change of the derivative's masks takes as its base. Release 4.0 is commit
+055e2fc, signed off by ``make PART=xga signoff SIGNOFF_ARGS=--release`` in a clean
+checkout of it (run 34).
 
 The product is release 3.0, unchanged: without the define the RTL, constraints and flow
 give release 3.0's synthesized netlist (md5 0eddef8e9f81415f1c8c7dfa04695586,

@@ -345,3 +345,13 @@ overflow before detailed routing, and DRC counts router and deck markers.
      - 0
      - 1,001,032
      - *Run 33: the derivative's RTL freeze, recorded*
+   * - 34
+     - 055e2fc
+     - release 4.0 of the derivative: ``make PART=xga signoff SIGNOFF_ARGS=--release``, run 33's final DEF rebuilt and held by its digest, every project check passing with the extended word-map simulation, SIGNOFF PASS (30 checks, goals 10 of 10 with the die area, record compared); the product's netlist and final DEF equal release 3.0's
+     - +1.006 (115 MHz)
+     - 0
+     - +0.072
+     - 5 edges before detailed routing, 0 after
+     - 0
+     - 1,001,032
+     - *Run 34: release 4.0 of the derivative*

@@ -28,7 +28,7 @@ without the define, it gives release 3.0's synthesized netlist and final DEF, wh
 
 The picture is the release 3.0 layout of run 30, drawn by `make readme-picture` from the
 merged GDS. The magenta marks are the 77 spare-cell groups and the blue blocks the nine
-SRAMs. The derivative's layout of runs 32 and 33, with its 61 spare groups, is
+SRAMs. The derivative's release 4.0 layout (runs 32 to 34), with its 61 spare groups, is
 [doc/layout_xga.png](doc/layout_xga.png) (`make PART=xga readme-picture`).
 
 ## Targets and results
@@ -37,12 +37,12 @@ Each column comes from one whole sign-off run: release 2.2 from run 25 (`make si
 SIGNOFF_ARGS=--record` from a clean checkout of 9c7e786, the metal-only change on the
 release 2.1 layout) and release 3.0 from run 30 (the same command from a clean checkout of
 66dba06). Each of these judged one layout at 140 MHz and then at 115 MHz. The derivative's
-column is its first full pass, run 32 (`make PART=xga signoff` from a clean checkout of
-2ba6095), judged against its own limits, and stays open until its closure. Its die goal
-is the derivation's, and joins its locked limits at closure. The figures of releases
+column is release 4.0, run 34 (`make PART=xga signoff SIGNOFF_ARGS=--release` from a clean
+checkout of 055e2fc), judged against its own locked limits, the die area among them; it
+rebuilt the layout of runs 32 and 33, which gave the same figures. The figures of releases
 1.0 to 2.1 are in their run records (runs 6, 10, 16 and 21).
 
-| Target | Limit | 2.2 at 140 MHz (run 25) | 2.2 at 115 MHz (run 25) | 3.0 at 140 MHz (run 30) | 3.0 at 115 MHz (run 30) | XGA derivative at 115 MHz, first full pass (run 32), open |
+| Target | Limit | 2.2 at 140 MHz (run 25) | 2.2 at 115 MHz (run 25) | 3.0 at 140 MHz (run 30) | 3.0 at 115 MHz (run 30) | 4.0, XGA derivative, at 115 MHz (run 34) |
 |---|---|---|---|---|---|---|
 | Power on the workload, typical corner | at most 61.5 mW (140 MHz) and 50.5 mW (115 MHz) from release 3.0; 36.0 mW for the derivative | 68.3 mW | 56.1 mW | 43.8 mW | 36.0 mW | 35.2 mW (limit 36.0 mW) |
 | Core clock, slow corner (1.08 V, 125 C), 5% OCV | 8.695 ns (115 MHz), 7.142 ns (140 MHz); setup uncertainty 0.26 ns | setup slack +0.369 ns | +1.922 ns | +0.289 ns | +1.842 ns | +1.006 ns at 8.695 ns |
@@ -53,14 +53,14 @@ is the derivation's, and joins its locked limits at closure. The figures of rele
 | Modes | functional and scan shift, full scan, clock gating | 7,998 scan registers, 34 clock gates | same | 8,019 scan registers (154 spares), 103 clock gates and 77 spare gates | same | 7,978 scan registers (122 spares), 103 clock gates and 61 spare gates |
 | Latency | at most 28 cycles | 24 cycles | 24 | 24 cycles in every bench run | 24 | 24 cycles in every bench run |
 | Throughput | one pixel per clock | 100% | 100% | 100% | 100% | 100% |
-| Outline | 3:2 at 52% +- 1% starting utilization, frozen; die area 3,726,000 to 3,728,100 um2 | release 2.1's, start 52.4% | same layout | die 2364.48 x 1576.26 um (goal), start 52.4% with the spares, final 55.8% | same layout | die 2177.28 x 1451.52 um derived from its synthesis (goal), start 52.0% with the spares and 51.2% without, final 55.9% |
+| Outline | 3:2 at 52% +- 1% starting utilization, frozen; die area 3,726,000 to 3,728,100 um2 (derivative 3,159,300 to 3,161,400 um2) | release 2.1's, start 52.4% | same layout | die 2364.48 x 1576.26 um (goal), start 52.4% with the spares, final 55.8% | same layout | die 2177.28 x 1451.52 um (3,160,365 um2, goal met) derived from its synthesis, start 52.0% with the spares and 51.2% without on the final layout (52.2% and 51.4% on the placed layout), final 55.9% |
 | Layers | Metal1 to TopMetal1; grid on Metal5 and TopMetal1 | no shape on TopMetal2 | same | no shape on TopMetal2; every mask new | same | no shape on TopMetal2 |
 | Static IR drop | 2% per rail | 0.140% | 0.115% | 0.190% | 0.156% | 0.129% |
 | Approved-list audit | no instance off the list at any stage | 0 | same layout | 0, spares, spare gates and decaps included | same layout | 0 |
 | SRAM clock lead | 0.85 to 1.0 ns, slow corner | 0.882 to 0.950 ns | same layout | 0.867 to 0.954 ns | same layout | 1.018 to 1.138 ns in the derivative's window of 0.85 to 1.2 ns |
 | DRC, LVS, antennas | clean | 0, LVS passes, 0 | same layout | 0 markers (density not checked), LVS passes, 0 antenna violations | same layout | 0 markers (density not checked), LVS passes, 0 |
 | Size | 38,000 cells planned (the requirements estimate about 32,000), nine SRAMs | 38,155 after synthesis | same | 37,877 after synthesis, and 1,925 spare cells | same | 37,549 after synthesis (limit 38,000), and 1,525 spare cells |
-| Bench, coverage, mutants | sign-off bars; the bench was locked for release 3.0 and is the project's own again | 12 runs pass; 100% lines, 99.8% branches; 28 of 30 and 18 of 20 | same RTL | 12 runs pass on the RTL and both netlists; 100% lines, 99.6% branches; 27 of 30 and 16 of 20 | same RTL | 12 runs pass on the RTL and both netlists; 100% lines, 99.6% branches; 27 of 30 and 16 of 20 (26 of 30 in run 33's draw) |
+| Bench, coverage, mutants | sign-off bars; the bench was locked for release 3.0 and is the project's own again | 12 runs pass; 100% lines, 99.8% branches; 28 of 30 and 18 of 20 | same RTL | 12 runs pass on the RTL and both netlists; 100% lines, 99.6% branches; 27 of 30 and 16 of 20 | same RTL | 12 runs pass on the RTL and both netlists; 100% lines, 99.6% branches; 26 of 30 and 16 of 20 |
 | Hand-off views | LEF, Liberty, netlist, SPEF, SDC, GDS of the signed-off run | 48 checks pass | same views | 48 checks pass | same views | 42 checks pass (one grade) |
 
 Power by group, from the sign-off power check of each run (mW):
@@ -91,18 +91,22 @@ product-synth-digest`) and final DEF (`make product-def-digest`, run in `make si
 so release 3.0's sign-off stands for it. Its bench changed for the derivative: each of its
 twelve runs keeps what it checked, and they pass in CI.
 
-The derivative `etretat_hdr_xga` is open. Its RTL and outline are frozen (specification,
-Derivative). Its first full pass, run 32 (`make PART=xga signoff` in a clean checkout of
-2ba6095), passed every project check and 29 sign-off checks, and failed `record` alone,
-since `runs/signoff.csv` had no row for it (`tb/pending` listed that item at d58f085). At
-the freeze commit 7830147, run 33 (`make PART=xga signoff SIGNOFF_ARGS=--record` in a clean
-checkout) rebuilt run 32's final DEF, passed every project check and gave **SIGNOFF PASS**
-for `signoff/etretat_hdr_xga.toml` (29 checks, goals 8 of 8 with the derived die width and
-height, record written). In the same checkout the product gave release 3.0's netlist and
-final DEF digests. `tb/pending` is empty, and nothing fails under it. Closure, the
-die-area goal in its locked limits and release 4.0 come next; the derivative's column
-stays marked open until then. The figures in this README come from runs 30, 32 and 33,
-and this text from the commits after 7830147, which add only records and documents.
+The derivative `etretat_hdr_xga` is closed and released as release 4.0, commit 055e2fc.
+`make PART=xga signoff SIGNOFF_ARGS=--release` in a clean checkout of it (run 34) rebuilt
+the final DEF of runs 32 and 33 to the digest in `eco/release_4_0_xga_final_def.md5`,
+passed every project check with each bad input refused, and gave **SIGNOFF PASS** for
+`signoff/etretat_hdr_xga.toml`: 30 checks with `lock` (the die-area goal in the locked
+limits), `goals` 10 of 10 (die area, power, hold, latency, throughput and the derivation's
+die width and height) and `record`. In the same checkout the product gave release 3.0's
+netlist and final DEF digests. The hand-off views of run 34 are described in the
+integration notes (Derivative), and its record is *Run 34: release 4.0 of the derivative*.
+Run 32 (2ba6095) was the first full pass and run 33 (7830147) the freeze, recorded. The
+review points of the freeze (design review, D1 to D3) are answered: the word-map
+simulation now checks every band and grid access with its order and due cycle, the blur's
+grid-write guard has two bad copies, and the two start utilizations are named. None found
+a fault in the RTL. `tb/pending` is empty, and nothing fails under it. The figures in this
+README come from runs 30 and 34, and this text from the commits after 055e2fc, which add
+only records and documents.
 
 Release 3.0 is closed at both grades and released as commit e256f3e. `make signoff
 SIGNOFF_ARGS=--release` in a clean checkout of it (run 31) rebuilt the layout to run 30's
@@ -115,6 +119,9 @@ product's figures above come from run 30. The lock now holds only the limits, th
 derivative's among them, and equals the project's copies. Release 2.2 stays rebuildable
 from its own commit, 6c35ae1 (Releases).
 
+Nothing of either part's sign-off is open, no limit misstates the requirements and no
+item is pending. What stays open is listed below, for both parts unless it names one.
+
 Open points and weaknesses:
 
 - The block has 37,877 cells after synthesis of the release 3.0 RTL, 19% over the
@@ -124,16 +131,19 @@ Open points and weaknesses:
   fill and density check cover it.
 - The mutants that survive the sign-off draw are listed with their reasons (table below).
   They were answered while the bench was locked for release 3.0, and the same seven
-  survive in the product. The derivative's draw in run 33 has eight survivors (26 of 30 and
-  16 of 20): the product's seven in their derivative form, and the slice's row guard
-  (mutant 25), which only a
-  frame with `HEIGHT` out of range reaches and whose reads no output uses, so no bench run
-  can see it. The word-map simulation is its test and refuses a copy of it (`make
+  survive in the product. The derivative's draw in runs 33 and 34 has eight survivors (26
+  of 30 and 16 of 20): the product's seven in their derivative form (mutants 6, 23, 33, 95,
+  96, 98 and 104 of its draw), and the slice's row guard (mutant 25), which only a frame
+  with `HEIGHT` out of range reaches and whose reads no output uses, so no bench run can
+  see it. The word-map simulation is its test and refuses a copy of it (`make
   word-map-sim-case`). Nine of the ten hand-made mutants of release 1.x that the bench
   missed still survive (`make hand-mutants`, product only).
-- Three bad copies pass the bench in their runs and are refused by the word-map
-  simulation alone: the blur's grid-write guards one too wide (row and column), which only
-  frames past the range reach, and a skipped band-end slot write in `grid_timing`
+- Two bad copies, the blur's grid-write guards one too wide (row and column), pass the
+  bench and are refused by the word-map simulation alone, since only frames past the range
+  reach them and their output is zero. The skipped band-end slot write passes the bench in
+  its case run (`grid_timing`); run through all twelve runs of the design description, it
+  fails the bench in four (`extremes,bin_edges`, `geometry,stray_lines`,
+  `grid_timing,last_line_gap` and `scan,restart`) and the word map in all twelve
   (specification, Word maps).
 - The word-map simulation cannot predict three kinds of access to the cycle from the
   input stream, so it checks their order and bounds their time: grid writes (200 cycles
@@ -155,7 +165,8 @@ Open points and weaknesses:
   while the AXI domain is in reset. The reset synchronizers' own registers have no reset,
   and the interface states that a domain is cleared just after the second `clk` edge that
   samples its reset pin low, so the AXI outputs are undefined before that. The derivative
-  has the same reset logic and was not run from random power-up values. Release 2.2
+  behaves the same: with the bench binary that run 33's sign-off built, seeds 1, 3 and 11
+  of 40 fail its workload at cycle 3 in the same way and the other 37 pass. Release 2.2
   behaves the same.
 - The timer reads a clock gate whose enable is a constant 0 as stopped, whatever its test
   input, so the constraints hold the 77 spare gates' enables at 1 in both modes, the state
@@ -168,8 +179,8 @@ Open points and weaknesses:
 - Enables that cannot change an output stay in three gates as guards (design review, G3):
   `access_done` and `table_request` in the register file's gate and `frame_start` in the
   blur's datapath gate.
-- The bench's twelve runs take about 90 s for the product and 112 s for the derivative
-  in the sign-off command's simulator, over its guide of 40 s. This slows `gatesim` and
+- The bench's twelve runs take about 90 s for the product and 107 s for the derivative
+  (run 34) in the sign-off command's simulator, over its guide of 40 s. This slows `gatesim` and
   `mutants` but fails nothing.
 - The sign-off `rtl` check rests 404 of 25,687 compare points on random simulation.
 - Power comes from a run without cell delays, so glitch power is left out, and the bench
@@ -217,7 +228,7 @@ time, and the reasons above are by reading and simulation.
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | table of layout runs, records of the runs that decided something, and release 2.2's power sums (`power_release22_*.json`, written by `scripts/power_breakdown.py` from run 26) |
 | `tests/cases/` | bad inputs that each of the project's own checks must refuse |
-| `eco/` | the make include of the metal-only change stages, and the digests of release 3.0's synthesized netlist and final DEF, which the product must still give |
+| `eco/` | the make include of the metal-only change stages, the digests of release 3.0's synthesized netlist and final DEF, which the product must still give, and the digest of the derivative's release 4.0 final DEF |
 | `tests/mutants/` | hand-made mutants of the RTL, each with the test that catches it or the reason none can |
 
 ## Building and testing
@@ -262,7 +273,10 @@ A later metal-only change on the release 3.0 masks runs `make ECO=1` with its ow
 bench patches (`ECO_PATCHES`), its change list against the 3.0 final netlist
 (`ECO_CHANGE_LIST`) and its two sign-off configurations (`ECO_CONFIGS`). The base layout is
 rebuilt in `build/flow` and must give the digest in `eco/release_3_0_final_def.md5` before
-the change is made (specification, Release history).
+the change is made (specification, Release history). With `PART=xga` the base is the
+derivative's release 4.0 layout, held by `eco/release_4_0_xga_final_def.md5`, which `make
+PART=xga signoff` already compares; such a change needs sign-off configurations of its own
+for the derivative's one grade.
 
 The hand-off views (LEF, Liberty for three corners, netlist, SPEF, SDC of both grades in
 both modes, GDS, the pin-order and don't-use scripts, the scan chain order and the spare
@@ -273,14 +287,14 @@ CI (`bash .ci/run`) runs three lanes side by side, each step printing pass or FA
 time: the derivative's function checks with mutants and coverage; its flow through global
 route with the project's checks (the spare, gate and decap checks, the gating cases, the
 outline and its case, the path classes at placement and the timing of both modes around
-the shift repairs among them), equivalence and the early checks; and the product's netlist
-digest against release 3.0's with a bad digest refused, its twelve bench runs, and the
-word-map simulation of both parts with its two bad copies. On a fresh clone of the
-freeze commit 7830147 with an empty home folder, beside a sign-off run, it took 13 minutes
-24 seconds and every step passed ("7 passed, 0 failed"), and on a fresh clone of the
-record commit 5e72730 in 13 minutes 18 seconds with the same result. The longest lane is the
-product's (digest 7 s, bench runs 142 s, word-map simulations 365 s and 289 s), then the
-derivative's function checks (698 s). The
+the shift repairs among them), equivalence, the early checks and its word-map simulation;
+and the product's netlist digest against release 3.0's with a bad digest refused, its
+twelve bench runs, its word-map simulation and the seven bad copies. On a fresh clone of
+the release commit 055e2fc with an empty home folder, beside the release run, it took 13
+minutes 51 seconds and every step passed ("7 passed, 0 failed"). The longest lane is the
+derivative's flow (checks 385 s, early checks 66 s, word-map simulation 379 s), then its
+function checks (806 s) and the product's lane (digest 11 s, bench runs 192 s, word-map
+simulation and cases 500 s). The
 block is one flat level, so sign-off's timing of the whole layout is already flat and no
 separate flat-timing script is needed.
 
@@ -304,8 +318,9 @@ for a reason from a report or a review:
 The 140 MHz grade needed no RTL change: run 12 met 7.142 ns with the release 1.1 RTL.
 
 The derivative's RTL (the define `HDR_XGA`, commit c1f09fe) is frozen with its outline of
-2177.28 x 1451.52 um, derived from its synthesis (specification, Derivative). A later change
-of it needs a reason from a report, a review or a failing test.
+2177.28 x 1451.52 um, derived from its synthesis (specification, Derivative), and release
+4.0 changed neither. A later change of it needs a reason from a report, a review or a
+failing test.
 
 ## Releases
 
@@ -317,12 +332,16 @@ of it needs a reason from a report, a review or a failing test.
 | 2.1 | 84bdbb5 | the 2.0 design with spare cells, hold repaired in both modes and decap fill | SIGNOFF PASS with `--release` at both grades (run 22) |
 | 2.2 | 6c35ae1 | metal-only change on the 2.1 layout: `CONTROL.MUTE` on 12 spare cells | SIGNOFF PASS with `--release` for both change configurations (run 26) |
 | 3.0 | e256f3e | new masks: release 2.2 merged into the RTL, 103 clock gates, spare gates | SIGNOFF PASS with `--release` at both grades (run 31) |
+| 4.0 | 055e2fc | the derivative `etretat_hdr_xga` (`PART=xga`): 1024 x 768, 256x64 macros, its own outline, 115 MHz | SIGNOFF PASS with `--release` for `signoff/etretat_hdr_xga.toml` (run 34) |
 
 A release is rebuilt and signed off from a clean checkout of its own commit, beside this
 one so that the sign-off command finds the same locked files:
 
     git worktree add ../etretat-hdr-2.1 84bdbb5    # 514f01f for 2.0, 17eb036 for 1.0, 8a23e41 for 1.1
     cd ../etretat-hdr-2.1 && make signoff SIGNOFF_ARGS=--release
+
+    git worktree add ../etretat-hdr-4.0 055e2fc    # the derivative
+    cd ../etretat-hdr-4.0 && make PART=xga signoff SIGNOFF_ARGS=--release
 
 Release 2.2 is built on release 2.1's layout, which its own `make signoff` rebuilds from
 the same `rtl/` and flow and checks against release 2.1's digest before the change.
@@ -336,6 +355,22 @@ by the power goal, and that commit has no derivative. A `--release` rebuild of r
 `power_mw` (68.3 mW against 61.5, 56.1 mW against 50.5), and every other check passed in
 run 26. The earlier releases fail `lock` for the same reasons and older ones (runs 7, 11,
 17, 22 and 23 give their own verdicts).
+
+### Release note 4.0
+
+- A derivative, `etretat_hdr_xga`, for frames up to 1024 x 768 (interface, section Parts),
+  built from the same RTL and flow with `PART=xga` (the define `HDR_XGA`). Ports, pin
+  order and positions, clocks, resets, port budgets, latency, register map and scan
+  interface are the product's; `ID` reads 0x48445801.
+- Five RM_IHPSG13_1P_256x64_c2_bm_bist take the place of the 512x64 strips, and every
+  address past the derivative's map is not made (specification, Word maps).
+- New masks on its own outline, 2177.28 x 1451.52 um (3.160 mm2, 15% below the product),
+  derived from its synthesis. One grade, 115 MHz: setup +1.006 ns, hold +0.072 ns, 35.2 mW
+  on the workload, SRAM clock lead 1.018 to 1.138 ns in its own window of 0.85 to 1.2 ns.
+- Hand-off views named `etretat_hdr_xga`, with constraints of its one grade (integration
+  notes, Derivative).
+- The product stays release 3.0: built without `PART=xga`, it gives release 3.0's
+  synthesized netlist and final DEF.
 
 ### Release note 3.0
 
