@@ -39,7 +39,7 @@ release 2.1 layout) and release 3.0 from run 30 (the same command from a clean c
 66dba06). Each of these judged one layout at 140 MHz and then at 115 MHz. The derivative's
 column is release 4.0, run 34 (`make PART=xga signoff SIGNOFF_ARGS=--release` from a clean
 checkout of 055e2fc), judged against its own locked limits, the die area among them; it
-rebuilt the layout of runs 32 and 33, which gave the same figures. The figures of releases
+rebuilt the layout of runs 32 and 33, which gave the same layout figures. The figures of releases
 1.0 to 2.1 are in their run records (runs 6, 10, 16 and 21).
 
 | Target | Limit | 2.2 at 140 MHz (run 25) | 2.2 at 115 MHz (run 25) | 3.0 at 140 MHz (run 30) | 3.0 at 115 MHz (run 30) | 4.0, XGA derivative, at 115 MHz (run 34) |
@@ -65,14 +65,14 @@ rebuilt the layout of runs 32 and 33, which gave the same figures. The figures o
 
 Power by group, from the sign-off power check of each run (mW):
 
-| Group | 2.2 at 140 MHz | 3.0 at 140 MHz | 2.2 at 115 MHz | 3.0 at 115 MHz |
-|---|---|---|---|---|
-| Clock | 13.48 | 10.87 | 11.07 | 8.93 |
-| Sequential | 26.88 | 12.95 | 22.08 | 10.63 |
-| Combinational | 11.19 | 8.74 | 9.20 | 7.19 |
-| Macro (nine SRAMs) | 16.72 | 11.21 | 13.73 | 9.20 |
-| Leakage | 0.07 | 0.07 | 0.07 | 0.07 |
-| Total | 68.28 | 43.76 | 56.09 | 35.95 |
+| Group | 2.2 at 140 MHz | 3.0 at 140 MHz | 2.2 at 115 MHz | 3.0 at 115 MHz | 4.0 (XGA) at 115 MHz (run 34) |
+|---|---|---|---|---|---|
+| Clock | 13.48 | 10.87 | 11.07 | 8.93 | 8.63 |
+| Sequential | 26.88 | 12.95 | 22.08 | 10.63 | 10.74 |
+| Combinational | 11.19 | 8.74 | 9.20 | 7.19 | 7.10 |
+| Macro (nine SRAMs) | 16.72 | 11.21 | 13.73 | 9.20 | 8.75 |
+| Leakage | 0.07 | 0.07 | 0.07 | 0.07 | 0.06 |
+| Total | 68.28 | 43.76 | 56.09 | 35.95 | 35.22 |
 
 The breakdown of run 27 (*Run 27: power breakdown of release 2.2*) found that an idle
 register on the free clock costs 6.0 uW at 140 MHz and about 2.1 uW more of clock tree,
