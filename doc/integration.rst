@@ -117,13 +117,42 @@ are as follows (run 28 layout).
 
 The models are functional. They have no arc from ``scan_in``, which the functional
 constraints cut, nor from ``test_mode`` and ``scan_en``, which those constraints hold at
-0, and no arc for ``axi_bresp[0]`` and ``axi_rresp[0]``, which are constant. The
-``scan_out`` ports keep their clock-to-output arcs. Shift mode is timed from the netlist,
-the parasitics and the shift-mode constraints.
+0, nor from ``axi_awprot``, ``axi_arprot`` and bits 1:0 of ``axi_awaddr`` and
+``axi_araddr``, which the block ignores, and no arc for ``axi_bresp[0]`` and
+``axi_rresp[0]``, which are constant. The ``scan_out`` ports keep their clock-to-output
+arcs. Shift mode is timed from the netlist, the parasitics and the shift-mode
+constraints.
 
 The models are written from the 140 MHz constraints and serve both grades: their arcs
 are clock-to-output delays and setup and hold checks at the ports, which do not depend
 on the period. The period enters only through the chip's own constraints.
+
+In the functional constraints ``clk_axi`` is generated inside the block from ``clk``, so
+every arc of an ``axi_*`` port in the models is related to ``clk``: setup and hold
+checks on the inputs and clock-to-output arcs on the outputs. The block's AXI registers
+load only at rising edges of ``clk_axi``, every other edge of ``clk`` in the phase that
+``clk_axi_en`` sets, so each AXI port has two ``clk`` periods, as the port budgets give
+it. A chip timed from the models applies, with the grade's ``clk`` period, a setup
+multiplier of 2 and a hold multiplier of 1 on the paths into the block's AXI inputs,
+counted on the end clock, and on the paths out of its AXI outputs, counted on the start
+clock. With the block's instance named ``u_hdr`` in the chip, these are::
+
+   set axi_in [get_pins {u_hdr/axi_awaddr[*] u_hdr/axi_awvalid u_hdr/axi_wdata[*]
+     u_hdr/axi_wstrb[*] u_hdr/axi_wvalid u_hdr/axi_bready u_hdr/axi_araddr[*]
+     u_hdr/axi_arvalid u_hdr/axi_rready}]
+   set axi_out [get_pins {u_hdr/axi_awready u_hdr/axi_wready u_hdr/axi_bresp[*]
+     u_hdr/axi_bvalid u_hdr/axi_arready u_hdr/axi_rdata[*] u_hdr/axi_rresp[*]
+     u_hdr/axi_rvalid}]
+   set_multicycle_path -setup 2 -end -to $axi_in
+   set_multicycle_path -hold 1 -end -to $axi_in
+   set_multicycle_path -setup 2 -start -through $axi_out
+   set_multicycle_path -hold 1 -start -through $axi_out
+
+Without these exceptions each AXI port is checked in one ``clk`` period, in which its
+8.7 ns budget outside the block does not fit. A false path on these ports hides real
+violations, and a setup multiplier without its hold multiplier moves the hold check one
+``clk`` period later, where it reports violations that are not real. ``clk_axi_en`` and
+``rst_axi_n`` are timed on ``clk`` in one period and take no exception.
 
 Constraints
 ~~~~~~~~~~~
@@ -255,7 +284,10 @@ All delays count from the mean clock arrival at the block's registers.
      - ``scan_clk``
      - 16 ns each way
 
-Inputs are driven by sg13g2_buf_4, and outputs carry 20 fF.
+Inputs are driven by sg13g2_buf_4, and outputs carry 20 fF. The ``axi_*`` budgets are
+counted in the ``clk_axi`` period, two periods of ``clk``. The timing models relate these
+ports to ``clk``, so a chip timed from the models applies the two-cycle exceptions of
+section Timing models.
 
 Resets
 ------

@@ -195,10 +195,11 @@ the first that can be taken. For the AXI domain, the slave first samples the req
 channels at the first ``clk_axi`` edge at or after N+2.
 
 While the core domain is in reset and until the first ``in_sof`` after it, input pixels
-are dropped and ``out_valid`` stays low. Pixels that were in the pipeline when the reset
-asserted are lost. While the AXI domain is in reset, ``axi_awready``, ``axi_wready``,
-``axi_arready``, ``axi_bvalid`` and ``axi_rvalid`` are low. A transfer caught by the other
-domain's reset completes as the table access section states.
+are dropped: they raise no flag and count as idle cycles, and ``out_valid`` stays low.
+Pixels that were in the pipeline when the reset asserted are lost. While the AXI domain
+is in reset, ``axi_awready``, ``axi_wready``, ``axi_arready``, ``axi_bvalid`` and
+``axi_rvalid`` are low. A transfer caught by the other domain's reset completes as the
+table access section states.
 
 Input stream
 ------------
@@ -215,7 +216,8 @@ next ``in_sof`` there must be at least 1024 such cycles (vertical blanking).
 
 The block counts pixel positions from ``in_sof``. x counts valid pixels in a line from 0
 and restarts after ``in_eol``; y counts lines from 0. Both stop at 2047. A frame is
-complete when the ``in_eol`` pixel of line ``HEIGHT`` - 1 arrives.
+complete when the ``in_eol`` pixel of line ``HEIGHT`` - 1 arrives (line 2047 when
+``HEIGHT`` is 0).
 
 Status flags are set on these violations:
 
@@ -234,8 +236,11 @@ Status flags are set on these violations:
      - fewer than 32 idle cycles follow an ``in_eol`` pixel before the next valid pixel
        of the same frame
    * - ``VBLANK_ERROR``
-     - fewer than 1024 idle cycles lie between the last pixel taken (that of a complete
-       frame, or a later one) and the next ``in_sof``
+     - fewer than 1024 idle cycles lie between the last pixel taken and the next
+       ``in_sof``, checked only when the frame before that ``in_sof`` is complete (the last
+       pixel taken is then the one that completed it, or a later one). An ``in_sof``
+       before the frame is complete raises ``GEOMETRY_ERROR`` alone, and the first
+       ``in_sof`` after a core reset raises no ``VBLANK_ERROR``
 
 A frame is good when it is complete, no flag is raised from its own ``in_sof`` up to
 the next ``in_sof``, and the next ``in_sof`` raises no ``VBLANK_ERROR``. Any other flag
@@ -507,8 +512,8 @@ A table reload that no frame may show runs as follows:
    first one built.
 
 After power-up the tables hold unknown words. Software writes ``MUTE`` = 1 before the
-sensor stream starts and loads every table as above. Frames taken before ``MUTE`` is set
-are not muted, and their pixels can leave unknown.
+sensor stream starts and loads every table as in steps 3 and 4. Frames taken before
+``MUTE`` is set are not muted, and their pixels can leave unknown.
 
 Unknown values
 --------------
@@ -602,11 +607,18 @@ Unused register bits read 0 and ignore writes. Register writes take each byte la
 ``axi_wstrb`` enables. Writes to ``ID`` and ``FRAMES`` are ignored and answer OKAY.
 ``GRID_VALID`` is 1 while the frame now at the input, or during vertical blanking the
 frame that has just ended, slices a valid grid. ``IN_VBLANK``
-is 1 from the last pixel of a complete frame, or from the end of a core reset, until the
-next ``in_sof``. ``CORE_RESET`` is 1 while the core domain is in reset. While the core
-domain is in reset, ``STATUS`` bits 2:0 and ``FRAMES`` read 0. The flags belong to the
+is 1 from the last pixel of a complete frame, or from the start of a core reset, until
+the next ``in_sof``. ``CORE_RESET`` is 1 while the core domain is in reset. While the
+core domain is in reset, ``STATUS`` reads 0x600 (bits 2:0 and ``GRID_VALID`` 0,
+``IN_VBLANK`` and ``CORE_RESET`` 1) and ``FRAMES`` reads 0. The flags belong to the
 core domain, so an AXI reset leaves them as they are. The reset value of ``STATUS`` is
 the one read after both resets.
+
+Every flag, ``GRID_VALID``, ``IN_VBLANK`` and ``FRAMES`` changes at the rising edge of
+``clk`` after the edge that takes the pixel that changes it. A read returns the fields
+as they stand just before the ``clk_axi`` edge that follows its handshake. A write to
+``STATUS`` clears its flags at the ``clk`` edge after the ``clk_axi`` edge that follows
+its handshake, and a flag that a pixel raises at that same ``clk`` edge stays set.
 
 The core takes ``CONTROL``, ``WIDTH``, ``HEIGHT``, ``FACTOR`` and ``OFFSET`` at the
 rising edge of ``clk`` that follows the edge at which it takes an ``in_sof`` pixel. A
@@ -618,17 +630,27 @@ AXI4-Lite transfers
 The slave serves one transfer at a time. A write is waiting when both ``axi_awvalid``
 and ``axi_wvalid`` are high, and a read when ``axi_arvalid`` is high. The slave raises
 ``axi_awready`` and ``axi_wready`` together, or ``axi_arready``, for one cycle in the
-``clk_axi`` cycle after it sees the transfer waiting. When a write and a read are both
-waiting at the same edge, the write is taken first. A register access answers three
-``clk_axi`` edges after the slave sees it waiting, and a table access when the table
-port has done it. The response stays valid until the master takes it,
-and no new transfer is accepted until then.
+``clk_axi`` cycle after the edge at which it sees the transfer waiting, so the handshake
+is at the next ``clk_axi`` edge. When a write and a read are both waiting at the same
+edge, the write is taken first.
+
+The slave raises ``axi_bvalid`` or ``axi_rvalid`` of a register access at the third
+``clk_axi`` edge after the edge at which it sees the transfer waiting, so the master
+first samples the response at the fourth. An access to an address not listed, a table
+write without ``axi_wstrb`` = 0xF and a table access while the core domain is in reset
+answer SLVERR at the same edge as a register access. Any other table access answers as
+the section Table access states. The response stays valid until the master takes it.
+The slave first sees the next transfer waiting at the ``clk_axi`` edge after the one at
+which the master takes the response.
 
 Table access
 ------------
 
-The tables are single-port SRAMs that the pixel path reads for every valid pixel. An AXI
-access to a table uses a cycle in which the pixel path does not read that table, so
+The tables are single-port SRAMs that the pixel path reads for every pixel taken, also
+for one that leaves as 0 (muted, with its frame's settings out of range, or after a
+complete frame): LIN0, LIN1 and LIN2 in the ``clk`` cycle after the edge that takes the
+pixel, and OCURVE 19 cycles later. Pixels dropped after a core reset read no table. An
+AXI access to a table uses a cycle in which the pixel path does not read that table, so
 accesses wait for horizontal or vertical blanking, or for a gap in a line.
 
 - A table write needs ``axi_wstrb`` = 0xF, else it answers SLVERR and has no effect. A
@@ -645,6 +667,23 @@ accesses wait for horizontal or vertical blanking, or for a gap in a line.
   table port is still applied.
 - After a reset has caught a table write, software cannot tell whether the word was
   written, and reloads the table.
+
+A table access that the table port serves is timed on ``clk``, counted from the
+``clk_axi`` edge that follows its handshake:
+
+- The table port takes the access at the first ``clk`` edge after that ``clk_axi`` edge
+  at which it holds no earlier access. It holds a posted write up to and including the
+  edge that applies it, and a read up to and including the edge at which it answers.
+- It answers a write at the edge that takes it.
+- It makes a read in the first cycle, from the edge that takes it on, in which the pixel
+  path does not read that table. When that cycle starts at ``clk`` edge E, the table
+  port answers at edge E + 3 with the word.
+- The slave raises ``axi_bvalid`` or ``axi_rvalid`` at the second ``clk_axi`` edge after
+  the ``clk`` edge at which the table port answers.
+
+With ``clk_axi`` at half the rate of ``clk`` and neither an earlier write nor the pixel
+path in the way, a table write thus raises its response at the fourth ``clk_axi`` edge
+after the edge at which the slave sees it waiting, and a table read at the sixth.
 
 Because writes are applied between pixels, software loads tables during vertical blanking
 (``IN_VBLANK``) or with the stream stopped, so that a frame sees one set of tables.

@@ -435,11 +435,11 @@ Memories
    * - ``u_lin0``, ``u_lin1``, ``u_lin2``
      - RM_IHPSG13_1P_256x32_c2_bm_bist
      - linearization table of one bracket
-     - one read per valid pixel, AXI in free cycles
+     - one read per pixel taken, AXI in free cycles
    * - ``u_ocurve``
      - RM_IHPSG13_1P_256x32_c2_bm_bist
      - output curve
-     - one read per valid pixel, AXI in free cycles
+     - one read per pixel taken, AXI in free cycles
    * - ``u_linebuf``
      - RM_IHPSG13_1P_512x64_c2_bm_bist
      - previous line, 2048 x 16 bits

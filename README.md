@@ -12,9 +12,11 @@ slow corner.
 Release 3.0 is a power-recovery revision on a new mask set. It builds release 2.2's
 per-frame mute (`CONTROL.MUTE`) from the RTL, puts the registers that load rarely or not
 at all behind 103 clock gates (7,402 of 7,865 registers, against 4,022 before), holds the
-pixel path in blanking, reads the memories only when a read is used, and stops the spare
-flops behind spare clock gates. On the workload it draws 43.8 mW at 140 MHz and 36.0 mW
-at 115 MHz, against 68.3 and 56.1 mW for release 2.2.
+pixel path in blanking, raises an SRAM's read enable only for a read, so that the line
+buffer, band and grid macros idle between their reads (the four tables are read for every
+pixel taken), and stops the spare flops behind spare clock gates. On the workload it
+draws 43.8 mW at 140 MHz and 36.0 mW at 115 MHz, against 68.3 and 56.1 mW for release
+2.2.
 
 Release 4.0 is a derivative for sensors up to 1024 x 768, `etretat_hdr_xga`, built
 from the same RTL with the define `HDR_XGA`: five 256x64 macros take the place of the
