@@ -616,9 +616,9 @@ the one read after both resets.
 
 Every flag, ``GRID_VALID``, ``IN_VBLANK`` and ``FRAMES`` changes at the rising edge of
 ``clk`` after the edge that takes the pixel that changes it. A read returns the fields
-as they stand just before the ``clk_axi`` edge that follows its handshake. A write to
-``STATUS`` clears its flags at the ``clk`` edge after the ``clk_axi`` edge that follows
-its handshake, and a flag that a pixel raises at that same ``clk`` edge stays set.
+as they stand just before the ``clk_axi`` edge that follows its handshake. A write of 1
+to a flag clears it at the ``clk`` edge after the ``clk_axi`` edge that follows the
+write's handshake, and a flag that a pixel raises at that same ``clk`` edge stays set.
 
 The core takes ``CONTROL``, ``WIDTH``, ``HEIGHT``, ``FACTOR`` and ``OFFSET`` at the
 rising edge of ``clk`` that follows the edge at which it takes an ``in_sof`` pixel. A
