@@ -293,8 +293,10 @@ the shift repairs among them), equivalence, the early checks and its word-map si
 and the product's netlist digest against release 3.0's with a bad digest refused, its
 twelve bench runs, its word-map simulation and the seven bad copies. On a fresh clone of
 the release commit 055e2fc with an empty home folder, beside the release run, it took 13
-minutes 51 seconds and every step passed ("7 passed, 0 failed"), and on a fresh clone of
-the record commit 8638dcf in 13 minutes 23 seconds with the same result. The longest lane is the
+minutes 51 seconds and every step passed ("7 passed, 0 failed"), on a fresh clone of
+the record commit 8638dcf in 13 minutes 23 seconds, and on one of b936475, which changes
+only the interface and integration notes, in 14 minutes 20 seconds, each with the same
+result. The longest lane is the
 derivative's flow (checks 385 s, early checks 66 s, word-map simulation 379 s), then its
 function checks (806 s) and the product's lane (digest 11 s, bench runs 192 s, word-map
 simulation and cases 500 s). The
